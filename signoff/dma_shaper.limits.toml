@@ -84,3 +84,10 @@ max = 12
 [[goal]]
 figure = "bench_max_select_to_writeback_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: core 221.076 x 176.85 um (62% starting
+# utilization at 1.25:1 from the frozen netlist), die 223.236 x 179.01 um
+[[goal]]
+figure = "die_area_um2"
+min = 39960
+max = 39963
