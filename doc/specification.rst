@@ -295,8 +295,9 @@ largest legal queue rate depends on the slot length. With the largest burst:
 Every node rate up to 16,383 bytes per tick is legal up to ``slot_shift`` 3
 with a large enough burst (282,607 bytes at ``slot_shift`` 1). At
 ``slot_shift`` 4 the node rate is limited to 16,224 bytes per tick. The
-fill-time check also requires a node rate of at least burst / 2^19, so a node
-with the largest burst needs a rate of at least 4 bytes per tick. Within these
+fill-time check also requires a node rate of at least (burst + ceiling) / 2^19,
+so a VM with the largest burst and ceiling needs a rate of at least 8 bytes per
+tick, and a tenant with the largest burst 4. Within these
 rules, bursts are legal from 4,096 bytes up to the field maximum at every
 level.
 
@@ -327,24 +328,45 @@ Timestamps, sweep and age
 
 Queue timestamps are 8 bits of 512-cycle ticks and wrap every 131,072 cycles,
 so the elapsed time of a queue half is correct only while it is refreshed often
-enough. Each bank sweeps its 256 queues, one queue per 128 cycles, so a round
-takes 32,768 cycles. The sweep refills both halves of the word and writes each
-under the write mask, skipping only a half whose direction is in flight. A
-skipped half is refreshed by its own write-back, or at worst one round later,
-so no half goes unrefreshed for more than 65,536 cycles. That is half of the
-8-bit range, which leaves the modulo difference unambiguous with the pipeline's
-own delay on top.
+enough. Each bank sweeps its 256 queues on a schedule of one queue per 256
+cycles, so a round takes 65,536 cycles. The sweep refills both halves of the
+word and writes each under the write mask, skipping only a half whose
+direction is in flight. A skipped half is refreshed by its own write-back a
+few cycles later.
 
-The sweep takes a cycle in which the allocator did not select its bank. Only
-a bank that is selected in every cycle of a whole 128-cycle interval forces a
-slot, and the allocator then passes over that bank's candidate for one cycle.
-The bound is one lost slot per 128 cycles for that bank, that is at most
-1 candidate in 128. In the worst case (read candidates only in one bank and
-write candidates only in another) the block gives 127 read and 127 write
-grants in 128 cycles, 1.98 grants per cycle. That meets the workload target
-but misses the per-cycle target (one read and one write grant in every cycle
-whenever ready queues of both directions sit in two or more banks) by 1 in
-128. It stays an open item. Forced slots are counted in register 7.
+The sweep needs the queue's configuration word for the rate and burst, and
+the bank's configuration macro has a single port that every candidate reads.
+A sweep therefore takes a cycle in which the allocator did not select its bank
+(a free cycle). The bank keeps a signed count of sweeps owed against the
+schedule, which grows by one every 256 cycles and falls by one with each sweep.
+In a free cycle the bank sweeps while the count is above -64, so an idle or
+lightly used bank runs up to 64 queues ahead of the schedule. Only when the
+count reaches +128, that is after the bank has been selected in every cycle
+for at least 128 intervals beyond its lead, does the bank force a free cycle,
+and the allocator then passes over its candidate once. Between two sweeps of
+one queue there are then at most one round plus 192 intervals, 114,688
+cycles, which leaves 16,384 cycles of the 131,072-cycle range for the pipeline
+and the write-back of a skipped half, so the modulo difference stays
+unambiguous.
+
+A bank that had its lead loses no selection in the first 49,152 cycles (192
+intervals) in which it is selected in every cycle. After that it loses one
+selection in 256 for as long as it stays selected in every cycle. In the worst
+case (read candidates only in one bank and write candidates only in another
+for longer than 49,152 cycles) the block then gives 255 read and 255 write
+grants in 256 cycles, 1.992 grants per cycle. The two-bank run
+(``+test=two_bank``) stays within the lossless stretch. Forced slots are
+counted in register 7.
+
+Three ways to remove the forced slot altogether were weighed. Sweeping through
+the state macro that the cycle's candidate does not read fails because the
+sweep also needs the configuration macro, whose single port the candidate
+uses. Age bits per queue half, as the lanes' nodes have, would replace the
+sweep, but the queue half has no spare bit for a longer timestamp, so a half
+untouched for longer than the range would have to be taken as full, which
+over-grants a slow queue that was below zero. They would also cost 3,072
+flops. The longest schedule that the 8-bit timestamp allows, with the lead and
+lag above, is what the block uses.
 
 The lanes have no sweep. At full rate a lane receives a candidate in every
 cycle and each one uses the single port of the VM configuration macro, so a
@@ -354,8 +376,10 @@ any number of banks. Each VM and tenant instead has a two-bit age in flops
 written and counts age epochs (every 2^24 cycles, 14.3 ms) up to 3. A node
 whose age is 3 has been untouched for more than 2^25 cycles, half of its
 timestamp range, and is taken as full if its rate is not zero. The fill-time
-check keeps burst / rate at or under 2^19 node ticks (2^25 cycles), so for a
-bucket that starts at zero or above the full value is exact.
+check keeps (burst + ceiling) / rate at or under 2^19 node ticks (2^25 cycles),
+so even a VM that borrowed down to its ceiling is full by then, and the full
+value is exact. The testbench run ``+test=age`` lets a borrowed VM age past
+three epochs at the top level.
 
 Hold rule
 ---------
@@ -398,15 +422,72 @@ gives ``(deficit x inverse) >> 18`` queue ticks for the queue level and
 wait in slots is ``min(7, 1 + (w >> slot_shift))``, and the queue is inserted
 into slot ``(current + wait) mod 8`` of its bank's calendar for that direction.
 For example, a queue at 1,000 bytes per tick (inverse 262) that is 3,000 bytes
-short gives w = 2 ticks, and at ``slot_shift`` 1 it waits 2 slots. A node that
-refuses only for a hold may have no deficit, so such a queue can wait just one
-slot.
+short gives w = 2 ticks, and at ``slot_shift`` 1 it waits 2 slots.
 
-The inverse field has 14 bits, so rates of 1 to 16 bytes per tick use the
-saturated value 16,383. Their waits come out short, and such queues are
-refused and re-deferred more often. A wait longer than seven slots ends the
-same way. The queue returns after seven slots, is refused again and
-re-deferred, which costs one selection of its bank.
+The deficit at a VM or tenant counts the demand that the node holds for. When
+the node holds for another queue and the candidate does not take the hold over,
+the deficit is ``L + H - balance``, where ``H`` is the held demand's length,
+because the node must first pay the holder. A queue refused only for a hold
+therefore comes back once the node can pay both demands, not after one slot.
+
+A level whose inverse is the saturated value 16,383 (rates of 1 to 16 bytes
+per tick, whose true waits are longer than the formula gives) always gives 7
+slots. A wait longer than seven slots also ends at 7. Such a queue returns
+after seven slots, is refused again and re-deferred, which costs one selection
+of its bank per seven slots.
+
+Retry pacing
+~~~~~~~~~~~~
+
+Deferred queues that were refused by the same VM or tenant compute their waits
+from the same balance, so without pacing they wake in the same slot. The node
+can pay one of them, perhaps a few, and refuses the rest again, each refusal
+taking a selection from other tenants. The review case of 384 deferred queues
+of one throttled tenant lost 3 of every 8 read selections this way (1,625
+grants per thousand cycles, ``make storm`` at the RTL freeze).
+
+The queue that holds the node (it took the hold in this decision) keeps its
+exact wait, so the node's next payment is never delayed. Every other refusal
+at a VM or tenant is paced. Each lane counts such refusals since the start of
+the current slot (``c``, saturating at 31), and a paced refusal waits at least
+``min(7, 1 + (c >> 2))`` slots, ``c`` taken before the count steps. The first
+four paced refusals of a slot keep their exact waits (if those are at least
+one slot), the next four wait at least 2 slots, and from the 25th on every
+paced refusal waits 7. A single throttled node with a few queues behaves as
+before, and a herd is spread over the next seven slots with most of it at 7.
+Refusals at the queue level are not paced, because a queue's wait comes from
+its own bucket and no other queue shares it.
+
+Worst-case retry load. Take ``N`` deferred queues of one direction that are
+all refused again whenever they return, and ``R`` of them returning per slot.
+Of the ``R`` paced refusals of a slot, four wait 1, four wait 2 and so on up to
+four at 6, and the rest wait 7, so ``N = 21 x 4 + 7 x (R - 24)``, that is
+``R = (N + 84) / 7`` per slot. Exact waits that are longer only lower ``R``.
+Each return costs one selection of that direction, so a direction loses
+``R / (512 x 2^slot_shift)`` selections per cycle:
+
+=========  ======  ==============  ================  ============================  ============================
+Banks      N       ``slot_shift``  Slot (cycles)     Retry load per direction      Grants per cycle, one / both
+                                                     (selections per cycle)        directions deferred
+=========  ======  ==============  ================  ============================  ============================
+3          768     0               512               0.238                         1.76 / 1.52
+3          768     1               1,024             0.119                         1.88 / 1.76
+3          768     2               2,048             0.059                         1.94 / 1.88
+8          2,048   1               1,024             0.297                         1.70 / 1.41
+8          2,048   2               2,048             0.149                         1.85 / 1.70
+8          2,048   3               4,096             0.074                         1.93 / 1.85
+=========  ======  ==============  ================  ============================  ============================
+
+The grants per cycle assume that the other queues of the block offer one read
+and one write candidate in every other cycle, so the figure is the bound that
+the pacing leaves, not a measured rate. At three banks the reset value
+``slot_shift`` 1 keeps 1.8 grants per cycle with every queue of one direction
+deferred, and ``slot_shift`` 2 with every queue of both directions deferred. At
+eight banks the same needs ``slot_shift`` 2 and 3. The storm runs (below)
+measure the one-direction cases at three banks.
+
+Calendar
+~~~~~~~~
 
 The calendar of a bank is one 64x64 macro addressed by
 ``{direction, slot[2:0], word[1:0]}``, where each word holds 64 queue bits. At
@@ -422,17 +503,31 @@ no word is drained twice.
 Slot length. A slot is ``512 x 2^slot_shift`` cycles, with ``slot_shift`` in
 register 1 (0 to 4). It resets to 1, that is 1,024 cycles (0.87 us), and the
 longest wait is then 7,168 cycles (6.1 us). A shorter slot wakes queues closer
-to their refill and needs smaller bursts, but a slow queue is re-deferred more
-often, at one selection per seven slots per waiting queue. With all 768
-queues of one direction waiting, that is 0.21 selections per cycle at
-``slot_shift`` 0 and 0.11 at 1 (0.57 and 0.29 with eight banks). A longer slot cuts the retries, but the burst
-check then limits the queue rate, to 137 Gb/s at ``slot_shift`` 4. We chose 1
-because it keeps queue rates up to 777 Gb/s legal with a moderate burst
-(20,437 bytes for 100 Gb/s) at half the retry load of ``slot_shift`` 0. The
-choice is provisional, because the wake-up cost of many deferred queues of one
-throttled tenant is not yet designed (see Open items). The configuration checks
-use the ``slot_shift`` in force at the time of each write, so software sets it
-before any configuration.
+to their refill and needs smaller bursts, but retries cost more per cycle (see
+the table above). A longer slot cuts the retries, but the burst check then
+limits the queue rate, to 137 Gb/s at ``slot_shift`` 4. We chose 1 because it
+keeps queue rates up to 777 Gb/s legal with a moderate burst (20,437 bytes for
+100 Gb/s) and meets the workload target with one direction entirely deferred.
+The configuration checks use the ``slot_shift`` in force at the time of each
+write, so software sets it before any configuration.
+
+Storm runs. The testbench top ``tb/dma_shaper_storm_tb.sv`` (``make storm``)
+has three runs, each with 16 queues per bank of a second tenant that has ample
+tokens and one-unit demands in both directions, and each must reach 1,800
+grants per thousand cycles over eight slots:
+
+==============  ==============================================================
+Run             Deferred population (read direction, 4 KiB demands)
+==============  ==============================================================
+``tenant``      384 queues of one tenant that refills one demand per slot
+``vm``          384 queues of one VM that refills one demand per slot, under
+                a tenant with ample tokens
+``all``         720 queues of one tenant, every read queue that the second
+                tenant does not use
+==============  ==============================================================
+
+The ``all`` run defers 720 and not 768 queues because the second tenant needs
+queues of its own in every bank to offer the rest of the read traffic.
 
 Configuration checks
 --------------------
@@ -447,8 +542,12 @@ document, section Configuration words. In short, with ``S = 2^slot_shift``:
   a 4 KiB demand and a hard tenant would then block every such demand below it.
 * A queue burst is at least ``4096 + rate x (1 + S)`` bytes, so a full bucket
   holds one maximum demand plus one tick and one slot of refill.
-* A VM or tenant burst is at least ``4096 + rate x (1 + 8S)`` bytes, and a
-  nonzero rate must satisfy ``burst <= rate x 2^19``.
+* A VM or tenant burst is at least ``4096 + rate x (1 + 8S)`` bytes.
+* A node with a nonzero rate must fill from its floor to its burst within
+  2^19 node ticks: ``burst + ceiling <= rate x 2^19`` for a VM and
+  ``burst <= rate x 2^19`` for a tenant, which never borrows.
+* The inverse must be ``min(16383, floor(2^18 / rate))``, and 0 for a rate of
+  0, at every level, because the waits and the retry bound rest on it.
 
 Without the second rule a queue set to 100 Gb/s with a 4 KiB burst would be
 accepted, but each 512-cycle tick would add 5,447 bytes to a bucket capped at
@@ -464,7 +563,9 @@ cases:
 
 * A refused candidate, including a queue re-deferred after seven slots and a
   queue refused for a hold.
-* A forced sweep slot, at most 1 in 128 for a bank selected in every cycle.
+* A forced sweep slot, none in the first 49,152 cycles in which a bank is
+  selected in every cycle, and one in 256 after that.
+* A paced retry of a deferred queue, bounded as in the section Retry pacing.
 * A configuration access, which takes an allocator slot of its bank or lane.
 * A grant FIFO without credit, when an engine holds ready low.
 
@@ -705,23 +806,7 @@ apply.
 Open items
 ----------
 
-* Forced sweep slot. A bank selected in every cycle of a 128-cycle interval
-  loses one slot, which misses the per-cycle grant target by 1 in 128. With
-  three banks this happens more often than with six, but the bound per bank
-  is the same. ``+test=two_bank`` measures it.
-* Wake-up of a throttled tenant. Deferred queues of one tenant compute their
-  waits from the same tenant deficit and wake together. One is granted and the
-  others are refused again, taking selections from other tenants. The slot
-  length and a count of tokens already promised to deferred queues are not
-  designed yet, so this can cost throughput. Its directed test is a testbench
-  top of its own (``tb/dma_shaper_storm_tb.sv``), run by ``make storm``. It
-  gives 1,625 grants per thousand cycles against 1,800 (625 reads and 1,000
-  writes, 384 deferred queues of one tenant).
-* VM fill time. The fill-time check bounds burst / rate, but a VM that has
-  borrowed down to its ceiling needs (burst + ceiling) / rate ticks to fill. If
-  that exceeds 2^19 node ticks, the age rule takes the VM as full too early.
-  The tenant limit is not affected.
-* Node age. Reaching age 3 takes more than 2^25 cycles, which no testbench run
-  reaches within its time limit, so the age rule is not covered by a run.
+* Forced sweep slot. A bank selected in every cycle for more than 49,152
+  cycles still loses one selection in 256 (see Timestamps, sweep and age).
 * Clock insertion. Layout run 10 measured 370.5 ps at the macro clock pins at
   SS, 9.5 ps under the limit, so a change of the tree has little room.
