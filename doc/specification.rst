@@ -393,11 +393,17 @@ queues take each slot's 32 new units as they arrive, so the tenant never holds
 A VM or tenant therefore holds for one queue at a time. While it holds for
 queue q, every other queue's candidate is refused there. The hold ends at q's
 next decision at that node, granted or refused, and q may take it again in
-that decision. A candidate takes the hold only in a decision in which no other
-level refuses it, and then in two cases: the node refused it for tokens and
-held for nobody, or the node holds for a shorter demand than the candidate's.
-In the second case the longer demand takes the hold over, although the
-candidate itself is still refused in that decision. The interface document,
+that decision. A candidate takes the hold only in a decision in which its own
+queue level passes and no node refuses it for a hold (a takeover aside), and
+then in two cases: the node refused it for tokens and held for nobody, or the
+node holds for a shorter demand than the candidate's. In the second case the
+longer demand takes the hold over, although the candidate itself is still
+refused in that decision. A candidate that both its VM and its tenant refuse
+for tokens takes both holds. Without that, a VM and a tenant with the same
+rate and burst refuse together every time, no hold ever forms, and small
+demands starve a large one as in the example below. Two nodes cannot hold for
+two queues that block each other, because a candidate refused for a hold at
+one node never takes the other. The interface document,
 section Hold against starvation, gives the exact rule.
 
 The takeover is needed because small demands can also win the hold. In the
@@ -418,23 +424,34 @@ Deferral and calendar
 
 A refused candidate's wait is the largest over its refusing levels. Each level
 gives ``(deficit x inverse) >> 18`` queue ticks for the queue level and
-``>> 21`` for the VM and tenant levels, whose ticks are an eighth as long. The
-wait in slots is ``min(7, 1 + (w >> slot_shift))``, and the queue is inserted
-into slot ``(current + wait) mod 8`` of its bank's calendar for that direction.
+``>> 21`` for the VM and tenant levels, whose ticks are an eighth as long. With
+``p`` the queue ticks of the current slot already gone at the decision
+(``(now >> 9) mod 2^slot_shift``), the wait in slots is
+``min(7, 1 + ((w + p) >> slot_shift))``, so the queue never comes back before
+its refill. It is inserted into slot ``(current + wait) mod 8`` of its bank's
+calendar for that direction, with ``current`` the slot at the insert in S12.
 For example, a queue at 1,000 bytes per tick (inverse 262) that is 3,000 bytes
-short gives w = 2 ticks, and at ``slot_shift`` 1 it waits 2 slots.
+short gives w = 2 ticks, and at ``slot_shift`` 1 it waits 2 slots, or 3 if
+the decision falls in the second tick of its slot.
 
-The deficit at a VM or tenant counts the demand that the node holds for. When
-the node holds for another queue and the candidate does not take the hold over,
-the deficit is ``L + H - balance``, where ``H`` is the held demand's length,
-because the node must first pay the holder. A queue refused only for a hold
+The deficit at a VM or tenant counts the demand that the node holds for and
+the ceiling. When the node holds for another queue and the candidate does not
+take the hold over, the deficit is ``L + H - C - balance``, where ``H`` is the
+held demand's length and ``C`` the node's ceiling (0 for a tenant), because the
+node must first pay the holder and passes once its balance reaches
+``L - C``. Otherwise it is ``L - C - balance``. A queue refused only for a hold
 therefore comes back once the node can pay both demands, not after one slot.
+The queue level keeps ``L - balance``, which is longer than needed when the
+queue borrows, so a borrowing queue may wait a slot or two more than it must.
 
-A level whose inverse is the saturated value 16,383 (rates of 1 to 16 bytes
-per tick, whose true waits are longer than the formula gives) always gives 7
-slots. A wait longer than seven slots also ends at 7. Such a queue returns
-after seven slots, is refused again and re-deferred, which costs one selection
-of its bank per seven slots.
+A level whose inverse is 0 (rate 0, which includes every word left as reset)
+or the saturated value 16,383 (rates of 1 to 16 bytes per tick, whose true
+waits are longer than the formula gives) always gives 7 slots. A wait longer
+than seven slots also ends at 7. Such a queue returns after seven slots, is
+refused again if its level still cannot pay, and costs one selection of its
+bank per seven slots. For the saturated rates the burst checks ask for room
+for seven slots of refill, so that the bucket does not cap while the queue
+waits (see Configuration checks).
 
 Retry pacing
 ~~~~~~~~~~~~
@@ -446,15 +463,23 @@ taking a selection from other tenants. The review case of 384 deferred queues
 of one throttled tenant lost 3 of every 8 read selections this way (1,625
 grants per thousand cycles, ``make storm`` at the RTL freeze).
 
-The queue that holds the node (it took the hold in this decision) keeps its
-exact wait, so the node's next payment is never delayed. Every other refusal
-at a VM or tenant is paced. Each lane counts such refusals since the start of
-the current slot (``c``, saturating at 31), and a paced refusal waits at least
-``min(7, 1 + (c >> 2))`` slots, ``c`` taken before the count steps. The first
+A herd shows itself by the hold: the first of them that the node refuses for
+tokens takes the hold, and the node refuses the rest for that hold. Such a
+refusal, at a VM or tenant that holds for another queue after the decision, is
+paced. The queue that holds the node keeps its exact wait, so the node's next
+payment is never delayed, and a refusal for tokens alone is not paced, so a
+throttled node without a herd behaves as before. Each lane counts paced
+refusals since the start of the current slot (``c``, saturating at 31), and a
+paced refusal waits at least ``min(7, 1 + (c >> 2))`` slots, ``c`` taken
+before the count steps. A decision that is paced at both nodes steps the count
+once. The first
 four paced refusals of a slot keep their exact waits (if those are at least
 one slot), the next four wait at least 2 slots, and from the 25th on every
-paced refusal waits 7. A single throttled node with a few queues behaves as
-before, and a herd is spread over the next seven slots with most of it at 7.
+paced refusal waits 7. A herd is spread over the next seven slots with most of
+it at 7. The count is shared by the lane, so while one node's herd keeps it
+high, the queues that another node refuses for its hold wait 7 slots as well.
+That node's holder keeps its exact wait and the node is still paid at its
+rate, but its other queues take turns more slowly.
 Refusals at the queue level are not paced, because a queue's wait comes from
 its own bucket and no other queue shares it.
 
@@ -462,7 +487,13 @@ Worst-case retry load. Take ``N`` deferred queues of one direction that are
 all refused again whenever they return, and ``R`` of them returning per slot.
 Of the ``R`` paced refusals of a slot, four wait 1, four wait 2 and so on up to
 four at 6, and the rest wait 7, so ``N = 21 x 4 + 7 x (R - 24)``, that is
-``R = (N + 84) / 7`` per slot. Exact waits that are longer only lower ``R``.
+``R = (N + 84) / 7`` per slot, as an average over seven slots. The returns
+are not spread evenly: a herd that settles at 7 slots comes back mostly in one
+slot of the seven, and that slot loses up to three times the average. Exact
+waits that are longer only lower ``R``. Refusals that are not paced come back
+only when their level can pay (the holder, a queue refused by its own bucket,
+a node refusing for tokens alone), or after 7 slots (rate 0, saturated inverse,
+waits beyond seven slots), which is within the same bound.
 Each return costs one selection of that direction, so a direction loses
 ``R / (512 x 2^slot_shift)`` selections per cycle:
 
@@ -514,7 +545,8 @@ write, so software sets it before any configuration.
 Storm runs. The testbench top ``tb/dma_shaper_storm_tb.sv`` (``make storm``)
 has three runs, each with 16 queues per bank of a second tenant that has ample
 tokens and one-unit demands in both directions, and each must reach 1,800
-grants per thousand cycles over eight slots:
+grants per thousand cycles over fourteen slots, after seven slots of settling,
+since the pacing bound is an average over seven:
 
 ==============  ==============================================================
 Run             Deferred population (read direction, 4 KiB demands)
@@ -541,13 +573,20 @@ document, section Configuration words. In short, with ``S = 2^slot_shift``:
 * Every burst is at least 4,096 bytes, because a smaller one could never pass
   a 4 KiB demand and a hard tenant would then block every such demand below it.
 * A queue burst is at least ``4096 + rate x (1 + S)`` bytes, so a full bucket
-  holds one maximum demand plus one tick and one slot of refill.
-* A VM or tenant burst is at least ``4096 + rate x (1 + 8S)`` bytes.
+  holds one maximum demand plus one tick and one slot of refill. For a rate of
+  1 to 16 bytes per tick, whose waits are always 7 slots, it is at least
+  ``4096 + rate x (1 + 7S)``.
+* A VM or tenant burst is at least ``4096 + rate x (1 + 8S)`` bytes, and at
+  least ``4096 + rate x (1 + 56S)`` for a rate of 1 to 16 bytes per tick.
 * A node with a nonzero rate must fill from its floor to its burst within
   2^19 node ticks: ``burst + ceiling <= rate x 2^19`` for a VM and
   ``burst <= rate x 2^19`` for a tenant, which never borrows.
 * The inverse must be ``min(16383, floor(2^18 / rate))``, and 0 for a rate of
   0, at every level, because the waits and the retry bound rest on it.
+* ``slot_shift`` (register 1) can be written only until the first
+  configuration word is written after reset, because every burst check above
+  depends on it and a longer slot would otherwise let accepted buckets cap.
+  A later write of register 1 is refused.
 
 Without the second rule a queue set to 100 Gb/s with a 4 KiB burst would be
 accepted, but each 512-cycle tick would add 5,447 bytes to a bucket capped at
