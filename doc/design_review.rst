@@ -280,6 +280,99 @@ closed only once its run has passed.
      - The first three-bank floorplan run and the floorplan check in CI
        (channels of 10 to 12 um)
 
+After the RTL freeze the wake-up storm (R2-5) and the forced sweep (DR-6) were
+redesigned in the specification, sections Retry pacing and Timestamps, sweep
+and age. Because retry pacing changes the architecture, a reviewer who had
+only the requirements and the specification tried for about ten minutes to
+break it with concrete cases (R4-1 to R4-10). The figures in these rows were
+worked by hand or with small scripts of a bucket and calendar, not with the
+RTL. Every row led to a change of the specification, made before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Shown by
+   * - R4-1
+     - The first draft paced every refusal at a VM or tenant with one count
+       per lane. During a storm of 384 queues the count stays at 24 or more,
+       so a second tenant with one queue, refused for tokens alone, waited 7
+       slots each time, its buckets capped, and it got about 16 Gb/s of
+       100 Gb/s.
+     - breaks the rate
+     - Only a refusal for a hold (the node holds for another queue after the
+       decision) is paced. A refusal for tokens alone keeps its exact wait.
+     - Storm runs; a throttled tenant with one queue beside a storm is not
+       yet a run
+   * - R4-2
+     - A VM and a tenant with the same rate and burst refuse together, and a
+       hold formed only where one level alone refused, so no hold ever
+       formed. Four queues with 64-byte demands then starved a 4 KiB demand,
+       the case that the hold exists for.
+     - breaks no-starvation
+     - A candidate that both nodes refuse for tokens takes both holds.
+     - ``+test=hold``, and the model tests
+   * - R4-3
+     - Rate 0 gives inverse 0 and a one-slot wait, so paused or unconfigured
+       queues retried every slot: 768 of them cost 0.75 selections per cycle,
+       and a wrong inverse did the same.
+     - breaks the rate
+     - A level with inverse 0 or 16,383 gives 7 slots. The configuration
+       unit refuses an inverse other than ``min(16383, floor(2^18 / rate))``.
+     - ``+test=config``, and the model tests
+   * - R4-4
+     - With 7-slot waits for rates of 16 bytes per tick or less, a 4 KiB
+       demand that needs 16 slots of refill came back at 7 and 14 slots while
+       a minimum burst capped, and the node got 76% of its rate.
+     - degrades
+     - The burst checks ask for seven slots of refill at those rates.
+     - ``+test=config``, and the model tests
+   * - R4-5
+     - Raising ``slot_shift`` after configuration bypassed the burst checks:
+       a 100 Gb/s queue accepted at 1 ran at about 38 Gb/s at 3.
+     - degrades
+     - Register 1 can be written only until the first configuration word.
+     - ``+test=config``
+   * - R4-6
+     - The VM wait ignored the ceiling, so a borrowing VM that was 1,560 bytes
+       short waited 7 slots, holding its other queues off all that time.
+     - degrades
+     - The node deficit subtracts the ceiling. The queue level keeps its
+       simpler deficit, which costs a borrowing queue at most a slot or two.
+     - Model tests
+   * - R4-7
+     - The interface document still gave the old deficit, no pacing, no
+       inverse check and the old sweep.
+     - inconsistent
+     - The interface document follows the specification.
+     - Reading both documents
+   * - R4-8
+     - ``1 + (w >> slot_shift)`` counts from the slot boundary, so a queue
+       refused late in its slot came back before its refill and was refused
+       again.
+     - degrades
+     - The wait adds the queue ticks of the slot already gone.
+     - Model tests
+   * - R4-9
+     - The slot that a wait counts from was not tied to a cycle. A wait of one
+       slot counted from the decision could land in a slot already drained.
+     - unclear
+     - The wait counts from the slot at the insert in S12, so it always names
+       a later slot.
+     - ``+test=deferral``
+   * - R4-10
+     - The paced herd does not spread evenly. A 384-queue herd settles into
+       one large slot in seven, so the load is an average over seven slots
+       and a measurement over eight depends on its phase.
+     - unclear
+     - The bound is stated as a seven-slot average, and the storm runs
+       measure fourteen slots after seven of settling.
+     - Storm runs
+
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,
 the port budgets counted from the mean clock arrival, the crossbar stages at
