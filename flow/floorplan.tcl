@@ -10,12 +10,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The core is sized from the synthesized netlist, macros included, at the starting utilization.
-set utilization 0.62
-set aspect 1.25
+# The outline was frozen at the RTL freeze: 4,094 sites by 655 rows, 1.08 um inside the die on every
+# side (die 223.236 x 179.01 um). The utilization printed below is that of the netlist in this core.
 set row_height 0.270
 set site_width 0.054
 set margin 1.08
+set core_width [expr {4094 * $site_width}]
+set core_height [expr {655 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Starting utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,17 +34,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
-set sites [expr {int(round($rows * $row_height * $aspect / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+set die [$block getDieArea]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Macro lookup
@@ -215,9 +214,12 @@ puts "floorplan: $blockages soft blockages in narrow channels"
 # Pins
 # Read ports on the west edge and write ports on the east edge, at the lanes' height above their macros;
 # configuration ports on the north edge with clock, reset and scan at its middle; none on the south edge,
-# which faces the packet buffer.
+# which faces the packet buffer. The side windows end 3 um under the bank macros. At a fixed 50 um they
+# reached 2 um into the band of the configuration macros, and write pins placed there stood behind the
+# east tile's configuration macro.
 set window_low [expr {$bottom + $lane_height + 3.0}]
-set window_high [expr {$window_low + 50.0}]
+set bank_bottom [expr {$top - max($config_height, $calendar_height, $state_height)}]
+set window_high [expr {min($window_low + 50.0, $bank_bottom - 3.0)}]
 set middle [expr {($left + $right) / 2.0}]
 set_io_pin_constraint -pin_names [get_ports rd_*] -region left:$window_low-$window_high
 set_io_pin_constraint -pin_names [get_ports wr_*] -region right:$window_low-$window_high

@@ -6,8 +6,10 @@ import pathlib
 import re
 import sys
 
-UTILIZATION = 0.62
-UTILIZATION_TOLERANCE = 0.01
+# Outline frozen at the RTL freeze, in um, sized for 62% starting utilization of that netlist
+CORE_UM = (221.076, 176.85)
+DIE_UM = (223.236, 179.01)
+DIE_AREA_UM2 = (39960.0, 39963.0)
 ASPECT = 1.25
 ASPECT_TOLERANCE = 0.01
 MAX_CHAINS = 12
@@ -113,12 +115,25 @@ def main():
     left, bottom, right, top = start.die
     die_width, die_height = right - left, top - bottom
 
-    # Starting utilization, from the floorplan before scan, taps and repair
+    # Frozen outline
     core = core_of(start)
-    width, height = (core[2] - core[0]) / start.dbu, (core[3] - core[1]) / start.dbu
     # Rows are cut around macros, so the core is taken as the die less its margin.
     margin = min(core[0] - left, core[1] - bottom) / start.dbu
     width, height = die_width / start.dbu - 2 * margin, die_height / start.dbu - 2 * margin
+    die_area = die_width * die_height / start.dbu ** 2
+    print(f"die {die_width / start.dbu:.3f} x {die_height / start.dbu:.3f} um ({die_area:.1f} um2), "
+          f"core {width:.3f} x {height:.3f} um")
+    for what, found, frozen in (("die", (die_width / start.dbu, die_height / start.dbu), DIE_UM),
+                                ("core", (width, height), CORE_UM)):
+        if any(abs(a - b) > 0.5 / start.dbu for a, b in zip(found, frozen)):
+            failures.append(f"{what} {found[0]:.3f} x {found[1]:.3f} um, frozen at {frozen[0]} x {frozen[1]} um")
+    if not DIE_AREA_UM2[0] <= die_area <= DIE_AREA_UM2[1]:
+        failures.append(f"die area {die_area:.1f} um2, outside {DIE_AREA_UM2[0]:.0f} to {DIE_AREA_UM2[1]:.0f} um2")
+    if placed.die != start.die:
+        failures.append("the placed design's die differs from the floorplan's")
+
+    # Starting utilization, from the floorplan before scan, taps and repair
+    # It is reported, not held: with the outline frozen it follows the RTL, whose size sign-off bounds.
     area = 0.0
     for master in start.masters.values():
         if master.startswith("TAPCELL"):
@@ -128,9 +143,7 @@ def main():
             break
         area += sizes[master][0] * sizes[master][1]
     utilization = area / (width * height)
-    print(f"core {width:.2f} x {height:.2f} um, starting utilization {100 * utilization:.1f}%")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"utilization {100 * utilization:.1f}%, not {100 * UTILIZATION:.0f}%")
+    print(f"starting utilization {100 * utilization:.1f}%")
     aspect = width / height
     print(f"aspect {aspect:.3f}")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
