@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 
 # Macro clock pins
 # The tree builder would give the macros a tree of their own, clocked well before the flops. Their
-# clock pins are taken off the clock net here and joined to the nearest register's leaf net afterwards.
+# clock pins are taken off the clock net here and joined to the register tree afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -28,14 +28,18 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+# BUFx4 is left out of the tree. As a branch cell it drove groups of leaf buffers at 60 ps a stage at
+# SS, and the flops behind it were the latest of the tree.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
 # Macros onto the register tree
-# Each macro gets a clock buffer of its own beside its clock pins, fed from the net that feeds the
-# nearest register leaf. A macro clock pin loads as much as some fifty flops, and hung straight on a
-# leaf it slowed that leaf and the macro to over 400 ps.
+# Each macro gets a BUFx16f of its own beside its clock pins, fed from the branch net two levels above
+# the nearest register leaf. A macro's clock pins load about 50 fF. Hung straight on a leaf they slowed
+# that leaf and the macro to over 400 ps, and behind a BUFx8 one level above the leaf the macros still
+# came up to 60 ps after the flops (377 ps at SS). From two levels up they come some 20 ps ahead of the
+# flops, which also eases the 50 ps hold time of the macro inputs.
 set dbu [$block getDbUnitsPerMicron]
 
 # Only registers on the free-running clock serve, since the macros take the clock ungated. A leaf
@@ -68,7 +72,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set pins_of {}
 foreach iterm $macro_clocks {
   dict lappend pins_of [[$iterm getInst] getName] $iterm
@@ -86,10 +90,12 @@ dict for {name iterms} $pins_of {
       set best $net
     }
   }
-  set source [$best getFirstOutput]
   set parent $best
-  if {[string match BUF* [[[$source getInst] getMaster] getName]]} {
-    set parent [[[$source getInst] findITerm A] getNet]
+  foreach level {1 2} {
+    set source [$parent getFirstOutput]
+    if {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+      set parent [[[$source getInst] findITerm A] getNet]
+    }
   }
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   $buffer setLocation $x $y
@@ -104,7 +110,6 @@ dict for {name iterms} $pins_of {
   incr index
 }
 puts "cts: $index macros on buffers of their own"
-repair_clock_tree
 detailed_placement
 global_connect
 
@@ -114,13 +119,14 @@ read_sdc constraints/func.sdc
 
 # Repair behind the tree, setup at SS and hold at both corners
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement
 
 # Results
-report_clock_latency -include_internal_latency > $build/cts/latency.rpt
+report_clock_latency -include_internal_latency -corner slow > $build/cts/latency.rpt
+report_clock_latency -include_internal_latency -corner fast >> $build/cts/latency.rpt
 report_worst_slack -max -digits 1 > $build/cts/timing.rpt
 report_worst_slack -min -digits 1 >> $build/cts/timing.rpt
 report_tns -digits 1 >> $build/cts/timing.rpt

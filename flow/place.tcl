@@ -10,8 +10,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.72
 
 # Electrical repair
+# buffer_ports passes over scan_en, which the functional constraints hold at 0, so its port buffer is
+# put in by hand and kept through the repairs.
 estimate_parasitics -placement
 buffer_ports
+set scan_en_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port \
+  -net_name scan_en_port]
+set_dont_touch $scan_en_buffer
 repair_design
 detailed_placement
 

@@ -10,22 +10,27 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global route
-global_route -congestion_report_file $build/route/congestion.rpt
+# The router prints its final congestion report, whose total is the overflow that the stage reports.
+global_route -verbose -congestion_report_file $build/route/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5
 
 # Shift mode hold
 # The functional constraints hold scan_en at 0, so its paths to the scan flops are repaired in the
-# shift mode's constraints, and the functional ones are read back after. The margin is just under 0,
-# which mends only the paths that fail. At 0 and above the repair also padded some 2,000 scan paths
-# that met already, which cost the functional setup 20 ps.
+# shift mode's constraints first, and the functional ones are read back for the functional repair.
+# The shift mode's setup has 10 ns, and this repair spends functional setup slack freely. Run after
+# the functional repair, it left the functional setup at -13 ps at global routing. It sizes no cell
+# down, because cells sized down to make room for its buffers cost the functional setup 6 ps at a
+# margin of 12 ps and 14 ps at 20 ps.
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin -1
+repair_timing -hold -hold_margin 15 -skip_size_down
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# Functional repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 detailed_placement
 global_route -start_incremental

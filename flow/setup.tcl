@@ -53,3 +53,9 @@ set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN*
 # Wire values
 source $platform/setRC.tcl
 
+# Repair margins after the tree
+# Setup is repaired to 20 ps at SS, and hold to 20 ps at both corners without taking setup under
+# 20 ps. Detailed routing and extraction took about 6 ps of hold between global routing and sign-off
+# in layout run 10, and the hold margin leaves 10 ps of the 20 for that.
+set setup_margin 20
+set hold_margin 20
