@@ -5,23 +5,24 @@ Every run is flat, at 851 ps, with setup at SS and hold at both corners under
 5% on-chip variation. Slack is the worst over the functional and shift modes
 (the six-bank run and the first three-bank runs were timed in the functional
 mode alone), from extracted parasitics after routing. Area is the placed cell
-and macro area reported at the end of the run, without fill. The global router
-wrote no congestion report in any run, so no overflow was reported.
+and macro area reported at the end of the run, without fill. Overflow is the
+global router's own total, which the routing stage now prints. Runs 1 to 10
+did not print it and it was never read from them, so it is not recorded.
 
-====  ==========================================  ==========  ==========  =======  ==========  ========  ==========  ==================
-Run   What changed                                Reached     Setup WNS   TNS      Hold WNS    Overflow  Router DRC  Area
-====  ==========================================  ==========  ==========  =======  ==========  ========  ==========  ==================
-1     six banks, as planned                       routing     +21.5 ps    0        +2.0 ps     none      1,499       41,040 um2 (67%)
-2     three banks, new floorplan                  routing     +26.0 ps    0        +5.3 ps     none      390         26,243 um2 (68%)
-3     macro x grid, second route of named nets    routing     +27.7 ps    0        +3.2 ps     none      0           not recorded
-4     macro clock leaves, shift-mode hold         final, GDS  +24.0 ps    0        +5.1 ps     none      0           27,466 um2 (71%)
-5     latest RTL, M7 to M9 straps at 10.8 um      final, GDS  +17.8 ps    0        +5.8 ps     none      0           27,806 um2 (71%)
-6     M7 to M9 straps centered on the core        final, GDS  +14.8 ps    0        +5.2 ps     none      0           27,803 um2 (71%)
-7     M6 and M7 straps over the register files    final, GDS  +13.1 ps    0        +4.7 ps     none      0           27,802 um2 (71%)
-8     scan outputs gated by scan_en               final, GDS  +12.0 ps    0        +5.1 ps     none      0           not recorded
-9     packed forwarding sums in the lanes         final, GDS  +8.9 ps     0        +3.2 ps     none      0           27,655 um2 (71%)
-10    port buffers on the gated scan outputs      final, GDS  +25.0 ps    0        +3.1 ps     none      0           27,649 um2 (71%)
-====  ==========================================  ==========  ==========  =======  ==========  ========  ==========  ==================
+====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
+Run   What changed                                Reached     Setup WNS   TNS      Hold WNS    Overflow      Router DRC  Area
+====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
+1     six banks, as planned                       routing     +21.5 ps    0        +2.0 ps     not recorded  1,499       41,040 um2 (67%)
+2     three banks, new floorplan                  routing     +26.0 ps    0        +5.3 ps     not recorded  390         26,243 um2 (68%)
+3     macro x grid, second route of named nets    routing     +27.7 ps    0        +3.2 ps     not recorded  0           not recorded
+4     macro clock leaves, shift-mode hold         final, GDS  +24.0 ps    0        +5.1 ps     not recorded  0           27,466 um2 (71%)
+5     latest RTL, M7 to M9 straps at 10.8 um      final, GDS  +17.8 ps    0        +5.8 ps     not recorded  0           27,806 um2 (71%)
+6     M7 to M9 straps centered on the core        final, GDS  +14.8 ps    0        +5.2 ps     not recorded  0           27,803 um2 (71%)
+7     M6 and M7 straps over the register files    final, GDS  +13.1 ps    0        +4.7 ps     not recorded  0           27,802 um2 (71%)
+8     scan outputs gated by scan_en               final, GDS  +12.0 ps    0        +5.1 ps     not recorded  0           not recorded
+9     packed forwarding sums in the lanes         final, GDS  +8.9 ps     0        +3.2 ps     not recorded  0           27,655 um2 (71%)
+10    port buffers on the gated scan outputs      final, GDS  +25.0 ps    0        +3.1 ps     not recorded  0           27,649 um2 (71%)
+====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
 LVS passing, static IR drop 20.4%), see ``signoff_first.rst``. Runs 5 and 6
