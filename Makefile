@@ -13,7 +13,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit
 
 .PHONY: all synth floorplan pdn scan place cts route final gds report picture run-pictures check_floorplan \
-  check_clock check_slvt check_crossbar handoff signoff clean FORCE
+  check_clock check_slvt check_crossbar overflow handoff signoff signoff_run clean FORCE
 all: gds report picture check_floorplan
 
 # Content stamps
@@ -53,6 +53,7 @@ final: build/final/$(DESIGN).odb
 build/%/$(DESIGN).odb: build/stamps/%.sha
 	@mkdir -p $(@D)
 	$(call layout,flow/$*.tcl) > build/$*/$*.log 2>&1
+	$(if $(filter route,$*),python3 scripts/check_overflow.py build/route/route.log)
 
 # GDS
 # The layout is streamed with the kit's cell GDS. The memory macros have no GDS of their own, so their
@@ -114,18 +115,12 @@ check_crossbar: build/final/$(DESIGN).odb
 	  > build/final/crossbar.log 2>&1; status=$$?; cat build/final/crossbar.rpt; \
 	  grep -q "^check_crossbar: PASS" build/final/crossbar.rpt && [ $$status -eq 0 ]
 
-# Hand-off views
-# Each corner's timing view is written in a session of its own, from constraints without the port
-# drivers, which would otherwise be counted into every arc of the view.
-handoff: build/final/$(DESIGN).gds
-	@mkdir -p build/handoff
-	cp build/final/$(DESIGN).gds build/final/$(DESIGN).v build/final/$(DESIGN).spef build/handoff/
-	cp $(SDC) build/handoff/
-	$(call layout,flow/abstract.tcl) > build/handoff/abstract.log 2>&1
-	for corner in slow fast; do \
-	  CORNER=$$corner $(call layout,flow/timing_view.tcl) > build/handoff/timing_view_$$corner.log 2>&1 || exit 1; \
-	done
-	ls -l build/handoff
+# Global routing overflow, from the router's own report in the routing log
+overflow: build/route/$(DESIGN).odb
+	python3 scripts/check_overflow.py build/route/route.log
+
+# Hand-off views and the README picture
+include flow/handoff.mk
 
 versions:
 	$(TOOL_VERSIONS)
@@ -159,20 +154,75 @@ ci-equivalence: build/route/$(DESIGN).odb
 	EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
 	  $(call equivalence,build/equivalence,build/route/$(DESIGN).v,build/synth/stages,$(RTL))
 
-# Sign-off of the final layout, and the project's own checks that it does not cover
-signoff: build/final/$(DESIGN).gds
-	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) -k check_floorplan check_clock check_slvt check_crossbar || status=1; \
+# Sign-off
+# The layout is built through the stage chain to GDS, then every part runs to its end whatever the
+# others gave, with one line each, and the target fails if any part failed. A part that needs the
+# layout counts as failed, unrun, when the layout did not build.
+SIGNOFF_LAYOUT_PARTS := signoff_run scan_shift reset_x check_clock check_slvt check_crossbar check_floorplan overflow
+SIGNOFF_BENCH_PARTS := storm age lane_unit
+signoff:
+	@mkdir -p build/signoff-parts; status=0; layout=PASS; \
+	start=$$(date +%s); \
+	$(MAKE) -k --no-print-directory gds > build/signoff-parts/layout.log 2>&1 || { layout=FAIL; status=1; }; \
+	echo "$$layout layout ($$(( ($$(date +%s) - start) / 60 )) min)"; \
+	if [ $$layout = FAIL ]; then tail -8 build/signoff-parts/layout.log | sed 's/^/    /'; fi; \
+	for part in $(SIGNOFF_LAYOUT_PARTS) $(SIGNOFF_BENCH_PARTS); do \
+	  log=build/signoff-parts/$$part.log; start=$$(date +%s); result=PASS; \
+	  if [ $$layout = FAIL ] && [ -n "$$(echo ' $(SIGNOFF_LAYOUT_PARTS) ' | grep -F " $$part ")" ]; then \
+	    echo "not run, the layout did not build" > $$log; result=FAIL; \
+	  else \
+	    $(MAKE) -k --no-print-directory $$part > $$log 2>&1 || result=FAIL; \
+	  fi; \
+	  echo "$$result $$part ($$(( ($$(date +%s) - start) / 60 )) min)"; \
+	  if [ $$part = overflow ]; then grep "^overflow: [0-9]" $$log | sed 's/^/    /'; fi; \
+	  if [ $$result = FAIL ]; then status=1; tail -8 $$log | sed 's/^/    /'; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL, logs in build/signoff-parts"; fi; \
 	exit $$status
 
-# Wake-up storm of one throttled tenant
-.PHONY: storm
-storm:
-	verilator --binary --timing -j 4 --top-module dma_shaper_storm_tb -Wno-MODDUP -Wno-fatal --Mdir build/storm \
-	  $(RTL) tb/macros/*.v tb/cells/*.v tb/dma_shaper_storm_tb.sv > build/storm.log 2>&1
-	build/storm/Vdma_shaper_storm_tb | tee build/storm/run.log | tail -5
-	grep -q "^BENCH PASS" build/storm/run.log
+signoff_run: build/final/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml
+
+# Benches outside the sign-off bench
+# Each is built by Verilator from the RTL and the macro and clock gate models. A run passes when the
+# simulator exits with 0 and the bench prints a PASS line and no FAIL line.
+BENCH_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
+BENCH_S ?= 1800
+
+# $(call bench_build,NAME,TOP,BENCH_FILE)
+define bench_build
+build/$(1)/V$(2): $(RTL) $(BENCH_MODELS) $(3)
+	@mkdir -p $$(@D)
+	verilator --binary --timing -j 4 --top-module $(2) -Wno-MODDUP -Wno-fatal --Mdir build/$(1) \
+	  $(RTL) $(BENCH_MODELS) $(3) > build/$(1)/build.log 2>&1 || { tail -20 build/$(1)/build.log; exit 1; }
+endef
+$(eval $(call bench_build,storm,dma_shaper_storm_tb,tb/dma_shaper_storm_tb.sv))
+$(eval $(call bench_build,age,dma_shaper_age_tb,tb/dma_shaper_age_tb.sv))
+$(eval $(call bench_build,lane_unit,shaper_lane_tb,tb/shaper_lane_tb.sv))
+
+# $(call bench_run,NAME,TOP,PLUSARGS,RUN)
+bench_run = timeout $(BENCH_S) build/$(1)/V$(2) $(3) > build/$(1)/$(4).log 2>&1; code=$$?; \
+  if [ $$code -eq 0 ] && grep -q PASS build/$(1)/$(4).log && ! grep -q FAIL build/$(1)/$(4).log; then \
+    echo "$(1) $(4): PASS"; \
+  else \
+    tail -5 build/$(1)/$(4).log; echo "$(1) $(4): FAIL (exit $$code)"; false; \
+  fi
+
+# Wake-up storms, one run for each throttled level
+STORM_RUNS := tenant vm all
+.PHONY: storm age lane_unit
+storm: build/storm/Vdma_shaper_storm_tb
+	@status=0; for run in $(STORM_RUNS); do \
+	  $(call bench_run,storm,dma_shaper_storm_tb,+run=$$run,$$run) || status=1; \
+	done; exit $$status
+
+# Age rule over three epochs at the top level
+age: build/age/Vdma_shaper_age_tb
+	@$(call bench_run,age,dma_shaper_age_tb,,run)
+
+# Lane unit test
+lane_unit: build/lane_unit/Vshaper_lane_tb
+	@$(call bench_run,lane_unit,shaper_lane_tb,,run)
 
 # Gate-level simulations
 # The cell models are written from the kit's Liberty at each run. GATE_NETLIST selects the netlist (the

@@ -10,12 +10,21 @@ ROOT = Path(__file__).resolve().parent.parent
 # Step name, make target
 STEPS = [
     ("function", "ci-function"),
+    ("storm", "storm"),
+    ("lane_unit", "lane_unit"),
     ("synthesis", "synth"),
     ("early", "ci-early"),
     ("layout", "ci-layout"),
+    ("overflow", "overflow"),
     ("floorplan_check", "ci-floorplan-check"),
     ("equivalence", "ci-equivalence"),
 ]
+
+# Steps whose own summary lines are shown when they pass
+SUMMARY = {
+    "storm": "storm ",
+    "overflow": "overflow: ",
+}
 
 
 def open_items():
@@ -62,6 +71,10 @@ def main():
         if result.returncode != 0 or name == "function":
             for line in tail:
                 print(f"    {line}")
+        elif name in SUMMARY:
+            for line in log.read_text(errors="replace").splitlines():
+                if line.startswith(SUMMARY[name]):
+                    print(f"    {line}")
         sys.stdout.flush()
     print(f"{listed} open items listed in signoff/pending")
     print(f"{passed + listed} passed, {failed} failed")

@@ -1,0 +1,138 @@
+# Hand-off views and the README picture
+
+HANDOFF := build/handoff
+HANDOFF_CHECKS := $(HANDOFF)/checks
+HANDOFF_CORNERS := SS FF TT
+HANDOFF_MODES := func shift
+HANDOFF_STA := sta -no_splash -threads $(THREADS) -exit
+
+# Largest difference between a port slack of a timing view and that of the final netlist
+HANDOFF_TOLERANCE_PS ?= 5
+
+# Read-back runs, as MODE_CORNER
+HANDOFF_RUNS := $(foreach corner,$(HANDOFF_CORNERS),func_$(corner)) shift_SS
+
+# $(call handoff_liberty,CORNER): cells, the RVT buffer of the port drivers and the macros
+handoff_liberty = $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(foreach group,INVBUF_$(vt)_$(1)_nldm_220122 AO_$(vt)_$(1)_nldm_211120 OA_$(vt)_$(1)_nldm_211120 \
+    SIMPLE_$(vt)_$(1)_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# $(call handoff_checked,COMMAND): runs a check that writes its report to $@
+# A failed report is moved to $@.failed, so that the check runs again on the next call.
+handoff_checked = $(1) > $(@:.txt=.log) 2>&1 || { mv -f $@ $@.failed 2>/dev/null; tail -5 $(@:.txt=.log); exit 1; }
+
+.PHONY: handoff readme-picture
+handoff: $(HANDOFF)/manifest.txt
+	@cat $<
+
+# GDS
+$(HANDOFF)/$(DESIGN).gds: build/final/$(DESIGN).gds
+	@mkdir -p $(HANDOFF_CHECKS)
+	cp $< $@
+
+$(HANDOFF_CHECKS)/gds.txt: $(HANDOFF)/$(DESIGN).gds scripts/handoff_gds.py
+	$(call handoff_checked,python3 scripts/handoff_gds.py --gds $< --source build/final/$(DESIGN).gds \
+	  --def build/final/$(DESIGN).def --top $(DESIGN) --report $@)
+
+# Abstract
+$(HANDOFF)/$(DESIGN).lef: build/final/$(DESIGN).odb flow/abstract.tcl flow/setup.tcl
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call layout,flow/abstract.tcl) > $(HANDOFF_CHECKS)/abstract.log 2>&1 || { rm -f $@; exit 1; }
+
+$(HANDOFF_CHECKS)/lef.txt: $(HANDOFF)/$(DESIGN).lef flow/handoff_lef.tcl
+	LEF=$< OUT=$@ $(call handoff_checked,$(call layout,flow/handoff_lef.tcl))
+
+# Netlists
+$(HANDOFF)/$(DESIGN).v: build/final/$(DESIGN).odb
+	@mkdir -p $(HANDOFF_CHECKS)
+	cp build/final/$(DESIGN).v $@
+
+$(HANDOFF)/$(DESIGN)_synth.v: build/synth/$(DESIGN).v
+	@mkdir -p $(HANDOFF_CHECKS)
+	cp $< $@
+
+$(HANDOFF_CHECKS)/netlists.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_synth.v $(HANDOFF)/$(DESIGN).lef \
+  signoff/$(DESIGN).toml scripts/handoff_netlists.py
+	$(call handoff_checked,python3 scripts/handoff_netlists.py --final $(HANDOFF)/$(DESIGN).v build/final/$(DESIGN).v \
+	  --synth $(HANDOFF)/$(DESIGN)_synth.v build/synth/$(DESIGN).v --signoff signoff/$(DESIGN).toml \
+	  --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN) --report $@)
+
+# Parasitics
+# The kit has one set of extraction rules, so every corner gets the same extraction, as in sign-off.
+$(HANDOFF)/$(DESIGN)_$(firstword $(HANDOFF_CORNERS)).spef: build/final/$(DESIGN).odb flow/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_CHECKS)
+	LEFS="$(LEFS)" LIBERTY="$(call handoff_liberty,$(firstword $(HANDOFF_CORNERS)))" OUT=$@ \
+	  openroad -no_splash -exit flow/handoff_spef.tcl > $(HANDOFF_CHECKS)/spef.log 2>&1 || { rm -f $@; exit 1; }
+
+$(foreach corner,$(wordlist 2,9,$(HANDOFF_CORNERS)),$(HANDOFF)/$(DESIGN)_$(corner).spef): \
+  $(HANDOFF)/$(DESIGN)_$(firstword $(HANDOFF_CORNERS)).spef
+	cp $< $@
+
+# Constraints
+# The hand-off copies give the port delays against the clock. The timing views are written from a
+# copy without the port drivers, so that no arc can carry a driver's delay, and without case analysis,
+# so that the scan ports keep their arcs.
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc scripts/handoff_sdc.py
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/handoff_sdc.py --sdc $< --out $@ --latency $(DESIGN)_latency.txt
+
+$(HANDOFF_CHECKS)/view.sdc: constraints/func.sdc scripts/handoff_sdc.py
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/handoff_sdc.py --sdc $< --out $@ --latency $(DESIGN)_latency.txt \
+	  --drop set_driving_cell set_case_analysis
+
+# Timing views, one session a corner
+$(HANDOFF)/$(DESIGN)_%.lib: build/final/$(DESIGN).odb $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_CHECKS)/view.sdc \
+  flow/timing_view.tcl
+	LIBERTY="$(call handoff_liberty,$*)" SPEF=$(HANDOFF)/$(DESIGN)_$*.spef SDC=$(HANDOFF_CHECKS)/view.sdc \
+	  CORNER=$* OUT=$@ $(call layout,flow/timing_view.tcl) > $(HANDOFF_CHECKS)/timing_view_$*.log 2>&1 \
+	  || { rm -f $@; exit 1; }
+
+# Read-back on the final netlist, then the timing view against it
+# $(call handoff_timing,MODE,CORNER)
+define handoff_timing
+$(HANDOFF_CHECKS)/timing_$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(2).spef \
+  $(HANDOFF)/$(DESIGN)_$(1).sdc flow/handoff_timing.tcl flow/handoff_ports.tcl
+	LIBERTY="$(call handoff_liberty,$(2))" NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef \
+	  SDC=$(HANDOFF)/$(DESIGN)_$(1).sdc MODE=$(1) CORNER=$(2) PORTS=$(HANDOFF_CHECKS)/ports_$(1)_$(2).tsv OUT=$$@ \
+	  $$(call handoff_checked,$(HANDOFF_STA) flow/handoff_timing.tcl)
+
+$(HANDOFF_CHECKS)/view_$(1)_$(2).txt: $(HANDOFF)/$(DESIGN)_$(2).lib $(HANDOFF_CHECKS)/timing_$(1)_$(2).txt \
+  flow/handoff_model.tcl flow/handoff_ports.tcl
+	LIBERTY="$(call handoff_liberty,$(2))" VIEW=$(HANDOFF)/$(DESIGN)_$(2).lib NETLIST=$(HANDOFF)/$(DESIGN).v \
+	  SDC=$(HANDOFF)/$(DESIGN)_$(1).sdc MODE=$(1) CORNER=$(2) PORTS=$(HANDOFF_CHECKS)/ports_$(1)_$(2).tsv \
+	  MODEL_PORTS=$(HANDOFF_CHECKS)/view_ports_$(1)_$(2).tsv WRAPPER=$(HANDOFF_CHECKS)/view_top_$(1)_$(2).v \
+	  TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) OUT=$$@ $$(call handoff_checked,$(HANDOFF_STA) flow/handoff_model.tcl)
+endef
+$(foreach run,$(HANDOFF_RUNS),$(eval $(call handoff_timing,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
+
+# Clock arrival by corner, for the integration notes
+$(HANDOFF)/$(DESIGN)_latency.txt: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/timing_$(run).txt) \
+  scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py latency --out $@ $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/timing_$(run).txt)
+
+# Manifest
+handoff_timing_reports = $(foreach run,$(filter $(1),$(HANDOFF_RUNS)),$(HANDOFF_CHECKS)/timing_$(run).txt)
+handoff_view_reports = $(foreach run,$(filter $(1),$(HANDOFF_RUNS)),$(HANDOFF_CHECKS)/view_$(run).txt)
+HANDOFF_VIEWS := --view GDS $(HANDOFF)/$(DESIGN).gds $(HANDOFF_CHECKS)/gds.txt \
+  --view LEF $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECKS)/lef.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),--view Liberty $(HANDOFF)/$(DESIGN)_$(corner).lib \
+    $(call handoff_view_reports,%_$(corner))) \
+  --view Netlist $(HANDOFF)/$(DESIGN).v $(HANDOFF_CHECKS)/netlists.txt $(call handoff_timing_reports,%) \
+  --view Netlist $(HANDOFF)/$(DESIGN)_synth.v $(HANDOFF_CHECKS)/netlists.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),--view SPEF $(HANDOFF)/$(DESIGN)_$(corner).spef \
+    $(call handoff_timing_reports,%_$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),--view SDC $(HANDOFF)/$(DESIGN)_$(mode).sdc $(call handoff_timing_reports,$(mode)_%)) \
+  --view Latency $(HANDOFF)/$(DESIGN)_latency.txt $(call handoff_timing_reports,%)
+
+$(HANDOFF)/manifest.txt: $(filter-out --view GDS LEF Liberty Netlist SPEF SDC Latency,$(HANDOFF_VIEWS)) \
+  scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py manifest --out $@ $(HANDOFF_VIEWS)
+
+# README picture
+# Cells are coloured by the unit in their name, or else by the units of the cells they share nets with.
+readme-picture: build/final/$(DESIGN)_units.png
+build/final/$(DESIGN)_units.png: build/final/$(DESIGN).odb scripts/handoff_picture.py
+	python3 scripts/handoff_picture.py --def build/final/$(DESIGN).def --lef $(LEFS) --out $@

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Clock arrival list and manifest of the hand-off views, from the reports of their checks."""
+
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+CHECKS = {
+    "handoff_gds": "the file that sign-off reads, with one top cell, the outline, the instances of the DEF, "
+                   "no empty cell but the macros, wires and vias",
+    "handoff_lef": "read back in a fresh session, every pin on its planned edge and layer, pin counts by edge, "
+                   "M1 to M7 closed, M9 supply pins clear",
+    "handoff_netlists": "copies of the files that sign-off reads, with the same ports as each other and the abstract",
+    "handoff_timing": "read back on the final netlist with no SDC warning, every loaded net annotated, every cell "
+                      "linked and the clock arrival measured",
+    "handoff_model": "Liberty read back and timed at the ports, with slacks within the tolerance of the final "
+                     "netlist's",
+}
+
+
+def result(path):
+    """The check's name, its qualifiers and PASS or FAIL, from the result line of its report."""
+    if not os.path.exists(path):
+        return None
+    found = [re.match(r"^(handoff_\w+)(.*): (PASS|FAIL)$", line.strip()) for line in open(path)]
+    found = [match for match in found if match]
+    return found[-1].groups() if len(found) == 1 else None
+
+
+def latency(args):
+    rows = []
+    for path in args.reports:
+        found = [line.split() for line in open(path) if line.startswith("latency ")]
+        if result(path) is None or result(path)[2] != "PASS" or not found:
+            print(f"handoff_manifest: FAIL {path} has no passed clock arrival", file=sys.stderr)
+            return 1
+        for words in found:
+            # latency MODE CORNER CLOCK mean VALUE ps, reference pin PIN
+            rows.append((words[1], words[2], words[3], words[5], words[-1]))
+    with open(args.out, "w") as out:
+        out.write("# Mean clock arrival at the registers of dma_shaper, on the final netlist with the hand-off parasitics.\n")
+        out.write("# The port delays of dma_shaper_func.sdc and dma_shaper_shift.sdc count from it at each corner.\n")
+        out.write(f"{'mode':<6} {'corner':<6} {'clock':<9} {'mean_ps':>8}  reference_pin\n")
+        for mode, corner, clock, mean, pin in rows:
+            out.write(f"{mode:<6} {corner:<6} {clock:<9} {mean:>8}  {pin}\n")
+    print(f"handoff_manifest: {args.out}, {len(rows)} arrivals")
+    return 0
+
+
+def manifest(args):
+    faults = []
+    rows = []
+    used = {}
+    for kind, path, *reports in args.view:
+        if not os.path.exists(path):
+            faults.append(f"{kind} {path} is missing")
+            continue
+        if not reports:
+            faults.append(f"{kind} {path} has no check")
+        for report in reports:
+            found = result(report)
+            if found is None:
+                faults.append(f"{report} has no result")
+            elif found[2] != "PASS":
+                faults.append(f"{report}: {found[0]}{found[1]} failed")
+            else:
+                used[os.path.splitext(os.path.basename(report))[0]] = found[0]
+        digest = hashlib.sha256()
+        with open(path, "rb") as data:
+            for block in iter(lambda: data.read(1 << 20), b""):
+                digest.update(block)
+        checks = ", ".join(os.path.splitext(os.path.basename(report))[0] for report in reports)
+        rows.append(f"{kind:<8} {os.path.basename(path):<24} {os.path.getsize(path):>11}  "
+                    f"{digest.hexdigest()[:16]}  {checks}")
+    if faults:
+        for fault in faults:
+            print(f"handoff_manifest: FAIL {fault}", file=sys.stderr)
+        return 1
+    with open(args.out, "w") as out:
+        out.write("Hand-off views of dma_shaper and the checks they passed, with the reports in checks/\n\n")
+        out.write(f"{'view':<8} {'file':<24} {'bytes':>11}  {'sha256 (start)':<16}  checks\n")
+        out.write("\n".join(rows) + "\n\n")
+        for report, name in sorted(used.items()):
+            out.write(f"{report:<15} {CHECKS[name]}\n")
+    print(f"handoff_manifest: {args.out}, {len(args.view)} views, all {len(used)} checks passed")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    arrival = commands.add_parser("latency")
+    arrival.add_argument("--out", required=True)
+    arrival.add_argument("reports", nargs="+")
+    listing = commands.add_parser("manifest")
+    listing.add_argument("--out", required=True)
+    listing.add_argument("--view", nargs="+", action="append", required=True, metavar="KIND FILE REPORT")
+    args = parser.parse_args()
+    return latency(args) if args.command == "latency" else manifest(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
