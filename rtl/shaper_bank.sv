@@ -4,7 +4,8 @@
 // the words are registered in S3, the queue bucket is refilled in S3 to S5 and
 // the candidate leaves its register in S6. The write-back lands in S12. Cycles
 // in which the allocator left the bank alone carry the sweep, which refreshes
-// one queue per 128 cycles through the same pipeline.
+// one queue per 256 cycles through the same pipeline and may run ahead of that
+// schedule or fall behind it within set limits.
 module shaper_bank
   import shaper_pkg::*;
 #(
@@ -50,7 +51,12 @@ module shaper_bank
   output logic [1:0]                             deferral
 );
 
-  localparam int SWEEP_INTERVAL_BITS = 7;
+  // Sweep schedule: one queue owed per 256 cycles, up to 64 ahead, forced at
+  // 128 behind
+  localparam int SWEEP_INTERVAL_BITS = 8;
+  localparam int SWEEP_OWED_BITS = 9;
+  localparam logic signed [SWEEP_OWED_BITS-1:0] SWEEP_LEAD_LIMIT = SWEEP_OWED_BITS'(-64);
+  localparam logic signed [SWEEP_OWED_BITS-1:0] SWEEP_FORCE_LEVEL = SWEEP_OWED_BITS'(128);
   localparam logic [31:0] GRANTED_MASK = 32'h03ff_ffff;
 
   typedef enum logic [1:0] {
@@ -167,8 +173,9 @@ module shaper_bank
 
   // Sweep
   logic [SWEEP_INTERVAL_BITS-1:0] sweep_timer;
-  logic [1:0]                   sweep_owed;
-  logic [1:0]                   sweep_owed_next;
+  logic                         sweep_tick;
+  logic signed [SWEEP_OWED_BITS-1:0] sweep_owed;
+  logic signed [SWEEP_OWED_BITS-1:0] sweep_owed_next;
   logic                         sweep_in_pipe;
   logic                         force_pending;
   logic                         force_now;
@@ -268,7 +275,7 @@ module shaper_bank
   assign consume[1] = selection.write && offer_valid[1];
   assign s1_access = selection.config_slot && !init_busy && access_state == ACCESS_REQUEST;
   assign s1_free = !selection.read && !selection.write && !selection.config_slot && !init_busy;
-  assign s1_sweep = s1_free && sweep_owed != '0 && !sweep_in_pipe;
+  assign s1_sweep = s1_free && sweep_owed > SWEEP_LEAD_LIMIT && !sweep_in_pipe;
   assign s1_operation = s1_candidate || s1_sweep || s1_access;
 
   always_comb begin
@@ -557,14 +564,19 @@ module shaper_bank
   assign direction_drain[0] = drain_valid && !drain_direction;
   assign direction_drain[1] = drain_valid && drain_direction;
 
-  // Sweep schedule: one queue owed per 128 cycles, served in a free S1. An
-  // owed sweep still waiting at the end of an interval forces a free cycle.
+  // Sweep schedule
+  // The owed count grows at the end of every interval and falls with every
+  // sweep. A force is armed at an interval end that leaves the count at the
+  // force level and is dropped once a free cycle brings the count back under
+  // it, so a bank that stays selected loses one slot per interval at most.
+  assign sweep_tick = sweep_timer == '1;
+
   always_comb begin
     sweep_owed_next = sweep_owed;
-    if (sweep_timer == '0 && !s1_sweep && sweep_owed != 2'd3) begin
-      sweep_owed_next = sweep_owed + 2'd1;
-    end else if (sweep_timer != '0 && s1_sweep) begin
-      sweep_owed_next = sweep_owed - 2'd1;
+    if (sweep_tick && !s1_sweep) begin
+      sweep_owed_next = sweep_owed + SWEEP_OWED_BITS'(1);
+    end else if (!sweep_tick && s1_sweep) begin
+      sweep_owed_next = sweep_owed - SWEEP_OWED_BITS'(1);
     end
   end
 
@@ -587,7 +599,7 @@ module shaper_bank
       end else if (sweep_stage[12]) begin
         sweep_in_pipe <= 1'b0;
       end
-      force_pending <= (force_pending || sweep_timer == '1) && !force_now && sweep_owed_next != '0;
+      force_pending <= ((force_pending && !force_now) || sweep_tick) && sweep_owed_next >= SWEEP_FORCE_LEVEL;
       forced_sweep <= force_now;
     end
   end
