@@ -4,8 +4,8 @@ Albertite-SHP interface
 The shaper has one clock, ``clk`` (``core_clk`` in the constraints), and one
 reset, ``rst_n``. Every port is sampled or driven on the rising edge of
 ``clk``. This page gives everything that can be seen at the ports, in enough
-detail to build a checking model from. Sizes assume the planned
-``NUM_BANKS`` of 6; the parameter accepts 3 to 8.
+detail to build a checking model from. The block is built with ``NUM_BANKS``
+of 3 (768 queues per direction); the parameter accepts 3 to 8.
 
 Ports
 -----
@@ -127,15 +127,18 @@ grant by grant in decision order. A checking model can therefore track every
 bucket exactly from the grants alone.
 
 Timestamp range. Queue timestamps are 8 bits of 512-cycle ticks (131,072
-cycles). Each bank sweeps its 256 queues, one queue every 128 cycles, so every
-half of every queue word is refreshed at least once in 32,768 cycles plus one
-round for a half skipped while in flight. VM and tenant timestamps are 20 bits
+cycles). Each bank sweeps its 256 queues on a schedule of one queue every 256
+cycles, running up to 64 queues ahead in free cycles and forcing a free cycle
+only when 128 queues behind, so every half of every queue word is refreshed at
+least once in 114,688 cycles (a half skipped while in flight is refreshed by
+its own write-back). VM and tenant timestamps are 20 bits
 of 64-cycle ticks (2^26 cycles). Instead of a sweep, each VM and tenant has a
 two-bit age in flip-flops that is set to 0 when its state word is written and
 counts age epochs (every 2^24 cycles) up to 3. A bucket whose age is 3 and
 whose rate is not zero is taken as full (balance = burst). The configuration
-checks below keep every such bucket's fill time under half the range, so that
-taking it as full is exact.
+checks below keep every such bucket's fill time, from its floor (minus the
+ceiling) to its burst, under half the range, so that taking it as full is
+exact.
 
 Grant rules. For a candidate of length ``L`` bytes (64 times the units), with
 queue, VM and tenant balances ``Q``, ``V``, ``T`` and ceilings ``Cq`` and
@@ -155,15 +158,17 @@ Hold against starvation. A level refuses for tokens when its condition above
 fails, and refuses for a hold when it is a VM or tenant that holds for another
 queue. A node holds for one queue at a time (``hold_valid``, ``hold_queue``,
 ``hold_length``). A candidate of queue ``q`` with length ``L`` takes the hold
-of a node in a decision in which no level other than that node refuses it, for
-tokens or for a hold, and either
+of a node in a decision in which its queue level passes and no other node
+refuses it for a hold, and either
 
 * the node refuses it for tokens and holds for nobody, or
 * the node holds for a queue whose demand is shorter than ``L`` (the longer
   demand takes the hold over, and ``q`` is still refused in this decision).
 
-The hold ends at the next decision of its queue at that node, granted or
-refused, and that queue may take it again in that decision by the same rule.
+A candidate that the VM and the tenant both refuse for tokens, while neither
+holds for another queue, takes both holds. The hold ends at the next decision
+of its queue at that node, granted or refused, and that queue may take it
+again in that decision by the same rule.
 While a node holds for ``q``, every other queue's candidate is refused there.
 Example: one 4 KiB demand competes with many 64-byte demands of the same
 tenant. A 64-byte queue may hold the tenant first, but the 4 KiB demand takes
@@ -172,23 +177,33 @@ refused until the tenant has accrued 4,096 bytes and the 4 KiB demand is
 granted. A shorter demand can wait behind a series of longer ones. A write of
 the node's state word replaces the hold fields too.
 
-Deferral. A refused candidate is deferred. For each refusing level, the deficit
-is ``max(0, L - balance)`` in bytes and the wait in queue ticks is
-``(deficit * inverse) >> 18`` for the queue level and ``>> 21`` for the VM and
-tenant levels, whose ticks are an eighth as long. The largest of these, ``w``,
-gives the wait in slots, ``min(7, 1 + (w >> slot_shift))``. The queue is
+Deferral. A refused candidate is deferred. Each refusing level gives a
+deficit in bytes, ``L - balance`` at the queue level and ``L + H - C -
+balance`` at a VM or tenant, where ``C`` is the node's ceiling (0 for a
+tenant) and ``H`` the length of the demand that the node holds for when it
+holds for another queue and the candidate does not take the hold over (else
+0). The level's wait in queue ticks is ``w = (max(0, deficit) * inverse) >>
+18`` for the queue level and ``>> 21`` for the VM and tenant levels. With ``p =
+(now >> 9) mod 2^slot_shift`` at the decision, the level's wait in slots is
+``min(7, 1 + ((w + p) >> slot_shift))``, or 7 if its inverse is 0 or 16,383.
+
+A refusal at a VM or tenant that holds for another queue after the decision
+is paced. Each lane counts paced decisions since the current slot began
+(``c``, 0 to 31, cleared at the slot boundary), and a paced node's wait is at
+least ``min(7, 1 + (c >> 2))``, with ``c`` taken before it steps by one. The
+candidate's wait is the largest over its refusing levels. The queue is
 inserted into calendar slot ``(current slot + wait) mod 8`` of its bank and
-direction, and becomes selectable again when that slot is drained at the
-slot boundary.
+direction, ``current slot`` taken at the insert, and becomes selectable again
+when that slot is drained at the slot boundary.
 
 Configuration words
 -------------------
 
 Rates are bytes per tick of their level. ``inverse`` must be
 ``min(16383, floor(2^18 / rate))`` (0 for a rate of 0), because the field has
-14 bits; it is not checked, and another value only changes waits. Queue
-``burst`` and ``ceiling`` are in 4-byte units, VM and tenant ``burst`` and
-``ceiling`` in 64-byte units.
+14 bits. A write with any other value is refused by the configuration checks
+below. Queue ``burst`` and ``ceiling`` are in 4-byte units, VM and tenant
+``burst`` and ``ceiling`` in 64-byte units.
 
 Queue configuration word, 128 bits (one per queue):
 
@@ -234,15 +249,45 @@ After reset every memory word is zero. A queue whose configuration is zero has
 no burst and is never granted.
 
 Configuration checks. ``shaper_cfg`` refuses a configuration write (status
-``REFUSED``, counted, nothing written) in which, for any level and direction
-present in the word, with ``S = 2^slot_shift``:
+``REFUSED``, counted in register 4, nothing written) if any level and direction
+in the word breaks one of the rules below. ``S`` is ``2^slot_shift`` for the
+``slot_shift`` in force at the write.
 
-* the burst is below 4,096 bytes;
-* queue level: ``burst_bytes < 4096 + rate * (1 + S)``, so that a full bucket
-  holds one maximum demand plus the refill of one tick and one slot;
-* VM and tenant levels: ``burst_bytes < 4096 + rate * (1 + 8 * S)``, or a
-  nonzero rate with ``burst_bytes > rate * 2^19`` (fill time over half the
-  timestamp range).
+* Burst: ``burst_bytes >= 4096 + rate * (1 + k * S)``, with ``k`` from the
+  table below. A full bucket then holds one maximum demand plus the refill of
+  one tick and of the slots that a deferred queue can wait. Rates of 1 to 16
+  bytes per tick have the saturated inverse 16,383 and always wait 7 slots, so
+  they need room for seven slots of refill.
+* Fill time: a VM with a nonzero rate needs ``burst_bytes + ceiling_bytes <=
+  rate * 2^19``, and a tenant with a nonzero rate ``burst_bytes <= rate *
+  2^19``, so that a bucket fills from its floor within half the timestamp
+  range.
+* Inverse: exactly ``min(16383, floor(2^18 / rate))`` for a nonzero rate, and
+  0 for a rate of 0.
+
+==============  =======================  ==========================
+Level           ``k`` for rates 1 to 16  ``k`` for every other rate
+==============  =======================  ==========================
+Queue           7                        1
+VM, tenant      56                       8
+==============  =======================  ==========================
+
+A rate of 0 needs a burst of at least 4,096 bytes. At ``slot_shift`` 1, a
+queue rate of 5,447 needs a burst of at least 4,096 + 5,447 x 3 = 20,437 bytes
+(5,110 units), a queue rate of 10 at least 4,096 + 10 x 15 = 4,246 bytes
+(1,062 units), and a VM or tenant rate of 10 at least 4,096 + 10 x 113 = 5,226
+bytes (82 units). A VM rate of 300 needs the inverse 873, and a tenant rate of
+10 needs 16,383, because 26,214 does not fit the field.
+
+Every burst check depends on ``slot_shift``, so register 1 can be written only
+until the first configuration word is written after reset. Only an accepted
+write of a queue, VM or tenant configuration word counts. A configuration
+write that is refused or invalid, a state word write, a read and the memory
+initialization after reset leave register 1 writable, so software whose words
+are refused for a long slot can still lower ``slot_shift`` and write them
+again. After the first accepted configuration word, every write of register 1
+is refused, whatever its value, and ``slot_shift`` keeps its value until the
+next reset.
 
 Configuration packets
 ---------------------
@@ -324,7 +369,7 @@ Registers are read and written with target 0; the number is the address.
 Number   Access  Content
 =======  ======  =================================================================
 0        RO      ``[7:0]`` ``NUM_BANKS``, ``[15:8]`` version 1
-1        RW      ``[2:0]`` ``slot_shift``, 0 to 4 (a larger value is refused)
+1        RW      ``[2:0]`` ``slot_shift``, 0 to 4, reset value 1 (a write is refused above 4 or after the first configuration word)
 2        RO      ``[0]`` memory initialization under way
 3        RO      Dropped demands: ``[15:0]`` read second_demand, ``[31:16]`` write second_demand, ``[47:32]`` read bad_bank, ``[63:48]`` write bad_bank
 4        RO      ``[15:0]`` refused configuration writes, ``[31:16]`` invalid requests

@@ -2,7 +2,9 @@
 // serves the registers and counters, and passes memory accesses to a bank or
 // to the lanes. One request is served at a time: a beat taken at the port is
 // decoded, checked and sent out, the answer is collected, and the response
-// leaves through a register whose load enable follows cfg_rsp_ready.
+// leaves through a register whose load enable follows cfg_rsp_ready. A write of
+// a configuration word spends three more cycles before decode, in which one
+// two-stage multiplier checks the inverse of each direction in turn.
 module shaper_cfg
   import shaper_pkg::*;
 #(
@@ -52,10 +54,16 @@ module shaper_cfg
   localparam logic [7:0] VERSION      = 8'd1;
   localparam int         BANK_REGISTER = 16;
   localparam int         COUNT_BITS   = $clog2(NUM_BANKS + 1);
+  localparam int         PRODUCT_BITS = QUEUE_RATE_BITS + INVERSE_BITS;
+  localparam int         HALF_BITS    = INVERSE_BITS / 2;
+  localparam int         PARTIAL_BITS = QUEUE_RATE_BITS + HALF_BITS;
+  // Rates up to this one get the largest inverse the field holds
+  localparam int         INVERSE_FULL_RATE = (1 << INVERSE_SHIFT) / ((1 << INVERSE_BITS) - 1);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_IDLE,
     STATE_BEAT1,
+    STATE_CHECK,
     STATE_DECODE,
     STATE_BANK_OFFER,
     STATE_BANK_WAIT,
@@ -94,6 +102,7 @@ module shaper_cfg
   logic                      bank_exists;
   logic                      request_invalid;
   logic                      request_refused;
+  logic                      slot_shift_locked;
   logic                      target_bank;
   logic                      target_lane;
   logic [63:0]               register_value;
@@ -104,6 +113,22 @@ module shaper_cfg
   vm_config_t [1:0]          vm_word;
   logic [NODE_RATE_BITS-1:0] tenant_rate;
   logic [LIMIT_BITS-1:0]     tenant_burst;
+
+  // Inverse check
+  // A tenant word as it arrives, of which the check reads rate and inverse
+  /* verilator lint_off UNUSEDSIGNAL */
+  vm_config_t                port_node;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][QUEUE_RATE_BITS-1:0] check_rate;
+  logic [1:0][INVERSE_BITS-1:0]    check_inverse;
+  logic [1:0]                check_step;
+  logic [QUEUE_RATE_BITS-1:0] check_rate_operand;
+  logic [INVERSE_BITS-1:0]   check_inverse_operand;
+  logic [1:0][PARTIAL_BITS-1:0] check_partial;
+  logic [PRODUCT_BITS-1:0]   check_product;
+  logic                      first_inverse_refused;
+  logic                      inverse_refused;
+  logic                      limits_refused;
 
   // Lane slot pipeline
   logic [1:0]                lane_wanted;
@@ -165,8 +190,18 @@ module shaper_cfg
     return total;
   endfunction
 
+  // Rate times the slots of refill that a full bucket must have room for. That
+  // is one slot, or seven at the saturated rates (1 to 16), which always wait
+  // 7 slots.
+  function automatic logic [QUEUE_RATE_BITS-1:0] slot_refill(input logic [QUEUE_RATE_BITS-1:0] rate);
+    if (rate <= QUEUE_RATE_BITS'(INVERSE_FULL_RATE)) begin
+      return QUEUE_RATE_BITS'(7 * rate[4:0]);
+    end
+    return rate;
+  endfunction
+
   // A full queue bucket must hold one maximum demand plus the refill of one
-  // tick and one calendar slot.
+  // tick and of the slots it may wait.
   function automatic logic queue_limits_refused(
     input logic [QUEUE_RATE_BITS-1:0] rate,
     input logic [LIMIT_BITS-1:0]      burst,
@@ -175,24 +210,55 @@ module shaper_cfg
     logic [21:0] burst_bytes;
     logic [21:0] needed;
     burst_bytes = {5'd0, burst, 2'd0};
-    needed      = 22'(MAX_DEMAND_BYTES) + 22'(rate) + (22'(rate) << shift);
+    needed      = 22'(MAX_DEMAND_BYTES) + 22'(rate) + (22'(slot_refill(rate)) << shift);
     return burst_bytes < needed;
   endfunction
 
-  // VM and tenant buckets must also fill within half the timestamp range, so
-  // that an aged bucket can be taken as full.
+  // VM and tenant buckets must also fill from their floor within half the
+  // timestamp range, so that an aged bucket can be taken as full. A tenant
+  // passes a zero ceiling, because it never borrows.
   function automatic logic node_limits_refused(
     input logic [NODE_RATE_BITS-1:0]  rate,
     input logic [LIMIT_BITS-1:0]      burst,
+    input logic [LIMIT_BITS-1:0]      ceiling,
     input logic [SLOT_SHIFT_BITS-1:0] shift
   );
     logic [33:0] burst_bytes;
+    logic [33:0] fill_bytes;
+    logic [33:0] slot_bytes;
     logic [33:0] needed;
     logic [33:0] half_range_fill;
     burst_bytes     = {13'd0, burst, 6'd0};
-    needed          = 34'(MAX_DEMAND_BYTES) + 34'(rate) + (34'(rate) << (3 + 32'(shift)));
+    fill_bytes      = burst_bytes + {13'd0, ceiling, 6'd0};
+    slot_bytes      = 34'(slot_refill(QUEUE_RATE_BITS'(rate))) << (3 + 32'(shift));
+    needed          = 34'(MAX_DEMAND_BYTES) + 34'(rate) + slot_bytes;
     half_range_fill = 34'(rate) << 19;
-    return (burst_bytes < needed) || (rate != '0 && burst_bytes > half_range_fill);
+    return (burst_bytes < needed) || (rate != '0 && fill_bytes > half_range_fill);
+  endfunction
+
+  // The inverse must be min(16383, floor(2^18 / rate)), and 0 for a zero rate.
+  // Above the saturated rates we test inverse * rate <= 2^18 < (inverse + 1) *
+  // rate, which needs the product only.
+  function automatic logic inverse_wrong(
+    input logic [QUEUE_RATE_BITS-1:0] rate,
+    input logic [INVERSE_BITS-1:0]    inverse,
+    input logic [PRODUCT_BITS-1:0]    product
+  );
+    logic [PRODUCT_BITS:0] next_product;
+    next_product = {1'b0, product} + (PRODUCT_BITS + 1)'(rate);
+    if (rate == '0) begin
+      return inverse != '0;
+    end
+    if (rate <= QUEUE_RATE_BITS'(INVERSE_FULL_RATE)) begin
+      return inverse != '1;
+    end
+    return product > PRODUCT_BITS'(1 << INVERSE_SHIFT) || next_product <= (PRODUCT_BITS + 1)'(1 << INVERSE_SHIFT);
+  endfunction
+
+  // Writes that carry a configuration word
+  function automatic logic checked_write(input logic [3:0] opcode, input logic [3:0] target);
+    return ((target == TARGET_QUEUE_CONFIG || target == TARGET_VM_CONFIG) && opcode == OPCODE_WRITE_WIDE)
+           || (target == TARGET_TENANT_CONFIG && opcode == OPCODE_WRITE);
   endfunction
 
   // Port registers, with nothing in front of them
@@ -271,23 +337,104 @@ module shaper_cfg
     endcase
   end
 
+  // Inverse operands of both directions or lanes. A tenant word has the VM
+  // layout, and its request_high is zero, so its second check passes.
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      if (request_target == TARGET_QUEUE_CONFIG) begin
+        check_rate[d]    = queue_limits[d].rate;
+        check_inverse[d] = queue_limits[d].inverse;
+      end else begin
+        check_rate[d]    = QUEUE_RATE_BITS'(vm_word[d].rate);
+        check_inverse[d] = vm_word[d].inverse;
+      end
+    end
+  end
+
+  assign port_node = port_low;
+
+  // One multiplier for both directions. The products of the two inverse
+  // halves are registered and summed in the next cycle, because a whole
+  // 16 x 14 multiply left almost no slack. The first operands are loaded as
+  // the word's last beat arrives (a tenant word's from the port), so the split
+  // costs no cycle. The first product is judged while the second is summed,
+  // and the second in decode.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_step            <= '0;
+      check_rate_operand    <= '0;
+      check_inverse_operand <= '0;
+      check_partial         <= '0;
+      check_product         <= '0;
+      first_inverse_refused <= 1'b0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          check_rate_operand    <= QUEUE_RATE_BITS'(port_node.rate);
+          check_inverse_operand <= port_node.inverse;
+        end
+        STATE_BEAT1: begin
+          check_rate_operand    <= check_rate[0];
+          check_inverse_operand <= check_inverse[0];
+        end
+        STATE_CHECK: begin
+          check_step            <= check_step == 2'd2 ? 2'd0 : check_step + 2'd1;
+          check_rate_operand    <= check_rate[1];
+          check_inverse_operand <= check_inverse[1];
+          check_partial[0]      <= PARTIAL_BITS'(check_rate_operand)
+                                   * PARTIAL_BITS'(check_inverse_operand[HALF_BITS-1:0]);
+          check_partial[1]      <= PARTIAL_BITS'(check_rate_operand)
+                                   * PARTIAL_BITS'(check_inverse_operand[INVERSE_BITS-1:HALF_BITS]);
+          check_product         <= PRODUCT_BITS'(check_partial[0]) + (PRODUCT_BITS'(check_partial[1]) << HALF_BITS);
+          if (check_step == 2'd2) begin
+            first_inverse_refused <= inverse_wrong(check_rate[0], check_inverse[0], check_product);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign inverse_refused = first_inverse_refused || inverse_wrong(check_rate[1], check_inverse[1], check_product);
+
+  // Burst and fill-time checks, registered while the inverses are checked
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      limits_refused <= 1'b0;
+    end else if (state == STATE_CHECK) begin
+      case (request_target)
+        TARGET_QUEUE_CONFIG: begin
+          limits_refused <= queue_limits_refused(queue_limits[0].rate, queue_limits[0].burst, slot_shift)
+                            || queue_limits_refused(queue_limits[1].rate, queue_limits[1].burst, slot_shift);
+        end
+        TARGET_VM_CONFIG: begin
+          limits_refused <= node_limits_refused(vm_word[0].rate, vm_word[0].burst, vm_word[0].ceiling, slot_shift)
+                            || node_limits_refused(vm_word[1].rate, vm_word[1].burst, vm_word[1].ceiling, slot_shift);
+        end
+        TARGET_TENANT_CONFIG: begin
+          limits_refused <= node_limits_refused(tenant_rate, tenant_burst, '0, slot_shift);
+        end
+        default: begin
+          limits_refused <= 1'b0;
+        end
+      endcase
+    end
+  end
+
   // Configuration checks
   always_comb begin
     request_refused = 1'b0;
     case (request_target)
       TARGET_REGISTER: begin
-        request_refused = is_write && request_low[SLOT_SHIFT_BITS-1:0] > SLOT_SHIFT_BITS'(SLOT_SHIFT_MAX);
+        request_refused = is_write && (slot_shift_locked
+                                       || request_low[SLOT_SHIFT_BITS-1:0] > SLOT_SHIFT_BITS'(SLOT_SHIFT_MAX));
       end
-      TARGET_QUEUE_CONFIG: begin
-        request_refused = is_wide && (queue_limits_refused(queue_limits[0].rate, queue_limits[0].burst, slot_shift)
-                                      || queue_limits_refused(queue_limits[1].rate, queue_limits[1].burst, slot_shift));
-      end
-      TARGET_VM_CONFIG: begin
-        request_refused = is_wide && (node_limits_refused(vm_word[0].rate, vm_word[0].burst, slot_shift)
-                                      || node_limits_refused(vm_word[1].rate, vm_word[1].burst, slot_shift));
+      TARGET_QUEUE_CONFIG, TARGET_VM_CONFIG: begin
+        request_refused = is_wide && (limits_refused || inverse_refused);
       end
       TARGET_TENANT_CONFIG: begin
-        request_refused = is_write && node_limits_refused(tenant_rate, tenant_burst, slot_shift);
+        request_refused = is_write && (limits_refused || inverse_refused);
       end
       default: begin
         request_refused = 1'b0;
@@ -350,6 +497,7 @@ module shaper_cfg
       request_low        <= '0;
       request_high       <= '0;
       slot_shift         <= SLOT_SHIFT_BITS'(SLOT_SHIFT_RESET);
+      slot_shift_locked  <= 1'b0;
       bank_access        <= '0;
       lane_request       <= '0;
       lane_wanted        <= '0;
@@ -375,6 +523,8 @@ module shaper_cfg
             request_high    <= '0;
             if (port_header[15:12] == OPCODE_WRITE_WIDE) begin
               state <= STATE_BEAT1;
+            end else if (checked_write(port_header[15:12], port_header[11:8])) begin
+              state <= STATE_CHECK;
             end else begin
               state <= STATE_DECODE;
             end
@@ -384,7 +534,13 @@ module shaper_cfg
         STATE_BEAT1: begin
           if (beat_arrived) begin
             request_high <= port_low;
-            state        <= STATE_DECODE;
+            state        <= checked_write(request_opcode, request_target) ? STATE_CHECK : STATE_DECODE;
+          end
+        end
+
+        STATE_CHECK: begin
+          if (check_step == 2'd2) begin
+            state <= STATE_DECODE;
           end
         end
 
@@ -402,6 +558,11 @@ module shaper_cfg
             state           <= STATE_RESPOND;
           end else begin
             response_status <= STATUS_OK;
+            // Every burst check so far used this slot_shift, so the first
+            // accepted configuration word fixes it until reset.
+            if (checked_write(request_opcode, request_target)) begin
+              slot_shift_locked <= 1'b1;
+            end
             if (target_bank) begin
               for (int b = 0; b < NUM_BANKS; b++) begin
                 bank_access[b].valid       <= request_bank == BANK_BITS'(b);
