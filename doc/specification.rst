@@ -349,11 +349,11 @@ cycles, which leaves 16,384 cycles of the 131,072-cycle range for the pipeline
 and the write-back of a skipped half, so the modulo difference stays
 unambiguous.
 
-A bank that had its lead loses no selection in the first 49,152 cycles (192
-intervals) in which it is selected in every cycle. After that it loses one
+A bank that had its lead loses no selection in the first 48,896 cycles (191
+whole intervals, since the intervals do not start when the bank becomes busy) in which it is selected in every cycle. After that it loses one
 selection in 256 for as long as it stays selected in every cycle. In the worst
 case (read candidates only in one bank and write candidates only in another
-for longer than 49,152 cycles) the block then gives 255 read and 255 write
+for longer than 48,896 cycles) the block then gives 255 read and 255 write
 grants in 256 cycles, 1.992 grants per cycle. The two-bank run
 (``+test=two_bank``) stays within the lossless stretch. Forced slots are
 counted in register 7.
@@ -378,8 +378,13 @@ whose age is 3 has been untouched for more than 2^25 cycles, half of its
 timestamp range, and is taken as full if its rate is not zero. The fill-time
 check keeps (burst + ceiling) / rate at or under 2^19 node ticks (2^25 cycles),
 so even a VM that borrowed down to its ceiling is full by then, and the full
-value is exact. The testbench run ``+test=age`` lets a borrowed VM age past
-three epochs at the top level.
+value is exact. Because a legal node is full by its own refill well before
+its age reaches 3, the age rule only shows at the ports once the node's
+timestamp has wrapped, 2^26 cycles after its last write. The testbench top
+``tb/dma_shaper_age_tb.sv`` (``make age``, about 67 million cycles and eight
+minutes, too long for the sign-off bench) runs that case for a VM and a tenant
+in each lane, and the lane's own testbench (``make lane_unit``) drives the
+epochs directly.
 
 Hold rule
 ---------
@@ -602,7 +607,7 @@ cases:
 
 * A refused candidate, including a queue re-deferred after seven slots and a
   queue refused for a hold.
-* A forced sweep slot, none in the first 49,152 cycles in which a bank is
+* A forced sweep slot, none in the first 48,896 cycles in which a bank is
   selected in every cycle, and one in 256 after that.
 * A paced retry of a deferred queue, bounded as in the section Retry pacing.
 * A configuration access, which takes an allocator slot of its bank or lane.
@@ -845,7 +850,7 @@ apply.
 Open items
 ----------
 
-* Forced sweep slot. A bank selected in every cycle for more than 49,152
+* Forced sweep slot. A bank selected in every cycle for more than 48,896
   cycles still loses one selection in 256 (see Timestamps, sweep and age).
 * Clock insertion. Layout run 10 measured 370.5 ps at the macro clock pins at
   SS, 9.5 ps under the limit, so a change of the tree has little room.
