@@ -273,6 +273,7 @@ module dma_shaper
       .now             (now),
       .age_epoch       (age_epoch),
       .slot_shift      (slot_shift),
+      .slot_start      (slot_start),
       .parent_vm_s2    (lane_parent_vm[d]),
       .parent_valid_s2 (lane_parent_valid[d]),
       .cand_in         (lane_candidate[d]),

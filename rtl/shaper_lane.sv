@@ -19,6 +19,7 @@ module shaper_lane
   input  logic [NOW_BITS-1:0]        now,
   input  logic                       age_epoch,
   input  logic [SLOT_SHIFT_BITS-1:0] slot_shift,
+  input  logic                       slot_start,
 
   input  logic [VM_BITS-1:0]         parent_vm_s2,
   input  logic                       parent_valid_s2,
@@ -62,6 +63,15 @@ module shaper_lane
     logic [INVERSE_BITS-1:0]   inverse;
     logic [NODE_RATE_BITS-1:0] rate;
   } tenant_limits_t;
+
+  // A node state word less its reserved top bits, as the lane's registers hold it
+  localparam int NODE_WORD_BITS = NODE_BALANCE_BITS + NODE_TIME_BITS + QUEUE_BITS + 1 + LENGTH_BITS;
+
+  typedef logic [NODE_WORD_BITS-1:0] node_word_t;
+
+  function automatic node_state_t node_state(input node_word_t word);
+    return node_state_t'(64'(word));
+  endfunction
 
   function automatic logic is_access(input access_kind_t kind, input logic [1:0] memory, input logic write);
     return kind.valid && kind.memory == memory && kind.write == write;
@@ -233,8 +243,8 @@ module shaper_lane
   // S5 registers, VM memory outputs next to the macros
   logic                   candidate_s5;
   access_kind_t           access_s5;
-  logic [63:0]            access_data_s5;
-  logic [63:0]            vm_state_s5 [2];
+  node_word_t             access_data_s5;
+  node_word_t             vm_state_s5 [2];
   logic                   vm_half_s5;
   vm_config_t             vm_config_s5;
   logic [TENANT_BITS-1:0] tenant_id_s5;
@@ -268,12 +278,13 @@ module shaper_lane
   );
 
   always_ff @(posedge clk_access_s5) begin
-    access_data_s5 <= access_data_s4;
+    access_data_s5 <= access_data_s4[NODE_WORD_BITS-1:0];
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_vm_state_out
-    logic        half_clk;
-    logic [63:0] half_word;
+    logic       half_clk;
+    node_word_t half_word;
+    logic [2:0] reserved_unused;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -283,8 +294,10 @@ module shaper_lane
     );
 
     always_ff @(posedge half_clk) begin
-      half_word <= vm_state_raw[half];
+      half_word <= vm_state_raw[half][NODE_WORD_BITS-1:0];
     end
+
+    assign reserved_unused = vm_state_raw[half][63:NODE_WORD_BITS];
 
     assign vm_state_s5[half] = half_word;
   end
@@ -304,6 +317,7 @@ module shaper_lane
   logic        vm_active_s4;
   logic        vm_active_s5;
   logic        vm_overwrite_s5;
+  node_word_t  vm_word_s6;
   node_state_t vm_base_s6;
   limits_t     vm_limits_s6;
   logic        clk_vm_s6;
@@ -320,16 +334,19 @@ module shaper_lane
   );
 
   always_ff @(posedge clk_vm_s6) begin
-    vm_base_s6   <= node_state_t'(vm_overwrite_s5 ? access_data_s5 : vm_state_s5[vm_half_s5]);
+    vm_word_s6   <= vm_overwrite_s5 ? access_data_s5 : vm_state_s5[vm_half_s5];
     vm_limits_s6 <= '{ceiling: vm_config_s5.ceiling, burst: vm_config_s5.burst,
                       inverse: vm_config_s5.inverse, rate: vm_config_s5.rate};
   end
 
+  assign vm_base_s6 = node_state(vm_word_s6);
+
   // S6 registers, tenant memory outputs next to the macros
   logic         candidate_s6;
   access_kind_t access_s6;
-  logic [63:0]  access_data_s6;
-  node_state_t  tenant_state_s6;
+  node_word_t   access_data_s6;
+  node_word_t   tenant_state_s6;
+  logic [2:0]   tenant_state_reserved_unused;
   tenant_limits_t tenant_config_s6;
   logic [20:0]    tenant_reserved_unused;
   logic         clk_access_s6;
@@ -365,8 +382,10 @@ module shaper_lane
   );
 
   always_ff @(posedge clk_tenant_state_s6) begin
-    tenant_state_s6 <= node_state_t'(tenant_state_raw);
+    tenant_state_s6 <= tenant_state_raw[NODE_WORD_BITS-1:0];
   end
+
+  assign tenant_state_reserved_unused = tenant_state_raw[63:NODE_WORD_BITS];
 
   clock_gate u_gate_tenant_config_s6 (
     .clk         (clk),
@@ -389,14 +408,14 @@ module shaper_lane
   logic           tenant_overwrite_s6;
   node_state_t    tenant_base_s6;
   limits_t        vm_limits_s7;
-  limits_t        tenant_limits_s7;
+  tenant_limits_t tenant_limits_s7;
   logic           clk_vm_s7;
   logic           clk_tenant_s7;
 
   assign tenant_active_s5    = candidate_s5 || touches(access_s5.valid, access_s5.memory, LANE_TENANT_STATE);
   assign tenant_active_s6    = candidate_s6 || touches(access_s6.valid, access_s6.memory, LANE_TENANT_STATE);
   assign tenant_overwrite_s6 = is_access(access_s6, LANE_TENANT_STATE, 1'b1);
-  assign tenant_base_s6      = tenant_overwrite_s6 ? node_state_t'(access_data_s6) : tenant_state_s6;
+  assign tenant_base_s6      = node_state(tenant_overwrite_s6 ? access_data_s6 : tenant_state_s6);
 
   clock_gate u_gate_vm_s7 (
     .clk         (clk),
@@ -417,8 +436,7 @@ module shaper_lane
   );
 
   always_ff @(posedge clk_tenant_s7) begin
-    tenant_limits_s7 <= '{ceiling: '0, burst: tenant_config_s6.burst,
-                          inverse: tenant_config_s6.inverse, rate: tenant_config_s6.rate};
+    tenant_limits_s7 <= tenant_config_s6;
   end
 
   // Configuration read-back of a configuration word, held until S9. One
@@ -483,8 +501,9 @@ module shaper_lane
   logic                    take_tenant_hold_s9;
   logic [LENGTH_BITS-1:0]  length_s9;
   logic [STAMP_BITS-1:0]   stamp_s9;
-  logic [WAIT_BITS-1:0]    vm_wait_slots_s10;
-  logic [WAIT_BITS-1:0]    tenant_wait_slots_s10;
+  wait_limits_t            limits_s9;
+  logic [WAIT_STEPS-1:0]   vm_wait_steps_s10;
+  logic [WAIT_STEPS-1:0]   tenant_wait_steps_s10;
   logic                    refused_s10;
   node_state_t             vm_state_s9;
   node_state_t             tenant_state_s9;
@@ -494,6 +513,8 @@ module shaper_lane
     .rst                   (rst),
     .scan_en               (scan_en),
     .slot_shift            (slot_shift),
+    .slot_start            (slot_start),
+    .now_low               (now[SLOT_TIME_BITS-1:0]),
     .candidate_s7          (candidate_s7),
     .cand_in               (cand_in),
     .length_bytes_s7       (length_bytes_s7),
@@ -512,8 +533,9 @@ module shaper_lane
     .take_tenant_hold_s9   (take_tenant_hold_s9),
     .length_s9             (length_s9),
     .stamp_s9              (stamp_s9),
-    .vm_wait_slots_s10     (vm_wait_slots_s10),
-    .tenant_wait_slots_s10 (tenant_wait_slots_s10),
+    .limits_s9             (limits_s9),
+    .vm_wait_steps_s10     (vm_wait_steps_s10),
+    .tenant_wait_steps_s10 (tenant_wait_steps_s10),
     .refused_s10           (refused_s10),
     .grant_pulse           (grant_pulse),
     .deferral_pulse        (deferral_pulse),
@@ -531,7 +553,7 @@ module shaper_lane
     .scan_en          (scan_en),
     .now              (now[25:0]),
     .age_epoch        (age_epoch),
-    .slot_shift       (slot_shift),
+    .limits_s9        (limits_s9),
     .active_first     (vm_active_s4),
     .writes_first     (candidate_s4 || is_access(access_s4, LANE_VM_STATE, 1'b1)),
     .overwrite_first  (is_access(access_s4, LANE_VM_STATE, 1'b1)),
@@ -556,7 +578,7 @@ module shaper_lane
     .write_enable_s10 (vm_write_enable_s10),
     .write_id_s10     (vm_write_id_s10),
     .write_word_s10   (vm_write_word_s10),
-    .wait_slots_s10   (vm_wait_slots_s10)
+    .wait_steps_s10   (vm_wait_steps_s10)
   );
 
   // Tenant level
@@ -570,7 +592,7 @@ module shaper_lane
     .scan_en          (scan_en),
     .now              (now[25:0]),
     .age_epoch        (age_epoch),
-    .slot_shift       (slot_shift),
+    .limits_s9        (limits_s9),
     .active_first     (tenant_active_s5),
     .writes_first     (candidate_s5 || is_access(access_s5, LANE_TENANT_STATE, 1'b1)),
     .overwrite_first  (is_access(access_s5, LANE_TENANT_STATE, 1'b1)),
@@ -579,7 +601,7 @@ module shaper_lane
     .rate_s7          (tenant_limits_s7.rate),
     .inverse_s7       (tenant_limits_s7.inverse),
     .burst_s7         (tenant_limits_s7.burst),
-    .ceiling_s7       (tenant_limits_s7.ceiling),
+    .ceiling_s7       ('0),
     .length_bytes_s7  (length_bytes_s7),
     .queue_s8         (queue_s8),
     .queue_s9         (queue_s9),
@@ -598,7 +620,7 @@ module shaper_lane
     .write_enable_s10 (tenant_write_enable_s10),
     .write_id_s10     (tenant_write_id_s10),
     .write_word_s10   (tenant_write_word_s10),
-    .wait_slots_s10   (tenant_wait_slots_s10)
+    .wait_steps_s10   (tenant_wait_steps_s10)
   );
 
   // Grant FIFO and port register

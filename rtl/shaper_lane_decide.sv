@@ -3,8 +3,9 @@
 // The queue terms and the queue's wait are prepared in S7 and S8 from the
 // candidate, since the bank has already refilled Q. In S9 they meet the VM and
 // tenant terms of the two node levels and give the grant and the new holds. A
-// refusal's wait is the largest over the refusing levels, and the write-back
-// record leaves in S11.
+// refusal's wait is the largest over the refusing levels, after retry pacing
+// has lengthened the terms of nodes that hold for another queue. It is formed
+// in S10 and leaves with the write-back record in S11.
 module shaper_lane_decide
   import shaper_pkg::*;
 (
@@ -12,6 +13,8 @@ module shaper_lane_decide
   input  logic                       rst,
   input  logic                       scan_en,
   input  logic [SLOT_SHIFT_BITS-1:0] slot_shift,
+  input  logic                       slot_start,
+  input  logic [SLOT_TIME_BITS-1:0]  now_low,
 
   input  logic                       candidate_s7,
   input  candidate_t                 cand_in,
@@ -32,9 +35,10 @@ module shaper_lane_decide
   output logic                       take_tenant_hold_s9,
   output logic [LENGTH_BITS-1:0]     length_s9,
   output logic [STAMP_BITS-1:0]      stamp_s9,
+  output wait_limits_t               limits_s9,
 
-  input  logic [WAIT_BITS-1:0]       vm_wait_slots_s10,
-  input  logic [WAIT_BITS-1:0]       tenant_wait_slots_s10,
+  input  logic [WAIT_STEPS-1:0]      vm_wait_steps_s10,
+  input  logic [WAIT_STEPS-1:0]      tenant_wait_steps_s10,
   output logic                       refused_s10,
   output logic                       grant_pulse,
   output logic                       deferral_pulse,
@@ -43,17 +47,29 @@ module shaper_lane_decide
 
   localparam int QUEUE_SUM_BITS = QUEUE_BALANCE_BITS + 2;
   localparam int QUEUE_PRODUCT_BITS = QUEUE_BALANCE_BITS + INVERSE_BITS;
+  localparam int PACED_BITS = 5;
 
   typedef logic signed [QUEUE_SUM_BITS-1:0] queue_sum_t;
 
-  function automatic logic [WAIT_BITS-1:0] slots_of(input logic [QUEUE_PRODUCT_BITS-INVERSE_SHIFT-1:0] ticks,
-                                                    input logic [SLOT_SHIFT_BITS-1:0] shift);
-    logic [QUEUE_PRODUCT_BITS-INVERSE_SHIFT-1:0] shifted;
-    shifted = ticks >> shift;
-    if (shifted >= 6) begin
-      return WAIT_BITS'(7);
+  // Waits travel as step codes, in which bit k is set when the wait exceeds
+  // k + 1 slots, so the largest over the levels is an OR.
+  function automatic logic [WAIT_STEPS-1:0] steps_of(input logic [QUEUE_PRODUCT_BITS-INVERSE_SHIFT-1:0] ticks,
+                                                     input wait_limits_t limits);
+    logic [WAIT_STEPS-1:0] steps;
+    for (int step = 0; step < WAIT_STEPS; step++) begin
+      steps[step] = ticks >= (QUEUE_PRODUCT_BITS-INVERSE_SHIFT)'(limits[step]);
     end
-    return WAIT_BITS'(shifted) + WAIT_BITS'(1);
+    return steps;
+  endfunction
+
+  // The slots of a step code are one more than its set bits. The code is
+  // filled from bit 0 up, so each bit of the count reads off a few edges. A
+  // grant has no refusing level and an empty code, so only the term of one
+  // slot needs the grant flag to give a wait of 0.
+  function automatic logic [WAIT_BITS-1:0] slots_of(input logic [WAIT_STEPS-1:0] steps, input logic granted);
+    return {steps[2],
+            (steps[0] && !steps[2]) || steps[4],
+            (!steps[0] && !granted) || (steps[1] && !steps[2]) || (steps[3] && !steps[4]) || steps[5]};
   endfunction
 
   // Slot flags
@@ -101,6 +117,21 @@ module shaper_lane_decide
     .gated_clk   (clk_s10)
   );
 
+  // Step limits in queue ticks. A wait of w ticks passes k + 1 slots when
+  // w + p reaches (k + 1) << slot_shift, with p the ticks of the slot already
+  // gone. The limits describe the S10 cycle, in which the wait is formed, so p
+  // comes from the next value of now.
+  logic [SLOT_SHIFT_MAX-1:0] tick_next;
+  logic [SLOT_SHIFT_MAX-1:0] ticks_gone;
+
+  assign tick_next  = now_low[SLOT_TIME_BITS-1:QUEUE_TICK_SHIFT]
+                      + SLOT_SHIFT_MAX'(now_low[QUEUE_TICK_SHIFT-1:0] == '1);
+  assign ticks_gone = tick_next & ~({SLOT_SHIFT_MAX{1'b1}} << slot_shift);
+
+  for (genvar step = 0; step < WAIT_STEPS; step++) begin : g_limits
+    assign limits_s9[step] = (WAIT_LIMIT_BITS'(step + 1) << slot_shift) - WAIT_LIMIT_BITS'(ticks_gone);
+  end
+
   // S7: length in bytes, queue margin and deficit
   queue_sum_t length_s7;
   queue_sum_t balance_s7;
@@ -118,10 +149,12 @@ module shaper_lane_decide
   logic [QUEUE_TIME_BITS-1:0]           time_s8;
   logic signed [QUEUE_BALANCE_BITS-1:0] balance_s8;
   queue_sum_t                           minus_length_s8;
-  queue_sum_t                           deficit_s8;
+  logic [QUEUE_BALANCE_BITS-1:0]        deficit_s8;
   queue_sum_t                           ceiling_bytes_s8;
   logic [INVERSE_BITS-1:0]              inverse_s8;
 
+  // A positive deficit is below 2^18, since Q is at least minus the largest
+  // ceiling, and a negative one waits as a deficit of zero.
   always_ff @(posedge clk_s8) begin
     queue_id_s8      <= cand_in.queue_id;
     length_s8        <= cand_in.length;
@@ -129,7 +162,7 @@ module shaper_lane_decide
     time_s8          <= cand_in.time_tick;
     balance_s8       <= cand_in.balance;
     minus_length_s8  <= minus_length_s7;
-    deficit_s8       <= deficit_s7;
+    deficit_s8       <= deficit_s7[QUEUE_SUM_BITS-1] ? '0 : deficit_s7[QUEUE_BALANCE_BITS-1:0];
     ceiling_bytes_s8 <= queue_sum_t'({cand_in.ceiling, 2'd0});
     inverse_s8       <= cand_in.inverse;
   end
@@ -143,9 +176,7 @@ module shaper_lane_decide
 
   assign borrow_s8        = minus_length_s8 + ceiling_bytes_s8;
   assign queue_fraction_unused = queue_product_s8[INVERSE_SHIFT-1:0];
-  // A positive deficit is below 2^18, since Q is at least minus the largest ceiling
-  assign queue_product_s8 = deficit_s8[QUEUE_SUM_BITS-1] ? '0
-                                                         : deficit_s8[QUEUE_BALANCE_BITS-1:0] * inverse_s8;
+  assign queue_product_s8 = deficit_s8 * inverse_s8;
 
   logic [QUEUE_BITS-1:0]                             queue_id_s9;
   logic [STAMP_BITS-1:0]                             stamp_s9_q;
@@ -156,17 +187,19 @@ module shaper_lane_decide
   logic                                              queue_enough_s9;
   logic                                              queue_borrow_s9;
   logic [QUEUE_PRODUCT_BITS-INVERSE_SHIFT-1:0]       queue_ticks_s9;
+  logic                                              queue_saturated_s9;
 
   always_ff @(posedge clk_s9) begin
-    queue_id_s9     <= queue_id_s8;
-    stamp_s9_q      <= stamp_s8;
-    length_s9_q     <= length_s8;
-    time_s9         <= time_s8;
-    balance_s9      <= balance_s8;
-    debited_s9      <= QUEUE_BALANCE_BITS'(minus_length_s8);
-    queue_enough_s9 <= !minus_length_s8[QUEUE_SUM_BITS-1];
-    queue_borrow_s9 <= !borrow_s8[QUEUE_SUM_BITS-1];
-    queue_ticks_s9  <= queue_product_s8[QUEUE_PRODUCT_BITS-1:INVERSE_SHIFT];
+    queue_id_s9        <= queue_id_s8;
+    stamp_s9_q         <= stamp_s8;
+    length_s9_q        <= length_s8;
+    time_s9            <= time_s8;
+    balance_s9         <= balance_s8;
+    debited_s9         <= QUEUE_BALANCE_BITS'(minus_length_s8);
+    queue_enough_s9    <= !minus_length_s8[QUEUE_SUM_BITS-1];
+    queue_borrow_s9    <= !borrow_s8[QUEUE_SUM_BITS-1];
+    queue_ticks_s9     <= queue_product_s8[QUEUE_PRODUCT_BITS-1:INVERSE_SHIFT];
+    queue_saturated_s9 <= inverse_s8 == '0 || inverse_s8 == '1;
   end
 
   assign queue_s9  = queue_id_s9;
@@ -188,12 +221,13 @@ module shaper_lane_decide
 
   assign grant_s9 = candidate_s9 && queue_pass && vm_pass_s9 && tenant_pass_s9 && !held_elsewhere;
 
-  // A node takes the hold when no other level refuses, and it either refuses
-  // for tokens while free or holds for a shorter demand. A take-over still
-  // refuses the candidate, since the node held for another queue.
-  assign take_vm_hold_s9     = candidate_s9 && !queue_short && !tenant_short && !tenant_hold_other_s9
+  // A node takes the hold when the queue passes and the other node does not
+  // hold for another queue, and it either refuses for tokens while free or
+  // holds for a shorter demand. A take-over still refuses the candidate, since
+  // the node held for another queue. Both nodes refusing for tokens take both.
+  assign take_vm_hold_s9     = candidate_s9 && queue_pass && !tenant_hold_other_s9
                                && (vm_hold_other_s9 ? vm_longer_s9 : vm_short);
-  assign take_tenant_hold_s9 = candidate_s9 && !queue_short && !vm_short && !vm_hold_other_s9
+  assign take_tenant_hold_s9 = candidate_s9 && queue_pass && !vm_hold_other_s9
                                && (tenant_hold_other_s9 ? tenant_longer_s9 : tenant_short);
 
   // S10 registers
@@ -201,7 +235,9 @@ module shaper_lane_decide
   logic                                  queue_refuses_s10;
   logic                                  vm_refuses_s10;
   logic                                  tenant_refuses_s10;
-  logic [WAIT_BITS-1:0]                  queue_wait_slots_s10;
+  logic                                  vm_paced_s10;
+  logic                                  tenant_paced_s10;
+  logic [WAIT_STEPS-1:0]                 queue_wait_steps_s10;
   logic [QUEUE_BITS-1:0]                 queue_id_s10;
   logic [STAMP_BITS-1:0]                 stamp_s10;
   logic [LENGTH_BITS-1:0]                length_s10;
@@ -214,7 +250,9 @@ module shaper_lane_decide
     queue_refuses_s10    <= queue_short;
     vm_refuses_s10       <= vm_short || vm_hold_other_s9;
     tenant_refuses_s10   <= tenant_short || tenant_hold_other_s9;
-    queue_wait_slots_s10 <= slots_of(queue_ticks_s9, slot_shift);
+    vm_paced_s10         <= vm_hold_other_s9 && !take_vm_hold_s9;
+    tenant_paced_s10     <= tenant_hold_other_s9 && !take_tenant_hold_s9;
+    queue_wait_steps_s10 <= queue_saturated_s9 ? '1 : steps_of(queue_ticks_s9, limits_s9);
     queue_id_s10         <= queue_id_s9;
     stamp_s10            <= stamp_s9_q;
     length_s10           <= length_s9_q;
@@ -235,30 +273,54 @@ module shaper_lane_decide
 
   assign refused_s10 = candidate_s10 && !granted_s10;
 
-  // S10: largest wait over the refusing levels
-  logic [WAIT_BITS-1:0] queue_term;
-  logic [WAIT_BITS-1:0] vm_term;
-  logic [WAIT_BITS-1:0] tenant_term;
-  logic [WAIT_BITS-1:0] wait_slots;
+  // S10: retry pacing. A node refusal is paced when the node holds for another
+  // queue after the decision, and then waits at least 1 + c / 4 slots (at most
+  // 7), where c counts the lane's paced decisions in the slot so far. The count
+  // is kept at S10, so a decision belongs to the slot that the timebase's
+  // slot_start opens in its S10 cycle.
+  logic [PACED_BITS-1:0] paced_count;
+  logic [PACED_BITS-1:0] paced_before;
+  logic [WAIT_STEPS-1:0] paced_steps;
+  logic                  paced_step;
 
-  assign queue_term  = queue_refuses_s10 ? queue_wait_slots_s10 : '0;
-  assign vm_term     = vm_refuses_s10 ? vm_wait_slots_s10 : '0;
-  assign tenant_term = tenant_refuses_s10 ? tenant_wait_slots_s10 : '0;
+  assign paced_before = slot_start ? '0 : paced_count;
+  assign paced_step   = candidate_s10 && (vm_paced_s10 || tenant_paced_s10);
 
-  always_comb begin
-    wait_slots = queue_term;
-    if (vm_term > wait_slots) begin
-      wait_slots = vm_term;
-    end
-    if (tenant_term > wait_slots) begin
-      wait_slots = tenant_term;
+  for (genvar step = 0; step < WAIT_STEPS; step++) begin : g_paced_steps
+    assign paced_steps[step] = paced_before >= PACED_BITS'(4 * (step + 1));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      paced_count <= '0;
+    end else if (paced_step && paced_before != '1) begin
+      paced_count <= paced_before + PACED_BITS'(1);
+    end else begin
+      paced_count <= paced_before;
     end
   end
 
-  // Write-back record, S11
-  logic       clk_s11;
-  logic       writeback_valid;
-  writeback_t writeback;
+  // S10: largest wait over the refusing levels and the pacing floor
+  logic [WAIT_STEPS-1:0] early_steps;
+  logic [WAIT_STEPS-1:0] wait_steps;
+  logic [WAIT_BITS-1:0]  wait_slots;
+
+  assign early_steps = (queue_refuses_s10 ? queue_wait_steps_s10 : '0)
+                       | ((vm_paced_s10 || tenant_paced_s10) ? paced_steps : '0);
+  assign wait_steps  = early_steps
+                       | (vm_refuses_s10 ? vm_wait_steps_s10 : '0)
+                       | (tenant_refuses_s10 ? tenant_wait_steps_s10 : '0);
+  assign wait_slots  = slots_of(wait_steps, granted_s10);
+
+  // Write-back record, S11. Its valid bit is a register of its own, so the
+  // record register holds the other fields only.
+  localparam int RECORD_BITS = $bits(writeback_t) - 1;
+
+  logic                   clk_s11;
+  logic                   writeback_valid;
+  writeback_t             record_s10;
+  logic                   record_valid_unused;
+  logic [RECORD_BITS-1:0] writeback;
 
   clock_gate u_gate_s11 (
     .clk         (clk),
@@ -275,20 +337,23 @@ module shaper_lane_decide
     end
   end
 
-  always_ff @(posedge clk_s11) begin
-    writeback.valid      <= 1'b1;
-    writeback.queue_id   <= queue_id_s10;
-    writeback.granted    <= granted_s10;
-    writeback.balance    <= granted_s10 ? debited_s10 : balance_s10;
-    writeback.time_tick  <= time_s10;
-    writeback.length     <= length_s10;
-    writeback.wait_slots <= granted_s10 ? '0 : wait_slots;
-    writeback.stamp      <= stamp_s10;
+  always_comb begin
+    record_s10.valid      = 1'b1;
+    record_s10.queue_id   = queue_id_s10;
+    record_s10.granted    = granted_s10;
+    record_s10.balance    = granted_s10 ? debited_s10 : balance_s10;
+    record_s10.time_tick  = time_s10;
+    record_s10.length     = length_s10;
+    record_s10.wait_slots = wait_slots;
+    record_s10.stamp      = stamp_s10;
   end
 
-  always_comb begin
-    wb_out       = writeback;
-    wb_out.valid = writeback_valid;
+  assign record_valid_unused = record_s10.valid;
+
+  always_ff @(posedge clk_s11) begin
+    writeback <= record_s10[RECORD_BITS-1:0];
   end
+
+  assign wb_out = writeback_t'({writeback_valid, writeback});
 
 endmodule

@@ -5,7 +5,10 @@
 // one-entry history and then from one holder per stage, and such a word is at
 // most a few cycles old, so its refill is zero or one rate. In S9 the previous
 // decision's word is taken instead when the ids match, and the loop only adds
-// constants prepared in S7 and S8 to it and picks a length compare of S8.
+// constants prepared in S7 and S8 to it and picks a length compare of S8. The
+// node's wait for a refusal is formed in S10 by comparing products prepared in
+// S8 and S9 with step limits, as a step code that the decision combines with
+// the other levels.
 module shaper_lane_node
   import shaper_pkg::*;
 #(
@@ -18,7 +21,7 @@ module shaper_lane_node
   input  logic                       scan_en,
   input  logic [25:0]                now,
   input  logic                       age_epoch,
-  input  logic [SLOT_SHIFT_BITS-1:0] slot_shift,
+  input  wait_limits_t               limits_s9,
 
   input  logic                       active_first,
   input  logic                       writes_first,
@@ -48,27 +51,50 @@ module shaper_lane_node
   output logic                       write_enable_s10,
   output logic [ID_BITS-1:0]         write_id_s10,
   output node_state_t                write_word_s10,
-  output logic [WAIT_BITS-1:0]       wait_slots_s10
+  output logic [WAIT_STEPS-1:0]      wait_steps_s10
 );
 
   localparam int SUM_BITS     = 25;
-  localparam int PRODUCT_BITS = SUM_BITS + INVERSE_BITS + 1;
+  localparam int BYTES_BITS   = LIMIT_BITS + 6;
+  localparam int LOOP_BITS    = NODE_BALANCE_BITS + 1;
+  localparam int DEFICIT_BITS = HAS_CEILING ? NODE_BALANCE_BITS : 16;
+  localparam int UNITS_BITS   = 8;
   localparam int NODE_COUNT   = 1 << ID_BITS;
 
-  typedef logic signed [SUM_BITS-1:0] sum_t;
+  // Products of the wait, in bytes times inverse
+  localparam int FORWARD_PRODUCT_BITS = DEFICIT_BITS + INVERSE_BITS;
+  localparam int CAPPED_PRODUCT_BITS  = UNITS_BITS + INVERSE_BITS;
+  localparam int HELD_PRODUCT_BITS    = LENGTH_BITS + 1 + INVERSE_BITS;
+  localparam int OPERAND_BITS         = HAS_CEILING ? SUM_BITS : LOOP_BITS;
+  localparam int BASE_BITS            = FORWARD_PRODUCT_BITS + 1;
+  localparam int PRODUCT_BITS         = OPERAND_BITS + INVERSE_BITS;
+  localparam int UNIT_PRODUCT_BITS    = PRODUCT_BITS - 6;
+
+  typedef logic signed [SUM_BITS-1:0]          sum_t;
+  typedef logic signed [LOOP_BITS-1:0]         loop_sum_t;
+  typedef logic signed [NODE_BALANCE_BITS-1:0] balance_t;
+  typedef logic signed [OPERAND_BITS-1:0]      operand_t;
+
+  // Step limits of a product in 64-byte units: whole queue ticks from bit 15
+  // up, and the fraction below. The held demand can take a limit below zero.
+  localparam int HELD_LIMIT_BITS = WAIT_LIMIT_BITS + 1;
+
+  typedef struct packed {
+    logic [WAIT_STEPS-1:0][HELD_LIMIT_BITS-1:0] ticks;
+    logic [14:0]                                fraction;
+  } held_limits_t;
 
   // A write seen after the memory read, as its balance at its own tick
   typedef struct packed {
-    logic                                valid;
-    logic [ID_BITS-1:0]                  id;
-    logic signed [NODE_BALANCE_BITS-1:0] balance;
-    logic                                hold_valid;
-    logic [QUEUE_BITS-1:0]               hold_queue;
-    logic [LENGTH_BITS-1:0]              hold_length;
-    logic                                tick_lsb;
+    logic                   valid;
+    balance_t               balance;
+    logic                   hold_valid;
+    logic [QUEUE_BITS-1:0]  hold_queue;
+    logic [LENGTH_BITS-1:0] hold_length;
+    logic                   tick_lsb;
   } snoop_t;
 
-  function automatic sum_t widen(input logic signed [NODE_BALANCE_BITS-1:0] value);
+  function automatic sum_t widen(input balance_t value);
     return sum_t'(value);
   endfunction
 
@@ -119,18 +145,22 @@ module shaper_lane_node
   end
 
   // Write bus of the decision in S10, and the write one cycle before
-  snoop_t bus;
-  snoop_t history;
-  logic   bus_valid;
+  snoop_t             bus;
+  logic [ID_BITS-1:0] bus_id;
+  snoop_t             history;
+  logic [ID_BITS-1:0] history_id;
+  logic               bus_valid;
 
   always_ff @(posedge clk) begin
-    history <= bus;
+    history    <= bus;
+    history_id <= bus_id;
     if (rst) begin
       history.valid <= 1'b0;
     end
   end
 
-  // Holders of missed writes, FIRST_STAGE+1 to S8
+  // Holders of missed writes, FIRST_STAGE+1 to S8. A holder belongs to its
+  // stage's id, so it keeps no id of its own.
   snoop_t holder [FIRST_STAGE+1:8];
 
   for (genvar stage = FIRST_STAGE + 1; stage <= 8; stage++) begin : g_holder
@@ -141,14 +171,14 @@ module shaper_lane_node
     if (stage == FIRST_STAGE + 1) begin : g_first
       always_comb begin
         older = history;
-        older.valid = sees(history.valid, history.id, id[stage-1]);
+        older.valid = sees(history.valid, history_id, id[stage-1]);
       end
     end else begin : g_next
       assign older = holder[stage-1];
     end
 
     always_ff @(posedge stage_clk[stage]) begin
-      if (sees(bus.valid, bus.id, id[stage-1])) begin
+      if (sees(bus.valid, bus_id, id[stage-1])) begin
         holder_q <= bus;
       end else begin
         holder_q <= older;
@@ -168,7 +198,7 @@ module shaper_lane_node
   assign base_reserved_unused = base_s6.reserved;
 
   logic [NODE_TIME_BITS-1:0]           elapsed_s7;
-  logic signed [NODE_BALANCE_BITS-1:0] base_balance_s7;
+  balance_t                            base_balance_s7;
   logic [NODE_TIME_BITS-1:0]           base_time_s7;
   logic                                base_hold_valid_s7;
   logic [QUEUE_BITS-1:0]               base_hold_queue_s7;
@@ -191,24 +221,34 @@ module shaper_lane_node
   assign refill_s7  = (product_s7 >= (1 << (SUM_BITS - 2))) ? (SUM_BITS-1)'(1 << (SUM_BITS - 2))
                                                             : product_s7[SUM_BITS-2:0];
 
-  // Constants of the rules
-  sum_t length_s7;
-  sum_t burst_bytes_s7;
-  sum_t ceiling_bytes_s7;
-  sum_t burst_minus_length_s7;
-  sum_t burst_margin_s7;
-  sum_t increment_s7;
-  logic tick_at_s9;
+  // Constants of the rules. A tenant has no ceiling.
+  logic [LIMIT_BITS-1:0] ceiling_units_s7;
+  sum_t                  length_s7;
+  sum_t                  burst_bytes_s7;
+  sum_t                  ceiling_bytes_s7;
+  sum_t                  burst_minus_length_s7;
+  sum_t                  increment_s7;
+  logic                  tick_at_s9;
 
+  assign ceiling_units_s7      = HAS_CEILING ? ceiling_s7 : '0;
   assign length_s7             = sum_t'(length_bytes_s7);
   assign burst_bytes_s7        = sum_t'({burst_s7, 6'd0});
-  assign ceiling_bytes_s7      = HAS_CEILING ? sum_t'({ceiling_s7, 6'd0}) : '0;
+  assign ceiling_bytes_s7      = sum_t'({ceiling_units_s7, 6'd0});
   assign burst_minus_length_s7 = burst_bytes_s7 - length_s7;
-  assign burst_margin_s7       = burst_minus_length_s7 + ceiling_bytes_s7;
 
   // The forwarded word is one cycle old, so it gains one rate if S9 opens a tick
   assign tick_at_s9   = now[5:0] == 6'd62;
   assign increment_s7 = tick_at_s9 ? sum_t'(rate_s7) : '0;
+
+  // Length less ceiling and burst in 64-byte units, for the wait of a capped
+  // word. Below -128 units no held demand brings the deficit above zero, so the
+  // units are clamped there to keep the multiplier narrow.
+  logic signed [LIMIT_BITS+1:0]  capped_units_s7;
+  logic signed [UNITS_BITS-1:0]  capped_clamped_s7;
+
+  assign capped_units_s7   = (LIMIT_BITS+2)'(length_bytes_s7[12:6]) - (LIMIT_BITS+2)'(burst_s7)
+                             - (LIMIT_BITS+2)'(ceiling_units_s7);
+  assign capped_clamped_s7 = (capped_units_s7 < -128) ? UNITS_BITS'(-128) : UNITS_BITS'(capped_units_s7);
 
   // Age of the node, read for the memory word
   logic [1:0] age [NODE_COUNT];
@@ -225,7 +265,7 @@ module shaper_lane_node
     for (int node = 0; node < NODE_COUNT; node++) begin
       if (rst) begin
         age[node] <= 2'd0;
-      end else if (bus.valid && bus.id == ID_BITS'(node)) begin
+      end else if (bus.valid && bus_id == ID_BITS'(node)) begin
         age[node] <= 2'd0;
       end else if (age_epoch && age[node] != 2'd3) begin
         age[node] <= age[node] + 2'd1;
@@ -233,9 +273,12 @@ module shaper_lane_node
     end
   end
 
+  // S8 registers. The forwarding terms are each as wide as their range: the
+  // increment is at most one rate, and lengths, bursts and ceilings stay below
+  // 2^21 bytes. The deficit term subtracts the ceiling too.
   logic                                full_s8;
   logic [SUM_BITS-2:0]                 refill_s8;
-  logic signed [NODE_BALANCE_BITS-1:0] base_balance_s8;
+  balance_t                            base_balance_s8;
   logic [NODE_TIME_BITS-1:0]           base_time_s8;
   logic                                base_hold_valid_s8;
   logic [QUEUE_BITS-1:0]               base_hold_queue_s8;
@@ -243,65 +286,63 @@ module shaper_lane_node
   logic [NODE_RATE_BITS-1:0]           rate_s8;
   logic [INVERSE_BITS-1:0]             inverse_s8;
   sum_t                                minus_length_s8;
-  sum_t                                margin_s8;
   sum_t                                minus_burst_s8;
-  sum_t                                burst_bytes_s8;
-  sum_t                                burst_minus_length_s8;
+  logic [LIMIT_BITS-1:0]               burst_s8;
+  logic signed [BYTES_BITS:0]          burst_minus_length_s8;
   logic                                burst_enough_s8;
-  logic                                burst_pass_s8;
-  sum_t [3:0]                          forward_add_s8;
-  sum_t                                forward_deficit_s8;
+  logic [NODE_RATE_BITS-1:0]           forward_increment_s8;
+  logic signed [DEFICIT_BITS-1:0]      forward_minus_length_s8;
+  logic signed [BYTES_BITS:0]          forward_over_burst_s8;
+  logic signed [DEFICIT_BITS-1:0]      forward_deficit_s8;
+  logic signed [UNITS_BITS-1:0]        capped_units_s8;
 
   always_ff @(posedge stage_clk[8]) begin
-    full_s8               <= age[id[7]] == 2'd3 && rate_s7 != '0 && !overwrite[7];
-    refill_s8             <= refill_s7;
-    base_balance_s8       <= base_balance_s7;
-    base_time_s8          <= base_time_s7;
-    base_hold_valid_s8    <= base_hold_valid_s7;
-    base_hold_queue_s8    <= base_hold_queue_s7;
-    base_hold_length_s8   <= base_hold_length_s7;
-    rate_s8               <= rate_s7;
-    inverse_s8            <= inverse_s7;
-    minus_length_s8       <= -length_s7;
-    margin_s8             <= ceiling_bytes_s7 - length_s7;
-    minus_burst_s8        <= -burst_bytes_s7;
-    burst_bytes_s8        <= burst_bytes_s7;
-    burst_minus_length_s8 <= burst_minus_length_s7;
-    burst_enough_s8       <= !burst_minus_length_s7[SUM_BITS-1];
-    burst_pass_s8         <= !burst_margin_s7[SUM_BITS-1];
-    forward_add_s8[0]     <= increment_s7;
-    forward_add_s8[1]     <= increment_s7 - length_s7;
-    forward_add_s8[2]     <= increment_s7 - length_s7 + ceiling_bytes_s7;
-    forward_add_s8[3]     <= increment_s7 - burst_bytes_s7;
-    forward_deficit_s8    <= length_s7 - increment_s7;
+    full_s8                 <= age[id[7]] == 2'd3 && rate_s7 != '0 && !overwrite[7];
+    refill_s8               <= refill_s7;
+    base_balance_s8         <= base_balance_s7;
+    base_time_s8            <= base_time_s7;
+    base_hold_valid_s8      <= base_hold_valid_s7;
+    base_hold_queue_s8      <= base_hold_queue_s7;
+    base_hold_length_s8     <= base_hold_length_s7;
+    rate_s8                 <= rate_s7;
+    inverse_s8              <= inverse_s7;
+    minus_length_s8         <= -length_s7;
+    minus_burst_s8          <= -burst_bytes_s7;
+    burst_s8                <= burst_s7;
+    burst_minus_length_s8   <= (BYTES_BITS+1)'(burst_minus_length_s7);
+    burst_enough_s8         <= !burst_minus_length_s7[SUM_BITS-1];
+    forward_increment_s8    <= tick_at_s9 ? rate_s7 : '0;
+    forward_minus_length_s8 <= DEFICIT_BITS'(increment_s7 - length_s7);
+    forward_over_burst_s8   <= (BYTES_BITS+1)'(increment_s7 - burst_bytes_s7);
+    forward_deficit_s8      <= DEFICIT_BITS'(length_s7 - ceiling_bytes_s7 - increment_s7);
+    capped_units_s8         <= capped_clamped_s7;
   end
 
   // S8: choose the newest word and refill it
   logic [NODE_TIME_BITS-1:0] tick_s9_at_s8;
-  logic        from_bus;
-  logic        from_holder;
-  logic        from_memory;
-  logic signed [NODE_BALANCE_BITS-1:0] seen_balance;
-  logic        seen_hold_valid;
-  logic [QUEUE_BITS-1:0] seen_hold_queue;
-  logic [LENGTH_BITS-1:0] seen_hold_length;
-  logic        seen_increment;
-  sum_t        source_balance;
-  sum_t        source_add;
-  logic        source_full;
-  sum_t        refilled;
-  sum_t        refilled_minus_length;
-  sum_t        refilled_margin;
-  sum_t        refilled_over_burst;
-  logic        capped;
-  logic        source_hold_valid;
-  logic [QUEUE_BITS-1:0] source_hold_queue;
-  logic [LENGTH_BITS-1:0] source_hold_length;
+  logic                      from_bus;
+  logic                      from_holder;
+  logic                      from_memory;
+  balance_t                  seen_balance;
+  logic                      seen_hold_valid;
+  logic [QUEUE_BITS-1:0]     seen_hold_queue;
+  logic [LENGTH_BITS-1:0]    seen_hold_length;
+  logic                      seen_increment;
+  sum_t                      source_balance;
+  sum_t                      source_add;
+  logic                      source_full;
+  balance_t                  refilled;
+  sum_t                      refilled_minus_length;
+  sum_t                      refilled_over_burst;
+  logic                      capped;
+  logic                      source_hold_valid;
+  logic [QUEUE_BITS-1:0]     source_hold_queue;
+  logic [LENGTH_BITS-1:0]    source_hold_length;
   logic [NODE_TIME_BITS-1:0] source_time;
 
   assign tick_s9_at_s8 = NODE_TIME_BITS'((now + 26'd1) >> 6);
 
-  assign from_bus    = sees(bus.valid, bus.id, id[8]) && !overwrite[8];
+  assign from_bus    = sees(bus.valid, bus_id, id[8]) && !overwrite[8];
   assign from_holder = !from_bus && holder[8].valid && !overwrite[8];
   assign from_memory = !from_bus && !from_holder;
 
@@ -318,9 +359,8 @@ module shaper_lane_node
                                       : (seen_increment ? sum_t'(rate_s8) : '0);
   assign source_full    = from_memory && full_s8;
 
-  assign refilled              = source_balance + source_add;
+  assign refilled              = balance_t'(source_balance + source_add);
   assign refilled_minus_length = source_balance + source_add + minus_length_s8;
-  assign refilled_margin       = source_balance + source_add + margin_s8;
   assign refilled_over_burst   = source_balance + source_add + minus_burst_s8;
   assign capped                = source_full || !refilled_over_burst[SUM_BITS-1];
 
@@ -333,11 +373,11 @@ module shaper_lane_node
   // Length compares for a take-over, one per word that S9 may see. The
   // forwarded word's holder is the decision now in S9 if it takes the hold, so
   // only the choice between the prepared compares waits for that decision.
-  logic                                forward_next;
-  logic                                longer_than_source;
-  logic                                longer_than_decided;
-  logic                                longer_than_kept;
-  logic [LENGTH_BITS-1:0]              hold_length_old;
+  logic                   forward_next;
+  logic                   longer_than_source;
+  logic                   longer_than_decided;
+  logic                   longer_than_kept;
+  logic [LENGTH_BITS-1:0] hold_length_old;
 
   assign forward_next        = active[8] && writes[9] && id[9] == id[8] && !overwrite[8];
   assign longer_than_source  = length_s8 > source_hold_length;
@@ -346,45 +386,50 @@ module shaper_lane_node
 
   // S9 registers
   logic                                forward_s9;
-  sum_t                                pipe_balance_s9;
-  sum_t                                pipe_minus_length_s9;
+  balance_t                            pipe_balance_s9;
+  loop_sum_t                           source_minus_length;
+  balance_t                            pipe_minus_length_s9;
   logic                                pipe_enough_s9;
-  logic                                pipe_pass_s9;
   logic                                pipe_hold_valid_s9;
   logic [QUEUE_BITS-1:0]               pipe_hold_queue_s9;
   logic [LENGTH_BITS-1:0]              pipe_hold_length_s9;
   logic                                pipe_hold_other_s9;
   logic                                longer_s9_q;
-  logic signed [NODE_BALANCE_BITS-1:0] exact_balance_s9;
+  balance_t                            exact_balance_s9;
   logic [NODE_TIME_BITS-1:0]           exact_time_s9;
-  sum_t [3:0]                          forward_add_s9;
-  sum_t                                burst_bytes_s9;
-  sum_t                                burst_minus_length_s9;
+  logic [NODE_RATE_BITS-1:0]           forward_increment_s9;
+  logic signed [DEFICIT_BITS-1:0]      forward_minus_length_s9;
+  logic signed [BYTES_BITS:0]          forward_over_burst_s9;
+  logic [LIMIT_BITS-1:0]               burst_s9;
+  logic signed [BYTES_BITS:0]          burst_minus_length_s9;
   logic                                burst_enough_s9;
-  logic                                burst_pass_s9;
   logic [INVERSE_BITS-1:0]             inverse_s9;
-  logic signed [PRODUCT_BITS-1:0]      forward_product_s9;
+  logic signed [FORWARD_PRODUCT_BITS-1:0] forward_product_s9;
+  logic signed [CAPPED_PRODUCT_BITS-1:0]  capped_product_s9;
+
+  assign source_minus_length = capped ? loop_sum_t'(burst_minus_length_s8) : loop_sum_t'(refilled_minus_length);
 
   always_ff @(posedge stage_clk[9]) begin
-    pipe_balance_s9       <= capped ? burst_bytes_s8 : refilled;
-    pipe_minus_length_s9  <= capped ? burst_minus_length_s8 : refilled_minus_length;
-    pipe_enough_s9        <= (source_full || !refilled_minus_length[SUM_BITS-1]) && burst_enough_s8;
-    pipe_pass_s9          <= (source_full || !refilled_margin[SUM_BITS-1]) && burst_pass_s8;
-    pipe_hold_valid_s9    <= source_hold_valid;
-    pipe_hold_queue_s9    <= source_hold_queue;
-    pipe_hold_length_s9   <= source_hold_length;
-    pipe_hold_other_s9    <= source_hold_valid && (overwrite[8] || source_hold_queue != queue_s8);
-    longer_s9_q           <= forward_next ? (take_hold_s9 ? longer_than_decided : longer_than_kept)
-                                          : longer_than_source;
-    exact_balance_s9      <= from_memory ? base_balance_s8 : seen_balance;
-    exact_time_s9         <= source_time;
-    forward_add_s9        <= forward_add_s8;
-    burst_bytes_s9        <= burst_bytes_s8;
-    burst_minus_length_s9 <= burst_minus_length_s8;
-    burst_enough_s9       <= burst_enough_s8;
-    burst_pass_s9         <= burst_pass_s8;
-    inverse_s9            <= inverse_s8;
-    forward_product_s9    <= forward_deficit_s8 * $signed({1'b0, inverse_s8});
+    pipe_balance_s9         <= capped ? balance_t'({burst_s8, 6'd0}) : refilled;
+    pipe_minus_length_s9    <= balance_t'(source_minus_length);
+    pipe_enough_s9          <= (source_full || !refilled_minus_length[SUM_BITS-1]) && burst_enough_s8;
+    pipe_hold_valid_s9      <= source_hold_valid;
+    pipe_hold_queue_s9      <= source_hold_queue;
+    pipe_hold_length_s9     <= source_hold_length;
+    pipe_hold_other_s9      <= source_hold_valid && (overwrite[8] || source_hold_queue != queue_s8);
+    longer_s9_q             <= forward_next ? (take_hold_s9 ? longer_than_decided : longer_than_kept)
+                                            : longer_than_source;
+    exact_balance_s9        <= from_memory ? base_balance_s8 : seen_balance;
+    exact_time_s9           <= source_time;
+    forward_increment_s9    <= forward_increment_s8;
+    forward_minus_length_s9 <= forward_minus_length_s8;
+    forward_over_burst_s9   <= forward_over_burst_s8;
+    burst_s9                <= burst_s8;
+    burst_minus_length_s9   <= burst_minus_length_s8;
+    burst_enough_s9         <= burst_enough_s8;
+    inverse_s9              <= inverse_s8;
+    forward_product_s9      <= forward_deficit_s8 * $signed({1'b0, inverse_s8});
+    capped_product_s9       <= capped_units_s8 * $signed({1'b0, inverse_s8});
   end
 
   always_ff @(posedge clk) begin
@@ -395,65 +440,164 @@ module shaper_lane_node
     end
   end
 
-  // Decision loop: the previous decision's word plus precomputed constants
-  logic signed [NODE_BALANCE_BITS-1:0] loop_balance;
-  logic                                loop_hold_valid;
-  logic [QUEUE_BITS-1:0]               loop_hold_queue;
-  logic [LENGTH_BITS-1:0]              loop_hold_length;
-  sum_t [3:0]                          forward_sum;
-  logic                                forward_capped;
-  logic                                forward_enough;
-  logic                                forward_pass;
-  logic                                forward_hold_other;
-  sum_t                                balance_s9;
-  sum_t                                balance_minus_length_s9;
-  logic [QUEUE_BITS-1:0]               hold_queue_old;
+  // Decision loop: the previous decision's word plus precomputed constants.
+  // Only the sign is read of the sums against length and burst, but each keeps
+  // its whole carry chain.
+  balance_t               loop_balance;
+  logic                   loop_hold_valid;
+  logic [QUEUE_BITS-1:0]  loop_hold_queue;
+  logic [LENGTH_BITS-1:0] loop_hold_length;
+  balance_t               forward_balance;
+  loop_sum_t              forward_minus_length;
+  loop_sum_t              forward_over_burst;
+  logic                   forward_capped;
+  logic                   forward_enough;
+  logic                   forward_hold_other;
+  balance_t               burst_bytes_s9;
+  balance_t               balance_s9;
+  balance_t               balance_minus_length_s9;
+  logic [QUEUE_BITS-1:0]  hold_queue_old;
 
-  for (genvar term = 0; term < 4; term++) begin : g_forward
-    assign forward_sum[term] = widen(loop_balance) + forward_add_s9[term];
-  end
+  assign forward_balance      = loop_balance + balance_t'(forward_increment_s9);
+  assign forward_minus_length = loop_sum_t'(loop_balance) + loop_sum_t'(forward_minus_length_s9);
+  assign forward_over_burst   = loop_sum_t'(loop_balance) + loop_sum_t'(forward_over_burst_s9);
 
-  assign forward_capped     = !forward_sum[3][SUM_BITS-1];
-  assign forward_enough     = !forward_sum[1][SUM_BITS-1] && burst_enough_s9;
-  assign forward_pass       = !forward_sum[2][SUM_BITS-1] && burst_pass_s9;
+  assign forward_capped     = !forward_over_burst[LOOP_BITS-1];
+  assign forward_enough     = !forward_minus_length[LOOP_BITS-1] && burst_enough_s9;
   assign forward_hold_other = loop_hold_valid && loop_hold_queue != queue_s9;
+
+  // Ceiling terms, for a level that borrows. Its deficit for a word from the
+  // pipe takes the balance before the cap, because where the cap applies the
+  // capped product gives the larger deficit. An aged word is full, so its own
+  // term is set far below zero and the capped product decides.
+  logic     pipe_pass_s9;
+  logic     forward_pass;
+  operand_t pipe_deficit_s9;
+
+  if (HAS_CEILING) begin : g_ceiling
+    sum_t                         burst_margin_s7;
+    sum_t                         margin_s8;
+    logic signed [BYTES_BITS+1:0] forward_margin_s8;
+    logic                         burst_pass_s8;
+    sum_t                         refilled_margin;
+    logic signed [BYTES_BITS+1:0] forward_margin_s9;
+    logic                         burst_pass_s9;
+    logic                         pipe_pass_q9;
+    sum_t                         pipe_margin_s9;
+    loop_sum_t                    forward_margin;
+    logic                         source_top_unused;
+
+    assign burst_margin_s7 = burst_minus_length_s7 + ceiling_bytes_s7;
+
+    always_ff @(posedge stage_clk[8]) begin
+      margin_s8         <= ceiling_bytes_s7 - length_s7;
+      forward_margin_s8 <= (BYTES_BITS+2)'(increment_s7 - length_s7 + ceiling_bytes_s7);
+      burst_pass_s8     <= !burst_margin_s7[SUM_BITS-1];
+    end
+
+    assign refilled_margin = source_balance + source_add + margin_s8;
+
+    always_ff @(posedge stage_clk[9]) begin
+      forward_margin_s9 <= forward_margin_s8;
+      burst_pass_s9     <= burst_pass_s8;
+      pipe_pass_q9      <= (source_full || !refilled_margin[SUM_BITS-1]) && burst_pass_s8;
+      pipe_margin_s9    <= source_full ? {1'b0, {(SUM_BITS-1){1'b1}}} : refilled_margin;
+    end
+
+    assign forward_margin  = loop_sum_t'(loop_balance) + loop_sum_t'(forward_margin_s9);
+    assign forward_pass    = !forward_margin[LOOP_BITS-1] && burst_pass_s9;
+    assign pipe_pass_s9    = pipe_pass_q9;
+    assign pipe_deficit_s9 = pipe_margin_s9;
+
+    assign source_top_unused = source_minus_length[LOOP_BITS-1];
+  end else begin : g_no_ceiling
+    logic pipe_minus_length_top_s9;
+
+    // The deficit reads the top bit of the balance less length, which the
+    // debited balance drops
+    always_ff @(posedge stage_clk[9]) begin
+      pipe_minus_length_top_s9 <= source_minus_length[LOOP_BITS-1];
+    end
+
+    assign forward_pass    = 1'b0;
+    assign pipe_pass_s9    = 1'b0;
+    assign pipe_deficit_s9 = {pipe_minus_length_top_s9, pipe_minus_length_s9};
+  end
 
   assign enough_s9     = forward_s9 ? forward_enough : pipe_enough_s9;
   assign pass_s9       = HAS_CEILING ? (forward_s9 ? forward_pass : pipe_pass_s9) : enough_s9;
   assign hold_other_s9 = forward_s9 ? forward_hold_other : pipe_hold_other_s9;
   assign longer_s9     = longer_s9_q;
 
-  assign balance_s9              = forward_s9 ? (forward_capped ? burst_bytes_s9 : forward_sum[0])
+  assign burst_bytes_s9          = balance_t'({burst_s9, 6'd0});
+  assign balance_s9              = forward_s9 ? (forward_capped ? burst_bytes_s9 : forward_balance)
                                               : pipe_balance_s9;
-  assign balance_minus_length_s9 = forward_s9 ? (forward_capped ? burst_minus_length_s9 : forward_sum[1])
+  assign balance_minus_length_s9 = forward_s9 ? (forward_capped ? balance_t'(burst_minus_length_s9)
+                                                                : balance_t'(forward_minus_length))
                                               : pipe_minus_length_s9;
   assign hold_queue_old          = forward_s9 ? loop_hold_queue : pipe_hold_queue_s9;
   assign hold_length_old         = forward_s9 ? loop_hold_length : pipe_hold_length_s9;
 
-  // S10 registers: the loop, the write bus and the wait terms
-  logic [NODE_TIME_BITS-1:0]           time_s10;
-  logic                                overwrite_s10;
-  logic signed [NODE_BALANCE_BITS-1:0] exact_balance_s10;
-  logic [NODE_TIME_BITS-1:0]           exact_time_s10;
-  logic                                enough_s10;
-  logic signed [PRODUCT_BITS-1:0]      deficit_base_s10;
-  logic signed [PRODUCT_BITS-1:0]      deficit_taken_s10;
-  sum_t                                deficit_operand;
+  // Wait products. The deficit is the length less the ceiling and the
+  // balance, plus the held demand when the node holds for another queue and
+  // this candidate does not take the hold over. Whether it does is known late
+  // in S9, so the product is finished without the held demand, and the held
+  // demand's product lowers the step limits instead. That product comes from
+  // the hold fields that the loop registers already hold, outside the loop.
+  operand_t                       deficit_operand;
+  logic signed [BASE_BITS-1:0]    deficit_base_s9;
+  logic [HELD_PRODUCT_BITS-1:0]   held_product_s9;
+  logic [14:0]                    held_fraction;
+  logic [HELD_PRODUCT_BITS-16:0]  held_ticks;
+  logic                           held_s9;
+  held_limits_t                   held_limits_s9;
+  held_limits_t                   free_limits_s9;
 
-  assign deficit_operand = forward_s9 ? widen(loop_balance) : pipe_minus_length_s9;
+  assign deficit_operand = forward_s9 ? operand_t'(loop_balance) : pipe_deficit_s9;
+  assign deficit_base_s9 = forward_s9 ? BASE_BITS'(forward_product_s9) : '0;
+  assign held_product_s9 = hold_length_old * inverse_s9 + HELD_PRODUCT_BITS'(inverse_s9);
+  assign held_fraction   = held_product_s9[14:0];
+  assign held_ticks      = held_product_s9[HELD_PRODUCT_BITS-1:15] + (HELD_PRODUCT_BITS-15)'(held_fraction != '0);
+  assign held_s9         = hold_other_s9 && !take_hold_s9;
+
+  // The deficit product is kept in 64-byte units, as the others are
+  logic signed [PRODUCT_BITS-1:0] deficit_product;
+  logic [5:0]                     deficit_fraction_unused;
+
+  assign deficit_product         = PRODUCT_BITS'(deficit_base_s9) - deficit_operand * $signed({1'b0, inverse_s9});
+  assign deficit_fraction_unused = deficit_product[5:0];
+
+  for (genvar step = 0; step < WAIT_STEPS; step++) begin : g_held_limits
+    assign free_limits_s9.ticks[step] = HELD_LIMIT_BITS'(limits_s9[step]);
+    assign held_limits_s9.ticks[step] = HELD_LIMIT_BITS'(limits_s9[step]) - HELD_LIMIT_BITS'(held_ticks);
+  end
+
+  assign free_limits_s9.fraction = '0;
+  assign held_limits_s9.fraction = -held_fraction;
+
+  // S10 registers: the loop, the write bus and the wait terms
+  logic [NODE_TIME_BITS-1:0]              time_s10;
+  logic                                   overwrite_s10;
+  balance_t                               exact_balance_s10;
+  logic [NODE_TIME_BITS-1:0]              exact_time_s10;
+  logic signed [UNIT_PRODUCT_BITS-1:0]    deficit_product_s10;
+  logic signed [CAPPED_PRODUCT_BITS-1:0]  capped_product_s10;
+  held_limits_t                           limits_s10;
+  logic                                   saturated_s10;
 
   always_ff @(posedge stage_clk[10]) begin
-    loop_balance      <= NODE_BALANCE_BITS'(grant_s9 ? balance_minus_length_s9 : balance_s9);
-    loop_hold_valid   <= hold_other_s9 || take_hold_s9;
-    loop_hold_queue   <= take_hold_s9 ? queue_s9 : hold_queue_old;
-    loop_hold_length  <= take_hold_s9 ? length_s9 : hold_length_old;
-    time_s10          <= now[25:6];
-    overwrite_s10     <= overwrite[9];
-    exact_balance_s10 <= exact_balance_s9;
-    exact_time_s10    <= exact_time_s9;
-    enough_s10        <= enough_s9;
-    deficit_base_s10  <= forward_s9 ? forward_product_s9 : '0;
-    deficit_taken_s10 <= deficit_operand * $signed({1'b0, inverse_s9});
+    loop_balance          <= grant_s9 ? balance_minus_length_s9 : balance_s9;
+    loop_hold_valid       <= hold_other_s9 || take_hold_s9;
+    loop_hold_queue       <= take_hold_s9 ? queue_s9 : hold_queue_old;
+    loop_hold_length      <= take_hold_s9 ? length_s9 : hold_length_old;
+    time_s10              <= now[25:6];
+    overwrite_s10         <= overwrite[9];
+    exact_balance_s10     <= exact_balance_s9;
+    exact_time_s10        <= exact_time_s9;
+    deficit_product_s10   <= deficit_product[PRODUCT_BITS-1:6];
+    limits_s10            <= held_s9 ? held_limits_s9 : free_limits_s9;
+    capped_product_s10    <= capped_product_s9;
+    saturated_s10         <= inverse_s9 == '0 || inverse_s9 == '1;
   end
 
   always_ff @(posedge clk) begin
@@ -466,13 +610,14 @@ module shaper_lane_node
 
   always_comb begin
     bus.valid       = bus_valid;
-    bus.id          = id[10];
     bus.balance     = loop_balance;
     bus.hold_valid  = loop_hold_valid;
     bus.hold_queue  = loop_hold_queue;
     bus.hold_length = loop_hold_length;
     bus.tick_lsb    = time_s10[0];
   end
+
+  assign bus_id = id[10];
 
   // Memory write and read-back word
   assign write_enable_s10 = bus_valid;
@@ -500,25 +645,22 @@ module shaper_lane_node
     end
   end
 
-  // Wait in slots for a refusal: deficit times inverse, in queue ticks
-  logic signed [PRODUCT_BITS-1:0] deficit_product;
-  logic [PRODUCT_BITS-22:0]       wait_ticks;
-  logic [20:0]                    wait_fraction_unused;
-  logic [PRODUCT_BITS-22:0]       wait_shifted;
+  // S10: the node's wait as a step code, from compares alone. Bit k is set
+  // when the wait passes k + 1 slots, that is when the product reaches limit
+  // k. The balance is the smaller of the refilled word and the burst, so its
+  // deficit is the larger of the two deficits, and its wait the larger of the
+  // two waits. A rate of 0 or a saturated inverse waits seven slots.
+  logic [WAIT_STEPS-1:0] deficit_steps;
+  logic [WAIT_STEPS-1:0] capped_steps;
 
-  assign deficit_product = deficit_base_s10 - deficit_taken_s10;
-  assign wait_ticks      = deficit_product[PRODUCT_BITS-1:21];
-  assign wait_fraction_unused = deficit_product[20:0];
-  assign wait_shifted    = wait_ticks >> slot_shift;
+  for (genvar step = 0; step < WAIT_STEPS; step++) begin : g_steps
+    logic signed [HELD_LIMIT_BITS+14:0] limit;
 
-  always_comb begin
-    if (enough_s10) begin
-      wait_slots_s10 = WAIT_BITS'(1);
-    end else if (wait_shifted >= 6) begin
-      wait_slots_s10 = WAIT_BITS'(7);
-    end else begin
-      wait_slots_s10 = WAIT_BITS'(wait_shifted) + WAIT_BITS'(1);
-    end
+    assign limit               = {limits_s10.ticks[step], limits_s10.fraction};
+    assign deficit_steps[step] = deficit_product_s10 >= UNIT_PRODUCT_BITS'(limit);
+    assign capped_steps[step]  = (HELD_LIMIT_BITS+15)'(capped_product_s10) >= limit;
   end
+
+  assign wait_steps_s10 = saturated_s10 ? '1 : deficit_steps | capped_steps;
 
 endmodule

@@ -11,6 +11,7 @@ package shaper_pkg;
   localparam int STAMP_BITS  = 8;
   localparam int SLOT_BITS   = 3;
   localparam int WAIT_BITS   = 3;
+  localparam int WAIT_STEPS  = (1 << WAIT_BITS) - 2;
 
   // Time base
   localparam int NOW_BITS          = 32;
@@ -22,6 +23,7 @@ package shaper_pkg;
   localparam int SLOT_SHIFT_BITS   = 3;
   localparam int SLOT_SHIFT_MAX    = 4;
   localparam int SLOT_SHIFT_RESET  = 1;
+  localparam int SLOT_TIME_BITS    = QUEUE_TICK_SHIFT + SLOT_SHIFT_MAX;
 
   // Balances in bytes, two's complement
   localparam int QUEUE_BALANCE_BITS = 18;
@@ -40,6 +42,11 @@ package shaper_pkg;
 
   // Memory initialization after reset
   localparam int INIT_CYCLES        = 256;
+
+  // Wait steps in queue ticks, one limit per step of the step code
+  localparam int WAIT_LIMIT_BITS = 7;
+
+  typedef logic [WAIT_STEPS-1:0][WAIT_LIMIT_BITS-1:0] wait_limits_t;
 
   // Queue state half, 32 bits: {length minus one, time, balance}
   typedef struct packed {
