@@ -184,7 +184,7 @@ tenant) and ``H`` the length of the demand that the node holds for when it
 holds for another queue and the candidate does not take the hold over (else
 0). The level's wait in queue ticks is ``w = (max(0, deficit) * inverse) >>
 18`` for the queue level and ``>> 21`` for the VM and tenant levels. With ``p =
-(now >> 9) mod 2^slot_shift`` at the decision, the level's wait in slots is
+(now >> 9) mod 2^slot_shift`` ten cycles after the selection (S10), the level's wait in slots is
 ``min(7, 1 + ((w + p) >> slot_shift))``, or 7 if its inverse is 0 or 16,383.
 
 A refusal at a VM or tenant that holds for another queue after the decision

@@ -199,8 +199,10 @@ S8      lane                Tenant refill and cap, rule terms prepared
 S9      lane                Forwarding select, forwarded refill added and capped, hold and rules,
                             decision and debit
 S10     lane, port          Grant word into the port register (visible at S10 with the FIFO empty
-                            and ready high), VM and tenant state written, eligibility product
-S11     lane, crossbar      Wait in slots formed, write-back leaves the lane and travels home
+                            and ready high), VM and tenant state written, wait in slots formed
+                            and paced
+S11     lane, crossbar      Write-back record with its wait registered, leaves the lane and travels
+                            home
 S12     bank                Queue half written under the mask, calendar insert or pending clear,
                             in-flight bit cleared, latency register updated
 ======  ==================  =========================================================================
@@ -430,14 +432,15 @@ Deferral and calendar
 A refused candidate's wait is the largest over its refusing levels. Each level
 gives ``(deficit x inverse) >> 18`` queue ticks for the queue level and
 ``>> 21`` for the VM and tenant levels, whose ticks are an eighth as long. With
-``p`` the queue ticks of the current slot already gone at the decision
-(``(now >> 9) mod 2^slot_shift``), the wait in slots is
+``p`` the queue ticks of the current slot already gone in S10, where the wait
+is formed (``(now >> 9) mod 2^slot_shift``, ten cycles after the selection),
+the wait in slots is
 ``min(7, 1 + ((w + p) >> slot_shift))``, so the queue never comes back before
 its refill. It is inserted into slot ``(current + wait) mod 8`` of its bank's
 calendar for that direction, with ``current`` the slot at the insert in S12.
 For example, a queue at 1,000 bytes per tick (inverse 262) that is 3,000 bytes
 short gives w = 2 ticks, and at ``slot_shift`` 1 it waits 2 slots, or 3 if
-the decision falls in the second tick of its slot.
+S10 falls in the second tick of its slot.
 
 The deficit at a VM or tenant counts the demand that the node holds for and
 the ceiling. When the node holds for another queue and the candidate does not
