@@ -314,7 +314,11 @@ RTL. Every row led to a change of the specification, made before the RTL.
        formed. Four queues with 64-byte demands then starved a 4 KiB demand,
        the case that the hold exists for.
      - breaks no-starvation
-     - A candidate that both nodes refuse for tokens takes both holds.
+     - A candidate that both nodes refuse for tokens takes both holds. The
+       testbench then showed that a 64-byte queue holding both nodes blocked
+       the 4 KiB demand's takeover at each node (``+test=hold``: demand 3 not
+       granted within 6 slots), so a longer demand takes both holds over at
+       once where both hold for the same queue.
      - ``+test=hold``, and the model tests
    * - R4-3
      - Rate 0 gives inverse 0 and a one-slot wait, so paused or unconfigured

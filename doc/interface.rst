@@ -166,7 +166,9 @@ refuses it for a hold, and either
   demand takes the hold over, and ``q`` is still refused in this decision).
 
 A candidate that the VM and the tenant both refuse for tokens, while neither
-holds for another queue, takes both holds. The hold ends at the next decision
+holds for another queue, takes both holds. Where both nodes hold for the
+same queue and ``L`` is longer than that queue's demand, the candidate takes
+both holds over in one decision. The hold ends at the next decision
 of its queue at that node, granted or refused, and that queue may take it
 again in that decision by the same rule.
 While a node holds for ``q``, every other queue's candidate is refused there.

@@ -408,7 +408,10 @@ longer demand takes the hold over, although the candidate itself is still
 refused in that decision. A candidate that both its VM and its tenant refuse
 for tokens takes both holds. Without that, a VM and a tenant with the same
 rate and burst refuse together every time, no hold ever forms, and small
-demands starve a large one as in the example below. Two nodes cannot hold for
+demands starve a large one as in the example below. Where both nodes hold for
+the same queue and the candidate's demand is longer, it takes both over in one
+decision, because a short demand holding both would otherwise block the
+takeover at each node and starve the long one again. Two nodes cannot hold for
 two queues that block each other, because a candidate refused for a hold at
 one node never takes the other. The interface document,
 section Hold against starvation, gives the exact rule.
@@ -438,8 +441,8 @@ the wait in slots is
 ``min(7, 1 + ((w + p) >> slot_shift))``, so the queue never comes back before
 its refill. It is inserted into slot ``(current + wait) mod 8`` of its bank's
 calendar for that direction, with ``current`` the slot at the insert in S12.
-For example, a queue at 1,000 bytes per tick (inverse 262) that is 3,000 bytes
-short gives w = 2 ticks, and at ``slot_shift`` 1 it waits 2 slots, or 3 if
+For example, a queue at 1,000 bytes per tick (inverse 262) that is 4,000 bytes
+short gives w = 3 ticks, and at ``slot_shift`` 1 it waits 2 slots, or 3 if
 S10 falls in the second tick of its slot.
 
 The deficit at a VM or tenant counts the demand that the node holds for and

@@ -528,6 +528,7 @@ module shaper_lane
     .tenant_pass_s9        (tenant_pass_s9),
     .tenant_hold_other_s9  (tenant_hold_other_s9),
     .tenant_longer_s9      (tenant_longer_s9),
+    .same_holder_s9        (vm_state_s9.hold_queue == tenant_state_s9.hold_queue),
     .grant_s9              (grant_s9),
     .take_vm_hold_s9       (take_vm_hold_s9),
     .take_tenant_hold_s9   (take_tenant_hold_s9),

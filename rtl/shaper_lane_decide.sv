@@ -30,6 +30,7 @@ module shaper_lane_decide
   input  logic                       tenant_pass_s9,
   input  logic                       tenant_hold_other_s9,
   input  logic                       tenant_longer_s9,
+  input  logic                       same_holder_s9,
   output logic                       grant_s9,
   output logic                       take_vm_hold_s9,
   output logic                       take_tenant_hold_s9,
@@ -225,9 +226,16 @@ module shaper_lane_decide
   // hold for another queue, and it either refuses for tokens while free or
   // holds for a shorter demand. A take-over still refuses the candidate, since
   // the node held for another queue. Both nodes refusing for tokens take both.
-  assign take_vm_hold_s9     = candidate_s9 && queue_pass && !tenant_hold_other_s9
+  // Where both nodes hold for the same shorter demand, a longer one takes both
+  // over at once, or a joint hold of a short demand would starve it.
+  logic take_both_over;
+
+  assign take_both_over = vm_hold_other_s9 && tenant_hold_other_s9 && same_holder_s9
+                          && vm_longer_s9 && tenant_longer_s9;
+
+  assign take_vm_hold_s9     = candidate_s9 && queue_pass && (!tenant_hold_other_s9 || take_both_over)
                                && (vm_hold_other_s9 ? vm_longer_s9 : vm_short);
-  assign take_tenant_hold_s9 = candidate_s9 && queue_pass && !vm_hold_other_s9
+  assign take_tenant_hold_s9 = candidate_s9 && queue_pass && (!vm_hold_other_s9 || take_both_over)
                                && (tenant_hold_other_s9 ? tenant_longer_s9 : tenant_short);
 
   // S10 registers
