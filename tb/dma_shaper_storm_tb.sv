@@ -1,4 +1,4 @@
-// Wake-up storm of one throttled tenant against the grant rate of the others
+// Wake-up storm of one throttled tenant or VM against the grant rate of the others
 
 // The bench mixes 64-bit cycle counts with 32-bit fields throughout
 // verilator lint_off WIDTHEXPAND
@@ -11,17 +11,16 @@ module dma_shaper_storm_tb;
   localparam int QUEUES = 2048;
   localparam int VERSION = 1;
 
-  // Tenant A (throttled, read only): its queues wait deferred and wake together. It refills 4,096 bytes,
-  // one 64-unit demand, per slot of 1,024 cycles.
-  localparam int STORM_QUEUES_DEFAULT = 384;
-  localparam int STORM_INDEX_BASE = 128;
+  // Throttled node, read only: its queues wait deferred and wake together. It refills 4,096 bytes, one
+  // 64-unit demand, per slot of 1,024 cycles. The tenant run throttles tenant 1, the VM run VM 1 under
+  // an ample tenant 1, and the all run tenant 1 with every read queue that tenant 2 leaves.
   localparam int STORM_UNITS = 64;
   localparam int STORM_TENANT = 1;
   localparam int STORM_VM = 1;
-  localparam int STORM_TENANT_RATE = 256;
-  localparam int STORM_TENANT_BURST = 132;
+  localparam int THROTTLED_RATE = 256;
+  localparam int THROTTLED_BURST = 132;
 
-  // Tenant B (ample tokens, both directions): one-unit demands in every bank
+  // Tenant 2 (ample tokens, both directions): one-unit demands in every bank
   localparam int FRESH_QUEUES_PER_BANK = 16;
   localparam int FRESH_UNITS = 1;
   localparam int FRESH_TENANT = 2;
@@ -34,11 +33,19 @@ module dma_shaper_storm_tb;
 
   localparam int SLOT_SHIFT = 1;
   localparam int SLOT_CYCLES = 512 << SLOT_SHIFT;
-  localparam int SETTLE_SLOTS = 3;
-  localparam int MEASURE_SLOTS = 8;
+  // The pacing bound is an average over seven slots, and a herd that settles at seven slots returns
+  // mostly in one of them, so the run settles for seven slots and measures over fourteen.
+  localparam int SETTLE_SLOTS = 7;
+  localparam int MEASURE_SLOTS = 14;
   localparam int FLOOR_PER_KCYCLE = 1800;
   localparam int CONFIG_TIMEOUT = 3000;
-  localparam longint WATCHDOG_CYCLES = 80000;
+  localparam longint WATCHDOG_CYCLES = 150000;
+
+  // The throttled node pays one demand per slot. Its stock at either end of the window lies between
+  // zero and its burst of just over two demands, so the grants in fourteen slots lie within two of
+  // fourteen.
+  localparam int THROTTLED_EXPECTED = MEASURE_SLOTS;
+  localparam int THROTTLED_TOLERANCE = 2;
 
   localparam logic [3:0] OPCODE_READ = 4'd1;
   localparam logic [3:0] OPCODE_WRITE = 4'd2;
@@ -153,9 +160,13 @@ module dma_shaper_storm_tb;
   longint  grants_moved [2];
   longint  storm_grants_moved = 0;
   int      num_banks = MIN_BANKS;
-  int      storm_queues = STORM_QUEUES_DEFAULT;
 
-  initial void'($value$plusargs("storm_queues=%d", storm_queues));
+  // Run: the throttled level, its queue count and their first index in each bank
+  string   run_name = "tenant";
+  bit      throttle_vm = 1'b0;
+  string   throttled_level = "tenant";
+  int      storm_queues = 384;
+  int      storm_index_base = 128;
 
   // Configuration port
   bit           request_active = 1'b0;
@@ -165,7 +176,7 @@ module dma_shaper_storm_tb;
   logic [127:0] response_beats [$];
 
   function automatic bit is_storm_queue(input int queue);
-    return (queue & 255) >= STORM_INDEX_BASE;
+    return (queue & 255) >= storm_index_base;
   endfunction
 
   // One cycle at the ports, run at the falling edge
@@ -313,7 +324,7 @@ module dma_shaper_storm_tb;
   endtask
 
   function automatic int storm_queue(input int number);
-    return ((number % num_banks) << 8) + STORM_INDEX_BASE + number / num_banks;
+    return ((number % num_banks) << 8) + storm_index_base + number / num_banks;
   endfunction
 
   // Sequence
@@ -324,7 +335,25 @@ module dma_shaper_storm_tb;
     longint start_storm;
     longint read_rate;
     longint write_rate;
+    longint throttled_grants;
+    int storm_tenant_rate;
+    int storm_tenant_burst;
+    int storm_vm_rate;
+    int storm_vm_burst;
 
+    void'($value$plusargs("run=%s", run_name));
+    case (run_name)
+      "tenant": ;
+      "vm": begin
+        throttle_vm = 1'b1;
+        throttled_level = "VM";
+      end
+      "all": storm_index_base = FRESH_QUEUES_PER_BANK;
+      default: begin
+        fail($sformatf("unknown run %s", run_name));
+        finish_run();
+      end
+    endcase
     for (int d = 0; d < 2; d++) begin
       demand_holding[d] = 1'b0;
       grants_moved[d] = 0;
@@ -340,29 +369,35 @@ module dma_shaper_storm_tb;
       finish_run();
     end
     num_banks = int'(value[7:0]);
+    if (run_name == "all") storm_queues = num_banks * (256 - storm_index_base);
     config_access(OPCODE_READ, TARGET_REGISTER, 1'b0, 1, 0, 0, value);
     if (value != SLOT_SHIFT) fail($sformatf("slot_shift reads %h, expected %0d", value, SLOT_SHIFT));
-    $display("NUM_BANKS %0d, slot of %0d cycles", num_banks, SLOT_CYCLES);
-    if (storm_queues > num_banks * (256 - STORM_INDEX_BASE)) begin
-      fail($sformatf("%0d queues of tenant A do not fit in %0d banks", storm_queues, num_banks));
+    $display("run %s: NUM_BANKS %0d, slot of %0d cycles, %0d deferred queues of %s %0d", run_name, num_banks,
+             SLOT_CYCLES, storm_queues, throttled_level, throttle_vm ? STORM_VM : STORM_TENANT);
+    if (storm_queues > num_banks * (256 - storm_index_base)) begin
+      fail($sformatf("%0d throttled queues do not fit in %0d banks", storm_queues, num_banks));
       finish_run();
     end
 
     // Tenants and VMs
+    storm_tenant_rate = throttle_vm ? AMPLE_NODE_RATE : THROTTLED_RATE;
+    storm_tenant_burst = throttle_vm ? AMPLE_NODE_BURST : THROTTLED_BURST;
+    storm_vm_rate = throttle_vm ? THROTTLED_RATE : AMPLE_NODE_RATE;
+    storm_vm_burst = throttle_vm ? THROTTLED_BURST : AMPLE_NODE_BURST;
     for (int d = 0; d < 2; d++) begin
       write_word(TARGET_TENANT_CONFIG, 1'(d), FRESH_TENANT, node_word(AMPLE_NODE_RATE, AMPLE_NODE_BURST, 0));
       write_node_state(TARGET_TENANT_STATE, 1'(d), FRESH_TENANT, 64 * AMPLE_NODE_BURST);
     end
-    write_word(TARGET_TENANT_CONFIG, 1'b0, STORM_TENANT, node_word(STORM_TENANT_RATE, STORM_TENANT_BURST, 0));
-    write_node_state(TARGET_TENANT_STATE, 1'b0, STORM_TENANT, 0);
+    write_word(TARGET_TENANT_CONFIG, 1'b0, STORM_TENANT, node_word(storm_tenant_rate, storm_tenant_burst, 0));
+    write_node_state(TARGET_TENANT_STATE, 1'b0, STORM_TENANT, throttle_vm ? 64 * AMPLE_NODE_BURST : 0);
     config_access(OPCODE_WRITE_WIDE, TARGET_VM_CONFIG, 1'b0, STORM_VM,
-                  node_word(AMPLE_NODE_RATE, AMPLE_NODE_BURST, STORM_TENANT),
-                  node_word(AMPLE_NODE_RATE, AMPLE_NODE_BURST, STORM_TENANT), scratch);
+                  node_word(storm_vm_rate, storm_vm_burst, STORM_TENANT),
+                  node_word(storm_vm_rate, storm_vm_burst, STORM_TENANT), scratch);
     config_access(OPCODE_WRITE_WIDE, TARGET_VM_CONFIG, 1'b0, FRESH_VM,
                   node_word(AMPLE_NODE_RATE, AMPLE_NODE_BURST, FRESH_TENANT),
                   node_word(AMPLE_NODE_RATE, AMPLE_NODE_BURST, FRESH_TENANT), scratch);
     for (int d = 0; d < 2; d++) begin
-      write_node_state(TARGET_VM_STATE, 1'(d), STORM_VM, 64 * AMPLE_NODE_BURST);
+      write_node_state(TARGET_VM_STATE, 1'(d), STORM_VM, throttle_vm ? 0 : 64 * AMPLE_NODE_BURST);
       write_node_state(TARGET_VM_STATE, 1'(d), FRESH_VM, 64 * AMPLE_NODE_BURST);
     end
 
@@ -372,7 +407,7 @@ module dma_shaper_storm_tb;
     end
     for (int number = 0; number < storm_queues; number++) configure_queue(storm_queue(number), STORM_VM);
 
-    // Tenant A's demands first, so that they are all deferred before tenant B starts
+    // The throttled node's demands first, so that they are all deferred before tenant 2 starts
     for (int number = 0; number < storm_queues; number++)
       demand_list[0].push_back('{queue: storm_queue(number), units: STORM_UNITS});
     while (demand_list[0].size() > 0 || demand_holding[0]) step();
@@ -393,17 +428,23 @@ module dma_shaper_storm_tb;
     run_cycles(MEASURE_SLOTS * SLOT_CYCLES);
     read_rate = (grants_moved[0] - start_moved[0]) * 1000 / (cycle_count - start_cycle);
     write_rate = (grants_moved[1] - start_moved[1]) * 1000 / (cycle_count - start_cycle);
-    $display("tenant A: %0d queues, %0d read grants in %0d slots", storm_queues, storm_grants_moved - start_storm,
-             MEASURE_SLOTS);
+    throttled_grants = storm_grants_moved - start_storm;
     config_access(OPCODE_READ, TARGET_REGISTER, 1'b0, 6, 0, 0, value);
     $display("deferrals since reset: read %0d write %0d", value[31:0], value[63:32]);
     if (value[31:0] < storm_queues)
-      fail($sformatf("%0d read deferrals, fewer than the %0d queues of tenant A", value[31:0], storm_queues));
-    $display("FIGURE storm_read_grants_per_kcycle %0d", read_rate);
-    $display("FIGURE storm_write_grants_per_kcycle %0d", write_rate);
+      fail($sformatf("%0d read deferrals, fewer than the %0d throttled queues", value[31:0], storm_queues));
+    $display("FIGURE storm_%s_grants_per_kcycle %0d", run_name, read_rate + write_rate);
+    $display("FIGURE storm_%s_read_grants_per_kcycle %0d", run_name, read_rate);
+    $display("FIGURE storm_%s_write_grants_per_kcycle %0d", run_name, write_rate);
+    $display("FIGURE storm_%s_throttled_grants_in_%0d_slots %0d", run_name, MEASURE_SLOTS, throttled_grants);
     if (read_rate + write_rate < FLOOR_PER_KCYCLE)
-      fail($sformatf("%0d grants per kcycle while tenant A's queues wake together, floor %0d",
-                     read_rate + write_rate, FLOOR_PER_KCYCLE));
+      fail($sformatf("%0d grants per kcycle while the throttled queues wake, floor %0d", read_rate + write_rate,
+                     FLOOR_PER_KCYCLE));
+    if (throttled_grants < THROTTLED_EXPECTED - THROTTLED_TOLERANCE ||
+        throttled_grants > THROTTLED_EXPECTED + THROTTLED_TOLERANCE)
+      fail($sformatf("throttled %s granted %0d demands in %0d slots, expected %0d to %0d at its rate",
+                     throttled_level, throttled_grants, MEASURE_SLOTS,
+                     THROTTLED_EXPECTED - THROTTLED_TOLERANCE, THROTTLED_EXPECTED + THROTTLED_TOLERANCE));
     finish_run();
   end
 
