@@ -480,7 +480,8 @@ refusal, at a VM or tenant that holds for another queue after the decision, is
 paced. The queue that holds the node keeps its exact wait, so the node's next
 payment is never delayed, and a refusal for tokens alone is not paced, so a
 throttled node without a herd behaves as before. Each lane counts paced
-refusals since the start of the current slot (``c``, saturating at 31), and a
+refusals since the start of the slot in which their S10 falls (``c``,
+saturating at 31), and a
 paced refusal waits at least ``min(7, 1 + (c >> 2))`` slots, ``c`` taken
 before the count steps. A decision that is paced at both nodes steps the count
 once. The first

@@ -30,6 +30,7 @@ NODE_BALANCE_BITS = 23
 # Fixed latencies, in cycles after selection
 DECISION_LATENCY = 9
 GRANT_LATENCY = 10
+WAIT_LATENCY = 10
 WRITEBACK_LATENCY = 12
 QUEUE_REFILL_OFFSET = 3
 INIT_CYCLES = 256
@@ -75,12 +76,14 @@ def to_unsigned(value, width):
     return value & ((1 << width) - 1)
 
 
+INVERSE_SATURATED = (1 << 14) - 1
+
+
 def inverse_of(rate):
-    # The field holds 14 bits, so rates below 17 get the largest inverse.
-    # A different inverse only changes deferral waits.
+    # The field holds 14 bits, so rates below 17 get the largest inverse
     if rate == 0:
         return 0
-    return min((1 << 18) // rate, (1 << 14) - 1)
+    return min((1 << 18) // rate, INVERSE_SATURATED)
 
 
 # Demand and grant words
@@ -200,18 +203,41 @@ def decode_node_state(word):
 
 # Configuration checks
 
+FILL_TICKS_SHIFT = 19
+SLOW_RATE_MAX = 16
+QUEUE_REFILL_SLOTS = 1
+NODE_REFILL_SLOTS = 8
+WAIT_SLOTS_MAX = 7
+
+
+def refill_slots(rate, slots):
+    """Slots of refill room that a burst needs; the saturated rates always wait seven slots."""
+    return slots * WAIT_SLOTS_MAX if 1 <= rate <= SLOW_RATE_MAX else slots
+
+
+def queue_burst_floor(rate, slot_shift):
+    return MAX_DEMAND_BYTES + rate * (1 + (refill_slots(rate, QUEUE_REFILL_SLOTS) << slot_shift))
+
+
+def node_burst_floor(rate, slot_shift):
+    return MAX_DEMAND_BYTES + rate * (1 + (refill_slots(rate, NODE_REFILL_SLOTS) << slot_shift))
+
+
 def queue_limits_pass(limits, slot_shift):
-    burst_bytes = 4 * limits.burst
-    slot_ticks = 1 << slot_shift
-    return burst_bytes >= MAX_DEMAND_BYTES and burst_bytes >= MAX_DEMAND_BYTES + limits.rate * (1 + slot_ticks)
+    return (4 * limits.burst >= queue_burst_floor(limits.rate, slot_shift)
+            and limits.inverse == inverse_of(limits.rate))
 
 
-def node_limits_pass(rate, burst_units, slot_shift):
-    burst_bytes = 64 * burst_units
-    slot_ticks = 8 << slot_shift
-    if burst_bytes < MAX_DEMAND_BYTES + rate * (1 + slot_ticks):
+def node_limits_pass(limits, slot_shift, has_ceiling=True):
+    """VM limits (has_ceiling) or tenant limits, as a NodeConfig."""
+    burst_bytes = 64 * limits.burst
+    floor_bytes = 64 * limits.ceiling if has_ceiling else 0
+    if burst_bytes < node_burst_floor(limits.rate, slot_shift):
         return False
-    return not (rate != 0 and burst_bytes > rate * (1 << 19))
+    # A VM that borrowed to its ceiling must fill within half the timestamp range too
+    if limits.rate != 0 and burst_bytes + floor_bytes > limits.rate << FILL_TICKS_SHIFT:
+        return False
+    return limits.inverse == inverse_of(limits.rate)
 
 
 def queue_config_pass(word, slot_shift):
@@ -220,12 +246,50 @@ def queue_config_pass(word, slot_shift):
 
 
 def vm_config_pass(read_word, write_word, slot_shift):
-    return all(node_limits_pass(get_field(w, 0, 14), get_field(w, 28, 15), slot_shift)
-               for w in (read_word, write_word))
+    return all(node_limits_pass(NodeConfig.from_vm_word(w), slot_shift) for w in (read_word, write_word))
 
 
 def tenant_config_pass(word, slot_shift):
-    return node_limits_pass(get_field(word, 0, 14), get_field(word, 28, 15), slot_shift)
+    return node_limits_pass(NodeConfig.from_tenant_word(word), slot_shift, has_ceiling=False)
+
+
+class ConfigWrites:
+    """Statuses of configuration and register writes since reset.
+
+    slot_shift (register 1) can be written until the first accepted queue, VM
+    or tenant configuration word, and every write of it is refused after that.
+    """
+
+    def __init__(self):
+        self.slot_shift = SLOT_SHIFT_RESET
+        self.configured = False
+        self.refused = 0
+
+    def _status(self, passed):
+        if not passed:
+            self.refused += 1
+            return STATUS_REFUSED
+        return STATUS_OK
+
+    def write_slot_shift(self, value):
+        status = self._status(value <= SLOT_SHIFT_MAX and not self.configured)
+        if status == STATUS_OK:
+            self.slot_shift = value
+        return status
+
+    def _configuration(self, passed):
+        status = self._status(passed)
+        self.configured |= status == STATUS_OK
+        return status
+
+    def write_queue_config(self, word):
+        return self._configuration(queue_config_pass(word, self.slot_shift))
+
+    def write_vm_config(self, read_word, write_word):
+        return self._configuration(vm_config_pass(read_word, write_word, self.slot_shift))
+
+    def write_tenant_config(self, word):
+        return self._configuration(tenant_config_pass(word, self.slot_shift))
 
 
 # Configuration packets
@@ -291,6 +355,9 @@ class Verdict:
     tenant_pass: bool
     vm_hold: bool = False
     tenant_hold: bool = False
+    vm_took_hold: bool = False
+    tenant_took_hold: bool = False
+    paced: bool = False
 
     @property
     def granted(self):
@@ -305,10 +372,32 @@ def token_rules(length_bytes, queue_balance, vm_balance, tenant_balance, queue_c
     return Verdict(queue_pass, vm_pass, tenant_pass)
 
 
-def wait_slots(refusals, slot_shift):
+def ticks_gone(now, slot_shift):
+    """Queue ticks of the current slot already gone in cycle now."""
+    return (now >> QUEUE_TICK_SHIFT) & ((1 << slot_shift) - 1)
+
+
+def level_wait(deficit, inverse, shift, slot_shift, gone=0):
+    """Wait in slots that one refusing level gives, with gone ticks of the slot already passed."""
+    # Rate 0 and the saturated rates, too slow for the formula, come back after the longest wait
+    if inverse in (0, INVERSE_SATURATED):
+        return WAIT_SLOTS_MAX
+    ticks = (max(0, deficit) * inverse) >> shift
+    return min(WAIT_SLOTS_MAX, 1 + ((ticks + gone) >> slot_shift))
+
+
+def wait_slots(refusals, slot_shift, gone=0):
     """refusals: (deficit bytes, inverse, shift) of every refusing level."""
-    ticks = max((deficit * inverse) >> shift for deficit, inverse, shift in refusals)
-    return min(7, 1 + (ticks >> slot_shift))
+    return max(level_wait(deficit, inverse, shift, slot_shift, gone) for deficit, inverse, shift in refusals)
+
+
+# Retry pacing
+PACE_COUNT_MAX = 31
+
+
+def pace_floor(count):
+    """Least wait of a paced refusal, from the lane's count of paced refusals before it in the slot."""
+    return min(WAIT_SLOTS_MAX, 1 + (count >> 2))
 
 
 @dataclass
@@ -321,10 +410,17 @@ class Node:
     hold_units: int = 1
 
 
-def decide(queue, length_bytes, queue_bucket, queue_inverse, vm, tenant, now_s0, slot_shift):
+def node_deficit(length_bytes, balance, held_bytes=0, ceiling=0):
+    """Deficit at a VM or tenant; held_bytes is the demand that the node must pay first, else 0."""
+    return max(0, length_bytes + held_bytes - ceiling - balance)
+
+
+def decide(queue, length_bytes, queue_bucket, queue_inverse, vm, tenant, now_s0, slot_shift, pace_count=0):
     """Decision of a candidate selected in cycle now_s0; updates the buckets and holds.
 
-    Returns (verdict, wait in slots or 0).
+    pace_count is the lane's count of paced decisions in the current slot before
+    this one. Returns (verdict, wait in slots or 0); verdict.paced tells the
+    caller to step the count.
     """
     queue_bucket.refill(queue_tick(now_s0 + QUEUE_REFILL_OFFSET))
     vm.bucket.refill(node_tick(now_s0 + DECISION_LATENCY))
@@ -333,39 +429,113 @@ def decide(queue, length_bytes, queue_bucket, queue_inverse, vm, tenant, now_s0,
     verdict = token_rules(length_bytes, q_balance, v_balance, t_balance, queue_bucket.ceiling, vm.bucket.ceiling)
     verdict.vm_hold = vm.hold_valid and vm.hold_queue != queue
     verdict.tenant_hold = tenant.hold_valid and tenant.hold_queue != queue
+    held_bytes = {
+        "vm": 64 * vm.hold_units if verdict.vm_hold else 0,
+        "tenant": 64 * tenant.hold_units if verdict.tenant_hold else 0,
+    }
 
     # Hold update: a node that held for this queue lets go, then may take it again. A node takes the
-    # hold only when no other level refuses; a free node must refuse for tokens, a held one must hold
-    # for a shorter demand.
+    # hold when the queue level passes and the other node holds for no other queue; a free node must
+    # refuse for tokens, a held one must hold for a shorter demand. Both nodes short take both holds.
+    # Where both hold for the same shorter demand, a longer one takes both over in this decision, or a
+    # short joint holder would block the take-over at each node.
     units = length_bytes // 64
-    others_pass = {
-        "vm": verdict.queue_pass and verdict.tenant_pass and not verdict.tenant_hold,
-        "tenant": verdict.queue_pass and verdict.vm_pass and not verdict.vm_hold,
+    take_both_over = (verdict.vm_hold and verdict.tenant_hold and vm.hold_queue == tenant.hold_queue
+                      and vm.hold_units < units and tenant.hold_units < units)
+    may_take = {
+        "vm": verdict.queue_pass and (not verdict.tenant_hold or take_both_over),
+        "tenant": verdict.queue_pass and (not verdict.vm_hold or take_both_over),
     }
     short = {"vm": not verdict.vm_pass, "tenant": not verdict.tenant_pass}
+    took = {"vm": False, "tenant": False}
     for name, node in (("vm", vm), ("tenant", tenant)):
         if node.hold_valid and node.hold_queue == queue:
             node.hold_valid = False
-        if not others_pass[name]:
+        if not may_take[name]:
             continue
         if (node.hold_units < units) if node.hold_valid else short[name]:
             node.hold_valid = True
             node.hold_queue = queue
             node.hold_units = units
+            took[name] = True
+    verdict.vm_took_hold, verdict.tenant_took_hold = took["vm"], took["tenant"]
 
     if verdict.granted:
         for bucket in (queue_bucket, vm.bucket, tenant.bucket):
             bucket.balance -= length_bytes
         return verdict, 0
 
+    # After a take-over the candidate is the holder, so no held demand counts against it
+    for name in ("vm", "tenant"):
+        if took[name]:
+            held_bytes[name] = 0
     refusals = []
     if not verdict.queue_pass:
-        refusals.append((max(0, length_bytes - q_balance), queue_inverse, QUEUE_INVERSE_SHIFT))
+        refusals.append((length_bytes - q_balance, queue_inverse, QUEUE_INVERSE_SHIFT))
     if not verdict.vm_pass or verdict.vm_hold:
-        refusals.append((max(0, length_bytes - v_balance), vm.inverse, NODE_INVERSE_SHIFT))
+        refusals.append((node_deficit(length_bytes, v_balance, held_bytes["vm"], vm.bucket.ceiling), vm.inverse,
+                         NODE_INVERSE_SHIFT))
     if not verdict.tenant_pass or verdict.tenant_hold:
-        refusals.append((max(0, length_bytes - t_balance), tenant.inverse, NODE_INVERSE_SHIFT))
-    return verdict, wait_slots(refusals, slot_shift)
+        refusals.append((node_deficit(length_bytes, t_balance, held_bytes["tenant"]), tenant.inverse,
+                         NODE_INVERSE_SHIFT))
+    wait = wait_slots(refusals, slot_shift, ticks_gone(now_s0 + WAIT_LATENCY, slot_shift))
+
+    # Only a refusal for a hold that stays with another queue is paced
+    verdict.paced = (verdict.vm_hold and not took["vm"]) or (verdict.tenant_hold and not took["tenant"])
+    if verdict.paced:
+        wait = max(wait, pace_floor(pace_count))
+    return verdict, wait
+
+
+# Sweep schedule of a bank
+
+SWEEP_INTERVAL = 256
+SWEEP_LEAD = 64
+SWEEP_FORCE = 128
+
+
+class SweepSchedule:
+    """Signed count of the sweeps that one bank owes against its schedule.
+
+    The count grows by one every 256 cycles and falls by one with each sweep. A
+    free cycle sweeps while the count is above -64, and a count of +128 forces a
+    free cycle. The phase of the increments and the order of an increment and a
+    sweep in one cycle are the model's own choices.
+    """
+
+    def __init__(self, queues=QUEUES_PER_BANK):
+        self.queues = queues
+        self.owed = 0
+        self.cycle = 0
+        self.index = 0
+
+    def start_cycle(self):
+        self.cycle += 1
+        if self.cycle % SWEEP_INTERVAL == 0:
+            self.owed += 1
+
+    @property
+    def force_due(self):
+        return self.owed >= SWEEP_FORCE
+
+    def end_cycle(self, selected):
+        """Returns the swept queue, or None; a bank that is selected does not sweep."""
+        if selected or not (self.force_due or self.owed > -SWEEP_LEAD):
+            return None
+        swept = self.index
+        self.index = (self.index + 1) % self.queues
+        self.owed -= 1
+        return swept
+
+    def step(self, wanted):
+        """One cycle in which the allocator would (wanted) or would not select the bank.
+
+        Returns (selected, swept queue or None, forced).
+        """
+        self.start_cycle()
+        forced = wanted and self.force_due
+        selected = wanted and not forced
+        return selected, self.end_cycle(selected), forced
 
 
 # Counters
@@ -414,9 +584,11 @@ class Shaper:
 
     Only the port timing that the specification fixes is exact: a grant is
     visible 10 cycles after its selection (grant FIFO empty, ready high) and
-    its write-back lands 12 cycles after it. The ingress delay and the order
-    of selection are the model's own choices, which the specification leaves
-    free.
+    its write-back lands 12 cycles after it. A bank alternates between its
+    FIFO head and its ready queues as specified, but the ingress delay, the
+    order of the banks, the order of the ready queues and the phase of each
+    bank's sweep schedule are the model's own choices, which the specification
+    leaves free.
     """
 
     INGRESS_DELAY = 2
@@ -446,6 +618,10 @@ class Shaper:
         self.latency = [[0, 0] for _ in range(num_banks)]
         self.grants = []
         self.last_bank = [0, 0]
+        self.ready_turn = [[False] * num_banks for _ in DIRECTIONS]
+        self.sweep = [SweepSchedule() for _ in range(num_banks)]
+        self.pace_count = [0, 0]
+        self.pace_slot = [None, None]
 
     # Configuration, applied directly
     def configure_queue(self, queue, config):
@@ -549,7 +725,14 @@ class Shaper:
         vm = self.vm[direction][self.queue_config[queue].parent_vm]
         tenant = self.tenant[direction][vm.parent]
         inverse = self.queue_config[queue].limits(direction).inverse
-        verdict, wait = decide(queue, 64 * candidate.units, bucket, inverse, vm, tenant, candidate.s0, self.slot_shift)
+        # The count belongs to the slot of S10, where the wait is formed, one cycle after the decision
+        slot = (self.now + WAIT_LATENCY - DECISION_LATENCY) >> (QUEUE_TICK_SHIFT + self.slot_shift)
+        if slot != self.pace_slot[direction]:
+            self.pace_slot[direction], self.pace_count[direction] = slot, 0
+        verdict, wait = decide(queue, 64 * candidate.units, bucket, inverse, vm, tenant, candidate.s0, self.slot_shift,
+                               self.pace_count[direction])
+        if verdict.paced:
+            self.pace_count[direction] = min(PACE_COUNT_MAX, self.pace_count[direction] + 1)
         if verdict.granted:
             self.counters.grants[direction] += 1
         else:
@@ -558,27 +741,33 @@ class Shaper:
 
     def _bank_candidate(self, direction, bank):
         fifo = self.fifo[direction][bank]
-        while fifo:
-            queue, units = fifo[0]
-            if queue in self.in_flight[direction]:
-                break
+        while fifo and fifo[0][0] not in self.in_flight[direction] and fifo[0][0] in self.pending[direction]:
             fifo.popleft()
-            if queue in self.pending[direction]:
-                self.counters.second_demand[direction] += 1
-                continue
-            self.pending[direction][queue] = units
-            return queue
+            self.counters.second_demand[direction] += 1
+        head = bool(fifo) and fifo[0][0] not in self.in_flight[direction]
         ready = self.ready[direction][bank]
-        if ready:
+        # The bank alternates between its FIFO head and its ready queues when both have one
+        if ready and (self.ready_turn[direction][bank] or not head):
+            self.ready_turn[direction][bank] = False
             return ready.popleft()
+        if head:
+            queue, units = fifo.popleft()
+            self.pending[direction][queue] = units
+            self.ready_turn[direction][bank] = True
+            return queue
         return None
 
     def _select(self):
+        # A bank whose sweeps are owed too long is passed over once, and a bank left alone sweeps
+        for schedule in self.sweep:
+            schedule.start_cycle()
+        forced = [schedule.force_due for schedule in self.sweep]
+        selected = [False] * self.num_banks
         taken = None
         for direction in DIRECTIONS:
             for step in range(1, self.num_banks + 1):
                 bank = (self.last_bank[direction] + step) % self.num_banks
-                if bank == taken:
+                if bank == taken or forced[bank]:
                     continue
                 queue = self._bank_candidate(direction, bank)
                 if queue is None:
@@ -587,5 +776,15 @@ class Shaper:
                 units = self.pending[direction][queue]
                 self.pipeline.append((Candidate(direction, queue, units, self.now), None, 0))
                 self.last_bank[direction] = bank
+                selected[bank] = True
                 taken = bank
                 break
+        for bank, schedule in enumerate(self.sweep):
+            if forced[bank] and self._offers(bank):
+                self.counters.forced_sweeps += 1
+            schedule.end_cycle(selected[bank])
+
+    def _offers(self, bank):
+        return any(self.ready[direction][bank] or any(queue not in self.in_flight[direction]
+                                                      for queue, _ in self.fifo[direction][bank])
+                   for direction in DIRECTIONS)

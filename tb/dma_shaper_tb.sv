@@ -1,5 +1,20 @@
 // Self-checking testbench of dma_shaper
 
+// Mutants that no port can show
+//
+// Bit 2 of the time base's slot_index inverted. The calendar is its only reader: an insert goes to
+// row slot_index + wait and a drain reads the row of the slot_index sampled at the slot start, both
+// modulo 8. Inverting bit 2 adds 4 to both, so the mutant is the calendar macro's address bit 4, and
+// the drained flag's index with it, inverted at every access. Reset clears the flags and the
+// initialization zeroes every row, so each drain still finds exactly the queues that were inserted
+// for it, and no port or counter differs.
+//
+// Enable of the write lane's VM configuration macro stuck at 1. Writes still need write_enable, so the
+// mutant only adds reads. The macro output is used in S4 alone, where a candidate takes its parent
+// tenant and a candidate or a configuration read registers the word, and each of these follows a
+// cycle in which the enable was high anyway. The extra reads only change the output while nothing
+// samples it, and the tenant macros' address pins while their read enables are low.
+
 // The bench mixes 64-bit cycle counts with 32-bit fields throughout
 // verilator lint_off WIDTHEXPAND
 // verilator lint_off WIDTHTRUNC
@@ -22,7 +37,11 @@ module dma_shaper_tb;
   localparam int RESET_MIN_CYCLES = 8;
   localparam int READY_RISE_EDGE = 261;
   localparam int CONFIG_TIMEOUT = 3000;
+  // Two sweeps of one queue are at most 114,688 cycles (224 queue ticks) apart. One more tick covers the
+  // tick boundaries at both ends, and one the read's own way through the pipeline.
+  localparam int QUEUE_STALE_TICKS = 226;
   localparam int VERSION = 1;
+  localparam longint INVERSE_SATURATED = 16383;
 
   localparam int IDLE_QUEUE = 12'h2FA;
   localparam int RACE_QUEUE = 12'h2F0;
@@ -250,27 +269,75 @@ module dma_shaper_tb;
     return queue_pass && vm_pass && tenant_pass;
   endfunction
 
-  function automatic int wait_slots(input longint length, input longint q, input longint v, input longint t,
-                                    input bit queue_pass, input bit vm_pass, input bit tenant_pass,
-                                    input longint queue_inverse, input longint vm_inverse,
-                                    input longint tenant_inverse, input int slot_shift);
-    longint ticks = 0;
-    longint deficit;
+  // Wait of one refusing level, with gone queue ticks of the slot passed in S10, where the wait is
+  // formed. Rate 0 and the saturated inverse of the slowest rates always give seven slots.
+  function automatic int level_wait(input longint deficit, input longint inverse, input int shift,
+                                    input int slot_shift, input int gone);
     longint slots;
-    if (!queue_pass) begin
-      deficit = length > q ? length - q : 0;
-      if ((deficit * queue_inverse) >>> 18 > ticks) ticks = (deficit * queue_inverse) >>> 18;
-    end
-    if (!vm_pass) begin
-      deficit = length > v ? length - v : 0;
-      if ((deficit * vm_inverse) >>> 21 > ticks) ticks = (deficit * vm_inverse) >>> 21;
-    end
-    if (!tenant_pass) begin
-      deficit = length > t ? length - t : 0;
-      if ((deficit * tenant_inverse) >>> 21 > ticks) ticks = (deficit * tenant_inverse) >>> 21;
-    end
-    slots = 1 + (ticks >>> slot_shift);
+    if (inverse == 0 || inverse == INVERSE_SATURATED) return 7;
+    slots = 1 + (((((deficit > 0 ? deficit : 0) * inverse) >>> shift) + gone) >>> slot_shift);
     return slots > 7 ? 7 : int'(slots);
+  endfunction
+
+  function automatic int ticks_gone(input longint decision_now, input int slot_shift);
+    return int'((decision_now >>> 9) & ((longint'(1) << slot_shift) - 1));
+  endfunction
+
+  function automatic int pace_floor(input int count);
+    return 1 + (count >> 2) > 7 ? 7 : 1 + (count >> 2);
+  endfunction
+
+  // One decision with the holds of both nodes. A held length of 0 means that the node holds for
+  // nobody else, and same_holder tells that both hold for one queue. Returns the wait in slots, 0 for
+  // a grant.
+  function automatic int decide_wait(input longint length, input longint q, input longint v, input longint t,
+                                     input longint queue_ceiling, input longint vm_ceiling,
+                                     input longint queue_inverse, input longint vm_inverse,
+                                     input longint tenant_inverse, input longint vm_held, input longint tenant_held,
+                                     input bit same_holder, input int pace_count, input int slot_shift,
+                                     input int gone, output bit vm_take, output bit tenant_take,
+                                     output bit paced);
+    bit queue_pass;
+    bit vm_pass;
+    bit tenant_pass;
+    bit vm_hold = vm_held != 0;
+    bit tenant_hold = tenant_held != 0;
+    bit both_over;
+    int slots = 0;
+    void'(rules_pass(length, q, v, t, queue_ceiling, vm_ceiling, queue_pass, vm_pass, tenant_pass));
+
+    // A node is taken when the queue passes and the other node holds for no other queue: a free node
+    // that is short, or a take-over from a shorter demand. Both short nodes are taken together, and
+    // both holds of one shorter demand are taken over together.
+    both_over = vm_hold && tenant_hold && same_holder && vm_held < length && tenant_held < length;
+    vm_take = queue_pass && (!tenant_hold || both_over) && (vm_hold ? vm_held < length : !vm_pass);
+    tenant_take = queue_pass && (!vm_hold || both_over) && (tenant_hold ? tenant_held < length : !tenant_pass);
+    paced = 1'b0;
+    if (queue_pass && vm_pass && tenant_pass && !vm_hold && !tenant_hold) return 0;
+
+    // A node that still holds for another queue is paid first, and counts from its floor
+    if (!queue_pass) slots = level_wait(length - q, queue_inverse, 18, slot_shift, gone);
+    if (!vm_pass || vm_hold) begin
+      int level = level_wait(length + (vm_take ? 0 : vm_held) - vm_ceiling - v, vm_inverse, 21, slot_shift, gone);
+      if (level > slots) slots = level;
+    end
+    if (!tenant_pass || tenant_hold) begin
+      int level = level_wait(length + (tenant_take ? 0 : tenant_held) - t, tenant_inverse, 21, slot_shift, gone);
+      if (level > slots) slots = level;
+    end
+    paced = (vm_hold && !vm_take) || (tenant_hold && !tenant_take);
+    if (paced && pace_floor(pace_count) > slots) slots = pace_floor(pace_count);
+    return slots;
+  endfunction
+
+  // Wait of a candidate refused at the queue level alone, decided in cycle decision_now
+  function automatic int queue_wait(input longint length, input longint q, input int queue, input int d,
+                                    input int shift, input longint decision_now);
+    bit vm_take;
+    bit tenant_take;
+    bit paced;
+    return decide_wait(length, q, 1 << 30, 1 << 30, node_ceiling[d][queue], 0, node_inverse[d][queue], 1, 1, 0, 0, 0,
+                       0, shift, ticks_gone(decision_now, shift), vm_take, tenant_take, paced);
   endfunction
 
   // Engines and outstanding demands
@@ -335,6 +402,7 @@ module dma_shaper_tb;
   bit          response_shown = 1'b0;
   logic [127:0] response_shown_word;
   logic [7:0]  next_tag = 8'h00;
+  string       access_label = "";
   longint      expected_refused = 0;
   longint      expected_invalid = 0;
 
@@ -476,7 +544,7 @@ module dma_shaper_tb;
     string found = "";
 
     if (!node_known[d][node]) return;
-    if (item.time_bits == 8 && tick_now - stored > 130)
+    if (item.time_bits == 8 && tick_now - stored > QUEUE_STALE_TICKS)
       fail($sformatf("%s: stored time %0d is %0d queue ticks old", item.label, stored, tick_now - stored));
     for (int age = 0; age < history_count[d][node]; age++) begin
       int index = (history_head[d][node] - age + HISTORY) % HISTORY;
@@ -732,8 +800,8 @@ module dma_shaper_tb;
       void'(response_now.pop_front());
       if (beat[127:124] != expected_status || beat[123:120] != target || beat[119:112] != tag ||
           beat[111:64] != 0)
-        fail($sformatf("response %h to opcode %0d target %0d address %h tag %h, expected status %0d",
-                       beat, opcode, target, address, tag, expected_status));
+        fail($sformatf("%sresponse %h to opcode %0d target %0d address %h tag %h, expected status %0d",
+                       access_label, beat, opcode, target, address, tag, expected_status));
       if ((opcode != OPCODE_READ || beat[127:124] != STATUS_OK) && beat[63:0] != 0)
         fail($sformatf("response %h to a write or a failed request carries data", beat));
       read_low = beat[63:0];
@@ -1156,6 +1224,10 @@ module dma_shaper_tb;
              (grants_moved[0] + grants_moved[1] - start_moved) * 1000 / (cycle_count - start_cycle));
     read_register(7, sweeps_after);
     $display("FIGURE two_bank_forced_sweep_slots %0d", sweeps_after[31:0] - sweeps_before[31:0]);
+    // Both banks had their lead from the idle load, and the run is shorter than 48,896 cycles
+    if (sweeps_after[31:0] != sweeps_before[31:0])
+      fail($sformatf("%0d forced sweep slots while two banks were selected for %0d cycles", sweeps_after[31:0] -
+                     sweeps_before[31:0], cycle_count - start_cycle));
     if ((grants_moved[0] + grants_moved[1] - start_moved) * 1000 / (cycle_count - start_cycle) < 1800)
       fail("two-bank traffic below 1800 grants per kcycle");
     drain(6000);
@@ -1301,31 +1373,37 @@ module dma_shaper_tb;
 
   // Rule vectors from the reference model, applied to the bench's own rules
   task automatic check_rule_vectors();
-    logic [255:0] vectors [0:1023];
+    logic [319:0] vectors [0:1023];
     int count = 0;
     for (int i = 0; i < 1024; i++) vectors[i] = '0;
     $readmemh("tests/cases/rule_vectors.hex", vectors);
     for (int i = 0; i < 1024 && vectors[i][255]; i++) begin
-      logic [255:0] vector = vectors[i];
+      logic [319:0] vector = vectors[i];
       longint length = longint'(vector[15:0]);
-      longint q = longint'(signed'(vector[47:16]));
-      longint v = longint'(signed'(vector[79:48]));
-      longint t = longint'(signed'(vector[111:80]));
-      bit queue_pass;
-      bit vm_pass;
-      bit tenant_pass;
-      bit granted = rules_pass(length, q, v, t, longint'(signed'(vector[143:112])),
-                               longint'(signed'(vector[175:144])), queue_pass, vm_pass, tenant_pass);
-      int slots = granted ? 0 : wait_slots(length, q, v, t, queue_pass, vm_pass, tenant_pass,
-                                           longint'(vector[191:176]), longint'(vector[207:192]),
-                                           longint'(vector[223:208]), int'(vector[227:224]));
-      if (granted != vector[228] || slots != int'(vector[234:232]))
-        fail($sformatf("rule vector %0d: bench gives grant %0d wait %0d, model %0d wait %0d", i, granted, slots,
-                       vector[228], vector[234:232]));
+      longint vm_held = vector[236] ? 64 * (longint'(vector[242:237]) + 1) : 0;
+      longint tenant_held = vector[243] ? 64 * (longint'(vector[249:244]) + 1) : 0;
+      bit vm_take;
+      bit tenant_take;
+      bit paced;
+      int slots = decide_wait(length, longint'(signed'(vector[47:16])), longint'(signed'(vector[79:48])),
+                              longint'(signed'(vector[111:80])), longint'(signed'(vector[143:112])),
+                              longint'(signed'(vector[175:144])), longint'(vector[191:176]),
+                              longint'(vector[207:192]), longint'(vector[223:208]), vm_held, tenant_held,
+                              vector[262], int'(vector[254:250]), int'(vector[227:224]), int'(vector[259:256]), vm_take,
+                              tenant_take, paced);
+      if ((slots == 0) != vector[228] || slots != int'(vector[234:232]) || (vm_take || tenant_take) != vector[229] ||
+          vm_take != vector[260] || tenant_take != vector[261] || paced != vector[230])
+        fail($sformatf("rule vector %0d: bench gives grant %0d wait %0d holds %0d%0d paced %0d, model %0d %0d %0d%0d %0d",
+                       i, slots == 0, slots, vm_take, tenant_take, paced, vector[228], vector[234:232], vector[260],
+                       vector[261], vector[230]));
       count++;
     end
     if (count < 100) fail($sformatf("only %0d rule vectors read", count));
   endtask
+
+  localparam int CONFIG_DIRECTED_CASES = 28;
+  localparam int CONFIG_GROUPS = 5;
+  localparam int FIXED_SLOT_SHIFT_PROBES = 12;
 
   task automatic test_config();
     logic [255:0] vectors [0:1023];
@@ -1333,39 +1411,65 @@ module dma_shaper_tb;
     logic [63:0] value;
     logic [63:0] high;
     int applied = 0;
+    int directed = 0;
+    int groups = 0;
+    int fixed_probes = 0;
     int strict = 0;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     check_rule_vectors();
-    startup(10);
-    load_set("set_config", present_banks(), 256);
-    // The bank of the race queue carries no traffic, so that its demands are selected at once
-    for (int d = 0; d < 2; d++) select_traffic(d, present_banks() & ~(8'd1 << (RACE_QUEUE >> 8)), 256, ROLE_TRAFFIC);
-    start_traffic();
-    run_cycles(200);
 
-    // Configuration checks and read-back of every configuration word kind, under traffic
+    // Configuration checks and read-back of every configuration word kind. Each group starts from a
+    // reset, since slot_shift can be set only before the first configuration word; the last group
+    // runs under traffic.
     for (int i = 0; i < 1024; i++) vectors[i] = '0;
     $readmemh("tests/cases/config_checks.hex", vectors);
-    for (int i = 0; i < 7; i++) accepted[i] = '0;
-    accepted[0] = 128'd1;
     for (int i = 0; i < 1024 && vectors[i][255]; i++) begin
       logic [255:0] vector = vectors[i];
       logic [3:0] target = vector[131:128];
       int shift = int'(vector[134:132]);
       logic [3:0] status = {2'd0, vector[137:136]};
       bit lane = vector[140];
+      logic [3:0] opcode = vector[147:144];
       int address = int'(vector[175:160]);
       int slot_index = target == TARGET_TENANT_CONFIG ? 5 + int'(lane) : int'(target);
-      if (target != TARGET_REGISTER && shift != slot_shift) set_slot_shift(shift);
-      config_access(target == TARGET_TENANT_CONFIG || target == TARGET_REGISTER ? OPCODE_WRITE : OPCODE_WRITE_WIDE,
-                    target, lane, address, vector[63:0], vector[127:64], status, value, high, scratch_accept,
+      int case_number = int'(vector[191:176]);
+
+      if (vector[141]) begin
+        startup(10);
+        for (int k = 0; k < 7; k++) accepted[k] = '0;
+        groups++;
+      end
+      if (vector[142]) begin
+        load_set("set_config", present_banks(), 256);
+        // The bank of the race queue carries no traffic, so that its demands are selected at once
+        for (int d = 0; d < 2; d++)
+          select_traffic(d, present_banks() & ~(8'd1 << (RACE_QUEUE >> 8)), 256, ROLE_TRAFFIC);
+        start_traffic();
+        run_cycles(200);
+      end
+      if (opcode == 0) opcode = target == TARGET_TENANT_CONFIG || target == TARGET_REGISTER ? OPCODE_WRITE
+                                                                                           : OPCODE_WRITE_WIDE;
+      if (case_number != 0) begin
+        access_label = $sformatf("configuration check case %0d: ", case_number);
+        directed++;
+      end else if (target == TARGET_REGISTER && status == STATUS_REFUSED && vector[2:0] <= 4) begin
+        access_label = "slot_shift write after the first configuration word: ";
+        fixed_probes++;
+      end
+      config_access(opcode, target, lane, address, vector[63:0], vector[127:64], status, value, high, scratch_accept,
                     scratch_done);
+      access_label = "";
       if (target == TARGET_REGISTER) begin
         if (status == STATUS_OK) slot_shift = int'(vector[2:0]);
         read_register(1, value);
-        if (value != 64'(slot_shift)) fail($sformatf("slot_shift reads %h, expected %0d", value, slot_shift));
+        if (value != 64'(shift))
+          fail($sformatf("slot_shift reads %h after writing %0d, expected %0d", value, vector[2:0], shift));
         continue;
       end
+      if (shift != slot_shift)
+        fail($sformatf("configuration check vector %0d expects slot_shift %0d, the bench set %0d", i, shift,
+                       slot_shift));
+      if (target != TARGET_QUEUE_CONFIG && target != TARGET_VM_CONFIG && target != TARGET_TENANT_CONFIG) continue;
       if (status == STATUS_OK) begin
         accepted[slot_index] = vector[127:0];
         if (target == TARGET_QUEUE_CONFIG) track_queue_config(address, vector[127:0]);
@@ -1388,8 +1492,10 @@ module dma_shaper_tb;
       end
       applied++;
     end
-    if (applied < 100) fail($sformatf("only %0d configuration check vectors applied", applied));
-    set_slot_shift(1);
+    if (applied < 100 || directed < CONFIG_DIRECTED_CASES || groups < CONFIG_GROUPS ||
+        fixed_probes < FIXED_SLOT_SHIFT_PROBES || !traffic_on)
+      fail($sformatf("%0d configuration check vectors applied in %0d groups, %0d of them directed, %0d writes of a fixed slot_shift, traffic %0d",
+                     applied, groups, directed, fixed_probes, traffic_on));
 
     // State words of an idle queue, VM and tenant
     if (accepted[1] != 0) begin
@@ -1456,8 +1562,69 @@ module dma_shaper_tb;
     end
     $display("%0d read-backs moved while the grant they race was in flight", strict);
     if (strict < 4) fail($sformatf("only %0d read-backs raced a grant in flight", strict));
-    drain(8000);
+    state_writes_in_traffic();
+    drain(7 * 1024 + 4000);
     final_checks(-1, -1);
+  endtask
+
+  // Node state words written among candidates of the same node. Tenant 51 and VM 201 neither refill
+  // nor spend. The tenant is made to hold for queue 0FF, which never demands, with the longest length,
+  // so the 1-unit demands of its queues in banks 0 and 1 are refused for that hold, paced, and return
+  // in every slot while the workload runs on; their own buckets would pass. A write there must be
+  // refilled and capped with the written node's own limits, whatever node a candidate read last, so a
+  // balance above every other node's burst must read back as written. The writes step through the
+  // first cycles of the slot, where the returns are selected, and keep the hold.
+  localparam int STILL_TENANT = TENANT_BASE + 51;
+  localparam int STILL_VM = VM_BASE + 201;
+  localparam int STILL_INDEX = 200;
+  localparam int STILL_QUEUES = 16;
+  localparam int STILL_HOLDER = 12'h0FF;
+  localparam longint STILL_BALANCE = 2000000;
+  localparam int STILL_TRIALS = 32;
+
+  task automatic write_still_tenant(input int d, input longint balance, input bit held);
+    longint tick = now_value() >>> 6;
+    write_word(TARGET_TENANT_STATE, 1'(d), STILL_TENANT - TENANT_BASE,
+               {3'd0, 6'(held ? 63 : 0), held, 11'(held ? STILL_HOLDER : 0), 20'(tick), 23'(balance)});
+    history_reset(d, STILL_TENANT, scratch_accept, balance, tick);
+  endtask
+
+  task automatic state_writes_in_traffic();
+    logic [63:0] value;
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    for (int d = 0; d < 2; d++) write_still_tenant(d, STILL_BALANCE, 1'b1);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int index = STILL_INDEX; index < STILL_INDEX + STILL_QUEUES; index++) begin
+        for (int d = 0; d < 2; d++) send_demand(d, bank * 256 + index, 1, DEMAND_NORMAL);
+      end
+    end
+    run_cycles(8 * slot_length);
+
+    for (int trial = 0; trial < STILL_TRIALS; trial++) begin
+      int d = trial % 2;
+      while (now_value() % slot_length != 3 * (trial / 2)) step();
+      write_still_tenant(d, STILL_BALANCE - trial, 1'b1);
+      write_node_state(d, STILL_VM, STILL_BALANCE - 64 * trial);
+      run_cycles(60);
+      read_word(TARGET_TENANT_STATE, 1'(d), STILL_TENANT - TENANT_BASE, value);
+      node_readback(d, STILL_TENANT, value, scratch_accept, scratch_done, 0);
+      if (!value[54] || value[53:43] != STILL_HOLDER || value[60:55] != 63)
+        fail($sformatf("tenant 51 lane %0d reads %h, written to hold for queue %h", d, value, STILL_HOLDER));
+      read_word(TARGET_VM_STATE, 1'(d), STILL_VM - VM_BASE, value);
+      node_readback(d, STILL_VM, value, scratch_accept, scratch_done, 0);
+    end
+    for (int d = 0; d < 2; d++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int index = STILL_INDEX; index < STILL_INDEX + STILL_QUEUES; index++) begin
+          if (!outstanding[d][bank * 256 + index])
+            fail($sformatf("%s demand of still queue %h was granted while its tenant held for queue %h",
+                           d == 0 ? "read" : "write", bank * 256 + index, STILL_HOLDER));
+        end
+      end
+    end
+
+    // Without the hold the still queues are granted at their next return, at most seven slots on
+    for (int d = 0; d < 2; d++) write_still_tenant(d, STILL_BALANCE, 1'b0);
   endtask
 
   // Waits for a cycle early in a slot, at least margin cycles from its end
@@ -1485,7 +1652,7 @@ module dma_shaper_tb;
   // Refill of idle buckets. VM 21 and tenant 20 start empty and refill 4,000 bytes per node tick
   // for about twelve node ticks. Their state words are written in the upper half of a 16-tick
   // period, so that the stored time has bit 3 set. Queue 200 of each bank refills 16 bytes per
-  // queue tick from a balance 8 to 48 bytes under its burst of 4,160 bytes.
+  // queue tick from a balance 8 to 48 bytes under its burst of 4,224 bytes.
   localparam int REFILL_QUEUE = 200;
   localparam int REFILL_VM = VM_BASE + 21;
   localparam int REFILL_TENANT = TENANT_BASE + 20;
@@ -1601,14 +1768,9 @@ module dma_shaper_tb;
             for (int d = 0; d < 2; d++) begin
               longint length = 64 * calendar_units(d, word, slot);
               longint q = level_at(d, queue, 0, ((first + round) * slot_length) >>> 9);
-              bit queue_pass;
-              bit vm_pass;
-              bit tenant_pass;
-              void'(rules_pass(length, q, 1 << 20, 1 << 20, node_ceiling[d][queue], 0, queue_pass, vm_pass,
-                               tenant_pass));
               window_armed[d][queue] = 1'b1;
-              window_low[d][queue] = (first + round + wait_slots(length, q, 1 << 20, 1 << 20, queue_pass, vm_pass,
-                                      tenant_pass, node_inverse[d][queue], 0, 0, slot_shift)) * slot_length;
+              window_low[d][queue] = (first + round + queue_wait(length, q, queue, d, slot_shift, now_value())) *
+                                     slot_length;
               window_high[d][queue] = window_low[d][queue] + WAKE_BOUND;
               if (window_high[d][queue] > latest) latest = window_high[d][queue];
               send_demand(d, queue, calendar_units(d, word, slot), DEMAND_NORMAL);
@@ -1641,6 +1803,139 @@ module dma_shaper_tb;
     end
   endtask
 
+  // Read deferrals since the last call
+  logic [63:0] deferrals_seen = '0;
+
+  function automatic longint read_deferrals_since(input logic [63:0] value);
+    longint count = longint'(value[31:0]) - longint'(deferrals_seen[31:0]);
+    deferrals_seen = value;
+    return count;
+  endfunction
+
+  // Saturated inverse. Queue 200 of bank 0 refills 16 bytes per queue tick, so its inverse is 16,383,
+  // and a refusal at its level waits seven slots however small the deficit.
+  task automatic saturated_wait();
+    localparam int QUEUE = REFILL_QUEUE;
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    longint expected_wait = queue_wait(64, 0, QUEUE, 0, slot_shift, now_value());
+    longint count;
+    logic [63:0] value;
+    read_register(6, value);
+    void'(read_deferrals_since(value));
+    $display("queue %h, short by 64 bytes at inverse %0d, is expected to wait %0d slots", QUEUE,
+             node_inverse[0][QUEUE], expected_wait);
+    align_to_slot(40, 120);
+    write_queue_state(QUEUE, 0, node_burst[1][QUEUE], 1, 1);
+    window_armed[0][QUEUE] = 1'b1;
+    window_low[0][QUEUE] = (now_value() / slot_length + expected_wait) * slot_length;
+    window_high[0][QUEUE] = window_low[0][QUEUE] + WAKE_BOUND;
+    send_demand(0, QUEUE, 1, DEMAND_NORMAL);
+    wait_granted(0, QUEUE, 9 * slot_length);
+    if (outstanding[0][QUEUE]) fail($sformatf("queue %h not granted within 9 slots", QUEUE));
+    read_register(6, value);
+    count = read_deferrals_since(value);
+    if (count != 1) fail($sformatf("queue %h deferred %0d times, expected once", QUEUE, count));
+  endtask
+
+  // Paced refusals. Tenant 24 is deep in debt at inverse 32, so every exact wait is one slot. Twelve
+  // one-unit demands under it are refused in one slot: the first takes the hold and keeps its wait,
+  // and the other eleven are paced. A state write then clears the hold and gives the tenant tokens, so
+  // every queue is granted when it returns, and the slots of the grants show the waits.
+  localparam int PACED_TENANT = TENANT_BASE + 24;
+  localparam int PACED_INDEX = 210;
+  localparam int PACED_QUEUES = 4 * MIN_BANKS;
+
+  task automatic paced_refusals();
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    longint first;
+    longint count;
+    int granted_in [8];
+    int expected_in [8];
+    logic [63:0] value;
+    read_register(6, value);
+    void'(read_deferrals_since(value));
+    for (int slot = 0; slot < 8; slot++) begin
+      granted_in[slot] = 0;
+      expected_in[slot] = 0;
+    end
+    expected_in[1] = 1;
+    for (int paced = 0; paced < PACED_QUEUES - 1; paced++) expected_in[pace_floor(paced)]++;
+
+    align_to_slot(40, 100);
+    write_node_state(0, PACED_TENANT, -50000);
+    align_to_slot(40, 160);
+    first = now_value() / slot_length;
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      for (int index = PACED_INDEX; index < PACED_INDEX + 4; index++)
+        send_demand(0, bank * 256 + index, 1, DEMAND_NORMAL);
+    end
+    while (now_value() % slot_length < 400) step();
+    read_register(6, value);
+    count = read_deferrals_since(value);
+    if (now_value() / slot_length != first || count != PACED_QUEUES)
+      fail($sformatf("%0d read deferrals by %0d, expected %0d in the slot from %0d", count, now_value(),
+                     PACED_QUEUES, first * slot_length));
+    write_node_state(0, PACED_TENANT, node_burst[0][PACED_TENANT]);
+
+    while (now_value() < (first + 5) * slot_length) step();
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      for (int index = PACED_INDEX; index < PACED_INDEX + 4; index++) begin
+        int queue = bank * 256 + index;
+        longint s0 = last_grant_s0[0][queue];
+        if (outstanding[0][queue]) begin
+          fail($sformatf("paced queue %h not granted by %0d", queue, now_value()));
+        end else begin
+          granted_in[s0 / slot_length - first < 8 ? s0 / slot_length - first : 7]++;
+          if (s0 % slot_length >= WAKE_BOUND)
+            fail($sformatf("paced queue %h selected %0d cycles into its slot", queue, s0 % slot_length));
+        end
+      end
+    end
+    $display("paced queues granted 1, 2 and 3 slots after their refusal: %0d, %0d, %0d", granted_in[1],
+             granted_in[2], granted_in[3]);
+    for (int slot = 0; slot < 8; slot++) begin
+      if (granted_in[slot] != expected_in[slot])
+        fail($sformatf("%0d paced queues granted %0d slots after their refusal, expected %0d", granted_in[slot],
+                       slot, expected_in[slot]));
+    end
+  endtask
+
+  // Held demand. Tenant 22 refills 128 bytes per node tick from zero. Its 64-unit queue is refused and
+  // takes the hold, and a 1-unit queue refused for that hold owes both demands, so it returns with the
+  // holder about five slots later. Owing only its own 64 bytes, it would return in every slot.
+  localparam int HELD_TENANT = TENANT_BASE + 22;
+  localparam int HELD_INDEX = 220;
+  localparam int HELD_MAX_DEFERRALS = 3;
+  longint held_deferrals = 0;
+
+  task automatic held_deficit();
+    localparam int LARGE = HELD_INDEX;
+    localparam int SMALL = 256 + HELD_INDEX;
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    logic [63:0] value;
+    read_register(6, value);
+    void'(read_deferrals_since(value));
+    align_to_slot(40, 100);
+    write_node_state(0, HELD_TENANT, 0);
+    send_demand(0, LARGE, 64, DEMAND_NORMAL);
+    run_cycles(40);
+    send_demand(0, SMALL, 1, DEMAND_NORMAL);
+    run_cycles(10);
+    wait_granted(0, SMALL, 12 * slot_length);
+    if (outstanding[0][LARGE] || outstanding[0][SMALL])
+      fail("held-demand queues not granted within 12 slots");
+    else if (last_grant_s0[0][SMALL] < last_grant_s0[0][LARGE])
+      fail("the 1-unit queue was granted while the 64-unit queue held its tenant");
+    read_register(6, value);
+    held_deferrals = read_deferrals_since(value);
+    $display("held demand: %0d read deferrals, large granted %0d and small %0d cycles after the small one moved",
+             held_deferrals, last_grant_s0[0][LARGE] - outstanding_since[0][SMALL],
+             last_grant_s0[0][SMALL] - outstanding_since[0][SMALL]);
+    if (held_deferrals > HELD_MAX_DEFERRALS || held_deferrals < 2)
+      fail($sformatf("%0d deferrals for one 64-unit and one 1-unit demand behind its hold, expected 2 to %0d",
+                     held_deferrals, HELD_MAX_DEFERRALS));
+  endtask
+
   task automatic test_deferral();
     logic [63:0] value;
     longint expected_wait;
@@ -1651,15 +1946,8 @@ module dma_shaper_tb;
     grant_ready_percent[0] = 100;
 
     // The wait the rules give: 2,064 bytes short at the queue level
-    begin
-      bit queue_pass;
-      bit vm_pass;
-      bit tenant_pass;
-      void'(rules_pass(64, -2000, 1 << 20, 1 << 20, node_ceiling[0][12'h005], 0, queue_pass, vm_pass, tenant_pass));
-      expected_wait = wait_slots(64, -2000, 1 << 20, 1 << 20, queue_pass, vm_pass, tenant_pass,
-                                 node_inverse[0][12'h005], 0, 0, slot_shift);
-      $display("queue 005 is expected to wait %0d slots", expected_wait);
-    end
+    expected_wait = queue_wait(64, -2000, 12'h005, 0, slot_shift, now_value());
+    $display("queue 005 is expected to wait %0d slots", expected_wait);
 
     // First deferral, and a second demand while deferred
     deferred_demand(1, expected_wait);
@@ -1691,8 +1979,11 @@ module dma_shaper_tb;
 
     refill_checks();
     calendar_deferrals();
+    saturated_wait();
+    paced_refusals();
+    held_deficit();
     drain(4000);
-    final_checks(2 + 32 * MIN_BANKS, 32 * MIN_BANKS);
+    final_checks(2 + 32 * MIN_BANKS + 1 + PACED_QUEUES + held_deferrals, 32 * MIN_BANKS);
   endtask
 
   // 4,096 bytes accrue at the tenant's 256 bytes per node tick in 16 node ticks once the hold stops other
@@ -1745,7 +2036,56 @@ module dma_shaper_tb;
                bound);
     $display("tenant 30 held for the 64-unit demand in %0d of its state reads", hold_seen);
     drain(8000);
+    equal_nodes();
+    drain(8000);
     final_checks(-1, 0);
+  endtask
+
+  // VM 42 and tenant 32 have the same rate and burst as tenant 30 and start empty, so they refuse
+  // together. Four 1-unit queues demand without pause, and one 64-unit demand at a time is sent to
+  // queue 090, each at another point of the slot. It takes both holds at a decision and is paid as
+  // above, so each must be granted within the same bound. With a hold only where one node alone
+  // refuses, the 1-unit queues take every refill and the 64-unit demand is never granted.
+  localparam int EQUAL_VM = VM_BASE + 42;
+  localparam int EQUAL_TENANT = TENANT_BASE + 32;
+  localparam int EQUAL_LARGE = 12'h05A;
+  localparam int ROLE_EQUAL = 4;
+  localparam int EQUAL_DEMANDS = 6;
+
+  task automatic equal_nodes();
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    longint bound = HOLD_BOUND_SLOTS * slot_length;
+    longint moved_at;
+    longint latest = 0;
+    int granted = 0;
+    // Both words carry one node tick, so that the two buckets stay equal
+    while (now_value() % 64 > 4) step();
+    write_node_state(0, EQUAL_VM, 0);
+    write_node_state(0, EQUAL_TENANT, 0);
+    if (current_time(0, EQUAL_VM) != current_time(0, EQUAL_TENANT))
+      fail("VM 42 and tenant 32 written in different node ticks");
+    select_traffic(0, present_banks(), 256, ROLE_EQUAL);
+    fixed_units = 1;
+    start_traffic();
+    run_cycles(300);
+    for (int demand = 0; demand < EQUAL_DEMANDS; demand++) begin
+      // Each demand starts at its own point of the slot, after the 1-unit queues have run on
+      run_cycles(slot_length);
+      while (now_value() % slot_length != demand * slot_length / EQUAL_DEMANDS) step();
+      send_demand(0, EQUAL_LARGE, 64, DEMAND_NORMAL);
+      while (!outstanding[0][EQUAL_LARGE]) step();
+      moved_at = outstanding_since[0][EQUAL_LARGE];
+      while (outstanding[0][EQUAL_LARGE] && now_value() - moved_at <= bound) step();
+      if (outstanding[0][EQUAL_LARGE]) begin
+        fail($sformatf("64-unit demand %0d under a VM and a tenant alike, moved at %0d, not granted within %0d slots (%0d cycles)",
+                       demand, moved_at, HOLD_BOUND_SLOTS, bound));
+        break;
+      end
+      if (last_grant_s0[0][EQUAL_LARGE] - moved_at > latest) latest = last_grant_s0[0][EQUAL_LARGE] - moved_at;
+      granted++;
+    end
+    $display("VM 42 and tenant 32 alike: %0d of %0d 64-unit demands granted, the latest %0d cycles after it moved, bound %0d",
+             granted, EQUAL_DEMANDS, latest, bound);
   endtask
 
   // Queue 207 streams reads while its write half idles. The bank 0 queues stream reads at their
@@ -1753,6 +2093,7 @@ module dma_shaper_tb;
   // tokens that keep their write balances below the burst for the whole run. A debit lost to the sweep
   // then shows in a later read grant or in the write balances read back at the end.
   localparam int WRAP_QUEUE = 12'h207;
+  localparam int WRAP_IDLE_INDEX = 250;
 
   task automatic test_wrap();
     logic [63:0] value;
@@ -1760,7 +2101,7 @@ module dma_shaper_tb;
     watchdog_cycles = 300000;
     startup(10);
     set_slot_shift(4);
-    load_set("set_wrap", 8'h05, 256);
+    load_set("set_wrap", 8'h07, 256);
     select_traffic(0, 8'h05, 256, ROLE_SPECIAL);
     select_traffic(1, 8'h01, 256, ROLE_SPECIAL);
     fixed_units = 1;
@@ -1771,6 +2112,12 @@ module dma_shaper_tb;
       config_access(OPCODE_READ, TARGET_QUEUE_STATE, 1'b0, WRAP_QUEUE, 0, 0, STATUS_OK, value, scratch_high,
                     scratch_accept, scratch_done);
       queue_readback(WRAP_QUEUE, value, scratch_accept, scratch_done, 48);
+      // Only the sweep refreshes these, so after a few rounds a bank without it shows a stale time
+      for (int bank = 0; bank < MIN_BANKS; bank++) begin
+        config_access(OPCODE_READ, TARGET_QUEUE_STATE, 1'b0, bank * 256 + WRAP_IDLE_INDEX, 0, 0, STATUS_OK, value,
+                      scratch_high, scratch_accept, scratch_done);
+        queue_readback(bank * 256 + WRAP_IDLE_INDEX, value, scratch_accept, scratch_done, 0);
+      end
     end
     for (int queue = 0; queue < 256; queue++) begin
       if (!traffic_queue[1][queue]) continue;

@@ -127,6 +127,47 @@ def test_wait_slots():
     assert m.wait_slots([(100000, m.inverse_of(17), 18)], 0) == 7
 
 
+def test_wait_counts_the_ticks_of_the_slot_already_gone():
+    # 1,000 bytes per tick and 4,000 bytes short: 3 ticks by the truncated inverse 262
+    inverse = m.inverse_of(1000)
+    assert (4000 * inverse) >> m.QUEUE_INVERSE_SHIFT == 3
+    assert [m.level_wait(4000, inverse, m.QUEUE_INVERSE_SHIFT, 1, gone) for gone in (0, 1)] == [2, 3]
+    assert [m.level_wait(4000, inverse, m.QUEUE_INVERSE_SHIFT, 2, gone) for gone in range(4)] == [1, 2, 2, 2]
+    # The ticks gone come from S10, where the wait is formed
+    assert [m.ticks_gone(now, 2) for now in (0, 511, 512, 1535, 1536, 2047, 2048)] == [0, 0, 1, 2, 3, 3, 0]
+    queue_bucket, vm, tenant = fresh_levels(8192)
+    slot_tick = 1 << m.QUEUE_TICK_SHIFT
+    for gone, expected in ((0, 2), (1, 3)):
+        s0 = 4 * 2 * slot_tick + gone * slot_tick - m.WAIT_LATENCY
+        bucket = m.Bucket(4096 - 4000, m.queue_tick(s0 + m.QUEUE_REFILL_OFFSET), 0, 8192)
+        verdict, wait = m.decide(1, 4096, bucket, inverse, vm, tenant, s0, 1)
+        assert not verdict.queue_pass and wait == expected
+    # A decision in the last cycle of the slot's first tick forms its wait in the second tick
+    s0 = 4 * 2 * slot_tick + slot_tick - 1 - m.DECISION_LATENCY
+    assert m.ticks_gone(s0 + m.DECISION_LATENCY, 1) == 0 and m.ticks_gone(s0 + m.WAIT_LATENCY, 1) == 1
+    bucket = m.Bucket(4096 - 4000, m.queue_tick(s0 + m.QUEUE_REFILL_OFFSET), 0, 8192)
+    verdict, wait = m.decide(1, 4096, bucket, inverse, vm, tenant, s0, 1)
+    assert not verdict.queue_pass and wait == 3
+    # Without the ticks gone the later decision would return a slot early, before its refill
+    assert m.level_wait(4000, inverse, m.QUEUE_INVERSE_SHIFT, 1) == 2
+
+
+def test_rate_zero_waits_seven_slots():
+    for shift in (m.QUEUE_INVERSE_SHIFT, m.NODE_INVERSE_SHIFT):
+        for slot_shift in range(5):
+            assert m.level_wait(0, 0, shift, slot_shift) == 7
+            assert m.level_wait(4096, 0, shift, slot_shift) == 7
+    # A queue whose configuration is zero, refused at its own level
+    queue_bucket, vm, tenant = fresh_levels(8192)
+    verdict, wait = m.decide(2, 64, m.Bucket(0, 0, 0, 0, 0), 0, vm, tenant, 0, 1)
+    assert not verdict.queue_pass and wait == 7
+    # A paused tenant that refuses only for a hold
+    queue_bucket, vm, tenant = held_levels(0, 8192, 3, 1)
+    tenant.inverse = 0
+    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1)
+    assert verdict.tenant_pass and verdict.tenant_hold and wait == 7
+
+
 def test_hold_rule_reserves_a_tenant():
     queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
     vm = m.Node(m.Bucket(8192, 0, 0, 8192, 0))
@@ -172,13 +213,13 @@ def test_equal_or_shorter_demand_leaves_the_hold():
         assert (tenant.hold_queue, tenant.hold_units) == (3, 8)
 
 
-def test_take_over_needs_every_other_level_to_pass():
+def test_take_over_needs_the_queue_and_a_free_other_node():
     # The queue level refuses the longer demand, so the shorter holder keeps the tenant
     queue_bucket, vm, tenant = fresh_levels(0)
     m.decide(3, 64, queue_bucket, 0, vm, tenant, 0, 0)
     verdict, _ = m.decide(9, 4096, m.Bucket(100, 0, 0, 8192), 0, vm, tenant, 10, 0)
     assert not verdict.queue_pass and (tenant.hold_queue, tenant.hold_units) == (3, 1)
-    # A VM that holds for another queue blocks the tenant's take-over too
+    # A VM that holds for a queue other than the tenant's holder blocks the tenant's take-over too
     vm.hold_valid, vm.hold_queue, vm.hold_units = True, 5, 64
     verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 20, 0)
     assert verdict.vm_hold and (tenant.hold_queue, tenant.hold_units) == (3, 1)
@@ -189,6 +230,94 @@ def test_take_over_needs_every_other_level_to_pass():
     verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 30, 0)
     assert verdict.vm_hold and not verdict.granted and (vm.hold_queue, vm.hold_units) == (9, 64)
     assert not tenant.hold_valid
+    # A tenant short of tokens no longer blocks the VM's take-over, and takes no hold while the VM
+    # refuses the candidate for a hold
+    queue_bucket, vm, tenant = fresh_levels(0)
+    vm.hold_valid, vm.hold_queue, vm.hold_units = True, 5, 2
+    verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 0, 0)
+    assert not verdict.tenant_pass and verdict.vm_took_hold and not verdict.tenant_took_hold
+    assert (vm.hold_queue, vm.hold_units) == (9, 64) and not tenant.hold_valid
+
+
+def equal_levels(balance, hold=None):
+    """A VM and a tenant with the same rate, burst and balance, and no ceiling."""
+    rate = 256
+    queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
+    nodes = [m.Node(m.Bucket(balance, 0, 0, 6400, 0), inverse=m.inverse_of(rate)) for _ in range(2)]
+    if hold is not None:
+        for node in nodes:
+            node.hold_valid, node.hold_queue, node.hold_units = True, *hold
+    return queue_bucket, *nodes
+
+
+def test_both_nodes_short_take_both_holds():
+    queue_bucket, vm, tenant = equal_levels(1000)
+    verdict, wait = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 0, 0, pace_count=31)
+    assert not verdict.vm_pass and not verdict.tenant_pass
+    assert verdict.vm_took_hold and verdict.tenant_took_hold and not verdict.paced
+    assert (vm.hold_queue, vm.hold_units, tenant.hold_queue, tenant.hold_units) == (9, 64, 9, 64)
+    # 3,096 bytes at inverse 1,024 are one queue tick: the holder keeps its exact two slots
+    assert wait == 2
+    # Every other queue is refused at both nodes, paced once and owing both demands
+    verdict, wait = m.decide(4, 64, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 10, 0, pace_count=8)
+    assert verdict.vm_hold and verdict.tenant_hold and verdict.paced and not verdict.granted
+    assert wait == 3 and (vm.hold_queue, tenant.hold_queue) == (9, 9)
+    # The holder is granted once both can pay, and lets both go
+    vm.bucket.balance = tenant.bucket.balance = 4096
+    verdict, _ = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 20, 0)
+    assert verdict.granted and not vm.hold_valid and not tenant.hold_valid
+
+
+def test_longer_demand_takes_a_joint_hold_over():
+    # Both nodes hold for queue 3's 64 bytes and could pay 4 KiB. Queue 9 takes both holds over in one
+    # decision and is still refused, with its own deficit of zero and no pacing.
+    queue_bucket, vm, tenant = equal_levels(6400, hold=(3, 1))
+    verdict, wait = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 0, 0, pace_count=31)
+    assert verdict.vm_pass and verdict.tenant_pass and verdict.vm_hold and verdict.tenant_hold
+    assert not verdict.granted and verdict.vm_took_hold and verdict.tenant_took_hold and not verdict.paced
+    assert (vm.hold_queue, vm.hold_units, tenant.hold_queue, tenant.hold_units) == (9, 64, 9, 64)
+    assert wait == 1
+    # The old holder is now refused at both nodes, and queue 9 is granted at its return
+    verdict, _ = m.decide(3, 64, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 10, 0)
+    assert verdict.vm_hold and verdict.tenant_hold and verdict.paced and not verdict.granted
+    verdict, _ = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 20, 0)
+    assert verdict.granted and not vm.hold_valid and not tenant.hold_valid
+
+
+def test_joint_take_over_needs_one_holder_shorter_at_both_nodes():
+    def attempt(vm_hold, tenant_hold, queue_balance=8192):
+        queue_bucket, vm, tenant = equal_levels(6400)
+        vm.hold_valid, vm.hold_queue, vm.hold_units = True, *vm_hold
+        tenant.hold_valid, tenant.hold_queue, tenant.hold_units = True, *tenant_hold
+        verdict, _ = m.decide(9, 4096, m.Bucket(queue_balance, 0, 0, 8192), m.inverse_of(8192), vm, tenant, 0, 0)
+        assert not verdict.granted
+        return verdict, (vm.hold_queue, vm.hold_units), (tenant.hold_queue, tenant.hold_units)
+
+    # Two holders, one at each node: each blocks the take-over at the other
+    verdict, vm_hold, tenant_hold = attempt((3, 1), (4, 1))
+    assert not (verdict.vm_took_hold or verdict.tenant_took_hold) and verdict.paced
+    assert (vm_hold, tenant_hold) == ((3, 1), (4, 1))
+    # One holder, as long as the candidate at one node
+    for holds in (((3, 64), (3, 1)), ((3, 1), (3, 64))):
+        verdict, vm_hold, tenant_hold = attempt(*holds)
+        assert not (verdict.vm_took_hold or verdict.tenant_took_hold) and verdict.paced
+        assert (vm_hold, tenant_hold) == holds
+    # One shorter holder, but the queue level refuses
+    verdict, vm_hold, tenant_hold = attempt((3, 1), (3, 1), queue_balance=0)
+    assert not verdict.queue_pass and not (verdict.vm_took_hold or verdict.tenant_took_hold)
+    assert (vm_hold, tenant_hold) == ((3, 1), (3, 1))
+
+
+def test_a_candidate_refused_for_a_hold_takes_no_other_node():
+    # The tenant holds for a longer demand; the VM, short and free, stays free
+    queue_bucket, vm, tenant = equal_levels(0)
+    tenant.hold_valid, tenant.hold_queue, tenant.hold_units = True, 5, 64
+    verdict, _ = m.decide(9, 64, queue_bucket, 0, vm, tenant, 0, 0)
+    assert not verdict.vm_pass and verdict.tenant_hold and not vm.hold_valid
+    # A queue refused at its own level takes neither
+    queue_bucket, vm, tenant = equal_levels(0)
+    verdict, _ = m.decide(9, 4096, m.Bucket(0, 0, 0, 8192), m.inverse_of(4096), vm, tenant, 0, 0)
+    assert not verdict.queue_pass and not vm.hold_valid and not tenant.hold_valid and not verdict.paced
 
 
 def test_holder_retakes_its_hold_when_refused_again():
@@ -204,18 +333,322 @@ def test_holder_retakes_its_hold_when_refused_again():
 def test_queue_configuration_check():
     rate = 1000
     bound = m.MAX_DEMAND_BYTES + rate * (1 + 2)
-    assert m.queue_limits_pass(m.QueueLimits(rate, 0, bound // 4 + 1, 0), 1)
-    assert not m.queue_limits_pass(m.QueueLimits(rate, 0, bound // 4 - 1, 0), 1)
+    inverse = m.inverse_of(rate)
+    assert m.queue_limits_pass(m.QueueLimits(rate, inverse, bound // 4 + 1, 0), 1)
+    assert not m.queue_limits_pass(m.QueueLimits(rate, inverse, bound // 4 - 1, 0), 1)
     assert not m.queue_limits_pass(m.QueueLimits(0, 0, 512, 0), 1)
     assert m.queue_limits_pass(m.QueueLimits(0, 0, 1024, 0), 1)
 
 
 def test_node_configuration_check():
-    assert not m.node_limits_pass(0, 32, 1)                       # 2 KiB burst
-    assert m.node_limits_pass(0, 64, 1)
-    assert not m.node_limits_pass(256, 100, 1)                    # 4096 + 256 * 17 = 8448
-    assert m.node_limits_pass(256, 132, 1)
-    assert m.node_limits_pass(1, 8192, 1) and not m.node_limits_pass(1, 8193, 1)
+    assert not m.node_limits_pass(m.NodeConfig(0, 0, 32), 1)                      # 2 KiB burst
+    assert m.node_limits_pass(m.NodeConfig(0, 0, 64), 1)
+    assert not m.node_limits_pass(m.NodeConfig(256, 1024, 100), 1)               # 4096 + 256 * 17 = 8448
+    assert m.node_limits_pass(m.NodeConfig(256, 1024, 132), 1)
+    saturated = m.INVERSE_SATURATED
+    assert m.node_limits_pass(m.NodeConfig(1, saturated, 8192), 1)
+    assert not m.node_limits_pass(m.NodeConfig(1, saturated, 8193), 1)
+
+
+def test_slow_rates_need_seven_slots_of_refill_room():
+    # Rates of 1 to 16 bytes per tick always wait 7 slots: 4,096 + 10 x 15 = 4,246 bytes for a queue and
+    # 4,096 + 10 x 113 = 5,226 bytes (82 units) for a VM or tenant at slot_shift 1
+    assert m.queue_burst_floor(10, 1) == 4246 and m.node_burst_floor(10, 1) == 5226
+    assert m.queue_burst_floor(5447, 1) == 20437
+    for slot_shift in range(5):
+        slots = 1 << slot_shift
+        for rate, queue_slots, node_slots in ((1, 7, 56), (16, 7, 56), (17, 1, 8), (0, 1, 8)):
+            queue_floor = m.MAX_DEMAND_BYTES + rate * (1 + queue_slots * slots)
+            node_floor = m.MAX_DEMAND_BYTES + rate * (1 + node_slots * slots)
+            inverse = m.inverse_of(rate)
+            assert m.queue_limits_pass(m.QueueLimits(rate, inverse, -(-queue_floor // 4), 0), slot_shift)
+            assert not m.queue_limits_pass(m.QueueLimits(rate, inverse, -(-queue_floor // 4) - 1, 0), slot_shift)
+            assert m.node_limits_pass(m.NodeConfig(rate, inverse, -(-node_floor // 64)), slot_shift)
+            assert not m.node_limits_pass(m.NodeConfig(rate, inverse, -(-node_floor // 64) - 1), slot_shift)
+    # The example of the interface: a tenant at 10 bytes per node tick needs 82 units
+    assert m.tenant_config_pass(m.NodeConfig(10, m.INVERSE_SATURATED, 82).tenant_word(), 1)
+    assert not m.tenant_config_pass(m.NodeConfig(10, m.INVERSE_SATURATED, 81).tenant_word(), 1)
+
+
+def test_slot_shift_is_fixed_by_the_first_configuration_word():
+    writes = m.ConfigWrites()
+    assert writes.slot_shift == 1
+    assert writes.write_slot_shift(5) == m.STATUS_REFUSED and writes.slot_shift == 1
+    assert writes.write_slot_shift(3) == m.STATUS_OK and writes.slot_shift == 3
+    # A refused configuration word leaves register 1 writable
+    small = m.QueueConfig(m.QueueLimits(0, 0, 512, 0), m.QueueLimits(0, 0, 1024, 0), 0)
+    assert writes.write_queue_config(small.word()) == m.STATUS_REFUSED
+    assert writes.write_slot_shift(0) == m.STATUS_OK and writes.slot_shift == 0
+    # The first accepted word fixes it, whatever is written after
+    tenant = m.NodeConfig(300, m.inverse_of(300), 700)
+    assert writes.write_tenant_config(tenant.tenant_word()) == m.STATUS_OK
+    for value in (0, 1, 4, 7):
+        assert writes.write_slot_shift(value) == m.STATUS_REFUSED
+    assert writes.slot_shift == 0 and writes.refused == 6
+    # Checks still use the slot_shift in force
+    rate = 1000
+    burst = -(-m.queue_burst_floor(rate, 0) // 4)
+    word = m.QueueConfig(m.QueueLimits(rate, m.inverse_of(rate), burst, 0),
+                         m.QueueLimits(rate, m.inverse_of(rate), burst, 0), 0).word()
+    assert writes.write_queue_config(word) == m.STATUS_OK
+    assert not m.queue_config_pass(word, 1)
+    # Each kind of word counts
+    for kind in ("queue", "vm", "tenant"):
+        fresh = m.ConfigWrites()
+        node = m.NodeConfig(300, m.inverse_of(300), 700, 0, 1)
+        status = {"queue": lambda: fresh.write_queue_config(word),
+                  "vm": lambda: fresh.write_vm_config(node.vm_word(), node.vm_word()),
+                  "tenant": lambda: fresh.write_tenant_config(node.tenant_word())}[kind]
+        assert fresh.write_slot_shift(0) == m.STATUS_OK and status() == m.STATUS_OK
+        assert fresh.write_slot_shift(0) == m.STATUS_REFUSED
+
+
+def test_fill_time_check_counts_the_vm_ceiling():
+    # 3 bytes per node tick fill 3 x 2^19 bytes, 24,576 units, from the floor to the burst
+    limit_units = (3 << 19) // 64
+    at_limit = m.NodeConfig(3, m.inverse_of(3), 20000, limit_units - 20000, 1)
+    over = m.NodeConfig(3, m.inverse_of(3), 20000, limit_units - 20000 + 1, 1)
+    assert m.node_limits_pass(at_limit, 1) and not m.node_limits_pass(over, 1)
+    assert m.vm_config_pass(at_limit.vm_word(), at_limit.vm_word(), 1)
+    assert not m.vm_config_pass(at_limit.vm_word(), over.vm_word(), 1)
+    assert not m.vm_config_pass(over.vm_word(), at_limit.vm_word(), 1)
+    # A tenant never borrows, and its word has no ceiling field
+    tenant = m.NodeConfig(3, m.inverse_of(3), limit_units)
+    assert m.tenant_config_pass(tenant.tenant_word(), 1)
+    assert not m.tenant_config_pass(m.NodeConfig(3, m.inverse_of(3), limit_units + 1).tenant_word(), 1)
+
+
+@pytest.mark.parametrize("rate", [0, 1, 16, 17, 100, 1000, 16383])
+def test_inverse_check_at_every_level(rate):
+    right = m.inverse_of(rate)
+    assert right == (0 if rate == 0 else min(16383, (1 << 18) // rate))
+    wrong = [value for value in (right - 1, right + 1, 16383, 0) if 0 <= value < 1 << 14 and value != right]
+    node_burst = -(-m.node_burst_floor(rate, 1) // 64)
+    queue_burst = -(-m.queue_burst_floor(rate, 1) // 4)
+    good_queue = m.QueueLimits(rate, right, queue_burst, 0)
+    assert m.queue_limits_pass(good_queue, 1)
+    assert m.node_limits_pass(m.NodeConfig(rate, right, node_burst), 1)
+    for inverse in wrong:
+        assert not m.queue_limits_pass(m.QueueLimits(rate, inverse, queue_burst, 0), 1)
+        assert not m.node_limits_pass(m.NodeConfig(rate, inverse, node_burst), 1)
+        bad_word = m.QueueConfig(good_queue, m.QueueLimits(rate, inverse, queue_burst, 0), 0).word()
+        assert not m.queue_config_pass(bad_word, 1)
+        assert not m.tenant_config_pass(m.NodeConfig(rate, inverse, node_burst).tenant_word(), 1)
+
+
+# Deferral waits and retry pacing
+
+def held_levels(tenant_rate, tenant_balance, hold_queue, hold_units):
+    queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
+    vm = m.Node(m.Bucket(8192, 0, 0, 8192, 0), inverse=m.inverse_of(8192))
+    tenant = m.Node(m.Bucket(tenant_balance, 0, 0, 8192, 0), inverse=m.inverse_of(tenant_rate),
+                    hold_valid=True, hold_queue=hold_queue, hold_units=hold_units)
+    return queue_bucket, vm, tenant
+
+
+def test_deficit_counts_the_held_demand():
+    # 64 bytes against a tenant that holds 4,096 bytes for queue 3: 4,160 bytes at inverse 4,096 are
+    # 8 queue ticks, 4 slots of 2, plus one
+    queue_bucket, vm, tenant = held_levels(64, 0, 3, 64)
+    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1)
+    assert verdict.tenant_hold and not verdict.tenant_took_hold and wait == 5
+    assert (tenant.hold_queue, tenant.hold_units) == (3, 64)
+    # The holder itself owes only its own demand
+    queue_bucket, vm, tenant = held_levels(64, 0, 3, 64)
+    verdict, wait = m.decide(3, 64, queue_bucket, 0, vm, tenant, 0, 1)
+    assert not verdict.tenant_pass and verdict.tenant_took_hold and wait == 1
+    # A balance that covers both demands leaves no deficit
+    queue_bucket, vm, tenant = held_levels(64, 4160, 3, 64)
+    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1)
+    assert verdict.tenant_pass and verdict.tenant_hold and wait == 1
+
+
+def test_take_over_deficit_is_the_candidates_own():
+    # A 4,096-byte demand takes the hold over from a 2,048-byte one: 4,096 bytes short at inverse 4,096
+    # are 8 ticks (5 slots), not the 12 ticks (7 slots) of both demands
+    queue_bucket, vm, tenant = held_levels(64, 0, 3, 32)
+    verdict, wait = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 0, 1, pace_count=31)
+    assert verdict.tenant_hold and verdict.tenant_took_hold and not verdict.paced and wait == 5
+    assert (tenant.hold_queue, tenant.hold_units) == (9, 64)
+
+
+def test_vm_deficit_counts_its_held_demand():
+    queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
+    vm = m.Node(m.Bucket(1000, 0, 0, 8192, 0), inverse=m.inverse_of(64), hold_valid=True, hold_queue=5,
+                hold_units=64)
+    tenant = m.Node(m.Bucket(8192, 0, 0, 8192, 0), inverse=m.inverse_of(8192))
+    verdict, wait = m.decide(6, 640, queue_bucket, 0, vm, tenant, 0, 0)
+    # 640 + 4,096 - 1,000 = 3,736 bytes at inverse 4,096: 7 ticks, 8 slots, capped at 7
+    assert verdict.vm_hold and wait == 7
+    vm.hold_valid = False
+    verdict, wait = m.decide(6, 640, m.Bucket(8192, 0, 0, 8192, 0), 0, vm, tenant, 0, 0)
+    assert verdict.granted
+
+
+@pytest.mark.parametrize("rate", [1, 10, 16])
+def test_saturated_inverse_gives_seven_slots(rate):
+    inverse = m.inverse_of(rate)
+    assert inverse == m.INVERSE_SATURATED
+    for slot_shift in range(5):
+        assert m.level_wait(0, inverse, m.NODE_INVERSE_SHIFT, slot_shift) == 7
+        assert m.level_wait(64, inverse, m.QUEUE_INVERSE_SHIFT, slot_shift) == 7
+    assert m.level_wait(64, m.inverse_of(17), m.QUEUE_INVERSE_SHIFT, 0) < 7
+    # At the queue level, short by 64 bytes only
+    verdict, wait = m.decide(1, 128, m.Bucket(64, 0, 0, 8192, 0), inverse, *fresh_levels(8192)[1:], 0, 0)
+    assert not verdict.queue_pass and not verdict.paced and wait == 7
+    # At a tenant that refuses only for a hold
+    queue_bucket, vm, tenant = held_levels(rate, 8192, 3, 1)
+    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 4)
+    assert verdict.tenant_pass and verdict.tenant_hold and wait == 7
+
+
+def test_pace_floor_steps():
+    floors = [m.pace_floor(count) for count in range(m.PACE_COUNT_MAX + 1)]
+    assert floors[:4] == [1] * 4 and floors[4:8] == [2] * 4 and floors[20:24] == [6] * 4
+    assert floors[24:] == [7] * 8
+
+
+def test_pacing_spares_the_holder_and_the_queue_level():
+    # A node refusal after 12 paced refusals waits at least 4 slots
+    queue_bucket, vm, tenant = held_levels(8192, 8192, 3, 1)
+    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1, pace_count=12)
+    assert verdict.paced and wait == 4
+    # The queue that takes the hold keeps its exact wait
+    queue_bucket, vm, tenant = fresh_levels(0)
+    verdict, wait = m.decide(7, 64, queue_bucket, 0, vm, tenant, 0, 1, pace_count=31)
+    assert verdict.tenant_took_hold and not verdict.paced and wait == 1
+    # A refusal at the queue level alone is not paced
+    queue_bucket, vm, tenant = fresh_levels(8192)
+    verdict, wait = m.decide(7, 4096, m.Bucket(0, 0, 0, 8192, 0), m.inverse_of(8192), vm, tenant, 0, 1,
+                             pace_count=31)
+    assert not verdict.queue_pass and not verdict.paced and wait == 1
+    # Nor is a refusal for tokens alone: the queue level also refuses, so the tenant takes no hold
+    queue_bucket, vm, tenant = fresh_levels(0)
+    verdict, wait = m.decide(7, 4096, m.Bucket(0, 0, 0, 8192, 0), m.inverse_of(8192), vm, tenant, 0, 1,
+                             pace_count=31)
+    assert not verdict.tenant_pass and not tenant.hold_valid and not verdict.paced and wait == 2
+    # A longer exact wait stands
+    queue_bucket, vm, tenant = held_levels(64, 0, 3, 64)
+    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1, pace_count=4)
+    assert verdict.paced and wait == 5
+
+
+def test_a_throttled_queue_beside_a_herd_keeps_its_exact_wait():
+    # A herd under tenant 1 keeps the read lane's count at 31. Queue 50 of tenant 2 is short at its VM,
+    # whose tenant refuses too, and both take its hold: it is not paced and returns at its refill.
+    shaper = m.Shaper()
+    shaper.pace_count[m.READ] = m.PACE_COUNT_MAX
+    shaper.pace_slot[m.READ] = (100 + m.DECISION_LATENCY) >> (m.QUEUE_TICK_SHIFT + shaper.slot_shift)
+    slow = m.NodeConfig(1024, m.inverse_of(1024), 200, 0, 2)
+    for direction in m.DIRECTIONS:
+        shaper.configure_vm(7, direction, slow)
+        shaper.set_node_state(shaper.vm[direction][7], 0)
+        shaper.configure_tenant(2, direction, m.NodeConfig(1024, m.inverse_of(1024), 200))
+        shaper.set_node_state(shaper.tenant[direction][2], 0)
+    shaper.configure_queue(50, full_queue_config(7))
+    shaper.set_queue_state(50, m.READ, 4 * 8191)
+    shaper.now = 100 + m.DECISION_LATENCY
+    verdict, wait = shaper._decide(m.Candidate(m.READ, 50, 64, 100))
+    # 4,096 bytes at 1,024 bytes per node tick are 4 node ticks, half a queue tick
+    assert verdict.vm_took_hold and verdict.tenant_took_hold and not verdict.paced and wait == 1
+    assert shaper.pace_count[m.READ] == m.PACE_COUNT_MAX
+
+
+def test_node_deficit_subtracts_the_ceiling():
+    # A VM at -2,000 bytes with a 4,096-byte ceiling passes a 4,096-byte demand at 0 bytes, so it is
+    # 2,000 bytes short, not 6,096: at 64 bytes per node tick (inverse 4,096) that is 3 queue ticks
+    vm = m.Node(m.Bucket(-2000, 0, 0, 8192, 4096), inverse=m.inverse_of(64))
+    tenant = m.Node(m.Bucket(8192, 0, 0, 8192, 0), inverse=m.inverse_of(8192))
+    verdict, wait = m.decide(3, 4096, m.Bucket(8192, 0, 0, 8192, 0), 0, vm, tenant, 0, 0)
+    assert not verdict.vm_pass and verdict.vm_took_hold
+    assert m.node_deficit(4096, -2000, 0, 4096) == 2000 and wait == 1 + ((2000 * 4096) >> 21)
+    assert wait == 4
+    # A candidate refused for the hold owes the holder's demand too, less the ceiling
+    verdict, wait = m.decide(4, 64, m.Bucket(8192, 0, 0, 8192, 0), 0, vm, tenant, 0, 0)
+    assert verdict.vm_hold and wait == 1 + (((64 + 4096 - 4096 + 2000) * 4096) >> 21)
+    # A tenant has no ceiling
+    assert m.node_deficit(4096, -2000, 64) == 6160
+
+
+def test_lane_counts_paced_refusals_per_slot():
+    shaper = m.Shaper()
+    vm_config = m.NodeConfig(8192, m.inverse_of(8192), 8000, 0, 1)
+    tenant_config = m.NodeConfig(8192, m.inverse_of(8192), 8000)
+    # Deep in debt at a small inverse, so that every exact wait is one slot
+    for direction in m.DIRECTIONS:
+        shaper.configure_vm(0, direction, vm_config)
+        shaper.set_node_state(shaper.vm[direction][0], 64 * 8000)
+        shaper.configure_tenant(1, direction, tenant_config)
+        shaper.set_node_state(shaper.tenant[direction][1], -100000)
+    for queue in range(40):
+        shaper.configure_queue(queue, full_queue_config(0))
+        shaper.set_queue_state(queue, m.READ, 4 * 8191)
+    waits = []
+    for queue in range(40):
+        shaper.now = 100 + queue
+        waits.append(shaper._decide(m.Candidate(m.READ, queue, 1, shaper.now - m.DECISION_LATENCY))[1])
+    # The first refusal takes the hold and is exempt; the other 39 are paced four by four up to 7
+    assert waits[0] == 1 and shaper.pace_count[m.READ] == m.PACE_COUNT_MAX
+    assert waits[1:] == [min(7, 1 + count // 4) for count in range(39)]
+    assert shaper.pace_count[m.WRITE] == 0
+    # A new slot starts the count again
+    shaper.now = 1 << (m.QUEUE_TICK_SHIFT + shaper.slot_shift)
+    _, wait = shaper._decide(m.Candidate(m.READ, 5, 1, shaper.now - m.DECISION_LATENCY))
+    assert wait == 1 and shaper.pace_count[m.READ] == 1
+
+
+# Sweep schedule
+
+def test_sweep_schedule_lead_force_and_gap():
+    schedule = m.SweepSchedule()
+    last_swept = {}
+    gap = 0
+
+    def run(cycles, wanted):
+        nonlocal gap
+        forced_at = []
+        for _ in range(cycles):
+            selected, swept, forced = schedule.step(wanted)
+            assert not (selected and swept is not None)
+            if forced:
+                forced_at.append(schedule.cycle)
+            if swept is not None:
+                if swept in last_swept:
+                    gap = max(gap, schedule.cycle - last_swept[swept])
+                last_swept[swept] = schedule.cycle
+        return forced_at
+
+    # An idle bank runs 64 queues ahead, then keeps one sweep per 256 cycles
+    assert run(200 * m.SWEEP_INTERVAL + 77, False) == []
+    assert schedule.owed == -m.SWEEP_LEAD
+    # Selected in every cycle: no selection lost for 191 whole intervals, then one in 256
+    start = schedule.cycle
+    forced_at = run(600 * m.SWEEP_INTERVAL, True)
+    assert forced_at[0] - start > 191 * m.SWEEP_INTERVAL
+    assert forced_at[0] - start <= 192 * m.SWEEP_INTERVAL
+    assert all(later - earlier == m.SWEEP_INTERVAL for earlier, later in zip(forced_at, forced_at[1:]))
+    # Two sweeps of one queue are at most one round plus 192 intervals apart, 114,688 cycles, which leaves
+    # at least 16,384 cycles of the 131,072-cycle queue timestamp range
+    assert gap <= 256 * m.SWEEP_INTERVAL + 192 * m.SWEEP_INTERVAL == 114688
+    assert gap > 256 * m.SWEEP_INTERVAL + 190 * m.SWEEP_INTERVAL
+
+
+def test_block_passes_over_a_bank_that_owes_sweeps():
+    queues = {m.queue_id(0, index): full_queue_config(0) for index in range(32)}
+    shaper = build(queues, {0: ample_node()}, {0: ample_node()})
+    for queue in queues:
+        shaper.demand(m.READ, m.demand_word(queue, 1))
+    selections = []
+    for cycle in range(400):
+        if cycle == 100:
+            # Busy by now: the next increment brings the count to +128
+            shaper.sweep[0].owed = m.SWEEP_FORCE - 1
+            shaper.sweep[0].cycle = m.SWEEP_INTERVAL * 8 - 50
+        for _, word, _ in shaper.step():
+            shaper.demand(m.READ, m.demand_word(get_queue(word), 1))
+        selections.append(any(candidate.s0 == shaper.now - 1 for candidate, _, _ in shaper.pipeline))
+    assert shaper.counters.forced_sweeps == 1 and shaper.sweep[0].owed == m.SWEEP_FORCE - 1
+    assert selections[100:].count(False) == 1 and not selections[149]
 
 
 # Whole block
@@ -268,6 +701,28 @@ def test_hold_lets_a_large_demand_through():
     # 3 slots, so every large demand is granted within 6 slots of 512 cycles
     large_moves = [now for _, word, now in grants if get_queue(word) == large]
     assert len(large_moves) >= 5
+    assert all(later - earlier <= 6 * 512 for earlier, later in zip([0] + large_moves, large_moves))
+
+
+def test_equal_vm_and_tenant_let_a_large_demand_through():
+    # A VM and its tenant with the same rate and burst refuse together. One 4 KiB queue in bank 0 and
+    # four 64-byte queues in banks 1 and 2 demand without pause. The 4 KiB demand takes both holds at
+    # a decision, 4,096 bytes accrue at 256 bytes per node tick in 16 node ticks (two slots of 512
+    # cycles) once the holds stop other debits, and a refusal waits at most 3 slots, so every 4 KiB
+    # demand is granted within 6 slots of moving, as in the tenant-only hold case.
+    node = m.NodeConfig(256, m.inverse_of(256), 100, 0, 6)
+    large = m.queue_id(0, 10)
+    queues = {large: full_queue_config(1)}
+    queues.update({m.queue_id(1 + index % 2, 20 + index): full_queue_config(1) for index in range(4)})
+    shaper = build(queues, {1: node}, {6: node})
+    shaper.slot_shift = 0
+    for direction in m.DIRECTIONS:
+        for level in (shaper.vm[direction][1], shaper.tenant[direction][6]):
+            level.bucket.balance = 0
+    assert m.node_limits_pass(node, 0) and node.burst == -(-m.node_burst_floor(256, 0) // 64)
+    grants = run_engines(shaper, list(queues)[1:] + [large], lambda queue: 64 if queue == large else 1, 12000)
+    large_moves = [now for _, word, now in grants if get_queue(word) == large]
+    assert len(large_moves) >= 5, f"{len(large_moves)} grants of the 4 KiB demand in 12,000 cycles"
     assert all(later - earlier <= 6 * 512 for earlier, later in zip([0] + large_moves, large_moves))
 
 

@@ -21,6 +21,7 @@ ROLE_IDLE = 0
 ROLE_TRAFFIC = 1
 ROLE_SPECIAL = 2
 ROLE_CALENDAR = 3
+ROLE_EQUAL = 4
 
 
 def entry(config, read_balance, write_balance, role=ROLE_IDLE, max_units=1):
@@ -29,16 +30,15 @@ def entry(config, read_balance, write_balance, role=ROLE_IDLE, max_units=1):
 
 
 def queue_limits(rate, ceiling_bytes=0, slot_shift=1, spare=0):
-    burst_bytes = m.MAX_DEMAND_BYTES + rate * (1 + (1 << slot_shift)) + spare
-    burst = -(-burst_bytes // 4)
+    burst = -(-(m.queue_burst_floor(rate, slot_shift) + spare) // 4)
     return m.QueueLimits(rate, m.inverse_of(rate), burst, ceiling_bytes // 4)
 
 
 def node_config(rate, burst_units=None, ceiling_units=0, parent=0, slot_shift=1):
     if burst_units is None:
-        burst_units = -(-(m.MAX_DEMAND_BYTES + rate * (1 + (8 << slot_shift))) // 64)
+        burst_units = -(-m.node_burst_floor(rate, slot_shift) // 64)
     config = m.NodeConfig(rate, m.inverse_of(rate), burst_units, ceiling_units, parent)
-    assert m.node_limits_pass(rate, burst_units, slot_shift), config
+    assert m.node_limits_pass(config, slot_shift), config
     return config
 
 
@@ -55,6 +55,7 @@ class ConfigSet:
         self.entries[queue] = entry(config.word(), read_balance, write_balance, role, max_units)
 
     def vm(self, vm, read, write, slot_shift=1):
+        assert m.vm_config_pass(read.vm_word(), write.vm_word(), slot_shift), (read, write)
         self.entries[VM_BASE + vm] = entry(read.vm_word() | write.vm_word() << 64, 64 * read.burst,
                                            64 * write.burst)
 
@@ -129,6 +130,10 @@ def two_bank_set():
     return config_set
 
 
+EQUAL_NODE_RATE = 256
+EQUAL_INDEX = 90
+
+
 def hold_set():
     """One 64-unit queue in bank 0 against sixty 1-unit queues in banks 1 and 2 under one read tenant."""
     config_set = ConfigSet()
@@ -140,7 +145,22 @@ def hold_set():
     for bank in range(1, 3):
         for index in range(50, 80):
             config_set.queue(m.queue_id(bank, index), fast, fast, parent_vm=41, max_units=1, slot_shift=0)
+
+    # VM 42 and tenant 32 with the same rate and burst in the read lane: one 64-unit queue in bank 0 and
+    # four 1-unit queues in banks 1 and 2
+    equal = node_config(EQUAL_NODE_RATE, slot_shift=0)
+    config_set.tenant(32, equal, node_config(AMPLE_NODE, 8000), read_balance=0)
+    config_set.vm(42, node_config(EQUAL_NODE_RATE, parent=32, slot_shift=0), node_config(AMPLE_NODE, 8000, parent=32),
+                  slot_shift=0)
+    config_set.queue(m.queue_id(0, EQUAL_INDEX), fast, fast, parent_vm=42, role=ROLE_SPECIAL, max_units=64,
+                     slot_shift=0)
+    for index in range(4):
+        config_set.queue(m.queue_id(1 + index % 2, EQUAL_INDEX + 1 + index), fast, fast, parent_vm=42,
+                         role=ROLE_EQUAL, max_units=1, slot_shift=0)
     return config_set
+
+
+WRAP_IDLE_INDEX = 250
 
 
 def wrap_set():
@@ -148,7 +168,7 @@ def wrap_set():
 
     Thirty-two queues of bank 0, spread over the sweep order, stream reads at
     their rate limit and writes above their rate on borrowed tokens, so that
-    the sweep often meets one of them in flight.
+    the sweep often meets one of them in flight. Queue 250 of every bank idles.
     """
     config_set = ConfigSet()
     config_set.tenant(5, node_config(AMPLE_NODE, slot_shift=4), node_config(AMPLE_NODE, slot_shift=4))
@@ -162,13 +182,22 @@ def wrap_set():
     for index in range(3, 256, 8):
         config_set.queue(m.queue_id(0, index), limited, borrowing, parent_vm=7, role=ROLE_SPECIAL, max_units=1,
                          slot_shift=4)
+    # One queue per bank that only the sweep refreshes, below zero in both halves
+    idle = queue_limits(100, ceiling_bytes=4096, slot_shift=4)
+    for bank in range(m.MIN_BANKS):
+        config_set.queue(m.queue_id(bank, WRAP_IDLE_INDEX), idle, idle, parent_vm=7, read_balance=-2000,
+                         write_balance=-1000, role=ROLE_IDLE, slot_shift=4)
     return config_set
 
 
 CALENDAR_RATE = 1024
 REFILL_RATE = 16
-REFILL_BURST = 1040
+REFILL_BURST = 1056
 IDLE_NODE_RATE = 4000
+HELD_TENANT_RATE = 128
+HELD_INDEX = 220
+PACED_TENANT_RATE = 8192
+PACED_INDEX = 210
 
 
 def calendar_index(word, target):
@@ -185,6 +214,7 @@ def deferral_set():
     Calendar queues fill every slot and word of both directions in every bank,
     fast queues keep bank 1's read FIFO busy, and one queue per bank under VM
     21 and tenant 20 checks the refill near the burst and after a long idle.
+    Tenants 22 and 24 carry the held-demand deficit and the paced refusals.
     """
     config_set = ConfigSet()
     config_set.tenant(2, node_config(AMPLE_NODE, 8000, slot_shift=0), node_config(AMPLE_NODE, 8000, slot_shift=0))
@@ -214,89 +244,283 @@ def deferral_set():
     for bank in range(m.MIN_BANKS):
         config_set.queue(m.queue_id(bank, 200), near_burst, near_burst, parent_vm=21, role=ROLE_SPECIAL,
                          max_units=1, slot_shift=0)
+
+    # Held demand: a 64-unit queue in bank 0 and a 1-unit queue in bank 1 under tenant 22
+    config_set.tenant(22, node_config(HELD_TENANT_RATE, 100, slot_shift=0),
+                      node_config(AMPLE_NODE, 8000, slot_shift=0))
+    config_set.vm(23, node_config(AMPLE_NODE, 8000, parent=22, slot_shift=0),
+                  node_config(AMPLE_NODE, 8000, parent=22, slot_shift=0))
+    config_set.queue(m.queue_id(0, HELD_INDEX), fast, fast, parent_vm=23, role=ROLE_SPECIAL, max_units=64,
+                     slot_shift=0)
+    config_set.queue(m.queue_id(1, HELD_INDEX), fast, fast, parent_vm=23, role=ROLE_SPECIAL, max_units=1,
+                     slot_shift=0)
+
+    # Paced refusals: four queues per bank under tenant 24
+    config_set.tenant(24, node_config(PACED_TENANT_RATE, 1300, slot_shift=0),
+                      node_config(AMPLE_NODE, 8000, slot_shift=0))
+    config_set.vm(25, node_config(AMPLE_NODE, 8000, parent=24, slot_shift=0),
+                  node_config(AMPLE_NODE, 8000, parent=24, slot_shift=0))
+    for bank in range(m.MIN_BANKS):
+        for index in range(PACED_INDEX, PACED_INDEX + 4):
+            config_set.queue(m.queue_id(bank, index), fast, fast, parent_vm=25, role=ROLE_SPECIAL, max_units=1,
+                             slot_shift=0)
     return config_set
 
 
+STATE_WRITE_TENANT = 51
+STATE_WRITE_VM = 201
+STATE_WRITE_INDEX = 200
+STATE_WRITE_QUEUES = 16
+LARGEST_LIMIT = 32767
+
+
 def config_run_set(generator):
-    """Workload traffic, plus an idle queue and VM in bank 2 for the read-back race."""
+    """Workload traffic, plus an idle queue and VM in bank 2 for the read-back race.
+
+    Tenant 51 and VM 201 neither refill nor spend, and have the largest burst.
+    Their 16 queues in each of banks 0 and 1 hold one burst and refill
+    nothing. The bench makes the tenant hold for a queue that never demands,
+    so that they are refused for that hold and return in every slot while node
+    state words are written among them.
+    """
     config_set = workload_set(generator)
     config_set.tenant(50, node_config(AMPLE_NODE, 8000), node_config(AMPLE_NODE, 8000))
     config_set.vm(200, node_config(AMPLE_NODE, 8000, parent=50), node_config(AMPLE_NODE, 8000, parent=50))
     limits = queue_limits(30000)
     config_set.queue(m.queue_id(2, 240), limits, limits, parent_vm=200, role=ROLE_SPECIAL, max_units=2)
+
+    still = node_config(0, LARGEST_LIMIT)
+    config_set.tenant(STATE_WRITE_TENANT, still, still)
+    config_set.vm(STATE_WRITE_VM, node_config(0, LARGEST_LIMIT, parent=STATE_WRITE_TENANT),
+                  node_config(0, LARGEST_LIMIT, parent=STATE_WRITE_TENANT))
+    empty = queue_limits(0)
+    for bank in range(2):
+        for index in range(STATE_WRITE_INDEX, STATE_WRITE_INDEX + STATE_WRITE_QUEUES):
+            config_set.queue(m.queue_id(bank, index), empty, empty, parent_vm=STATE_WRITE_VM, role=ROLE_SPECIAL,
+                             max_units=1)
     return config_set
 
 
 # Check vectors
 
+def wrong_inverses(rate):
+    right = m.inverse_of(rate)
+    return sorted({value for value in (right - 1, right + 1, m.INVERSE_SATURATED, 0)
+                   if 0 <= value <= m.INVERSE_SATURATED and value != right})
+
+
 def config_check_vectors(generator):
-    """Configuration writes with the status the checks give, as 256-bit lines.
+    """Configuration accesses in groups after a reset, with the status that the model gives, as 256-bit lines.
 
     [63:0] beat 0 data, [127:64] beat 1 data, [131:128] target, [134:132]
-    slot_shift, [137:136] expected status, [140] lane, [175:160] address,
-    [255] valid.
+    slot_shift in force after the access, [137:136] expected status, [140]
+    lane, [141] reset the block first, [142] load the configuration run's set
+    and start its traffic first, [147:144] opcode (0 for the target's own
+    write), [175:160] address, [191:176] number of a directed case (0 for a
+    random one), [255] valid. Each group sets slot_shift before its first
+    configuration word, and register 1 is refused from that word on. The group
+    at the reset value 1 comes last and carries the traffic.
     """
     vectors = []
+    writes = None
+    pending = {"reset": False, "load": False}
 
-    def add(target, slot_shift, low, high, status, address, lane=0):
-        vectors.append(low | high << 64 | target << 128 | slot_shift << 132 | status << 136 | lane << 140
-                       | address << 160 | 1 << 255)
+    def add(target, low, high=0, address=0, lane=0, case=0, opcode=0, status=None):
+        if status is None:
+            if target == m.TARGET_REGISTER:
+                status = writes.write_slot_shift(low)
+            elif target == m.TARGET_QUEUE_CONFIG:
+                status = writes.write_queue_config(low | high << 64)
+            elif target == m.TARGET_VM_CONFIG:
+                status = writes.write_vm_config(low, high)
+            else:
+                status = writes.write_tenant_config(low)
+        vectors.append(low | high << 64 | target << 128 | writes.slot_shift << 132 | status << 136 | lane << 140
+                       | int(pending["reset"]) << 141 | int(pending["load"]) << 142 | opcode << 144
+                       | address << 160 | case << 176 | 1 << 255)
+        pending["reset"] = pending["load"] = False
+
+    def reset():
+        nonlocal writes
+        writes = m.ConfigWrites()
+        pending["reset"] = True
+
+    def some_inverse(rate):
+        if generator.random() < 0.2:
+            return generator.choice(wrong_inverses(rate))
+        return m.inverse_of(rate)
 
     queue = m.queue_id(2, 250)
-    for slot_shift in range(5):
+
+    def queue_word(read, write, parent):
+        word = m.QueueConfig(read, write, parent).word()
+        return word & (2**64 - 1), word >> 64
+
+    def random_checks(slot_shift):
         for _ in range(6):
-            rate = generator.choice([0, 17, 500, 4096, 20000, 65535])
-            bound = m.MAX_DEMAND_BYTES + rate * (1 + (1 << slot_shift))
-            for burst_bytes in (bound - 4, bound, bound + 4 + 4 * generator.randrange(100)):
+            rate = generator.choice([0, 1, 16, 17, 500, 4096, 20000, 65535])
+            bound = m.queue_burst_floor(rate, slot_shift)
+            one_slot = m.MAX_DEMAND_BYTES + rate * (1 + (1 << slot_shift))
+            for burst_bytes in sorted({bound - 4, bound, one_slot, bound + 4 + 4 * generator.randrange(100)}):
                 burst = min(32767, max(0, -(-burst_bytes // 4)))
                 good = queue_limits(300, 64, slot_shift=4)
-                tested = m.QueueLimits(rate, m.inverse_of(rate), burst, generator.randrange(32768))
+                tested = m.QueueLimits(rate, some_inverse(rate), burst, generator.randrange(32768))
                 read, write = (tested, good) if generator.random() < 0.5 else (good, tested)
-                word = m.QueueConfig(read, write, generator.randrange(256)).word()
-                status = m.STATUS_OK if m.queue_config_pass(word, slot_shift) else m.STATUS_REFUSED
-                add(m.TARGET_QUEUE_CONFIG, slot_shift, word & (2**64 - 1), word >> 64, status, queue)
+                add(m.TARGET_QUEUE_CONFIG, *queue_word(read, write, generator.randrange(256)), address=queue)
 
         for _ in range(6):
-            rate = generator.choice([0, 1, 17, 300, 4096, 16383])
-            bound = -(-(m.MAX_DEMAND_BYTES + rate * (1 + (8 << slot_shift))) // 64)
+            rate = generator.choice([0, 1, 3, 16, 17, 300, 4096, 16383])
+            bound = -(-m.node_burst_floor(rate, slot_shift) // 64)
+            eight_slots = -(-(m.MAX_DEMAND_BYTES + rate * (1 + (8 << slot_shift))) // 64)
             fill = (rate << 19) // 64 if rate else 32767
-            for burst in {bound - 1, bound, min(32767, fill), min(32767, fill + 1), bound + 7}:
+            for burst in sorted({bound - 1, bound, eight_slots, min(32767, fill), min(32767, fill + 1), bound + 7}):
                 burst = max(0, min(32767, burst))
-                tested = m.NodeConfig(rate, m.inverse_of(rate), burst, generator.randrange(32768),
-                                      generator.randrange(64))
+                # Ceilings near the fill time from the floor, where the fill is within the field's reach
+                ceiling = generator.choice([0, generator.randrange(32768), max(0, min(32767, fill - burst)),
+                                            max(0, min(32767, fill - burst + 1))])
+                tested = m.NodeConfig(rate, some_inverse(rate), burst, ceiling, generator.randrange(64))
                 good = node_config(300, 700, 10, 1, slot_shift=4)
-                pass_vm = m.node_limits_pass(rate, burst, slot_shift) and m.node_limits_pass(300, 700, slot_shift)
                 if generator.random() < 0.5:
                     low, high = tested.vm_word(), good.vm_word()
                 else:
                     low, high = good.vm_word(), tested.vm_word()
-                add(m.TARGET_VM_CONFIG, slot_shift, low, high, m.STATUS_OK if pass_vm else m.STATUS_REFUSED, 250)
-                lane = generator.randrange(2)
-                add(m.TARGET_TENANT_CONFIG, slot_shift, tested.tenant_word(), 0,
-                    m.STATUS_OK if m.node_limits_pass(rate, burst, slot_shift) else m.STATUS_REFUSED, 60, lane)
+                add(m.TARGET_VM_CONFIG, low, high, address=250)
+                add(m.TARGET_TENANT_CONFIG, tested.tenant_word(), address=60, lane=generator.randrange(2))
+
+    def fixed_probes(values):
+        for value in values:
+            add(m.TARGET_REGISTER, value, address=1)
+
+    # slot_shift 0. Before the first accepted word, neither a refused or invalid write nor a state write
+    # fixes register 1.
+    reset()
+    fixed_probes([5, 7])
+    two_kib = m.QueueConfig(m.QueueLimits(0, 0, 512, 0), queue_limits(0), 3).word()
+    add(m.TARGET_QUEUE_CONFIG, two_kib & (2**64 - 1), two_kib >> 64, address=queue)
+    add(m.TARGET_VM_CONFIG, node_config(300, 700, 10, 1).vm_word(), address=250, opcode=m.OPCODE_WRITE,
+        status=m.STATUS_INVALID)
+    add(m.TARGET_TENANT_STATE, m.node_state_word(-500, 3), address=60, lane=1, opcode=m.OPCODE_WRITE,
+        status=m.STATUS_OK)
+    fixed_probes([3, 0])
+    # The first accepted word fixes slot_shift
+    first = m.QueueConfig(queue_limits(1000, slot_shift=0), queue_limits(20, slot_shift=0), 4).word()
+    add(m.TARGET_QUEUE_CONFIG, first & (2**64 - 1), first >> 64, address=queue)
+    assert writes.configured
+    fixed_probes([0, 1, 4])
+    random_checks(0)
+
+    for slot_shift in (2, 3, 4):
+        reset()
+        fixed_probes([slot_shift])
+        random_checks(slot_shift)
+        fixed_probes([slot_shift, 1])
+
+    # slot_shift 1, under traffic, with the directed cases of the fill time with the ceiling, the inverse
+    # and the refill room of slow rates, numbered from 1
+    reset()
+    fixed_probes([1])
+    pending["load"] = True
+    writes.configured = True
+    for case, (target, low, high, lane, status) in enumerate(directed_config_cases(), start=1):
+        address = {m.TARGET_QUEUE_CONFIG: queue, m.TARGET_VM_CONFIG: 250, m.TARGET_TENANT_CONFIG: 60}[target]
+        add(target, low, high, address, lane, case)
+        assert (vectors[-1] >> 136) & 3 == status, case
+    random_checks(1)
 
     # A 2 KiB burst at every level
-    two_kib = m.QueueLimits(0, 0, 512, 0)
-    word = m.QueueConfig(two_kib, queue_limits(0), 3).word()
-    add(m.TARGET_QUEUE_CONFIG, 1, word & (2**64 - 1), word >> 64, m.STATUS_REFUSED, queue)
+    add(m.TARGET_QUEUE_CONFIG, two_kib & (2**64 - 1), two_kib >> 64, address=queue)
     small_node = m.NodeConfig(0, 0, 32, 0, 1)
-    add(m.TARGET_VM_CONFIG, 1, small_node.vm_word(), node_config(0).vm_word(), m.STATUS_REFUSED, 250)
-    add(m.TARGET_TENANT_CONFIG, 1, small_node.tenant_word(), 0, m.STATUS_REFUSED, 60, 1)
-
-    # slot_shift itself
-    for value in range(8):
-        add(m.TARGET_REGISTER, 1, value, 0, m.STATUS_OK if value <= m.SLOT_SHIFT_MAX else m.STATUS_REFUSED, 1)
+    add(m.TARGET_VM_CONFIG, small_node.vm_word(), node_config(0).vm_word(), address=250)
+    add(m.TARGET_TENANT_CONFIG, small_node.tenant_word(), address=60, lane=1)
+    fixed_probes([1, 0, 4])
     return vectors
 
 
+def directed_config_cases():
+    """(target, beat 0 data, beat 1 data, lane, status) at slot_shift 1.
+
+    A VM with 3 or 7 bytes per node tick fills 3 or 7 x 2^19 bytes (24,576 or
+    57,344 units), which burst and ceiling fields can exceed together. The
+    statuses are the model's, and the list says which ones it expects.
+    """
+    cases = []
+    good_vm = node_config(300, 700, 10, 1)
+    for rate, burst in ((3, 20000), (7, 32767)):
+        limit_units = (rate << 19) // 64
+        at_limit = m.NodeConfig(rate, m.inverse_of(rate), burst, limit_units - burst, 2)
+        over = m.NodeConfig(rate, m.inverse_of(rate), burst, limit_units - burst + 1, 2)
+        cases.append((m.TARGET_VM_CONFIG, over.vm_word(), good_vm.vm_word(), 0, m.STATUS_REFUSED))
+        cases.append((m.TARGET_VM_CONFIG, good_vm.vm_word(), over.vm_word(), 0, m.STATUS_REFUSED))
+        cases.append((m.TARGET_VM_CONFIG, at_limit.vm_word(), at_limit.vm_word(), 0, m.STATUS_OK))
+
+    def queue_word(read, write):
+        word = m.QueueConfig(read, write, 4).word()
+        return word & (2**64 - 1), word >> 64
+
+    good_queue = queue_limits(1000)
+    for rate, inverse, status in ((1000, m.inverse_of(1000) + 1, m.STATUS_REFUSED),
+                                  (0, 1, m.STATUS_REFUSED),
+                                  (16, m.INVERSE_SATURATED - 1, m.STATUS_REFUSED),
+                                  (16, m.INVERSE_SATURATED, m.STATUS_OK),
+                                  (17, m.INVERSE_SATURATED, m.STATUS_REFUSED),
+                                  (17, (1 << 18) // 17, m.STATUS_OK)):
+        tested = m.QueueLimits(rate, inverse, good_queue.burst, 0)
+        cases.append((m.TARGET_QUEUE_CONFIG, *queue_word(tested, good_queue), 0, status))
+    tested = m.QueueLimits(1000, m.inverse_of(1000) - 1, good_queue.burst, 0)
+    cases.append((m.TARGET_QUEUE_CONFIG, *queue_word(good_queue, tested), 0, m.STATUS_REFUSED))
+
+    # Rates of 1 to 16 need seven slots of refill room, and rate 17 one
+    for rate, extra, status in ((16, 0, m.STATUS_OK), (16, -1, m.STATUS_REFUSED), (17, 0, m.STATUS_OK)):
+        tested = queue_limits(rate, spare=4 * extra)
+        cases.append((m.TARGET_QUEUE_CONFIG, *queue_word(tested, good_queue), 0, status))
+    one_slot = m.QueueLimits(10, m.inverse_of(10), -(-(m.MAX_DEMAND_BYTES + 10 * 3) // 4), 0)
+    cases.append((m.TARGET_QUEUE_CONFIG, *queue_word(good_queue, one_slot), 0, m.STATUS_REFUSED))
+    for rate, burst, status in ((10, 82, m.STATUS_OK), (10, 81, m.STATUS_REFUSED), (17, 83, m.STATUS_OK)):
+        tested = m.NodeConfig(rate, m.inverse_of(rate), burst, 0, 1)
+        cases.append((m.TARGET_VM_CONFIG, tested.vm_word(), good_vm.vm_word(), 0, status))
+        cases.append((m.TARGET_TENANT_CONFIG, tested.tenant_word(), 0, 1, status))
+
+    wrong_vm = m.NodeConfig(300, m.inverse_of(300) + 1, 700, 10, 1)
+    cases.append((m.TARGET_VM_CONFIG, wrong_vm.vm_word(), good_vm.vm_word(), 0, m.STATUS_REFUSED))
+    cases.append((m.TARGET_VM_CONFIG, good_vm.vm_word(), wrong_vm.vm_word(), 0, m.STATUS_REFUSED))
+    for lane in range(2):
+        cases.append((m.TARGET_TENANT_CONFIG, m.NodeConfig(300, m.inverse_of(300) - 1, 700).tenant_word(), 0, lane,
+                      m.STATUS_REFUSED))
+    cases.append((m.TARGET_TENANT_CONFIG, m.NodeConfig(0, 5, 700).tenant_word(), 0, 1, m.STATUS_REFUSED))
+
+    for target, low, high, lane, status in cases:
+        if target == m.TARGET_QUEUE_CONFIG:
+            passed = m.queue_config_pass(low | high << 64, 1)
+        elif target == m.TARGET_VM_CONFIG:
+            passed = m.vm_config_pass(low, high, 1)
+        else:
+            passed = m.tenant_config_pass(low, 1)
+        assert passed == (status == m.STATUS_OK), (target, hex(low), hex(high))
+    return cases
+
+
+RULE_QUEUE = 5
+RULE_HOLDER = 9
+RULE_OTHER_HOLDER = 11
+
+
 def rule_vectors(generator):
-    """Token rules and waits, as 256-bit lines.
+    """Grant rules, holds, waits and pacing of single decisions, as 320-bit lines.
 
     [15:0] length bytes, then 32-bit fields Q, V, T, Cq, Cv from bit 16,
     inverses of queue, VM and tenant as 16-bit fields from bit 176,
-    [227:224] slot_shift, [228] granted, [234:232] wait slots, [255] valid.
+    [227:224] slot_shift, [228] granted, [229] the candidate took a hold,
+    [230] paced, [234:232] wait slots, [236] the VM holds for another queue,
+    [242:237] its held length minus one, [243] and [249:244] the same for the
+    tenant, [254:250] the lane's count of paced decisions before this one,
+    [255] valid, [259:256] queue ticks of the slot gone in S10, where the
+    wait is formed, [260] the candidate took the VM's hold, [261] the
+    tenant's, [262] both nodes hold for the same queue. The buckets do not
+    refill, and a hold is for another queue.
     """
     vectors = []
+    seen = {"both holds": 0, "take-over": 0, "paced": 0, "token refusal not paced": 0, "inverse 0": 0,
+            "ticks gone": 0, "VM ceiling": 0, "joint take-over": 0, "two holders": 0}
     for _ in range(400):
         units = generator.choice([1, 2, 8, 64, generator.randrange(1, 65)])
         length = 64 * units
@@ -304,30 +528,62 @@ def rule_vectors(generator):
                   else length + generator.randrange(-130, 130) for _ in range(3)]
         ceilings = [generator.choice([0, 4 * generator.randrange(5000)]),
                     generator.choice([0, 64 * generator.randrange(300)])]
-        inverses = [generator.randrange(1 << 14) for _ in range(3)]
+        inverses = [generator.choice([0, m.INVERSE_SATURATED]) if generator.random() < 0.2
+                    else generator.randrange(1, m.INVERSE_SATURATED) for _ in range(3)]
         slot_shift = generator.randrange(5)
-        verdict = m.token_rules(length, *values, *ceilings)
-        wait = 0
-        if not verdict.granted:
-            refusals = []
-            shifts = (m.QUEUE_INVERSE_SHIFT, m.NODE_INVERSE_SHIFT, m.NODE_INVERSE_SHIFT)
-            for passed, balance, inverse, shift in zip(
-                    (verdict.queue_pass, verdict.vm_pass, verdict.tenant_pass), values, inverses, shifts):
-                if not passed:
-                    refusals.append((max(0, length - balance), inverse, shift))
-            wait = m.wait_slots(refusals, slot_shift)
+        gone = generator.randrange(1 << slot_shift)
+        holds = [(generator.random() < 0.3, generator.randrange(1, 65)) for _ in range(2)]
+        tenant_holder = RULE_HOLDER if generator.random() < 0.7 else RULE_OTHER_HOLDER
+        # Joint holds of one short demand, rare otherwise
+        if generator.random() < 0.1:
+            holds = [(True, generator.randrange(1, 9)) for _ in range(2)]
+            tenant_holder = RULE_HOLDER
+        pace_count = generator.choice([generator.randrange(8), generator.randrange(m.PACE_COUNT_MAX + 1)])
+
+        unbounded = 1 << 24
+        queue_bucket = m.Bucket(values[0], 0, 0, unbounded, ceilings[0])
+        vm = m.Node(m.Bucket(values[1], 0, 0, unbounded, ceilings[1]), inverse=inverses[1],
+                    hold_valid=holds[0][0], hold_queue=RULE_HOLDER, hold_units=holds[0][1])
+        tenant = m.Node(m.Bucket(values[2], 0, 0, unbounded, 0), inverse=inverses[2],
+                        hold_valid=holds[1][0], hold_queue=tenant_holder, hold_units=holds[1][1])
+        formed = (gone << m.QUEUE_TICK_SHIFT) + generator.randrange(m.WAIT_LATENCY, 1 << m.QUEUE_TICK_SHIFT)
+        verdict, wait = m.decide(RULE_QUEUE, length, queue_bucket, inverses[0], vm, tenant,
+                                 formed - m.WAIT_LATENCY, slot_shift, pace_count)
+        assert m.ticks_gone(formed, slot_shift) == gone
+
         line = length
         for position, value in enumerate(values + ceilings):
             line |= m.to_unsigned(value, 32) << (16 + 32 * position)
         for position, inverse in enumerate(inverses):
             line |= inverse << (176 + 16 * position)
-        line |= slot_shift << 224 | int(verdict.granted) << 228 | wait << 232 | 1 << 255
+        took = verdict.vm_took_hold or verdict.tenant_took_hold
+        line |= (slot_shift << 224 | int(verdict.granted) << 228 | int(took) << 229 | int(verdict.paced) << 230
+                 | wait << 232)
+        for position, (valid, held_units) in enumerate(holds):
+            line |= (int(valid) | (held_units - 1) << 1) << (236 + 7 * position)
+        line |= (pace_count << 250 | 1 << 255 | gone << 256 | int(verdict.vm_took_hold) << 260
+                 | int(verdict.tenant_took_hold) << 261 | int(tenant_holder == RULE_HOLDER) << 262)
         vectors.append(line)
+
+        refused = not verdict.granted
+        seen["both holds"] += verdict.vm_took_hold and verdict.tenant_took_hold
+        seen["take-over"] += (verdict.vm_took_hold and verdict.vm_hold) or (verdict.tenant_took_hold and
+                                                                          verdict.tenant_hold)
+        seen["paced"] += verdict.paced
+        seen["token refusal not paced"] += (refused and not verdict.paced and not took
+                                            and not (verdict.vm_pass and verdict.tenant_pass))
+        seen["inverse 0"] += refused and 0 in inverses
+        seen["ticks gone"] += refused and gone > 0
+        seen["VM ceiling"] += refused and not verdict.vm_pass and ceilings[1] > 0
+        seen["joint take-over"] += verdict.vm_hold and verdict.tenant_hold and verdict.vm_took_hold
+        seen["two holders"] += verdict.vm_hold and verdict.tenant_hold and tenant_holder != RULE_HOLDER
+    # Each rule is met often enough that a bench that drops it fails
+    assert all(count >= 10 for count in seen.values()), seen
     return vectors
-
-
-def write_vectors(name, vectors):
-    text = HEADER + "".join(f"{vector:064x}\n" for vector in vectors) + f"{0:064x}\n"
+def write_vectors(name, vectors, bits=256):
+    digits = bits // 4
+    assert all(vector < 1 << bits for vector in vectors)
+    text = HEADER + "".join(f"{vector:0{digits}x}\n" for vector in vectors) + f"{0:0{digits}x}\n"
     (HERE / f"{name}.hex").write_text(text)
 
 
@@ -341,7 +597,7 @@ def main():
     deferral_set().write("set_deferral")
     config_run_set(generator).write("set_config")
     write_vectors("config_checks", config_check_vectors(generator))
-    write_vectors("rule_vectors", rule_vectors(generator))
+    write_vectors("rule_vectors", rule_vectors(generator), bits=320)
 
 
 if __name__ == "__main__":
