@@ -115,8 +115,3 @@ from = ["rst_n"]
 to = ["u_reset.u_sync.stage1"]
 modes = ["shift"]
 reason = "rst_n is asynchronous at the pin and passes the two-flop synchronizer in the shift mode too"
-
-# Lane registers that the rtl check cannot pair
-[[retimed]]
-registers = ["g_lane*.u_lane.u_vm.*", "g_lane*.u_lane.u_tenant.*", "g_lane*.u_lane.u_decide.*", "g_lane*.u_lane.u_grant_fifo.*"]
-reason = "synthesis drops the unread bits of the forwarding sums and names several lane registers apart from the rtl check's reading of the RTL, so the check pairs neither them nor the loop they feed; the equivalence checker proves the whole routed netlist equal to the RTL in every landing check, and these registers rest on the check's random runs"
