@@ -100,7 +100,7 @@ check_clock: build/final/$(DESIGN).odb
 	@for mode in func shift; do for corner in slow fast; do \
 	  LAYOUT=build/final/$(DESIGN).def CORNER=$$corner MODE=$$mode BOUND_PS=$(CLOCK_BOUND_PS) \
 	    $(call layout,scripts/check_clock.tcl) > build/final/clock_$${mode}_$$corner.log 2>&1; \
-	  status=$$?; grep -E "^(corner|latest|earliest|FAIL|check_clock)" build/final/clock_$${mode}_$$corner.log; \
+	  status=$$?; grep -E "^(corner|latest|earliest|mean|port flops|FAIL|check_clock)" build/final/clock_$${mode}_$$corner.log; \
 	  grep -q "^check_clock: PASS" build/final/clock_$${mode}_$$corner.log && [ $$status -eq 0 ] || exit 1; \
 	done; done
 

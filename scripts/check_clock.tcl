@@ -68,6 +68,54 @@ if {[string match *-waveform* [read $sdc_file]]} {
 }
 close $sdc_file
 set half [expr {[get_property [lindex [all_clocks] 0] period] / 2.0}]
+
+# Port registers: the flops behind each input port and ahead of each output port, for the spine's
+# balance. The search passes up to four buffers or inverters (port, repair and the scan flops' QN
+# inverter) and one other cell (a load-enable mux), which counts as two.
+proc port_flops_from {pin direction depth} {
+  set found {}
+  if {$depth > 4} {
+    return $found
+  }
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} {
+    return $found
+  }
+  foreach other [get_pins -of_objects $net] {
+    set pin_direction [get_property $other direction]
+    if {($direction eq "out" && $pin_direction ne "input") || ($direction eq "in" && $pin_direction ne "output")} {
+      continue
+    }
+    set cell [get_cells -of_objects $other]
+    if {[get_property $cell is_sequential]} {
+      lappend found [get_full_name $cell]
+    } elseif {![string match {fake*} [get_property $cell ref_name]] && ![string match {ICG*} [get_property $cell ref_name]]} {
+      set step [expr {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]] ? 1 : 2}]
+      set next [get_pins -of_objects $cell -filter [expr {$direction eq "out" ? "direction == output" : "direction == input"}]]
+      foreach pin_next $next {
+        lappend found {*}[port_flops_from $pin_next $direction [expr {$depth + $step}]]
+      }
+    }
+  }
+  return $found
+}
+
+set port_flops {}
+foreach port [all_inputs -no_clocks] {
+  foreach cell [port_flops_from $port out 0] {
+    dict set port_flops $cell 1
+  }
+}
+foreach port [all_outputs] {
+  foreach cell [port_flops_from $port in 0] {
+    dict set port_flops $cell 1
+  }
+}
+set sum(all) 0.0
+set count(all) 0
+set sum(port) 0.0
+set count(port) 0
+set range(port) {1e9 -1}
 set failures 0
 set worst(flop) {-1 none}
 set worst(macro) {-1 none}
@@ -86,6 +134,14 @@ foreach pin $sinks {
     puts "FAIL $name has no clock arrival"
     incr failures
     continue
+  }
+  set sum(all) [expr {$sum(all) + $arrival}]
+  incr count(all)
+  set owner [join [lrange [split $name /] 0 end-1] /]
+  if {$kind eq "flop" && [dict exists $port_flops $owner]} {
+    set sum(port) [expr {$sum(port) + $arrival}]
+    incr count(port)
+    set range(port) [list [expr {min([lindex $range(port) 0], $arrival)}] [expr {max([lindex $range(port) 1], $arrival)}]]
   }
   if {$arrival < [lindex $earliest 0]} {
     set earliest [list $arrival $name]
@@ -107,6 +163,13 @@ puts [format "latest flop  %.1f ps at %s" {*}$worst(flop)]
 puts [format "latest macro %.1f ps at %s" {*}$worst(macro)]
 puts [format "earliest     %.1f ps at %s, skew %.1f ps" {*}$earliest \
   [expr {max([lindex $worst(flop) 0], [lindex $worst(macro) 0]) - [lindex $earliest 0]}]]
+puts [format "mean         %.1f ps over all %d clock pins" [expr {$sum(all) / $count(all)}] $count(all)]
+if {$count(port) == 0} {
+  puts "check_clock: FAIL, no port register found"
+  exit 1
+}
+puts [format "port flops   %.1f / %.1f / %.1f ps (earliest / mean / latest) over %d flops" [lindex $range(port) 0] \
+  [expr {$sum(port) / $count(port)}] [lindex $range(port) 1] $count(port)]
 if {$failures > 0} {
   puts "check_clock: FAIL, $failures clock pins over the bound"
   exit 1
