@@ -377,6 +377,26 @@ RTL. Every row led to a change of the specification, made before the RTL.
        measure fourteen slots after seven of settling.
      - Storm runs
 
+RTL changes after the freeze, each with the test, report or row that called
+for it:
+
+=====================================  ==============================================================
+Change                                 Called for by
+=====================================  ==============================================================
+Retry pacing, held-demand deficit      ``make storm``: 1,625 grants per kcycle against 1,800 (R2-5);
+                                       rows R4-1, R4-3, R4-6, R4-8
+Joint holds and joint takeover         R4-2, and ``+test=hold`` (a 4 KiB demand behind a 64-byte
+                                       joint holder)
+Sweep schedule with lead and lag       ``+test=two_bank``: 1,984 grants per kcycle (DR-6)
+VM fill time counts the ceiling        Open item of the specification (fill time)
+Inverse, slow-rate burst and           R4-3, R4-4, R4-5
+``slot_shift`` checks
+Forwarding sums sized to their bits    Sign-off rtl check: 356 lane registers without a partner
+=====================================  ==============================================================
+
+After these changes the storm runs gave 1,937, 1,937 and 1,888 grants per
+kcycle and ``+test=two_bank`` 2,000, in ``make signoff`` of layout run 12.
+
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,
 the port budgets counted from the mean clock arrival, the crossbar stages at

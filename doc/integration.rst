@@ -12,19 +12,39 @@ Placement in the NIC
 
 Each instance is placed with the DMA read engine against its west edge and the
 DMA write engine against its east edge. Their ports (``rd_*`` and ``wr_*``) sit
-in a window of about 42 um in the southern half of those edges, above the
-lanes' macros (planned estimate), so the engines' interface registers should
-face that window. The configuration ports (``cfg_*``) are spread along the
+in a window from 46 to 91 um above the south edge, between the lanes' macros
+and the banks' macros (pin map below), so the engines' interface registers
+should face that window. The configuration ports (``cfg_*``) are spread along the
 north edge and connect to a stop of the management fabric that is far away,
 and ``clk``, ``rst_n`` and the scan ports are in the middle of the north edge.
 The south edge has no pins and faces the packet buffer.
 
 The block uses every routing layer over its whole area (M1 to M7 for signals,
 M8 and M9 for power) and has no feedthrough, so chip routes go around it. The
-outline is a rectangle of 1.25:1, planned at about 214 x 171 um of core
-(planned estimate from the trial synthesis at three banks). The final outline
-is fixed from the measured netlist at RTL freeze and is given by the LEF
-abstract.
+outline is fixed at the RTL freeze: a die of 223.236 x 179.01 um (39,961.5
+um2) around a core of 221.076 x 176.85 um, 1.25:1. The LEF abstract gives it
+with the pins.
+
+Pin map, from the final layout of run 12 (coordinates in um along the edge,
+from the south end for the west and east edges and from the west end for the
+north edge). The pin placer orders the pins of a group to shorten their wires,
+not by bit, so the LEF is the reference for each bit.
+
+=============  ===========================================  ======  =================  ============
+Edge           Ports                                        Pins    Window (um)        Layers
+=============  ===========================================  ======  =================  ============
+west           ``rd_demand_*``, ``rd_grant_*``              132     46.1 to 90.9       M4, M6
+east           ``wr_demand_*``, ``wr_grant_*``              132     46.1 to 90.9       M4, M6
+north          ``cfg_req_*``, ``cfg_rsp_*``                 260     2.0 to 221.2       M5, M7
+north center   ``clk``, ``rst_n``, ``scan_en``,             27      99.7 to 123.5      M5, M7
+               ``scan_in``, ``scan_out``
+south          none                                         0
+=============  ===========================================  ======  =================  ============
+
+Within the west and east windows the grant ports sit in the middle (67 to 82
+um) and the demand data spread over the whole window. The response data of
+the configuration port sit over the middle third of the north edge (70 to 134
+um), and the request data spread along the whole edge.
 
 The block is built with three queue banks (``NUM_BANKS`` = 3), so it serves
 768 queues, with ids ``0x000`` to ``0x2FF``. The engines must keep to that
@@ -38,11 +58,27 @@ Clock and reset
 ``clk`` takes the NIC's clock at 1.175 GHz. The NIC's clock spine balances this
 block against the two DMA engines, and the port budgets below assume that the
 edge at the engines' interface registers arrives with the mean edge at this
-block's port registers. The block's own insertion delay, from ``clk`` to every
-flop and macro clock pin, is at most 380 ps at every corner (planned estimate
-345 to 385 ps until the first clock tree is measured). The insertion to the
-port registers at each corner is given with the hand-off views, so that the
-spine can be balanced.
+block's port registers. The insertion delay from ``clk``, measured on the
+final layout of run 12 (``make check_clock``, extracted parasitics):
+
+=====================================  ========================  ========================
+Insertion delay                        SS                        FF
+=====================================  ========================  ========================
+Port registers, earliest / mean /      267.9 / 287.1 / 308.4 ps  161.2 / 173.6 / 196.0 ps
+latest
+All flop and macro clock pins,         260.6 / 283.4 / 309.5 ps  161.2 / 173.2 / 196.2 ps
+earliest / mean / latest
+=====================================  ========================  ========================
+
+The limit is 380 ps to every pin at every corner. These figures come from the
+flow's own extraction. The sign-off command, with its own parasitics, measures
+the mean arrival over all registers at 257.3 ps at SS and 159.0 ps at FF
+(skew 35.2 ps), and the port budgets of the constraints count from that mean.
+The hand-off SDC gives the port delays against the clock at the ``clk`` pin,
+so that mean arrival (the reference latency) must be added on the chip's side. It
+is in ``dma_shaper_latency.txt`` of the hand-off views for each corner (TT
+too). Timed alone, without that latency, the outputs appear up to about 140 ps
+short.
 
 ``rst_n`` is active low and asynchronous at the pin. It can be asserted and
 released at any time, must stay low for at least 8 cycles of ``clk``, and
@@ -96,7 +132,7 @@ Scan
 
 The scan ports are ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]`` at
 north center. There are at most 12 chains of equal length, shifted at up to
-100 MHz, and their lengths come with the stitched netlist. ``scan_en`` must be
+100 MHz. The final netlist of run 12 has 12 chains, four of 1,801 flops and eight of 1,802 (21,620 flops), each shifted through by ``make scan_shift``. ``scan_en`` must be
 0 in functional operation, and the functional constraints hold it there. In
 shift it is a timed input. The first flop of the reset synchronizer is not on
 a chain, so ``rst_n`` should be held high during test. ``scan_out`` is 0 in
@@ -112,29 +148,37 @@ abstract. Inside the block the static IR drop is held to 2% per rail from
 those pins. In the NIC that drop adds to the drop of the chip grid at the
 pins, so the chip's own share has to be kept apart from the block's 2%.
 
-For IR each macro is taken as 3 mW, 66 mW for the 22 macros. The logic power
-comes from the sustained workload's activity and has not been measured yet.
+For IR each macro is taken as 3 mW, 66 mW for the 22 macros, which is an
+estimate: the macros have typical-only views with no power data of their own.
+The logic power of the sustained workload (``+test=workload``), from the
+sign-off command's power check on run 12, is 221.6 mW, of which 192.0 mW is the macros' share (an estimate, from the typical-only views) and about 30 mW the logic and clock tree. The static drop of
+run 12 is 1.85% (13.0 mV), inside the block's 2% per rail.
 
 Hand-off views
 --------------
 
-================  ==========================================================
-View              Content
-================  ==========================================================
-GDS               Merged layout of the block with its cells and macros
-LEF               Abstract with the outline, pins by edge and layer, M9
-                  supply pins and obstructions
-Liberty           Timing model of the ports at the slow and fast corners
-Netlist           Final Verilog netlist with the scan chains stitched
-SPEF              Parasitics of the routed block, one file per corner
-SDC               Constraints per mode, ``func`` and ``shift``, as signed off
-================  ==========================================================
+================  ==========================================================  ==========================================
+View              Content                                                     Read back with
+================  ==========================================================  ==========================================
+GDS               Merged layout of the block with its cells and macros        Layout reader: one top cell, outline, cells
+LEF               Abstract: outline, pins by edge and layer, M9 supply        Fresh layout session: pins listed by edge
+                  straps, obstructions on M1 to M8                            and layer, obstructions and supply pins
+Liberty           Timing model at SS, FF and TT, every port's arcs            Timing tool: port slacks against the
+                                                                              final netlist with SPEF, within 5 ps
+Netlists          Final netlist with the scan chains, and the synthesized     Timing tool: linked, ports against the LEF
+                  netlist that the equivalence check starts from
+SPEF              Parasitics of the routed block at SS, FF and TT             Every loaded net annotated
+SDC               One file per mode, standing alone, port delays as numbers   Final netlist: no unmatched object
+Latency           Mean clock arrival at the registers per corner              Written from the final netlist
+================  ==========================================================  ==========================================
 
-``make handoff`` builds these views from the routed database. ``make signoff``
-rebuilds the block from a clean checkout to GDS, runs the sign-off and the
-project's own checks, and then makes the views. Until a ``make signoff`` run
-passes, the views come from a block that is not signed off, and the README says
-so.
+``make handoff`` builds these views from the final layout into
+build/handoff/ and writes a manifest of the checks that each view passed. Note
+that the timing views carry no derate of their own: the chip's on-chip
+variation derates must apply to the block as well. ``rst_n`` has no arc in the
+views, so the chip constrains it. The macros' timing rests on typical-only
+views that sign-off derates by 10%, so every path that touches a macro,
+including the parent VM and parent tenant paths, is an estimate.
 
 Programming sequence
 --------------------
@@ -146,9 +190,11 @@ configured.
 
 1. Read register 0 and check ``NUM_BANKS`` (3) and version 1.
 2. Write ``slot_shift`` in register 1 if the reset value (1, slots of 1,024
-   cycles) is not wanted. The configuration checks use the ``slot_shift`` in
-   force when each word is written and are not repeated when it changes
-   later, so it is set first.
+   cycles) is not wanted. Every burst check depends on it, so register 1 can
+   be written only until the first configuration word is accepted after
+   reset; a later write is refused. Three banks meet the workload target with
+   every queue of one direction deferred at 1 and of both directions at 2
+   (specification, section Retry pacing).
 3. Write the configuration, parents first: tenant configuration words in
    each lane, then VM configuration words (a wide write that fills both
    lanes), then queue configuration words. A queue is switched on by its own
@@ -161,13 +207,13 @@ configured.
    demand's length.
 
 A configuration write that fails a check returns status 1, writes nothing and
-is counted in register 4 ``[15:0]``. The checks are a burst of at least
-4,096 bytes at every level, a queue burst of at least
-``4096 + rate x (1 + 2^slot_shift)`` bytes, a VM or tenant burst of at least
-``4096 + rate x (1 + 8 x 2^slot_shift)`` bytes, and a VM or tenant fill time
-(burst / rate) of at most 2^19 ticks. The interface document gives the exact
-rules in section Configuration words. Invalid requests return status 2 and
-are counted in register 4 ``[31:16]``.
+is counted in register 4 ``[15:0]``. The checks ask for a burst of at least
+4,096 bytes at every level, room in the burst for the refill of one tick and
+one slot (seven slots for rates of 1 to 16 bytes per tick), a fill time from
+the floor (minus the ceiling) to the burst of at most 2^19 node ticks for a VM
+or tenant, and an inverse of exactly ``min(16383, floor(2^18 / rate))``. The
+interface document gives the exact rules in section Configuration words.
+Invalid requests return status 2 and are counted in register 4 ``[31:16]``.
 
 State words read back hold the balance as of their own timestamp. To compare
 with a live bucket, add the rate times the ticks elapsed since then and stop

@@ -760,9 +760,12 @@ The RTL is frozen at commit ``281d7b5`` (the lanes' forwarding sums declared
 as packed arrays). The outline is fixed at the measured figures above: core
 221.08 x 176.85 um, die 223.24 x 179.01 um, from 14,146.1 um2 of synthesized
 cells and 10,065.4 um2 of macros. From here on, a change of the RTL needs a
-reason from a report, a review or a failing test, named in its commit. The
-wake-up storm of a throttled tenant (see the review table) is such a test and
-is still open.
+reason from a report, a review or a failing test, named in its commit and in
+the design review. After the freeze the wake-up storm (review row R2-5), the
+forced sweep (DR-6), the VM fill time and the review rows R4-1 to R4-10 changed
+the lanes, the banks' sweep and the configuration checks, and synthesis then
+gave 105,837 cells. In the frozen outline that is a starting utilization of
+63.3% (floorplan of layout run 12), which placed and routed with no overflow.
 
 The core has two parts. The north band holds the three bank tiles, B0 in the
 west, B1 in the middle and B2 in the east. The south part holds the read lane
@@ -859,5 +862,5 @@ Open items
 
 * Forced sweep slot. A bank selected in every cycle for more than 48,896
   cycles still loses one selection in 256 (see Timestamps, sweep and age).
-* Clock insertion. Layout run 10 measured 370.5 ps at the macro clock pins at
-  SS, 9.5 ps under the limit, so a change of the tree has little room.
+* The rtl check of sign-off reports differences in the lanes' VM level that
+  the equivalence checker does not find (runs/signoff_final.rst).

@@ -27,15 +27,15 @@ without it failed sign-off's electrical check on that port).
 
 The same placement of run 10, taken through the tree and global routing only:
 
-====================================  ==========  ==========
-Figure                                Before      After
-====================================  ==========  ==========
-Latest flop after the tree            346.6 ps    324.0 ps
-Latest macro clock pin after the tree 376.9 ps    299.0 ps
-Setup at global route (SS)            +17.6 ps    +21.4 ps
-Hold at FF, functional mode           +7.1 ps     +20.0 ps
-Placed area                           27,649 um2  28,734 um2
-====================================  ==========  ==========
+=====================================  ==========  ==========
+Figure                                 Before      After
+=====================================  ==========  ==========
+Latest flop after the tree             346.6 ps    324.0 ps
+Latest macro clock pin after the tree  376.9 ps    299.0 ps
+Setup at global route (SS)             +17.6 ps    +21.4 ps
+Hold at FF, functional mode            +7.1 ps     +20.0 ps
+Placed area                            27,649 um2  28,734 um2
+=====================================  ==========  ==========
 
 A full trial run on the RTL in progress (run C of the working folder, 103,035
 cells) then gave, from sign-off's slack, electrical and clocks checks alone:

@@ -22,6 +22,8 @@ Run   What changed                                Reached     Setup WNS   TNS   
 8     scan outputs gated by scan_en               final, GDS  +12.0 ps    0        +5.1 ps     not recorded  0           not recorded
 9     packed forwarding sums in the lanes         final, GDS  +8.9 ps     0        +3.2 ps     not recorded  0           27,655 um2 (71%)
 10    port buffers on the gated scan outputs      final, GDS  +25.0 ps    0        +3.1 ps     not recorded  0           27,649 um2 (71%)
+11    clock tree and hold margins, RTL in work    final, GDS  +44.1 ps    0        +14.6 ps    0             0           29,015 um2 (74%)
+12    final RTL, ``make signoff``                 final, GDS  +40.3 ps    0        +15.0 ps    0             0           29,241 um2 (75%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -31,6 +33,11 @@ check, and runs 5 to 7 the layout checks of CI. Run 7 went through the whole
 sign-off (setup +17.9 ps, hold +5.9 ps, every check of the layout passing,
 static IR drop 1.56%), see ``signoff_second.rst``. Its equivalence was judged
 by sign-off's equiv check.
+
+Run 11 is trial run C of ``clock_tree_margins.rst``, on the RTL while the
+deferral changes were under way, timed by sign-off's slack, electrical and
+clocks checks alone. Run 12 is ``make signoff`` from a clean checkout of
+commit ``87bdbb0``, the final RTL, see ``signoff_final.rst``.
 
 Records:
 
@@ -42,6 +49,9 @@ Records:
 - ``crossbar_slack.rst``: worst setup slack per bank on crossbar paths
 - ``ir_regfile_grid.rst``: static IR drop, and the straps of the register files
 - ``signoff_second.rst``: the whole sign-off on run 7
+- ``clock_tree_margins.rst``: the clock tree and hold margins after the freeze
+- ``signoff_final.rst``: ``make signoff`` of the final RTL (run 12)
+- ``per_bank.rst``: per-bank latency on RTL and netlists, and crossbar slack, of run 12
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn.
