@@ -21,8 +21,12 @@ minutes from synthesis to GDS, and the sign-off command 25 minutes.
     PASS check_floorplan (0 min)
     PASS overflow (0 min)
     PASS storm (0 min)
+    PASS age (9 min)
+    PASS lane_unit (0 min)
+    signoff: FAIL, logs in build/signoff-parts
 
-The age and lane testbenches, the last two parts, are given below.
+The age testbench ran 67.1 million cycles in 543 s and found every aged VM and
+tenant taken as full, granted 5 cycles after its demand moved.
 
 Two checks failed. The record check compares the run's main figures with
 runs/signoff.csv, written at run 10, and four of them moved with the RTL
