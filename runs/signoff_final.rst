@@ -32,8 +32,16 @@ Two checks failed. The record check compares the run's main figures with
 runs/signoff.csv, written at run 10, and four of them moved with the RTL
 changes, as expected (synthesized cells 100,917 to 105,837, cell area, wire
 length, and the two-bank run's forced sweep slots, 64 to 0). A second whole
-sign-off run on the same build with ``--record`` wrote the new figures into
-runs/signoff.csv.
+sign-off run on the same build, with ``--record`` and the rtl row in
+signoff/pending, wrote the new figures into runs/signoff.csv::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN dma_shaper (not signed off): 27 passed; open: rtl; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the first run. The lock check, which the first run
+could not make (its checkout had no lock folder beside it), passed in the
+second.
 
 The rtl check compares the final netlist with the RTL register by register.
 Without the retimed allowance it now pairs every register (the unpaired lane
