@@ -54,9 +54,11 @@ Records:
 - ``per_bank.rst``: per-bank latency on RTL and netlists, and crossbar slack, of run 12
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
-(final layout), both of run 10, with the supply straps drawn.
+(final layout), both of run 10, with the supply straps drawn, and
+``dma_shaper_units.png``, the final layout of run 12 with the cells coloured
+by unit.
 
 Runs 8 to 10 followed the four-state reset simulation and the whole sign-off
 of run 9, see ``signoff_third.rst``. The whole sign-off of run 10 gave SIGNOFF
-PASS (setup +35.2 ps at SS, hold +1.2 ps at FF, static IR drop 1.40%), and
-its figures are in ``signoff.csv``.
+PASS (setup +35.2 ps at SS, hold +1.2 ps at FF, static IR drop 1.40%).
+``signoff.csv`` now holds the figures of run 12.
