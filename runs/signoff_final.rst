@@ -61,6 +61,14 @@ compared at their pins). We list the item in signoff/pending as a fault of the
 check and let the equivalence proof stand in. The case has not been reduced to
 the smallest design that shows it.
 
+A third whole run on the same build with ``--release``, in which nothing may
+be open, failed on the rtl check alone, and its record check now matched the
+new figures::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL dma_shaper (not signed off): 28 passed; failed: rtl; not applicable:
+    frozen, antenna, rebuilt, levels, faults
+
 Figures of the run:
 
 =====================================  ==================================
