@@ -392,6 +392,9 @@ VM fill time counts the ceiling        Open item of the specification (fill time
 Inverse, slow-rate burst and           R4-3, R4-4, R4-5
 ``slot_shift`` checks
 Forwarding sums sized to their bits    Sign-off rtl check: 356 lane registers without a partner
+Stage arrays of the lane node          Sign-off rtl check: next states of 2,192 VM-level registers
+declared from 10 down                  and ``access_s4`` reported as differing (run 12); the
+                                       synthesized netlist is unchanged
 =====================================  ==============================================================
 
 After these changes the storm runs gave 1,937, 1,937 and 1,888 grants per

@@ -104,11 +104,13 @@ module shaper_lane_node
   endfunction
 
   // Slot flags by stage
-  logic               active    [FIRST_STAGE:10];
-  logic               writes    [FIRST_STAGE:10];
-  logic               overwrite [FIRST_STAGE:10];
-  logic [ID_BITS-1:0] id        [FIRST_STAGE:10];
-  logic               stage_clk [FIRST_STAGE+1:10];
+  // The stage arrays run from 10 down. Declared upwards, the VM level's registers inside the lane
+  // failed the sign-off's rtl check, although the netlist was the same.
+  logic               active    [10:FIRST_STAGE];
+  logic               writes    [10:FIRST_STAGE];
+  logic               overwrite [10:FIRST_STAGE];
+  logic [ID_BITS-1:0] id        [10:FIRST_STAGE];
+  logic               stage_clk [10:FIRST_STAGE+1];
 
   assign active[FIRST_STAGE]    = active_first;
   assign writes[FIRST_STAGE]    = writes_first;
@@ -161,7 +163,7 @@ module shaper_lane_node
 
   // Holders of missed writes, FIRST_STAGE+1 to S8. A holder belongs to its
   // stage's id, so it keeps no id of its own.
-  snoop_t holder [FIRST_STAGE+1:8];
+  snoop_t holder [8:FIRST_STAGE+1];
 
   for (genvar stage = FIRST_STAGE + 1; stage <= 8; stage++) begin : g_holder
     snoop_t holder_q;
