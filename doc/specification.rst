@@ -862,5 +862,3 @@ Open items
 
 * Forced sweep slot. A bank selected in every cycle for more than 48,896
   cycles still loses one selection in 256 (see Timestamps, sweep and age).
-* The rtl check of sign-off reports differences in the lanes' VM level that
-  the equivalence checker does not find (runs/signoff_final.rst).

@@ -52,6 +52,7 @@ Records:
 - ``clock_tree_margins.rst``: the clock tree and hold margins after the freeze
 - ``signoff_final.rst``: ``make signoff`` of the final RTL (run 12)
 - ``per_bank.rst``: per-bank latency on RTL and netlists, and crossbar slack, of run 12
+- ``rtl_check.rst``: the rtl check on the lane node's stage arrays, on the layout of run 12
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
