@@ -24,6 +24,7 @@ Run   What changed                                Reached     Setup WNS   TNS   
 10    port buffers on the gated scan outputs      final, GDS  +25.0 ps    0        +3.1 ps     not recorded  0           27,649 um2 (71%)
 11    clock tree and hold margins, RTL in work    final, GDS  +44.1 ps    0        +14.6 ps    0             0           29,015 um2 (74%)
 12    final RTL, ``make signoff``                 final, GDS  +40.3 ps    0        +15.0 ps    0             0           29,241 um2 (75%)
+13    stage arrays from 10 down, release 1.0      final, GDS  +40.3 ps    0        +15.0 ps    0             0           29,241 um2 (75%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -38,6 +39,10 @@ Run 11 is trial run C of ``clock_tree_margins.rst``, on the RTL while the
 deferral changes were under way, timed by sign-off's slack, electrical and
 clocks checks alone. Run 12 is ``make signoff`` from a clean checkout of
 commit ``87bdbb0``, the final RTL, see ``signoff_final.rst``.
+Run 13 is ``make signoff`` from a clean checkout of commit ``955d128``, with
+the lane node's stage arrays declared from 10 down. Its synthesized netlist and
+final DEF are byte for byte those of run 12, and it is the build of release
+1.0, see ``signoff_release.rst``.
 
 Records:
 
@@ -53,6 +58,7 @@ Records:
 - ``signoff_final.rst``: ``make signoff`` of the final RTL (run 12)
 - ``per_bank.rst``: per-bank latency on RTL and netlists, and crossbar slack, of run 12
 - ``rtl_check.rst``: the rtl check on the lane node's stage arrays, on the layout of run 12
+- ``signoff_release.rst``: ``make signoff``, ``make handoff`` and the release run of run 13
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
