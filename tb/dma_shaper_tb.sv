@@ -365,6 +365,8 @@ module dma_shaper_tb;
   bit      traffic_on = 1'b0;
   bit      redemand_on = 1'b1;
   int      fixed_units = 0;
+  demand_t demand_due_item [2];
+  longint  demand_due_cycle [2] = '{-1, -1};
 
   // Grant port
   bit      grant_shown [2];
@@ -679,6 +681,10 @@ module dma_shaper_tb;
     // Demands
     for (int d = 0; d < 2; d++) begin
       demand_ready = d == 0 ? rd_demand_ready : wr_demand_ready;
+      if (demand_due_cycle[d] >= 0 && cycle_count >= demand_due_cycle[d]) begin
+        demand_list[d].push_front(demand_due_item[d]);
+        demand_due_cycle[d] = -1;
+      end
       if (!demand_holding[d] && demand_list[d].size() > 0) begin
         demand_t next = demand_list[d].pop_front();
         if (next.units == 0) next.units = fixed_units != 0 ? fixed_units : 1 + random_below(traffic_max_units[next.queue]);
@@ -935,6 +941,12 @@ module dma_shaper_tb;
     demand_list[d].push_front('{queue: queue, units: units, kind: kind});
   endtask
 
+  // Hands a demand to the engine a number of cycles from now, while a configuration access runs
+  task automatic send_demand_later(input int d, input int queue, input int units, input int cycles);
+    demand_due_item[d] = '{queue: queue, units: units, kind: DEMAND_NORMAL};
+    demand_due_cycle[d] = cycle_count + cycles;
+  endtask
+
   // Waits until a demand handed to the engine has moved and been granted, or the limit has passed
   task automatic wait_granted(input int d, input int queue, input longint limit);
     longint start = cycle_count;
@@ -983,6 +995,7 @@ module dma_shaper_tb;
         last_grant_s0[d][queue] = -1000;
       end
       outstanding_total[d] = 0;
+      demand_due_cycle[d] = -1;
       grant_shown[d] = 1'b0;
       last_move[d] = -1000;
       last_s0[d] = -1000;
@@ -1415,7 +1428,7 @@ module dma_shaper_tb;
     int groups = 0;
     int fixed_probes = 0;
     int strict = 0;
-    watchdog_cycles = 100000;
+    watchdog_cycles = 110000;
     check_rule_vectors();
 
     // Configuration checks and read-back of every configuration word kind. Each group starts from a
@@ -1564,6 +1577,7 @@ module dma_shaper_tb;
     if (strict < 4) fail($sformatf("only %0d read-backs raced a grant in flight", strict));
     state_writes_in_traffic();
     drain(7 * 1024 + 4000);
+    state_write_forwarding();
     final_checks(-1, -1);
   endtask
 
@@ -1625,6 +1639,74 @@ module dma_shaper_tb;
 
     // Without the hold the still queues are granted at their next return, at most seven slots on
     for (int d = 0; d < 2; d++) write_still_tenant(d, STILL_BALANCE, 1'b0);
+  endtask
+
+  // Node state write forwarded to the next candidate. With the block idle, a read of tenant 0's
+  // configuration leaves its burst in the lane, and tenant 51's state is then written far above that
+  // burst. A 1-unit demand of a still queue is timed so that its candidate follows the write by 1 to 6
+  // cycles and takes the written word from the decision loop, the write bus or a holder rather than
+  // from the memory. That word must have been refilled and capped with tenant 51's own limits, which
+  // the write reads from the tenant configuration memory, so the balance read back afterwards is the
+  // written one less 64 bytes. The offsets of the demands step through that window in both lanes, and
+  // one more lands just after it, where the candidate reads the memory.
+  localparam int OTHER_TENANT = TENANT_BASE + 0;
+  localparam longint FORWARD_BALANCE = 1500000;
+  localparam int FORWARD_FIRST_OFFSET = -3;
+  localparam int FORWARD_OFFSETS = 10;
+  // The write's slot is selected 4 cycles after its request moves, so these are the candidates 1 to 6
+  // cycles behind it
+  localparam int FORWARD_LOW = 5;
+  localparam int FORWARD_HIGH = 10;
+
+  task automatic state_write_forwarding();
+    logic [63:0] value;
+    for (int d = 0; d < 2; d++) begin
+      bit [FORWARD_HIGH:FORWARD_LOW] seen = '0;
+      for (int trial = 0; trial < FORWARD_OFFSETS; trial++) begin
+        int queue = (trial % 2) * 256 + STILL_INDEX + trial / 2;
+        int offset = FORWARD_FIRST_OFFSET + trial;
+        longint balance = FORWARD_BALANCE - 64 * trial;
+        longint tick;
+        longint accept;
+        longint behind;
+        read_word(TARGET_TENANT_CONFIG, 1'(d), OTHER_TENANT - TENANT_BASE, value);
+        if (64 * longint'(value[42:28]) >= balance)
+          fail($sformatf("tenant 0 lane %0d burst %0d bytes is not below the written balance %0d", d,
+                         64 * longint'(value[42:28]), balance));
+        run_cycles(20);
+
+        // The tracker takes the write first, since the grant may show before the write's response
+        tick = now_value() >>> 6;
+        history_reset(d, STILL_TENANT, now_value(), balance, tick);
+        if (offset < 0) begin
+          send_demand(d, queue, 1, DEMAND_NORMAL);
+          run_cycles(-offset);
+        end else begin
+          send_demand_later(d, queue, 1, offset);
+        end
+        write_word(TARGET_TENANT_STATE, 1'(d), STILL_TENANT - TENANT_BASE, {9'd0, 1'b0, 11'd0, 20'(tick),
+                   23'(balance)});
+        accept = scratch_accept;
+        wait_granted(d, queue, 400);
+        if (outstanding[d][queue]) begin
+          fail($sformatf("%s demand of still queue %h not granted after the state write of tenant 51",
+                         d == 0 ? "read" : "write", queue));
+          continue;
+        end
+        behind = last_grant_s0[d][queue] - accept;
+        if (behind < FORWARD_LOW)
+          fail($sformatf("%s candidate of queue %h selected %0d cycles after the write's request moved, ahead of the write",
+                         d == 0 ? "read" : "write", queue, behind));
+        else if (behind <= FORWARD_HIGH) seen[behind] = 1'b1;
+        read_word(TARGET_TENANT_STATE, 1'(d), STILL_TENANT - TENANT_BASE, value);
+        node_readback(d, STILL_TENANT, value, scratch_accept, scratch_done, 0);
+      end
+      $display("lane %0d: candidates selected %0d down to %0d cycles after a tenant state write's request: %b", d,
+               FORWARD_HIGH, FORWARD_LOW, seen);
+      if (seen != '1)
+        fail($sformatf("lane %0d: candidates selected %0d down to %0d cycles after a tenant state write's request: %b, expected every one",
+                       d, FORWARD_HIGH, FORWARD_LOW, seen));
+    end
   endtask
 
   // Waits for a cycle early in a slot, at least margin cycles from its end
@@ -1939,7 +2021,7 @@ module dma_shaper_tb;
   task automatic test_deferral();
     logic [63:0] value;
     longint expected_wait;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 70000;
     startup(10);
     set_slot_shift(0);
     load_set("set_deferral", present_banks(), 256);
@@ -1984,6 +2066,201 @@ module dma_shaper_tb;
     held_deficit();
     drain(4000);
     final_checks(2 + 32 * MIN_BANKS + 1 + PACED_QUEUES + held_deferrals, 32 * MIN_BANKS);
+
+    // Second part, at the reset value of slot_shift
+    startup(10);
+    configure_slot_nodes();
+    slot_position();
+    cap_near_burst();
+    drain(4000);
+    final_checks(2 + MIN_BANKS, 2 + MIN_BANKS);
+  endtask
+
+  // Tenant 2 and VM 3 of the second part, with ample tokens in both lanes
+  localparam int SLOT_TENANT = TENANT_BASE + 2;
+  localparam int SLOT_VM = VM_BASE + 3;
+
+  function automatic logic [59:0] queue_limits_word(input int rate, input int burst, input int ceiling);
+    int inverse = rate == 0 ? 0 : (262144 / rate > 16383 ? 16383 : 262144 / rate);
+    return {15'(ceiling), 15'(burst), 14'(inverse), 16'(rate)};
+  endfunction
+
+  task automatic configure_queue(input int queue, input logic [59:0] limits, input int vm);
+    logic [127:0] word = {8'(vm - VM_BASE), limits, limits};
+    write_wide(TARGET_QUEUE_CONFIG, queue, word);
+    track_queue_config(queue, word);
+  endtask
+
+  task automatic configure_slot_nodes();
+    logic [63:0] tenant = vm_word(16000, 8000, 0, 0);
+    logic [63:0] vm = vm_word(16000, 8000, 0, SLOT_TENANT - TENANT_BASE);
+    for (int d = 0; d < 2; d++) begin
+      write_word(TARGET_TENANT_CONFIG, 1'(d), SLOT_TENANT - TENANT_BASE, tenant);
+      track_node_config(d, SLOT_TENANT, tenant, 1'b0);
+      write_node_state(d, SLOT_TENANT, node_burst[d][SLOT_TENANT]);
+    end
+    write_wide(TARGET_VM_CONFIG, SLOT_VM - VM_BASE, {vm, vm});
+    for (int d = 0; d < 2; d++) begin
+      track_node_config(d, SLOT_VM, vm, 1'b1);
+      write_node_state(d, SLOT_VM, node_burst[d][SLOT_VM]);
+    end
+  endtask
+
+  // Slot position at slot_shift 1. A queue at 1,000 bytes per tick (inverse 262) that is 4,000 bytes
+  // short waits w = 3 ticks, which is 2 slots when S10 falls in the first tick of its slot and 3 in
+  // the second. Each lane has one queue of each kind, refused once and granted at its first return,
+  // when its refill covers the deficit. A queue of the second tick that came back a slot early would
+  // be refused a second time, so each lane must count exactly two deferrals.
+  localparam int POSITION_RATE = 1000;
+  localparam int POSITION_BURST = 1774;
+  localparam longint POSITION_DEFICIT = 4000;
+  localparam int POSITION_INDEX = 120;
+
+  function automatic int position_queue(input int d, input int gone);
+    return (2 * d + gone) % MIN_BANKS * 256 + POSITION_INDEX + (2 * d + gone) / MIN_BANKS;
+  endfunction
+
+  task automatic slot_position();
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    longint first;
+    longint latest = 0;
+    logic [63:0] earlier;
+    logic [63:0] value;
+    for (int d = 0; d < 2; d++) begin
+      for (int gone = 0; gone < 2; gone++)
+        configure_queue(position_queue(d, gone), queue_limits_word(POSITION_RATE, POSITION_BURST, 0), SLOT_VM);
+    end
+    read_register(6, earlier);
+
+    // Balances aimed at the decision's tick
+    align_to_slot(40, 100);
+    first = now_value() / slot_length;
+    for (int d = 0; d < 2; d++) begin
+      for (int gone = 0; gone < 2; gone++) begin
+        int queue = position_queue(d, gone);
+        longint decision_tick = ((first * slot_length) >>> 9) + gone;
+        longint balance = 64 - POSITION_DEFICIT - POSITION_RATE * (decision_tick - (now_value() >>> 9));
+        longint full = 4 * POSITION_BURST;
+        write_queue_state(queue, d == 0 ? balance : full, d == 1 ? balance : full, 1, 1);
+      end
+    end
+
+    // Demands in the middle of each tick
+    for (int gone = 0; gone < 2; gone++) begin
+      while (now_value() < first * slot_length + (gone << 9) + 160) step();
+      for (int d = 0; d < 2; d++) send_demand(d, position_queue(d, gone), 1, DEMAND_NORMAL);
+      while (!outstanding[0][position_queue(0, gone)] || !outstanding[1][position_queue(1, gone)]) step();
+      for (int d = 0; d < 2; d++) begin
+        int queue = position_queue(d, gone);
+        longint moved = outstanding_since[d][queue];
+        longint q = level_at(d, queue, 0, moved >>> 9);
+        int expected = queue_wait(64, q, queue, d, slot_shift, moved);
+        if (moved % 512 < 20 || moved % 512 > 440 || (moved >>> 9) != ((first * slot_length) >>> 9) + gone)
+          fail($sformatf("slot-position demand for queue %h moved at %0d, outside the middle of tick %0d of its slot",
+                         queue, moved, gone));
+        if (expected != 2 + gone)
+          fail($sformatf("the rules give queue %h a wait of %0d slots, the specification's example %0d", queue,
+                         expected, 2 + gone));
+        window_armed[d][queue] = 1'b1;
+        window_low[d][queue] = (moved / slot_length + expected) * slot_length;
+        window_high[d][queue] = window_low[d][queue] + WAKE_BOUND;
+        if (window_high[d][queue] > latest) latest = window_high[d][queue];
+      end
+    end
+
+    while (now_value() <= latest) step();
+    read_register(6, value);
+    for (int d = 0; d < 2; d++) begin
+      longint count = d == 0 ? longint'(value[31:0]) - longint'(earlier[31:0])
+                             : longint'(value[63:32]) - longint'(earlier[63:32]);
+      string lane = d == 0 ? "read" : "write";
+      for (int gone = 0; gone < 2; gone++) begin
+        if (outstanding[d][position_queue(d, gone)])
+          fail($sformatf("%s slot-position queue %h not selected by %0d", lane, position_queue(d, gone),
+                         window_high[d][position_queue(d, gone)]));
+      end
+      $display("%s slot-position queues: %0d deferrals, selected %0d and %0d cycles into their slots", lane,
+               count, last_grant_s0[d][position_queue(d, 0)] % slot_length,
+               last_grant_s0[d][position_queue(d, 1)] % slot_length);
+      if (count != 2)
+        fail($sformatf("%s lane deferred its two slot-position queues %0d times, expected once each", lane, count));
+    end
+  endtask
+
+  // Queue cap near the burst. One queue per bank has rate 0 and a burst of 4,160 bytes. Its halves hold
+  // 4,100 to 4,140 bytes, less than 64 under the burst with bit 6 of the balance clear, so bit 6 alone
+  // decides the refill's compare with the burst, and a refill must leave them as they are. A 64-unit
+  // demand in each direction leaves 4 to 44 bytes, which the read-back shows. A 1-unit demand after it
+  // is refused and waits seven slots, the wait of rate 0. A state write then gives each half 64 bytes,
+  // and the queues are granted at their return.
+  localparam int CAP_INDEX = 130;
+  localparam int CAP_BURST = 1040;
+
+  task automatic cap_near_burst();
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    longint latest = 0;
+    logic [63:0] earlier;
+    logic [63:0] value;
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      int queue = bank * 256 + CAP_INDEX;
+      configure_queue(queue, queue_limits_word(0, CAP_BURST, 0), SLOT_VM);
+      write_queue_state(queue, 4100 + 16 * bank, 4108 + 16 * bank, 1, 1);
+    end
+
+    // Granted from just under the burst
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      for (int d = 0; d < 2; d++) send_demand(d, bank * 256 + CAP_INDEX, 64, DEMAND_NORMAL);
+    end
+    begin
+      longint start = cycle_count;
+      while ((demand_list[0].size() > 0 || demand_list[1].size() > 0 || demand_holding[0] || demand_holding[1] ||
+              outstanding_total[0] + outstanding_total[1] > 0) && cycle_count - start < 200)
+        step();
+    end
+    run_cycles(20);
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      int queue = bank * 256 + CAP_INDEX;
+      for (int d = 0; d < 2; d++) begin
+        if (outstanding[d][queue])
+          fail($sformatf("%s 64-unit demand for queue %h, just under its burst of %0d bytes, not granted",
+                         d == 0 ? "read" : "write", queue, 4 * CAP_BURST));
+      end
+      config_access(OPCODE_READ, TARGET_QUEUE_STATE, 1'b0, queue, 0, 0, STATUS_OK, value, scratch_high,
+                    scratch_accept, scratch_done);
+      queue_readback(queue, value, scratch_accept, scratch_done, 0);
+    end
+
+    // Refused for the 4 to 44 bytes left, then paid by a state write
+    read_register(6, earlier);
+    align_to_slot(40, 100);
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      for (int d = 0; d < 2; d++) send_demand(d, bank * 256 + CAP_INDEX, 1, DEMAND_NORMAL);
+    end
+    while (demand_list[0].size() > 0 || demand_list[1].size() > 0 || demand_holding[0] || demand_holding[1]) step();
+    run_cycles(40);
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      int queue = bank * 256 + CAP_INDEX;
+      for (int d = 0; d < 2; d++) begin
+        window_armed[d][queue] = 1'b1;
+        window_low[d][queue] = (outstanding_since[d][queue] / slot_length + 7) * slot_length;
+        window_high[d][queue] = window_low[d][queue] + WAKE_BOUND;
+        if (window_high[d][queue] > latest) latest = window_high[d][queue];
+      end
+    end
+    read_register(6, value);
+    if (value[31:0] - earlier[31:0] != MIN_BANKS || value[63:32] - earlier[63:32] != MIN_BANKS)
+      fail($sformatf("%0d read and %0d write deferrals of the 1-unit demands under the cap, expected %0d each",
+                     value[31:0] - earlier[31:0], value[63:32] - earlier[63:32], MIN_BANKS));
+    align_to_slot(100, 400);
+    for (int bank = 0; bank < MIN_BANKS; bank++) write_queue_state(bank * 256 + CAP_INDEX, 64, 64, 1, 1);
+    while (now_value() <= latest) step();
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      for (int d = 0; d < 2; d++) begin
+        if (outstanding[d][bank * 256 + CAP_INDEX])
+          fail($sformatf("%s 1-unit demand for queue %h not selected by %0d", d == 0 ? "read" : "write",
+                         bank * 256 + CAP_INDEX, latest));
+      end
+    end
   endtask
 
   // 4,096 bytes accrue at the tenant's 256 bytes per node tick in 16 node ticks once the hold stops other
