@@ -55,6 +55,58 @@ build/%/$(DESIGN).odb: build/stamps/%.sha
 	$(call layout,flow/$*.tcl) > build/$*/$*.log 2>&1
 	$(if $(filter route,$*),python3 scripts/check_overflow.py build/route/route.log)
 
+
+# Release 1.1: functional ECO on the final database of release 1.0
+# The patches in eco/ are applied to a copy of the sources under $(ECO_DIR)/source, which is
+# synthesized with the release's script. The ECO stage copies the changed registers' cones of that
+# netlist into the released database, places only the new cells and routes only the touched nets.
+ECO := eco1
+ECO_DIR := build/$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_TREE := $(RTL) $(sort $(wildcard tb/*.sv)) model/shaper_model.py $(sort $(wildcard tests/*.py tests/cases/*))
+ECO_RTL := $(addprefix $(ECO_DIR)/source/,$(RTL))
+ECO_LEFS := $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_LIBERTY := $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 \
+    SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
+
+$(eval $(call stamp,eco_source,$(ECO_TREE) $(ECO_PATCHES)))
+$(ECO_DIR)/source/applied: build/stamps/eco_source.sha
+	rm -rf $(ECO_DIR)/source
+	mkdir -p $(ECO_DIR)/source
+	tar cf - $(ECO_TREE) | tar xf - -C $(ECO_DIR)/source
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/source < $$patch || exit 1; done
+	touch $@
+$(ECO_RTL): $(ECO_DIR)/source/applied ;
+$(ECO_DIR)/source/tb/%: $(ECO_DIR)/source/applied ;
+
+$(eval $(call stamp,eco_synth,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk))
+eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
+$(ECO_DIR)/synth/$(DESIGN).v: build/stamps/eco_synth.sha
+	@mkdir -p $(@D)
+	$(call synthesize,$(ECO_DIR)/synth,constraints/func.sdc,$(ECO_RTL)) > $(ECO_DIR)/synth/synth.log 2>&1
+	grep -E "^cells|^registers|^area" $(ECO_DIR)/synth/results.rpt
+
+$(eval $(call stamp,eco_cones,$(ECO_DIR)/synth/$(DESIGN).v build/final/$(DESIGN).v eco/$(ECO).registers \
+  scripts/eco_cones.py))
+$(ECO_DIR)/cones.tcl: build/stamps/eco_cones.sha
+	python3 scripts/eco_cones.py --patched $(ECO_DIR)/synth/$(DESIGN).v --released build/final/$(DESIGN).v \
+	  --registers eco/$(ECO).registers --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(ECO)_ \
+	  --tcl $@ --summary $(ECO_DIR)/cones.txt
+
+$(eval $(call stamp,eco,$(ECO_DIR)/cones.tcl build/final/$(DESIGN).odb flow/setup.tcl flow/eco.tcl $(SDC)))
+eco: $(ECO_DIR)/final/$(DESIGN).odb
+$(ECO_DIR)/final/$(DESIGN).odb: build/stamps/eco.sha
+	@mkdir -p $(@D)
+	ECO_DIR=$(ECO_DIR) $(call layout,flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || { tail -5 $(ECO_DIR)/eco.log; exit 1; }
+	grep -v "^  " $(ECO_DIR)/eco.rpt
+
+# The ECO's checks: the same targets on its layout, sources and sign-off configuration
+ECO_CHECKS := FINAL=$(ECO_DIR)/final CHECK_DIR=$(ECO_DIR) SIGNOFF_CONFIG=signoff/$(DESIGN)_$(ECO).toml \
+  BENCH_RTL="$(ECO_RTL)" BENCH_TB=$(ECO_DIR)/source/tb PLACED=$(ECO_DIR)/final/$(DESIGN).def \
+  ROUTE_LOG=$(ECO_DIR)/eco.log ROUTE_DB=$(ECO_DIR)/final/$(DESIGN).odb SIGNOFF_PARTS=build/signoff-parts/1.1
+
 # GDS
 # The layout is streamed with the kit's cell GDS. The memory macros have no GDS of their own, so their
 # cells are allowed to stay empty.
@@ -63,15 +115,18 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-gds: build/final/$(DESIGN).gds
-build/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+# FINAL names the folder of the final layout: the release's by default, the ECO's for release 1.1.
+FINAL ?= build/final
+gds: $(FINAL)/$(DESIGN).gds
+.PRECIOUS: %/klayout.lyt
+%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-build/final/$(DESIGN).gds: build/final/$(DESIGN).odb build/final/klayout.lyt
-	GDS_ALLOW_EMPTY='fake(ram|regfile).*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=build/final/$(DESIGN).def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=build/final/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > build/final/gds.log 2>&1
+%/$(DESIGN).gds: %/$(DESIGN).odb %/klayout.lyt
+	GDS_ALLOW_EMPTY='fake(ram|regfile).*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$*/$(DESIGN).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$*/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1
 
 # Reports and pictures
 # STAGE selects the stage that the report and the picture are made of (place by default).
@@ -89,35 +144,38 @@ run-pictures: build/place/$(DESIGN).png build/final/$(DESIGN).png
 	convert build/place/$(DESIGN).png -colors 64 runs/$(DESIGN)_place.png
 	convert build/final/$(DESIGN).png -colors 64 runs/$(DESIGN)_route.png
 
-# Floorplan and scan check on the placed design
-check_floorplan: build/place/$(DESIGN).odb
-	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(DESIGN).def --placed build/place/$(DESIGN).def \
+# Floorplan and scan check on the placed design, or on another layout that PLACED names
+PLACED ?= build/place/$(DESIGN).def
+check_floorplan: $(PLACED:.def=.odb)
+	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(DESIGN).def --placed $(PLACED) \
 	  --chains build/scan/chains.txt --flow flow --lef $(PLATFORM_DIR)/lef
 
 # Clock insertion delay on the final layout, each corner and mode in a session of its own
 CLOCK_BOUND_PS ?= 380
-check_clock: build/final/$(DESIGN).odb
+check_clock: $(FINAL)/$(DESIGN).odb
 	@for mode in func shift; do for corner in slow fast; do \
-	  LAYOUT=build/final/$(DESIGN).def CORNER=$$corner MODE=$$mode BOUND_PS=$(CLOCK_BOUND_PS) \
-	    $(call layout,scripts/check_clock.tcl) > build/final/clock_$${mode}_$$corner.log 2>&1; \
-	  status=$$?; grep -E "^(corner|latest|earliest|mean|port flops|FAIL|check_clock)" build/final/clock_$${mode}_$$corner.log; \
-	  grep -q "^check_clock: PASS" build/final/clock_$${mode}_$$corner.log && [ $$status -eq 0 ] || exit 1; \
+	  LAYOUT=$(FINAL)/$(DESIGN).def CORNER=$$corner MODE=$$mode BOUND_PS=$(CLOCK_BOUND_PS) \
+	    $(call layout,scripts/check_clock.tcl) > $(FINAL)/clock_$${mode}_$$corner.log 2>&1; \
+	  status=$$?; grep -E "^(corner|latest|earliest|mean|port flops|FAIL|check_clock)" $(FINAL)/clock_$${mode}_$$corner.log; \
+	  grep -q "^check_clock: PASS" $(FINAL)/clock_$${mode}_$$corner.log && [ $$status -eq 0 ] || exit 1; \
 	done; done
 
 # SLVT share of the final netlist, without macros, taps and fillers
 SLVT_BOUND_PCT ?= 28
-check_slvt: build/final/$(DESIGN).odb
-	python3 scripts/check_slvt.py --netlist build/final/$(DESIGN).v --max-pct $(SLVT_BOUND_PCT)
+check_slvt: $(FINAL)/$(DESIGN).odb
+	python3 scripts/check_slvt.py --netlist $(FINAL)/$(DESIGN).v --max-pct $(SLVT_BOUND_PCT)
 
 # Worst setup slack at SS per bank on crossbar paths, and on the two paths out of configuration macros
-check_crossbar: build/final/$(DESIGN).odb
-	@LAYOUT=build/final/$(DESIGN).def REPORT=build/final/crossbar.rpt $(call layout,scripts/check_crossbar.tcl) \
-	  > build/final/crossbar.log 2>&1; status=$$?; cat build/final/crossbar.rpt; \
-	  grep -q "^check_crossbar: PASS" build/final/crossbar.rpt && [ $$status -eq 0 ]
+check_crossbar: $(FINAL)/$(DESIGN).odb
+	@LAYOUT=$(FINAL)/$(DESIGN).def REPORT=$(FINAL)/crossbar.rpt $(call layout,scripts/check_crossbar.tcl) \
+	  > $(FINAL)/crossbar.log 2>&1; status=$$?; cat $(FINAL)/crossbar.rpt; \
+	  grep -q "^check_crossbar: PASS" $(FINAL)/crossbar.rpt && [ $$status -eq 0 ]
 
-# Global routing overflow, from the router's own report in the routing log
-overflow: build/route/$(DESIGN).odb
-	python3 scripts/check_overflow.py build/route/route.log
+# Global routing overflow, from the router's own report in the routing log (ROUTE_LOG)
+ROUTE_LOG ?= build/route/route.log
+ROUTE_DB ?= build/route/$(DESIGN).odb
+overflow: $(ROUTE_DB)
+	python3 scripts/check_overflow.py $(ROUTE_LOG)
 
 # Hand-off views and the README picture
 include flow/handoff.mk
@@ -127,7 +185,7 @@ versions:
 
 clean:
 	rm -rf build/stamps build/synth build/floorplan build/pdn build/scan build/place build/cts build/route build/final \
-	  build/handoff build/equivalence
+	  build/handoff build/equivalence $(ECO_DIR)
 
 # Landing checks
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan-check ci-equivalence
@@ -154,20 +212,38 @@ ci-equivalence: build/route/$(DESIGN).odb
 	EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
 	  $(call equivalence,build/equivalence,build/route/$(DESIGN).v,build/synth/stages,$(RTL))
 
+# Release 1.1: the ECO's bench, and its final netlist against the patched RTL
+.PHONY: ci-eco-function ci-eco-equivalence
+ci-eco-function: $(ECO_DIR)/source/applied
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only design,bench -j 4 --out build/signoff-function-$(ECO)
+
+ci-eco-equivalence: $(ECO_DIR)/final/$(DESIGN).odb
+	EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
+	  $(call equivalence,$(ECO_DIR)/equivalence,$(ECO_DIR)/final/$(DESIGN).v,$(ECO_DIR)/synth/stages,$(ECO_RTL))
+
 # Sign-off
-# The layout is built through the stage chain to GDS, then every part runs to its end whatever the
-# others gave, with one line each, and the target fails if any part failed. A part that needs the
-# layout counts as failed, unrun, when the layout did not build.
+# Release 1.0 and then the ECO of release 1.1 are each built to GDS, and every part runs to its end
+# whatever the others gave, with one line each. The target fails if any part failed. A part that needs
+# a layout counts as failed, unrun, when that layout did not build.
 SIGNOFF_LAYOUT_PARTS := signoff_run scan_shift reset_x check_clock check_slvt check_crossbar check_floorplan overflow
 SIGNOFF_BENCH_PARTS := storm age lane_unit
+SIGNOFF_PARTS ?= build/signoff-parts/1.0
+.PHONY: signoff signoff-release eco eco-synth
 signoff:
-	@mkdir -p build/signoff-parts; status=0; layout=PASS; \
+	@status=0; \
+	echo "release 1.0"; $(MAKE) --no-print-directory signoff-release || status=1; \
+	echo "release 1.1 (ECO $(ECO))"; $(MAKE) --no-print-directory signoff-release $(ECO_CHECKS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL, logs in build/signoff-parts"; fi; \
+	exit $$status
+
+signoff-release:
+	@parts=$(SIGNOFF_PARTS); mkdir -p $$parts; status=0; layout=PASS; \
 	start=$$(date +%s); \
-	$(MAKE) -k --no-print-directory gds > build/signoff-parts/layout.log 2>&1 || { layout=FAIL; status=1; }; \
+	$(MAKE) -k --no-print-directory gds > $$parts/layout.log 2>&1 || { layout=FAIL; status=1; }; \
 	echo "$$layout layout ($$(( ($$(date +%s) - start) / 60 )) min)"; \
-	if [ $$layout = FAIL ]; then tail -8 build/signoff-parts/layout.log | sed 's/^/    /'; fi; \
+	if [ $$layout = FAIL ]; then tail -8 $$parts/layout.log | sed 's/^/    /'; fi; \
 	for part in $(SIGNOFF_LAYOUT_PARTS) $(SIGNOFF_BENCH_PARTS); do \
-	  log=build/signoff-parts/$$part.log; start=$$(date +%s); result=PASS; \
+	  log=$$parts/$$part.log; start=$$(date +%s); result=PASS; \
 	  if [ $$layout = FAIL ] && [ -n "$$(echo ' $(SIGNOFF_LAYOUT_PARTS) ' | grep -F " $$part ")" ]; then \
 	    echo "not run, the layout did not build" > $$log; result=FAIL; \
 	  else \
@@ -177,75 +253,80 @@ signoff:
 	  if [ $$part = overflow ]; then grep "^overflow: [0-9]" $$log | sed 's/^/    /'; fi; \
 	  if [ $$result = FAIL ]; then status=1; tail -8 $$log | sed 's/^/    /'; fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL, logs in build/signoff-parts"; fi; \
 	exit $$status
 
-signoff_run: build/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+signoff_run: $(FINAL)/$(DESIGN).gds
+	signoff run $(SIGNOFF_CONFIG)
 
 # Benches outside the sign-off bench
 # Each is built by Verilator from the RTL and the macro and clock gate models. A run passes when the
-# simulator exits with 0 and the bench prints a PASS line and no FAIL line.
+# simulator exits with 0 and the bench prints a PASS line and no FAIL line. BENCH_RTL, BENCH_TB and
+# CHECK_DIR select the sources and the build folder, the ECO's for release 1.1.
 BENCH_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
 BENCH_S ?= 1800
+BENCH_RTL ?= $(RTL)
+BENCH_TB ?= tb
+CHECK_DIR ?= build
 
 # $(call bench_build,NAME,TOP,BENCH_FILE)
 define bench_build
-build/$(1)/V$(2): $(RTL) $(BENCH_MODELS) $(3)
+$(CHECK_DIR)/$(1)/V$(2): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)/$(3)
 	@mkdir -p $$(@D)
-	verilator --binary --timing -j 4 --top-module $(2) -Wno-MODDUP -Wno-fatal --Mdir build/$(1) \
-	  $(RTL) $(BENCH_MODELS) $(3) > build/$(1)/build.log 2>&1 || { tail -20 build/$(1)/build.log; exit 1; }
+	verilator --binary --timing -j 4 --top-module $(2) -Wno-MODDUP -Wno-fatal --Mdir $(CHECK_DIR)/$(1) \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)/$(3) > $(CHECK_DIR)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/$(1)/build.log; exit 1; }
 endef
-$(eval $(call bench_build,storm,dma_shaper_storm_tb,tb/dma_shaper_storm_tb.sv))
-$(eval $(call bench_build,age,dma_shaper_age_tb,tb/dma_shaper_age_tb.sv))
-$(eval $(call bench_build,lane_unit,shaper_lane_tb,tb/shaper_lane_tb.sv))
+$(eval $(call bench_build,storm,dma_shaper_storm_tb,dma_shaper_storm_tb.sv))
+$(eval $(call bench_build,age,dma_shaper_age_tb,dma_shaper_age_tb.sv))
+$(eval $(call bench_build,lane_unit,shaper_lane_tb,shaper_lane_tb.sv))
 
 # $(call bench_run,NAME,TOP,PLUSARGS,RUN)
-bench_run = timeout $(BENCH_S) build/$(1)/V$(2) $(3) > build/$(1)/$(4).log 2>&1; code=$$?; \
-  if [ $$code -eq 0 ] && grep -q PASS build/$(1)/$(4).log && ! grep -q FAIL build/$(1)/$(4).log; then \
+bench_run = timeout $(BENCH_S) $(CHECK_DIR)/$(1)/V$(2) $(3) > $(CHECK_DIR)/$(1)/$(4).log 2>&1; code=$$?; \
+  if [ $$code -eq 0 ] && grep -q PASS $(CHECK_DIR)/$(1)/$(4).log && ! grep -q FAIL $(CHECK_DIR)/$(1)/$(4).log; then \
     echo "$(1) $(4): PASS"; \
   else \
-    tail -5 build/$(1)/$(4).log; echo "$(1) $(4): FAIL (exit $$code)"; false; \
+    tail -5 $(CHECK_DIR)/$(1)/$(4).log; echo "$(1) $(4): FAIL (exit $$code)"; false; \
   fi
 
 # Wake-up storms, one run for each throttled level
 STORM_RUNS := tenant vm all
 .PHONY: storm age lane_unit
-storm: build/storm/Vdma_shaper_storm_tb
+storm: $(CHECK_DIR)/storm/Vdma_shaper_storm_tb
 	@status=0; for run in $(STORM_RUNS); do \
 	  $(call bench_run,storm,dma_shaper_storm_tb,+run=$$run,$$run) || status=1; \
 	done; exit $$status
 
 # Age rule over three epochs at the top level
-age: build/age/Vdma_shaper_age_tb
+age: $(CHECK_DIR)/age/Vdma_shaper_age_tb
 	@$(call bench_run,age,dma_shaper_age_tb,,run)
 
 # Lane unit test
-lane_unit: build/lane_unit/Vshaper_lane_tb
+lane_unit: $(CHECK_DIR)/lane_unit/Vshaper_lane_tb
 	@$(call bench_run,lane_unit,shaper_lane_tb,,run)
 
 # Gate-level simulations
 # The cell models are written from the kit's Liberty at each run. GATE_NETLIST selects the netlist (the
 # final one by default) and SCAN_CHAINS the stitching record that the chains are held to.
-GATE_NETLIST ?= build/final/$(DESIGN).v
+GATE_NETLIST ?= $(FINAL)/$(DESIGN).v
 SCAN_CHAINS ?= build/scan/chains.txt
 GATE_SIMULATION_S ?= 900
 GATE_LIBERTY := $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 \
     SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
 GATE_MACROS := $(sort $(wildcard tb/macros/*.v))
-GATE_MODELS = $(GATE_NETLIST) build/$(1)/cells.v tb/gate/clock_gate_cell.sv $(GATE_MACROS)
+GATE_MODELS = $(GATE_NETLIST) $(CHECK_DIR)/$(1)/cells.v tb/gate/clock_gate_cell.sv $(GATE_MACROS)
 
 .PHONY: scan_shift reset_x
 scan_shift:
 	python3 scripts/scan_shift.py --netlist $(GATE_NETLIST) --chains $(SCAN_CHAINS) --liberty $(GATE_LIBERTY) \
-	  --macro-models $(GATE_MACROS) --out build/scan_shift --timeout $(GATE_SIMULATION_S) \
-	  --simulate '$(call scan_shift_simulate,$(call GATE_MODELS,scan_shift) tb/scan_shift_tb.sv,build/scan_shift/expected.txt)'
+	  --macro-models $(GATE_MACROS) --out $(CHECK_DIR)/scan_shift --timeout $(GATE_SIMULATION_S) \
+	  --simulate '$(call scan_shift_simulate,$(call GATE_MODELS,scan_shift) tb/scan_shift_tb.sv,$(CHECK_DIR)/scan_shift/expected.txt)'
 
 reset_x:
 	python3 scripts/gate_models.py --netlist $(GATE_NETLIST) --liberty $(GATE_LIBERTY) --macro-models $(GATE_MACROS) \
-	  --out build/reset_x/cells.v
+	  --out $(CHECK_DIR)/reset_x/cells.v
 	timeout $(GATE_SIMULATION_S) $(call reset_x_simulate,$(call GATE_MODELS,reset_x) tb/reset_x_tb.sv) \
-	  > build/reset_x/simulation.log 2>&1; status=$$?; \
-	grep -E "^reset_x:" build/reset_x/simulation.log; \
-	[ $$status -eq 0 ] && grep -q "^reset_x: PASS" build/reset_x/simulation.log || { echo "reset_x: FAIL (exit $$status)"; exit 1; }
+	  > $(CHECK_DIR)/reset_x/simulation.log 2>&1; status=$$?; \
+	grep -E "^reset_x:" $(CHECK_DIR)/reset_x/simulation.log; \
+	[ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(CHECK_DIR)/reset_x/simulation.log || { echo "reset_x: FAIL (exit $$status)"; exit 1; }

@@ -2,9 +2,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/final/$design.odb
-file mkdir $build/handoff
-set lef $build/handoff/$design.lef
+read_db $::env(LAYOUT_DIR)/$design.odb
+set lef $::env(OUT)
+file mkdir [file dirname $lef]
 write_abstract_lef -bloat_occupied_layers $lef
 
 # M9 holds nothing but the supply straps, which are the block's pins, so its obstruction is taken out.

@@ -1,6 +1,11 @@
 # Hand-off views and the README picture
 
+# The views of release 1.1 are built from the ECO's layout. HANDOFF_FROM=build/final,
+# HANDOFF_SYNTH=build/synth/$(DESIGN).v and HANDOFF_CONFIG=signoff/$(DESIGN).toml give release 1.0's.
 HANDOFF := build/handoff
+HANDOFF_FROM ?= $(ECO_DIR)/final
+HANDOFF_SYNTH ?= $(ECO_DIR)/synth/$(DESIGN).v
+HANDOFF_CONFIG ?= signoff/$(DESIGN)_$(ECO).toml
 HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES := func shift
@@ -30,42 +35,43 @@ handoff: $(HANDOFF)/manifest.txt
 	@cat $<
 
 # GDS
-$(HANDOFF)/$(DESIGN).gds: build/final/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_FROM)/$(DESIGN).gds
 	@mkdir -p $(HANDOFF_CHECKS)
 	cp $< $@
 
 $(HANDOFF_CHECKS)/gds.txt: $(HANDOFF)/$(DESIGN).gds scripts/handoff_gds.py
-	$(call handoff_checked,python3 scripts/handoff_gds.py --gds $< --source build/final/$(DESIGN).gds \
-	  --def build/final/$(DESIGN).def --top $(DESIGN) --report $@)
+	$(call handoff_checked,python3 scripts/handoff_gds.py --gds $< --source $(HANDOFF_FROM)/$(DESIGN).gds \
+	  --def $(HANDOFF_FROM)/$(DESIGN).def --top $(DESIGN) --report $@)
 
 # Abstract
-$(HANDOFF)/$(DESIGN).lef: build/final/$(DESIGN).odb flow/abstract.tcl flow/setup.tcl
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_FROM)/$(DESIGN).odb flow/abstract.tcl flow/setup.tcl
 	@mkdir -p $(HANDOFF_CHECKS)
-	$(call layout,flow/abstract.tcl) > $(HANDOFF_CHECKS)/abstract.log 2>&1 || { rm -f $@; exit 1; }
+	LAYOUT_DIR=$(HANDOFF_FROM) OUT=$@ $(call layout,flow/abstract.tcl) > $(HANDOFF_CHECKS)/abstract.log 2>&1 \
+	  || { rm -f $@; exit 1; }
 
 $(HANDOFF_CHECKS)/lef.txt: $(HANDOFF)/$(DESIGN).lef flow/handoff_lef.tcl
 	LEF=$< OUT=$@ $(call handoff_checked,$(call layout,flow/handoff_lef.tcl))
 
 # Netlists
-$(HANDOFF)/$(DESIGN).v: build/final/$(DESIGN).odb
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_FROM)/$(DESIGN).odb
 	@mkdir -p $(HANDOFF_CHECKS)
-	cp build/final/$(DESIGN).v $@
+	cp $(HANDOFF_FROM)/$(DESIGN).v $@
 
-$(HANDOFF)/$(DESIGN)_synth.v: build/synth/$(DESIGN).v
+$(HANDOFF)/$(DESIGN)_synth.v: $(HANDOFF_SYNTH)
 	@mkdir -p $(HANDOFF_CHECKS)
 	cp $< $@
 
 $(HANDOFF_CHECKS)/netlists.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_synth.v $(HANDOFF)/$(DESIGN).lef \
-  signoff/$(DESIGN).toml scripts/handoff_netlists.py
-	$(call handoff_checked,python3 scripts/handoff_netlists.py --final $(HANDOFF)/$(DESIGN).v build/final/$(DESIGN).v \
-	  --synth $(HANDOFF)/$(DESIGN)_synth.v build/synth/$(DESIGN).v --signoff signoff/$(DESIGN).toml \
+  $(HANDOFF_CONFIG) scripts/handoff_netlists.py
+	$(call handoff_checked,python3 scripts/handoff_netlists.py --final $(HANDOFF)/$(DESIGN).v $(HANDOFF_FROM)/$(DESIGN).v \
+	  --synth $(HANDOFF)/$(DESIGN)_synth.v $(HANDOFF_SYNTH) --signoff $(HANDOFF_CONFIG) \
 	  --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN) --report $@)
 
 # Parasitics
 # The kit has one set of extraction rules, so every corner gets the same extraction, as in sign-off.
-$(HANDOFF)/$(DESIGN)_$(firstword $(HANDOFF_CORNERS)).spef: build/final/$(DESIGN).odb flow/handoff_spef.tcl
+$(HANDOFF)/$(DESIGN)_$(firstword $(HANDOFF_CORNERS)).spef: $(HANDOFF_FROM)/$(DESIGN).odb flow/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_CHECKS)
-	LEFS="$(LEFS)" LIBERTY="$(call handoff_liberty,$(firstword $(HANDOFF_CORNERS)))" OUT=$@ \
+	LEFS="$(LEFS)" LIBERTY="$(call handoff_liberty,$(firstword $(HANDOFF_CORNERS)))" LAYOUT_DIR=$(HANDOFF_FROM) OUT=$@ \
 	  openroad -no_splash -exit flow/handoff_spef.tcl > $(HANDOFF_CHECKS)/spef.log 2>&1 || { rm -f $@; exit 1; }
 
 $(foreach corner,$(wordlist 2,9,$(HANDOFF_CORNERS)),$(HANDOFF)/$(DESIGN)_$(corner).spef): \
@@ -86,10 +92,10 @@ $(HANDOFF_CHECKS)/view.sdc: constraints/func.sdc scripts/handoff_sdc.py
 	  --drop set_driving_cell set_case_analysis
 
 # Timing views, one session a corner
-$(HANDOFF)/$(DESIGN)_%.lib: build/final/$(DESIGN).odb $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_CHECKS)/view.sdc \
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_FROM)/$(DESIGN).odb $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_CHECKS)/view.sdc \
   flow/timing_view.tcl
 	LIBERTY="$(call handoff_liberty,$*)" SPEF=$(HANDOFF)/$(DESIGN)_$*.spef SDC=$(HANDOFF_CHECKS)/view.sdc \
-	  CORNER=$* OUT=$@ $(call layout,flow/timing_view.tcl) > $(HANDOFF_CHECKS)/timing_view_$*.log 2>&1 \
+	  CORNER=$* LAYOUT_DIR=$(HANDOFF_FROM) OUT=$@ $(call layout,flow/timing_view.tcl) > $(HANDOFF_CHECKS)/timing_view_$*.log 2>&1 \
 	  || { rm -f $@; exit 1; }
 
 # Read-back on the final netlist, then the timing view against it
@@ -135,6 +141,6 @@ $(HANDOFF)/manifest.txt: $(filter-out --view GDS LEF Liberty Netlist SPEF SDC La
 
 # README picture
 # Cells are coloured by the unit in their name, or else by the units of the cells they share nets with.
-readme-picture: build/final/$(DESIGN)_units.png
-build/final/$(DESIGN)_units.png: build/final/$(DESIGN).odb scripts/handoff_picture.py
-	python3 scripts/handoff_picture.py --def build/final/$(DESIGN).def --lef $(LEFS) --out $@
+readme-picture: $(HANDOFF_FROM)/$(DESIGN)_units.png
+$(HANDOFF_FROM)/$(DESIGN)_units.png: $(HANDOFF_FROM)/$(DESIGN).odb scripts/handoff_picture.py
+	python3 scripts/handoff_picture.py --def $(HANDOFF_FROM)/$(DESIGN).def --lef $(LEFS) --out $@

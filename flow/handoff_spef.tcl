@@ -8,7 +8,7 @@ foreach lef $::env(LEFS) {
 }
 # One Liberty file gives the units that the kit's RC script is read in.
 read_liberty [lindex $::env(LIBERTY) 0]
-read_def $build/final/dma_shaper.def
+read_def $::env(LAYOUT_DIR)/dma_shaper.def
 
 # Via resistance
 # The technology LEF gives the cuts none, so the kit's values are set before extraction, as in the

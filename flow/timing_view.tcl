@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 foreach view $::env(LIBERTY) {
   read_liberty $view
 }
-read_db $build/final/dma_shaper.odb
+read_db $::env(LAYOUT_DIR)/dma_shaper.odb
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 
