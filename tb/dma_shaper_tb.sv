@@ -2018,6 +2018,10 @@ module dma_shaper_tb;
                      held_deferrals, HELD_MAX_DEFERRALS));
   endtask
 
+  // Slot-position queues of the second part, per lane: one per step of the wait and tick of the slot
+  localparam int POSITION_STEPS = 6;
+  localparam int POSITION_QUEUES = 2 * POSITION_STEPS;
+
   task automatic test_deferral();
     logic [63:0] value;
     longint expected_wait;
@@ -2073,7 +2077,7 @@ module dma_shaper_tb;
     slot_position();
     cap_near_burst();
     drain(4000);
-    final_checks(2 + MIN_BANKS, 2 + MIN_BANKS);
+    final_checks(POSITION_QUEUES + MIN_BANKS, POSITION_QUEUES + MIN_BANKS);
   endtask
 
   // Tenant 2 and VM 3 of the second part, with ample tokens in both lanes
@@ -2108,16 +2112,23 @@ module dma_shaper_tb;
 
   // Slot position at slot_shift 1. A queue at 1,000 bytes per tick (inverse 262) that is 4,000 bytes
   // short waits w = 3 ticks, which is 2 slots when S10 falls in the first tick of its slot and 3 in
-  // the second. Each lane has one queue of each kind, refused once and granted at its first return,
-  // when its refill covers the deficit. A queue of the second tick that came back a slot early would
-  // be refused a second time, so each lane must count exactly two deferrals.
+  // the second. Each of the six steps of the wait has its own limit in the lane, so each lane has a
+  // queue for every step, short by w + 0.5 ticks of refill with w = 2k + 1 for step k, decided once in
+  // each tick of the slot. It waits k + 1 slots from the first tick and k + 2 from the second, and is
+  // granted at its first return. A queue of the second tick that came back a slot early is refused a
+  // second time, and one of the first tick that came back a slot late misses its window, so each lane
+  // must count exactly one deferral per queue and every grant must fall in its window.
   localparam int POSITION_RATE = 1000;
   localparam int POSITION_BURST = 1774;
-  localparam longint POSITION_DEFICIT = 4000;
   localparam int POSITION_INDEX = 120;
 
-  function automatic int position_queue(input int d, input int gone);
-    return (2 * d + gone) % MIN_BANKS * 256 + POSITION_INDEX + (2 * d + gone) / MIN_BANKS;
+  function automatic int position_queue(input int d, input int gone, input int step);
+    int number = (2 * d + gone) * POSITION_STEPS + step;
+    return number % MIN_BANKS * 256 + POSITION_INDEX + number / MIN_BANKS;
+  endfunction
+
+  function automatic longint position_ticks(input int step);
+    return (longint'(step + 1) << slot_shift) - 1;
   endfunction
 
   task automatic slot_position();
@@ -2127,44 +2138,64 @@ module dma_shaper_tb;
     logic [63:0] earlier;
     logic [63:0] value;
     for (int d = 0; d < 2; d++) begin
-      for (int gone = 0; gone < 2; gone++)
-        configure_queue(position_queue(d, gone), queue_limits_word(POSITION_RATE, POSITION_BURST, 0), SLOT_VM);
+      for (int gone = 0; gone < 2; gone++) begin
+        for (int step = 0; step < POSITION_STEPS; step++)
+          configure_queue(position_queue(d, gone, step), queue_limits_word(POSITION_RATE, POSITION_BURST, 0),
+                          SLOT_VM);
+      end
     end
     read_register(6, earlier);
 
-    // Balances aimed at the decision's tick
+    // Balances aimed at the decision's tick, written in the slot before it
     align_to_slot(40, 100);
-    first = now_value() / slot_length;
+    first = now_value() / slot_length + 1;
     for (int d = 0; d < 2; d++) begin
       for (int gone = 0; gone < 2; gone++) begin
-        int queue = position_queue(d, gone);
-        longint decision_tick = ((first * slot_length) >>> 9) + gone;
-        longint balance = 64 - POSITION_DEFICIT - POSITION_RATE * (decision_tick - (now_value() >>> 9));
-        longint full = 4 * POSITION_BURST;
-        write_queue_state(queue, d == 0 ? balance : full, d == 1 ? balance : full, 1, 1);
+        for (int step = 0; step < POSITION_STEPS; step++) begin
+          int queue = position_queue(d, gone, step);
+          longint decision_tick = ((first * slot_length) >>> 9) + gone;
+          longint deficit = POSITION_RATE * position_ticks(step) + POSITION_RATE / 2;
+          longint balance = 64 - deficit - POSITION_RATE * (decision_tick - (now_value() >>> 9));
+          longint full = 4 * POSITION_BURST;
+          write_queue_state(queue, d == 0 ? balance : full, d == 1 ? balance : full, 1, 1);
+        end
       end
     end
+    if (now_value() >= first * slot_length + 100)
+      fail($sformatf("slot-position state writes ended at %0d, after the start of slot %0d", now_value(), first));
 
     // Demands in the middle of each tick
     for (int gone = 0; gone < 2; gone++) begin
+      bit moved_all = 1'b0;
       while (now_value() < first * slot_length + (gone << 9) + 160) step();
-      for (int d = 0; d < 2; d++) send_demand(d, position_queue(d, gone), 1, DEMAND_NORMAL);
-      while (!outstanding[0][position_queue(0, gone)] || !outstanding[1][position_queue(1, gone)]) step();
       for (int d = 0; d < 2; d++) begin
-        int queue = position_queue(d, gone);
-        longint moved = outstanding_since[d][queue];
-        longint q = level_at(d, queue, 0, moved >>> 9);
-        int expected = queue_wait(64, q, queue, d, slot_shift, moved);
-        if (moved % 512 < 20 || moved % 512 > 440 || (moved >>> 9) != ((first * slot_length) >>> 9) + gone)
-          fail($sformatf("slot-position demand for queue %h moved at %0d, outside the middle of tick %0d of its slot",
-                         queue, moved, gone));
-        if (expected != 2 + gone)
-          fail($sformatf("the rules give queue %h a wait of %0d slots, the specification's example %0d", queue,
-                         expected, 2 + gone));
-        window_armed[d][queue] = 1'b1;
-        window_low[d][queue] = (moved / slot_length + expected) * slot_length;
-        window_high[d][queue] = window_low[d][queue] + WAKE_BOUND;
-        if (window_high[d][queue] > latest) latest = window_high[d][queue];
+        for (int step = 0; step < POSITION_STEPS; step++) send_demand(d, position_queue(d, gone, step), 1, DEMAND_NORMAL);
+      end
+      while (!moved_all) begin
+        step();
+        moved_all = 1'b1;
+        for (int d = 0; d < 2; d++) begin
+          for (int step = 0; step < POSITION_STEPS; step++)
+            if (!outstanding[d][position_queue(d, gone, step)]) moved_all = 1'b0;
+        end
+      end
+      for (int d = 0; d < 2; d++) begin
+        for (int step = 0; step < POSITION_STEPS; step++) begin
+          int queue = position_queue(d, gone, step);
+          longint moved = outstanding_since[d][queue];
+          longint q = level_at(d, queue, 0, moved >>> 9);
+          int expected = queue_wait(64, q, queue, d, slot_shift, moved);
+          if (moved % 512 < 20 || moved % 512 > 440 || (moved >>> 9) != ((first * slot_length) >>> 9) + gone)
+            fail($sformatf("slot-position demand for queue %h moved at %0d, outside the middle of tick %0d of its slot",
+                           queue, moved, gone));
+          if (expected != step + 1 + gone)
+            fail($sformatf("the rules give queue %h (%0d ticks short, tick %0d of its slot) a wait of %0d slots, expected %0d",
+                           queue, position_ticks(step), gone, expected, step + 1 + gone));
+          window_armed[d][queue] = 1'b1;
+          window_low[d][queue] = (moved / slot_length + expected) * slot_length;
+          window_high[d][queue] = window_low[d][queue] + WAKE_BOUND;
+          if (window_high[d][queue] > latest) latest = window_high[d][queue];
+        end
       end
     end
 
@@ -2175,15 +2206,16 @@ module dma_shaper_tb;
                              : longint'(value[63:32]) - longint'(earlier[63:32]);
       string lane = d == 0 ? "read" : "write";
       for (int gone = 0; gone < 2; gone++) begin
-        if (outstanding[d][position_queue(d, gone)])
-          fail($sformatf("%s slot-position queue %h not selected by %0d", lane, position_queue(d, gone),
-                         window_high[d][position_queue(d, gone)]));
+        for (int step = 0; step < POSITION_STEPS; step++) begin
+          int queue = position_queue(d, gone, step);
+          if (outstanding[d][queue])
+            fail($sformatf("%s slot-position queue %h not selected by %0d", lane, queue, window_high[d][queue]));
+        end
       end
-      $display("%s slot-position queues: %0d deferrals, selected %0d and %0d cycles into their slots", lane,
-               count, last_grant_s0[d][position_queue(d, 0)] % slot_length,
-               last_grant_s0[d][position_queue(d, 1)] % slot_length);
-      if (count != 2)
-        fail($sformatf("%s lane deferred its two slot-position queues %0d times, expected once each", lane, count));
+      $display("%s slot-position queues: %0d deferrals of %0d queues", lane, count, POSITION_QUEUES);
+      if (count != POSITION_QUEUES)
+        fail($sformatf("%s lane deferred its %0d slot-position queues %0d times, expected once each", lane,
+                       POSITION_QUEUES, count));
     end
   endtask
 
