@@ -400,6 +400,44 @@ declared from 10 down                  and ``access_s4`` reported as differing (
 After these changes the storm runs gave 1,937, 1,937 and 1,888 grants per
 kcycle and ``+test=two_bank`` 2,000, in ``make signoff`` of layout run 12.
 
+After release 1.0 a reading of its RTL against the interface document found
+one more fault, R5-1. The block had been handed off, so the fix is made as an
+ECO on the release 1.0 layout (release 1.1, runs/eco1.rst). The patch was
+then checked against every access kind and every order of the access's and
+the sweep's stages, by reading the RTL and with a one-bank testbench outside
+the repository. That check moved the start of the state-write skip from the
+access's acceptance to its S1, the second fix in the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Shown by
+   * - R5-1
+     - A configuration access locks its queue from acceptance to its S12,
+       and release 1.0 let the sweep skip both halves of a locked queue for
+       every access kind, while the sweep index still moved on. At
+       ``slot_shift`` 1, queue 0x005 (read rate 17 bytes per tick, burst
+       4,148 bytes) in an otherwise idle bank is swept every 65,536 cycles.
+       A queue-state read accepted two cycles before its sweep makes the
+       sweep write nothing, so the next sweep, 131,072 cycles after the last
+       refresh, sees an elapsed time of 0 and writes balance 86 back where
+       the refill gives 4,148. A 4 KiB read demand is then refused and waits
+       about 121,000 cycles.
+     - breaks the rate
+     - The sweep skips a queue only under a pending state write, from the
+       write's S1 (state ``ACCESS_BUSY``) to its S12, because that write
+       replaces the word. A skip from acceptance, as first patched, threw
+       away the refresh of a sweep that lands before the write, and a write
+       kept waiting by a buffered candidate could lose the refill the same
+       way.
+     - ``+test=sweep_lock_read`` and ``+test=sweep_lock_write`` (release
+       1.1 bench), which fail on release 1.0
+
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,
 the port budgets counted from the mean clock arrival, the crossbar stages at

@@ -130,8 +130,12 @@ Timestamp range. Queue timestamps are 8 bits of 512-cycle ticks (131,072
 cycles). Each bank sweeps its 256 queues on a schedule of one queue every 256
 cycles, running up to 64 queues ahead in free cycles and forcing a free cycle
 only when 128 queues behind, so every half of every queue word is refreshed at
-least once in 114,688 cycles (a half skipped while in flight is refreshed by
-its own write-back). VM and tenant timestamps are 20 bits
+least once in 114,688 cycles. A half skipped while in flight is refreshed by
+its own write-back, and a queue skipped under a state write between its S1
+and S12 is replaced by that write, whose time field then stands as the
+refresh. Release 1.0 also skipped the queue under a read or a
+configuration-word write, which could lose a refill (specification, section
+Timestamps, sweep and age). VM and tenant timestamps are 20 bits
 of 64-cycle ticks (2^26 cycles). Instead of a sweep, each VM and tenant has a
 two-bit age in flip-flops that is set to 0 when its state word is written and
 counts age epochs (every 2^24 cycles) up to 3. A bucket whose age is 3 and
@@ -358,6 +362,7 @@ Configuration access and grant in flight  The access waits until the queue's wri
 Configuration write and later candidate   The candidate sees the new word (the access rides the same pipeline)
 Two grants to one VM or tenant            Each decision sees the previous one's debit (one-cycle forwarding)
 Sweep and grant on one queue              The sweep skips a half that is in flight; the grant's write-back wins
+Sweep and configuration access            A read or a configuration-word write does not stop the sweep, which refills with the rate and burst in force at its own S1. A sweep between a state write's S1 and S12 skips the queue, which the write replaces
 Calendar insert and drain of one word     A drained word reads as empty until the next insert rewrites it
 Read and write candidates in one cycle    Always from different banks; their order is free
 ========================================  =============================================================

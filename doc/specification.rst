@@ -12,8 +12,8 @@ instances, one per host interface.
 The block is one flat level, ``dma_shaper``, with one clock (``core_clk`` on
 port ``clk``) at 1.175 GHz (851 ps). It is built with three queue banks
 (``NUM_BANKS`` = 3) and so holds 768 queues, with 256 VMs and 64 tenants per
-direction, in about 92,000 to 97,000 synthesized cells and 22 SRAM macros on
-ASAP7. The parameter accepts 3 to 8 banks (768 to 2,048 queues). Six banks
+direction, in 105,837 synthesized cells (release 1.0, run 13) and 22 SRAM
+macros on ASAP7. The parameter accepts 3 to 8 banks (768 to 2,048 queues). Six banks
 were planned, and the section Size and bank count explains why the block has
 three. Ports, the demand, grant and configuration words, registers and the
 exact grant rules are given in the Albertite-SHP interface document, and
@@ -154,7 +154,9 @@ are also the count nearest the planned size, so the block is built with
 ``NUM_BANKS`` = 3. The size figure of the plan is corrected to about 92,000 to
 97,000 synthesized cells and 22 macros, the lower figure from the trial
 synthesis and the upper one the flow's expected 5.6% more (planned estimate).
-Nothing was added or removed to reach it.
+Nothing was added or removed to reach it. The RTL changes after the freeze
+(section RTL freeze) took the built block to 105,837 synthesized cells in
+release 1.0 (run 13).
 
 The syntheses divide the cells among the units roughly as follows:
 
@@ -332,9 +334,32 @@ Queue timestamps are 8 bits of 512-cycle ticks and wrap every 131,072 cycles,
 so the elapsed time of a queue half is correct only while it is refreshed often
 enough. Each bank sweeps its 256 queues on a schedule of one queue per 256
 cycles, so a round takes 65,536 cycles. The sweep refills both halves of the
-word and writes each under the write mask, skipping only a half whose
-direction is in flight. A skipped half is refreshed by its own write-back a
-few cycles later.
+word and writes each under the write mask. It skips a half whose direction is
+in flight, which its own write-back refreshes a few cycles later. It also
+skips both halves of a queue whose state write has passed S1 but not yet
+landed. That write replaces the whole word at its S12, and a sweep that read
+the word before it would land after it and undo it, so the write stands as the
+word's refresh. Reads and configuration-word writes never stop the sweep. A
+sweep selected before a configuration-word write refills with the old rate
+and burst, and one selected after it with the new ones.
+
+Release 1.0 skipped a queue for every kind of configuration access, from its
+acceptance to its S12. A queue-state or configuration read that met the sweep
+of its queue left the word unrefreshed, while the sweep index moved on, so the
+word's next refresh came a round later. Its age then reached the
+131,072-cycle range and the refill since the last refresh was lost. Software
+that reads queue states in index order once per 256 cycles would meet every
+queue's sweep. Release 1.1 fixes it by ECO on the release 1.0 layout (design
+review, row R5-1).
+
+The reference model has no lock and no skip, and needs neither. It keeps
+each bucket's time as a whole count of ticks since reset, with no 8-bit
+field, so its refill never wraps and its buckets need no refresh. Its sweep
+schedule only decides which cycles a bank loses to a forced sweep, and it
+applies configuration and state words between cycles, so no access is in
+flight when a sweep is counted. The model therefore gives the value that the
+block must show whatever its sweep did, and the testbench holds every
+queue-state read-back to it at the ports.
 
 The sweep needs the queue's configuration word for the rate and burst, and
 the bank's configuration macro has a single port that every candidate reads.
@@ -731,20 +756,21 @@ starting utilization and a 1.25:1 aspect ratio::
     core height = sqrt(core area / 1.25)
     core width  = 1.25 x core height
 
-==============================  =========================  ===========================
-Quantity                        Planned estimate           Flow synthesis, three banks
-==============================  =========================  ===========================
-Synthesized cells               92,000 to 97,000           100,917
-Synthesized cell area           12,700 um2                 14,146.1 um2
-Macro area                      10,065.4 um2               10,065.4 um2 (LEF sizes)
-Core area                       36,720 um2                 39,097 um2
-Core width x height             214 x 171 um               221.08 x 176.85 um
-Die width x height                                         223.24 x 179.01 um
-==============================  =========================  ===========================
+==============================  =========================  ===========================  ===========================
+Quantity                        Planned estimate           Flow synthesis, at freeze    Release 1.0, run 13
+==============================  =========================  ===========================  ===========================
+Synthesized cells               92,000 to 97,000           100,917                      105,837
+Synthesized cell area           12,700 um2                 14,146.1 um2                 14,500.5 um2
+Macro area                      10,065.4 um2               10,065.4 um2 (LEF sizes)     10,065.4 um2
+Core area                       36,720 um2                 39,097 um2                   39,097 um2 (frozen)
+Core width x height             214 x 171 um               221.08 x 176.85 um           221.08 x 176.85 um
+Die width x height                                         223.24 x 179.01 um           223.24 x 179.01 um
+==============================  =========================  ===========================  ===========================
 
-The measured column comes from the floorplan of layout run 10 (the RTL at
-freeze), whose starting utilization is 61.9% after the outline is snapped to
-the placement grid.
+The column at freeze comes from the floorplan of layout run 10, whose
+starting utilization is 61.9% after the outline is snapped to the placement
+grid. Release 1.0 keeps that outline at 63.3% (run 13), and the ECO of
+release 1.1 adds 230 cells and removes 189.
 
 The cell area of the estimate is the trial synthesis at three banks (22,749
 um2 with macros, less the macros). The flow's synthesis keeps registers as
