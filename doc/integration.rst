@@ -27,6 +27,11 @@ with the pins.
 
 The figures below are from the final layout of run 12. Release 1.0 (run 13,
 commit ``955d128``) rebuilt that layout byte for byte and signed it off.
+Release 1.1 (run 14) is a functional ECO of that layout, which changes the
+sweep's skip under a configuration lock (interface document, section
+Ordering). It keeps the pins, outline, placement and clock tree of release
+1.0, so its LEF abstract is the same file, and where a figure below moved,
+the value of run 14 is given.
 
 Pin map, from the final layout of run 12 (coordinates in um along the edge,
 from the south end for the west and east edges and from the west end for the
@@ -62,15 +67,18 @@ Clock and reset
 block against the two DMA engines, and the port budgets below assume that the
 edge at the engines' interface registers arrives with the mean edge at this
 block's port registers. The insertion delay from ``clk``, measured on the
-final layout of run 12 (``make check_clock``, extracted parasitics):
+final layouts of run 12 and of the ECO, run 14 (``make check_clock``,
+extracted parasitics):
 
 =====================================  ========================  ========================
 Insertion delay                        SS                        FF
 =====================================  ========================  ========================
 Port registers, earliest / mean /      267.9 / 287.1 / 308.4 ps  161.2 / 173.6 / 196.0 ps
-latest
+latest, run 12
+Port registers, run 14                 268.0 / 287.2 / 308.4 ps  161.2 / 173.6 / 196.0 ps
 All flop and macro clock pins,         260.6 / 283.4 / 309.5 ps  161.2 / 173.2 / 196.2 ps
-earliest / mean / latest
+earliest / mean / latest, run 12
+All clock pins, run 14                 260.6 / 283.5 / 309.6 ps  161.2 / 173.2 / 196.2 ps
 =====================================  ========================  ========================
 
 The limit is 380 ps to every pin at every corner. These figures come from the
@@ -155,7 +163,8 @@ For IR each macro is taken as 3 mW, 66 mW for the 22 macros, which is an
 estimate: the macros have typical-only views with no power data of their own.
 The logic power of the sustained workload (``+test=workload``), from the
 sign-off command's power check on run 12, is 221.6 mW, of which 192.0 mW is the macros' share (an estimate, from the typical-only views) and about 30 mW the logic and clock tree. The static drop of
-run 12 is 1.85% (13.0 mV), inside the block's 2% per rail.
+run 12 is 1.85% (13.0 mV), inside the block's 2% per rail. Run 14 gave the
+same figures (221.6 mW, 1.85%).
 
 Hand-off views
 --------------
@@ -175,13 +184,17 @@ SDC               One file per mode, standing alone, port delays as numbers   Fi
 Latency           Mean clock arrival at the registers per corner              Written from the final netlist
 ================  ==========================================================  ==========================================
 
-``make handoff`` builds these views from the final layout into
-build/handoff/ and writes a manifest of the checks that each view passed. Each
+``make handoff`` builds these views from the final layout of release 1.1,
+the ECO's, into build/handoff/ and writes a manifest of the checks that each
+view passed. ``make handoff HANDOFF_FROM=build/final
+HANDOFF_SYNTH=build/synth/dma_shaper.v HANDOFF_CONFIG=signoff/dma_shaper.toml``
+builds those of release 1.0. Each
 corner's Liberty view is written with only that corner loaded and from
 constraints without the port drivers, so the fast view holds the fast
 clock-to-output times that a chip's hold check needs. In run 13 the views
 came within 5.37 ps of the final netlist's port slacks (``cfg_rsp_ready``
-hold at FF). Note
+hold at FF), and so did those of release 1.1, whose LEF is byte for byte
+that of release 1.0. Note
 that the timing views carry no derate of their own: the chip's on-chip
 variation derates must apply to the block as well. ``rst_n`` has no arc in the
 views, so the chip constrains it. The macros' timing rests on typical-only

@@ -25,6 +25,7 @@ Run   What changed                                Reached     Setup WNS   TNS   
 11    clock tree and hold margins, RTL in work    final, GDS  +44.1 ps    0        +14.6 ps    0             0           29,015 um2 (74%)
 12    final RTL, ``make signoff``                 final, GDS  +40.3 ps    0        +15.0 ps    0             0           29,241 um2 (75%)
 13    stage arrays from 10 down, release 1.0      final, GDS  +40.3 ps    0        +15.0 ps    0             0           29,241 um2 (75%)
+14    ECO 1 on run 13's database, release 1.1    ECO, GDS    +40.3 ps    0        +15.0 ps    0             0           29,244 um2 (75%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -44,6 +45,11 @@ the lane node's stage arrays declared from 10 down. Its synthesized netlist and
 final DEF are byte for byte those of run 12, and it is the build of release
 1.0, see ``signoff_release.rst``.
 
+Run 14 is the ECO of release 1.1 (``eco1.rst``): the patched cones copied into
+the final database of run 13, which ``make`` rebuilds byte for byte, with
+only the new cells placed and the touched nets routed again. Its figures are
+from the sign-off command with ``signoff/dma_shaper_eco1.toml``.
+
 Records:
 
 - ``six_banks.rst``: the placement that showed the size problem
@@ -59,6 +65,7 @@ Records:
 - ``per_bank.rst``: per-bank latency on RTL and netlists, and crossbar slack, of run 12
 - ``rtl_check.rst``: the rtl check on the lane node's stage arrays, on the layout of run 12
 - ``signoff_release.rst``: ``make signoff``, ``make handoff`` and the release run of run 13
+- ``eco1.rst``: the ECO of release 1.1 (run 14), its tests, frozen check and sign-off
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
