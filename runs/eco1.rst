@@ -190,3 +190,52 @@ written by hand against the released nets would be far smaller, a few gates
 per flag that mask the lock term for reads and configuration-word writes, so
 some 20 to 40 spares, and it would have to be proved equal to the patched
 RTL as this one is.
+
+Sign-off
+--------
+
+==============================================  ==============================================
+Run                                             Result
+==============================================  ==============================================
+``signoff run signoff/dma_shaper_eco1.toml``    SIGNOFF PASS, 29 passed; not applicable:
+with ``--record`` (bench before the 1.1 tests)  antenna, rebuilt, levels, faults, record
+                                                (written, 18 figures)
+The same with ``--release``, 1.1 bench          SIGNOFF PASS, 30 passed (record 20 of 20);
+                                                not applicable: antenna, rebuilt, levels,
+                                                faults
+Equivalence of the ECO's final netlist with     EQUIVALENT (exit 0)
+the patched RTL (``make ci-eco-equivalence``)
+Own checks on the ECO's layout and sources      check_clock, check_slvt, check_crossbar,
+                                                check_floorplan, overflow (0 tracks), scan
+                                                shift (12 chains, 21,620 flops), reset_x,
+                                                storm (1,937 / 1,937 / 1,888), age,
+                                                lane_unit: all PASS
+``make handoff`` (views of the ECO's layout)    every view built and read back; Liberty
+                                                within 5.37 ps of the final netlist; LEF
+                                                byte for byte that of release 1.0
+==============================================  ==============================================
+
+In the release run, the frozen check found no change but the 189 listed
+removals, the goals gave 230 cells added, 189 removed, none resized or moved
+and 1,051 nets rerouted (bound 1,520), the rtl check proved 20,530 of 21,579
+registers' next states and left 1,049 of 68,034 compare points (the refill
+and wait products) to its random runs, as in release 1.0, and the mutant
+draw caught 28 of 30 and 19 of 20 in control logic. The survivors are bit 2
+of the slot index and the always-enabled VM configuration macro, which the
+bench notes argue no port can show, and the age epoch count, which only the
+age and lane testbenches reach. The DRC deck ran on 83 of the die's 414
+windows, and ASAP7 has no LVS deck, so the lvs check traced the GDS metal to
+the database's pins and ports. The overflow figure is that of the ECO's
+incremental global route, whose report covers only the 760 rerouted nets.
+
+These runs used the working build, whose release 1.0 layout was rebuilt from
+the checkout at the start of the session, and whose ECO layout equals that of
+``flow/eco.tcl`` at ``6a58d9c`` (the last edits to the script, in comments
+and its slack check, gave the same DEF and netlist). A first ``make signoff``
+from a clean checkout of ``6a58d9c`` ran while the release run was going on:
+its release 1.0 part passed the layout (4 minutes) and every own check that
+it reached (scan shift, reset_x, check_clock, check_slvt, check_crossbar,
+check_floorplan, overflow, storm), but its sign-off command was killed when
+the machine ran out of memory with two sign-off runs at once, and that
+``make signoff`` was stopped. It was started again alone afterwards.
+
