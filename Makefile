@@ -50,6 +50,9 @@ cts: build/cts/$(DESIGN).odb
 route: build/route/$(DESIGN).odb
 final: build/final/$(DESIGN).odb
 
+# The final stage also writes the netlist and DEF that the ECO and the checks read.
+build/final/$(DESIGN).v build/final/$(DESIGN).def: build/final/$(DESIGN).odb ;
+
 build/%/$(DESIGN).odb: build/stamps/%.sha
 	@mkdir -p $(@D)
 	$(call layout,flow/$*.tcl) > build/$*/$*.log 2>&1
