@@ -239,3 +239,22 @@ check_floorplan, overflow, storm), but its sign-off command was killed when
 the machine ran out of memory with two sign-off runs at once, and that
 ``make signoff`` was stopped. It was started again alone afterwards.
 
+A clean checkout of ``6a58d9c`` then failed ``make gds FINAL=build/eco1/final``
+at once: the ECO's cone step needs the release netlist
+``build/final/dma_shaper.v``, which had no rule of its own (``make signoff``
+builds it first and was not affected). Commit ``184e9e7`` adds the rule. From
+a clean checkout with it, the ECO rebuilt in 9 minutes, and every file that
+sign-off reads equals that of the signed-off build: the release synthesized
+netlist, final DEF and netlist, the patched netlist, the cone list, and the
+ECO's DEF and netlist byte for byte, and its GDS in every record but the
+dates of the library and cell headers.
+
+The second ``make signoff`` from a clean checkout of ``6a58d9c``, alone on
+the machine, rebuilt release 1.0 in 3 minutes, and its sign-off command gave
+SIGNOFF PASS (29 passed, not applicable: frozen, antenna, rebuilt, levels,
+faults; record 20 of 20; mutants 28 of 30 and 19 of 20 with the slot-position
+test of this release, survivors 14, 20 and 98) in 51 minutes, followed by
+scan shift and reset_x, which passed. Its remaining own checks and the whole
+release 1.1 part had not run when this record was written, so ``make
+signoff`` has not yet been seen to pass as one command on release 1.1.
+
