@@ -59,11 +59,14 @@ build/%/$(DESIGN).odb: build/stamps/%.sha
 	$(if $(filter route,$*),python3 scripts/check_overflow.py build/route/route.log)
 
 
-# Release 1.1: functional ECO on the final database of release 1.0
-# The patches in eco/ are applied to a copy of the sources under $(ECO_DIR)/source, which is
-# synthesized with the release's script. The ECO stage copies the changed registers' cones of that
-# netlist into the released database, places only the new cells and routes only the touched nets.
-ECO := eco1
+# Functional ECO on the final database
+# ECO=NAME applies eco/NAME_*.patch to a copy of the sources under build/NAME/source, synthesizes the
+# copy with the release's script, copies the fan-in cones of the registers listed in eco/NAME.registers
+# into the final database, places only the new cells and routes only the touched nets. Release 2.0 has
+# no ECO, so these targets stand unused until the next change names one.
+ECO ?=
+.PHONY: eco eco-synth
+ifneq ($(ECO),)
 ECO_DIR := build/$(ECO)
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
 ECO_TREE := $(RTL) $(sort $(wildcard tb/*.sv)) model/shaper_model.py $(sort $(wildcard tests/*.py tests/cases/*))
@@ -82,7 +85,6 @@ $(ECO_DIR)/source/applied: build/stamps/eco_source.sha
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/source < $$patch || exit 1; done
 	touch $@
 $(ECO_RTL): $(ECO_DIR)/source/applied ;
-$(ECO_DIR)/source/tb/%: $(ECO_DIR)/source/applied ;
 
 $(eval $(call stamp,eco_synth,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk))
 eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
@@ -104,11 +106,10 @@ $(ECO_DIR)/final/$(DESIGN).odb: build/stamps/eco.sha
 	@mkdir -p $(@D)
 	ECO_DIR=$(ECO_DIR) $(call layout,flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || { tail -5 $(ECO_DIR)/eco.log; exit 1; }
 	grep -v "^  " $(ECO_DIR)/eco.rpt
-
-# The ECO's checks: the same targets on its layout, sources and sign-off configuration
-ECO_CHECKS := FINAL=$(ECO_DIR)/final CHECK_DIR=$(ECO_DIR) SIGNOFF_CONFIG=signoff/$(DESIGN)_$(ECO).toml \
-  BENCH_RTL="$(ECO_RTL)" BENCH_TB=$(ECO_DIR)/source/tb PLACED=$(ECO_DIR)/final/$(DESIGN).def \
-  ROUTE_LOG=$(ECO_DIR)/eco.log ROUTE_DB=$(ECO_DIR)/final/$(DESIGN).odb SIGNOFF_PARTS=build/signoff-parts/1.1
+else
+eco eco-synth:
+	@echo "eco: name an ECO with ECO=NAME, with eco/NAME_*.patch and eco/NAME.registers"; exit 1
+endif
 
 # GDS
 # The layout is streamed with the kit's cell GDS. The memory macros have no GDS of their own, so their
@@ -118,7 +119,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# FINAL names the folder of the final layout: the release's by default, the ECO's for release 1.1.
+# FINAL names the folder of the final layout: the release's by default, an ECO's with FINAL=build/NAME/final.
 FINAL ?= build/final
 gds: $(FINAL)/$(DESIGN).gds
 .PRECIOUS: %/klayout.lyt
@@ -188,7 +189,7 @@ versions:
 
 clean:
 	rm -rf build/stamps build/synth build/floorplan build/pdn build/scan build/place build/cts build/route build/final \
-	  build/handoff build/equivalence $(ECO_DIR)
+	  build/handoff build/equivalence
 
 # Landing checks
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan-check ci-equivalence
@@ -215,31 +216,15 @@ ci-equivalence: build/route/$(DESIGN).odb
 	EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
 	  $(call equivalence,build/equivalence,build/route/$(DESIGN).v,build/synth/stages,$(RTL))
 
-# Release 1.1: the ECO's bench, and its final netlist against the patched RTL
-.PHONY: ci-eco-function ci-eco-equivalence
-ci-eco-function: $(ECO_DIR)/source/applied
-	signoff run signoff/$(DESIGN)_$(ECO).toml --only design,bench -j 4 --out build/signoff-function-$(ECO)
-
-ci-eco-equivalence: $(ECO_DIR)/final/$(DESIGN).odb
-	EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
-	  $(call equivalence,$(ECO_DIR)/equivalence,$(ECO_DIR)/final/$(DESIGN).v,$(ECO_DIR)/synth/stages,$(ECO_RTL))
-
 # Sign-off
-# Release 1.0 and then the ECO of release 1.1 are each built to GDS, and every part runs to its end
-# whatever the others gave, with one line each. The target fails if any part failed. A part that needs
+# The release is built to GDS, and every part runs to its end whatever the others gave, with one line
+# each. The target fails if any part failed. A part that needs
 # a layout counts as failed, unrun, when that layout did not build.
 SIGNOFF_LAYOUT_PARTS := signoff_run scan_shift reset_x check_clock check_slvt check_crossbar check_floorplan overflow
 SIGNOFF_BENCH_PARTS := storm age lane_unit
-SIGNOFF_PARTS ?= build/signoff-parts/1.0
-.PHONY: signoff signoff-release eco eco-synth
+SIGNOFF_PARTS ?= build/signoff-parts
+.PHONY: signoff
 signoff:
-	@status=0; \
-	echo "release 1.0"; $(MAKE) --no-print-directory signoff-release || status=1; \
-	echo "release 1.1 (ECO $(ECO))"; $(MAKE) --no-print-directory signoff-release $(ECO_CHECKS) || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL, logs in build/signoff-parts"; fi; \
-	exit $$status
-
-signoff-release:
 	@parts=$(SIGNOFF_PARTS); mkdir -p $$parts; status=0; layout=PASS; \
 	start=$$(date +%s); \
 	$(MAKE) -k --no-print-directory gds > $$parts/layout.log 2>&1 || { layout=FAIL; status=1; }; \
@@ -256,6 +241,7 @@ signoff-release:
 	  if [ $$part = overflow ]; then grep "^overflow: [0-9]" $$log | sed 's/^/    /'; fi; \
 	  if [ $$result = FAIL ]; then status=1; tail -8 $$log | sed 's/^/    /'; fi; \
 	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL, logs in $$parts"; fi; \
 	exit $$status
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -265,7 +251,7 @@ signoff_run: $(FINAL)/$(DESIGN).gds
 # Benches outside the sign-off bench
 # Each is built by Verilator from the RTL and the macro and clock gate models. A run passes when the
 # simulator exits with 0 and the bench prints a PASS line and no FAIL line. BENCH_RTL, BENCH_TB and
-# CHECK_DIR select the sources and the build folder, the ECO's for release 1.1.
+# CHECK_DIR select the sources and the build folder, an ECO's where one is named.
 BENCH_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
 BENCH_S ?= 1800
 BENCH_RTL ?= $(RTL)

@@ -59,7 +59,9 @@
       "+test=config",
       "+test=deferral",
       "+test=hold",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=sweep_lock_read",
+      "+test=sweep_lock_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,11 +1,10 @@
 # Hand-off views and the README picture
 
-# The views of release 1.1 are built from the ECO's layout. HANDOFF_FROM=build/final,
-# HANDOFF_SYNTH=build/synth/$(DESIGN).v and HANDOFF_CONFIG=signoff/$(DESIGN).toml give release 1.0's.
+# HANDOFF_FROM, HANDOFF_SYNTH and HANDOFF_CONFIG name another layout, such as an ECO's.
 HANDOFF := build/handoff
-HANDOFF_FROM ?= $(ECO_DIR)/final
-HANDOFF_SYNTH ?= $(ECO_DIR)/synth/$(DESIGN).v
-HANDOFF_CONFIG ?= signoff/$(DESIGN)_$(ECO).toml
+HANDOFF_FROM ?= build/final
+HANDOFF_SYNTH ?= build/synth/$(DESIGN).v
+HANDOFF_CONFIG ?= signoff/$(DESIGN).toml
 HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES := func shift

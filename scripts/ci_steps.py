@@ -18,9 +18,6 @@ STEPS = [
     ("overflow", "overflow"),
     ("floorplan_check", "ci-floorplan-check"),
     ("equivalence", "ci-equivalence"),
-    ("eco_function", "ci-eco-function"),
-    ("eco", "eco"),
-    ("eco_equivalence", "ci-eco-equivalence"),
 ]
 
 # Steps whose own summary lines are shown when they pass

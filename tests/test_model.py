@@ -105,6 +105,23 @@ def test_wrapped_refill_matches_within_the_range():
     assert m.refill_wrapped(-200, 5, 5 + 256, 10, 5000, 8)[0] == -200
 
 
+def test_sweep_gap_keeps_the_refill_exact():
+    # Queue at 17 bytes per tick with a burst of 4,148 bytes, written as 86 bytes at tick 40
+    rate, burst, start = 17, 4148, 40
+    round_ticks = 256 * m.SWEEP_INTERVAL >> m.QUEUE_TICK_SHIFT
+    longest_gap = 114688 >> m.QUEUE_TICK_SHIFT
+    exact = m.Bucket(86, start, rate, burst)
+    # Refreshed once per round, or after the schedule's longest gap, the stored word gives the exact value
+    balance, stored = 86, start
+    for tick in (start + round_ticks, start + 2 * round_ticks):
+        balance, stored = m.refill_wrapped(balance, stored, tick, rate, burst, 8)
+        assert balance == exact.level_at(tick)
+    assert m.refill_wrapped(86, start, start + longest_gap, rate, burst, 8)[0] == exact.level_at(start + longest_gap)
+    # A refresh lost for one round leaves 256 ticks, which read as none
+    assert m.refill_wrapped(86, start, start + 2 * round_ticks, rate, burst, 8) == (86, start)
+    assert exact.level_at(start + 2 * round_ticks) == burst
+
+
 # Grant rules
 
 @pytest.mark.parametrize("q, v, t, granted", [

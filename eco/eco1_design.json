@@ -1,90 +1,0 @@
-{
-  "top": "dma_shaper",
-  "files": [
-    "build/eco1/source/rtl/shaper_pkg.sv",
-    "build/eco1/source/rtl/clock_gate.sv",
-    "build/eco1/source/rtl/dma_shaper.sv",
-    "build/eco1/source/rtl/shaper_alloc.sv",
-    "build/eco1/source/rtl/shaper_bank.sv",
-    "build/eco1/source/rtl/shaper_bank_calendar.sv",
-    "build/eco1/source/rtl/shaper_bank_direction.sv",
-    "build/eco1/source/rtl/shaper_bank_fifo.sv",
-    "build/eco1/source/rtl/shaper_bank_flight.sv",
-    "build/eco1/source/rtl/shaper_bank_picker.sv",
-    "build/eco1/source/rtl/shaper_bank_refill.sv",
-    "build/eco1/source/rtl/shaper_cfg.sv",
-    "build/eco1/source/rtl/shaper_ingress.sv",
-    "build/eco1/source/rtl/shaper_lane.sv",
-    "build/eco1/source/rtl/shaper_lane_decide.sv",
-    "build/eco1/source/rtl/shaper_lane_grant_fifo.sv",
-    "build/eco1/source/rtl/shaper_lane_node.sv",
-    "build/eco1/source/rtl/shaper_reset.sv",
-    "build/eco1/source/rtl/shaper_timebase.sv",
-    "build/eco1/source/rtl/shaper_xbar.sv",
-    "build/eco1/source/rtl/sram_1r1w_128x64.sv",
-    "build/eco1/source/rtl/sram_1r1w_64x64.sv",
-    "build/eco1/source/rtl/sram_1rw_256x128.sv",
-    "build/eco1/source/rtl/sram_1rw_256x64.sv",
-    "build/eco1/source/rtl/sync_2ff.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.851,
-      "target_ns": 0.851
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "bench": {
-    "top": "dma_shaper_tb",
-    "files": [
-      "build/eco1/source/tb/dma_shaper_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=forwarding",
-      "+test=two_bank",
-      "+test=reset",
-      "+test=ready_toggle",
-      "+test=config",
-      "+test=deferral",
-      "+test=hold",
-      "+test=wrap",
-      "+test=sweep_lock_read",
-      "+test=sweep_lock_write"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/shaper_model.py",
-  "macros": [
-    "fakeregfile_128x64",
-    "fakeregfile_64x64",
-    "fakeram_256x128",
-    "fakeram_256x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
