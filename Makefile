@@ -30,7 +30,8 @@ $(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,floorplan,build/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl))
 $(eval $(call stamp,pdn,build/floorplan/$(DESIGN).odb flow/setup.tcl flow/pdn.tcl))
 $(eval $(call stamp,scan,build/pdn/$(DESIGN).odb flow/setup.tcl flow/scan.tcl))
-$(eval $(call stamp,place,build/scan/$(DESIGN).odb flow/setup.tcl flow/place.tcl $(SDC)))
+$(eval $(call stamp,place,build/scan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/spares.tcl $(SDC) \
+  scripts/units.py scripts/unit_groups.py))
 $(eval $(call stamp,cts,build/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC)))
 $(eval $(call stamp,route,build/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)))
 $(eval $(call stamp,final,build/route/$(DESIGN).odb flow/setup.tcl flow/final.tcl $(SDC)))
@@ -55,6 +56,7 @@ build/final/$(DESIGN).v build/final/$(DESIGN).def: build/final/$(DESIGN).odb ;
 
 build/%/$(DESIGN).odb: build/stamps/%.sha
 	@mkdir -p $(@D)
+	$(if $(filter place,$*),python3 scripts/unit_groups.py --def build/scan/$(DESIGN).def --out build/place/unit_groups.txt)
 	$(call layout,flow/$*.tcl) > build/$*/$*.log 2>&1
 	$(if $(filter route,$*),python3 scripts/check_overflow.py build/route/route.log)
 

@@ -211,6 +211,60 @@ foreach a $boxes {
 }
 puts "floorplan: $blockages soft blockages in narrow channels"
 
+# Unit regions
+# Each bank tile and each lane is an exclusive region for its unit's cells, and the center region between
+# the lanes holds the crossbar, allocator, configuration unit, timebase and reset. The bank band reaches
+# 10 um below the configuration macros, and the tile borders lie in the middle of the channels between
+# tiles. The center spans the free south edge between the lanes' macros, less their halos. Every cell is
+# given its region at placement, and cells that later stages add join the region where they land.
+set bank_bottom [expr {$top - $config_height}]
+set band_bottom [expr {$bank_bottom - 10.0}]
+set band_bottom [expr {$bottom + round(($band_bottom - $bottom) / $row_height) * $row_height}]
+set borders [list $left]
+foreach bank {0 1} {
+  set east_edge [expr {$left + $bank * ($tile_width + $tile_gap) + $tile_width}]
+  lappend borders [expr {$east_edge + $tile_gap / 2.0}]
+}
+lappend borders $right
+set lane_east $left
+set lane_west $right
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {lane} [$inst getName]]} {
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    if {$x0 < ($left + $right) / 2.0} {
+      set lane_east [expr {max($lane_east, $x1 + 2.0)}]
+    } else {
+      set lane_west [expr {min($lane_west, $x0 - 2.0)}]
+    }
+  }
+}
+# Regions keep a channel of about 3 um between them for the cells of no region: the buffers that
+# timing-driven placement tries out, and those of ports, the tree and repair until they join a region.
+set gap 1.5
+set row_gap 5
+set band_low [expr {$band_bottom - $row_gap * $row_height}]
+set band_high [expr {$band_bottom + ($row_gap + 1) * $row_height}]
+set region_boxes [dict create \
+  B0 [list $left $band_high [expr {[lindex $borders 1] - $gap}] $top] \
+  B1 [list [expr {[lindex $borders 1] + $gap}] $band_high [expr {[lindex $borders 2] - $gap}] $top] \
+  B2 [list [expr {[lindex $borders 2] + $gap}] $band_high $right $top] \
+  read_lane [list $left $bottom [expr {$lane_east - $gap}] $band_low] \
+  center [list [expr {$lane_east + $gap}] $bottom [expr {$lane_west - $gap}] $band_low] \
+  write_lane [list [expr {$lane_west + $gap}] $bottom $right $band_low]]
+set region_file [open $build/floorplan/regions.txt w]
+dict for {name box} $region_boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  lassign [lmap value $box { expr {int(round($value * $dbu))} }] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  odb::dbGroup_create $region $name
+  puts $region_file "$name $x0 $y0 $x1 $y1"
+  puts [format "floorplan: region %-10s %7.2f %7.2f %7.2f %7.2f um" $name {*}$box]
+}
+close $region_file
+
 # Pins
 # Read ports on the west edge and write ports on the east edge, at the lanes' height above their macros;
 # configuration ports on the north edge with clock, reset and scan at its middle; none on the south edge,

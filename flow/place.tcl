@@ -1,13 +1,35 @@
-# Placement: timing-driven global placement, electrical repair, legalization and setup repair at SS
+# Placement: cells into their unit regions, timing-driven global placement, spares, electrical repair,
+# legalization and setup repair at SS
 
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/scan/$design.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# Unit regions
+# The unit of every cell comes from scripts/unit_groups.py, which reads the scan stage's DEF.
+set names {}
+foreach inst [$block getInsts] {
+  dict set names [string map {\\ ""} [$inst getName]] $inst
+}
+set groups [open $build/place/unit_groups.txt]
+set grouped 0
+while {[gets $groups line] >= 0} {
+  lassign $line name region
+  [$block findGroup $region] addInst [dict get $names $name]
+  incr grouped
+}
+close $groups
+puts "place: $grouped cells in their unit regions"
 
 # Global placement
 global_placement -timing_driven -density 0.72
+
+# Spares
+# They are placed after global placement, so that they take no part in it, and before the tree.
+source [file join [file dirname [info script]] spares.tcl]
 
 # Electrical repair
 # buffer_ports passes over scan_en, which the functional constraints hold at 0, so its port buffer is
@@ -18,11 +40,18 @@ set scan_en_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -b
   -net_name scan_en_port]
 set_dont_touch $scan_en_buffer
 repair_design
+join_regions
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Setup repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+join_regions
 detailed_placement
 check_placement
 

@@ -59,3 +59,42 @@ source $platform/setRC.tcl
 # in layout run 10, and the hold margin leaves 10 ps of the 20 for that.
 set setup_margin 20
 set hold_margin 20
+
+# Unit regions
+# Cells that a stage adds (buffers of the tree and of repair, antenna diodes) join the region where they
+# were put, ahead of each legalization, since the regions are exclusive and cover the core.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    foreach box [$region getBoundaries] {
+      lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  if {[llength $regions] == 0} {
+    error "join_regions: the design has no regions"
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set distance inf
+    foreach region $regions {
+      lassign $region x0 y0 x1 y1 group
+      set away [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      if {$away < $distance} {
+        set distance $away
+        set best $group
+      }
+    }
+    $best addInst $inst
+    incr joined
+  }
+  puts "regions: $joined cells joined the region where they stand"
+}

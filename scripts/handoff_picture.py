@@ -9,121 +9,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Units by instance name, with their colours
-UNITS = [
-    ("B0", r"g_bank\[0\]\.u_bank\.", 0x1f77b4),
-    ("B1", r"g_bank\[1\]\.u_bank\.", 0x8c564b),
-    ("B2", r"g_bank\[2\]\.u_bank\.", 0x2ca02c),
-    ("read lane", r"g_lane\[0\]\.u_lane\.", 0xd62728),
-    ("write lane", r"g_lane\[1\]\.u_lane\.", 0xff7f0e),
-    ("crossbar", r"u_xbar\.", 0x9467bd),
-    ("allocator", r"u_alloc\.", 0xe377c2),
-    ("configuration", r"u_cfg\.", 0xbcbd22),
-    ("other", r"[^.]+\.", 0x9a9a9a),
-]
-PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+from units import PHYSICAL, label_units, read_def, read_sizes
+from units import UNITS as UNIT_TABLE
 
-
-def read_sizes(lefs):
-    sizes = {}
-    macro = None
-    for path in lefs:
-        with open(path) as lines:
-            for line in lines:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                    macro = None
-    return sizes
-
-
-def read_def(path):
-    """Die, components (master, x, y, orientation) and the instances on each net, in DEF units."""
-    units = die = None
-    components = {}
-    nets = []
-    section = None
-    connections = None
-    with open(path) as lines:
-        for line in lines:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS":
-                units = int(words[3])
-            elif words[0] == "DIEAREA":
-                die = [int(value) for value in re.findall(r"-?\d+", line)[:4]]
-            elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS"):
-                section = words[0]
-            elif words[0] == "END":
-                section = None
-            elif section == "COMPONENTS" and words[0] == "-":
-                match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", line)
-                if match:
-                    components[words[1].replace("\\", "")] = (words[2], int(match.group(1)),
-                                                              int(match.group(2)), match.group(3))
-            elif section == "NETS":
-                if words[0] == "-":
-                    connections = []
-                    nets.append(connections)
-                    text = line.split("-", 1)[1]
-                elif connections is not None:
-                    text = line
-                else:
-                    continue
-                # Routing follows the first '+', and its points look like connections.
-                if "+" in text or ";" in text:
-                    text = re.split(r"[+;]", text)[0]
-                    stop = True
-                else:
-                    stop = False
-                for instance, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
-                    if instance != "PIN":
-                        connections.append(instance.replace("\\", ""))
-                if stop:
-                    connections = None
-    if units is None or die is None or not components:
-        raise SystemExit(f"handoff_picture: {path} has no units, die area or components")
-    return units, die, components, nets
-
-
-def label_units(components, nets, fanout_limit, rounds):
-    """Unit of each cell: from its name where it has one, else from the cells it shares nets with."""
-    patterns = [(name, re.compile(pattern)) for name, pattern, _ in UNITS]
-    label = {}
-    for instance, (master, *_) in components.items():
-        if PHYSICAL.match(master):
-            continue
-        for name, pattern in patterns:
-            if pattern.match(instance):
-                label[instance] = name
-                break
-    named = len(label)
-
-    # Clock, reset and scan enable reach every unit, so wide nets carry no unit.
-    neighbours = collections.defaultdict(list)
-    for connections in nets:
-        if 1 < len(connections) <= fanout_limit:
-            for instance in connections:
-                neighbours[instance].append(connections)
-    for _ in range(rounds):
-        found = {}
-        for instance, master in ((name, value[0]) for name, value in components.items()):
-            if instance in label or PHYSICAL.match(master):
-                continue
-            votes = collections.Counter()
-            for connections in neighbours[instance]:
-                for other in connections:
-                    if other in label:
-                        votes[label[other]] += 1.0 / len(connections)
-            if votes:
-                found[instance] = votes.most_common(1)[0][0]
-        if not found:
-            break
-        label.update(found)
-    return label, named
+# Units with their colours
+UNITS = [(name, pattern, colour) for name, pattern, colour, _ in UNIT_TABLE]
 
 
 def main():
@@ -137,7 +27,7 @@ def main():
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
-    units, die, components, nets = read_def(args.def_file)
+    units, die, components, nets = read_def(args.def_file, "handoff_picture")
     label, named = label_units(components, nets, args.fanout_limit, args.rounds)
 
     layout = db.Layout()

@@ -1,0 +1,50 @@
+# Spare cells: a cluster in each quarter of every region, inputs tied low, outputs open
+
+set spare_mix {AO32x1 3 AO221x1 3 AO33x2 3 NAND2x1 4 NOR2x1 4 INVx1 4 BUFx2 3}
+set spare_clusters 4
+set block [ord::get_db_block]
+set db [ord::get_db]
+set spare_count 0
+foreach region [$block getRegions] {
+  set name [$region getName]
+  set group [$block findGroup $name]
+  set box [lindex [$region getBoundaries] 0]
+
+  # Clusters in the centres of the region's quarters, cells shared out among them in turn
+  set sites {}
+  foreach {fx fy} {0.25 0.25 0.75 0.25 0.25 0.75 0.75 0.75} {
+    lappend sites [list [expr {int([$box xMin] + $fx * [$box getDX])}] [expr {int([$box yMin] + $fy * [$box getDY])}]]
+  }
+  set ties {}
+  for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare_${name}_tie_$cluster]
+    $tie setLocation {*}[lindex $sites $cluster]
+    $tie setPlacementStatus PLACED
+    $group addInst $tie
+    set net [odb::dbNet_create $block spare_${name}_low_$cluster]
+    [$tie findITerm L] connect $net
+    lappend ties $net
+  }
+  set index 0
+  foreach {cell count} $spare_mix {
+    set master [$db findMaster ${cell}_ASAP7_75t_L]
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set cluster [expr {$index % $spare_clusters}]
+      set inst [odb::dbInst_create $block $master spare_${name}_${cell}_$copy]
+      lassign [lindex $sites $cluster] x y
+      $inst setLocation [expr {$x + ($index / $spare_clusters) * 540}] $y
+      $inst setPlacementStatus PLACED
+      $group addInst $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect [lindex $ties $cluster]
+        }
+      }
+      incr index
+      incr spare_count
+    }
+  }
+}
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*]
+puts "spares: $spare_count cells in [llength [$block getRegions]] regions"
