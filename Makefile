@@ -12,7 +12,7 @@ RTL := rtl/shaper_pkg.sv $(filter-out rtl/shaper_pkg.sv,$(sort $(wildcard rtl/*.
 SDC := constraints/func.sdc constraints/shift.sdc
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit
 
-.PHONY: all synth floorplan pdn scan place cts route final gds report picture run-pictures check_floorplan \
+.PHONY: all synth floorplan pdn scan place cts chains route final gds report picture run-pictures check_floorplan \
   check_clock check_slvt check_crossbar overflow handoff signoff signoff_run clean FORCE
 all: gds report picture check_floorplan
 
@@ -33,7 +33,8 @@ $(eval $(call stamp,scan,build/pdn/$(DESIGN).odb flow/setup.tcl flow/scan.tcl))
 $(eval $(call stamp,place,build/scan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/spares.tcl $(SDC) \
   scripts/units.py scripts/unit_groups.py))
 $(eval $(call stamp,cts,build/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC)))
-$(eval $(call stamp,route,build/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)))
+$(eval $(call stamp,chains,build/cts/$(DESIGN).odb flow/setup.tcl flow/chains.tcl $(SDC)))
+$(eval $(call stamp,route,build/chains/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)))
 $(eval $(call stamp,final,build/route/$(DESIGN).odb flow/setup.tcl flow/final.tcl $(SDC)))
 
 # Stages
@@ -48,6 +49,7 @@ pdn: build/pdn/$(DESIGN).odb
 scan: build/scan/$(DESIGN).odb
 place: build/place/$(DESIGN).odb
 cts: build/cts/$(DESIGN).odb
+chains: build/chains/$(DESIGN).odb
 route: build/route/$(DESIGN).odb
 final: build/final/$(DESIGN).odb
 
@@ -154,7 +156,7 @@ run-pictures: build/place/$(DESIGN).png build/final/$(DESIGN).png
 PLACED ?= build/place/$(DESIGN).def
 check_floorplan: $(PLACED:.def=.odb)
 	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(DESIGN).def --placed $(PLACED) \
-	  --chains build/scan/chains.txt --flow flow --lef $(PLATFORM_DIR)/lef
+	  --chains build/chains/chains.txt --flow flow --lef $(PLATFORM_DIR)/lef
 
 # Clock insertion delay on the final layout, each corner and mode in a session of its own
 CLOCK_BOUND_PS ?= 380
@@ -190,7 +192,7 @@ versions:
 	$(TOOL_VERSIONS)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/pdn build/scan build/place build/cts build/route build/final \
+	rm -rf build/stamps build/synth build/floorplan build/pdn build/scan build/place build/cts build/chains build/route build/final \
 	  build/handoff build/equivalence
 
 # Landing checks
@@ -300,7 +302,7 @@ lane_unit: $(CHECK_DIR)/lane_unit/Vshaper_lane_tb
 # The cell models are written from the kit's Liberty at each run. GATE_NETLIST selects the netlist (the
 # final one by default) and SCAN_CHAINS the stitching record that the chains are held to.
 GATE_NETLIST ?= $(FINAL)/$(DESIGN).v
-SCAN_CHAINS ?= build/scan/chains.txt
+SCAN_CHAINS ?= build/chains/chains.txt
 GATE_SIMULATION_S ?= 900
 GATE_LIBERTY := $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 \

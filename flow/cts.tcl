@@ -110,6 +110,7 @@ dict for {name iterms} $pins_of {
   incr index
 }
 puts "cts: $index macros on buffers of their own"
+join_regions
 detailed_placement
 global_connect
 
@@ -121,6 +122,7 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+join_regions
 detailed_placement
 check_placement
 

@@ -3,7 +3,7 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/cts/$design.odb
+read_db $build/chains/$design.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -32,6 +32,7 @@ set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
+join_regions
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
