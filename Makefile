@@ -225,7 +225,7 @@ ci-equivalence: build/route/$(DESIGN).odb
 # each. The target fails if any part failed. A part that needs
 # a layout counts as failed, unrun, when that layout did not build.
 SIGNOFF_LAYOUT_PARTS := signoff_run scan_shift reset_x check_clock check_slvt check_crossbar check_floorplan overflow
-SIGNOFF_BENCH_PARTS := storm age lane_unit
+SIGNOFF_BENCH_PARTS := storm age lane_unit sustained_two_bank
 SIGNOFF_PARTS ?= build/signoff-parts
 .PHONY: signoff
 signoff:
@@ -273,6 +273,7 @@ endef
 $(eval $(call bench_build,storm,dma_shaper_storm_tb,dma_shaper_storm_tb.sv))
 $(eval $(call bench_build,age,dma_shaper_age_tb,dma_shaper_age_tb.sv))
 $(eval $(call bench_build,lane_unit,shaper_lane_tb,shaper_lane_tb.sv))
+$(eval $(call bench_build,sustained_two_bank,dma_shaper_sustained_tb,dma_shaper_sustained_tb.sv))
 
 # $(call bench_run,NAME,TOP,PLUSARGS,RUN)
 bench_run = timeout $(BENCH_S) $(CHECK_DIR)/$(1)/V$(2) $(3) > $(CHECK_DIR)/$(1)/$(4).log 2>&1; code=$$?; \
@@ -284,7 +285,7 @@ bench_run = timeout $(BENCH_S) $(CHECK_DIR)/$(1)/V$(2) $(3) > $(CHECK_DIR)/$(1)/
 
 # Wake-up storms, one run for each throttled level
 STORM_RUNS := tenant vm all
-.PHONY: storm age lane_unit
+.PHONY: storm age lane_unit sustained_two_bank
 storm: $(CHECK_DIR)/storm/Vdma_shaper_storm_tb
 	@status=0; for run in $(STORM_RUNS); do \
 	  $(call bench_run,storm,dma_shaper_storm_tb,+run=$$run,$$run) || status=1; \
@@ -297,6 +298,10 @@ age: $(CHECK_DIR)/age/Vdma_shaper_age_tb
 # Lane unit test
 lane_unit: $(CHECK_DIR)/lane_unit/Vshaper_lane_tb
 	@$(call bench_run,lane_unit,shaper_lane_tb,,run)
+
+# Read traffic in one bank and write traffic in another, past the start of the forced sweep
+sustained_two_bank: $(CHECK_DIR)/sustained_two_bank/Vdma_shaper_sustained_tb
+	@$(call bench_run,sustained_two_bank,dma_shaper_sustained_tb,,run)
 
 # Gate-level simulations
 # The cell models are written from the kit's Liberty at each run. GATE_NETLIST selects the netlist (the

@@ -377,23 +377,118 @@ and the write-back of a skipped half, so the modulo difference stays
 unambiguous.
 
 A bank that had its lead loses no selection in the first 48,896 cycles (191
-whole intervals, since the intervals do not start when the bank becomes busy) in which it is selected in every cycle. After that it loses one
-selection in 256 for as long as it stays selected in every cycle. In the worst
-case (read candidates only in one bank and write candidates only in another
-for longer than 48,896 cycles) the block then gives 255 read and 255 write
-grants in 256 cycles, 1.992 grants per cycle. The two-bank run
-(``+test=two_bank``) stays within the lossless stretch. Forced slots are
-counted in register 7.
+whole intervals, since the intervals do not start when the bank becomes busy)
+in which it is selected in every cycle. After that it loses one selection in
+256 for as long as it stays selected in every cycle. In the worst case (read
+candidates only in one bank and write candidates only in another for longer
+than 48,896 cycles) the block then gives 255 read and 255 write grants in 256
+cycles, 1.992 grants per cycle, against the two per cycle that the throughput
+requirement asks for. Forced slots are counted in register 7. The two-bank run
+of the main testbench (``+test=two_bank``) stays within the lossless stretch.
 
-Three ways to remove the forced slot altogether were weighed. Sweeping through
-the state macro that the cycle's candidate does not read fails because the
-sweep also needs the configuration macro, whose single port the candidate
-uses. Age bits per queue half, as the lanes' nodes have, would replace the
-sweep, but the queue half has no spare bit for a longer timestamp, so a half
-untouched for longer than the range would have to be taken as full, which
-over-grants a slow queue that was below zero. They would also cost 3,072
-flops. The longest schedule that the 8-bit timestamp allows, with the lead and
-lag above, is what the block uses.
+The testbench top ``tb/dma_shaper_sustained_tb.sv`` (``make
+sustained_two_bank``, about 20 seconds to build and 2 to run) measures the
+worst case. It keeps 48 queues of bank 0 busy with one-unit read demands and
+48 queues of bank 1 with one-unit write demands, and measures the grants over
+the 32,768 cycles (128 intervals) that start when both directions have lost
+their first selection at the ports. The run fails below 2,000 grants per
+thousand cycles. It also checks that the stretch before the forced sweep gives
+two grants in every cycle with no forced slot, that the grants lost in the
+window match the forced slots in register 7 to within one per bank, and that
+an idle queue in each busy bank is refreshed within its timestamp range. The
+run on the release 1.1 RTL fails as expected:
+
+=============================================  ====================================
+Figure (``make sustained_two_bank``)           Release 1.1 RTL
+=============================================  ====================================
+First lost selection, read and write           after 49,141 cycles of traffic
+Grants in the first 48,340 cycles              2,000 per thousand cycles
+Grants in the 32,768-cycle window              1,992 per thousand cycles
+Forced slots in the window (register 7)        256 (128 lost reads, 128 lost writes)
+Whole run of 81,609 cycles                     1,996 per thousand cycles, 258 forced
+Oldest refresh of an idle queue at read-back   9 queue ticks
+=============================================  ====================================
+
+Two schedules have been built so far, and two other designs were weighed
+without being built:
+
+=================  ================================  ================  ====================  =============================
+Version            Schedule                          Lossless stretch  Loss while selected   Measured
+=================  ================================  ================  ====================  =============================
+RTL freeze         one queue per 128 cycles, a slot  one interval      one selection in 128  1,984 per thousand cycles
+                   forced when an owed sweep waited                                          (``+test=two_bank``, design
+                   through a whole interval                                                  review DR-6)
+Releases 1.0, 1.1  one queue per 256 cycles, up to   48,896 cycles     one selection in 256  1,992 per thousand cycles
+                   64 ahead, forced at 128 behind                                            (``make sustained_two_bank``)
+=================  ================================  ================  ====================  =============================
+
+The first weighed design swept through the state macro that the cycle's
+candidate does not read. It fails because the sweep also needs the
+configuration macro, whose single port the candidate uses. The second replaced
+the sweep by age bits per queue half, as the lanes have. It was set aside
+because a half untouched for longer than its range would have to be taken as
+full, which over-grants a slow queue that was below zero unless the
+configuration checks also bound the queue's fill time (see below).
+
+No sweep schedule can avoid the forced slot with the single-port configuration
+macro and the 8-bit queue timestamp. Take a bank that is selected in every
+cycle and go through every way a queue half can be refreshed:
+
+* Every refresh needs the half's rate and burst, which only the configuration
+  word holds, and the candidate of every cycle reads the configuration macro
+  in its S1. A refresh without the word would either move the timestamp
+  without the refill, which drops rate x elapsed bytes, or leave the word
+  alone, so that the modulo difference wraps after 256 ticks. Only a half at
+  its burst or with a rate of 0 is safe without a refresh, and the bank cannot
+  tell such a half from its state word, whose 32 bits (length, time, balance)
+  have no spare bit.
+* The candidate's own configuration read serves its own queue only. Its S3
+  refill already computes both halves of the word, so the write-back could
+  write the other half along with its own, in one masked write at S12. That
+  would refresh queues that are selected, but never an idle one. The macro
+  returns one word per cycle, so the read cannot serve another queue.
+* A write-back writes the candidate's own queue, which is refreshed already.
+* A configuration access takes an allocator slot of the bank, so it is itself
+  a lost selection.
+
+An idle queue below its burst is therefore refreshed only in a cycle that the
+bank takes from the allocator, and it needs one refresh in every 255 ticks
+(130,560 cycles) to keep the modulo difference exact. A bank with one busy
+queue can hold 255 such queues, so any schedule must take at least one slot
+in 512 cycles from a bank that stays selected, which leaves at most 1.996
+grants per cycle. Release 1.1 takes one in 256, because it sweeps a round in
+half of the range and keeps the other half for its lead and lag, which buy the
+48,896-cycle lossless stretch. A schedule without them would lose half as many
+selections, from the first interval on, and would still miss the
+requirement.
+
+Removing the slot needs a change beyond the schedule, and we see two:
+
+* Age bits per queue half with a fill-time check for queues. A half whose
+  two-bit age (in epochs of 2^15 cycles) has reached 3 has been untouched for
+  more than half of its range and is taken as full, and the bank sweep goes
+  away. As in the lanes, this is exact only if the configuration checks keep
+  (burst + ceiling) / rate at or under 128 queue ticks. At the smallest burst
+  of 4,096 bytes that raises the lowest legal queue rate from 1 to 32 bytes
+  per tick (from 18.4 Mb/s to 588 Mb/s), a change of the legal configurations
+  and so of the interface. It costs 3,072 flops and roughly 8,000 cells of
+  counters, clears and read multiplexers (planned estimate), which takes the
+  block past the roughly 110,000 synthesized cells that sign-off fits on the
+  build machine in one level. The macros stay as they are, and the timing risk
+  is small, because the age is read next to the state word.
+* A second port for the sweep. A second copy of the configuration macro in
+  each bank, written together with the first as the lanes' two VM
+  configuration copies are, would give the sweep its own configuration read.
+  The sweep would still need a read and a write of the state macro that holds
+  the idle queue, and the candidate and its write-back take both ports of that
+  macro whenever the busy and the idle queue share it (same ``index[7]``), so
+  the state macros would need a second port as well. The ASAP7 fake macros
+  have no such memory, and three more 256x128 configuration macros alone add
+  12,640 um2 to the 10,065 um2 of macros today, which the frozen outline
+  cannot hold.
+
+Neither fits a release built on the 1.x outline, and the forced slot stays an
+open item.
 
 The lanes have no sweep. At full rate a lane receives a candidate in every
 cycle and each one uses the single port of the VM configuration macro, so a
@@ -887,4 +982,8 @@ Open items
 ----------
 
 * Forced sweep slot. A bank selected in every cycle for more than 48,896
-  cycles still loses one selection in 256 (see Timestamps, sweep and age).
+  cycles still loses one selection in 256, and no sweep schedule avoids it
+  with the single-port configuration macro and the 8-bit queue timestamp (see
+  Timestamps, sweep and age). ``make sustained_two_bank`` measures 1,992
+  grants per thousand cycles against 2,000 over the 32,768 cycles after the
+  forced sweep starts in both busy banks, and stays listed as pending.

@@ -12,6 +12,7 @@ STEPS = [
     ("function", "ci-function"),
     ("storm", "storm"),
     ("lane_unit", "lane_unit"),
+    ("sustained_two_bank", "sustained_two_bank"),
     ("synthesis", "synth"),
     ("early", "ci-early"),
     ("layout", "ci-layout"),
