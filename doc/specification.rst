@@ -796,11 +796,7 @@ Mode        Period       ``scan_en``
 ``scan_en`` is left free in ``shift`` because a clock gate whose test enable is
 held at 1 passes no edge in the timer, and the registers behind it would go
 untimed. Every flop except the first stage of the reset synchronizer is a scan
-flop. Flops are swapped to scan flops after the floorplan and stitched after
-global placement into at most 12 chains of equal length. Chains are stitched
-by location within a tile, so a chain does not wander across the die, and
-tiles share the chains in proportion to their flop count. A scan shift
-simulation through every chain on the final netlist checks the stitching.
+flop, and the section Scan gives the chains.
 
 Clock gating uses ``clock_gate`` (an ``ICGx2`` cell) on each bank's and lane's
 pipeline and bitmap registers, with the test enable on ``scan_en``. Where a
@@ -811,35 +807,129 @@ Clock tree
 
 The clock enters at north center. A trunk on M6 and M7 with double width and
 spacing runs down to the die center, and an H-tree from there feeds one tap per
-bank tile, one per lane and one for the central logic (six taps), each with a
-local tree below. The SRAM clock pins hang on the register tree of their tile
-or lane, not on a tree of their own, so each macro and its output registers see
-the same edge. Insertion delay to every flop and macro clock pin must stay at
-or under 380 ps at every corner. The estimate of 345 to 385 ps, made for the
-larger six-bank outline, is tight against that limit and is measured at the
-first clock tree.
+unit region (see Unit regions): one per bank tile, one per lane and one for
+the center, six in all. Each tap drives a local tree built by the tree
+builder over the registers, clock gates and macro clock pins of its region
+alone, so no leaf crosses a region border. The SRAM clock pins hang on the
+tree of their own tile or lane, not on a tree of their own, so each macro and
+its output registers see the same edge. Insertion delay to every flop and
+macro clock pin must stay at or under 380 ps at every corner.
+
+The H-tree's branches are not equally long, because the taps sit at the
+centroids of their regions' logic, and the local trees differ in size (2,529
+to 4,756 flops). The taps are therefore balanced after the local trees are
+built, by the measured insertion at SS: every tap whose latest leaf is early
+gets delay ahead of its local tree until the six agree within 10 ps. A
+region's own skew then stays what the tree builder gives inside one region.
+
+The estimate at SS is about 90 ps from ``clk`` to the taps (four buffer
+stages over about 180 um of double-width wire) and 170 to 200 ps for a local
+tree of five to six levels, 260 to 290 ps in all, against 309.6 ps at the
+latest pin of the release 1.1 tree. The estimate is checked at the first tree
+of release 2.0 (``make check_clock``).
 
 The port registers at the west, east and north edges are fed from the nearest
-tap. Port delays are counted from the mean clock arrival at the port
+tap: the demand and grant registers of each direction sit in its lane's region
+and hang on the lane's tap, and the configuration port registers hang on the
+center's tap. Port delays are counted from the mean clock arrival at the port
 registers, taken at a reference pin after the tree, because the NIC's clock
 spine balances this block against the DMA engines and the engines launch that
 much later than the ``clk`` pin. A port register's skew against that mean
-comes straight out of its port budget.
+comes straight out of its port budget. In release 1.1 the port registers spread
+over 40.5 ps at SS (267.9 to 308.4 ps), and the plan is half of that.
+
+Scan
+----
+
+There are 12 chains, two in each unit region, and no chain leaves its
+region. Chains are stitched after the clock tree, once every flop has its
+leaf. Within a region the leaf nets are visited along a serpentine of 10 um
+strips over their drivers, and the flops of one leaf are taken one after
+another, nearest first, so that neighbours in a chain share a leaf or sit on
+the next one. The region's order is then cut into two chains of equal length.
+The chains are therefore not all of one length:
+
+=============  =====  =================  ============================
+Region         Flops  Chains             Flops per chain
+=============  =====  =================  ============================
+B0, B1, B2     3,193  2 each             1,596 and 1,597
+Read lane      4,756  2                  2,378
+Write lane     4,756  2                  2,378
+Center         2,529  2                  1,264 and 1,265
+=============  =====  =================  ============================
+
+The longest chain sets the shift time, 2,378 cycles (23.8 us at 100 MHz) a
+pattern against 1,802 for 12 equal chains over the die. We accept the longer
+shift to keep every chain in one region and on its region's leaves. A chain
+ends at its port through an AND with ``scan_en``, as in release 1.x.
+
+A chain link between flops on one leaf has little skew and about 14 ps of
+hold slack at FF before any buffer: the scan flop's clock-to-QN is about 32 ps,
+the SI hold time up to 10 ps and the hold uncertainty 8 ps. The shift mode is
+therefore repaired to its own hold margin of 8 ps, which covers the 6 ps that
+hold moved between global routing and sign-off in layout run 10. The scan-in
+pins are timed in the functional mode too, where ``scan_en`` holds their mux
+off, and the functional repair leaves them to the shift mode's, so that a link
+is not padded a second time to the functional margin of 20 ps. Release 1.0
+stitched the chains across the die before the tree and repaired them to
+15 ps in shift and 20 ps in the functional mode, and 16,781 of its 26,254 hold
+buffers drove a scan-in pin.
+
+A scan shift simulation through every chain on the final netlist checks the
+stitching (``make scan_shift``).
+
+Spare cells
+-----------
+
+Every unit region holds 24 spare cells for later metal changes, in four
+clusters near the centres of the region's quarters:
+
+==============  ======  =================================================
+Cell            Count   Use in a patch
+==============  ======  =================================================
+``AO32x1``      3       and-or of three terms
+``AO221x1``     3       two-level select
+``AO33x2``      3       wide and-or with drive
+``NAND2x1``     4       gating and inversion
+``NOR2x1``      4       gating and inversion
+``INVx1``       4       polarity
+``BUFx2``       3       repair of a long new net
+==============  ======  =================================================
+
+ECO 1 changed two skip flags in each of the three banks. Its synthesized cones
+took 230 cells, but written by hand the same change takes 20 to 40 gates, 7 to
+13 in each bank. Twenty-four gates in each region cover a change of that size
+twice in one region, or once in every bank at a time. The 144 spares take 15.0
+um2, 0.08% of the cell area, and are counted in the cell figures and the
+utilization. Each cluster has its own ``TIELOx1``, which ties every spare input
+of the cluster low, and the outputs are left open.
+
+The spares are placed after global placement, so that they take no part in
+it, and before the clock tree. A cluster keeps 8 um from every macro and 3 um
+from its region's edges, so that it does not take tracks from a macro's pin
+channel. The spares and their tie nets are ``dont_touch`` and fixed in place,
+so no later stage sizes, buffers, moves or removes them. There is no spare
+flop. A flop must be a scan flop in a chain (see Scan), and a spare flop tied
+into a chain changes the chain at every use, while one outside the chains
+breaks the scan rule. Its clock would also have to hang on the tree under
+``dont_touch``, which the tree builder is known to refuse (ODB-0370). We have
+not tried a spare flop in a run.
 
 Power grid and static IR
 ------------------------
 
-The grid uses the M1 and M2 rails, sparse M5 and M6 straps, and M8 and M9
-straps. The macros' power pins are M4 stripes across each macro, and a macro
-grid on M5 joins them to the straps above. The supply pins are the M9 straps.
-M5 and M6 straps are kept sparse over the crossbar, where the signal tracks
-are needed.
+The grid uses the M1 and M2 rails, sparse M5 and M6 straps, and M7, M8 and M9
+straps at 10.8 um. The macros' power pins are M4 stripes across each macro,
+and a macro grid on M5 joins them to the straps above. Each register file also
+has M6 straps at 2.16 um and two M7 pairs of its own. The supply pins are the
+M9 straps. Release 2.0 keeps the grid of release 1.x.
 
 For static IR each macro is taken as 3 mW, 66 mW for the 22 macros, which is
 about 4.3 mA per macro and 94 mA for all of them at 0.7 V. Logic power comes
-from the activity of the ``+test=workload`` run once the netlist exists. The
-drop must stay at or under 2% on each rail. The strap pitches are set in the power grid step, and the
-first static IR run decides whether they hold.
+from the activity of the ``+test=workload`` run. The drop must stay at or
+under 2% on each rail. The sign-off command feeds each rail over the whole
+length of every M9 strap of its net (21 straps a rail), as the block's pins
+would be fed from the chip's grid above.
 
 Floorplan
 ---------
@@ -928,11 +1018,66 @@ edge of the planned core, inside the north band.
 
 Lanes. Each lane stands its five macros along the south edge, starting at its
 own die corner: the VM state pair, the tenant pair and the VM configuration
-macro, 10 um apart, 92.2 um in all. The orientations (MX and R180) put the read
+macro, 10 um apart, 92.2 um in all. In release 2.0 the VM configuration macro
+turns its pins toward the lane's own macros, into the 10 um gap beside the
+tenant pair, because its registers belong to the lane's region and the center
+region lies on its other side. The orientations (MX and R180) put the read
 data at the top of each macro, nearest the lane logic above. The two lanes'
 macros leave about 30 um of the south edge free in the middle, below the
 crossbar. The lane macros are at most 42 um high, so they stay below the pin
 windows.
+
+Unit regions
+~~~~~~~~~~~~
+
+From release 2.0 every unit has an exclusive region (a fence), and its cells
+are placed in it and nowhere else. The three bank tiles are regions of the
+north band, the two lanes are regions of the south-west and south-east, and
+the center region between the lanes holds the crossbar, allocator,
+configuration unit, timebase and reset. The regions tile the core with
+channels of about 3 um between them, which take the cells of no region: the
+buffers that timing-driven placement tries out, and those of ports, the tree
+and repair until they join the region where they stand. Every cell that a
+later stage adds joins that region before it is legalized.
+
+The bank band reaches 10 um below the configuration macros (84 um), so the
+bank regions are 92.3 um tall. B1's region is its tile with the macros' halos,
+and B0 and B2 take the channels between tiles, since their logic is as large
+as B1's and B1's tile has room on both sides. The lane regions reach from
+their die corner to 0.5 um past their VM configuration macro, and the center
+is the rest of the south part, 29.9 um wide. Its south edge has no macro, and
+its north edge meets B1's region, under which the crossbar sits.
+
+=============  =======================  ========  ===========  ========  ============  ===========
+Region         Box (um)                 Box um2   Macros and   Free um2  Cells, synth  Cells,
+                                                  halos um2              (placement)   placed
+=============  =======================  ========  ===========  ========  ============  ===========
+B0             1.08-73.72, 85.59-177.93    6,707        3,148     3,559  2,534 (71%)   2,751 (77%)
+B1             76.72-146.52, same          6,445        3,148     3,297  2,488 (75%)   2,604 (79%)
+B2             149.52-222.16, same         6,707        3,148     3,559  2,495 (70%)   2,595 (73%)
+Read lane      1.08-93.18, 1.08-82.62      7,510        2,674     4,836  3,533 (73%)   3,643 (75%)
+Center         96.18-126.03, same          2,434            0     2,434  1,652 (68%)   1,794 (74%)
+Write lane     129.03-222.16, same         7,594        2,674     4,920  3,505 (71%)   3,617 (74%)
+=============  =======================  ========  ===========  ========  ============  ===========
+
+The figures come from the floorplan and placement of the first release 2.0
+layout (run 15). The synthesized cell area of a region is that of its cells at
+global placement, and the placed area includes the buffers and sizing of
+placement repair. The regions are filled to between 68% and 75% before repair,
+close to the 70% of the whole core. The tree and hold repair add about 5
+points.
+
+Each unit is named by its registers. A combinational cell belongs to the
+unit of the cells that it shares nets with (nets of 32 pins or fewer, over up
+to 40 rounds), and a cell that no such net reaches, such as a port buffer or a
+tie cell, goes to the center. The demand ingress of each direction belongs to
+its lane's region, because its port registers must stand at the lane's pin
+window. The grant port registers are the lane's own. The configuration port
+registers belong to the configuration unit in the center, 95 um from the north
+edge, which the north ports' budgets of 465 ps (inputs) and 430 ps (outputs)
+cover, as they did for the configuration unit of release 1.x near the die
+center. ``make check_floorplan`` measures, on the routed layout, the share of
+each unit's cell area inside its region and fails below 95%.
 
 Channels narrower than 10 um between macros, or between a macro and the core
 edge, get soft placement blockages. Signals cross over macros on M5 to M7.
