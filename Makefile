@@ -152,8 +152,8 @@ run-pictures: build/place/$(DESIGN).png build/final/$(DESIGN).png
 	convert build/place/$(DESIGN).png -colors 64 runs/$(DESIGN)_place.png
 	convert build/final/$(DESIGN).png -colors 64 runs/$(DESIGN)_route.png
 
-# Floorplan and scan check on the placed design, or on another layout that PLACED names
-PLACED ?= build/place/$(DESIGN).def
+# Floorplan, region and scan check on the routed design, or on another layout that PLACED names
+PLACED ?= build/route/$(DESIGN).def
 check_floorplan: $(PLACED:.def=.odb)
 	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(DESIGN).def --placed $(PLACED) \
 	  --chains build/chains/chains.txt --flow flow --lef $(PLATFORM_DIR)/lef

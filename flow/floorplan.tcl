@@ -135,9 +135,12 @@ foreach {bank order} {0 {state config} 1 {state config} 2 {config state}} {
 
 # Lanes
 # Each lane stands its five macros along the south edge from its own die corner inward: the VM state
-# pair, the tenant pair, then the VM configuration macro with its pins toward the center. South-edge
-# macros use MX and R180, which put read data at the top, nearest the lane logic above them. The pin
-# window of the lane starts above the macros, so none of them stands in front of it.
+# pair, the tenant pair, then the VM configuration macro with its pins toward the lane's own macros, since
+# its registers belong to the lane's region and the center region lies on its other side. With its pins
+# toward the center, as in release 1.x, the write lane's wires to them went round the macro's foot and
+# left 429 router violations there. South-edge macros use MX and R180, which put read data at the top,
+# nearest the lane logic above them. The pin window of the lane starts above the macros, so none of
+# them stands in front of it.
 lassign [macro_size fakeram_256x64] vm_config_width vm_config_height
 set lane_gap 10.0
 set pair_width [expr {2 * $state_width + $channel}]
@@ -155,7 +158,7 @@ foreach {lane pattern} {read {^[^0-9]*lane[^0-9]*0[^0-9]} write {^[^0-9]*lane[^0
   } else {
     set pairs [list $tenants $states]
     set x [expr {$right - 2 * $pair_width - $lane_gap - $lane_gap - $vm_config_width}]
-    put_macro $vm_config $x $bottom MX
+    put_macro $vm_config $x $bottom R180
     set x [expr {$x + $vm_config_width + $lane_gap}]
   }
   foreach pair $pairs {
@@ -164,7 +167,7 @@ foreach {lane pattern} {read {^[^0-9]*lane[^0-9]*0[^0-9]} write {^[^0-9]*lane[^0
     set x [expr {$x + $pair_width + $lane_gap}]
   }
   if {$lane eq "read"} {
-    put_macro $vm_config $x $bottom R180
+    put_macro $vm_config $x $bottom MX
   }
   set lane_height [expr {max($lane_height, $vm_config_height, $state_height)}]
 }
@@ -214,18 +217,15 @@ puts "floorplan: $blockages soft blockages in narrow channels"
 # Unit regions
 # Each bank tile and each lane is an exclusive region for its unit's cells, and the center region between
 # the lanes holds the crossbar, allocator, configuration unit, timebase and reset. The bank band reaches
-# 10 um below the configuration macros, and the tile borders lie in the middle of the channels between
-# tiles. The center spans the free south edge between the lanes' macros, less their halos. Every cell is
+# 10 um below the configuration macros. B1's region is its tile with the macros' halos, and the outer
+# tiles take the channels between tiles, since their logic area is the same and B1's tile has room on
+# both sides. The center spans the free south edge between the lanes' macros, less their halos. Every cell is
 # given its region at placement, and cells that later stages add join the region where they land.
 set bank_bottom [expr {$top - $config_height}]
 set band_bottom [expr {$bank_bottom - 10.0}]
 set band_bottom [expr {$bottom + round(($band_bottom - $bottom) / $row_height) * $row_height}]
-set borders [list $left]
-foreach bank {0 1} {
-  set east_edge [expr {$left + $bank * ($tile_width + $tile_gap) + $tile_width}]
-  lappend borders [expr {$east_edge + $tile_gap / 2.0}]
-}
-lappend borders $right
+set middle_tile [expr {$left + $tile_width + $tile_gap}]
+set borders [list $left [expr {$middle_tile - 3.5}] [expr {$middle_tile + $tile_width + 3.5}] $right]
 set lane_east $left
 set lane_west $right
 foreach inst [$block getInsts] {

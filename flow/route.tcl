@@ -24,11 +24,16 @@ estimate_parasitics -global_routing
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 15 -skip_size_down
+repair_timing -hold -hold_margin $shift_hold_margin -skip_size_down
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # Functional repair
+# Scan-in pins are timed in the functional mode too, though scan_en holds their mux off. Their hold was
+# repaired above in the shift mode, where it is real, and the functional repair leaves them, so that a
+# chain link is not padded a second time to the functional margin. Sign-off still times them in both
+# modes.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 

@@ -60,6 +60,13 @@ source $platform/setRC.tcl
 set setup_margin 20
 set hold_margin 20
 
+# Shift mode hold margin
+# A chain link between flops of one clock leaf has about 14 ps of hold slack at FF before any buffer
+# (SDFH clock to QN about 32 ps, SI hold up to 10 ps, 8 ps of uncertainty). At the functional margin
+# nearly every link took a hold buffer, 16,781 of them in release 1.0. Links are short and their ends
+# share a leaf, so 8 ps covers the 6 ps that hold moved between global routing and sign-off.
+set shift_hold_margin 8
+
 # Unit regions
 # Cells that a stage adds (buffers of the tree and of repair, antenna diodes) join the region where they
 # were put, ahead of each legalization, since the regions are exclusive and cover the core.

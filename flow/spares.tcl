@@ -5,15 +5,51 @@ set spare_clusters 4
 set block [ord::get_db_block]
 set db [ord::get_db]
 set spare_count 0
+
+proc spare_site_clear {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 8000 - 6000 && $x < $x1 + 8000 && $y > $y0 - 8000 && $y < $y1 + 8000} {
+      return 0
+    }
+  }
+  return 1
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro [$inst getBBox]
+    lappend macro_boxes [list [$macro xMin] [$macro yMin] [$macro xMax] [$macro yMax]]
+  }
+}
 foreach region [$block getRegions] {
   set name [$region getName]
   set group [$block findGroup $name]
   set box [lindex [$region getBoundaries] 0]
 
-  # Clusters in the centres of the region's quarters, cells shared out among them in turn
+  # Clusters near the centres of the region's quarters, cells shared out among them in turn
+  # A cluster keeps 8 um from every macro and 3 um from the region's edges, so that it stands in the
+  # open logic and not in a macro's pin channel, whose tracks the macro pins need.
   set sites {}
   foreach {fx fy} {0.25 0.25 0.75 0.25 0.25 0.75 0.75 0.75} {
-    lappend sites [list [expr {int([$box xMin] + $fx * [$box getDX])}] [expr {int([$box yMin] + $fy * [$box getDY])}]]
+    set want_x [expr {[$box xMin] + $fx * [$box getDX]}]
+    set want_y [expr {[$box yMin] + $fy * [$box getDY]}]
+    set best {}
+    set distance inf
+    for {set x [expr {[$box xMin] + 3000}]} {$x < [$box xMax] - 6000} {incr x 1000} {
+      for {set y [expr {[$box yMin] + 3000}]} {$y < [$box yMax] - 3000} {incr y 1080} {
+        set away [expr {abs($x - $want_x) + abs($y - $want_y)}]
+        if {$away >= $distance || ![spare_site_clear $x $y]} {
+          continue
+        }
+        set distance $away
+        set best [list $x $y]
+      }
+    }
+    if {$best eq ""} {
+      error "spares: no site in region $name clear of the macros"
+    }
+    lappend sites $best
   }
   set ties {}
   for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {

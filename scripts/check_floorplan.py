@@ -2,9 +2,12 @@
 """Holds the floorplan, the placed design and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import collections
 import pathlib
 import re
 import sys
+
+import units
 
 # Outline frozen at the RTL freeze, in um, sized for 62% starting utilization of that netlist
 CORE_UM = (221.076, 176.85)
@@ -26,6 +29,11 @@ BANKS = 3
 LANES = 2
 CHANNEL_UM = (10.0, 12.0)
 MIRROR_TOLERANCE_UM = 1.0
+# Unit regions: the share of each unit's cell area that must lie in its own region, the chains of each
+# region and the spare cells of each region
+UNIT_SHARE_MIN = 0.95
+CHAINS_PER_REGION = 2
+SPARES_PER_REGION = 24
 
 
 class Def:
@@ -60,6 +68,21 @@ class Def:
             if not layer or not place:
                 raise SystemExit(f"check_floorplan: pin {name} has no layer or place")
             self.pins[name] = (layer.group(1), int(place.group(1)), int(place.group(2)))
+        self.regions = {}
+        for name, x0, y0, x1, y1, kind in re.findall(
+                r"^\s*- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ TYPE (\S+) ;",
+                section(text, "REGIONS", required=False), re.M):
+            self.regions[name] = (int(x0), int(y0), int(x1), int(y1), kind)
+        self.group_of = {}
+        for block in section(text, "GROUPS", required=False).split(";"):
+            words = block.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            region = re.search(r"\+ REGION (\S+)", block)
+            for word in words[2:]:
+                if word.startswith("+"):
+                    break
+                self.group_of[word.replace("\\", "")] = region.group(1) if region else words[1]
         self.soft_blockages = len(re.findall(r"- PLACEMENT \+ SOFT RECT", section(text, "BLOCKAGES", required=False)))
         self.nets = section(text, "NETS")
 
@@ -264,21 +287,86 @@ def main():
     if len(placed.pins) != 551:
         failures.append(f"{len(placed.pins)} signal pins, 551 expected")
 
-    # Scan chains
-    chains = re.findall(r"^chain (\d+) (\S+) (\S+) (\d+)$", pathlib.Path(arguments.chains).read_text(), re.M)
-    lengths = [int(length) for *_, length in chains]
-    print(f"scan: {len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    # Unit regions: one fence for each bank tile, each lane and the center
+    names = set(units.REGIONS)
+    if set(placed.regions) != names:
+        failures.append(f"regions {sorted(placed.regions)}, expected {sorted(names)}")
+    for name, (*_, kind) in placed.regions.items():
+        if kind != "FENCE":
+            failures.append(f"region {name} is a {kind}, not a fence")
+
+    # Share of each unit's cell area in its own region, units taken from names and nets as for the picture
+    _, _, components, nets = units.read_def(arguments.placed, "check_floorplan")
+    label, _ = units.label_units(components, nets)
+    inside = collections.Counter()
+    total = collections.Counter()
+    for instance, (master, x, y, _) in components.items():
+        if instance not in label or master not in sizes or x is None:
+            continue
+        width, height = sizes[master]
+        center_x, center_y = x + width * dbu / 2, y + height * dbu / 2
+        unit = label[instance]
+        area = width * height
+        total[unit] += area
+        box = placed.regions.get(units.REGION_OF[unit])
+        if box and box[0] <= center_x <= box[2] and box[1] <= center_y <= box[3]:
+            inside[unit] += area
+    for unit, *_ in units.UNITS:
+        if total[unit] == 0:
+            failures.append(f"unit {unit}: no cells found")
+            continue
+        share = inside[unit] / total[unit]
+        print(f"unit {unit}: {100 * share:.2f}% of {total[unit]:.1f} um2 in region {units.REGION_OF[unit]}")
+        if share < UNIT_SHARE_MIN:
+            failures.append(f"unit {unit}: {100 * share:.2f}% of its cell area in its region, under {100 * UNIT_SHARE_MIN:.0f}%")
+
+    # Spare cells: in every region, placed in it and fixed there
+    spares = collections.Counter()
+    for name, master, status, x, y, _ in placed.components:
+        match = units.SPARE.match(name.replace("\\", ""))
+        if not match or master.startswith("TIE"):
+            continue
+        region = match.group(1)
+        spares[region] += 1
+        box = placed.regions.get(region)
+        if status not in ("FIRM", "FIXED"):
+            failures.append(f"spare {name} is {status}, not fixed")
+        if not box or not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
+            failures.append(f"spare {name} lies outside region {region}")
+    print("spares: " + ", ".join(f"{region} {spares[region]}" for region in units.REGIONS))
+    for region in units.REGIONS:
+        if spares[region] < SPARES_PER_REGION:
+            failures.append(f"region {region}: {spares[region]} spare cells, {SPARES_PER_REGION} expected")
+
+    # Scan chains: each within one region, the same count in every region, equal lengths in a region
+    chain_text = pathlib.Path(arguments.chains).read_text()
+    chains = re.findall(r"^chain (\d+) (\S+) (\S+) (\d+)$", chain_text, re.M)
+    members = re.split(r"^chain .*$", chain_text, flags=re.M)[1:]
     if not chains or len(chains) > MAX_CHAINS:
         failures.append(f"{len(chains)} scan chains, at most {MAX_CHAINS}")
-    elif max(lengths) - min(lengths) > 1:
-        failures.append(f"scan chains of {min(lengths)} to {max(lengths)} flops are not balanced")
-    if "u_sync.stage1" in pathlib.Path(arguments.chains).read_text():
-        failures.append("the synchronizer's first stage is in a scan chain")
-    for chain, scan_in, scan_out, _ in chains:
+    by_region = collections.defaultdict(list)
+    for (chain, scan_in, scan_out, length), flops in zip(chains, members):
+        flops = [line.strip().replace("\\", "") for line in flops.splitlines() if line.strip()]
+        if len(flops) != int(length):
+            failures.append(f"chain {chain}: {len(flops)} flops listed, {length} declared")
+        homes = collections.Counter(placed.group_of.get(flop, "none") for flop in flops)
+        if len(homes) != 1 or "none" in homes:
+            failures.append(f"chain {chain} spans regions {dict(homes)}")
+        home = homes.most_common(1)[0][0] if homes else "none"
+        by_region[home].append(int(length))
         for port in (scan_in, scan_out):
             net = re.search(rf"^\s*- \S+ \( PIN {re.escape(port)} \)(.*?);", placed.nets, re.M | re.S)
             if not net or "(" not in net.group(1):
                 failures.append(f"chain {chain}: {port} is not connected")
+    for region in units.REGIONS:
+        lengths = by_region.get(region, [])
+        print(f"scan: region {region}, {len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+        if len(lengths) != CHAINS_PER_REGION:
+            failures.append(f"region {region}: {len(lengths)} chains, {CHAINS_PER_REGION} expected")
+        elif max(lengths) - min(lengths) > 1:
+            failures.append(f"region {region}: chains of {min(lengths)} to {max(lengths)} flops are not balanced")
+    if "u_sync.stage1" in chain_text:
+        failures.append("the synchronizer's first stage is in a scan chain")
 
     # Routing layers in the flow settings
     layers = []
