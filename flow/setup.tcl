@@ -68,8 +68,25 @@ set hold_margin 20
 set shift_hold_margin 8
 
 # Unit regions
-# Cells that a stage adds (buffers of the tree and of repair, antenna diodes) join the region where they
-# were put, ahead of each legalization, since the regions are exclusive and cover the core.
+# Cells that a stage adds (buffers of the tree and of repair, antenna diodes) join the region of the
+# cells that they are wired to, ahead of each legalization, since the regions are exclusive and cover
+# the core. Taken by where they stand, hold buffers that repair had put in a channel beside another
+# region were moved into it, 50 um from their loads. A macro counts for the region it stands in. A
+# cell with no grouped neighbour joins the region nearest to it, and fixed cells stay as they are.
+proc region_at {regions x y} {
+  set best ""
+  set distance inf
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1 group
+    set away [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$away < $distance} {
+      set distance $away
+      set best $group
+    }
+  }
+  return $best
+}
+
 proc join_regions {} {
   set block [ord::get_db_block]
   set regions {}
@@ -82,26 +99,55 @@ proc join_regions {} {
   if {[llength $regions] == 0} {
     error "join_regions: the design has no regions"
   }
-  set joined 0
+  set loose {}
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}
+        || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
       continue
     }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set distance inf
-    foreach region $regions {
-      lassign $region x0 y0 x1 y1 group
-      set away [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
-      if {$away < $distance} {
-        set distance $away
-        set best $group
-      }
-    }
-    $best addInst $inst
-    incr joined
+    lappend loose $inst
   }
-  puts "regions: $joined cells joined the region where they stand"
+  set by_nets 0
+  for {set pass 0} {$pass < 12 && [llength $loose] > 0} {incr pass} {
+    set left {}
+    foreach inst $loose {
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > 64} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          set group [$neighbour getGroup]
+          if {$group eq "NULL" && [[$neighbour getMaster] isBlock]} {
+            set box [$neighbour getBBox]
+            set group [region_at $regions [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+          if {$group ne "NULL"} {
+            dict incr votes $group
+          }
+        }
+      }
+      if {[dict size $votes] == 0} {
+        lappend left $inst
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      $best addInst $inst
+      incr by_nets
+    }
+    if {[llength $left] == [llength $loose]} {
+      break
+    }
+    set loose $left
+  }
+  foreach inst $loose {
+    set box [$inst getBBox]
+    [region_at $regions [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] addInst $inst
+  }
+  puts "regions: $by_nets cells joined the region of their neighbours, [llength $loose] the nearest region"
 }
