@@ -881,8 +881,8 @@ stitching (``make scan_shift``).
 Spare cells
 -----------
 
-Every unit region holds 24 spare cells for later metal changes, in four
-clusters near the centres of the region's quarters:
+Every unit region holds 32 spare cells for later metal changes, in four
+clusters:
 
 ==============  ======  =================================================
 Cell            Count   Use in a patch
@@ -890,30 +890,42 @@ Cell            Count   Use in a patch
 ``AO32x1``      3       and-or of three terms
 ``AO221x1``     3       two-level select
 ``AO33x2``      3       wide and-or with drive
+``AO22x1``      2       two-way select
 ``NAND2x1``     4       gating and inversion
-``NOR2x1``      4       gating and inversion
+``NOR2x1``      6       gating, and with an and-or an equality bit
+``XNOR2x1``     2       equality bit
+``XOR2x1``      2       difference bit
 ``INVx1``       4       polarity
 ``BUFx2``       3       repair of a long new net
 ==============  ======  =================================================
 
 ECO 1 changed two skip flags in each of the three banks. Its synthesized cones
 took 230 cells, but written by hand the same change takes 20 to 40 gates, 7 to
-13 in each bank. Twenty-four gates in each region cover a change of that size
-twice in one region, or once in every bank at a time. The 144 spares take 15.0
-um2, 0.08% of the cell area, and are counted in the cell figures and the
-utilization. Each cluster has its own ``TIELOx1``, which ties every spare input
-of the cluster low, and the outputs are left open.
+13 in each bank. The natural form of a skip or match fix here is a compare of
+an 8-bit queue index, 8 equality bits and an and tree: the two XNOR2 and the
+NOR2 with and-or cells give the eight bits, and the rest of the mix the tree.
+Thirty-two gates in each region cover a change of the ECO 1 size twice in one
+region, or once in every bank at a time. The 192 spares and their 24 tie cells
+take 21.8 um2, 0.15% of the synthesized cell area, and are counted in the cell
+figures and the utilization. Each cluster has its own ``TIELOx1``, which ties
+every spare input of the cluster low, and the outputs are left open.
 
 The spares are placed after global placement, so that they take no part in
-it, and before the clock tree. A cluster keeps 8 um from every macro and 3 um
-from its region's edges, so that it does not take tracks from a macro's pin
-channel. The spares and their tie nets are ``dont_touch`` and fixed in place,
-so no later stage sizes, buffers, moves or removes them. There is no spare
-flop. A flop must be a scan flop in a chain (see Scan), and a spare flop tied
-into a chain changes the chain at every use, while one outside the chains
-breaks the scan rule. Its clock would also have to hang on the tree under
-``dont_touch``, which the tree builder is known to refuse (ODB-0370). We have
-not tried a spare flop in a run.
+it, and before the clock tree. Each cluster goes to the point nearest the
+centre of its quarter of the region that is 8 um from every macro and 3 um
+from the region's edges, so that it takes no tracks from a macro's pin
+channel. Where a quarter has no such point (the lower quarters of a lane, the
+upper ones of a bank tile), its cluster ends up near the open middle of the
+region. The spares and their tie nets are ``dont_touch`` and fixed in place,
+so no later stage sizes, buffers, moves or removes them.
+
+There is no spare flop in release 2.0. A change that needs state would want
+a spare scan flop stitched into its region's chain with its data pin tied
+low, whose chain order a metal change would keep. We have not built one: each
+would be a register that the RTL does not have, and no run has shown that the
+sign-off's register pairing and equivalence checks accept it, and a flop under
+``dont_touch`` is known to stop the tree builder (ODB-0370). It stays an open
+item.
 
 Power grid and static IR
 ------------------------
@@ -1040,8 +1052,8 @@ buffers that timing-driven placement tries out, and those of ports, the tree
 and repair until they join the region where they stand. Every cell that a
 later stage adds joins that region before it is legalized.
 
-The bank band reaches 10 um below the configuration macros (84 um), so the
-bank regions are 92.3 um tall. B1's region is its tile with the macros' halos,
+The bank regions start 8.3 um below the foot of the configuration macros (84
+um tall), so they are 92.3 um tall. B1's region is its tile with the macros' halos,
 and B0 and B2 take the channels between tiles, since their logic is as large
 as B1's and B1's tile has room on both sides. The lane regions reach from
 their die corner to 0.5 um past their VM configuration macro, and the center
@@ -1102,12 +1114,9 @@ of edge on one layer, or 0.64 um using both, which is ten M6 tracks. The 287
 north pins have about 0.75 um each on one layer, and cross the bank macros on
 M5 and M7. The pin counts do not depend on ``NUM_BANKS``.
 
-Spacing of the bank tiles. Three tiles of 65.8 um take 197.4 um of the
-estimated 214.2 um core width, which leaves 8.4 um between neighbouring tiles,
-under the 10 um that the floorplan keeps between macros. With 10 um pair
-channels a tile takes 63.8 um and the gaps grow to 11.4 um. A core of at least
-217.4 um keeps 11 um channels. The channel width is set from the measured core
-at the first three-bank floorplan, and stays an open item until then.
+Spacing of the bank tiles. Three tiles of 65.8 um, with 11 um pair channels,
+need a core of at least 217.4 um to keep 10 um between tiles. The frozen core
+of 221.08 um leaves 11.8 um between tiles.
 
 Vt policy
 ---------
@@ -1132,3 +1141,4 @@ Open items
   Timestamps, sweep and age). ``make sustained_two_bank`` measures 1,992
   grants per thousand cycles against 2,000 over the 32,768 cycles after the
   forced sweep starts in both busy banks, and stays listed as pending.
+* Spare flops. Release 2.0 has combinational spares only (see Spare cells).

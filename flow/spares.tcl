@@ -1,6 +1,6 @@
 # Spare cells: a cluster in each quarter of every region, inputs tied low, outputs open
 
-set spare_mix {AO32x1 3 AO221x1 3 AO33x2 3 NAND2x1 4 NOR2x1 4 INVx1 4 BUFx2 3}
+set spare_mix {AO32x1 3 AO221x1 3 AO33x2 3 AO22x1 2 NAND2x1 4 NOR2x1 6 XNOR2x1 2 XOR2x1 2 INVx1 4 BUFx2 3}
 set spare_clusters 4
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -29,11 +29,16 @@ BANKS = 3
 LANES = 2
 CHANNEL_UM = (10.0, 12.0)
 MIRROR_TOLERANCE_UM = 1.0
-# Unit regions: the share of each unit's cell area that must lie in its own region, the chains of each
-# region and the spare cells of each region
-UNIT_SHARE_MIN = 0.95
+# Unit regions: the share of each unit's cell area that must lie in its own region, for its registers
+# and for all its cells, the chains of each region and the spare cells of each region. Cells whose nets
+# reach two units may be counted for either, which costs the small units of the center most.
+UNIT_SHARE_MIN = 0.90
+REGISTER_SHARE_MIN = 1.0
+# Buffers that the layout adds on a unit's nets (repair, hold, ports, tree) are counted for no unit: on a
+# net that fans out to other units, such as the timebase's, they stand by the loads.
+ADDED_BUFFER = re.compile(r"^(hold|rebuffer|clkbuf|clknet|load_slew|input|output|split|wire|max_length)\d*")
 CHAINS_PER_REGION = 2
-SPARES_PER_REGION = 24
+SPARES_PER_REGION = 32
 
 
 class Def:
@@ -300,25 +305,36 @@ def main():
     label, _ = units.label_units(components, nets)
     inside = collections.Counter()
     total = collections.Counter()
+    registers_inside = collections.Counter()
+    registers = collections.Counter()
+    patterns = {name: re.compile(pattern) for name, pattern, *_ in units.UNITS}
     for instance, (master, x, y, _) in components.items():
-        if instance not in label or master not in sizes or x is None:
+        if (instance not in label or master not in sizes or x is None or units.MACRO.match(master)
+                or ADDED_BUFFER.match(instance)):
             continue
         width, height = sizes[master]
         center_x, center_y = x + width * dbu / 2, y + height * dbu / 2
         unit = label[instance]
         area = width * height
-        total[unit] += area
         box = placed.regions.get(units.REGION_OF[unit])
-        if box and box[0] <= center_x <= box[2] and box[1] <= center_y <= box[3]:
-            inside[unit] += area
+        home = bool(box and box[0] <= center_x <= box[2] and box[1] <= center_y <= box[3])
+        total[unit] += area
+        inside[unit] += area if home else 0
+        if patterns[unit].match(instance) and re.match(r"(SDF|DFF)", master):
+            registers[unit] += 1
+            registers_inside[unit] += home
     for unit, *_ in units.UNITS:
-        if total[unit] == 0:
-            failures.append(f"unit {unit}: no cells found")
+        if total[unit] == 0 or registers[unit] == 0:
+            failures.append(f"unit {unit}: no cells or no registers found")
             continue
         share = inside[unit] / total[unit]
-        print(f"unit {unit}: {100 * share:.2f}% of {total[unit]:.1f} um2 in region {units.REGION_OF[unit]}")
+        register_share = registers_inside[unit] / registers[unit]
+        print(f"unit {unit}: {100 * share:.2f}% of {total[unit]:.1f} um2 and {registers_inside[unit]} of "
+              f"{registers[unit]} registers in region {units.REGION_OF[unit]}")
         if share < UNIT_SHARE_MIN:
             failures.append(f"unit {unit}: {100 * share:.2f}% of its cell area in its region, under {100 * UNIT_SHARE_MIN:.0f}%")
+        if register_share < REGISTER_SHARE_MIN:
+            failures.append(f"unit {unit}: {registers[unit] - registers_inside[unit]} registers outside its region")
 
     # Spare cells: in every region, placed in it and fixed there
     spares = collections.Counter()

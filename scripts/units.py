@@ -97,12 +97,15 @@ def read_def(path, tool="units"):
 
 
 def label_units(components, nets, fanout_limit=32, rounds=40):
-    """Unit of each cell: from its name where it has one, else from the cells it shares nets with."""
+    """Unit of each cell: from its name where it has one, else from the cells it shares nets with.
+
+    Macros take their unit from their name, so that a tie cell or buffer wired only to a macro pin
+    joins the macro's unit."""
     patterns = [(name, re.compile(pattern)) for name, pattern, _, _ in UNITS]
     spare_unit = {region: next(name for name, _, _, home in UNITS if home == region) for region in REGIONS}
     label = {}
     for instance, (master, *_) in components.items():
-        if PHYSICAL.match(master) or MACRO.match(master):
+        if PHYSICAL.match(master):
             continue
         spare = SPARE.match(instance)
         if spare:
