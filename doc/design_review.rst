@@ -438,6 +438,175 @@ access's acceptance to its S1, the second fix in the row.
      - ``+test=sweep_lock_read`` and ``+test=sweep_lock_write`` (release
        1.1 bench), which fail on release 1.0
 
+Release 2.0 lays out the function of release 1.1 again. A reading of the 1.1
+hand-off as chip integration would read it found the layout away from the
+specification in three places, the hand-off views giving margin away and a
+known requirement miss missing from the pending list (R6-1 to R6-7). The 2.0
+physical plan in the specification (Floorplan, Clock tree, Scan, Spare cells,
+Power grid and static IR) was then reviewed against the requirements and the
+interface document alone, by recomputing it from the kit's LEF and Liberty
+with hand estimates and no layout run (R6-8 to R6-16). The layout runs of 2.0
+found three more (R6-17 to R6-19). Runs 15 to 20 are in runs/release2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Shown by
+   * - R6-1
+     - The specification plans a trunk with a non-default rule, six taps
+       and each macro on its own region's tree. Release 1.1 built the tree
+       builder's own tree and hung each macro clock pin on the nearest
+       register leaf of any unit. Its port registers spread over 40.5 ps at
+       SS (267.9 to 308.4 ps), which comes out of the port budgets.
+     - margin
+     - The planned tree (specification, Clock tree), with the figures that
+       the first tree gave.
+     - ``make check_clock`` on the 2.0 layout, runs/release2.rst
+   * - R6-2
+     - Release 1.1 placed with no region per unit: B1's logic stood in B0's
+       tile and the configuration unit in the middle of B1's, and B1 had the
+       worst crossbar slack from the lanes (+139.7 ps against +158.9 ps for
+       B0, runs/per_bank.rst).
+     - plan
+     - An exclusive region for every bank tile, lane and the center
+       (specification, Unit regions).
+     - ``make check_floorplan`` (every register in its region, at least
+       90% of each unit's cells), ``make check_crossbar``
+   * - R6-3
+     - Release 1.0 stitched chains across the die before the tree and
+       repaired shift hold to 15 ps and scan-in hold in the functional mode
+       to 20 ps: 26,254 hold buffers among 138,351 placed cells, 16,781 of
+       them on a scan-in pin.
+     - area, power
+     - Two chains in each region after the tree, by clock leaf, and a shift
+       hold margin of 8 ps that the functional repair leaves alone
+       (specification, Scan).
+     - hold buffer count of each 2.0 run, ``make scan_shift``
+   * - R6-4
+     - No spare cells: ECO 1 had to place 230 new cells and change the base
+       layers.
+     - ECO cost
+     - 32 spares in four tied clusters in every region (specification,
+       Spare cells).
+     - ``make check_floorplan`` (spares per region, fixed in it)
+   * - R6-5
+     - The hand-off read-back tolerance had been raised to 8 ps and reported
+       no sign, and the hand-off SDC left the reference latency to a text
+       file, so the block timed alone showed its outputs about 140 ps short.
+     - integration
+     - Signed read-back at 5 ps with conservative arcs, and the reference
+       latency of each corner in the hand-off SDC (integration notes).
+     - ``make handoff``
+   * - R6-6
+     - A bank selected in every cycle for more than 48,896 cycles loses one
+       selection in 256, under the requirement, and no run measured it.
+     - requirement
+     - None within the single-port configuration macro and the 8-bit
+       timestamp (specification, Timestamps, sweep and age). Listed in
+       ``signoff/pending``.
+     - ``make sustained_two_bank``: 1,992 grants per kcycle
+   * - R6-7
+     - Static IR rose from 1.40% (run 10) to 1.85% (run 12) with no cause
+       recorded.
+     - margin
+     - Cause found: the rebuilt tree put a BUFx16f branch buffer and two
+       BUFx12 leaf buffers into the 11.8 um channel between B0's
+       configuration macro and B1's tile (specification, Power grid and
+       static IR).
+     - run 10 rebuilt and measured again, runs/release2.rst
+   * - R6-8
+     - The IR check feeds every M9 strap over its whole length. Fed from
+       the north ends only, the drop would be 37 mV for the macros alone
+       (5.3%), and 9.4 to 17.9 mV fed from both ends.
+     - integration
+     - The integration notes require the chip's grid to land on every M9
+       strap along its length, at least every 96 um.
+     - integration notes, Power
+   * - R6-9
+     - The tree estimate is low: the top takes about 130 to 150 ps and a
+       local tree of six levels 223 ps at SS, so a bank tap reached over
+       the die center could come to 393 ps with the late derate.
+     - limit
+     - Measure at the first tree, feed the bank taps from the trunk at
+       their own height if it runs over, and keep local trees shallow.
+     - ``make check_clock`` on the 2.0 layout
+   * - R6-10
+     - Nothing holds the port-register spread to half of 40.5 ps: the ports
+       hang on three taps balanced only on their latest leaves within
+       10 ps.
+     - margin
+     - ``make check_clock`` reports the spread at SS and FF. The figure is
+       given as measured.
+     - ``make check_clock``
+   * - R6-11
+     - The first spare mix (24 gates) could not build an 8-bit equality
+       compare in one region, and the reason given for no spare flop did
+       not hold.
+     - ECO cost
+     - 32 gates with XNOR2, XOR2, AO22 and two more NOR2. Spare flops stay
+       an open item with the reason that no run has shown the sign-off
+       checks to accept them.
+     - ``make check_floorplan``
+   * - R6-12
+     - Links between leaves that meet only at the tap lose 11 to 13 ps to
+       derate at FF and need hold buffers. The plan gave no count.
+     - area
+     - The count is measured in every run.
+     - hold buffer count
+   * - R6-13
+     - Port buffers of wide nets and tie cells reached by no net went to
+       the center, up to 120 um from their pins and loads.
+     - timing, routing
+     - Added cells join the region of the cells they are wired to, and
+       macros vote for their own unit.
+     - runs 18 and 19
+   * - R6-14
+     - The plan gave no logic power, strap widths or pitches, so 2% could
+       not be recomputed.
+     - plan
+     - Given in the specification with the 2.0 figures.
+     - sign-off ir and power
+   * - R6-15
+     - The spare rule (8 um from every macro) has no site in the lower
+       quarters of a lane or the upper quarters of a bank tile.
+     - plan
+     - The rule takes the nearest clear point, and the specification says
+       where those clusters end up.
+     - ``make check_floorplan``
+   * - R6-16
+     - Stale figures: the tile spacing item was closed by the frozen core,
+       the bank band starts 8.3 um and not 10 um below the configuration
+       macros, and the spare share was misstated.
+     - text
+     - Corrected.
+     - specification
+   * - R6-17
+     - With the lanes fenced, the VM configuration macros' pins faced the
+       center region while their registers stood in the lane, and the write
+       lane's wires went round the macro's foot: 429 router violations.
+     - routing
+     - The VM configuration macros turn their pins toward their own lane.
+     - run 16
+   * - R6-18
+     - Cells added by repair joined the region where they stood. Hold
+       buffers that repair had put in the channel beside the center went
+       into it, 50 um from their loads in the write lane's tenant pair, and
+       their wires over the tenant macros left 133 router violations.
+     - routing
+     - Added cells join the region of the cells they are wired to.
+     - run 18: 0 violations
+   * - R6-19
+     - Spare clusters at the quarter centres stood in the lanes' macro pin
+       channels.
+     - routing
+     - Clusters keep 8 um from every macro.
+     - run 17
+
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,
 the port budgets counted from the mean clock arrival, the crossbar stages at

@@ -84,12 +84,25 @@ All clock pins, run 14                 260.6 / 283.5 / 309.6 ps  161.2 / 173.2 /
 The limit is 380 ps to every pin at every corner. These figures come from the
 flow's own extraction. The sign-off command, with its own parasitics, measures
 the mean arrival over all registers at 257.3 ps at SS and 159.0 ps at FF
-(skew 35.2 ps), and the port budgets of the constraints count from that mean.
-The hand-off SDC gives the port delays against the clock at the ``clk`` pin,
-so that mean arrival (the reference latency) must be added on the chip's side. It
-is in ``dma_shaper_latency.txt`` of the hand-off views for each corner (TT
-too). Timed alone, without that latency, the outputs appear up to about 140 ps
-short.
+(skew 35.2 ps). The port budgets of the constraints count from the clock's
+arrival at the register nearest that mean, the reference latency. Sign-off
+takes that arrival on the side of each path, late for a setup check and early
+for a hold check, so the reference latency has an early and a late value at
+each corner:
+
+=====================  ==========================  ==========================  ==========================
+Reference latency      SS                          TT                          FF
+=====================  ==========================  ==========================  ==========================
+Release 1.1, early /   236.3 / 257.3 / 278.4 ps    178.3 / 194.3 / 210.3 ps    146.4 / 159.0 / 171.7 ps
+mean / late
+Release 2.0            (2.0 figure)                (2.0 figure)                (2.0 figure)
+=====================  ==========================  ==========================  ==========================
+
+The release 1.1 values are from its final layout rebuilt from commit
+``184e9e7``, with the hand-off parasitics, and are the same in both modes.
+The hand-off SDC carries them (section Hand-off views), so the block can be
+timed alone with it. They are also listed in ``dma_shaper_latency.txt`` of
+the hand-off views, for the chip's clock spine.
 
 ``rst_n`` is active low and asynchronous at the pin. It can be asserted and
 released at any time, must stay low for at least 8 cycles of ``clk``, and
@@ -172,30 +185,74 @@ Hand-off views
 ================  ==========================================================  ==========================================
 View              Content                                                     Read back with
 ================  ==========================================================  ==========================================
-GDS               Merged layout of the block with its cells and macros        Layout reader: one top cell, outline, cells
-LEF               Abstract: outline, pins by edge and layer, M9 supply        Fresh layout session: pins listed by edge
-                  straps, obstructions on M1 to M8                            and layer, obstructions and supply pins
-Liberty           Timing model at SS, FF and TT, every port's arcs, each      Timing tool: port slacks against the
-                  corner written in a session of its own                      final netlist with SPEF, within 8 ps
+GDS               Layout of the block, merged with the kit's cell GDS. The    Layout reader: the file that sign-off
+                  memory macros have no GDS in the kit, so their 22           reads, one top cell, outline, the
+                  instances point to empty cells, into which the chip         instances of the DEF, no empty cell
+                  merges its own macro GDS                                    but the macros
+LEF               Abstract: outline, pins by edge and layer, M9 supply        Fresh layout session: pins by edge and
+                  straps, obstructions on M1 to M8                            layer, obstructions and supply pins.
+                                                                              Outline and every pin's shapes equal
+                                                                              to those of release 1.1
+Liberty           Timing model at SS, FF and TT, every port's arcs, each      Timing tool: signed port slacks against
+                  corner written in a session of its own                      the final netlist with SPEF, at most
+                                                                              5 ps optimistic and 8 ps pessimistic
 Netlists          Final netlist with the scan chains, and the synthesized     Timing tool: linked, ports against the LEF
                   netlist that the equivalence check starts from
-SPEF              Parasitics of the routed block at SS, FF and TT             Every loaded net annotated
-SDC               One file per mode, standing alone, port delays as numbers   Final netlist: no unmatched object
-Latency           Mean clock arrival at the registers per corner              Written from the final netlist
+SPEF              One extraction of the routed block, copied as the SS, FF    Every loaded net annotated
+                  and TT files, because ASAP7 has one set of extraction
+                  rules
+SDC               One file per mode and corner, standing alone, with the      Final netlist: no unmatched object, port
+                  reference latency on virtual port clocks                    slacks within 5 ps of sign-off's
+Latency           Mean clock arrival at the registers, and the reference      Final netlist with the flow's constraints
+                  latency, per mode and corner
 ================  ==========================================================  ==========================================
 
-``make handoff`` builds these views from the final layout of release 1.1,
-the ECO's, into build/handoff/ and writes a manifest of the checks that each
-view passed. ``make handoff HANDOFF_FROM=build/final
-HANDOFF_SYNTH=build/synth/dma_shaper.v HANDOFF_CONFIG=signoff/dma_shaper.toml``
-builds those of release 1.0. Each
-corner's Liberty view is written with only that corner loaded and from
+``make handoff`` builds these views from the final layout in build/final
+into build/handoff/ and writes a manifest of the checks that each view
+passed. ``HANDOFF_FROM``, ``HANDOFF_SYNTH`` and ``HANDOFF_CONFIG`` name
+another layout, its synthesized netlist and its sign-off configuration. The
+read-back times the final netlist in each mode (func, shift) at each corner
+(SS, TT, FF), first with the flow's own constraints, as sign-off does, and
+then with the hand-off SDC of that mode and corner alone.
+
+The hand-off SDC (``dma_shaper_func_SS.sdc`` and so on) gives the port delays
+of section Port timing against two virtual clocks with the period and
+uncertainty of ``core_clk``. ``core_clk_inputs`` carries the early reference
+latency as its minimum latency and the late one as its maximum, and
+``core_clk_outputs`` the two the other way round, because a capture clock's
+minimum latency sets the setup check and sign-off counts an output's setup
+from the late arrival. Timed alone on the final netlist with its SPEF, the
+hand-off SDC must give the port slacks of the flow's constraints within 5 ps
+either way (``make handoff-sdc``). On the release 1.1 layout every difference
+was within 0.01 ps in every mode and corner, and within 0.5 ps of the port
+slacks of the sign-off command's own timing of that layout (its slack check
+alone), which picks a reference register of its own from its own parasitics.
+Release 2.0: (2.0 figure).
+
+Each corner's Liberty view is written with only that corner loaded and from
 constraints without the port drivers, so the fast view holds the fast
-clock-to-output times that a chip's hold check needs. In run 13 the views
-came within 5.37 ps of the final netlist's port slacks (``cfg_rsp_ready``
-hold at FF), and so did those of release 1.1, whose LEF is byte for byte
-that of release 1.0. Note
-that the timing views carry no derate of their own: the chip's on-chip
+clock-to-output times that a chip's hold check needs. Its port slacks are
+compared with those of the final netlist under the same hand-off SDC, with a
+sign: the difference is the view's slack less the netlist's, so a positive
+difference is optimistic (the view promises slack that the block does not
+have) and a negative one pessimistic. The check fails on any slack more than
+5 ps optimistic or more than 8 ps pessimistic. The ready inputs drive wide
+load enables, whose hold the view folds into one arc, and that arc reads a
+few ps pessimistic. On the release 1.1 layout the views came within 1.8 ps
+optimistic (hold of ``scan_in[2]``) and 5.4 ps pessimistic (hold of
+``cfg_rsp_ready`` at SS) in every mode and corner, so the 5.37 ps that the
+release 1.1 hand-off gave without a sign is a pessimistic difference.
+Release 2.0: (2.0 figure).
+
+The LEF abstract must keep the outline and pins of release 1.1. A table of
+the outline (``SIZE``, ``ORIGIN``) and of every pin's direction, use, layer
+and rectangles, written from the release 1.1 abstract rebuilt from commit
+``184e9e7``, is kept in tests/fixtures/dma_shaper_1.1_pins.txt, and the
+hand-off check compares the built LEF with it and fails on any difference
+(``make handoff-pins``). The release 1.1 abstract itself passes it. Release
+2.0: (2.0 figure).
+
+Note that the timing views carry no derate of their own: the chip's on-chip
 variation derates must apply to the block as well. ``rst_n`` has no arc in the
 views, so the chip constrains it. The macros' timing rests on typical-only
 views that sign-off derates by 10%, so every path that touches a macro,

@@ -941,7 +941,23 @@ about 4.3 mA per macro and 94 mA for all of them at 0.7 V. Logic power comes
 from the activity of the ``+test=workload`` run. The drop must stay at or
 under 2% on each rail. The sign-off command feeds each rail over the whole
 length of every M9 strap of its net (21 straps a rail), as the block's pins
-would be fed from the chip's grid above.
+would be fed from the chip's grid above. The chip must therefore land its
+grid on every M9 strap along its length, at least every 96 um. Fed only at
+the strap ends the drop would be several times larger (design review, R6-8).
+
+The grid straps are 0.018 um rails on M1 and M2, M5 straps of 0.12 um and M6
+straps of 0.288 um at 10.8 um, M7 straps of 0.544 um and M8 and M9 straps of
+1.6 um at 10.8 um. Release 1.1 dropped 1.72% on VDD and 1.85% on VSS, against
+1.17% and 1.40% in layout run 10, with the same grid, the same macros and
+1.5 mW more logic power. Run 10 measured again with the present sign-off
+command gives the same 1.17% and 1.40%, so the command did not change. The
+rise is local. The worst point of release 1.1 (VSS, 13.0 mV) lies in the
+11.8 um channel between B0's configuration macro and B1's tile, where the
+tree that was rebuilt after run 10 put a BUFx16f branch buffer and two BUFx12
+leaf buffers among hold buffers: 0.19 mW within 6 um of the point, against
+0.07 mW in run 10, whose drop at the same point was 2.8 mV. In release 2.0 that
+channel belongs to B0's region, and the tree's taps stand in the regions'
+logic.
 
 Floorplan
 ---------

@@ -1,4 +1,4 @@
-# Hand-off netlist, parasitics and constraints read back at one corner, and the clock arrival
+# Hand-off netlist, parasitics and constraints read back at one corner
 
 source [file join [file dirname [info script]] handoff_ports.tcl]
 
@@ -85,31 +85,10 @@ foreach line [split [string trim $text] \n] {
   }
 }
 note "sdc $::env(SDC): read with [expr {[llength [lsearch -all -glob $faults sdc:*]] ? {warnings} : {no warning}}],\
- [llength [all_clocks]] clock"
+ clocks [join [lsort [lmap clock [all_clocks] { get_name $clock }]] {, }]"
 
-# Port slacks for the comparison with the timing view
+# Port slacks, for the comparison with sign-off's constraints and with the timing view
 write_port_slacks $::env(PORTS)
-
-# Clock arrival
-# The port budgets of the committed constraints count from the mean arrival at the registers. The
-# sign-off helper measures it, as it does when those constraints are read.
-set helper /opt/signoff/sdc.tcl
-if {![file exists $helper]} {
-  lappend faults "latency: $helper is missing"
-} else {
-  set ::clock_tree_built 1
-  source $helper
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set mean [mean_clock_arrival $name]
-    set pin [lindex [at_mean_arrival $name] 3]
-    if {$pin eq ""} {
-      lappend faults "latency: no reference pin for $name"
-      continue
-    }
-    note [format "latency %s %s %s mean %.1f ps, reference pin %s" $mode $corner $name $mean [get_full_name $pin]]
-  }
-}
 
 foreach fault $faults {
   note "FAIL $fault"

@@ -12,11 +12,17 @@ CHECKS = {
                    "no empty cell but the macros, wires and vias",
     "handoff_lef": "read back in a fresh session, every pin on its planned edge and layer, pin counts by edge, "
                    "M1 to M7 closed, M9 supply pins clear",
+    "handoff_pins": "outline and every pin's direction, layer and shapes equal to those of release 1.1",
     "handoff_netlists": "copies of the files that sign-off reads, with the same ports as each other and the abstract",
-    "handoff_timing": "read back on the final netlist with no SDC warning, every loaded net annotated, every cell "
-                      "linked and the clock arrival measured",
-    "handoff_model": "Liberty read back and timed at the ports, with slacks within the tolerance of the final "
-                     "netlist's",
+    "handoff_reference": "final netlist timed with the flow's constraints as in sign-off, with no SDC warning: "
+                         "port slacks and reference latency",
+    "handoff_timing": "read back on the final netlist with no SDC warning, every loaded net annotated and every "
+                      "cell linked",
+    "handoff_sdc": "port slacks under the hand-off constraints alone within the tolerance of those under the "
+                   "flow's constraints, either way",
+    "handoff_model": "Liberty read back in a wrapper with the final netlist's ports and timed at every port",
+    "handoff_view": "port slacks of the Liberty view against the final netlist's, signed: optimistic and "
+                    "pessimistic within their bounds",
 }
 
 
@@ -34,17 +40,18 @@ def latency(args):
     for path in args.reports:
         found = [line.split() for line in open(path) if line.startswith("latency ")]
         if result(path) is None or result(path)[2] != "PASS" or not found:
-            print(f"handoff_manifest: FAIL {path} has no passed clock arrival", file=sys.stderr)
+            print(f"handoff_manifest: FAIL {path} has no passed reference latency", file=sys.stderr)
             return 1
         for words in found:
-            # latency MODE CORNER CLOCK mean VALUE ps, reference pin PIN
-            rows.append((words[1], words[2], words[3], words[5], words[-1]))
+            # latency MODE CORNER CLOCK mean VALUE early VALUE late VALUE ps, reference pin PIN
+            rows.append((words[1], words[2], words[3], words[5], words[7], words[9], words[-1]))
     with open(args.out, "w") as out:
-        out.write("# Mean clock arrival at the registers of dma_shaper, on the final netlist with the hand-off parasitics.\n")
-        out.write("# The port delays of dma_shaper_func.sdc and dma_shaper_shift.sdc count from it at each corner.\n")
-        out.write(f"{'mode':<6} {'corner':<6} {'clock':<9} {'mean_ps':>8}  reference_pin\n")
-        for mode, corner, clock, mean, pin in rows:
-            out.write(f"{mode:<6} {corner:<6} {clock:<9} {mean:>8}  {pin}\n")
+        out.write("# Clock arrival at the registers of dma_shaper, on the final netlist with the hand-off parasitics:\n")
+        out.write("# the mean over the registers, and the early and late arrival at the reference register, from\n")
+        out.write("# which the port delays count. The hand-off SDC of each mode and corner carries the latter.\n")
+        out.write(f"{'mode':<6} {'corner':<6} {'clock':<9} {'mean_ps':>8} {'early_ps':>8} {'late_ps':>8}  reference_pin\n")
+        for mode, corner, clock, mean, early, late, pin in rows:
+            out.write(f"{mode:<6} {corner:<6} {clock:<9} {mean:>8} {early:>8} {late:>8}  {pin}\n")
     print(f"handoff_manifest: {args.out}, {len(rows)} arrivals")
     return 0
 
@@ -66,7 +73,7 @@ def manifest(args):
             elif found[2] != "PASS":
                 faults.append(f"{report}: {found[0]}{found[1]} failed")
             else:
-                used[os.path.splitext(os.path.basename(report))[0]] = found[0]
+                used[report] = found[0]
         digest = hashlib.sha256()
         with open(path, "rb") as data:
             for block in iter(lambda: data.read(1 << 20), b""):
@@ -82,8 +89,8 @@ def manifest(args):
         out.write("Hand-off views of dma_shaper and the checks they passed, with the reports in checks/\n\n")
         out.write(f"{'view':<8} {'file':<24} {'bytes':>11}  {'sha256 (start)':<16}  checks\n")
         out.write("\n".join(rows) + "\n\n")
-        for report, name in sorted(used.items()):
-            out.write(f"{report:<15} {CHECKS[name]}\n")
+        for name in sorted(set(used.values())):
+            out.write(f"{name:<18} {CHECKS[name]}\n")
     print(f"handoff_manifest: {args.out}, {len(args.view)} views, all {len(used)} checks passed")
     return 0
 
