@@ -164,7 +164,7 @@ check_clock: $(FINAL)/$(DESIGN).odb
 	@for mode in func shift; do for corner in slow fast; do \
 	  LAYOUT=$(FINAL)/$(DESIGN).def CORNER=$$corner MODE=$$mode BOUND_PS=$(CLOCK_BOUND_PS) \
 	    $(call layout,scripts/check_clock.tcl) > $(FINAL)/clock_$${mode}_$$corner.log 2>&1; \
-	  status=$$?; grep -E "^(corner|latest|earliest|mean|port flops|FAIL|check_clock)" $(FINAL)/clock_$${mode}_$$corner.log; \
+	  status=$$?; grep -E "^(corner|latest|earliest|mean|port flops|clock slew|FAIL|check_clock)" $(FINAL)/clock_$${mode}_$$corner.log; \
 	  grep -q "^check_clock: PASS" $(FINAL)/clock_$${mode}_$$corner.log && [ $$status -eq 0 ] || exit 1; \
 	done; done
 

@@ -1,4 +1,7 @@
-# Clock tree: one tree from the north-center clock pin, macros hung on the register tree
+# Clock tree: a trunk from the north-center clock pin down to the die center, an H-tree along the channel
+# to one tap per unit region, and a local tree under each tap. The tree builder balances the gated
+# branches of each local tree, the taps are evened out by measured delay, and each macro hangs on its
+# own region's register tree.
 
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
@@ -6,14 +9,59 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/place/$design.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
+set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Clock wires are estimated on M5, where the tree's trunks run, not by the platform's average.
+# Clock wires are estimated on M5, where the local trees' trunks run, not by the platform's average.
 set_wire_rc -clock -layer M5
+
+# The trunk, the nodes and the roots of the local trees are SLVT buffers. With LVT ones there the
+# registers came about 30 ps later at SS.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set leaf_cells {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set regions {B0 B1 B2 read_lane center write_lane}
+
+proc region_of {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    return [$group getName]
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set distance inf
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      set away [expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      if {$away < $distance} {
+        set distance $away
+        set best [$region getName]
+      }
+    }
+  }
+  return $best
+}
+
+proc add_buffer {name master x y input output} {
+  global db block
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc add_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
 
 # Macro clock pins
 # The tree builder would give the macros a tree of their own, clocked well before the flops. Their
-# clock pins are taken off the clock net here and joined to the register tree afterwards.
+# clock pins are taken off the clock net here and joined to their region's register tree afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -27,62 +75,259 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree
-# BUFx4 is left out of the tree. As a branch cell it drove groups of leaf buffers at 60 ps a stage at
-# SS, and the flops behind it were the latest of the tree.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable
-set_propagated_clock [all_clocks]
-
-# Macros onto the register tree
-# Each macro gets a BUFx16f of its own beside its clock pins, fed from the branch net two levels above
-# the nearest register leaf. A macro's clock pins load about 50 fF. Hung straight on a leaf they slowed
-# that leaf and the macro to over 400 ps, and behind a BUFx8 one level above the leaf the macros still
-# came up to 60 ps after the flops (377 ps at SS). From two levels up they come some 20 ps ahead of the
-# flops, which also eases the 50 ps hold time of the macro inputs.
-set dbu [$block getDbUnitsPerMicron]
-
-# Only registers on the free-running clock serve, since the macros take the clock ungated. A leaf
-# net counts as free if its drivers back to the port are buffers alone.
-proc free_running {net} {
-  global free_nets
-  if {[dict exists $free_nets $net]} {
-    return [dict get $free_nets $net]
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    set free [expr {[llength [$net getBTerms]] > 0}]
-  } elseif {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set free [free_running [[[$driver getInst] findITerm A] getNet]]
-  } else {
-    set free 0
-  }
-  dict set free_nets $net $free
-  return $free
+# Sinks by region
+set clock_net [[$block findBTerm clk] getNet]
+set gates {}
+foreach region $regions {
+  set sinks($region) {}
+  set macro_sinks($region) {}
 }
-set free_nets {}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] || [string match DFFHQN* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm CLK] getNet]
-    if {[free_running $net]} {
-      lappend leaves [list {*}[$inst getLocation] $net]
+foreach iterm $macro_clocks {
+  lappend macro_sinks([region_of [$iterm getInst]]) $iterm
+}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    set inst [$iterm getInst]
+    lappend sinks([region_of $inst]) $iterm
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
     }
   }
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# Tap places
+# A tap stands at the centroid of its region's sinks, macro clock pins included.
+foreach region $regions {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [concat $sinks($region) $macro_sinks($region)] {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  set tap_x($region) [expr {$sum_x / $count}]
+  set tap_y($region) [expr {$sum_y / $count}]
+  puts [format "cts: %s has %d sinks, tap at %.1f %.1f um" $region $count \
+    [expr {$tap_x($region) / $dbu}] [expr {$tap_y($region) / $dbu}]]
+}
+
+# Trunk and H-tree
+# The trunk buffer stands under the clock pin and drives the trunk down to the die center, which lies
+# in the channel between the north band and the lanes. The H-tree's bar runs east and west along that
+# channel to a node over each column of regions, and each node feeds the tap of the bank tile above and
+# of the lane or center below it.
+set channel_y [expr {(82.62 + 85.59) / 2.0 * $dbu}]
+set pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [lindex [$pin getBoxes] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+
+# The macros of B1 stand against the north edge under the clock pin, so the trunk buffer goes into the
+# first rows below them, and the port's own wire runs over the macro.
+set pin_y [expr {[$pin_box yMin] - 3.0 * $dbu}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] <= $pin_x && $pin_x <= [$box xMax] && [$box yMin] < $pin_y} {
+    set pin_y [expr {min($pin_y, [$box yMin] - 1.5 * $dbu)}]
+  }
+}
+
+# The trunk buffer drives the trunk and the bar as one net, with no buffer at the die center. A buffer
+# there cost about 25 ps at SS, which the 380 ps bound can't spare. Without it the node inputs see a
+# slew of about 105 ps at SS, which the node buffers restore.
+set trunk_net [add_net clknet_trunk]
+add_buffer clkbuf_trunk $trunk_cell $pin_x $pin_y $clock_net $trunk_net
+set tree_nets [list $clock_net $trunk_net]
+foreach {column north south} {west B0 read_lane middle B1 center east B2 write_lane} {
+  set node_x [expr {($tap_x($north) + $tap_x($south)) / 2.0}]
+  set node_net [add_net clknet_h_$column]
+  add_buffer clkbuf_h_$column $trunk_cell $node_x $channel_y $trunk_net $node_net
+  lappend tree_nets $node_net
+  foreach region [list $north $south] {
+    set tap_net($region) [add_net clknet_tap_$region]
+    set tap_feed($region) $node_net
+    add_buffer clkbuf_tap_$region BUFx16f_ASAP7_75t_L $tap_x($region) $tap_y($region) $node_net $tap_net($region)
+  }
+}
+
+# The hand-placed buffers are legalized now and then held, because the tree builder and the repair
+# otherwise pull them toward their loads: the trunk buffer ended in the channel at the die center,
+# with the port's own driver on the 90 um trunk.
+join_regions
+detailed_placement
+proc hold_in_place {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+hold_in_place clkbuf_trunk
+hold_in_place clkbuf_h_*
+hold_in_place clkbuf_tap_*
+
+# Sinks onto the taps
+foreach region $regions {
+  foreach iterm $sinks($region) {
+    $iterm disconnect
+    $iterm connect $tap_net($region)
+  }
+}
+
+# Non-default rule
+# The trunk and the H-tree keep twice the spacing on M6 and M7, at the layers' own width. A rule of twice
+# the width was routed at the least width, tapered and without its spacing, because the
+# width tables of M6 and M7 allow 32, 160, 288 nm and up, and no 64 nm.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach net $tree_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Local trees
+# The gated nets get their trees first. The tap trees are built next, with the gates' own trees
+# standing, so that the tree builder counts the time behind each gate and hangs the gate that much
+# higher. Built in one call, the gated registers came 40 to 160 ps after the free-running ones.
+set gated_nets [lmap gate $gates { [$gate findITerm GCLK] getNet }]
+clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells -clk_nets [lmap net $gated_nets { $net getName }]
+clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells \
+  -clk_nets [lmap region $regions { $tap_net($region) getName }]
+set_propagated_clock [all_clocks]
+join_regions
+detailed_placement
+estimate_parasitics -placement
+
+# Arrival at a pin at SS, late, in ps
+proc arrival {iterm} {
+  set pin [get_pins [string map {\\ \\\\} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || $value > 1e6} {
+    error "cts: no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $value
+}
+
+# Register clock pins below a net, through the tree's buffers, each with the gate it hangs behind
+proc registers_below {net {gate ""}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend found {*}[registers_below [[$inst findITerm Y] getNet] $gate]
+    } elseif {[string match ICG* $master]} {
+      lappend found {*}[registers_below [[$inst findITerm GCLK] getNet] $inst]
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend found [list $iterm $gate]
+    }
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc summary {values} {
+  if {[llength $values] == 0} {
+    return "none"
+  }
+  set values [lsort -real $values]
+  return [format "%5d at %.1f / %.1f / %.1f ps" [llength $values] [lindex $values 0] [mean_of $values] \
+    [lindex $values end]]
+}
+
+proc report_arrivals {title} {
+  global regions clock_net macro_sinks
+  puts "cts: $title, earliest / mean / latest at SS"
+  foreach region $regions {
+    set free_at($region) {}
+    set gated_at($region) {}
+  }
+  foreach entry [registers_below $clock_net] {
+    lassign $entry iterm gate
+    set region [region_of [$iterm getInst]]
+    if {$gate eq ""} {
+      lappend free_at($region) [arrival $iterm]
+    } else {
+      lappend gated_at($region) [arrival $iterm]
+    }
+  }
+  foreach region $regions {
+    set macro_at {}
+    foreach iterm $macro_sinks($region) {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend macro_at [arrival $iterm]
+      }
+    }
+    puts "cts:   [format %-10s $region] free [summary $free_at($region)], gated [summary $gated_at($region)],\
+      macro pins [summary $macro_at]"
+  }
+}
+report_arrivals "registers after the local trees"
+
+proc region_mean {region} {
+  global tap_net
+  return [mean_of [lmap entry [registers_below $tap_net($region)] { arrival [lindex $entry 0] }]]
+}
+
+# Macros onto their region's register tree
+# Each macro gets a BUFx16f of its own beside its clock pins, fed from a net above the nearest
+# free-running register leaf of its own region. The net is picked so that the macro comes about
+# 10 ps ahead of its region's registers, which also eases the 50 ps hold time of the macro inputs.
+# The first round guesses the buffer's delay, and the second uses the delay measured at each macro.
+set macro_lead 10.0
+foreach region $regions {
+  set reached($region) [region_mean $region]
+}
+set macro_buffer_delay 25.0
+foreach region $regions {
+  set leaves($region) {}
+  foreach entry [registers_below $tap_net($region)] {
+    lassign $entry iterm gate
+    if {$gate eq ""} {
+      lassign [$iterm getAvgXY] found x y
+      lappend leaves($region) [list $x $y [$iterm getNet]]
+    }
+  }
+}
+
+# Nets from a leaf up to its tap, each with the arrival at its loads
+proc nets_above {net region} {
+  global tap_net
+  set nets {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lappend nets [list $net [arrival [lindex $loads 0]]]
+    if {$net eq $tap_net($region) || $driver eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
 set pins_of {}
 foreach iterm $macro_clocks {
   dict lappend pins_of [[$iterm getInst] getName] $iterm
 }
+set macro_net_of {}
 set index 0
 dict for {name iterms} $pins_of {
+  set region [region_of [[lindex $iterms 0] getInst]]
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set best {}
   set distance inf
-  foreach leaf $leaves {
+  foreach leaf $leaves($region) {
     lassign $leaf leaf_x leaf_y net
     set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$here < $distance} {
@@ -90,28 +335,109 @@ dict for {name iterms} $pins_of {
       set best $net
     }
   }
-  set parent $best
-  foreach level {1 2} {
-    set source [$parent getFirstOutput]
-    if {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
-      set parent [[[$source getInst] findITerm A] getNet]
-    }
-  }
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
+  set buffer [add_buffer clkbuf_macro_$index BUFx16f_ASAP7_75t_L $x $y $best [add_net clknet_macro_$index]]
   foreach iterm $iterms {
-    $iterm connect $net
+    $iterm connect [[$buffer findITerm Y] getNet]
   }
+  dict set macro_net_of $name [list $buffer $best $region $macro_buffer_delay]
   incr index
 }
-puts "cts: $index macros on buffers of their own"
+foreach round {1 2} {
+  dict for {name entry} $macro_net_of {
+    lassign $entry buffer leaf region own_delay
+    set aim [expr {$reached($region) - $macro_lead}]
+    set best {}
+    set miss inf
+    foreach candidate [nets_above $leaf $region] {
+      lassign $candidate net at
+      if {abs($at + $own_delay - $aim) < $miss} {
+        set miss [expr {abs($at + $own_delay - $aim)}]
+        set best $net
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+  }
+  join_regions
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {name entry} $macro_net_of {
+    lassign $entry buffer leaf region own_delay
+    set pin [lindex [dict get $pins_of $name] 0]
+    set own_delay [expr {[arrival $pin] - [arrival [$buffer findITerm A]]}]
+    dict set macro_net_of $name [list $buffer $leaf $region $own_delay]
+    if {$round == 2} {
+      puts [format "cts: macro %s in %s at %.1f ps, its registers at %.1f" $name $region [arrival $pin] \
+        $reached($region)]
+    }
+  }
+}
+report_arrivals "registers and macros with the macros hung"
+
+# Taps evened out
+# Every region's registers are brought to the latest region's mean. An early tap steps along a ladder
+# of smaller tap cells and delay buffers ahead of it, and keeps the step that comes nearest. The nodes
+# feed two taps each, so a step at one tap moves its neighbour by a picosecond or two.
+set tap_ladder {}
+foreach delays {0 1 2 3 4} {
+  foreach size {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+    lappend tap_ladder [list $delays $size]
+  }
+}
+
+proc set_tap {region delays size} {
+  global block db tap_feed
+  set tap [$block findInst clkbuf_tap_$region]
+  lassign [$tap getLocation] x y
+  for {set index 0} {[set old [$block findInst clkbuf_tap_${region}_delay_$index]] ne "NULL"} {incr index} {
+    set net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $net
+  }
+  set feed $tap_feed($region)
+  for {set index 0} {$index < $delays} {incr index} {
+    set net [add_net clknet_tap_${region}_delay_$index]
+    add_buffer clkbuf_tap_${region}_delay_$index BUFx16f_ASAP7_75t_L $x [expr {$y + 270 * ($index + 1)}] $feed $net
+    set feed $net
+  }
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $feed
+  $tap swapMaster [$db findMaster $size]
+  estimate_parasitics -placement
+  return [region_mean $region]
+}
+
+foreach region $regions {
+  set reached($region) [region_mean $region]
+}
+set target [tcl::mathfunc::max {*}[lmap region $regions { set reached($region) }]]
+foreach region $regions {
+  set best [list 0 BUFx16f_ASAP7_75t_L $reached($region)]
+  foreach step [lrange $tap_ladder 1 end] {
+    if {$target - [lindex $best 2] < 3.0} {
+      break
+    }
+    set here [set_tap $region {*}$step]
+    if {abs($target - $here) < abs($target - [lindex $best 2])} {
+      set best [list {*}$step $here]
+    }
+    if {$here > $target} {
+      break
+    }
+  }
+  lassign $best delays size
+  set reached($region) [set_tap $region $delays $size]
+  puts [format "cts: tap %s with %d delay buffers and %s, registers at %.1f ps against %.1f" $region $delays \
+    $size $reached($region) $target]
+}
 join_regions
 detailed_placement
+estimate_parasitics -placement
+report_arrivals "registers and macros on the built tree"
+foreach pattern {clkbuf_trunk clkbuf_h_* clkbuf_tap_* clkbuf_macro_*} {
+  hold_in_place $pattern
+  set_dont_touch [get_cells $pattern]
+}
 global_connect
 
 # Port budgets now count from the built tree.

@@ -1,4 +1,4 @@
-# Clock insertion delay at every flop and macro clock pin, one corner and mode a session
+# Clock insertion delay and slew at every flop and macro clock pin, one corner and mode a session
 
 set platform $::env(PLATFORM_DIR)
 set layout $::env(LAYOUT)
@@ -57,6 +57,85 @@ if {$flop_count == 0 || $macro_count == 0} {
   puts "check_clock: FAIL, found $flop_count flop and $macro_count macro clock pins"
   exit 1
 }
+
+# Clock slew at every pin of the tree
+# The tree is walked from the clock port through buffers, inverters and clock gates, and every pin on
+# its nets is taken, drivers and loads, the register and macro clock pins included. A pin without a
+# slew fails the check.
+set tree_pins {}
+set seen_nets {}
+set open_nets [get_nets -of_objects [get_ports [get_property [lindex [all_clocks] 0] sources]]]
+while {[llength $open_nets] > 0} {
+  set net [lindex $open_nets 0]
+  set open_nets [lrange $open_nets 1 end]
+  set net_name [get_full_name $net]
+  if {[dict exists $seen_nets $net_name]} {
+    continue
+  }
+  dict set seen_nets $net_name 1
+  foreach pin [get_pins -of_objects $net] {
+    lappend tree_pins $pin
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] ni {ENA SE}} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend open_nets {*}[get_nets -of_objects $output]
+      }
+    }
+  }
+}
+set slew_bins {10 20 30 40 50 60}
+set slew_counts [lrepeat [expr {[llength $slew_bins] + 1}] 0]
+set worst_slew {-1 none}
+set worst_sink_slew {-1 none}
+set sink_names {}
+foreach pin $sinks {
+  dict set sink_names [get_full_name $pin] 1
+}
+set slew_failures 0
+foreach pin $tree_pins {
+  set slew -1
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && $value < 1e6 && $value > $slew} {
+      set slew $value
+    }
+  }
+  if {$slew < 0} {
+    if {$slew_failures < 20} {
+      puts "FAIL [get_full_name $pin] has no clock slew"
+    }
+    incr slew_failures
+    continue
+  }
+  set bin 0
+  while {$bin < [llength $slew_bins] && $slew >= [lindex $slew_bins $bin]} {
+    incr bin
+  }
+  lset slew_counts $bin [expr {[lindex $slew_counts $bin] + 1}]
+  if {$slew > [lindex $worst_slew 0]} {
+    set worst_slew [list $slew [get_full_name $pin]]
+  }
+  if {[dict exists $sink_names [get_full_name $pin]] && $slew > [lindex $worst_sink_slew 0]} {
+    set worst_sink_slew [list $slew [get_full_name $pin]]
+  }
+}
+if {[llength $tree_pins] == 0 || [lindex $worst_slew 0] < 0 || [lindex $worst_sink_slew 0] < 0} {
+  puts "check_clock: FAIL, no clock slew found on the tree"
+  exit 1
+}
+puts [format "clock slew   worst %.1f ps at %s over %d tree pins in %d nets" {*}$worst_slew [llength $tree_pins] \
+  [dict size $seen_nets]]
+puts [format "clock slew   worst %.1f ps at a register or macro clock pin, at %s" {*}$worst_sink_slew]
+set lower 0
+set bins {}
+foreach upper [concat $slew_bins inf] in_bin $slew_counts {
+  lappend bins [expr {$upper eq "inf" ? "$lower+" : "$lower-$upper"}] $in_bin
+  set lower $upper
+}
+puts "clock slew   pins by ps: $bins"
 
 # Arrivals
 # The clock has the default waveform, so its falling edge leaves the source at half the period, and a
@@ -170,6 +249,10 @@ if {$count(port) == 0} {
 }
 puts [format "port flops   %.1f / %.1f / %.1f ps (earliest / mean / latest) over %d flops" [lindex $range(port) 0] \
   [expr {$sum(port) / $count(port)}] [lindex $range(port) 1] $count(port)]
+if {$slew_failures > 0} {
+  puts "check_clock: FAIL, $slew_failures tree pins without a clock slew"
+  exit 1
+}
 if {$failures > 0} {
   puts "check_clock: FAIL, $failures clock pins over the bound"
   exit 1
