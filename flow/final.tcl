@@ -1,6 +1,6 @@
-# Final layout: fill, the final database, DEF, netlist and parasitics, and timing at both corners
+# Final layout: fill, the final database, DEF, netlist and parasitics, and timing at SS, FF and TT
 
-set corners {slow fast}
+set corners {slow fast typical}
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/route/$design.odb
@@ -26,7 +26,7 @@ write_spef $build/final/$design.spef
 
 # Timing by corner
 set out [open $build/final/timing.rpt w]
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   foreach {kind delay} {setup max hold min} {
     set path [lindex [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} \
       [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]] 0]

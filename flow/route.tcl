@@ -1,6 +1,8 @@
 # Routing: global route on M2 to M7, repair on routed estimates, detailed route
 
-set corners {slow fast}
+# Hold is also repaired at TT here, where sign-off found shift hold from scan_en 14 ps short on a
+# layout that met 8 ps at SS and FF (run 19).
+set corners {slow fast typical}
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/chains/$design.odb
@@ -34,7 +36,10 @@ set_propagated_clock [all_clocks]
 # chain link is not padded a second time to the functional margin. Sign-off still times them in both
 # modes.
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
-repair_timing -setup -setup_margin $setup_margin
+# Setup is repaired to 30 ps here. Detailed routing and extraction took 22 ps from a lane path that
+# met 20 ps at global routing with the deeper 2.0 tree (run 20).
+set route_setup_margin 30
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 join_regions

@@ -19,7 +19,7 @@ foreach macro $macros {
 if {![info exists corners]} {
   set corners {slow}
 }
-set corner_files {slow SS fast FF}
+set corner_files {slow SS fast FF typical TT}
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
