@@ -248,9 +248,11 @@ signoff:
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL, logs in $$parts"; fi; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--release applies the release bars, and --record writes the figures to runs/signoff.csv.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_FLAGS ?=
 signoff_run: $(FINAL)/$(DESIGN).gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Benches outside the sign-off bench
 # Each is built by Verilator from the RTL and the macro and clock gate models. A run passes when the

@@ -446,7 +446,7 @@ physical plan in the specification (Floorplan, Clock tree, Scan, Spare cells,
 Power grid and static IR) was then reviewed against the requirements and the
 interface document alone, by recomputing it from the kit's LEF and Liberty
 with hand estimates and no layout run (R6-8 to R6-16). The layout runs of 2.0
-found three more (R6-17 to R6-19). Runs 15 to 20 are in runs/release2.rst.
+found six more (R6-17 to R6-22). Runs 15 to 21 are in runs/release2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -606,6 +606,32 @@ found three more (R6-17 to R6-19). Runs 15 to 20 are in runs/release2.rst.
      - routing
      - Clusters keep 8 um from every macro.
      - run 17
+   * - R6-20
+     - The plan's trunk rule of double width cannot be drawn: M6 and M7
+       allow widths of 32, 160 and 288 nm and up, and the router drew the
+       64 nm rule at 32 nm, tapered and without its spacing, with a warning
+       only.
+     - plan
+     - The trunk, bar and node nets keep double spacing at the normal
+       width (specification, Clock tree).
+     - trial trees before run 20
+   * - R6-21
+     - A buffer at the die center, where the trunk meets the H-tree, cost
+       about 25 ps at SS, and a trial with it routed at 378.4 ps, 1.6 ps
+       under the bound.
+     - limit
+     - No buffer at the die center. The node inputs see about 96 ps of
+       slew at SS, and no register does.
+     - run 20
+   * - R6-22
+     - With the deeper tree a read-lane path that met 20 ps at global
+       routing ended at -2.3 ps (run 20), and sign-off found shift hold
+       from ``scan_en`` 14 ps short at TT on run 19, a corner that the flow
+       did not repair.
+     - limit
+     - Setup is repaired to 30 ps at global routing, and hold at TT as
+       well as at SS and FF.
+     - run 21
 
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,

@@ -805,38 +805,52 @@ gated register takes the reset, the reset is part of its gate's enable.
 Clock tree
 ----------
 
-The clock enters at north center. A trunk on M6 and M7 with double width and
-spacing runs down to the die center, and an H-tree from there feeds one tap per
-unit region (see Unit regions): one per bank tile, one per lane and one for
-the center, six in all. Each tap drives a local tree built by the tree
-builder over the registers, clock gates and macro clock pins of its region
-alone, so no leaf crosses a region border. The SRAM clock pins hang on the
-tree of their own tile or lane, not on a tree of their own, so each macro and
-its output registers see the same edge. Insertion delay to every flop and
-macro clock pin must stay at or under 380 ps at every corner.
+The clock enters at north center. A trunk buffer (an SLVT ``BUFx16f``) stands
+in the first rows under the clock pin, below B1's macros, and drives one net
+that runs down to the die center on M7 and along the channel between the
+north band and the south part on M6. That bar feeds three node buffers, one
+under each column of regions, and each node feeds the taps of the bank tile
+above it and of the lane or center below it: one tap per unit region (see
+Unit regions), six in all. Each tap stands at the centroid of its region's
+clock sinks and drives a local tree built by the tree builder over the
+registers, clock gates and macro clock pins of its region alone, so no leaf
+crosses a region border. The trunk, the bar and the node nets keep twice the
+normal spacing on M6 and M7. The plan asked for double width as well, but M6
+and M7 allow widths of 32, 160 and 288 nm and up and no 64 nm, and a rule of
+twice the width was drawn at the least width without its spacing. The trunk
+has no buffer at the die center, which cost about 25 ps at SS in a trial.
+The node inputs therefore see a slow edge (about 96 ps at SS), which the node
+buffers restore before any register.
 
-The H-tree's branches are not equally long, because the taps sit at the
-centroids of their regions' logic, and the local trees differ in size (2,529
-to 4,756 flops). The taps are therefore balanced after the local trees are
-built, by the measured insertion at SS: every tap whose latest leaf is early
-gets delay ahead of its local tree until the six agree within 10 ps. A
-region's own skew then stays what the tree builder gives inside one region.
+The trunk, node and tap buffers are placed by script and then held in place,
+because the tree builder pulled the trunk buffer toward its loads. The gated
+nets get their trees first and the tap nets second, so the tree builder
+counts the time behind each clock gate and hangs the gate that much higher.
+Built in one call, the gated registers came 40 to 160 ps after the free-running
+ones. The taps are then balanced by measured insertion at SS: every tap whose
+registers are early gets delay buffers ahead of it (the center, with fewer
+levels, three), until the six regions agree within a few picoseconds. Each
+SRAM clock pin hangs on a buffer of its own, fed from a net one to three
+levels above the nearest free-running leaf of its own region, so each macro
+and its output registers see about the same edge.
 
-The estimate at SS is about 90 ps from ``clk`` to the taps (four buffer
-stages over about 180 um of double-width wire) and 170 to 200 ps for a local
-tree of five to six levels, 260 to 290 ps in all, against 309.6 ps at the
-latest pin of the release 1.1 tree. The estimate is checked at the first tree
-of release 2.0 (``make check_clock``).
+Insertion delay to every flop and macro clock pin must stay at or under 380 ps
+at every corner. The plan's first estimate of 260 to 290 ps at SS was low
+(design review, R6-9): the trunk and H-tree take about 130 ps and a local tree
+of five to seven levels about 200 ps. The measured figures of the release are
+in the integration notes, section Clock and reset.
 
-The port registers at the west, east and north edges are fed from the nearest
-tap: the demand and grant registers of each direction sit in its lane's region
-and hang on the lane's tap, and the configuration port registers hang on the
-center's tap. Port delays are counted from the mean clock arrival at the port
-registers, taken at a reference pin after the tree, because the NIC's clock
-spine balances this block against the DMA engines and the engines launch that
-much later than the ``clk`` pin. A port register's skew against that mean
-comes straight out of its port budget. In release 1.1 the port registers spread
-over 40.5 ps at SS (267.9 to 308.4 ps), and the plan is half of that.
+The demand and grant registers of each direction sit in its lane's region
+and hang on the lane's tap, the tap nearest their pins. The configuration port
+registers belong to the configuration unit in the center and hang on the
+center's tap, which is not the tap nearest the north pins. Port delays are
+counted from the mean clock arrival at the port registers, taken at a
+reference pin after the tree, because the NIC's clock spine balances this
+block against the DMA engines and the engines launch that much later than the
+``clk`` pin. A port register's skew against that mean comes straight out of
+its port budget. In release 1.1 the port registers spread over 40.5 ps at SS
+(267.9 to 308.4 ps), and ``make check_clock`` reports the spread of every
+release.
 
 Scan
 ----

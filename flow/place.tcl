@@ -39,6 +39,12 @@ buffer_ports
 set scan_en_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port \
   -net_name scan_en_port]
 set_dont_touch $scan_en_buffer
+
+# Port nets
+# Repair may otherwise take a port buffer into a cone that it rebuilds, and leave the port on logic:
+# cfg_rsp_ready ended on a rebuilt gate in run 21. Holding the nets between the ports and their
+# buffers keeps every buffer, which can still be sized.
+set_dont_touch [get_nets -of_objects [get_ports * -filter "name != clk"]]
 repair_design
 join_regions
 detailed_placement

@@ -26,6 +26,13 @@ Run   What changed                                Reached     Setup WNS   TNS   
 12    final RTL, ``make signoff``                 final, GDS  +40.3 ps    0        +15.0 ps    0             0           29,241 um2 (75%)
 13    stage arrays from 10 down, release 1.0      final, GDS  +40.3 ps    0        +15.0 ps    0             0           29,241 um2 (75%)
 14    ECO 1 on run 13's database, release 1.1    ECO, GDS    +40.3 ps    0        +15.0 ps    0             0           29,244 um2 (75%)
+15    2.0: unit regions, spares, chains by leaf   routing     +30.9 ps    0        +10.7 ps    0             429         not recorded
+16    lane VM config macros face their lane       routing     +30.2 ps    0        +13.4 ps    0             338         28,203 um2 (72%)
+17    spare clusters clear of macros              routing     +14.6 ps    0        +14.6 ps    0             133         not recorded
+18    added cells join their neighbours' region   routing     +28.6 ps    0        +10.6 ps    0             0           not recorded
+19    32 spares, macros vote for their unit       final, GDS  +19.5 ps    0        +3.7 ps     0             0           28,418 um2 (73%)
+20    planned clock tree                          final, GDS  -2.3 ps     -2.3 ps  +4.5 ps     0             0           28,581 um2 (73%)
+21    setup margin 30 ps, hold at TT, release 2.0 final, GDS  +25.9 ps    0        +4.6 ps     0             0           28,619 um2 (73%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -48,7 +55,14 @@ final DEF are byte for byte those of run 12, and it is the build of release
 Run 14 is the ECO of release 1.1 (``eco1.rst``): the patched cones copied into
 the final database of run 13, which ``make`` rebuilds byte for byte, with
 only the new cells placed and the touched nets routed again. Its figures are
-from the sign-off command with ``signoff/dma_shaper_eco1.toml``.
+from the sign-off command with ``signoff/dma_shaper_eco1.toml``, which
+release 2.0 no longer keeps.
+
+Runs 15 to 21 lay out the release 1.1 RTL again as release 2.0, with unit
+regions, spare cells, chains by clock leaf and the planned clock tree
+(``release2.rst``). Their slack is the flow's own extraction at the end of the
+stage reached. Run 21 is release 2.0, and its sign-off figures are in
+``release2.rst``.
 
 Records:
 
@@ -66,11 +80,12 @@ Records:
 - ``rtl_check.rst``: the rtl check on the lane node's stage arrays, on the layout of run 12
 - ``signoff_release.rst``: ``make signoff``, ``make handoff`` and the release run of run 13
 - ``eco1.rst``: the ECO of release 1.1 (run 14), its tests, frozen check and sign-off
+- ``release2.rst``: the layout runs of release 2.0 (runs 15 to 21), its sign-off and the figures against 1.1
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
-``dma_shaper_units.png``, the final layout of run 12 with the cells coloured
-by unit.
+``dma_shaper_units.png``, the final layout of run 21 (release 2.0) with the
+cells coloured by unit.
 
 Runs 8 to 10 followed the four-state reset simulation and the whole sign-off
 of run 9, see ``signoff_third.rst``. The whole sign-off of run 10 gave SIGNOFF
