@@ -1,0 +1,140 @@
+Release 2.0 layout
+==================
+
+Release 2.0 lays out the RTL of release 1.1 again with an exclusive region for
+every unit, 32 spare cells in every region, scan chains stitched after the
+clock tree by clock leaf, and the planned clock tree. The outline, the pins
+and every target stay those of release 1.1. Runs 15 to 21 were made in a
+working build, run 22 is ``make signoff`` from a clean checkout.
+
+Runs 15 to 19: regions, spares and chains
+-----------------------------------------
+
+Run 15 fenced every cell into its unit's region (scripts/units.py names a
+cell's unit from its registers and nets) and kept the stock tree. Placement
+met timing (+24.8 ps at SS with ideal clocks, against +31.3 ps for the 1.1
+flow), but detailed routing left 429 violations, most at the write lane's
+VM configuration macro. Its pins faced the center region, while its registers
+now had to stand in the lane on the macro's far side, and the router took
+their wires round the macro's foot, below the core edge::
+
+    21 at ( 161.51 0.19 ) - ( 162.89 1.12 ): more nets than tracks
+    19 at ( 158.71 0.10 ) - ( 159.98 0.91 ): more nets than tracks
+
+Run 16 turned both lanes' VM configuration macros toward their own lane,
+repaired shift hold to 8 ps and left scan-in pins out of the functional hold
+repair. The hold buffers fell from 26,254 (release 1.1) to 8,939, but 338
+violations stayed, now over the tenant macros. The router's reason was wires
+over a macro (``g_lane[1].u_lane.u_tenant_config.u_macro``). Two causes were
+found by reading the violating nets. The spare clusters of run 16 stood at the
+quarter centres of the lane regions, in the pin gap beside the VM
+configuration macros (run 17 moved them 8 um clear of every macro: 133
+violations). And hold buffers that repair had put in the 3 um channel beside
+the center region had joined the region nearest to them, so detailed
+placement moved them into the center, 50 um from their loads on the write
+lane's tenant macros (``hold41792`` at x 125.4 um driving ``wdata_in[23]`` of
+the tenant state macro at x 175.6 um). Run 18 lets every added cell join the
+region of the cells it is wired to, and routed with no violation.
+
+Run 19 took the design review's changes (32 spares with XNOR2, XOR2 and AO22,
+and macros voting for their own unit, so that tie cells on a macro's pins go
+with it). A trial sign-off on it failed two checks: shift hold from
+``scan_en`` at TT, a corner that the flow did not repair, and the record,
+whose cell area, hold and wire length had moved::
+
+    fail hold/shift/TT: -0.01441 ns (at least 0), scan_en to g_bank[1].u_bank.sweep_write_mask[58]$_DFF_P_/SE
+    fail cell_area_um2: 18131, recorded as 19176 (within 384)
+
+Every other check passed, the stock tree's insertion among them: 366.1 ps at
+SS, with 73.3 ps of skew.
+
+Runs 20 and 21: the planned tree
+--------------------------------
+
+The planned tree was built in trials on the placement of run 15. Two parts of
+the plan did not hold (design review, R6-20 and R6-21). A rule of double width
+on M6 and M7 is not drawable, and the router drew it at the least width, so
+the trunk keeps double spacing only. A buffer at the die center cost about
+25 ps, and with it a trial routed at 378.4 ps, 1.6 ps under the bound, so the
+trunk drives the bar and the node buffers directly. Built in one call, the
+gated registers came 40 to 160 ps after the free-running ones; the gated nets
+now get their trees first. On that placement the stock tree reached 411.8 ps
+at SS with 2,917 pins over the bound, and the planned tree 360.2 ps.
+
+Run 20 put the tree into the flow on the placement of run 19. Setup missed by
+2.3 ps at SS on a read lane path that had met 20 ps at global routing. The
+deeper tree costs derate on the paths' uncommon clock branches::
+
+    320.82  clock network delay (propagated)       launch
+    273.93  clock network delay (propagated)       capture, early
+     24.86  clock reconvergence pessimism
+     -2.3   slack at g_lane[0].u_lane.u_tenant.limits_s10[37]$_DFF_P_/D
+
+Run 21 repairs setup to 30 ps at global routing and hold at TT as well, and
+met both: +25.9 ps at SS, hold +4.6 ps at FF and +8.1 ps at TT in the flow's
+extraction, no router violation, no overflow. Its sign-off run failed one item,
+``port_buffers``: repair had rebuilt ``cfg_rsp_ready``'s port buffer into a
+gate. Placement now holds the nets between the ports and their buffers, so no
+repair can remove a port buffer, and that is release 2.0 (run 22).
+
+Clock tree
+----------
+
+``make check_clock`` on run 21, against release 1.1 (run 14), extracted by
+the flow:
+
+=====================================  ===========================  ===========================
+Insertion, ps                          Release 1.1 (run 14)         Release 2.0 (run 21)
+=====================================  ===========================  ===========================
+SS: earliest / mean / latest           260.6 / 283.5 / 309.6        307.0 / 337.8 / 358.7
+SS: latest macro, skew                 286.2, 49.0                  349.3, 51.7
+SS: port registers                     268.0 / 287.2 / 308.4        327.4 / 341.6 / 347.3
+                                       (spread 40.4)                (spread 19.9)
+FF: earliest / mean / latest           161.2 / 173.2 / 196.2        196.0 / 217.3 / 233.2
+FF: skew, port registers               35.1, 161.2 / 173.6 / 196.0  37.2, 204.6 / 213.3 / 225.5
+SS: worst clock slew, any tree pin     65.4                         94.7 (node buffer input)
+SS: worst slew at a register or macro  41.4                         41.6
+FF: worst clock slew, any / register   53.3 / 25.5                  90.4 / 25.9
+=====================================  ===========================  ===========================
+
+The planned tree is 49 ps later than the 1.1 tree at the latest pin and stays
+21.3 ps under the 380 ps bound. The port registers spread over 19.9 ps at SS,
+half of release 1.1's. The slowest edge in the tree is the node buffers'
+input, on the bar that the trunk buffer drives without a buffer at the die
+center. At SS, 25,290 tree pins split by slew as 0-10 ps: 178, 10-20: 11,716,
+20-30: 9,473, 30-40: 3,501, 40-50: 224, 50-60: 180 and 18 above 60 ps.
+
+Checks seen to fail
+-------------------
+
+``make check_floorplan`` on a copy of run 19's routed DEF with B0's fence
+narrowed to x = 40 um: B0 65.82% of its cell area and 1,180 registers outside
+its region, FAIL. ``scripts/check_clock.tcl`` on a copy of a routed DEF with
+the clock port cut from its net: ``check_clock: FAIL, no clock slew found on
+the tree``. Its other new branch (a tree pin with no slew) was not made to
+fail. The hand-off checks were seen to fail on a Liberty with one hold arc
+15 ps optimistic (+9.63 ps, FAIL), on a LEF with one pin moved, and on a
+hand-off SDC with one virtual clock (outputs 42 ps pessimistic at SS).
+
+Static IR of release 1.1
+------------------------
+
+Layout run 10 was rebuilt from its commit (``35ed58d``) and measured again
+with the present sign-off command (``--only power,ir``): 1.17% on VDD and
+1.40% on VSS, 220.1 mW, as recorded at the time, so the command did not cause
+the rise to 1.72% and 1.85% in release 1.1. The worst VSS point of release 1.1
+is at (69.6, 139.9) um, in the channel between B0's configuration macro and
+B1's tile:
+
+=======================================  =============  ==============
+Around (69.6, 139.9) um                  Run 10         Release 1.1
+=======================================  =============  ==============
+Cell power within 3 um / 6 um / 12 um    0.016 / 0.071  0.079 / 0.192
+                                         / 0.170 mW     / 0.385 mW
+Largest cells within 6 um                BUFx12 leaf    BUFx16f branch,
+                                                        two BUFx12 leaves
+VSS drop at the point                    2.8 mV         13.0 mV
+=======================================  =============  ==============
+
+The grid and the macros were the same in both, and the logic power differed by
+1.5 mW. The tree built after run 10 put its large buffers in that channel.
