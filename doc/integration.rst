@@ -25,15 +25,16 @@ outline is fixed at the RTL freeze: a die of 223.236 x 179.01 um (39,961.5
 um2) around a core of 221.076 x 176.85 um, 1.25:1. The LEF abstract gives it
 with the pins.
 
-The figures below are from the final layout of run 12. Release 1.0 (run 13,
-commit ``955d128``) rebuilt that layout byte for byte and signed it off.
-Release 1.1 (run 14) is a functional ECO of that layout, which changes the
-sweep's skip under a configuration lock (interface document, section
-Ordering). It keeps the pins, outline, placement and clock tree of release
-1.0, so its LEF abstract is the same file, and where a figure below moved,
-the value of run 14 is given.
+The figures below are from release 2.0, the final layout of run 22 (``make
+signoff`` from a clean checkout of commit @@COMMIT@@). Release 2.0 lays out
+the RTL of release 1.1 again, with its units fenced in regions, a new clock
+tree, chains by region and spare cells. Its outline and pins are those of
+release 1.1, whose LEF abstract the chip has floorplanned: the 2.0 abstract's
+outline and every pin's shapes are checked equal to them (section Hand-off
+views). Releases 1.0 (``955d128``) and 1.1 (``184e9e7``) are rebuilt from their
+commits.
 
-Pin map, from the final layout of run 12 (coordinates in um along the edge,
+Pin map, from the final layout of run 12, which every later release keeps (coordinates in um along the edge,
 from the south end for the west and east edges and from the west end for the
 north edge). The pin placer orders the pins of a group to shorten their wires,
 not by bit, so the LEF is the reference for each bit.
@@ -155,19 +156,25 @@ Scan
 ----
 
 The scan ports are ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]`` at
-north center. There are at most 12 chains of equal length, shifted at up to
-100 MHz. The final netlist of run 12 has 12 chains, four of 1,801 flops and eight of 1,802 (21,620 flops), each shifted through by ``make scan_shift``. ``scan_en`` must be
-0 in functional operation, and the functional constraints hold it there. In
-shift it is a timed input. The first flop of the reset synchronizer is not on
-a chain, so ``rst_n`` should be held high during test. ``scan_out`` is 0 in
-the RTL, because the chains are stitched in layout, so chip simulations on RTL
-see no scan data.
+north center. There are 12 chains, two in each unit region, shifted at up to
+100 MHz: chains 0 to 5 in B0, B1 and B2 (1,596 and 1,597 flops), 6 and 7 in
+the read lane (2,378), 8 and 9 in the center (1,264 and 1,265), and 10 and 11
+in the write lane (2,378), 21,620 flops in all. The longest chain sets the
+shift time, 2,378 cycles a pattern. ``make scan_shift`` shifts through every
+chain of the final netlist. ``scan_en`` must be 0 in functional operation,
+and the functional constraints hold it there. In shift it is a timed input.
+The first flop of the reset synchronizer is not on a chain, so ``rst_n``
+should be held high during test. ``scan_out`` is 0 in the RTL, because the
+chains are stitched in layout, so chip simulations on RTL see no scan data.
 
 Power
 -----
 
-The supply pins are the block's M9 straps, ``VDD`` and ``VSS``, which the chip
-grid connects along their length. Their pitch and positions are in the LEF
+The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The chip grid
+must land on every strap along its length, at least every 96 um, because the
+block's drop is signed off with each rail fed over the whole length of its 21
+straps. Fed only at the strap ends, the macros alone would drop several times
+the 2% (design review, R6-8). Their pitch and positions are in the LEF
 abstract. Inside the block the static IR drop is held to 2% per rail from
 those pins. In the NIC that drop adds to the drop of the chip grid at the
 pins, so the chip's own share has to be kept apart from the block's 2%.

@@ -43,11 +43,12 @@ set_dont_touch $scan_en_buffer
 # Port nets
 # Repair may otherwise take a port buffer into a cone that it rebuilds, and leave the port on logic:
 # cfg_rsp_ready ended on a rebuilt gate in run 21. Holding the nets between the ports and their
-# buffers keeps every buffer, which can still be sized. The clock and the scan ports are left free for
-# the tree and the chains.
+# buffers keeps every buffer, which can still be sized. The supplies, the clock and the scan ports are
+# left free for the tree and the chains.
 set held_ports {}
 foreach port [get_ports *] {
-  if {[get_name $port] ni {clk scan_en} && ![string match scan_in* [get_name $port]] && ![string match scan_out* [get_name $port]]} {
+  if {[get_name $port] ni {clk scan_en VDD VSS} && ![string match scan_in* [get_name $port]]
+      && ![string match scan_out* [get_name $port]]} {
     lappend held_ports $port
   }
 }

@@ -48,6 +48,8 @@ global_route -start_incremental
 global_route -end_incremental
 
 # Antennas
+# The port nets were held against repair since placement. Antenna repair may need to put diodes on them.
+unset_dont_touch [get_nets -of_objects [get_ports *]]
 repair_antennas
 check_antennas
 
