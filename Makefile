@@ -27,7 +27,7 @@ build/stamps/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
-$(eval $(call stamp,floorplan,build/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl))
+$(eval $(call stamp,floorplan,build/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl tests/fixtures/dma_shaper_1.1_pins.txt))
 $(eval $(call stamp,pdn,build/floorplan/$(DESIGN).odb flow/setup.tcl flow/pdn.tcl))
 $(eval $(call stamp,scan,build/pdn/$(DESIGN).odb flow/setup.tcl flow/scan.tcl))
 $(eval $(call stamp,place,build/scan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/spares.tcl $(SDC) \

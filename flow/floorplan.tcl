@@ -268,19 +268,25 @@ close $region_file
 # Pins
 # Read ports on the west edge and write ports on the east edge, at the lanes' height above their macros;
 # configuration ports on the north edge with clock, reset and scan at its middle; none on the south edge,
-# which faces the packet buffer. The side windows end 3 um under the bank macros. At a fixed 50 um they
-# reached 2 um into the band of the configuration macros, and write pins placed there stood behind the
-# east tile's configuration macro.
-set window_low [expr {$bottom + $lane_height + 3.0}]
-set bank_bottom [expr {$top - max($config_height, $calendar_height, $state_height)}]
-set window_high [expr {min($window_low + 50.0, $bank_bottom - 3.0)}]
-set middle [expr {($left + $right) / 2.0}]
-set_io_pin_constraint -pin_names [get_ports rd_*] -region left:$window_low-$window_high
-set_io_pin_constraint -pin_names [get_ports wr_*] -region right:$window_low-$window_high
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] \
-  -region top:[expr {$middle - 12.0}]-[expr {$middle + 12.0}]
-set_io_pin_constraint -pin_names [get_ports cfg_*] -region top:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude bottom:* -corner_avoidance 2
+# which faces the packet buffer. The chip has floorplanned the abstract of release 1.1, so every signal
+# pin is put exactly where that abstract has it, from its pin table (tests/fixtures). The pin placer
+# orders pins by the placement around them, and with the regions of release 2.0 it moved 482 of them.
+set pin_table [open tests/fixtures/dma_shaper_1.1_pins.txt]
+set pins_placed 0
+while {[gets $pin_table line] >= 0} {
+  if {[llength $line] != 9 || [lindex $line 2] ne "SIGNAL" || [lindex $line 4] ne "rect"} {
+    continue
+  }
+  lassign $line name direction use layer shape x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  incr pins_placed
+}
+close $pin_table
+if {$pins_placed != [llength [get_ports * -filter "name != VDD && name != VSS"]]} {
+  error "floorplan: $pins_placed pins in the release 1.1 table for [llength [get_ports *]] ports"
+}
+puts "floorplan: $pins_placed pins placed as in release 1.1"
 
 write_db $build/floorplan/$design.odb
 write_def $build/floorplan/$design.def
