@@ -446,7 +446,7 @@ physical plan in the specification (Floorplan, Clock tree, Scan, Spare cells,
 Power grid and static IR) was then reviewed against the requirements and the
 interface document alone, by recomputing it from the kit's LEF and Liberty
 with hand estimates and no layout run (R6-8 to R6-16). The layout runs of 2.0
-found six more (R6-17 to R6-22). Runs 15 to 21 are in runs/release2.rst.
+found seven more (R6-17 to R6-23). Runs 15 to 22 are in runs/release2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -632,6 +632,15 @@ found six more (R6-17 to R6-22). Runs 15 to 21 are in runs/release2.rst.
      - Setup is repaired to 30 ps at global routing, and hold at TT as
        well as at SS and FF.
      - run 21
+   * - R6-23
+     - The pin placer orders pins by the cells around them, and with the
+       2.0 regions it moved 482 of the 551 signal pins of the release 1.1
+       abstract, which the chip has floorplanned. Repair had also rebuilt
+       ``cfg_rsp_ready``'s port buffer into a gate (run 21).
+     - interface
+     - Every signal pin is placed from the table of the 1.1 abstract, and
+       the nets between ports and their buffers are held through repair.
+     - ``make handoff-pins``, sign-off electrical check, run 22
 
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,

@@ -1124,7 +1124,8 @@ each unit's cell area inside its region and fails below 95%.
 Channels narrower than 10 um between macros, or between a macro and the core
 edge, get soft placement blockages. Signals cross over macros on M5 to M7.
 
-Pins by edge:
+Pins by edge, placed in release 2.0 exactly where the release 1.1 abstract has
+them, from its pin table, because the chip has floorplanned that abstract:
 
 =============  ==========================================  ======  ==========================================
 Edge           Ports                                       Pins    Placement

@@ -31,11 +31,13 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # Functional repair
-# Scan-in pins are timed in the functional mode too, though scan_en holds their mux off. Their hold was
-# repaired above in the shift mode, where it is real, and the functional repair leaves them, so that a
-# chain link is not padded a second time to the functional margin. Sign-off still times them in both
-# modes.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
+# Scan-in pins are timed in the functional mode too, though scan_en holds their mux off. The hold of a
+# chain link was repaired above in the shift mode, where it is real, and the functional repair leaves
+# it, so that a link is not padded a second time to the functional margin. Sign-off still times the
+# links in both modes. The first flop of each chain, fed from its scan_in port over up to 100 um,
+# stays in the functional repair: repaired to the shift margin alone it ended 2.5 ps short at FF.
+set_false_path -hold -from [all_registers] \
+  -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
 # Setup is repaired to 30 ps here. Detailed routing and extraction took 22 ps from a lane path that
 # met 20 ps at global routing with the deeper 2.0 tree (run 20).
 set route_setup_margin 30
