@@ -278,8 +278,20 @@ while {[gets $pin_table line] >= 0} {
     continue
   }
   lassign $line name direction use layer shape x0 y0 x1 y1
-  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: no port $name for the pin of the release 1.1 table"
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  # The shapes go in by database unit, because a center and a size in um moved the north pins' edges
+  # 1 nm past the die.
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+    expr {int(round($value * $dbu))}
+  }]
+  $pin setPlacementStatus PLACED
   incr pins_placed
 }
 close $pin_table
