@@ -12,7 +12,7 @@ RTL := rtl/shaper_pkg.sv $(filter-out rtl/shaper_pkg.sv,$(sort $(wildcard rtl/*.
 SDC := constraints/func.sdc constraints/shift.sdc
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit
 
-.PHONY: all synth floorplan pdn scan place cts chains route final gds report picture run-pictures check_floorplan \
+.PHONY: all synth floorplan pdn scan place cts chains route hold final gds report picture run-pictures check_floorplan \
   check_clock check_slvt check_crossbar overflow handoff signoff signoff_run clean FORCE
 all: gds report picture check_floorplan
 
@@ -35,7 +35,8 @@ $(eval $(call stamp,place,build/scan/$(DESIGN).odb flow/setup.tcl flow/place.tcl
 $(eval $(call stamp,cts,build/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC)))
 $(eval $(call stamp,chains,build/cts/$(DESIGN).odb flow/setup.tcl flow/chains.tcl $(SDC)))
 $(eval $(call stamp,route,build/chains/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC)))
-$(eval $(call stamp,final,build/route/$(DESIGN).odb flow/setup.tcl flow/final.tcl $(SDC)))
+$(eval $(call stamp,hold,build/route/$(DESIGN).odb flow/setup.tcl flow/hold.tcl $(SDC)))
+$(eval $(call stamp,final,build/hold/$(DESIGN).odb flow/setup.tcl flow/final.tcl $(SDC)))
 
 # Stages
 synth: build/synth/$(DESIGN).v
@@ -51,6 +52,7 @@ place: build/place/$(DESIGN).odb
 cts: build/cts/$(DESIGN).odb
 chains: build/chains/$(DESIGN).odb
 route: build/route/$(DESIGN).odb
+hold: build/hold/$(DESIGN).odb
 final: build/final/$(DESIGN).odb
 
 # The final stage also writes the netlist and DEF that the ECO and the checks read.
@@ -192,7 +194,7 @@ versions:
 	$(TOOL_VERSIONS)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/pdn build/scan build/place build/cts build/chains build/route build/final \
+	rm -rf build/stamps build/synth build/floorplan build/pdn build/scan build/place build/cts build/chains build/route build/hold build/final \
 	  build/handoff build/equivalence
 
 # Landing checks

@@ -3,7 +3,7 @@
 set corners {slow fast typical}
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/route/$design.odb
+read_db $build/hold/$design.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -75,7 +75,27 @@ met both: +25.9 ps at SS, hold +4.6 ps at FF and +8.1 ps at TT in the flow's
 extraction, no router violation, no overflow. Its sign-off run failed one item,
 ``port_buffers``: repair had rebuilt ``cfg_rsp_ready``'s port buffer into a
 gate. Placement now holds the nets between the ports and their buffers, so no
-repair can remove a port buffer, and that is release 2.0 (run 22).
+repair can remove a port buffer.
+
+Run 22: release 2.0
+-------------------
+
+Run 22 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout. It
+took four starts, each stopped as soon as it showed a fault:
+
+* The held port nets included ``scan_in`` and the supplies, which the chains
+  stage connects and disconnects (ODB-0373, ODB-0372). They are left free.
+* The first build that reached the hand-off showed 482 of the 551 signal pins
+  away from the release 1.1 abstract: the pin placer orders pins by the cells
+  around them, and the regions had moved those. Every pin is now created from
+  the table of the 1.1 abstract, by database unit (a first version by center
+  and size in um put 224 north pin edges 1 nm past the die).
+* On that build, the path from ``scan_in[4]`` to the first flop of its chain
+  ended 2.5 ps short at FF: chain links are left to the shift mode's 8 ps
+  repair, and so was this port path, which runs up to 100 um. The first flop
+  of each chain now stays in the functional repair.
+
+@@RUN22@@
 
 Clock tree
 ----------
