@@ -446,7 +446,7 @@ physical plan in the specification (Floorplan, Clock tree, Scan, Spare cells,
 Power grid and static IR) was then reviewed against the requirements and the
 interface document alone, by recomputing it from the kit's LEF and Liberty
 with hand estimates and no layout run (R6-8 to R6-16). The layout runs of 2.0
-found seven more (R6-17 to R6-23). Runs 15 to 22 are in runs/release2.rst.
+found eight more (R6-17 to R6-24). Runs 15 to 22 are in runs/release2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -641,6 +641,16 @@ found seven more (R6-17 to R6-23). Runs 15 to 22 are in runs/release2.rst.
      - Every signal pin is placed from the table of the 1.1 abstract, and
        the nets between ports and their buffers are held through repair.
      - ``make handoff-pins``, sign-off electrical check, run 22
+   * - R6-24
+     - The flow repairs hold on estimated wires. On the first clean build
+       of 2.0 a path from ``scan_en`` to the SE pin of a B1 flop, one buffer
+       long, met 8 ps there and missed by 16.6 ps in sign-off, because its
+       gated capture branch came 25 ps later once routed and extracted.
+     - limit
+     - A hold stage on the routed database gives delay buffers to every
+       endpoint under 4 ps with extracted wires and routes them
+       incrementally.
+     - run 22 (sign-off slack check)
 
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,

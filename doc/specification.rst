@@ -889,6 +889,10 @@ stitched the chains across the die before the tree and repaired them to
 15 ps in shift and 20 ps in the functional mode, and 16,781 of its 26,254 hold
 buffers drove a scan-in pin.
 
+The repairs of the flow work on estimated wires. A last stage on the routed
+database extracts the wires and gives delay buffers to every endpoint that is
+under 4 ps of hold in either mode at SS, FF or TT, and routes them alone.
+
 A scan shift simulation through every chain on the final netlist checks the
 stitching (``make scan_shift``).
 
