@@ -975,7 +975,10 @@ tree that was rebuilt after run 10 put a BUFx16f branch buffer and two BUFx12
 leaf buffers among hold buffers: 0.19 mW within 6 um of the point, against
 0.07 mW in run 10, whose drop at the same point was 2.8 mV. In release 2.0 that
 channel belongs to B0's region, and the tree's taps stand in the regions'
-logic.
+logic. Release 2.0 drops 1.72% on VDD and 1.80% on VSS (12.6 mV, run 22) at
+225.0 mW, of which 192.0 mW is the macros' estimate. Its worst point is
+again a large clock buffer beside macros, a leaf buffer of the read lane's
+tree in the 10 um gap between its state and tenant pairs.
 
 Floorplan
 ---------

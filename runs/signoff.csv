@@ -4,34 +4,16 @@ dma_shaper,bench_select_to_grant_cycles,10
 dma_shaper,bench_select_to_writeback_cycles,12
 dma_shaper,bench_two_bank_forced_sweep_slots,0
 dma_shaper,bench_two_bank_grants_per_kcycle,2000
-dma_shaper,cell_area_um2,19175.5
+dma_shaper,cell_area_um2,18227.2
 dma_shaper,core_area_um2,39097.3
 dma_shaper,die_area_um2,39961.5
 dma_shaper,excepted_endpoints,4
 dma_shaper,exceptions,5
-dma_shaper,hold_slack_ns,0.01495
+dma_shaper,hold_slack_ns,0.006395
 dma_shaper,max_delays_ns,0.851
 dma_shaper,period_ns,0.851
-dma_shaper,power_mw,221.612
-dma_shaper,setup_slack_ns,0.040321
-dma_shaper,synth_cells,105837
+dma_shaper,power_mw,224.965
+dma_shaper,setup_slack_ns,0.046973
+dma_shaper,synth_cells,105578
 dma_shaper,timed_endpoints,113380
-dma_shaper,wire_length_um,831236
-dma_shaper_eco1,bench_grants_per_kcycle,1929
-dma_shaper_eco1,bench_select_to_grant_cycles,10
-dma_shaper_eco1,bench_select_to_writeback_cycles,12
-dma_shaper_eco1,bench_two_bank_forced_sweep_slots,0
-dma_shaper_eco1,bench_two_bank_grants_per_kcycle,2000
-dma_shaper_eco1,cell_area_um2,19178.3
-dma_shaper_eco1,core_area_um2,39097.3
-dma_shaper_eco1,die_area_um2,39961.5
-dma_shaper_eco1,excepted_endpoints,4
-dma_shaper_eco1,exceptions,5
-dma_shaper_eco1,hold_slack_ns,0.01495
-dma_shaper_eco1,max_delays_ns,0.851
-dma_shaper_eco1,period_ns,0.851
-dma_shaper_eco1,power_mw,221.617
-dma_shaper_eco1,setup_slack_ns,0.040322
-dma_shaper_eco1,synth_cells,105578
-dma_shaper_eco1,timed_endpoints,113380
-dma_shaper_eco1,wire_length_um,833754
+dma_shaper,wire_length_um,873873
