@@ -26,7 +26,7 @@ um2) around a core of 221.076 x 176.85 um, 1.25:1. The LEF abstract gives it
 with the pins.
 
 The figures below are from release 2.0, the final layout of run 22 (``make
-signoff`` from a clean checkout of commit @@COMMIT@@). Release 2.0 lays out
+signoff`` from a clean checkout of commit ``a1a5917``). Release 2.0 lays out
 the RTL of release 1.1 again, with its units fenced in regions, a new clock
 tree, chains by region and spare cells. Its outline and pins are those of
 release 1.1, whose LEF abstract the chip has floorplanned: the 2.0 abstract's
@@ -68,18 +68,18 @@ Clock and reset
 block against the two DMA engines, and the port budgets below assume that the
 edge at the engines' interface registers arrives with the mean edge at this
 block's port registers. The insertion delay from ``clk``, measured on the
-final layouts of run 12 and of the ECO, run 14 (``make check_clock``,
-extracted parasitics):
+final layout of release 2.0 (run 22, ``make check_clock``, extracted
+parasitics), with release 1.1 (run 14) for comparison:
 
 =====================================  ========================  ========================
 Insertion delay                        SS                        FF
 =====================================  ========================  ========================
-Port registers, earliest / mean /      267.9 / 287.1 / 308.4 ps  161.2 / 173.6 / 196.0 ps
-latest, run 12
-Port registers, run 14                 268.0 / 287.2 / 308.4 ps  161.2 / 173.6 / 196.0 ps
-All flop and macro clock pins,         260.6 / 283.4 / 309.5 ps  161.2 / 173.2 / 196.2 ps
-earliest / mean / latest, run 12
-All clock pins, run 14                 260.6 / 283.5 / 309.6 ps  161.2 / 173.2 / 196.2 ps
+Port registers, earliest / mean /      339.6 / 350.7 / 363.7 ps  201.7 / 209.7 / 229.6 ps
+latest, release 2.0
+Port registers, release 1.1            268.0 / 287.2 / 308.4 ps  161.2 / 173.6 / 196.0 ps
+All flop and macro clock pins,         326.1 / 351.9 / 371.7 ps  199.3 / 214.8 / 234.4 ps
+earliest / mean / latest, release 2.0
+All clock pins, release 1.1            260.6 / 283.5 / 309.6 ps  161.2 / 173.2 / 196.2 ps
 =====================================  ========================  ========================
 
 The limit is 380 ps to every pin at every corner. These figures come from the
@@ -96,11 +96,14 @@ Reference latency      SS                          TT                          F
 =====================  ==========================  ==========================  ==========================
 Release 1.1, early /   236.3 / 257.3 / 278.4 ps    178.3 / 194.3 / 210.3 ps    146.4 / 159.0 / 171.7 ps
 mean / late
-Release 2.0            (2.0 figure)                (2.0 figure)                (2.0 figure)
+Release 2.0, early /   292.7 / 315.5 / 338.3 ps    not read back               179.8 / 194.6 / 209.4 ps
+mean / late
 =====================  ==========================  ==========================  ==========================
 
 The release 1.1 values are from its final layout rebuilt from commit
-``184e9e7``, with the hand-off parasitics, and are the same in both modes.
+``184e9e7``, the release 2.0 values from run 22, each with the hand-off
+parasitics, and are the same in both modes. The TT read-back of release 2.0
+had not run when this was written.
 The hand-off SDC carries them (section Hand-off views), so the block can be
 timed alone with it. They are also listed in ``dma_shaper_latency.txt`` of
 the hand-off views, for the chip's clock spine.
@@ -181,10 +184,11 @@ pins, so the chip's own share has to be kept apart from the block's 2%.
 
 For IR each macro is taken as 3 mW, 66 mW for the 22 macros, which is an
 estimate: the macros have typical-only views with no power data of their own.
-The logic power of the sustained workload (``+test=workload``), from the
-sign-off command's power check on run 12, is 221.6 mW, of which 192.0 mW is the macros' share (an estimate, from the typical-only views) and about 30 mW the logic and clock tree. The static drop of
-run 12 is 1.85% (13.0 mV), inside the block's 2% per rail. Run 14 gave the
-same figures (221.6 mW, 1.85%).
+The power of the sustained workload (``+test=workload``), from the sign-off
+command's power check on release 2.0 (run 22), is 225.0 mW, of which 192.0 mW
+is the macros' share (an estimate, from the typical-only views) and 13.3 mW
+the clock tree. The static drop is 1.72% on VDD and 1.80% on VSS (12.6 mV),
+inside the block's 2% per rail.
 
 Hand-off views
 --------------
@@ -234,7 +238,8 @@ either way (``make handoff-sdc``). On the release 1.1 layout every difference
 was within 0.01 ps in every mode and corner, and within 0.5 ps of the port
 slacks of the sign-off command's own timing of that layout (its slack check
 alone), which picks a reference register of its own from its own parasitics.
-Release 2.0: (2.0 figure).
+Release 2.0: the standalone SDC check had not run on it when this was
+written.
 
 Each corner's Liberty view is written with only that corner loaded and from
 constraints without the port drivers, so the fast view holds the fast
@@ -249,15 +254,22 @@ few ps pessimistic. On the release 1.1 layout the views came within 1.8 ps
 optimistic (hold of ``scan_in[2]``) and 5.4 ps pessimistic (hold of
 ``cfg_rsp_ready`` at SS) in every mode and corner, so the 5.37 ps that the
 release 1.1 hand-off gave without a sign is a pessimistic difference.
-Release 2.0: (2.0 figure).
+Release 2.0 fails this check. At SS 70 slacks are more than 5 ps optimistic
+and 9 more than 8 ps pessimistic, the most optimistic +13.91 ps at the hold of
+``cfg_req_data[79]``, whose setup is 14.22 ps pessimistic, and at FF the
+worst is +7.31 ps at the hold of ``scan_in[9]``. The input arcs act as if the
+view clocked the port registers 12 to 14 ps earlier than the netlist does.
+The cause has not been found, so the release 2.0 timing views must not be
+used for hold at the block's inputs until it is.
 
 The LEF abstract must keep the outline and pins of release 1.1. A table of
 the outline (``SIZE``, ``ORIGIN``) and of every pin's direction, use, layer
 and rectangles, written from the release 1.1 abstract rebuilt from commit
 ``184e9e7``, is kept in tests/fixtures/dma_shaper_1.1_pins.txt, and the
 hand-off check compares the built LEF with it and fails on any difference
-(``make handoff-pins``). The release 1.1 abstract itself passes it. Release
-2.0: (2.0 figure).
+(``make handoff-pins``). The release 1.1 abstract itself passes it, and so
+does the release 2.0 abstract: 593 pin shapes, the outline and every pin
+equal.
 
 Note that the timing views carry no derate of their own: the chip's on-chip
 variation derates must apply to the block as well. ``rst_n`` has no arc in the

@@ -94,8 +94,85 @@ took four starts, each stopped as soon as it showed a fault:
   ended 2.5 ps short at FF: chain links are left to the shift mode's 8 ps
   repair, and so was this port path, which runs up to 100 um. The first flop
   of each chain now stays in the functional repair.
+* The next build ran the whole sign-off, and its slack check failed one
+  endpoint: ``scan_en`` to the SE pin of ``g_bank[1].u_bank.sweep_write_mask[63]``
+  missed hold in the shift mode by 16.6 ps at FF, 13.1 ps at TT and 12.8 ps at
+  SS. The path is one buffer long, and its capture clock (a gated branch in
+  B1) came 25 ps later once routed than the estimate at global routing, where
+  the path had met 8 ps. A hold stage now follows routing. With extracted
+  wires it found that endpoint at -17.8 ps and one chain link at +2.3 ps,
+  added four buffers, routed them with no violation and left no endpoint under
+  4 ps in either mode.
 
-@@RUN22@@
+The fifth start, at commit ``a1a5917``, rebuilt the layout in 9 minutes
+(setup +37.3 ps at SS, hold +6.6 ps at FF in the flow's extraction; the hold
+stage again added its four buffers) and the sign-off command gave::
+
+    PASS  slack        36 of 36 items passed, 892 s
+    PASS  ir           2 of 2 items passed, 2002 s
+    SIGNOFF PASS dma_shaper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the record written to runs/signoff.csv. The own parts of ``make
+signoff``: scan_shift (12 chains, 21,620 flops), reset_x, check_clock,
+check_slvt (18.6%), check_crossbar, overflow (0), storm, age and lane_unit
+passed. Two failed, both listed in signoff/pending: sustained_two_bank (1,992
+grants per kcycle, the forced sweep) and check_floorplan. Every register of
+every unit stands in its region, and every unit but one has 93.6% or more of
+its cell area there, but the timebase and reset logic (unit "other", 50.2
+um2) has 84.4% against the 90% bound: placement fenced the cells by their
+labels on the scan-stage netlist, and on the routed netlist some gates at the
+read lane's border label as timebase logic (runs 19 and 21 gave 91.5% and
+90.7% for the same unit). ``make handoff`` on run 22 built every view; GDS,
+LEF (outline and pins equal to release 1.1), SPEF and netlists read back, and
+the Liberty views failed their read-back (integration notes, section
+Hand-off views).
+
+Release 2.0 against release 1.1
+-------------------------------
+
+Sign-off figures of run 14 (release 1.1, from its sign-off configuration) and
+run 22 (release 2.0). Cells and areas leave out taps and fill; the hold
+buffer and spare counts are taken from the final DEF.
+
+=====================================  ============================  ============================
+Figure                                 Release 1.1 (run 14)          Release 2.0 (run 22)
+=====================================  ============================  ============================
+Setup, func, SS / TT / FF              +40.3 / +140.0 / +176.1 ps    +47.0 / +145.0 / +187.7 ps
+Setup, shift, SS                       +809.5 ps                     +690.6 ps
+Hold, func and shift, SS / TT / FF     +36.6 / +23.4 / +14.9 ps      +9.7 / +7.2 / +6.4 ps
+Insertion, latest flop / macro, SS     309.6 / 286.2 ps              371.7 / 355.2 ps
+Insertion, earliest / mean, SS         260.6 / 283.5 ps              326.1 / 351.9 ps
+Port registers, SS, spread             268.0 to 308.4 ps, 40.4 ps    339.6 to 363.7 ps, 24.1 ps
+Insertion, latest, FF                  196.2 ps                      234.4 ps
+Hold buffers                           26,254                        9,133
+Clock tree cells                       1,134                         1,821
+Placed cells                           138,392                       123,709, of them 192 spares
+                                                                     and 24 spare tie cells
+Cell area, utilization of the core     19,178.3 um2, 75.4%           18,227.2 um2, 72.9%
+Static IR, VDD / VSS                   1.72% / 1.85% (13.0 mV)       1.72% / 1.80% (12.6 mV)
+Power, workload                        221.6 mW (192.0 in macros)    225.0 mW (192.0 in macros)
+Clock power                            9.9 mW                        13.3 mW
+Wire length                            833,754 um                    873,873 um
+Crossbar slack B0, to / from lanes,    +273.4 / +158.9 / +443.5 ps   +233.9 / +105.9 / +421.7 ps
+parent VM
+Crossbar slack B1                      +294.6 / +139.7 / +460.3 ps   +220.5 / +167.9 / +397.4 ps
+Crossbar slack B2                      +304.6 / +142.2 / +450.4 ps   +181.3 / +177.7 / +402.1 ps
+=====================================  ============================  ============================
+
+Release 2.0 has 14,683 fewer cells and 951 um2 less cell area, nearly all of
+it in hold buffers. The worst hold slack came down from +14.9 ps to +6.4 ps
+at FF, because chain links are repaired to the shift mode's 8 ps and no
+longer padded to the functional 20 ps. The deeper tree costs 3.4 mW of clock power and
+about 49 ps of insertion. The wire grew by 5%, since each unit's wires to the
+others now leave its fenced region. The worst static drop moved to a clock
+leaf buffer in the read lane's gap between its state and tenant pairs
+(clkbuf_leaf_0_clknet_tap_read_lane at 31.4, 28.6 um, 12.6 mV on VSS), again a
+large clock buffer beside macros, and the drop stays 0.20 points under the
+limit.
+
+What was not run: a ``--release`` run of the sign-off command on release
+2.0, and the ECO stage and cone script, which release 2.0 does not use.
+
 
 Clock tree
 ----------

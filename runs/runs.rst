@@ -33,6 +33,7 @@ Run   What changed                                Reached     Setup WNS   TNS   
 19    32 spares, macros vote for their unit       final, GDS  +19.5 ps    0        +3.7 ps     0             0           28,418 um2 (73%)
 20    planned clock tree                          final, GDS  -2.3 ps     -2.3 ps  +4.5 ps     0             0           28,581 um2 (73%)
 21    setup margin 30 ps, hold at TT, release 2.0 final, GDS  +25.9 ps    0        +4.6 ps     0             0           28,619 um2 (73%)
+22    1.1 pins, held port nets, hold stage        sign-off    +47.0 ps    0        +6.4 ps     0             0           28,293 um2 (72%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -58,11 +59,12 @@ only the new cells placed and the touched nets routed again. Its figures are
 from the sign-off command with ``signoff/dma_shaper_eco1.toml``, which
 release 2.0 no longer keeps.
 
-Runs 15 to 21 lay out the release 1.1 RTL again as release 2.0, with unit
+Runs 15 to 22 lay out the release 1.1 RTL again as release 2.0, with unit
 regions, spare cells, chains by clock leaf and the planned clock tree
-(``release2.rst``). Their slack is the flow's own extraction at the end of the
-stage reached. Run 21 is release 2.0, and its sign-off figures are in
-``release2.rst``.
+(``release2.rst``). The slack of runs 15 to 21 is the flow's own extraction
+at the end of the stage reached. Run 22 is release 2.0, ``make signoff`` from
+a clean checkout of ``a1a5917``, and its row gives the sign-off command's
+figures.
 
 Records:
 
@@ -80,7 +82,7 @@ Records:
 - ``rtl_check.rst``: the rtl check on the lane node's stage arrays, on the layout of run 12
 - ``signoff_release.rst``: ``make signoff``, ``make handoff`` and the release run of run 13
 - ``eco1.rst``: the ECO of release 1.1 (run 14), its tests, frozen check and sign-off
-- ``release2.rst``: the layout runs of release 2.0 (runs 15 to 21), its sign-off and the figures against 1.1
+- ``release2.rst``: the layout runs of release 2.0 (runs 15 to 22), its sign-off and the figures against 1.1
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
