@@ -104,9 +104,10 @@ took four starts, each stopped as soon as it showed a fault:
   added four buffers, routed them with no violation and left no endpoint under
   4 ps in either mode.
 
-The fifth start, at commit ``a1a5917``, rebuilt the layout in 9 minutes
-(setup +37.3 ps at SS, hold +6.6 ps at FF in the flow's extraction; the hold
-stage again added its four buffers) and the sign-off command gave::
+The fifth start, at commit ``a1a5917``, took 80 minutes alone on the machine
+(layout 9, the sign-off command 45, the age run 14). It rebuilt the layout
+with setup +37.3 ps at SS and hold +6.6 ps at FF in the flow's extraction (the
+hold stage again added its four buffers), and the sign-off command gave::
 
     PASS  slack        36 of 36 items passed, 892 s
     PASS  ir           2 of 2 items passed, 2002 s
