@@ -206,11 +206,11 @@ ci-function:
 	python3 -m pytest -q tests
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
 
-ci-layout: build/route/$(DESIGN).odb
+ci-layout: build/final/$(DESIGN).odb
 	for mode in func shift; do \
-	  MODE=$$mode $(call layout,flow/check_layout.tcl) > build/route/check_$$mode.log 2>&1 || exit 1; \
+	  MODE=$$mode $(call layout,flow/check_layout.tcl) > build/final/check_$$mode.log 2>&1 || exit 1; \
 	done
-	python3 scripts/check_layout.py --reports build/route --pending signoff/pending
+	python3 scripts/check_layout.py --reports build/final --pending signoff/pending
 
 ci-early: build/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early build/place/$(DESIGN).def --out build/signoff-early

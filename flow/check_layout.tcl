@@ -1,13 +1,14 @@
-# Layout checks on the routed design in one mode, one line an item in build/route/checks_MODE.rpt
+# Layout checks on the final design (routed, hold-fixed and filled) in one mode, one line an item in
+# build/final/checks_MODE.rpt. The router's violations come from its last run, in the hold stage.
 
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/route/$design.odb
+read_db $build/final/$design.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set mode $::env(MODE)
-set out [open $build/route/checks_$mode.rpt w]
+set out [open $build/final/checks_$mode.rpt w]
 
 # Constraints that match nothing
 # The object queries are wrapped while the constraints are read, and every empty answer is counted.
@@ -155,7 +156,7 @@ foreach net [$block getNets] {
 puts $out "unrouted_nets $unrouted"
 
 # Router violations, from the router's own report
-set report [open $build/route/drc.rpt]
+set report [open $build/hold/drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts $out "router_violations $violations"
