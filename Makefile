@@ -154,11 +154,11 @@ run-pictures: build/place/$(DESIGN).png build/final/$(DESIGN).png
 	convert build/place/$(DESIGN).png -colors 64 runs/$(DESIGN)_place.png
 	convert build/final/$(DESIGN).png -colors 64 runs/$(DESIGN)_route.png
 
-# Floorplan, region and scan check on the routed design, or on another layout that PLACED names
-PLACED ?= build/route/$(DESIGN).def
+# Floorplan, region and scan check on the final design, or on another layout that PLACED names
+PLACED ?= build/final/$(DESIGN).def
 check_floorplan: $(PLACED:.def=.odb)
 	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(DESIGN).def --placed $(PLACED) \
-	  --chains build/chains/chains.txt --flow flow --lef $(PLATFORM_DIR)/lef
+	  --chains build/chains/chains.txt --flow flow --lef $(PLATFORM_DIR)/lef --groups build/place/unit_groups.txt
 
 # Clock insertion delay on the final layout, each corner and mode in a session of its own
 CLOCK_BOUND_PS ?= 380

@@ -36,7 +36,7 @@ UNIT_SHARE_MIN = 0.90
 REGISTER_SHARE_MIN = 1.0
 # Buffers that the layout adds on a unit's nets (repair, hold, ports, tree) are counted for no unit: on a
 # net that fans out to other units, such as the timebase's, they stand by the loads.
-ADDED_BUFFER = re.compile(r"^(hold|rebuffer|clkbuf|clknet|load_slew|input|output|split|wire|max_length)\d*")
+ADDED_BUFFER = re.compile(r"^(hold|rebuffer|clkbuf|clknet|load_slew|input|output|split|wire|max_length|scan_in_buffer_|scan_out_buffer_|scan_en_port)\d*")
 CHAINS_PER_REGION = 2
 SPARES_PER_REGION = 32
 
@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the scan stage")
     parser.add_argument("--flow", required=True, help="folder of the layout scripts")
     parser.add_argument("--lef", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--groups", required=True,
+                        help="unit of every cell at placement, written by scripts/unit_groups.py")
     arguments = parser.parse_args()
 
     failures = []
@@ -303,11 +305,31 @@ def main():
     # Share of each unit's cell area in its own region, units taken from names and nets as for the picture
     _, _, components, nets = units.read_def(arguments.placed, "check_floorplan")
     label, _ = units.label_units(components, nets)
+    patterns = {name: re.compile(pattern) for name, pattern, *_ in units.UNITS}
+    # A cell that synthesis left without a unit's name takes its unit from the cells it shares nets
+    # with. Placement fenced each such cell by that labelling on the scan stage's netlist, and the same
+    # labelling on the routed netlist may differ for a cell whose nets reach two units (the inverter of
+    # u_timebase.now[18] beside the read lane, run 22), so such a cell counts for the unit that placement
+    # gave it. Named cells count for their name's unit, cells that later stages add for their nets'.
+    fenced = 0
+    with open(arguments.groups) as lines:
+        for line in lines:
+            words = line.split(maxsplit=2)
+            if len(words) < 3:
+                failures.append(f"{arguments.groups}: unparsed line {line.strip()!r}")
+                continue
+            instance, _, unit = words[0].replace("\\", ""), words[1], words[2].strip()
+            if unit not in patterns:
+                failures.append(f"{arguments.groups}: unknown unit {unit!r}")
+                continue
+            if instance in label and not any(pattern.match(instance) for pattern in patterns.values()):
+                label[instance] = unit
+                fenced += 1
+    print(f"units: {fenced} unnamed cells counted for the unit that placement fenced them with")
     inside = collections.Counter()
     total = collections.Counter()
     registers_inside = collections.Counter()
     registers = collections.Counter()
-    patterns = {name: re.compile(pattern) for name, pattern, *_ in units.UNITS}
     for instance, (master, x, y, _) in components.items():
         if (instance not in label or master not in sizes or x is None or units.MACRO.match(master)
                 or ADDED_BUFFER.match(instance)):

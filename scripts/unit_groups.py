@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the layout region of every logic cell of a DEF, one 'instance region' line each."""
+"""Writes the layout region and unit of every logic cell of a DEF, one 'instance region unit' line each."""
 
 import argparse
 import collections
@@ -24,7 +24,8 @@ def main():
             # A cell that no net ties to a unit (a port buffer on a wide net, a tie cell) goes to the center.
             region = units.REGION_OF[label[instance]] if instance in label else "center"
             counts[region] += 1
-            out.write(f"{instance} {region}\n")
+            # The unit follows the region, for the floorplan check; it may hold a space.
+            out.write(f"{instance} {region} {label.get(instance, 'other')}\n")
     print(f"unit_groups: {named} cells named, {sum(counts.values())} in all: "
           + ", ".join(f"{region} {counts[region]}" for region in units.REGIONS))
     if any(counts[region] == 0 for region in units.REGIONS):
