@@ -73,13 +73,19 @@ foreach region {B0 B1 B2 read_lane center write_lane} {
       [expr {($part + 1) * $total / $chains_per_region - 1}]]
 
     # Chain input
+    # A buffer at the pin drives the chain's first flop (setup.tcl, place_at_pin).
     set input [$block findBTerm "scan_in\[$chain\]"]
     set net [$input getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_chain_${chain}_in"]
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $input connect $net
     }
-    [[lindex $members 0] findITerm SI] connect $net
+    set receiver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    [$receiver findITerm A] connect $net
+    set head_net [odb::dbNet_create $block "scan_chain_${chain}_in"]
+    [$receiver findITerm Y] connect $head_net
+    place_at_pin $receiver $input
+    [[lindex $members 0] findITerm SI] connect $head_net
 
     # Stages
     for {set index 1} {$index < [llength $members]} {incr index} {
@@ -122,12 +128,11 @@ foreach region {B0 B1 B2 read_lane center write_lane} {
     set gated_net [odb::dbNet_create $block "scan_chain_${chain}_gated"]
     [$gate findITerm Y] connect $gated_net
     set driver [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
     [$driver findITerm A] connect $gated_net
     set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
     [$driver findITerm Y] connect $port_net
     $output connect $port_net
+    place_at_pin $driver $output
 
     puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members]"
     foreach inst $members {

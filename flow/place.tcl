@@ -40,6 +40,23 @@ set scan_en_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -b
   -net_name scan_en_port]
 set_dont_touch $scan_en_buffer
 
+# Port buffers at their pins (setup.tcl, place_at_pin)
+set at_pins 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)\d+$|^scan_en_port$} [$inst getName]]} {
+      place_at_pin $inst $bterm
+      incr at_pins
+    }
+  }
+}
+puts "place: $at_pins port buffers at their pins"
+
 # Port nets
 # Repair may otherwise take a port buffer into a cone that it rebuilds, and leave the port on logic:
 # cfg_rsp_ready ended on a rebuilt gate in run 21. Holding the nets between the ports and their

@@ -87,7 +87,7 @@ proc region_at {regions x y} {
   return $best
 }
 
-proc join_regions {} {
+proc region_boxes {} {
   set block [ord::get_db_block]
   set regions {}
   foreach region [$block getRegions] {
@@ -96,6 +96,12 @@ proc join_regions {} {
       lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
     }
   }
+  return $regions
+}
+
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set regions [region_boxes]
   if {[llength $regions] == 0} {
     error "join_regions: the design has no regions"
   }
@@ -150,4 +156,33 @@ proc join_regions {} {
     [region_at $regions [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] addInst $inst
   }
   puts "regions: $by_nets cells joined the region of their neighbours, [llength $loose] the nearest region"
+}
+
+# Port buffers at their pins
+# A port buffer first joined the region of the logic that it serves, so that the wire from a north-edge
+# pin ran up to 100 um to the center (run 22, cfg_req_data and scan_in: 15 to 25 fF on the port). A
+# timing view gives a port one lumped capacitance, and read back against the final netlist it gave the
+# hold of those inputs up to 13.9 ps optimistic at SS. Standing at its pin, in the region under it, the
+# buffer keeps the long wire inside the block, where the views time it with the rest of the path.
+proc place_at_pin {inst bterm} {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set regions [region_boxes]
+  set group [region_at $regions $x $y]
+  set master [$inst getMaster]
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1 owner
+    if {$owner eq $group} {
+      set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+      set y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  $group addInst $inst
 }
