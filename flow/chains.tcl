@@ -85,6 +85,7 @@ foreach region {B0 B1 B2 read_lane center write_lane} {
     set head_net [odb::dbNet_create $block "scan_chain_${chain}_in"]
     [$receiver findITerm Y] connect $head_net
     place_at_pin $receiver $input
+    $receiver setDoNotTouch 1
     [[lindex $members 0] findITerm SI] connect $head_net
 
     # Stages
@@ -133,6 +134,7 @@ foreach region {B0 B1 B2 read_lane center write_lane} {
     [$driver findITerm Y] connect $port_net
     $output connect $port_net
     place_at_pin $driver $output
+    $driver setDoNotTouch 1
 
     puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members]"
     foreach inst $members {

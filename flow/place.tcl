@@ -40,8 +40,35 @@ set scan_en_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -b
   -net_name scan_en_port]
 set_dont_touch $scan_en_buffer
 
+# Inputs that buffer_ports passed over
+# It leaves an input that feeds only a register's data pin without a buffer: cfg_req_data[5] to [12]
+# and cfg_rsp_ready went unbuffered in run 23, and setup repair then put the first buffer on their wires
+# next to the registers, 100 um from the pins. Each such input gets one here.
+set added_inputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || $name in {clk scan_en} || [string match scan_in* $name] || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^input\d+$} [[$iterm getInst] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -buffer_name input_port_$added_inputs \
+      -net_name input_port_net_$added_inputs
+    incr added_inputs
+  }
+}
+puts "place: $added_inputs inputs buffered beside buffer_ports"
+
 # Port buffers at their pins (setup.tcl, place_at_pin)
 set at_pins 0
+set pin_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -49,8 +76,9 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^(input|output)\d+$|^scan_en_port$} [$inst getName]]} {
+    if {[regexp {^(input|output)\d+$|^input_port_\d+$|^scan_en_port$} [$inst getName]]} {
       place_at_pin $inst $bterm
+      lappend pin_buffers [$inst getName]
       incr at_pins
     }
   }
@@ -60,7 +88,7 @@ puts "place: $at_pins port buffers at their pins"
 # Port nets
 # Repair may otherwise take a port buffer into a cone that it rebuilds, and leave the port on logic:
 # cfg_rsp_ready ended on a rebuilt gate in run 21. Holding the nets between the ports and their
-# buffers keeps every buffer, which can still be sized. The supplies, the clock and the scan ports are
+# buffers keeps every buffer. The supplies, the clock and the scan ports are
 # left free for the tree and the chains.
 set held_ports {}
 foreach port [get_ports *] {
@@ -70,6 +98,9 @@ foreach port [get_ports *] {
   }
 }
 set_dont_touch [get_nets -of_objects $held_ports]
+# The buffers at the pins are held, so that they keep their place and the size that buffer_ports gave
+# them, and repair buffers the wire behind them.
+set_dont_touch [get_cells $pin_buffers]
 repair_design
 join_regions
 detailed_placement
