@@ -446,7 +446,8 @@ physical plan in the specification (Floorplan, Clock tree, Scan, Spare cells,
 Power grid and static IR) was then reviewed against the requirements and the
 interface document alone, by recomputing it from the kit's LEF and Liberty
 with hand estimates and no layout run (R6-8 to R6-16). The layout runs of 2.0
-found eight more (R6-17 to R6-24). Runs 15 to 22 are in runs/release2.rst.
+found eight more (R6-17 to R6-24), and the hand-off read-back, the floorplan
+check and CI three more (R6-25 to R6-27). Runs 15 to 24 are in runs/release2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -651,6 +652,39 @@ found eight more (R6-17 to R6-24). Runs 15 to 22 are in runs/release2.rst.
        endpoint under 4 ps with extracted wires and routes them
        incrementally.
      - run 22 (sign-off slack check)
+   * - R6-25
+     - A port buffer joined the region of the logic that it served, so the
+       north ports' wires ran up to 100 um from the pin to the center, and
+       ``cfg_req_data``, ``cfg_rsp_ready`` and ``scan_in`` showed 15 to 25 fF
+       to the chip. A timing view gives a port one lumped capacitance, and
+       read back against the final netlist its hold arcs at those inputs were
+       up to 13.91 ps optimistic at SS (``cfg_req_data[79]``, run 22). With
+       the buffers at their pins, nine inputs that feed registers directly
+       still had none, since the port buffering passes over them, and setup
+       repair put their first buffer 110 um away (+7.62 ps, run 23).
+     - interface
+     - Every port buffer stands at its pin, in the region under it, and is
+       held from placement on; the inputs that the port buffering passes
+       over and the scan inputs and outputs get one each (specification,
+       Unit regions).
+     - ``make handoff``, run 25
+   * - R6-26
+     - ``check_floorplan`` labelled the cells without a unit's name on the
+       routed netlist, and placement had fenced them by the same labelling
+       on the scan stage's netlist. Cells whose nets reach two units could
+       change unit between the two, and the timebase and reset logic read
+       84.4% in its region against 90% (run 22).
+     - check
+     - Such a cell counts for the unit that placement fenced it with.
+     - ``make check_floorplan``, runs 22 and 25
+   * - R6-27
+     - The landing check of the layout read the routed database from before
+       the hold stage, where shift hold was -15.1 ps at SS and -19.2 ps at
+       FF, and CI failed on release 2.0 although sign-off passed.
+     - check
+     - The check reads the final database and the router report of the hold
+       stage.
+     - ``make ci-layout`` on run 22's build: +9.5 / +6.6 ps
 
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,

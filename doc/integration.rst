@@ -25,8 +25,8 @@ outline is fixed at the RTL freeze: a die of 223.236 x 179.01 um (39,961.5
 um2) around a core of 221.076 x 176.85 um, 1.25:1. The LEF abstract gives it
 with the pins.
 
-The figures below are from release 2.0, the final layout of run 22 (``make
-signoff`` from a clean checkout of commit ``a1a5917``). Release 2.0 lays out
+The figures below are from release 2.0, the final layout of run 26 (``make
+signoff`` from a clean checkout of commit ``d5f2294``). Release 2.0 lays out
 the RTL of release 1.1 again, with its units fenced in regions, a new clock
 tree, chains by region and spare cells. Its outline and pins are those of
 release 1.1, whose LEF abstract the chip has floorplanned: the 2.0 abstract's
@@ -68,24 +68,25 @@ Clock and reset
 block against the two DMA engines, and the port budgets below assume that the
 edge at the engines' interface registers arrives with the mean edge at this
 block's port registers. The insertion delay from ``clk``, measured on the
-final layout of release 2.0 (run 22, ``make check_clock``, extracted
+final layout of release 2.0 (run 26, ``make check_clock``, extracted
 parasitics), with release 1.1 (run 14) for comparison:
 
 =====================================  ========================  ========================
 Insertion delay                        SS                        FF
 =====================================  ========================  ========================
-Port registers, earliest / mean /      339.6 / 350.7 / 363.7 ps  201.7 / 209.7 / 229.6 ps
+Port registers, earliest / mean /      310.4 / 330.2 / 347.8 ps  189.9 / 200.3 / 216.4 ps
 latest, release 2.0
 Port registers, release 1.1            268.0 / 287.2 / 308.4 ps  161.2 / 173.6 / 196.0 ps
-All flop and macro clock pins,         326.1 / 351.9 / 371.7 ps  199.3 / 214.8 / 234.4 ps
+All flop and macro clock pins,         303.5 / 327.3 / 350.6 ps  182.0 / 202.7 / 219.7 ps
 earliest / mean / latest, release 2.0
 All clock pins, release 1.1            260.6 / 283.5 / 309.6 ps  161.2 / 173.2 / 196.2 ps
 =====================================  ========================  ========================
 
 The limit is 380 ps to every pin at every corner. These figures come from the
 flow's own extraction. The sign-off command, with its own parasitics, measures
-the mean arrival over all registers at 257.3 ps at SS and 159.0 ps at FF
-(skew 35.2 ps). The port budgets of the constraints count from the clock's
+the mean arrival over all registers of release 2.0 at 289.9 ps at SS and
+181.1 ps at FF (skew 31.6 ps, run 26); for release 1.1 it gave 257.3 and
+159.0 ps (skew 35.2 ps). The port budgets of the constraints count from the clock's
 arrival at the register nearest that mean, the reference latency. Sign-off
 takes that arrival on the side of each path, late for a setup check and early
 for a hold check, so the reference latency has an early and a late value at
@@ -96,14 +97,13 @@ Reference latency      SS                          TT                          F
 =====================  ==========================  ==========================  ==========================
 Release 1.1, early /   236.3 / 257.3 / 278.4 ps    178.3 / 194.3 / 210.3 ps    146.4 / 159.0 / 171.7 ps
 mean / late
-Release 2.0, early /   292.7 / 315.5 / 338.3 ps    not read back               179.8 / 194.6 / 209.4 ps
+Release 2.0, early /   267.2 / 289.9 / 312.6 ps    201.4 / 218.9 / 236.3 ps    167.5 / 181.1 / 194.7 ps
 mean / late
 =====================  ==========================  ==========================  ==========================
 
 The release 1.1 values are from its final layout rebuilt from commit
-``184e9e7``, the release 2.0 values from run 22, each with the hand-off
-parasitics, and are the same in both modes. The TT read-back of release 2.0
-had not run when this was written.
+``184e9e7``, the release 2.0 values from run 25, whose final layout equals
+run 26's, each with the hand-off parasitics, and are the same in both modes.
 The hand-off SDC carries them (section Hand-off views), so the block can be
 timed alone with it. They are also listed in ``dma_shaper_latency.txt`` of
 the hand-off views, for the chip's clock spine.
@@ -185,9 +185,9 @@ pins, so the chip's own share has to be kept apart from the block's 2%.
 For IR each macro is taken as 3 mW, 66 mW for the 22 macros, which is an
 estimate: the macros have typical-only views with no power data of their own.
 The power of the sustained workload (``+test=workload``), from the sign-off
-command's power check on release 2.0 (run 22), is 225.0 mW, of which 192.0 mW
-is the macros' share (an estimate, from the typical-only views) and 13.3 mW
-the clock tree. The static drop is 1.72% on VDD and 1.80% on VSS (12.6 mV),
+command's power check on release 2.0 (run 26), is 224.9 mW, of which 192.0 mW
+is the macros' share (an estimate, from the typical-only views) and 13.2 mW
+the clock tree. The static drop is 1.46% on VDD (10.3 mV) and 1.45% on VSS,
 inside the block's 2% per rail.
 
 Hand-off views
@@ -238,8 +238,8 @@ either way (``make handoff-sdc``). On the release 1.1 layout every difference
 was within 0.01 ps in every mode and corner, and within 0.5 ps of the port
 slacks of the sign-off command's own timing of that layout (its slack check
 alone), which picks a reference register of its own from its own parasitics.
-Release 2.0: the standalone SDC check had not run on it when this was
-written.
+On release 2.0 (run 25) every difference is within 0.01 ps in both modes at
+SS, TT and FF.
 
 Each corner's Liberty view is written with only that corner loaded and from
 constraints without the port drivers, so the fast view holds the fast
@@ -254,13 +254,27 @@ few ps pessimistic. On the release 1.1 layout the views came within 1.8 ps
 optimistic (hold of ``scan_in[2]``) and 5.4 ps pessimistic (hold of
 ``cfg_rsp_ready`` at SS) in every mode and corner, so the 5.37 ps that the
 release 1.1 hand-off gave without a sign is a pessimistic difference.
-Release 2.0 fails this check. At SS 70 slacks are more than 5 ps optimistic
-and 9 more than 8 ps pessimistic, the most optimistic +13.91 ps at the hold of
-``cfg_req_data[79]``, whose setup is 14.22 ps pessimistic, and at FF the
-worst is +7.31 ps at the hold of ``scan_in[9]``. The input arcs act as if the
-view clocked the port registers 12 to 14 ps earlier than the netlist does.
-The cause has not been found, so the release 2.0 timing views must not be
-used for hold at the block's inputs until it is.
+On the first release 2.0 layout (run 22) the views failed this check: at SS
+70 slacks were more than 5 ps optimistic, the worst +13.91 ps at the hold of
+``cfg_req_data[79]``. The cause was the ports' wires. Each port buffer stood
+with the logic that it served, so the wire from a north-edge pin ran up to
+100 um to the center, and ``cfg_req_data``, ``cfg_rsp_ready`` and
+``scan_in`` showed 15 to 25 fF. A view gives a port one lumped capacitance,
+and the chip's driver switches into it faster than into the distributed wire,
+so the view's data arrived late and its hold read optimistic. Every port
+buffer now stands at its pin (specification, Unit regions), the largest input
+capacitance is 2.5 fF (``rst_n``), and on the layout of run 25 every slack of
+every view is within +3.20 ps on the optimistic side (the early slack of
+``cfg_rsp_data[15]`` at FF) in both modes at SS, TT and FF. On the pessimistic
+side two ready inputs pass the 8 ps bound: the hold of ``cfg_rsp_ready`` reads
+10.60 ps pessimistic at SS and 9.81 ps at TT, and that of ``wr_grant_ready``
+8.54 ps at SS (listed as open). At zero transitions the view's hold arc of
+``cfg_rsp_ready`` equals the netlist's margin with the sign-off derates
+(146.08 ps at SS, falling), but at the read-back's transitions it is 18 ps
+above the netlist's, of which 7.8 ps come back because the clock pin too is
+one lumped capacitance; why the arc's transition dependence differs from the
+netlist's path is not found. The chip gives away up to 10.6 ps of hold margin
+at those two inputs, and none elsewhere beyond 7.9 ps.
 
 The LEF abstract must keep the outline and pins of release 1.1. A table of
 the outline (``SIZE``, ``ORIGIN``) and of every pin's direction, use, layer
@@ -271,8 +285,9 @@ hand-off check compares the built LEF with it and fails on any difference
 does the release 2.0 abstract: 593 pin shapes, the outline and every pin
 equal.
 
-Note that the timing views carry no derate of their own: the chip's on-chip
-variation derates must apply to the block as well. ``rst_n`` has no arc in the
+The timing views are written with the sign-off derates in place, and their
+check arcs carry them (the hold arc of ``cfg_rsp_ready`` above), but no clock
+uncertainty: the chip applies its own. ``rst_n`` has no arc in the
 views, so the chip constrains it. The macros' timing rests on typical-only
 views that sign-off derates by 10%, so every path that touches a macro,
 including the parent VM and parent tenant paths, is an estimate.

@@ -975,10 +975,12 @@ tree that was rebuilt after run 10 put a BUFx16f branch buffer and two BUFx12
 leaf buffers among hold buffers: 0.19 mW within 6 um of the point, against
 0.07 mW in run 10, whose drop at the same point was 2.8 mV. In release 2.0 that
 channel belongs to B0's region, and the tree's taps stand in the regions'
-logic. Release 2.0 drops 1.72% on VDD and 1.80% on VSS (12.6 mV, run 22) at
-225.0 mW, of which 192.0 mW is the macros' estimate. Its worst point is
-again a large clock buffer beside macros, a leaf buffer of the read lane's
-tree in the 10 um gap between its state and tenant pairs.
+logic. The first build of release 2.0 dropped 1.72% on VDD and 1.80% on VSS
+(12.6 mV, run 22) at 225.0 mW, its worst point again a large clock buffer
+beside macros, a leaf buffer of the read lane's tree in the 10 um gap between
+its state and tenant pairs. Release 2.0 as built (run 26) drops 1.46% on VDD
+(10.3 mV) and 1.45% on VSS at 224.9 mW, of which 192.0 mW is the macros'
+estimate, the worst point a macro clock buffer at B0's north edge.
 
 Floorplan
 ---------
@@ -1125,8 +1127,31 @@ window. The grant port registers are the lane's own. The configuration port
 registers belong to the configuration unit in the center, 95 um from the north
 edge, which the north ports' budgets of 465 ps (inputs) and 430 ps (outputs)
 cover, as they did for the configuration unit of release 1.x near the die
-center. ``make check_floorplan`` measures, on the routed layout, the share of
-each unit's cell area inside its region and fails below 95%.
+center. ``make check_floorplan`` measures, on the final layout, the share of
+each unit's cell area inside its region and fails below 90%, and fails on any
+register outside its region. The bound leaves room for cells whose nets reach
+two units, which weigh most in the small units of the center. A cell that
+synthesis left without a unit's name counts for the unit that placement
+fenced it with (build/place/unit_groups.txt), because the same labelling on
+the routed netlist can differ for such a cell: in run 22 some gates beside the
+read lane's border, among them the inverter of ``u_timebase.now[18]``,
+labelled as timebase logic on the routed netlist and as read-lane logic at
+placement, and the timebase and reset logic read 84.4% on that count. Cells
+that later stages add count for the unit of their nets, and the buffers that
+the layout adds (repair, hold, tree and port buffers) for none.
+
+Port buffers stand at their pins. Each input port drives one buffer and each
+output port is driven by one (``scan_en``, the scan inputs and outputs
+included, and the inputs that feed registers directly, which the port
+buffering passes over), placed in the region under its pin at the point
+nearest to it and held there from placement on. Until run 22 a port buffer
+joined the region of the logic that it served, so the wire from a north-edge
+pin to the center ran up to 100 um and the ``cfg_req_data``,
+``cfg_rsp_ready`` and ``scan_in`` ports showed 15 to 25 fF to the chip. A
+timing view gives a port one lumped capacitance, and the hold of those inputs
+then read up to 13.9 ps optimistic against the final netlist (see the
+integration notes, Hand-off views). With the buffer at the pin, the long wire
+lies inside the block, where the views time it with the rest of the path.
 
 Channels narrower than 10 um between macros, or between a macro and the core
 edge, get soft placement blockages. Signals cross over macros on M5 to M7.
@@ -1180,3 +1205,8 @@ Open items
   grants per thousand cycles against 2,000 over the 32,768 cycles after the
   forced sweep starts in both busy banks, and stays listed as pending.
 * Spare flops. Release 2.0 has combinational spares only (see Spare cells).
+* Hand-off views at the ready inputs. The Liberty views read the hold of
+  ``cfg_rsp_ready`` up to 10.60 ps and of ``wr_grant_ready`` 8.54 ps more
+  pessimistic than the final netlist (run 25), past the 8 ps bound that the
+  hand-off check sets on pessimism; the cause is not found (integration
+  notes, Hand-off views), and the row stays listed as pending.

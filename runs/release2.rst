@@ -128,51 +128,116 @@ LEF (outline and pins equal to release 1.1), SPEF and netlists read back, and
 the Liberty views failed their read-back (integration notes, section
 Hand-off views).
 
+Runs 23 to 26: port buffers at their pins
+-----------------------------------------
+
+CI failed on run 22's commit: its layout check read the routed database from
+before the hold stage, where shift hold was -15.1 ps at SS and -19.2 ps at FF.
+Read on the final database it gives +9.5 and +6.6 ps and passes (review
+R6-27). The hand-off read-back and the floorplan check of run 22 were then
+taken up.
+
+The Liberty views of run 22 read the hold of ``cfg_req_data[79]`` 13.91 ps
+optimistic at SS. Timed in sessions of their own (the netlist with its SPEF
+and the view in its wrapper, both under the hand-off SDC), the port's buffer
+stood in the center, 100 um from the pin, and the port showed 23.7 fF. The
+driver that the SDC puts on the port (BUFx2) took 68.48 ps into the wire in
+the netlist and 58.24 ps into the view's lumped capacitance, and the view's
+hold arc, taken at the port's transition, did not make up the difference: the
+view's hold slack was 79.81 ps against the netlist's 65.90. Every other port
+that missed sat on the north edge with its buffer in the center
+(``cfg_req_data``, ``scan_in``).
+
+* Run 23 put every port buffer at its pin, in the region under it, and new
+  buffers on the scan inputs and outputs. Setup +34.0 ps at SS and hold
+  +5.8 ps at FF (flow extraction), check_floorplan passed. The views came to
+  +7.62 ps optimistic at most (``cfg_req_data[7]``): nine inputs that feed
+  registers directly (``cfg_req_data[5]`` to ``[12]``, ``cfg_rsp_ready``) had
+  no port buffer, since the port buffering passes over them, and setup repair
+  had put their first buffer next to the registers.
+* Run 24 held the pin buffers from placement on (setup +28.1 ps, hold +6.5
+  ps). The nine inputs still had no buffer, which showed that it was not
+  repair that had moved them.
+* Run 25 buffers those nine inputs too: 338 buffers at their pins, the
+  longest input wire 9.3 um, the largest input capacitance 2.5 fF
+  (``rst_n``). Setup +39.6 ps at SS, hold +4.6 ps at FF (flow extraction),
+  check_floorplan, the CI layout check and overflow pass. ``make handoff``:
+  every view within +3.20 ps on the optimistic side in both modes at SS, TT
+  and FF, the hand-off SDC alone within 0.01 ps of the flow constraints in
+  all six, and two ready inputs more pessimistic than the 8 ps bound
+  (``cfg_rsp_ready`` hold -10.60 ps at SS and -9.81 ps at TT,
+  ``wr_grant_ready`` -8.54 ps at SS), listed as open.
+* Run 26 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+  ``d5f2294``. Its final DEF equals run 25's.
+
+check_floorplan now counts a cell without a unit's name for the unit that
+placement fenced it with (review R6-26). On run 22's layout every unit then
+passes, the timebase and reset logic with 95.0% (it had 84.4%); on run 25's
+layout with 96.8%. The check was seen to fail on a copy of run 22's final DEF
+with B0's fence narrowed to x = 40 um (65.88%, 1,189 registers out) and on a
+label file with an unknown unit.
+
 Release 2.0 against release 1.1
 -------------------------------
 
-Sign-off figures of run 14 (release 1.1, from its sign-off configuration) and
-run 22 (release 2.0). Cells and areas leave out taps and fill; the hold
-buffer and spare counts are taken from the final DEF.
+Sign-off figures of run 14 (release 1.1, from its sign-off configuration),
+run 22 (the first clean build of release 2.0) and run 26 (release 2.0, port
+buffers at their pins). Cells and areas leave out taps and fill. Hold buffers
+are the instances named ``hold*`` in the final DEF, which gives 9,137 for run
+22 (9,133 was given for it before, by another count), and spares are counted
+from the same DEF.
 
-=====================================  ============================  ============================
-Figure                                 Release 1.1 (run 14)          Release 2.0 (run 22)
-=====================================  ============================  ============================
-Setup, func, SS / TT / FF              +40.3 / +140.0 / +176.1 ps    +47.0 / +145.0 / +187.7 ps
-Setup, shift, SS                       +809.5 ps                     +690.6 ps
-Hold, func and shift, SS / TT / FF     +36.6 / +23.4 / +14.9 ps      +9.7 / +7.2 / +6.4 ps
-Insertion, latest flop / macro, SS     309.6 / 286.2 ps              371.7 / 355.2 ps
-Insertion, earliest / mean, SS         260.6 / 283.5 ps              326.1 / 351.9 ps
-Port registers, SS, spread             268.0 to 308.4 ps, 40.4 ps    339.6 to 363.7 ps, 24.1 ps
-Insertion, latest, FF                  196.2 ps                      234.4 ps
-Hold buffers                           26,254                        9,133
-Clock tree cells                       1,134                         1,821
-Placed cells                           138,392                       123,709, of them 192 spares
-                                                                     and 24 spare tie cells
-Cell area, utilization of the core     19,178.3 um2, 75.4%           18,227.2 um2, 72.9%
-Static IR, VDD / VSS                   1.72% / 1.85% (13.0 mV)       1.72% / 1.80% (12.6 mV)
-Power, workload                        221.6 mW (192.0 in macros)    225.0 mW (192.0 in macros)
-Clock power                            9.9 mW                        13.3 mW
-Wire length                            833,754 um                    873,873 um
-Crossbar slack B0, to / from lanes,    +273.4 / +158.9 / +443.5 ps   +233.9 / +105.9 / +421.7 ps
-parent VM
-Crossbar slack B1                      +294.6 / +139.7 / +460.3 ps   +220.5 / +167.9 / +397.4 ps
-Crossbar slack B2                      +304.6 / +142.2 / +450.4 ps   +181.3 / +177.7 / +402.1 ps
-=====================================  ============================  ============================
+===========================  ======================  ======================  ======================
+Figure                       Release 1.1 (run 14)    Release 2.0, run 22     Release 2.0, run 26
+===========================  ======================  ======================  ======================
+Setup, func, SS / TT / FF    +40.3 / +140.0 /        +47.0 / +145.0 /        +45.9 / +150.6 /
+                             +176.1 ps               +187.7 ps               +186.4 ps
+Setup, shift, SS             +809.5 ps               +690.6 ps               +714.3 ps
+Hold, SS / TT / FF           +36.6 / +23.4 /         +9.7 / +7.2 / +6.4 ps   +9.2 / +7.2 / +4.3 ps
+                             +14.9 ps
+Insertion, latest flop /     309.6 / 286.2 ps        371.7 / 355.2 ps        350.6 / 329.4 ps
+macro, SS
+Insertion, earliest /        260.6 / 283.5 ps        326.1 / 351.9 ps        303.5 / 327.3 ps
+mean, SS
+Port registers, SS           268.0 to 308.4 ps       339.6 to 363.7 ps       310.4 to 347.8 ps
+                             (40.4)                  (24.1)                  (37.4)
+Insertion, latest, FF        196.2 ps                234.4 ps                219.7 ps
+Hold buffers                 26,254                  9,137                   8,445
+Clock tree cells             1,134                   1,821                   1,820
+Placed cells                 138,392                 123,709                 123,604
+Spares and their ties        none                    192 and 24              192 and 24
+Cell area, utilization       19,178.3 um2, 75.4%     18,227.2 um2, 72.9%     18,247.7 um2, 73.0%
+Static IR, VDD / VSS         1.72% / 1.85%           1.72% / 1.80%           1.46% / 1.45%
+                             (13.0 mV)               (12.6 mV)               (10.3 mV)
+Power, workload              221.6 mW (192.0 in      225.0 mW (192.0 in      224.9 mW (192.0 in
+                             macros)                 macros)                 macros)
+Clock power                  9.9 mW                  13.3 mW                 13.2 mW
+Wire length                  833,754 um              873,873 um              875,693 um
+Crossbar B0, to / from       +273.4 / +158.9 /       +233.9 / +105.9 /       +280.0 / +133.0 /
+lanes, parent VM             +443.5 ps               +421.7 ps               +414.9 ps
+Crossbar B1                  +294.6 / +139.7 /       +220.5 / +167.9 /       +207.8 / +162.5 /
+                             +460.3 ps               +397.4 ps               +390.6 ps
+Crossbar B2                  +304.6 / +142.2 /       +181.3 / +177.7 /       +208.5 / +137.8 /
+                             +450.4 ps               +402.1 ps               +399.6 ps
+===========================  ======================  ======================  ======================
 
-Release 2.0 has 14,683 fewer cells and 951 um2 less cell area, nearly all of
-it in hold buffers. The worst hold slack came down from +14.9 ps to +6.4 ps
-at FF, because chain links are repaired to the shift mode's 8 ps and no
-longer padded to the functional 20 ps. The deeper tree costs 3.4 mW of clock power and
-about 49 ps of insertion. The wire grew by 5%, since each unit's wires to the
-others now leave its fenced region. The worst static drop moved to a clock
-leaf buffer in the read lane's gap between its state and tenant pairs
-(clkbuf_leaf_0_clknet_tap_read_lane at 31.4, 28.6 um, 12.6 mV on VSS), again a
-large clock buffer beside macros, and the drop stays 0.20 points under the
-limit.
+Release 2.0 has about 14,800 fewer cells and 930 um2 less cell area than
+release 1.1, nearly all of it in hold buffers. The worst hold slack came down
+from +14.9 ps to +4.3 ps at FF, because chain links are repaired to the shift
+mode's 8 ps and no longer padded to the functional 20 ps. The deeper tree
+costs 3.3 mW of clock power. Between runs 22 and 26 the tree came 21 ps
+earlier at the latest pin: the cts stage balances the six taps to the slowest
+one's measured arrival, and that target fell from 367.1 ps (B0's tap, run 22)
+to 350.7 ps (run 26), so that no tap but the center's took a delay buffer.
+What made B0's local tree faster was not traced; the port registers' spread
+grew from 24.1 to 37.4 ps at SS with it. In run 26 the worst static drop is
+at a macro clock buffer at the north edge of B0 (``clkbuf_macro_2`` at 41.5,
+175.8 um, 10.3 mV on VDD), and on VSS beside B2's north edge (181.0, 175.5
+um), 0.54 points under the limit. In run 22 it was at a read-lane clock leaf
+buffer (12.6 mV on VSS).
 
-What was not run: a ``--release`` run of the sign-off command on release
-2.0, and the ECO stage and cone script, which release 2.0 does not use.
+What was not run: the ECO stage and cone script, which release 2.0 does not
+use.
 
 
 Clock tree

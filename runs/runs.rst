@@ -34,6 +34,9 @@ Run   What changed                                Reached     Setup WNS   TNS   
 20    planned clock tree                          final, GDS  -2.3 ps     -2.3 ps  +4.5 ps     0             0           28,581 um2 (73%)
 21    setup margin 30 ps, hold at TT, release 2.0 final, GDS  +25.9 ps    0        +4.6 ps     0             0           28,619 um2 (73%)
 22    1.1 pins, held port nets, hold stage        sign-off    +47.0 ps    0        +6.4 ps     0             0           28,293 um2 (72%)
+23    port buffers at their pins                  final, GDS  +34.0 ps    0        +5.8 ps     0             0           not recorded
+24    port buffers held from placement on         final, GDS  +28.1 ps    0        +6.5 ps     0             0           not recorded
+25    a buffer on every read input                final, GDS  +39.6 ps    0        +4.6 ps     0             0           28,534 um2 (73%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
