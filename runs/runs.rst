@@ -37,6 +37,7 @@ Run   What changed                                Reached     Setup WNS   TNS   
 23    port buffers at their pins                  final, GDS  +34.0 ps    0        +5.8 ps     0             0           not recorded
 24    port buffers held from placement on         final, GDS  +28.1 ps    0        +6.5 ps     0             0           not recorded
 25    a buffer on every read input                final, GDS  +39.6 ps    0        +4.6 ps     0             0           28,534 um2 (73%)
+26    release 2.0, ``make signoff``               sign-off    +45.9 ps    0        +4.3 ps     0             0           28,313 um2 (72%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -85,14 +86,14 @@ Records:
 - ``rtl_check.rst``: the rtl check on the lane node's stage arrays, on the layout of run 12
 - ``signoff_release.rst``: ``make signoff``, ``make handoff`` and the release run of run 13
 - ``eco1.rst``: the ECO of release 1.1 (run 14), its tests, frozen check and sign-off
-- ``release2.rst``: the layout runs of release 2.0 (runs 15 to 22), its sign-off and the figures against 1.1
+- ``release2.rst``: the layout runs of release 2.0 (runs 15 to 26), its sign-off and the figures against 1.1
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
-``dma_shaper_units.png``, the final layout of run 21 (release 2.0) with the
+``dma_shaper_units.png``, the final layout of run 26 (release 2.0) with the
 cells coloured by unit.
 
 Runs 8 to 10 followed the four-state reset simulation and the whole sign-off
 of run 9, see ``signoff_third.rst``. The whole sign-off of run 10 gave SIGNOFF
 PASS (setup +35.2 ps at SS, hold +1.2 ps at FF, static IR drop 1.40%).
-``signoff.csv`` now holds the figures of run 12.
+``signoff.csv`` now holds the figures of run 26.
