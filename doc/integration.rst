@@ -238,7 +238,7 @@ either way (``make handoff-sdc``). On the release 1.1 layout every difference
 was within 0.01 ps in every mode and corner, and within 0.5 ps of the port
 slacks of the sign-off command's own timing of that layout (its slack check
 alone), which picks a reference register of its own from its own parasitics.
-On release 2.0 (run 25) every difference is within 0.01 ps in both modes at
+On release 2.0 (runs 25 and 26) every difference is within 0.01 ps in both modes at
 SS, TT and FF.
 
 Each corner's Liberty view is written with only that corner loaded and from
@@ -263,7 +263,7 @@ with the logic that it served, so the wire from a north-edge pin ran up to
 and the chip's driver switches into it faster than into the distributed wire,
 so the view's data arrived late and its hold read optimistic. Every port
 buffer now stands at its pin (specification, Unit regions), the largest input
-capacitance is 2.5 fF (``rst_n``), and on the layout of run 25 every slack of
+capacitance is 2.5 fF (``rst_n``), and on the layout of runs 25 and 26 every slack of
 every view is within +3.20 ps on the optimistic side (the early slack of
 ``cfg_rsp_data[15]`` at FF) in both modes at SS, TT and FF. On the pessimistic
 side two ready inputs pass the 8 ps bound: the hold of ``cfg_rsp_ready`` reads

@@ -168,7 +168,30 @@ that missed sat on the north edge with its buffer in the center
   (``cfg_rsp_ready`` hold -10.60 ps at SS and -9.81 ps at TT,
   ``wr_grant_ready`` -8.54 ps at SS), listed as open.
 * Run 26 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-  ``d5f2294``. Its final DEF equals run 25's.
+  ``d5f2294``, alone on the machine. Its final DEF equals run 25's. It took
+  74 minutes (layout 9, the sign-off command 41, the age run 15), and the
+  sign-off command gave::
+
+      PASS  slack        36 of 36 items passed, 746 s
+      PASS  ir           2 of 2 items passed, 1713 s
+      SIGNOFF PASS dma_shaper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  with the record written to runs/signoff.csv. Every own part passed
+  (scan_shift with 12 chains and 21,620 flops, reset_x, check_clock,
+  check_slvt at 19.5%, check_crossbar, check_floorplan, overflow 0, storm,
+  age, lane_unit) but sustained_two_bank (1,992 grants per kcycle, listed).
+  Then ``signoff run signoff/dma_shaper.toml --release`` on the same build
+  took 47 minutes::
+
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS dma_shaper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  ``.ci/run`` on a clean checkout of ``d5f2294`` with an empty HOME passed
+  in 38 minutes beside it (10 passed, the two-bank run open as listed).
+  ``make handoff`` on run 26's build gave every read-back report equal to run
+  25's (GDS, LEF, pins and netlists PASS, the hand-off SDC within 0.01 ps,
+  the views within +3.20 ps optimistic and the two ready inputs past the
+  8 ps pessimism bound), and so wrote no manifest.
 
 check_floorplan now counts a cell without a unit's name for the unit that
 placement fenced it with (review R6-26). On run 22's layout every unit then
