@@ -187,6 +187,56 @@ ROUTE_DB ?= build/route/$(DESIGN).odb
 overflow: $(ROUTE_DB)
 	python3 scripts/check_overflow.py $(ROUTE_LOG)
 
+# Measurements of a build
+# Power and leakage by part of the design and by Vt class, hold buffers by endpoint, clock tree cells,
+# and hold slack with each wire estimate against extraction. FINAL, ROUTE_DB and SIGNOFF_OUT select
+# another build's layouts and sign-off output.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+SEQ_LIBERTY ?= $(SIGNOFF_OUT)/liberty$(PLATFORM_DIR)/lib/NLDM
+MEASURE_DIR ?= build/measure
+MEASURE_THREADS := 4
+LEAKAGE_CORNERS := SS TT FF
+.PHONY: measure power_breakdown leakage hold_buffers clock_cells hold_estimate
+measure: power_breakdown leakage hold_buffers clock_cells hold_estimate
+
+power_breakdown:
+	@mkdir -p $(MEASURE_DIR)
+	python3 scripts/power_breakdown.py --power $(POWER_TABLE) --def $(FINAL)/$(DESIGN).def \
+	  --tsv $(MEASURE_DIR)/power_breakdown.tsv > $(MEASURE_DIR)/power_breakdown.txt; \
+	  status=$$?; cat $(MEASURE_DIR)/power_breakdown.txt; exit $$status
+
+# One corner a session, so that make -j3 runs them side by side
+leakage: $(foreach corner,$(LEAKAGE_CORNERS),$(MEASURE_DIR)/leakage_$(corner).tsv)
+	python3 scripts/leakage.py $^ --def $(FINAL)/$(DESIGN).def > $(MEASURE_DIR)/leakage.txt; \
+	  status=$$?; cat $(MEASURE_DIR)/leakage.txt; exit $$status
+$(MEASURE_DIR)/leakage_%.tsv: $(FINAL)/$(DESIGN).def scripts/leakage.tcl
+	@mkdir -p $(@D)
+	LAYOUT=$< CORNER=$* SEQ_LIBERTY=$(SEQ_LIBERTY) REPORT=$@.new \
+	  openroad -no_splash -threads $(MEASURE_THREADS) -exit scripts/leakage.tcl > $(MEASURE_DIR)/leakage_$*.log 2>&1 \
+	  || { tail -5 $(MEASURE_DIR)/leakage_$*.log; exit 1; }
+	mv $@.new $@
+
+hold_buffers:
+	@mkdir -p $(MEASURE_DIR)
+	python3 scripts/hold_buffers.py --def $(FINAL)/$(DESIGN).def \
+	  $(foreach stage,cts chains route hold,--stage $(stage)=$(dir $(FINAL))$(stage)/$(DESIGN).def) \
+	  > $(MEASURE_DIR)/hold_buffers.txt; status=$$?; cat $(MEASURE_DIR)/hold_buffers.txt; exit $$status
+
+clock_cells:
+	@mkdir -p $(MEASURE_DIR)
+	python3 scripts/clock_cells.py --def $(FINAL)/$(DESIGN).def > $(MEASURE_DIR)/clock_cells.txt; \
+	  status=$$?; cat $(MEASURE_DIR)/clock_cells.txt; exit $$status
+
+hold_estimate: $(MEASURE_DIR)/hold_estimate_func.tsv $(MEASURE_DIR)/hold_estimate_shift.tsv
+	python3 scripts/hold_estimate.py $^ --near $(MEASURE_DIR)/hold_near.tsv > $(MEASURE_DIR)/hold_estimate.txt; \
+	  status=$$?; cat $(MEASURE_DIR)/hold_estimate.txt; exit $$status
+$(MEASURE_DIR)/hold_estimate_%.tsv: $(ROUTE_DB) flow/hold_estimate.tcl flow/setup.tcl $(SDC)
+	@mkdir -p $(@D)
+	MODE=$* LAYOUT=$(ROUTE_DB) REPORT=$@.new THREADS=$(MEASURE_THREADS) $(call layout,flow/hold_estimate.tcl) \
+	  > $(MEASURE_DIR)/hold_estimate_$*.log 2>&1 || { tail -5 $(MEASURE_DIR)/hold_estimate_$*.log; exit 1; }
+	mv $@.new $@
+
 # Hand-off views and the README picture
 include flow/handoff.mk
 
