@@ -27,7 +27,8 @@ build/stamps/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
-$(eval $(call stamp,floorplan,build/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl tests/fixtures/dma_shaper_1.1_pins.txt))
+$(eval $(call stamp,floorplan,build/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl tests/fixtures/dma_shaper_1.1_pins.txt \
+  scripts/macro_views.py))
 $(eval $(call stamp,pdn,build/floorplan/$(DESIGN).odb flow/setup.tcl flow/pdn.tcl))
 $(eval $(call stamp,scan,build/pdn/$(DESIGN).odb flow/setup.tcl flow/scan.tcl))
 $(eval $(call stamp,place,build/scan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/spares.tcl $(SDC) \
@@ -58,7 +59,16 @@ final: build/final/$(DESIGN).odb
 # The final stage also writes the netlist and DEF that the ECO and the checks read.
 build/final/$(DESIGN).v build/final/$(DESIGN).def: build/final/$(DESIGN).odb ;
 
-build/%/$(DESIGN).odb: build/stamps/%.sha
+# Corner views of the macros, scaled from the kit's typical view
+MACRO_NAMES := fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64
+MACRO_VIEWS := $(foreach corner,SS FF,$(foreach macro,$(MACRO_NAMES),build/macro_views/$(corner)/$(macro).lib))
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+build/macro_views/%.lib: scripts/macro_views.py
+	python3 scripts/macro_views.py --corner $(patsubst %/,%,$(dir $*)) --out $(dir $@) \
+	  --view $(PLATFORM_DIR)/lib/NLDM/$(notdir $*).lib
+
+build/%/$(DESIGN).odb: build/stamps/%.sha | $(MACRO_VIEWS)
 	@mkdir -p $(@D)
 	$(if $(filter place,$*),python3 scripts/unit_groups.py --def build/scan/$(DESIGN).def --out build/place/unit_groups.txt)
 	$(call layout,flow/$*.tcl) > build/$*/$*.log 2>&1
@@ -228,10 +238,26 @@ clock_cells:
 	python3 scripts/clock_cells.py --def $(FINAL)/$(DESIGN).def > $(MEASURE_DIR)/clock_cells.txt; \
 	  status=$$?; cat $(MEASURE_DIR)/clock_cells.txt; exit $$status
 
+# Macro paths at each corner, from a sign-off run's layout and parasitics, under the constraints in
+# MACRO_SDC_DIR (constraints by default)
+MACRO_SDC_DIR ?= constraints
+.PHONY: macro_paths
+macro_paths:
+	@mkdir -p $(MEASURE_DIR)
+	@for mode in func shift; do for corner in SS TT FF; do \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) CORNER=$$corner MODE=$$mode SDC=$(MACRO_SDC_DIR)/$$mode.sdc \
+	    openroad -no_splash -threads 1 -exit scripts/macro_paths.tcl > $(MEASURE_DIR)/macro_paths_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  grep "^macro_paths: " $(MEASURE_DIR)/macro_paths_$${mode}_$$corner.log | grep -q "into a macro, hold" \
+	    || { echo "macro_paths: FAIL in $$mode at $$corner"; tail -3 $(MEASURE_DIR)/macro_paths_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^macro_paths: " $(MEASURE_DIR)/macro_paths_$${mode}_$$corner.log; \
+	done; done
+
 hold_estimate: $(MEASURE_DIR)/hold_estimate_func.tsv $(MEASURE_DIR)/hold_estimate_shift.tsv
 	python3 scripts/hold_estimate.py $^ --near $(MEASURE_DIR)/hold_near.tsv > $(MEASURE_DIR)/hold_estimate.txt; \
 	  status=$$?; cat $(MEASURE_DIR)/hold_estimate.txt; exit $$status
-$(MEASURE_DIR)/hold_estimate_%.tsv: $(ROUTE_DB) flow/hold_estimate.tcl flow/setup.tcl $(SDC)
+$(MEASURE_DIR)/hold_estimate_%.tsv: $(ROUTE_DB) flow/hold_estimate.tcl flow/setup.tcl $(SDC) | $(MACRO_VIEWS)
 	@mkdir -p $(@D)
 	MODE=$* LAYOUT=$(ROUTE_DB) REPORT=$@.new THREADS=$(MEASURE_THREADS) $(call layout,flow/hold_estimate.tcl) \
 	  > $(MEASURE_DIR)/hold_estimate_$*.log 2>&1 || { tail -5 $(MEASURE_DIR)/hold_estimate_$*.log; exit 1; }

@@ -9,9 +9,22 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The memory macros come with a typical view only, so their delays carry 10% each way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_* */fakeregfile_*}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_* */fakeregfile_*}]
+# Memory macros
+# The macros have a typical view only (0.7 V, 25 C). Their arcs, delays and checks alike, are taken at each
+# corner outside two windows, so that neither is easier: 10% about the typical view, as the specification
+# (Memories) asks, and 10% about the typical view scaled by the kit's own corner ratio. The ratio is that of
+# DFFHQNx1 (LVT), clock to QN falling, at the first point of its table: 34.77 ps at TT, 50.13 at SS and
+# 25.98 at FF, so 1.442 at SS and 0.747 at FF. Hold checks take the early check derate, so both check
+# derates get the late value. Sign-off names the corner; a session of the layout flow times several corners
+# at once and reads views of the macros scaled by the same ratios, so it takes the window about 1 here.
+set macro_ratio [dict get {SS 1.442 TT 1.0 FF 0.747} [expr {[info exists ::SIGNOFF_CORNER] ? $::SIGNOFF_CORNER : "TT"}]]
+set macro_early [expr {min(0.90, 0.90 * $macro_ratio)}]
+set macro_late [expr {max(1.10, 1.10 * $macro_ratio)}]
+set memories [get_lib_cells {*/fakeram_* */fakeregfile_*}]
+set_timing_derate -early -cell_delay $macro_early $memories
+set_timing_derate -late -cell_delay $macro_late $memories
+set_timing_derate -early -cell_check $macro_late $memories
+set_timing_derate -late -cell_check $macro_late $memories
 
 # Scan is off in functional operation, so scan_en is tied low here and timed as a port in shift.
 set_case_analysis 0 [get_ports scan_en]

@@ -98,9 +98,56 @@ Memories
 
 All memories are ASAP7 fake macros. Every macro has all its signal pins on one
 long side on M4, a 218 ps clock-to-output and 50 ps setup and hold in a
-typical-only view that sign-off derates by 10%. Every macro output is
-therefore registered next to the macro, with the two exceptions given under
-Pipeline.
+typical-only view (0.7 V, 25 C). Every macro output is therefore registered
+next to the macro, with the two exceptions given under Pipeline.
+
+The kit gives the macros no corner views, so we scale the typical view by the
+kit's own corner ratio. The reference is ``DFFHQNx1`` (LVT), clock to ``QN``
+falling, at the first point of its table (5 ps clock slew, 0.72 fF load):
+34.77 ps at TT, 50.13 ps at SS and 25.98 ps at FF, a ratio of 1.442 at SS and
+0.747 at FF. Each macro arc, delay and check alike, is then timed at each
+corner outside two windows: 10% about the typical view, which sign-off asks
+of a typical-only view, and 10% about the typical view times the ratio. The
+constraints set these derates from the corner that sign-off names:
+
+======  ======  =============  ============  ===============================
+Corner  Ratio   Delay, early   Delay, late   Checks (setup and hold)
+======  ======  =============  ============  ===============================
+SS      1.442   0.90           1.586         1.586 (79.3 ps)
+TT      1.0     0.90           1.10          1.10 (55.0 ps)
+FF      0.747   0.672          1.10          1.10 (55.0 ps)
+======  ======  =============  ============  ===============================
+
+The timer takes a hold check with the early check derate, so both check
+derates are the late value. At SS the macro's clock-to-output is thus 345.8 ps
+late and its setup 79.3 ps, where release 2.0 timed 239.8 ps and 50 ps. The
+window's other side (0.90 at SS for early delay, 1.10 at FF for late delay
+and checks) keeps the typical view's 10%, which is more pessimistic there
+than the scaled view. A layout session times several corners at once and one
+derate can't tell them apart, so the flow reads SS and FF copies of the
+macro views with the ratio applied (``scripts/macro_views.py``; the checks
+are scaled at SS only) and derates them by the typical view's 10%. That
+matches sign-off on every side that binds, and is optimistic only where the
+margin is large: the early delay at SS (283 ps against sign-off's 196 ps) and
+the late delay at FF. Synthesis reads the typical view.
+
+The ratio is that of a flop, not of an SRAM, so every figure that rests on
+the macros' views (the slack of a path from or into a macro, and the macros'
+share of power) is an estimate. On the release 2.0 layout (run 26) the
+honest derate cost the macro paths the following, with the sign-off's
+parasitics (``scripts/macro_paths.tcl``):
+
+=======================  =================  =================
+Worst macro path (func)  Release 2.0 derate  Corner ratio
+=======================  =================  =================
+From a macro, setup SS   +348.9 ps           +213.5 ps
+Into a macro, setup SS   +121.3 ps           +92.0 ps
+Into a macro, hold SS    +59.5 ps            +30.2 ps
+From a macro, hold FF    +156.1 ps           +102.0 ps
+Into a macro, hold FF    +13.1 ps            +8.1 ps
+=======================  =================  =================
+
+No macro path misses, so no RTL change is needed for the derate.
 
 Each bank has four macros and each lane five. With three banks:
 

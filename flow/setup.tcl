@@ -34,9 +34,15 @@ foreach corner $corners {
   }
   # The port driver of the constraints is an RVT buffer.
   lappend views $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-  # The macros have one typical view, which serves every corner under the 10% derate.
+  # The macros have a typical view only. At SS and FF the flow reads copies scaled by the kit's corner
+  # ratio (scripts/macro_views.py), since one session times several corners and a derate can't tell them
+  # apart. The constraints add the typical view's 10% on top, as sign-off does.
   foreach macro $macros {
-    lappend views $platform/lib/NLDM/$macro.lib
+    if {$tag eq "TT"} {
+      lappend views $platform/lib/NLDM/$macro.lib
+    } else {
+      lappend views $build/macro_views/$tag/$macro.lib
+    }
   }
   foreach view $views {
     if {[llength $corners] > 1} {

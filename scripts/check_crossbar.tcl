@@ -21,8 +21,9 @@ foreach vt {LVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+# The macros' SS views, scaled from the typical one as in the flow
 foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
+  read_liberty $::env(BUILD_DIR)/macro_views/SS/$macro.lib
 }
 
 # Layout and constraints
