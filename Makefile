@@ -68,11 +68,14 @@ build/macro_views/%.lib: scripts/macro_views.py
 	python3 scripts/macro_views.py --corner $(patsubst %/,%,$(dir $*)) --out $(dir $@) \
 	  --view $(PLATFORM_DIR)/lib/NLDM/$(notdir $*).lib
 
+# A routed database with overflow is moved aside, so that the next make routes again rather than take
+# it as built.
 build/%/$(DESIGN).odb: build/stamps/%.sha | $(MACRO_VIEWS)
 	@mkdir -p $(@D)
 	$(if $(filter place,$*),python3 scripts/unit_groups.py --def build/scan/$(DESIGN).def --out build/place/unit_groups.txt)
 	$(call layout,flow/$*.tcl) > build/$*/$*.log 2>&1
-	$(if $(filter route,$*),python3 scripts/check_overflow.py build/route/route.log)
+	$(if $(filter route,$*),python3 scripts/check_overflow.py build/route/route.log \
+	  || { mv $@ build/route/overflow.odb; exit 1; })
 
 
 # Functional ECO on the final database
@@ -170,15 +173,17 @@ check_floorplan: $(PLACED:.def=.odb)
 	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(DESIGN).def --placed $(PLACED) \
 	  --chains build/chains/chains.txt --flow flow --lef $(PLATFORM_DIR)/lef --groups build/place/unit_groups.txt
 
-# Clock insertion delay on the final layout, each corner and mode in a session of its own
+# Clock insertion delay on the final layout, and the spread of the port registers at SS, each corner and
+# mode in a session of its own
 CLOCK_BOUND_PS ?= 380
+PORT_SPREAD_PS ?= 20
 check_clock: $(FINAL)/$(DESIGN).odb
-	@for mode in func shift; do for corner in slow fast; do \
-	  LAYOUT=$(FINAL)/$(DESIGN).def CORNER=$$corner MODE=$$mode BOUND_PS=$(CLOCK_BOUND_PS) \
+	@failed=0; for mode in func shift; do for corner in slow fast typical; do \
+	  LAYOUT=$(FINAL)/$(DESIGN).def CORNER=$$corner MODE=$$mode BOUND_PS=$(CLOCK_BOUND_PS) SPREAD_PS=$(PORT_SPREAD_PS) \
 	    $(call layout,scripts/check_clock.tcl) > $(FINAL)/clock_$${mode}_$$corner.log 2>&1; \
-	  status=$$?; grep -E "^(corner|latest|earliest|mean|port flops|clock slew|FAIL|check_clock)" $(FINAL)/clock_$${mode}_$$corner.log; \
-	  grep -q "^check_clock: PASS" $(FINAL)/clock_$${mode}_$$corner.log && [ $$status -eq 0 ] || exit 1; \
-	done; done
+	  status=$$?; grep -E "^(corner|latest|earliest|mean|port |clock slew|FAIL|check_clock)" $(FINAL)/clock_$${mode}_$$corner.log; \
+	  grep -q "^check_clock: PASS" $(FINAL)/clock_$${mode}_$$corner.log && [ $$status -eq 0 ] || failed=1; \
+	done; done; exit $$failed
 
 # SLVT share of the final netlist, without macros, taps and fillers
 SLVT_BOUND_PCT ?= 28
@@ -289,19 +294,23 @@ ci-layout: build/final/$(DESIGN).odb
 	python3 scripts/check_layout.py --reports build/final --pending signoff/pending
 
 ci-early: build/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early build/place/$(DESIGN).def --out build/signoff-early
+	signoff run signoff/$(DESIGN).toml --early build/place/$(DESIGN).def -j 4 --out build/signoff-early
 
 ci-floorplan-check: check_floorplan
 
+# The final netlist is the one handed off. It is the hold stage's with fill cells added, which the check
+# leaves out.
 EQUIVALENCE_WALL_S ?= 1800
-ci-equivalence: build/route/$(DESIGN).odb
+ci-equivalence: build/final/$(DESIGN).v
 	EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
-	  $(call equivalence,build/equivalence,build/route/$(DESIGN).v,build/synth/stages,$(RTL))
+	  $(call equivalence,build/equivalence,build/final/$(DESIGN).v,build/synth/stages,$(RTL))
 
 # Sign-off
 # The release is built to GDS, and every part runs to its end whatever the others gave, with one line
-# each. The target fails if any part failed. A part that needs
-# a layout counts as failed, unrun, when that layout did not build.
+# each. A part that needs a layout counts as failed, unrun, when that layout did not build. A failed
+# part that the pending list names is OPEN when its bench ran to its end and its figure is no worse than
+# the listed one (scripts/pending_steps.py). The target fails while any part fails or any pending row
+# stands.
 SIGNOFF_LAYOUT_PARTS := signoff_run scan_shift reset_x check_clock check_slvt check_crossbar check_floorplan overflow
 SIGNOFF_BENCH_PARTS := storm age lane_unit sustained_two_bank
 SIGNOFF_PARTS ?= build/signoff-parts
@@ -313,17 +322,22 @@ signoff:
 	echo "$$layout layout ($$(( ($$(date +%s) - start) / 60 )) min)"; \
 	if [ $$layout = FAIL ]; then tail -8 $$parts/layout.log | sed 's/^/    /'; fi; \
 	for part in $(SIGNOFF_LAYOUT_PARTS) $(SIGNOFF_BENCH_PARTS); do \
-	  log=$$parts/$$part.log; start=$$(date +%s); result=PASS; \
+	  log=$$parts/$$part.log; start=$$(date +%s); \
 	  if [ $$layout = FAIL ] && [ -n "$$(echo ' $(SIGNOFF_LAYOUT_PARTS) ' | grep -F " $$part ")" ]; then \
-	    echo "not run, the layout did not build" > $$log; result=FAIL; \
+	    echo "not run, the layout did not build" > $$log; code=1; \
 	  else \
-	    $(MAKE) -k --no-print-directory $$part > $$log 2>&1 || result=FAIL; \
+	    $(MAKE) -k --no-print-directory $$part > $$log 2>&1; code=$$?; \
 	  fi; \
-	  echo "$$result $$part ($$(( ($$(date +%s) - start) / 60 )) min)"; \
+	  detail=$$(python3 scripts/pending_steps.py judge $$part $$code $$log); \
+	  case $$? in 0) result=PASS ;; 3) result=OPEN ;; *) result=FAIL; status=1 ;; esac; \
+	  echo "$$result $$part ($$(( ($$(date +%s) - start) / 60 )) min)$${detail:+: $$detail}"; \
 	  if [ $$part = overflow ]; then grep "^overflow: [0-9]" $$log | sed 's/^/    /'; fi; \
-	  if [ $$result = FAIL ]; then status=1; tail -8 $$log | sed 's/^/    /'; fi; \
+	  if [ $$result = FAIL ]; then tail -8 $$log | sed 's/^/    /'; fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL, logs in $$parts"; fi; \
+	rows=$$(python3 scripts/pending_steps.py rows) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, logs in $$parts"; \
+	elif [ -n "$$rows" ]; then status=1; echo "signoff: OPEN, pending rows $$rows; logs in $$parts"; \
+	else echo "signoff: PASS"; fi; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--release applies the release bars, and --record writes the figures to runs/signoff.csv.
@@ -356,11 +370,13 @@ $(eval $(call bench_build,lane_unit,shaper_lane_tb,shaper_lane_tb.sv))
 $(eval $(call bench_build,sustained_two_bank,dma_shaper_sustained_tb,dma_shaper_sustained_tb.sv))
 
 # $(call bench_run,NAME,TOP,PLUSARGS,RUN)
+# The bench's FIGURE and BENCH lines are copied to the output, where scripts/pending_steps.py reads them.
 bench_run = timeout $(BENCH_S) $(CHECK_DIR)/$(1)/V$(2) $(3) > $(CHECK_DIR)/$(1)/$(4).log 2>&1; code=$$?; \
+  grep -E "^(FIGURE|BENCH) " $(CHECK_DIR)/$(1)/$(4).log; \
   if [ $$code -eq 0 ] && grep -q PASS $(CHECK_DIR)/$(1)/$(4).log && ! grep -q FAIL $(CHECK_DIR)/$(1)/$(4).log; then \
     echo "$(1) $(4): PASS"; \
   else \
-    tail -5 $(CHECK_DIR)/$(1)/$(4).log; echo "$(1) $(4): FAIL (exit $$code)"; false; \
+    tail -5 $(CHECK_DIR)/$(1)/$(4).log | grep -v -E "^(FIGURE|BENCH) "; echo "$(1) $(4): FAIL (exit $$code)"; false; \
   fi
 
 # Wake-up storms, one run for each throttled level

@@ -1,7 +1,7 @@
 # Layout checks on the final design (routed, hold-fixed and filled) in one mode, one line an item in
 # build/final/checks_MODE.rpt. The router's violations come from its last run, in the hold stage.
 
-set corners {slow fast}
+set corners {slow fast typical}
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/final/$design.odb
@@ -67,8 +67,8 @@ if {[string trim $text] ne ""} {
 puts $out "unconstrained_endpoints_$mode $count"
 puts $out "unread_inputs_$mode $unread"
 
-# Slack at both corners
-foreach corner {slow fast} {
+# Slack at every corner
+foreach corner $corners {
   foreach {kind delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
     if {[llength $paths] == 0} {

@@ -1,11 +1,12 @@
-# Clock insertion delay and slew at every flop and macro clock pin, one corner and mode a session
+# Clock insertion delay and slew at every flop and macro clock pin, and the port registers' spread, one
+# corner and mode a session
 
 set platform $::env(PLATFORM_DIR)
 set layout $::env(LAYOUT)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set bound [expr {[info exists ::env(BOUND_PS)] ? double($::env(BOUND_PS)) : 380.0}]
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS fast FF typical TT} $corner]
 
 # Views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -148,53 +149,49 @@ if {[string match *-waveform* [read $sdc_file]]} {
 close $sdc_file
 set half [expr {[get_property [lindex [all_clocks] 0] period] / 2.0}]
 
-# Port registers: the flops behind each input port and ahead of each output port, for the spine's
-# balance. The search passes up to four buffers or inverters (port, repair and the scan flops' QN
-# inverter) and one other cell (a load-enable mux), which counts as two.
-proc port_flops_from {pin direction depth} {
+# Port registers
+# The registers that the DMA engines' and the management fabric's ports reach through any logic, in and
+# out, which take their skew against the mean arrival out of the port budgets. scan_en is held in the
+# functional mode and reaches every scan flop, the scan ports shift at 100 MHz, and rst_n enters the
+# synchronizer alone, so they don't count.
+proc port_register_names {} {
   set found {}
-  if {$depth > 4} {
-    return $found
+  set seen {}
+  set open {}
+  foreach port [get_ports {rd_* wr_* cfg_*}] {
+    lappend open [list [get_nets -of_objects $port] [expr {[get_property $port direction] eq "input" ? "out" : "in"}]]
   }
-  set net [get_nets -of_objects $pin]
-  if {$net eq ""} {
-    return $found
-  }
-  foreach other [get_pins -of_objects $net] {
-    set pin_direction [get_property $other direction]
-    if {($direction eq "out" && $pin_direction ne "input") || ($direction eq "in" && $pin_direction ne "output")} {
+  while {[llength $open] > 0} {
+    lassign [lindex $open end] net way
+    set open [lrange $open 0 end-1]
+    if {$net eq "" || [dict exists $seen $way,[get_full_name $net]]} {
       continue
     }
-    set cell [get_cells -of_objects $other]
-    if {[get_property $cell is_sequential]} {
-      lappend found [get_full_name $cell]
-    } elseif {![string match {fake*} [get_property $cell ref_name]] && ![string match {ICG*} [get_property $cell ref_name]]} {
-      set step [expr {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]] ? 1 : 2}]
-      set next [get_pins -of_objects $cell -filter [expr {$direction eq "out" ? "direction == output" : "direction == input"}]]
-      foreach pin_next $next {
-        lappend found {*}[port_flops_from $pin_next $direction [expr {$depth + $step}]]
+    dict set seen $way,[get_full_name $net] 1
+    foreach pin [get_pins -of_objects $net -filter [expr {$way eq "out" ? "direction == input" : "direction == output"}]] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match {fake*} $master] || [string match {ICG*} $master]} {
+        continue
+      }
+      if {[get_property $cell is_sequential]} {
+        dict set found [get_full_name $cell] 1
+        continue
+      }
+      foreach next [get_pins -of_objects $cell -filter [expr {$way eq "out" ? "direction == output" : "direction == input"}]] {
+        lappend open [list [get_nets -of_objects $next] $way]
       }
     }
   }
   return $found
 }
-
-set port_flops {}
-foreach port [all_inputs -no_clocks] {
-  foreach cell [port_flops_from $port out 0] {
-    dict set port_flops $cell 1
-  }
-}
-foreach port [all_outputs] {
-  foreach cell [port_flops_from $port in 0] {
-    dict set port_flops $cell 1
-  }
-}
+set port_flops [port_register_names]
 set sum(all) 0.0
 set count(all) 0
 set sum(port) 0.0
 set count(port) 0
 set range(port) {1e9 -1}
+set port_regions {}
 set failures 0
 set worst(flop) {-1 none}
 set worst(macro) {-1 none}
@@ -221,6 +218,8 @@ foreach pin $sinks {
     set sum(port) [expr {$sum(port) + $arrival}]
     incr count(port)
     set range(port) [list [expr {min([lindex $range(port) 0], $arrival)}] [expr {max([lindex $range(port) 1], $arrival)}]]
+    set group [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getGroup]
+    dict lappend port_regions [expr {$group eq "NULL" ? "none" : [$group getName]}] $arrival
   }
   if {$arrival < [lindex $earliest 0]} {
     set earliest [list $arrival $name]
@@ -249,12 +248,33 @@ if {$count(port) == 0} {
 }
 puts [format "port flops   %.1f / %.1f / %.1f ps (earliest / mean / latest) over %d flops" [lindex $range(port) 0] \
   [expr {$sum(port) / $count(port)}] [lindex $range(port) 1] $count(port)]
+foreach region [lsort [dict keys $port_regions]] {
+  set arrivals [dict get $port_regions $region]
+  puts [format "port region  %-10s %.1f / %.1f / %.1f ps over %d flops" $region [tcl::mathfunc::min {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+
+# Port register spread
+# Latest less earliest arrival at the port registers, bounded at 20 ps at the slow corner and printed
+# at the others. The specification, section Clock tree, takes each port register's skew against their
+# mean arrival straight out of its port budget.
+set spread_bound [expr {[info exists ::env(SPREAD_PS)] ? double($::env(SPREAD_PS)) : 20.0}]
+set spread [expr {[lindex $range(port) 1] - [lindex $range(port) 0]}]
+if {$corner eq "slow"} {
+  puts [format "port spread  %.1f ps, bound %.0f ps" $spread $spread_bound]
+} else {
+  puts [format "port spread  %.1f ps, bounded at the slow corner only" $spread]
+}
 if {$slew_failures > 0} {
   puts "check_clock: FAIL, $slew_failures tree pins without a clock slew"
   exit 1
 }
 if {$failures > 0} {
   puts "check_clock: FAIL, $failures clock pins over the bound"
+  exit 1
+}
+if {$corner eq "slow" && $spread > $spread_bound} {
+  puts [format "check_clock: FAIL, port registers spread over %.1f ps, above %.0f ps" $spread $spread_bound]
   exit 1
 }
 puts "check_clock: PASS"

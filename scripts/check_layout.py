@@ -6,7 +6,7 @@ import pathlib
 import sys
 
 MODES = ("func", "shift")
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "fast", "typical")
 
 # Report line, pending key, and whether a value above zero or below zero fails
 ITEMS = (

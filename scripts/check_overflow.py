@@ -33,7 +33,7 @@ def reports(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="log of the stage that runs global routing")
-    parser.add_argument("--max", type=int, help="fail above this many tracks of overflow")
+    parser.add_argument("--max", type=int, default=0, help="tracks of overflow allowed (default 0)")
     arguments = parser.parse_args()
 
     path = pathlib.Path(arguments.log)
@@ -49,7 +49,7 @@ def main():
     _, _, usage, max_h, max_v, overflow = found[-1]
     print(f"overflow: {overflow} tracks (max H {max_h}, max V {max_v}), usage {usage:.2f}%, "
           f"the last of {len(found)} reports in {path}")
-    if arguments.max is not None and overflow > arguments.max:
+    if overflow > arguments.max:
         print(f"overflow: FAIL, over {arguments.max} tracks")
         return 1
     print("overflow: PASS")

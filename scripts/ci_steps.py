@@ -1,24 +1,34 @@
 #!/usr/bin/env python3
-"""Run the landing checks in order and print one line for each."""
+"""Run the landing checks in two lanes side by side and print one line for each."""
 import subprocess
 import sys
+import threading
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from pending_steps import judge, open_items
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Step name, make target
-STEPS = [
-    ("function", "ci-function"),
-    ("storm", "storm"),
-    ("lane_unit", "lane_unit"),
-    ("sustained_two_bank", "sustained_two_bank"),
-    ("synthesis", "synth"),
-    ("early", "ci-early"),
-    ("layout", "ci-layout"),
-    ("overflow", "overflow"),
-    ("floorplan_check", "ci-floorplan-check"),
-    ("equivalence", "ci-equivalence"),
+# Step name and make target, in two lanes that run side by side. The lanes share no target. Each runs at
+# most one step at a time, so the sign-off command's 4 jobs or the simulator builds' 4 against the
+# layout's 8 threads keep within the machine's 15 cores.
+LANES = [
+    [
+        ("function", "ci-function"),
+        ("storm", "storm"),
+        ("lane_unit", "lane_unit"),
+        ("sustained_two_bank", "sustained_two_bank"),
+    ],
+    [
+        ("synthesis", "synth"),
+        ("early", "ci-early"),
+        ("layout", "ci-layout"),
+        ("overflow", "overflow"),
+        ("floorplan_check", "ci-floorplan-check"),
+        ("equivalence", "ci-equivalence"),
+    ],
 ]
 
 # Steps whose own summary lines are shown when they pass
@@ -27,57 +37,42 @@ SUMMARY = {
     "overflow": "overflow: ",
 }
 
+LOG_DIR = ROOT / "build" / "ci"
+PRINT = threading.Lock()
 
-def open_items():
-    # Own rows in the pending list carry a key without a colon
-    items = {}
-    for name in ("signoff/pending", "tb/pending"):
-        path = ROOT / name
-        if not path.exists():
-            continue
-        for line in path.read_text().splitlines():
-            line = line.strip()
-            if not line or line.startswith("#"):
-                continue
-            key, _, reason = line.partition(" ")
-            if ":" not in key:
-                items[key] = reason.strip()
-    return items
+
+def run_step(name, target, pending):
+    start = time.time()
+    log = LOG_DIR / f"{name}.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(["make", "-C", str(ROOT), target], stdout=handle, stderr=subprocess.STDOUT)
+    minutes = (time.time() - start) / 60
+    text = log.read_text(errors="replace")
+    verdict, detail = judge(name, result.returncode, text, pending)
+    lines = [f"{verdict} {name} ({minutes:.1f} min)" + (f": {detail}" if detail else "")]
+    if verdict == "FAIL":
+        lines.append(f"    last lines of {log}:")
+    if result.returncode != 0 or name == "function":
+        lines += [f"    {line}" for line in text.splitlines()[-15:]]
+    elif name in SUMMARY:
+        lines += [f"    {line}" for line in text.splitlines() if line.startswith(SUMMARY[name])]
+    with PRINT:
+        print("\n".join(lines), flush=True)
+    return verdict
 
 
 def main():
     pending = open_items()
-    passed = 0
-    failed = 0
-    listed = 0
-    log_dir = ROOT / "build" / "ci"
-    log_dir.mkdir(parents=True, exist_ok=True)
-    for name, target in STEPS:
-        start = time.time()
-        log = log_dir / f"{name}.log"
-        with open(log, "w") as handle:
-            result = subprocess.run(["make", "-C", str(ROOT), target],
-                                    stdout=handle, stderr=subprocess.STDOUT)
-        minutes = (time.time() - start) / 60
-        tail = log.read_text(errors="replace").splitlines()[-15:]
-        if result.returncode == 0:
-            passed += 1
-            print(f"PASS {name} ({minutes:.1f} min)")
-        elif name in pending:
-            listed += 1
-            print(f"OPEN {name} ({minutes:.1f} min): listed as pending, {pending[name]}")
-        else:
-            failed += 1
-            print(f"FAIL {name} ({minutes:.1f} min), last lines of {log}:")
-        if result.returncode != 0 or name == "function":
-            for line in tail:
-                print(f"    {line}")
-        elif name in SUMMARY:
-            for line in log.read_text(errors="replace").splitlines():
-                if line.startswith(SUMMARY[name]):
-                    print(f"    {line}")
-        sys.stdout.flush()
+    LOG_DIR.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    with ThreadPoolExecutor(len(LANES)) as pool:
+        lanes = pool.map(lambda steps: [run_step(name, target, pending) for name, target in steps], LANES)
+        verdicts = [verdict for lane in lanes for verdict in lane]
+    passed = verdicts.count("PASS")
+    listed = verdicts.count("OPEN")
+    failed = len(verdicts) - passed - listed
     print(f"{listed} open items listed in signoff/pending")
+    print(f"CI took {(time.time() - start) / 60:.1f} min")
     print(f"{passed + listed} passed, {failed} failed")
     return 1 if failed else 0
 
