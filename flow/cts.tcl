@@ -16,10 +16,15 @@ set dbu [$block getDbUnitsPerMicron]
 # Clock wires are estimated on M5, where the local trees' trunks run, not by the platform's average.
 set_wire_rc -clock -layer M5
 
-# The trunk, the nodes and the roots of the local trees are SLVT buffers. With LVT ones there the
-# registers came about 30 ps later at SS.
+# The trunk and the nodes are SLVT buffers. With LVT ones there the registers came about 30 ps later at SS.
 set trunk_cell BUFx16f_ASAP7_75t_SL
-set leaf_cells {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The local trees' leaves are LVT, sized by load, and their inner levels SLVT, which keeps the registers
+# within the 380 ps bound: with LVT throughout the latest came at 377 ps at SS (run 27). Left to itself
+# the tree builder drew SLVT BUFx12f leaves, each driving about 15 registers at a slew of 33 ps at SS.
+set leaf_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set inner_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_cells $leaf_cells
 set regions {B0 B1 B2 read_lane center write_lane}
 
 proc region_of {inst} {
@@ -123,13 +128,13 @@ set pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [lindex [$pin getBoxes] 0]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
 
-# The macros of B1 stand against the north edge under the clock pin, so the trunk buffer goes into the
-# first rows below them, and the port's own wire runs over the macro.
-set pin_y [expr {[$pin_box yMin] - 3.0 * $dbu}]
+# The trunk buffer stands at the clock pin, in the channel between B1's calendar and configuration macros,
+# so the port drives a few um of wire and the buffer the long trunk.
+set pin_y [expr {[$pin_box yMin] - 2.0 * $dbu}]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box xMin] <= $pin_x && $pin_x <= [$box xMax] && [$box yMin] < $pin_y} {
-    set pin_y [expr {min($pin_y, [$box yMin] - 1.5 * $dbu)}]
+  if {[[$inst getMaster] isBlock] && [$box xMin] <= $pin_x && $pin_x <= [$box xMax]} {
+    error "cts: [$inst getName] stands under the clock pin"
   }
 }
 
@@ -176,10 +181,10 @@ foreach region $regions {
 }
 
 # Non-default rule
-# The trunk and the H-tree keep twice the spacing on M6 and M7, at the layers' own width. A rule of twice
-# the width was routed at the least width, tapered and without its spacing, because the
-# width tables of M6 and M7 allow 32, 160, 288 nm and up, and no 64 nm.
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+# The port's net, the trunk and the H-tree keep twice the spacing on every clock layer, at the layers' own
+# width. A rule of twice the width was routed at the least width, tapered and without its spacing,
+# because the width tables of M6 and M7 allow 32, 160, 288 nm and up, and no 64 nm.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net $tree_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -189,47 +194,55 @@ foreach net $tree_nets {
 # standing, so that the tree builder counts the time behind each gate and hangs the gate that much
 # higher. Built in one call, the gated registers came 40 to 160 ps after the free-running ones.
 set gated_nets [lmap gate $gates { [$gate findITerm GCLK] getNet }]
-clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells -clk_nets [lmap net $gated_nets { $net getName }]
-clock_tree_synthesis -root_buf $trunk_cell -buf_list $leaf_cells \
+# A leaf takes up to 24 registers, against about 15 in release 2.0, at a slew of up to 48 ps at SS
+# (about 35 ps at TT).
+set_max_transition -clock_path 48 [get_clocks core_clk]
+clock_tree_synthesis -buf_list $inner_cells -sink_clustering_buffer $leaf_cells -sink_clustering_size 24 \
+  -clk_nets [lmap net $gated_nets { $net getName }]
+
+# Leaves of the gated trees by load
+# On the gated nets the tree builder drew SLVT BUFx12f leaves whatever cells it was given, 1,204 of them
+# with 13 registers each on average (run 28). Each becomes the smallest LVT leaf cell that keeps the
+# slew at its output at 45 ps or less at SS, before the tap trees are built around them.
+estimate_parasitics -placement
+set leaf_sizes {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match clkbuf* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set drives_cells 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set drives_cells 1
+    }
+  }
+  if {$drives_cells} {
+    continue
+  }
+  set pin [get_pins [string map {\\ \\\\} [$inst getName]]/Y]
+  foreach cell $leaf_cells {
+    $inst swapMaster [$db findMaster $cell]
+    if {[get_property $pin slew_max] <= 45.0} {
+      break
+    }
+  }
+  dict incr leaf_sizes $cell
+}
+puts "cts: gated leaves by load: $leaf_sizes"
+clock_tree_synthesis -buf_list $inner_cells -sink_clustering_buffer $leaf_cells -sink_clustering_size 24 \
   -clk_nets [lmap region $regions { $tap_net($region) getName }]
+
+# The tree's cells are held as built. The setup repair behind the tree had swapped 1,045 leaves to SLVT
+# BUFx12f (run 27).
+set_dont_touch [get_cells clkbuf* -filter "name !~ clkbuf_trunk && name !~ clkbuf_h_* && name !~ clkbuf_tap_*"]
 set_propagated_clock [all_clocks]
 join_regions
 detailed_placement
 estimate_parasitics -placement
 
-# Arrival at a pin at SS, late, in ps
-proc arrival {iterm} {
-  set pin [get_pins [string map {\\ \\\\} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-  set value [get_property $pin arrival_max_rise]
-  if {![string is double -strict $value] || $value > 1e6} {
-    error "cts: no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return $value
-}
 
-# Register clock pins below a net, through the tree's buffers, each with the gate it hangs behind
-proc registers_below {net {gate ""}} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      lappend found {*}[registers_below [[$inst findITerm Y] getNet] $gate]
-    } elseif {[string match ICG* $master]} {
-      lappend found {*}[registers_below [[$inst findITerm GCLK] getNet] $inst]
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend found [list $iterm $gate]
-    }
-  }
-  return $found
-}
 
-proc mean_of {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 proc summary {values} {
   if {[llength $values] == 0} {
@@ -317,6 +330,7 @@ proc nets_above {net region} {
 }
 
 set pins_of {}
+set macro_buffers {}
 foreach iterm $macro_clocks {
   dict lappend pins_of [[$iterm getInst] getName] $iterm
 }
@@ -339,9 +353,24 @@ dict for {name iterms} $pins_of {
   foreach iterm $iterms {
     $iterm connect [[$buffer findITerm Y] getNet]
   }
+  lappend macro_buffers $buffer
   dict set macro_net_of $name [list $buffer $best $region $macro_buffer_delay]
   incr index
 }
+# Each macro buffer is the smallest of the clock cells that keeps the slew at its one or two macro
+# clock pins under 45 ps at SS. A BUFx16f stood at each in release 2.0.
+estimate_parasitics -placement
+foreach buffer $macro_buffers {
+  set output [get_pins [$buffer getName]/Y]
+  foreach cell $clock_cells {
+    $buffer swapMaster [$db findMaster $cell]
+    if {[get_property $output slew_max] <= 45.0} {
+      break
+    }
+  }
+  puts [format "cts: %s is %s, slew %.1f ps" [$buffer getName] $cell [get_property $output slew_max]]
+}
+
 foreach round {1 2} {
   dict for {name entry} $macro_net_of {
     lassign $entry buffer leaf region own_delay
@@ -374,10 +403,38 @@ foreach round {1 2} {
 }
 report_arrivals "registers and macros with the macros hung"
 
+set port_registers [port_register_names]
+puts "cts: [dict size $port_registers] port registers"
+
+# Mean arrival that a tap is balanced on: its port registers where it has some, all its registers elsewhere
+proc balance_mean {region} {
+  global tap_net port_registers
+  set all {}
+  set ports {}
+  foreach entry [registers_below $tap_net($region)] {
+    set iterm [lindex $entry 0]
+    set at [arrival $iterm]
+    lappend all $at
+    if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+      lappend ports $at
+    }
+  }
+  return [mean_of [expr {[llength $ports] > 0 ? $ports : $all}]]
+}
+
+# Wires as the global router lays them, on their layers and with the trunk's rule
+proc routed_estimate {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 # Taps evened out
-# Every region's registers are brought to the latest region's mean. An early tap steps along a ladder
-# of smaller tap cells and delay buffers ahead of it, and keeps the step that comes nearest. The nodes
-# feed two taps each, so a step at one tap moves its neighbour by a picosecond or two.
+# Every region is brought to the latest region's mean, on globally routed wires: the port registers'
+# mean where a region has port registers, so that they meet across the lanes and the center, and all
+# registers elsewhere. On placement estimates the port registers of release 2.0 spread over 37.4 ps at SS
+# once extracted. An early tap steps along a ladder of smaller tap cells and delay buffers ahead of it,
+# and keeps the step that comes nearest. The nodes feed two taps each, so a step at one tap moves its
+# neighbour by a picosecond or two.
 set tap_ladder {}
 foreach delays {0 1 2 3 4} {
   foreach size {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
@@ -403,12 +460,13 @@ proc set_tap {region delays size} {
   [$tap findITerm A] disconnect
   [$tap findITerm A] connect $feed
   $tap swapMaster [$db findMaster $size]
-  estimate_parasitics -placement
-  return [region_mean $region]
+  routed_estimate
+  return [balance_mean $region]
 }
 
+routed_estimate
 foreach region $regions {
-  set reached($region) [region_mean $region]
+  set reached($region) [balance_mean $region]
 }
 set target [tcl::mathfunc::max {*}[lmap region $regions { set reached($region) }]]
 foreach region $regions {
@@ -432,8 +490,12 @@ foreach region $regions {
 }
 join_regions
 detailed_placement
+routed_estimate
+report_arrivals "registers and macros on the built tree, globally routed"
+foreach region $regions {
+  puts [format "cts: %-10s balanced at %.1f ps" $region [balance_mean $region]]
+}
 estimate_parasitics -placement
-report_arrivals "registers and macros on the built tree"
 foreach pattern {clkbuf_trunk clkbuf_h_* clkbuf_tap_* clkbuf_macro_*} {
   hold_in_place $pattern
   set_dont_touch [get_cells $pattern]

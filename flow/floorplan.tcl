@@ -73,7 +73,10 @@ proc put_macro {inst x y orientation} {
 # of upright macros against the north edge: the two state halves, and the configuration macro with the
 # calendar. Pins are on the macro's west edge in R0 with read data at its foot, so R0 and MY keep read
 # data nearest the bank logic below. The configuration pair of each tile sits on the side nearer the die
-# center, where the lanes that take the parent VM id are closest on average.
+# center, where the lanes that take the parent VM id are closest on average. In B0 and B1 the calendar
+# stands west of the configuration macro. In B1 that puts the channel between them under the clock pin
+# (x = 120.48 um), so the tree's first buffer can stand at the pin, where the configuration macro kept it
+# 87 um away in release 2.0.
 set left $margin
 set right [expr {$margin + $core_width}]
 set bottom $margin
@@ -123,7 +126,7 @@ foreach {bank order} {0 {state config} 1 {state config} 2 {config state}} {
     if {$pair eq "state"} {
       north_pair $x $state_low $state_high $channel $top
       set x [expr {$x + $pair_state + $back}]
-    } elseif {$bank == 0} {
+    } elseif {$bank in {0 1}} {
       north_pair $x $calendar $config $channel $top
       set x [expr {$x + $pair_config + $back}]
     } else {

@@ -1,4 +1,5 @@
-# Hold on the routed design: delay buffers at the endpoints that extraction leaves short of hold
+# Taps and hold on the routed design: the taps of the port registers evened out, and delay buffers at the
+# endpoints that extraction leaves short of hold
 
 set corners {slow fast typical}
 source [file join [file dirname [info script]] setup.tcl]
@@ -8,6 +9,199 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_extraction_rules_file $platform/rcx_patterns.rules
+
+# New or changed cells
+# They stand where they were put, and only they move in the legalization. Their nets are routed again,
+# clock nets too.
+proc place_and_route {names report} {
+  set block [ord::get_db_block]
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  join_regions
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  global_route -start_incremental
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report
+  check_wiring
+  route_again $report
+  global_connect
+}
+
+# Taps of the port registers
+# The taps were balanced on estimated wires, and the port registers of the lanes and the center came up
+# to 25.7 ps apart at SS once extracted (run 27). Here each of the three taps steps along a ladder of tap
+# cells and delay buffers ahead of it, on extracted wires, until its port registers' mean comes within
+# 3 ps of the latest of the three, and keeps the step that came nearest.
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set port_registers [port_register_names]
+set trim_regions {read_lane center write_lane}
+
+proc port_mean {region} {
+  global block port_registers
+  set tap_output [[[$block findInst clkbuf_tap_$region] findITerm Y] getNet]
+  set values {}
+  foreach entry [registers_below $tap_output] {
+    set iterm [lindex $entry 0]
+    if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+      lappend values [arrival $iterm]
+    }
+  }
+  if {[llength $values] == 0} {
+    error "hold: no port register below the tap of $region"
+  }
+  return [mean_of $values]
+}
+
+# Trim buffers ahead of a tap, and its cell; returns the names of the cells that changed
+proc set_trim {region delays size} {
+  global block
+  set db [ord::get_db]
+  set tap [$block findInst clkbuf_tap_$region]
+  set changed [list clkbuf_tap_$region]
+  set feed [[$tap findITerm A] getNet]
+  set first [$block findInst clkbuf_trim_${region}_0]
+  if {$first ne "NULL"} {
+    set feed [[$first findITerm A] getNet]
+  }
+  for {set index 0} {[set old [$block findInst clkbuf_trim_${region}_$index]] ne "NULL"} {incr index} {
+    set net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $net
+  }
+  lassign [$tap getLocation] x y
+  for {set index 0} {$index < $delays} {incr index} {
+    set net [odb::dbNet_create $block clknet_trim_${region}_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clkbuf_trim_${region}_$index]
+    $buffer setLocation $x [expr {$y + 270 * ($index + 1)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set feed $net
+    lappend changed [$buffer getName]
+  }
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $feed
+  $tap swapMaster [$db findMaster $size]
+  $tap setPlacementStatus PLACED
+  return $changed
+}
+
+unset_dont_touch [get_cells clkbuf_tap_*]
+extract_parasitics -for_timing
+foreach region $trim_regions {
+  set reached($region) [port_mean $region]
+  set size($region) [[[$block findInst clkbuf_tap_$region] getMaster] getName]
+  set best($region) [list 0 $size($region) $reached($region)]
+}
+
+# The latest region gives back one of the tree stage's delay buffers first, where it has one and the
+# three spread over more than 10 ps, so that the trim adds less delay to the others.
+set latest [lindex $trim_regions 0]
+set earliest $latest
+foreach region $trim_regions {
+  if {$reached($region) > $reached($latest)} {
+    set latest $region
+  }
+  if {$reached($region) < $reached($earliest)} {
+    set earliest $region
+  }
+}
+set delays [llength [get_cells -quiet clkbuf_tap_${latest}_delay_*]]
+if {$delays > 0 && $reached($latest) - $reached($earliest) > 10.0} {
+  set last [$block findInst clkbuf_tap_${latest}_delay_[expr {$delays - 1}]]
+  set feed [[$last findITerm A] getNet]
+  set net [[$last findITerm Y] getNet]
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $net
+  [[$block findInst clkbuf_tap_$latest] findITerm A] connect $feed
+  place_and_route [list clkbuf_tap_$latest] $build/hold/trim_drc.rpt
+  extract_parasitics -for_timing
+  puts [format "hold: %s gives back a delay buffer, from %.1f ps to %.1f" $latest $reached($latest) \
+    [set reached($latest) [port_mean $latest]]]
+  foreach region $trim_regions {
+    set reached($region) [port_mean $region]
+    set best($region) [list 0 $size($region) $reached($region)]
+  }
+}
+set target [tcl::mathfunc::max {*}[lmap region $trim_regions { set reached($region) }]]
+puts [format "hold: port registers at %s ps, target %.1f" \
+  [join [lmap region $trim_regions { format "%s %.1f" $region $reached($region) }] ", "] $target]
+set trim_ladder {}
+foreach delays {0 1 2} {
+  foreach cell {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+    lappend trim_ladder [list $delays $cell]
+  }
+}
+foreach region $trim_regions {
+  set rung($region) [expr {$target - $reached($region) < 3.0 ? -1 : 0}]
+}
+while {1} {
+  set changed {}
+  foreach region $trim_regions {
+    if {$rung($region) < 0 || [incr rung($region)] >= [llength $trim_ladder]} {
+      set rung($region) -1
+      continue
+    }
+    lappend changed {*}[set_trim $region {*}[lindex $trim_ladder $rung($region)]]
+  }
+  if {[llength $changed] == 0} {
+    break
+  }
+  place_and_route $changed $build/hold/trim_drc.rpt
+  extract_parasitics -for_timing
+  foreach region $trim_regions {
+    if {$rung($region) < 0} {
+      continue
+    }
+    set here [port_mean $region]
+    puts [format "hold: %s with %s at %.1f ps" $region [lindex $trim_ladder $rung($region)] $here]
+    if {abs($target - $here) < abs($target - [lindex $best($region) 2])} {
+      set best($region) [list {*}[lindex $trim_ladder $rung($region)] $here]
+    }
+    if {$here > $target - 3.0} {
+      set rung($region) -1
+    }
+  }
+}
+
+# Each tap keeps its best step.
+set changed {}
+foreach region $trim_regions {
+  lassign $best($region) delays cell
+  lappend changed {*}[set_trim $region $delays $cell]
+}
+place_and_route $changed $build/hold/trim_drc.rpt
+extract_parasitics -for_timing
+foreach region $trim_regions {
+  puts [format "hold: tap %s with %d trim buffers and %s, port registers at %.1f ps against %.1f" $region \
+    {*}[lrange $best($region) 0 1] [port_mean $region] $target]
+}
+puts "hold: after the trim, functional setup on extracted wires:"
+report_worst_slack -max -digits 1
+set_dont_touch [get_cells clkbuf_tap_*]
+if {[llength [get_cells -quiet clkbuf_trim_*]] > 0} {
+  set_dont_touch [get_cells clkbuf_trim_*]
+}
 
 # The repairs of the routing stage work on estimated wires. A path from scan_en that met 8 ps there
 # missed hold by 16.6 ps in sign-off (run 22), because its gated capture branch came 25 ps later once
@@ -62,38 +256,9 @@ dict for {pin slack} $short {
 }
 close $report
 
-# Placement of the new buffers
-# The new buffers stand at their loads, and only they move in the legalization.
-remove_fillers
+# Placement and routing of the new buffers
 set new_names [lmap inst $added { get_name $inst }]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_names} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-join_regions
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
-
-# Routing of the touched nets
-global_route -start_incremental
-foreach name $new_names {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $build/hold/drc.rpt
-check_wiring
-global_connect
+place_and_route $new_names $build/hold/drc.rpt
 
 # Result
 foreach mode {shift func} {

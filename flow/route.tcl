@@ -42,7 +42,16 @@ set_false_path -hold -from [all_registers] \
 # met 20 ps at global routing with the deeper 2.0 tree (run 20).
 set route_setup_margin 30
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Power recovery
+# Cells on paths with slack to spare go back to LVT and to smaller sizes, down to 40 ps on these
+# estimates. In release 2.0 19.5% of the cells were SLVT while the worst setup slack at SS was +45.9 ps.
+# Recovered down to 30 ps, the worst setup came to +9.9 ps once extracted (run 27), and the
+# specification keeps +20 ps in sign-off.
+repair_timing -recover_power 100 -setup_margin 40
+
+# Hold repair keeps the setup margin that the two repairs above left.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 
 join_regions
 detailed_placement
@@ -59,28 +68,8 @@ check_antennas
 detailed_route -output_drc $build/route/drc.rpt
 check_wiring
 
-# Pin repair
-# A few pins at the macro edges can be left with an inward patch that meets the macro's own supply
-# bars. The nets named in the report are routed once more on their own, which clears them.
-set report [open $build/route/drc.rpt]
-set nets {}
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-  if {$name ni {VDD VSS} && $name ni $nets} {
-    lappend nets $name
-  }
-}
-close $report
-if {[llength $nets] > 0} {
-  puts "route: routing [llength $nets] nets again: $nets"
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  foreach name $nets {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $build/route/drc.rpt
-  check_wiring
-}
+# Nets left with router violations are routed again on their own
+route_again $build/route/drc.rpt
 global_connect
 
 # The database goes out before extraction, which drops the router's patches.

@@ -60,11 +60,12 @@ set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN*
 source $platform/setRC.tcl
 
 # Repair margins after the tree
-# Setup is repaired to 20 ps at SS, and hold to 20 ps at both corners without taking setup under
-# 20 ps. Detailed routing and extraction took about 6 ps of hold between global routing and sign-off
-# in layout run 10, and the hold margin leaves 10 ps of the 20 for that.
+# Setup is repaired to 20 ps at SS. The functional hold margin covers what extraction took from the
+# repair's estimate in run 26: over the 20,235 endpoints whose placement estimate at FF lay between 0 and
+# 25 ps, extraction took at most 7.55 ps (0.1% of them lost 3.7 ps or more), and at most 6.70 ps from the
+# global router's estimate. The hold stage then mends any endpoint under 4 ps on extracted wires.
 set setup_margin 20
-set hold_margin 20
+set hold_margin 8
 
 # Shift mode hold margin
 # A chain link between flops of one clock leaf has about 14 ps of hold slack at FF before any buffer
@@ -191,4 +192,107 @@ proc place_at_pin {inst bterm} {
     [$inst getGroup] removeInst $inst
   }
   $group addInst $inst
+}
+
+# Clock tree measures
+# Arrival at a pin at SS, late, in ps
+proc arrival {iterm} {
+  set pin [get_pins [string map {\\ \\\\} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || $value > 1e6} {
+    error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $value
+}
+
+# Register clock pins below a net, through the tree's buffers, each with the gate it hangs behind
+proc registers_below {net {gate ""}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend found {*}[registers_below [[$inst findITerm Y] getNet] $gate]
+    } elseif {[string match ICG* $master]} {
+      lappend found {*}[registers_below [[$inst findITerm GCLK] getNet] $inst]
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend found [list $iterm $gate]
+    }
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Port registers
+# The registers that the DMA engines' and the management fabric's ports reach through any logic, as
+# make check_clock finds them.
+proc port_register_names {} {
+  set found {}
+  set seen {}
+  set open {}
+  foreach port [get_ports {rd_* wr_* cfg_*}] {
+    lappend open [list [get_nets -of_objects $port] [expr {[get_property $port direction] eq "input" ? "out" : "in"}]]
+  }
+  while {[llength $open] > 0} {
+    lassign [lindex $open end] net way
+    set open [lrange $open 0 end-1]
+    if {$net eq "" || [dict exists $seen $way,[get_full_name $net]]} {
+      continue
+    }
+    dict set seen $way,[get_full_name $net] 1
+    foreach pin [get_pins -of_objects $net -filter [expr {$way eq "out" ? "direction == input" : "direction == output"}]] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match {fake*} $master] || [string match {ICG*} $master]} {
+        continue
+      }
+      if {[get_property $cell is_sequential]} {
+        dict set found [get_full_name $cell] 1
+        continue
+      }
+      foreach next [get_pins -of_objects $cell -filter [expr {$way eq "out" ? "direction == output" : "direction == input"}]] {
+        lappend open [list [get_nets -of_objects $next] $way]
+      }
+    }
+  }
+  return $found
+}
+
+# Router violations
+# The nets that the router's report names are routed once more on their own, up to four times. A few
+# pins at the macro edges can be left with an inward patch that meets the macro's own supply bars, and
+# wires crowded over the lanes' tenant macros left 192 violations that one more call did not clear and
+# three did (run 28).
+proc route_again {report} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 4} {incr round} {
+    set file [open $report]
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      if {$name ni {VDD VSS} && $name ni $nets} {
+        lappend nets $name
+      }
+    }
+    close $file
+    if {[llength $nets] == 0} {
+      return
+    }
+    puts "route: routing [llength $nets] nets again"
+    global_route -start_incremental
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report
+    check_wiring
+  }
 }

@@ -168,7 +168,7 @@ def part_of(instance, master, masters, leaves):
         return "clock trunk"
     if instance.startswith("clkbuf_h_"):
         return "clock H-tree nodes"
-    if re.match(r"^clkbuf_tap_.*_delay_\d+$", instance):
+    if re.match(r"^clkbuf_tap_.*_delay_\d+$", instance) or instance.startswith("clkbuf_trim_"):
         return "clock tap delay buffers"
     if instance.startswith("clkbuf_tap_"):
         return "clock taps"
