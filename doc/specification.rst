@@ -845,59 +845,94 @@ held at 1 passes no edge in the timer, and the registers behind it would go
 untimed. Every flop except the first stage of the reset synchronizer is a scan
 flop, and the section Scan gives the chains.
 
-Clock gating uses ``clock_gate`` (an ``ICGx2`` cell) on each bank's and lane's
-pipeline and bitmap registers, with the test enable on ``scan_en``. Where a
-gated register takes the reset, the reset is part of its gate's enable.
+Clock gating uses ``clock_gate`` on each bank's and lane's pipeline and bitmap
+registers, with the test enable on ``scan_en``. Where a gated register takes
+the reset, the reset is part of its gate's enable. The RTL instantiates an
+``ICGx2`` cell, which the layout's repair sizes for its tree: release 2.0
+has 148 gates, 115 ``ICGx8DC``, 19 ``ICGx6p67DC`` and 14 ``ICGx5p33DC``, all
+SLVT (run 26).
 
 Clock tree
 ----------
 
-The clock enters at north center. A trunk buffer (an SLVT ``BUFx16f``) stands
-in the first rows under the clock pin, below B1's macros, and drives one net
-that runs down to the die center on M7 and along the channel between the
-north band and the south part on M6. That bar feeds three node buffers, one
-under each column of regions, and each node feeds the taps of the bank tile
-above it and of the lane or center below it: one tap per unit region (see
-Unit regions), six in all. Each tap stands at the centroid of its region's
-clock sinks and drives a local tree built by the tree builder over the
-registers, clock gates and macro clock pins of its region alone, so no leaf
-crosses a region border. The trunk, the bar and the node nets keep twice the
-normal spacing on M6 and M7. The plan asked for double width as well, but M6
-and M7 allow widths of 32, 160 and 288 nm and up and no 64 nm, and a rule of
-twice the width was drawn at the least width without its spacing. The trunk
-has no buffer at the die center, which cost about 25 ps at SS in a trial.
-The node inputs therefore see a slow edge (about 96 ps at SS), which the node
-buffers restore before any register.
+The clock enters at north center, at ``x`` = 120.48 um on M5. B1's calendar
+stands west of its configuration macro, as in B0, so the 11 um channel between
+them lies under the pin, and the trunk buffer (an SLVT ``BUFx16f``) stands in
+that channel within about 2 um of the pin. The port thus drives only the
+buffer's input and a few um of wire, and the buffer drives the trunk. In
+release 2.0 the configuration macro stood under the pin, the trunk buffer sat
+in the first rows below it, and about 87 um of M5 wire ran from the pin over
+the macro with no buffer and no rule. The trunk runs down the channel to the
+die center and along the channel between the north band and the south part.
+That bar feeds three node buffers, one under each column of regions, and each
+node feeds the taps of the bank tile above it and of the lane or center below
+it: one tap per unit region (see Unit regions), six in all. Each tap stands at
+the centroid of its region's clock sinks and drives a local tree built by the
+tree builder over the registers, clock gates and macro clock pins of its
+region alone, so no leaf crosses a region border. The port's net, the trunk,
+the bar and the node nets keep twice the normal spacing on every clock layer
+(M4 to M7). The plan asked for double width as well, but M6 and M7 allow
+widths of 32, 160 and 288 nm and up and no 64 nm, and a rule of twice the
+width was drawn at the least width without its spacing.
 
 The trunk, node and tap buffers are placed by script and then held in place,
 because the tree builder pulled the trunk buffer toward its loads. The gated
 nets get their trees first and the tap nets second, so the tree builder
 counts the time behind each clock gate and hangs the gate that much higher.
 Built in one call, the gated registers came 40 to 160 ps after the free-running
-ones. The taps are then balanced by measured insertion at SS: every tap whose
-registers are early gets delay buffers ahead of it (the center, with fewer
-levels, three), until the six regions agree within a few picoseconds. Each
-SRAM clock pin hangs on a buffer of its own, fed from a net one to three
-levels above the nearest free-running leaf of its own region, so each macro
-and its output registers see about the same edge.
+ones.
+
+Cells are chosen by load. The leaves of the local trees are LVT buffers
+from ``BUFx6f`` to ``BUFx16f``, picked by the tree builder for their load, in
+clusters of up to 24 registers, and aim at a clock slew of 48 ps at SS (about
+35 ps at TT, where sign-off allows 60 ps). The inner levels are SLVT
+(``BUFx8``, ``BUFx12f``, ``BUFx16f``), also picked by load. With LVT inner
+levels the latest register came at 377 ps at SS (run 27), too near the bound.
+The tree's cells are held against the repairs that follow it: the setup
+repair had swapped 1,045 leaves to SLVT ``BUFx12f`` in run 27. In release 2.0
+the tree builder was left to pick its leaf cell and drew 1,023 SLVT
+``BUFx12f`` leaves of about 15 registers each at 33 ps, and every gated tree got
+an SLVT ``BUFx16f`` root. Each SRAM clock pin hangs on a buffer of its own,
+the smallest LVT buffer from ``BUFx6f`` to ``BUFx16f`` that keeps the slew at
+its one or two macro clock pins under 45 ps at SS (a ``BUFx16f`` each in
+release 2.0), fed from a net one to three levels above the nearest
+free-running leaf of its own region, so each macro and its output registers
+see about the same edge. The trunk and the three nodes stay SLVT
+``BUFx16f``: they drive the 90 um trunk and the 160 um bar.
+
+The taps are balanced twice. After the tree, on globally routed wires, every
+early tap gets smaller tap cells and delay buffers ahead of it until the six
+regions' means agree within a few picoseconds; a region with port registers
+(the two lanes and the center) is balanced on its port registers' mean, and
+the banks on all their registers. The global router's estimate is not the
+extracted delay, though: in run 27 it ranked the read lane latest where
+extraction put it 20 ps early. So the hold stage, on the routed design,
+steps the taps of the two lanes and the center once more on extracted wires,
+with trim buffers and tap cells, until each region's port registers come
+within 3 ps of the latest of the three, routing the touched clock nets again
+at each step. In release 2.0 the taps were balanced on placement estimates
+and on all registers, and the port registers spread over 24.4 ps at SS (run
+26, counted as below).
 
 Insertion delay to every flop and macro clock pin must stay at or under 380 ps
-at every corner. The plan's first estimate of 260 to 290 ps at SS was low
-(design review, R6-9): the trunk and H-tree take about 130 ps and a local tree
-of five to seven levels about 200 ps. The measured figures of the release are
-in the integration notes, section Clock and reset.
+at every corner and mode. The port registers, which are the registers that
+the ports of the DMA engines and the management fabric reach through any
+logic (365 of them), must spread by at most 20 ps at SS. ``make check_clock``
+fails above either bound. The plan's first estimate of 260 to 290 ps at SS was low (design
+review, R6-9): the trunk and H-tree take about 130 ps and a local tree of five
+to seven levels about 200 ps. The measured figures of the release are in the
+integration notes, section Clock and reset.
 
 The demand and grant registers of each direction sit in its lane's region
 and hang on the lane's tap, the tap nearest their pins. The configuration port
 registers belong to the configuration unit in the center and hang on the
 center's tap, which is not the tap nearest the north pins. Port delays are
-counted from the mean clock arrival at the port registers, taken at a
-reference pin after the tree, because the NIC's clock spine balances this
-block against the DMA engines and the engines launch that much later than the
-``clk`` pin. A port register's skew against that mean comes straight out of
-its port budget. In release 1.1 the port registers spread over 40.5 ps at SS
-(267.9 to 308.4 ps), and ``make check_clock`` reports the spread of every
-release.
+counted from the mean clock arrival over all the registers (the sign-off's
+``at_mean_arrival``, a reference pin after the tree), because the NIC's clock
+spine balances this block against the DMA engines and the engines launch
+that much later than the ``clk`` pin. A port register's skew against that
+mean comes straight out of its port budget, which is why the port registers
+are balanced against each other and the taps against each other.
 
 Scan
 ----
@@ -1233,7 +1268,111 @@ Vt policy
 
 Cells are LVT. SLVT is used only where placed timing needs it, first on the
 one-cycle debit loop, and must stay at or under 28% of cells. A project script
-reports the share from the final netlist.
+reports the share from the final netlist. In release 2.0 19.5% of the cells
+were SLVT while the worst setup slack at SS was +45.9 ps, and they drew 0.42
+of the 0.56 mW of leakage outside the macros at TT (run 26). The routing stage
+therefore gives back the slack above 40 ps on global routes to power: cells
+return to LVT and to smaller sizes (power recovery), and the setup repair before
+it and the hold repair after it keep the margin. Sign-off must keep at least
++20 ps of setup at SS in the functional mode, the flow's own repair margin.
+The clock tree's leaves are LVT, and its inner levels, trunk and nodes SLVT
+(see Clock tree).
+
+Hold repair margin
+------------------
+
+Hold is repaired three times: after the tree on placement estimates, after
+global routing on the router's estimate, and on the routed design on
+extracted wires, where every endpoint under 4 ps in any mode and corner gets
+delay buffers. The first two repairs aim at a margin that covers what
+extraction takes from their estimates. We measured that on release 2.0's
+routed database (run 26, ``make hold_estimate``) over every endpoint in the
+functional mode at FF, extraction less estimate:
+
+==========================================  ========  =======  =======  =======
+Endpoints                                   Count     0.1%     Least    Mean
+==========================================  ========  =======  =======  =======
+All, placement estimate                     45,799    -21.1    -82.2    +0.19
+Estimate 0 to 25 ps, placement estimate     20,235    -3.68    -7.55    +0.22
+Estimate 0 to 25 ps, global routes          20,325    -3.19    -6.70    +0.21
+Register D pins among them, placement       868       -5.68    -5.88    +0.73
+Macro inputs among them, global routes      410       -6.61    -6.70    -0.03
+==========================================  ========  =======  =======  =======
+
+The large losses of the whole set belong to endpoints with far more slack
+than any margin, so the margin is set by the endpoints near it. A margin of
+8 ps covers the worst loss of every endpoint that the repair leaves between 0
+and 25 ps, and the repair on extracted wires mends any endpoint that still
+comes under 4 ps. Release 2.0 used 20 ps, which a note in the flow derived
+from one path of an early layout. The shift mode keeps its own 8 ps margin
+(see Scan). The 8 ps of hold uncertainty in the constraints stands apart.
+
+In release 2.0 the 8,443 hold buffers (685.9 um2) served these endpoints
+(``make hold_buffers``, run 26):
+
+======================  =========  ==========  ===========  ==========
+Endpoint                Buffers    Area um2    Endpoints    From tree
+======================  =========  ==========  ===========  ==========
+Register D pin          5,002      400.4       3,853        4,379
+Logic gate input        2,141      181.1       1,296        1,994
+Scan-in                 787        62.7        655          0
+Macro input             495        40.3        270          442
+Other                   18         1.5         1            11
+======================  =========  ==========  ===========  ==========
+
+Most came from the repair behind the tree at the 20 ps margin. A logic gate
+input is the first gate behind a repair buffer on the way to a register.
+
+Power
+-----
+
+The sign-off measures power on the sustained workload at TT with the final
+parasitics. The macros' share is an estimate from their typical view plus
+the 3 mW per macro that the static IR analysis assumes, 192.0 mW in release
+2.0, and we set it apart. The rest, 32.9 mW in release 2.0 (run 26,
+``make power_breakdown``), splits as follows:
+
+=============================  =======  ==========  ========
+Part                           Cells    Area um2    mW
+=============================  =======  ==========  ========
+Clock tree leaves              1,381    338.9       7.88
+Clock tree roots and inner     404      109.8       3.90
+Macro clock buffers            22       7.1         0.76
+Trunk, nodes, taps             13       3.8         0.18
+Clock gates                    148      103.6       0.48
+Registers                      21,621   7,924.2     16.00
+Combinational logic            90,200   8,986.0     3.33
+Hold buffers                   8,443    685.9       0.33
+Port buffers                   375      32.5        0.03
+Spares and ties                997      56.0        0
+Total outside the macros                18,247.7    32.89
+=============================  =======  ==========  ========
+
+Leakage outside the macros is 3.08 mW at SS (100 C), 0.43 mW at TT and 0.26
+mW at FF, of which SLVT cells draw 1.98, 0.32 and 0.20 mW (``make leakage``,
+no activity; the sign-off's 0.56 mW at TT weights the cells' states by the
+workload). The registers' power is their clock pins and is fixed by the
+RTL, so the levers are the tree, the hold margin and the Vt mix. A leaf's
+switching power is the registers' clock pins and its wire, which stay when
+leaves merge, so only the leaves' internal power (4.07 mW) can be won back,
+and the registers' clock pins draw about 3% more at the larger slew. These
+are estimates from run 26's per-instance power and the kit's tables:
+
+==================================  ==========================  ==========================
+Lever                               Expected power              Expected area
+==================================  ==========================  ==========================
+LVT leaves of up to 24 registers    -1.2 to -1.5 mW             about -100 um2
+Macro buffers by load               at most -0.2 mW             about -3 um2
+Hold margin 8 ps                    -0.1 to -0.2 mW             -300 to -400 um2
+Power recovery above 40 ps          about -0.05 mW (leakage)    about -50 um2
+==================================  ==========================  ==========================
+
+The targets for release 2.1, against run 26 with the same workload, are at
+most 30.3 mW outside the macros (8% less, which a tree at release 1.1's 9.9
+mW would give) and at most 17,700 um2 of placed cells (3% less). Both are
+goals of the sign-off configuration, with the functional setup slack at SS of
+at least +20 ps. The levers above add up to 1.5 to 2.0 mW, short of the 2.6
+mW that the power target needs, so the power target is at risk by plan.
 
 Hierarchy
 ---------

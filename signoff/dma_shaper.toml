@@ -115,3 +115,19 @@ from = ["rst_n"]
 to = ["u_reset.u_sync.stage1"]
 modes = ["shift"]
 reason = "rst_n is asynchronous at the pin and passes the two-flop synchronizer in the shift mode too"
+
+# Release 2.1 against release 2.0 (run 26): 8% less power outside the macros, whose share is an
+# estimate, and 3% less area of placed cells
+[[goal]]
+figure = "power_outside_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 30.3
+
+[[goal]]
+figure = "cell_area_um2"
+max = 17700
+
+# Power recovery keeps the functional setup slack at SS at or above the flow's own repair margin
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
