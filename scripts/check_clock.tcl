@@ -214,12 +214,14 @@ foreach pin $sinks {
   set sum(all) [expr {$sum(all) + $arrival}]
   incr count(all)
   set owner [join [lrange [split $name /] 0 end-1] /]
+  # The port registers are taken at their active, rising edge, from which the port budgets count.
   if {$kind eq "flop" && [dict exists $port_flops $owner]} {
-    set sum(port) [expr {$sum(port) + $arrival}]
+    set active [get_property $pin arrival_max_rise]
+    set sum(port) [expr {$sum(port) + $active}]
     incr count(port)
-    set range(port) [list [expr {min([lindex $range(port) 0], $arrival)}] [expr {max([lindex $range(port) 1], $arrival)}]]
+    set range(port) [list [expr {min([lindex $range(port) 0], $active)}] [expr {max([lindex $range(port) 1], $active)}]]
     set group [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getGroup]
-    dict lappend port_regions [expr {$group eq "NULL" ? "none" : [$group getName]}] $arrival
+    dict lappend port_regions [expr {$group eq "NULL" ? "none" : [$group getName]}] $active
   }
   if {$arrival < [lindex $earliest 0]} {
     set earliest [list $arrival $name]
