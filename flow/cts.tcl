@@ -138,9 +138,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The trunk buffer drives the trunk and the bar as one net, with no buffer at the die center. A buffer
-# there cost about 25 ps at SS, which the 380 ps bound can't spare. Without it the node inputs see a
-# slew of about 105 ps at SS, which the node buffers restore.
+# The trunk buffer drives the trunk and the bar as one net, 251 um, with no buffer at the die center. A
+# buffer there cost about 25 ps at SS in release 2.0. Without it the node inputs see a slew of 130 to
+# 145 ps at SS (run 29, extracted), which the node buffers restore.
 set trunk_net [add_net clknet_trunk]
 add_buffer clkbuf_trunk $trunk_cell $pin_x $pin_y $clock_net $trunk_net
 set tree_nets [list $clock_net $trunk_net]
@@ -200,10 +200,14 @@ set_max_transition -clock_path 48 [get_clocks core_clk]
 clock_tree_synthesis -buf_list $inner_cells -sink_clustering_buffer $leaf_cells -sink_clustering_size 24 \
   -clk_nets [lmap net $gated_nets { $net getName }]
 
-# Leaves of the gated trees by load
+clock_tree_synthesis -buf_list $inner_cells -sink_clustering_buffer $leaf_cells -sink_clustering_size 24 \
+  -clk_nets [lmap region $regions { $tap_net($region) getName }]
+
+# Leaves by load
 # On the gated nets the tree builder drew SLVT BUFx12f leaves whatever cells it was given, 1,204 of them
-# with 13 registers each on average (run 28). Each becomes the smallest LVT leaf cell that keeps the
-# slew at its output at 45 ps or less at SS, before the tap trees are built around them.
+# with 13 registers each on average (run 28), and sized them so again while it built the tap trees (run
+# 29). Each leaf becomes the smallest LVT leaf cell that keeps the slew at its output at 45 ps or less at
+# SS.
 estimate_parasitics -placement
 set leaf_sizes {}
 foreach inst [$block getInsts] {
@@ -229,9 +233,7 @@ foreach inst [$block getInsts] {
   }
   dict incr leaf_sizes $cell
 }
-puts "cts: gated leaves by load: $leaf_sizes"
-clock_tree_synthesis -buf_list $inner_cells -sink_clustering_buffer $leaf_cells -sink_clustering_size 24 \
-  -clk_nets [lmap region $regions { $tap_net($region) getName }]
+puts "cts: leaves by load: $leaf_sizes"
 
 # The tree's cells are held as built. The setup repair behind the tree had swapped 1,045 leaves to SLVT
 # BUFx12f (run 27).
