@@ -621,8 +621,8 @@ check and CI three more (R6-25 to R6-27). Runs 15 to 24 are in runs/release2.rst
        about 25 ps at SS, and a trial with it routed at 378.4 ps, 1.6 ps
        under the bound.
      - limit
-     - No buffer at the die center. The node inputs see about 96 ps of
-       slew at SS, and no register does.
+     - No buffer at the die center. The node inputs saw about 96 ps of
+       slew at SS in run 20 and 94.7 ps in run 26, and no register does.
      - run 20
    * - R6-22
      - With the deeper tree a read-lane path that met 20 ps at global
@@ -685,6 +685,185 @@ check and CI three more (R6-25 to R6-27). Runs 15 to 24 are in runs/release2.rst
      - The check reads the final database and the router report of the hold
        stage.
      - ``make ci-layout`` on run 22's build: +9.5 / +6.6 ps
+
+Release 2.1 keeps the RTL, the outline and the pins of release 2.0. A reading
+of the 2.0 hand-off as chip integration would read it found eight faults
+(R7-1 to R7-8). The 2.1 plan in the specification (Memories, Clock tree, Vt
+policy, Hold repair margin, Power) was then given with the requirements and
+the interface document to a reviewer who had not written it, who recomputed
+it from the kit's Liberty, run 26's per-instance power and run 27's figures
+(R7-9 to R7-16). The layout runs of 2.1 found three more (R7-17 to R7-19).
+Runs 27 to 30 are in runs/release21.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Shown by
+   * - R7-1
+     - The macros' typical-only view was derated by 0.90 and 1.10 on delays
+       only, although the kit's own DFFHQNx1 is 1.442 times slower at SS and
+       0.747 times at FF. The 218 ps clock-to-output came to 239.8 ps at SS,
+       not about 346 ps, and the 50 ps checks carried no derate, so every macro
+       path's slack was optimistic by up to about 106 ps.
+     - timing
+     - Every macro arc, delay and check, is derated at each corner outside both
+       the typical view's 10% and the kit's ratio times 10%; the flow reads SS
+       and FF views scaled by the ratio (specification, Memories).
+     - ``make macro_paths`` on run 26: worst into a macro +121.3 to +92.0 ps
+       setup at SS, +13.1 to +8.1 ps hold at FF; sign-off sdc check passes with
+       the new derates
+   * - R7-2
+     - The ``clk`` pin stood over B1's configuration macro, so about 87 um of
+       M5 wire ran from the pin over the macro to the trunk buffer with no
+       buffer and no rule, and the chip saw that wire at the pin.
+     - interface
+     - B1's calendar stands west of its configuration macro, as in B0, which
+       puts the channel under the pin; the trunk buffer stands 2 um from the
+       pin, and the port's net and the trunk keep double spacing on M4 to M7.
+     - run 29: trunk buffer at y 176.85 to 177.12 um under the pin at 178.97
+       um, port net 2.2 um and 2.0 to 2.7 fF
+   * - R7-3
+     - The port registers' spread grew from 19.9 ps (run 21) to 24.4 ps (run
+       26, counted over the 365 registers that the DMA and management ports
+       reach) while the taps were balanced to a target on placement estimates,
+       and nothing failed on it.
+     - limit
+     - Taps are balanced on the port registers' mean where a region has port
+       registers, and trimmed again on extracted wires in the hold stage;
+       ``make check_clock`` fails above 20 ps at SS.
+     - ``make check_clock``: run 26 fails at 24.4 ps; run 29 passes at 18.5 ps
+   * - R7-4
+     - The functional hold margin was 20 ps, from one path of an early layout,
+       and the route stage's hold repair could take back setup down to 20 ps
+       after setup had been repaired to 30 ps.
+     - limit
+     - The margin is 8 ps, from the loss of hold between the repairs' estimates
+       and extraction over every endpoint (specification, Hold repair margin);
+       the route stage's hold repair keeps 30 ps of setup.
+     - ``make hold_estimate`` on runs 26 and 28: at most 7.55 and 6.58 ps lost
+       over the endpoints between 0 and 25 ps
+   * - R7-5
+     - The tree drew 12.7 mW of the 32.9 mW outside the macros, with 1,023 SLVT
+       BUFx12f leaves of about 15 registers each, an SLVT BUFx16f root on every
+       gated tree and a BUFx16f for every macro clock pin pair.
+     - power
+     - Leaves are LVT and sized by load after the tree is built, the inner
+       levels SLVT, macro clock buffers by load, and the tree is held against
+       repair.
+     - ``make power_breakdown`` and ``make clock_cells`` on the final run
+       (runs/release21.rst)
+   * - R7-6
+     - ``check_overflow`` failed only with ``--max``, which neither call gave;
+       CI showed a failed listed step as OPEN whatever the failure; CI's
+       equivalence proved the routed netlist, not the final one.
+     - check
+     - Overflow fails on any track; a listed step is OPEN only with its figure
+       no worse than listed; CI proves the final netlist.
+     - ``tests/test_checks.py`` (75 tests pass), each check seen to fail on a
+       case in tests/cases
+   * - R7-7
+     - 19.5% of the cells were SLVT with +45.9 ps of setup at SS, and no
+       document gave leakage.
+     - power
+     - Power recovery down to 40 ps on global routes; leakage by Vt class at
+       SS, TT and FF (``make leakage``).
+     - run 29: SLVT 17.1%; leakage in runs/release21.rst
+   * - R7-8
+     - The integration notes said every input is registered at the pin and that
+       port delays count from the port registers' mean; the node-input slew
+       appeared as 96, 105 and 94.7 ps; the specification named ICGx2 where the
+       netlist has ICGx8DC; the CI layout check did not time TT.
+     - documents
+     - Corrected, each figure with its run; ``ci-layout`` times TT.
+     - ``make ci-layout`` on run 26's build: TT setup +155.2 ps, hold +7.3 ps
+   * - R7-9
+     - Review of the 2.1 plan: a trim after routing that only adds delay moves
+       whole regions after the last setup repair (about 19 ps at SS on run 27's
+       figures) and raises the insertion.
+     - limit
+     - The latest region first gives back one of the tree stage's delay
+       buffers, then the three taps step through tap cells and trim buffers;
+       the functional setup after the trim is printed, and sign-off holds it to
+       +20 ps.
+     - run 29: the center gave back a delay buffer (296.5 to 277.0 ps), the
+       rest came from tap cells, setup +29.5 ps at SS in the flow
+   * - R7-10
+     - Review: the +20 ps floor on setup at SS, which power recovery must keep,
+       was written but checked nowhere.
+     - check
+     - A sign-off goal, ``setup_slack_func_SS_ns`` at least 0.020.
+     - sign-off goals of the final run
+   * - R7-11
+     - Review: with LVT inner levels the latest register came at 377.4 ps at SS
+       (run 27), 2.6 ps under the bound.
+     - limit
+     - The local trees' inner levels are SLVT.
+     - run 29: 344.4 ps at SS, 236.3 ps at FF
+   * - R7-12
+     - Review: the 8 ps margin was measured on release 2.0's tree.
+     - limit
+     - Measured again on run 28's routed database.
+     - ``make hold_estimate`` on run 28: worst loss 6.20 ps (placement) and
+       6.58 ps (global routes) over the endpoints between 0 and 25 ps
+   * - R7-13
+     - Review: the power levers were overstated. A leaf's switching power is
+       the registers' clock pins and its wire, which stay, so only the leaves'
+       internal power can be won back, and the plan's levers add up to 1.5 to
+       2.0 mW against the 2.6 mW needed.
+     - power
+     - Lever figures restated as estimates; the target is at risk by plan, and
+       a miss is listed with its figure.
+     - ``make power_breakdown`` on the final run; signoff/pending
+   * - R7-14
+     - Review: the trunk buffer drives 251 um of wire, and the node inputs see
+       130 to 145 ps of slew at SS.
+     - clock
+     - None: the node buffers restore the edge, and a buffer at the die center
+       cost about 25 ps (R6-21). The clock pins of registers and macros see at
+       most 42 ps at SS.
+     - run 29, ``make check_clock``
+   * - R7-15
+     - Review: the spread of the port registers is bounded at SS only.
+     - clock
+     - ``make check_clock`` prints the spread at FF and TT too.
+     - run 29: 14.6 ps at FF, 15.8 ps at TT
+   * - R7-16
+     - Review: the flow's scaled macro views leave the output transitions
+       unscaled, and the figures that rest on the macro views were not marked
+       as estimates.
+     - documents
+     - Sign-off derates delays only, so the transitions stay as sign-off times
+       them; every figure that rests on the macros' views is marked as an
+       estimate in the README and the integration notes.
+     - README, integration notes
+   * - R7-17
+     - The tree builder drew SLVT BUFx12f leaves on the gated nets whatever
+       cells it was given, and sized them so again while it built the tap trees
+       (1,205 in run 29); in run 27 the setup repair after the tree had swapped
+       1,045 leaves to SLVT.
+     - power
+     - Every leaf is sized by load from LVT cells after both trees are built,
+       and the tree is held against repair.
+     - ``make clock_cells`` on the final run
+   * - R7-18
+     - The router left 192 violations over the lanes' tenant macros (run 28);
+       one more call on the named nets did not clear them.
+     - routing
+     - The nets named in the router's report are routed again up to four times.
+     - run 29: 0 violations after two more calls (201 and 298 nets)
+   * - R7-19
+     - The global router's estimate ranked the regions' clock arrival
+       differently from extraction: in run 27 it put the read lane's port
+       registers latest, and extraction put them 20 ps early.
+     - clock
+     - The trim in the hold stage works on extracted wires.
+     - run 29: port registers' means within 0.1 ps of each other at SS after
+       the trim
 
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,

@@ -121,9 +121,11 @@ taken. The exact edges are in the interface document, section Reset.
 Port timing
 -----------
 
-The external delays are counted from the mean clock arrival at the port
-registers. What is left inside the block is the period (851 ps) less 25 ps of
-setup uncertainty and the external delay.
+The external delays are counted from the mean clock arrival over all the
+block's registers (the sign-off's ``at_mean_arrival``, taken at the register
+nearest that mean, the reference latency below). What is left inside the
+block is the period (851 ps) less 25 ps of setup uncertainty and the external
+delay.
 
 =============================================  ======  ==============  ================
 Ports                                          Dir     External delay  Left in block
@@ -140,10 +142,14 @@ Ports                                          Dir     External delay  Left in b
                                                                        less uncertainty
 =============================================  ======  ==============  ================
 
-Every input is registered at the pin, except the three ready inputs
-(``rd_grant_ready``, ``wr_grant_ready``, ``cfg_rsp_ready``), which drive the
-load enable of their output register inside the 446 ps and 361 ps shown.
-Every output comes straight from a register. Inputs have a hold budget of 0 ps
+Every input goes through a buffer at its pin into a register, except the
+three ready inputs (``rd_grant_ready``, ``wr_grant_ready``, ``cfg_rsp_ready``),
+which drive the load enable of their output register inside the 446 ps and
+361 ps shown. The DMA ports' registers stand in their lane near the pins, but
+the configuration port registers belong to the configuration unit in the
+center region, about 95 um below the north pins, so the wire from the port
+buffer to them is inside the 361 ps and 396 ps. Every output comes straight
+from a register. Inputs have a hold budget of 0 ps
 (minimum input delay 0), and outputs a minimum delay of 0. The ports are
 timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. In scan shift
 (10 ns) every port has 40% of the period outside.
