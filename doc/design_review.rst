@@ -693,7 +693,7 @@ policy, Hold repair margin, Power) was then given with the requirements and
 the interface document to a reviewer who had not written it, who recomputed
 it from the kit's Liberty, run 26's per-instance power and run 27's figures
 (R7-9 to R7-16). The layout runs of 2.1 found three more (R7-17 to R7-19).
-Runs 27 to 30 are in runs/release21.rst.
+Runs 27 to 31 are in runs/release21.rst.
 
 .. list-table::
    :header-rows: 1

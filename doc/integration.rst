@@ -64,28 +64,47 @@ depend on the bank count.
 Clock and reset
 ---------------
 
-``clk`` takes the NIC's clock at 1.175 GHz. The NIC's clock spine balances this
-block against the two DMA engines, and the port budgets below assume that the
-edge at the engines' interface registers arrives with the mean edge at this
-block's port registers. The insertion delay from ``clk``, measured on the
-final layout of release 2.0 (run 26, ``make check_clock``, extracted
-parasitics), with release 1.1 (run 14) for comparison:
+``clk`` takes the NIC's clock at 1.175 GHz. Its pin stands at x = 120.48 um on
+M5 at the north edge, and the block's first clock buffer (an SLVT ``BUFx16f``)
+stands about 2 um below it in a channel of bank tile B1. The chip's clock
+driver therefore sees 2.2 um of wire and the buffer's input, 2.0 to 2.7 fF in
+all at SS (run 30, whose layout equals release 2.1's). Behind the buffer the
+root net runs 251 um (91 um on M7 down to the die center and 157 um on M6
+along the channel) with double spacing, to three node buffers. In release 2.0
+the pin drove about 87 um of unbuffered M5 wire over a macro.
+
+The NIC's clock spine balances this block against the two DMA engines, and
+the port budgets below assume that the edge at the engines' interface
+registers arrives with the mean edge at this block's registers. Release 2.1's
+insertion delay differs from release 2.0's and 1.1's, so the chip's spine must
+be balanced again to the reference latency of 2.1 given below, not to an
+earlier release's. The insertion delay from ``clk``, measured on the final
+layout of release 2.1 (run 31, ``make check_clock``, extracted parasitics),
+with release 2.0 (run 26) for comparison:
 
 =====================================  ========================  ========================
 Insertion delay                        SS                        FF
 =====================================  ========================  ========================
-Port registers, earliest / mean /      310.4 / 330.2 / 347.8 ps  189.9 / 200.3 / 216.4 ps
-latest, release 2.0
-Port registers, release 1.1            268.0 / 287.2 / 308.4 ps  161.2 / 173.6 / 196.0 ps
-All flop and macro clock pins,         303.5 / 327.3 / 350.6 ps  182.0 / 202.7 / 219.7 ps
-earliest / mean / latest, release 2.0
-All clock pins, release 1.1            260.6 / 283.5 / 309.6 ps  161.2 / 173.2 / 196.2 ps
+Port registers, earliest / mean /      285.2 / 288.5 / 304.9 ps  191.2 / 194.4 / 206.4 ps
+latest at the rising edge, 2.1
+Port registers, release 2.0            310.7 / 325.6 / 330.8 ps  not recorded
+All flop and macro clock pins,         277.0 / 314.2 / 350.4 ps  190.8 / 213.0 / 238.3 ps
+earliest / mean / latest, either
+edge, release 2.1
+All clock pins, release 2.0            303.5 / 327.3 / 350.6 ps  182.0 / 202.7 / 219.7 ps
 =====================================  ========================  ========================
+
+The port registers are the 365 registers that the DMA and management ports
+reach through any logic. The latest pins are taken at the later of the rising
+and the falling edge; at the LVT leaves of release 2.1 the falling edge comes
+up to 22 ps after the rising one, so those rows read later than the active
+edge does.
 
 The limit is 380 ps to every pin at every corner. These figures come from the
 flow's own extraction. The sign-off command, with its own parasitics, measures
-the mean arrival over all registers of release 2.0 at 289.9 ps at SS and
-181.1 ps at FF (skew 31.6 ps, run 26); for release 1.1 it gave 257.3 and
+the mean arrival over all registers of release 2.1 at 276.3 ps at SS, 219.8 ps
+at TT and 189.9 ps at FF, with a skew of 65.4 ps (run 31); for release 2.0 it
+gave 289.9 and 181.1 ps (skew 31.6 ps, run 26), and for release 1.1 257.3 and
 159.0 ps (skew 35.2 ps). The port budgets of the constraints count from the clock's
 arrival at the register nearest that mean, the reference latency. Sign-off
 takes that arrival on the side of each path, late for a setup check and early
@@ -191,10 +210,14 @@ pins, so the chip's own share has to be kept apart from the block's 2%.
 For IR each macro is taken as 3 mW, 66 mW for the 22 macros, which is an
 estimate: the macros have typical-only views with no power data of their own.
 The power of the sustained workload (``+test=workload``), from the sign-off
-command's power check on release 2.0 (run 26), is 224.9 mW, of which 192.0 mW
-is the macros' share (an estimate, from the typical-only views) and 13.2 mW
-the clock tree. The static drop is 1.46% on VDD (10.3 mV) and 1.45% on VSS,
-inside the block's 2% per rail.
+command's power check on release 2.1 (run 31), is 223.1 mW, of which 192.0 mW
+is the macros' share (an estimate, from the typical-only views) and 11.4 mW
+the clock network with its gates. Outside the macros the block draws 31.1 mW,
+of which the registers' clock pins take 16.0 mW and the clock tree 10.9 mW
+(release 2.0: 224.9 mW in all, 32.9 mW outside the macros). Leakage is given
+in runs/release21.rst by corner and Vt class. The static drop is 1.78% on VDD
+(12.5 mV) and 1.79% on VSS, inside the block's 2% per rail (release 2.0: 1.46%
+and 1.45%), and rests on the 3 mW taken for each macro.
 
 Hand-off views
 --------------

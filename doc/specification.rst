@@ -882,22 +882,25 @@ counts the time behind each clock gate and hangs the gate that much higher.
 Built in one call, the gated registers came 40 to 160 ps after the free-running
 ones.
 
-Cells are chosen by load. The leaves of the local trees are LVT buffers
-from ``BUFx6f`` to ``BUFx16f``, picked by the tree builder for their load, in
-clusters of up to 24 registers, and aim at a clock slew of 48 ps at SS (about
-35 ps at TT, where sign-off allows 60 ps). The inner levels are SLVT
-(``BUFx8``, ``BUFx12f``, ``BUFx16f``), also picked by load. With LVT inner
-levels the latest register came at 377 ps at SS (run 27), too near the bound.
-The tree's cells are held against the repairs that follow it: the setup
-repair had swapped 1,045 leaves to SLVT ``BUFx12f`` in run 27. In release 2.0
-the tree builder was left to pick its leaf cell and drew 1,023 SLVT
-``BUFx12f`` leaves of about 15 registers each at 33 ps, and every gated tree got
-an SLVT ``BUFx16f`` root. Each SRAM clock pin hangs on a buffer of its own,
-the smallest LVT buffer from ``BUFx6f`` to ``BUFx16f`` that keeps the slew at
-its one or two macro clock pins under 45 ps at SS (a ``BUFx16f`` each in
-release 2.0), fed from a net one to three levels above the nearest
-free-running leaf of its own region, so each macro and its output registers
-see about the same edge. The trunk and the three nodes stay SLVT
+Cells are chosen by load. After both trees are built, every leaf of the
+local trees becomes the smallest LVT buffer from ``BUFx6f`` to ``BUFx16f``
+that keeps the slew at its output at 45 ps or less at SS; in run 30 that is a
+``BUFx6f`` for 1,509 of the 1,512 leaves. The clusters hold up to 24
+registers, and the tree builder aims at 48 ps at SS (about 35 ps at TT, where
+sign-off allows 60 ps). The inner levels are SLVT (``BUFx8``, ``BUFx12f``,
+``BUFx16f``), picked by load. With LVT inner levels the latest register came
+at 377 ps at SS (run 27), too near the bound. The tree's cells are held
+against the repairs that follow it: the setup repair had swapped 1,045 leaves
+to SLVT ``BUFx12f`` in run 27, and the tree builder draws SLVT ``BUFx12f``
+leaves on the gated nets whatever cells it is given, which is why the leaves
+are sized afterwards. In release 2.0 the tree had 1,023 SLVT ``BUFx12f``
+leaves of about 15 registers each at 33 ps, and every gated tree got an SLVT
+``BUFx16f`` root. Each SRAM clock pin hangs on a buffer of its own, the
+smallest LVT buffer from ``BUFx6f`` to ``BUFx16f`` that keeps the slew at its
+one or two macro clock pins under 45 ps at SS (a ``BUFx16f`` each in release
+2.0), fed from a net one to three levels above the nearest free-running leaf
+of its own region, so each macro and its output registers see about the same
+edge. The trunk and the three nodes stay SLVT
 ``BUFx16f``: they drive the 90 um trunk and the 160 um bar.
 
 The taps are balanced twice. After the tree, on globally routed wires, every
@@ -911,14 +914,16 @@ steps the taps of the two lanes and the center once more on extracted wires,
 with trim buffers and tap cells, until each region's port registers come
 within 3 ps of the latest of the three, routing the touched clock nets again
 at each step. In release 2.0 the taps were balanced on placement estimates
-and on all registers, and the port registers spread over 24.4 ps at SS (run
-26, counted as below).
+and on all registers, and the port registers spread over 20.1 ps at SS at
+their rising edge (24.4 ps with the later of the two edges, run 26).
 
 Insertion delay to every flop and macro clock pin must stay at or under 380 ps
 at every corner and mode. The port registers, which are the registers that
 the ports of the DMA engines and the management fabric reach through any
-logic (365 of them), must spread by at most 20 ps at SS. ``make check_clock``
-fails above either bound. The plan's first estimate of 260 to 290 ps at SS was low (design
+logic (365 of them), must spread by at most 20 ps at SS, taken at their
+active, rising edge, from which the port budgets count. ``make check_clock``
+fails above either bound, and takes the later of the two edges for the
+insertion bound. The plan's first estimate of 260 to 290 ps at SS was low (design
 review, R6-9): the trunk and H-tree take about 130 ps and a local tree of five
 to seven levels about 200 ps. The measured figures of the release are in the
 integration notes, section Clock and reset.
@@ -1323,6 +1328,17 @@ Other                   18         1.5         1            11
 Most came from the repair behind the tree at the 20 ps margin. A logic gate
 input is the first gate behind a repair buffer on the way to a register.
 
+At the 8 ps margin release 2.1 still has 8,684 hold buffers (721.3 um2, run
+30): 4,150 at register D pins, 3,027 before logic gates, 802 at scan-in pins,
+650 at macro inputs and 55 mixed. The repair behind the tree added fewer
+(4,837 against 6,826), but the routing stage added more (3,847 against
+1,615), because its setup repair and the global router's estimate take hold
+slack back from endpoints that met the margin after the tree, and the macro
+inputs carry the larger hold checks of the corner derate. The margin moves
+buffers between the stages rather than removing them. They mend clock skew
+between registers that a short path joins, which this release leaves as it
+is.
+
 Power
 -----
 
@@ -1374,6 +1390,12 @@ goals of the sign-off configuration, with the functional setup slack at SS of
 at least +20 ps. The levers above add up to 1.5 to 2.0 mW, short of the 2.6
 mW that the power target needs, so the power target is at risk by plan.
 
+Release 2.1 (run 31) draws 31.08 mW outside the macros and has 18,147.9 um2
+of placed cells: the tree fell from 12.72 to 10.89 mW and from 459.5 to 361.8
+um2, the leaves from 7.88 to 5.82 mW, the SLVT share from 19.5% to 16.6%, and
+the hold buffers did not fall (see Hold repair margin). Both targets are
+missed and listed as pending; the per-part figures are in the run record.
+
 Hierarchy
 ---------
 
@@ -1390,7 +1412,16 @@ Open items
   Timestamps, sweep and age). ``make sustained_two_bank`` measures 1,992
   grants per thousand cycles against 2,000 over the 32,768 cycles after the
   forced sweep starts in both busy banks, and stays listed as pending.
-* Spare flops. Release 2.0 has combinational spares only (see Spare cells).
+* Spare flops. Releases 2.0 and 2.1 have combinational spares only (see
+  Spare cells).
+* Power outside the macros. Release 2.1 draws 31.08 mW outside the macros'
+  estimate on the sustained workload (run 30), against the target of 30.3
+  mW. The registers' clock pins draw 16.0 mW of it, which only more clock
+  gating would cut. Listed as pending.
+* Placed cell area. Release 2.1 has 18,147.9 um2 of placed cells (run 30)
+  against the target of 17,700 um2. The hold buffers (721.3 um2) mend clock
+  skew between and within the regions and did not fall with the margin (see
+  Hold repair margin). Listed as pending.
 * Hand-off views at the ready inputs. The Liberty views read the hold of
   ``cfg_rsp_ready`` up to 10.60 ps and of ``wr_grant_ready`` 8.54 ps more
   pessimistic than the final netlist (run 25), past the 8 ps bound that the

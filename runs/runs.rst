@@ -38,6 +38,11 @@ Run   What changed                                Reached     Setup WNS   TNS   
 24    port buffers held from placement on         final, GDS  +28.1 ps    0        +6.5 ps     0             0           not recorded
 25    a buffer on every read input                final, GDS  +39.6 ps    0        +4.6 ps     0             0           28,534 um2 (73%)
 26    release 2.0, ``make signoff``               sign-off    +45.9 ps    0        +4.3 ps     0             0           28,313 um2 (72%)
+27    2.1: macro derate, clock at the pin, LVT    final, GDS  +9.9 ps     0        +5.6 ps     0             0           28,574 um2 (73%)
+28    tap trim on extraction, hold margin 8 ps    final, GDS  +32.2 ps    0        +7.3 ps     0             192         28,352 um2 (73%)
+29    nets with violations routed again           final, GDS  +29.5 ps    0        +5.2 ps     0             0           28,430 um2 (73%)
+30    leaves LVT by load after both trees         final, GDS  +37.4 ps    0        +6.1 ps     0             0           28,213 um2 (72%)
+31    release 2.1, ``make signoff``               sign-off    +47.9 ps    0        +6.0 ps     0             0           28,213 um2 (72%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -87,13 +92,14 @@ Records:
 - ``signoff_release.rst``: ``make signoff``, ``make handoff`` and the release run of run 13
 - ``eco1.rst``: the ECO of release 1.1 (run 14), its tests, frozen check and sign-off
 - ``release2.rst``: the layout runs of release 2.0 (runs 15 to 26), its sign-off and the figures against 1.1
+- ``release21.rst``: the layout runs of release 2.1 (runs 27 to 31), its sign-off and the figures against 2.0
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
-``dma_shaper_units.png``, the final layout of run 26 (release 2.0) with the
+``dma_shaper_units.png``, the final layout of run 31 (release 2.1) with the
 cells coloured by unit.
 
 Runs 8 to 10 followed the four-state reset simulation and the whole sign-off
 of run 9, see ``signoff_third.rst``. The whole sign-off of run 10 gave SIGNOFF
 PASS (setup +35.2 ps at SS, hold +1.2 ps at FF, static IR drop 1.40%).
-``signoff.csv`` now holds the figures of run 26.
+``signoff.csv`` now holds the figures of run 31.
