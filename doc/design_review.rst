@@ -692,8 +692,8 @@ of the 2.0 hand-off as chip integration would read it found eight faults
 policy, Hold repair margin, Power) was then given with the requirements and
 the interface document to a reviewer who had not written it, who recomputed
 it from the kit's Liberty, run 26's per-instance power and run 27's figures
-(R7-9 to R7-16). The layout runs of 2.1 found three more (R7-17 to R7-19).
-Runs 27 to 31 are in runs/release21.rst.
+(R7-9 to R7-16). The layout runs of 2.1 found three more (R7-17 to R7-19), and its hand-off
+read-back closed a 2.0 row (R7-20). Runs 27 to 31 are in runs/release21.rst.
 
 .. list-table::
    :header-rows: 1
@@ -864,6 +864,17 @@ Runs 27 to 31 are in runs/release21.rst.
      - The trim in the hold stage works on extracted wires.
      - run 29: port registers' means within 0.1 ps of each other at SS after
        the trim
+   * - R7-20
+     - The hand-off views of release 2.0 read the hold of two ready inputs
+       up to 10.60 ps more pessimistic than the final netlist, past the
+       project's 8 ps bound; 7.8 ps of it came from the clock pin, which a
+       view lumps into one capacitance while the netlist drove 87 um of wire
+       from it.
+     - interface
+     - The clock's first buffer stands at the pin (R7-2), so the pin drives
+       2.2 um of wire.
+     - ``make handoff`` on run 31: every view within +0.33 and -7.37 ps in
+       both modes at SS, TT and FF; the hand-off row leaves signoff/pending
 
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,

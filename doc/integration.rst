@@ -118,12 +118,16 @@ Release 1.1, early /   236.3 / 257.3 / 278.4 ps    178.3 / 194.3 / 210.3 ps    1
 mean / late
 Release 2.0, early /   267.2 / 289.9 / 312.6 ps    201.4 / 218.9 / 236.3 ps    167.5 / 181.1 / 194.7 ps
 mean / late
+Release 2.1, early /   254.5 / 276.3 / 298.2 ps    203.0 / 219.8 / 236.7 ps    175.1 / 189.9 / 204.7 ps
+mean / late
 =====================  ==========================  ==========================  ==========================
 
 The release 1.1 values are from its final layout rebuilt from commit
 ``184e9e7``, the release 2.0 values from run 25, whose final layout equals
-run 26's, each with the hand-off parasitics, and are the same in both modes.
-The hand-off SDC carries them (section Hand-off views), so the block can be
+run 26's, and the release 2.1 values from run 31, each with the hand-off
+parasitics, and are the same in both modes. The chip's spine must be balanced
+to the release 2.1 values: they lie 13.6 ps earlier than 2.0's at SS and 8.8
+ps later at FF. The hand-off SDC carries them (section Hand-off views), so the block can be
 timed alone with it. They are also listed in ``dma_shaper_latency.txt`` of
 the hand-off views, for the chip's clock spine.
 
@@ -267,8 +271,8 @@ either way (``make handoff-sdc``). On the release 1.1 layout every difference
 was within 0.01 ps in every mode and corner, and within 0.5 ps of the port
 slacks of the sign-off command's own timing of that layout (its slack check
 alone), which picks a reference register of its own from its own parasitics.
-On release 2.0 (runs 25 and 26) every difference is within 0.01 ps in both modes at
-SS, TT and FF.
+On release 2.0 (runs 25 and 26) and on release 2.1 (run 31) every difference
+is within 0.01 ps in both modes at SS, TT and FF.
 
 Each corner's Liberty view is written with only that corner loaded and from
 constraints without the port drivers, so the fast view holds the fast
@@ -302,8 +306,13 @@ side two ready inputs pass the 8 ps bound: the hold of ``cfg_rsp_ready`` reads
 (146.08 ps at SS, falling), but at the read-back's transitions it is 18 ps
 above the netlist's, of which 7.8 ps come back because the clock pin too is
 one lumped capacitance; why the arc's transition dependence differs from the
-netlist's path is not found. The chip gives away up to 10.6 ps of hold margin
-at those two inputs, and none elsewhere beyond 7.9 ps.
+netlist's path is not found. On release 2.1 the clock's first buffer stands at
+the pin, so the chip's driver sees 2.2 um of wire where it saw 87 um, and the
+views read back within +0.33 ps on the optimistic side (hold of
+``cfg_req_data[24]`` at SS) and -7.37 ps on the pessimistic side (hold of
+``wr_grant_ready`` at SS; ``cfg_rsp_ready`` -2.71 ps at FF) in both modes at
+SS, TT and FF, inside both bounds (run 31, ``make handoff``). The chip gives
+away at most 7.4 ps of hold margin at the ready inputs.
 
 The LEF abstract must keep the outline and pins of release 1.1. A table of
 the outline (``SIZE``, ``ORIGIN``) and of every pin's direction, use, layer
@@ -311,15 +320,19 @@ and rectangles, written from the release 1.1 abstract rebuilt from commit
 ``184e9e7``, is kept in tests/fixtures/dma_shaper_1.1_pins.txt, and the
 hand-off check compares the built LEF with it and fails on any difference
 (``make handoff-pins``). The release 1.1 abstract itself passes it, and so
-does the release 2.0 abstract: 593 pin shapes, the outline and every pin
-equal.
+do the release 2.0 and 2.1 abstracts: 593 pin shapes, the outline and every
+pin equal.
 
 The timing views are written with the sign-off derates in place, and their
 check arcs carry them (the hold arc of ``cfg_rsp_ready`` above), but no clock
 uncertainty: the chip applies its own. ``rst_n`` has no arc in the
 views, so the chip constrains it. The macros' timing rests on typical-only
-views that sign-off derates by 10%, so every path that touches a macro,
-including the parent VM and parent tenant paths, is an estimate.
+views, which release 2.1 derates at each corner by the kit's ratio and by
+10% (specification, Memories), so every path that touches a macro, including
+the parent VM and parent tenant paths, is an estimate. The hand-off's own
+read-back times the macros by their typical view at every corner, which
+touches only paths inside the block, since every port path starts or ends at
+a register (section Port timing).
 
 Programming sequence
 --------------------

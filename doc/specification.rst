@@ -1422,6 +1422,14 @@ Open items
   against the target of 17,700 um2. The hold buffers (721.3 um2) mend clock
   skew between and within the regions and did not fall with the margin (see
   Hold repair margin). Listed as pending.
+* Power outside the macros. Release 2.1 draws 31.08 mW outside the macros'
+  estimate on the sustained workload (run 30), against the target of 30.3
+  mW. The registers' clock pins draw 16.0 mW of it, which only more clock
+  gating would cut. Listed as pending.
+* Placed cell area. Release 2.1 has 18,147.9 um2 of placed cells (run 30)
+  against the target of 17,700 um2. The hold buffers (721.3 um2) mend clock
+  skew between and within the regions and did not fall with the margin (see
+  Hold repair margin). Listed as pending.
 * Hand-off views at the ready inputs. The Liberty views read the hold of
   ``cfg_rsp_ready`` up to 10.60 ps and of ``wr_grant_ready`` 8.54 ps more
   pessimistic than the final netlist (run 25), past the 8 ps bound that the

@@ -183,6 +183,9 @@ Hold buffers, area                      8,443, 685.9 um2           8,684, 721.3 
 Placed cell area                        18,247.7 um2               18,147.9 um2
 Placed cells, utilization               123,604, 73.0%             123,365, 72.7%
 SLVT share                              19.5%                      16.6%
+Leakage outside the macros, SS/TT/FF    3.08 / 0.43 / 0.26 mW      2.69 / 0.37 / 0.22 mW
+  of which SLVT                         1.98 / 0.32 / 0.20 mW      1.54 / 0.25 / 0.16 mW
+Leakage outside the macros, sign-off    0.56 mW                    0.47 mW
 Static IR, VDD / VSS                    1.46% / 1.45%              1.78% / 1.79%
 Wire length                             875,693 um                 899,871 um
 Crossbar B0, to / from / parent VM      +280.0 / +133.0 / +414.9   +251.7 / +107.3 / +306.2
@@ -190,7 +193,9 @@ Crossbar B1                             +207.8 / +162.5 / +390.6   +216.0 / +118
 Crossbar B2                             +208.5 / +137.8 / +399.6   +191.9 / +143.3 / +271.1
 ======================================  =========================  =========================
 
-Slack and insertion are in ps. The whole tree's skew doubled in the
+Slack and insertion are in ps. Leakage by corner comes from ``make
+leakage`` (no activity, run 26 and run 30), the sign-off's from its power
+check at TT, which weights the cells' states by the workload. The whole tree's skew doubled in the
 sign-off's measure, from 31.6 to 65.4 ps at SS: the taps of the two lanes and
 the center are trimmed on extracted wires, but the banks' taps are balanced on
 the global router's estimate only, which put the earliest register in B0
