@@ -167,6 +167,9 @@ Figure                                  Release 2.0 (run 26)       Release 2.1 (
 Setup, func, SS / TT / FF               +45.9 / +150.6 / +186.4    +47.9 / +143.2 / +178.9
 Setup, shift, SS                        +714.3                     +725.2
 Hold, SS / TT / FF                      +9.2 / +7.2 / +4.3         +20.7 / +11.5 / +6.0
+Macro paths, from / into, setup SS      +213.5 / +92.0             +280.8 / +123.4
+Macro paths, from / into, hold FF       +102.0 / +8.1              +106.6 / +11.7
+Macro paths, into, hold SS              +30.2                      +46.4
 Insertion, latest flop SS / FF          350.6 / 219.7              350.4 / 238.3
 Insertion, latest macro pin SS          329.4                      329.6
 Port registers' spread, SS, rising      20.1                       19.7
@@ -193,7 +196,10 @@ Crossbar B1                             +207.8 / +162.5 / +390.6   +216.0 / +118
 Crossbar B2                             +208.5 / +137.8 / +399.6   +191.9 / +143.3 / +271.1
 ======================================  =========================  =========================
 
-Slack and insertion are in ps. Leakage by corner comes from ``make
+Slack and insertion are in ps. The macro paths of both releases are timed
+with 2.1's corner derate (``make macro_paths`` on each run's sign-off
+parasitics; release 2.0 under its own derate gave +121.3 ps into a macro at
+SS and +13.1 ps hold at FF), and they are estimates. Leakage by corner comes from ``make
 leakage`` (no activity, run 26 and run 30), the sign-off's from its power
 check at TT, which weights the cells' states by the workload. The whole tree's skew doubled in the
 sign-off's measure, from 31.6 to 65.4 ps at SS: the taps of the two lanes and
