@@ -689,11 +689,12 @@ check and CI three more (R6-25 to R6-27). Runs 15 to 24 are in runs/release2.rst
 Release 2.1 keeps the RTL, the outline and the pins of release 2.0. A reading
 of the 2.0 hand-off as chip integration would read it found eight faults
 (R7-1 to R7-8). The 2.1 plan in the specification (Memories, Clock tree, Vt
-policy, Hold repair margin, Power) was then given with the requirements and
-the interface document to a reviewer who had not written it, who recomputed
-it from the kit's Liberty, run 26's per-instance power and run 27's figures
-(R7-9 to R7-16). The layout runs of 2.1 found three more (R7-17 to R7-19), and its hand-off
-read-back closed a 2.0 row (R7-20). Runs 27 to 31 are in runs/release21.rst.
+policy, Hold repair margin, Power) was then reviewed apart from its writing,
+against the requirements and the interface document, by recomputing it from
+the kit's Liberty, run 26's per-instance power and run 27's figures (R7-9 to
+R7-16). The layout runs of 2.1 found three more (R7-17 to R7-19), and its
+hand-off read-back closed a 2.0 row (R7-20). Runs 27 to 31 are in
+runs/release21.rst.
 
 .. list-table::
    :header-rows: 1
@@ -782,7 +783,7 @@ read-back closed a 2.0 row (R7-20). Runs 27 to 31 are in runs/release21.rst.
      - Corrected, each figure with its run; ``ci-layout`` times TT.
      - ``make ci-layout`` on run 26's build: TT setup +155.2 ps, hold +7.3 ps
    * - R7-9
-     - Review of the 2.1 plan: a trim after routing that only adds delay moves
+     - A trim after routing that only adds delay moves
        whole regions after the last setup repair (about 19 ps at SS on run 27's
        figures) and raises the insertion.
      - limit
