@@ -863,8 +863,9 @@ runs/release21.rst.
        registers latest, and extraction put them 20 ps early.
      - clock
      - The trim in the hold stage works on extracted wires.
-     - run 29: port registers' means within 0.1 ps of each other at SS after
-       the trim
+     - run 31 (and run 30 alike): port registers' means at SS after the trim
+       286.6 ps in the read lane, 289.2 ps in the center and 288.9 ps in the
+       write lane against the 289.0 ps target, so within 2.6 ps of each other
    * - R7-20
      - The hand-off views of release 2.0 read the hold of two ready inputs
        up to 10.60 ps more pessimistic than the final netlist, past the

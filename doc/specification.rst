@@ -1422,16 +1422,12 @@ Open items
   against the target of 17,700 um2. The hold buffers (721.3 um2) mend clock
   skew between and within the regions and did not fall with the margin (see
   Hold repair margin). Listed as pending.
-* Power outside the macros. Release 2.1 draws 31.08 mW outside the macros'
-  estimate on the sustained workload (run 30), against the target of 30.3
-  mW. The registers' clock pins draw 16.0 mW of it, which only more clock
-  gating would cut. Listed as pending.
-* Placed cell area. Release 2.1 has 18,147.9 um2 of placed cells (run 30)
-  against the target of 17,700 um2. The hold buffers (721.3 um2) mend clock
-  skew between and within the regions and did not fall with the margin (see
-  Hold repair margin). Listed as pending.
-* Hand-off views at the ready inputs. The Liberty views read the hold of
-  ``cfg_rsp_ready`` up to 10.60 ps and of ``wr_grant_ready`` 8.54 ps more
-  pessimistic than the final netlist (run 25), past the 8 ps bound that the
-  hand-off check sets on pessimism; the cause is not found (integration
-  notes, Hand-off views), and the row stays listed as pending.
+* Hand-off views at the ready inputs, closed by run 31's hand-off read-back.
+  In release 2.0 the Liberty views read the hold of ``cfg_rsp_ready`` up to
+  10.60 ps and of ``wr_grant_ready`` 8.54 ps more pessimistic than the final
+  netlist (run 25), past the 8 ps bound that the hand-off check sets on
+  pessimism. With the clock's first buffer at the pin (design review, R7-20),
+  ``make handoff`` on run 31 reads every view back within +0.33 ps and
+  -7.37 ps in both modes at SS, TT and FF (``wr_grant_ready`` at -7.37 ps and
+  ``cfg_rsp_ready`` at -5.03 ps, both at SS). The release commit ``5c0f720``
+  still lists the row as pending, and ``7f4b6fe`` removes it.

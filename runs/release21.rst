@@ -9,7 +9,9 @@ and the hold margin and the Vt mix follow measured figures (specification,
 sections Memories, Clock tree, Vt policy, Hold repair margin and Power). Runs
 27 to 30 were made in working builds, run 31 is ``make signoff`` from a clean
 checkout. Every figure below is from the flow's own extraction unless it
-names the sign-off command.
+names the sign-off command. The report lines behind the README's figures for
+this release, and the figures that have none, are in Release 2.1 records
+(runs/release21_records.rst).
 
 Before the first layout, ``make macro_paths`` timed release 2.0's layout (run
 26, with the sign-off's parasitics) under the new macro derate. No macro path
@@ -71,20 +73,20 @@ them back while it built the tap trees (225.11 mW). Run 30 resizes every leaf
 after both trees: 1,509 LVT ``BUFx6f`` and 3 ``BUFx8``. Its sign-off power check
 gave 223.11 mW, 31.08 mW outside the macros' 192.03 mW estimate:
 
-===============================  ==================  ==================
-Part (mW at TT, sustained)       Release 2.0, run 26  Run 30
-===============================  ==================  ==================
-Clock tree leaves                7.88                5.82
-Clock tree roots and inner       3.90                4.01
-Macro clock buffers              0.76                0.75
-Trunk, nodes, taps, delays       0.18                0.31
-Clock gates                      0.48                0.46
-Registers                        16.00               16.04
-Combinational logic              3.33                3.34
-Hold buffers                     0.33                0.31
-Port buffers                     0.03                0.03
-Outside the macros               32.89               31.08
-===============================  ==================  ==================
+===============================  ====================  ==================
+Part (mW at TT, sustained)       Release 2.0, run 26   Run 30
+===============================  ====================  ==================
+Clock tree leaves                7.88                  5.82
+Clock tree roots and inner       3.90                  4.01
+Macro clock buffers              0.76                  0.75
+Trunk, nodes, taps, delays       0.18                  0.31
+Clock gates                      0.48                  0.46
+Registers                        16.00                 16.04
+Combinational logic              3.33                  3.34
+Hold buffers                     0.33                  0.31
+Port buffers                     0.03                  0.03
+Outside the macros               32.89                 31.08
+===============================  ====================  ==================
 
 The hold stage's trim on run 30::
 
@@ -100,17 +102,17 @@ active, rising edge, so the check now takes that edge for the spread (19.7 ps
 on run 30, and 20.1 ps on release 2.0, which still fails) and keeps the later
 edge for the insertion bound.
 
-===============================  ==========  ==========  ==========  ==========
-Run                              27          28          29          30
-===============================  ==========  ==========  ==========  ==========
-Setup SS / hold FF (ps)          +9.9 / 5.6  +32.2 / 7.3 +29.5 / 5.2 +37.4 / 6.1
-Latest register SS (ps)          377.4       331.9       344.4       350.4
-Port spread SS (ps)              25.7        16.9        18.5        19.7
-Hold buffers                     9,116       8,522       9,267       8,684
-Placed cell area (um2)           18,509      18,287      18,364      18,148
-SLVT share                       17.6%       17.0%       17.1%       16.6%
-Router violations                0           192         0           0
-===============================  ==========  ==========  ==========  ==========
+===============================  ===========  ===========  ===========  ===========
+Run                              27           28           29           30
+===============================  ===========  ===========  ===========  ===========
+Setup SS / hold FF (ps)          +9.9 / 5.6   +32.2 / 7.3  +29.5 / 5.2  +37.4 / 6.1
+Latest register SS (ps)          377.4        331.9        344.4        350.4
+Port spread SS (ps)              25.7         16.9         18.5         19.7
+Hold buffers                     9,116        8,522        9,267        8,684
+Placed cell area (um2)           18,509       18,287       18,364       18,148
+SLVT share                       17.6%        17.0%        17.1%        16.6%
+Router violations                0            192          0            0
+===============================  ===========  ===========  ===========  ===========
 
 The port spreads of runs 27 to 29 take the later of the two edges, run 30's
 the rising edge. The hold buffers did not fall with the margin: at 8 ps the
@@ -206,8 +208,10 @@ sign-off's measure, from 31.6 to 65.4 ps at SS: the taps of the two lanes and
 the center are trimmed on extracted wires, but the banks' taps are balanced on
 the global router's estimate only, which put the earliest register in B0
 (277.0 ps in the flow) and the latest in the read lane. The sign-off's port
-skew, which in the shift mode counts every register behind ``scan_en``, went
-with it to 32.8 ps against its 42.5 ps bound. This was seen after run 31 and
-is not mended in this release. Router violations, overflow, chains (12,
-21,620 flops), spares (192 and their 24 ties) and the floorplan check are as
-in release 2.0.
+skew went up with it. In the shift mode, which counts every register behind
+``scan_en``, it is 32.8 ps against a bound of 500 ps there, and in the
+functional mode 28.1 ps at SS against the 42.55 ps bound (the release run's
+report on run 31's build, since run 31's own report was not kept). This was
+seen after run 31 and is not mended in this release. Router violations,
+overflow, chains (12, 21,620 flops), spares (192 and their 24 ties) and the
+floorplan check are as in release 2.0.

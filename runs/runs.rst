@@ -93,6 +93,7 @@ Records:
 - ``eco1.rst``: the ECO of release 1.1 (run 14), its tests, frozen check and sign-off
 - ``release2.rst``: the layout runs of release 2.0 (runs 15 to 26), its sign-off and the figures against 1.1
 - ``release21.rst``: the layout runs of release 2.1 (runs 27 to 31), its sign-off and the figures against 2.0
+- ``release21_records.rst``: the report lines behind the README's figures for release 2.1, with those that have none
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
