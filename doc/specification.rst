@@ -852,6 +852,74 @@ the reset, the reset is part of its gate's enable. The RTL instantiates an
 has 148 gates, 115 ``ICGx8DC``, 19 ``ICGx6p67DC`` and 14 ``ICGx5p33DC``, all
 SLVT (run 26).
 
+Clock gating
+------------
+
+The RTL's 148 gates sit in the banks and the lanes. In release 2.1 the other
+units had none, and 5,947 of the 21,621 registers took every clock edge (run
+31). The registers draw 15.55 mW of internal power on the sustained workload,
+of which 15.08 mW is the clock pin: an ``SDFHx1`` takes 1.25 fJ a cycle at its
+clock pin with its data steady, and its data adds little (0.47 mW over all
+registers, from the sign-off's per-instance power and activity with the kit's
+TT tables at each pin's own clock slew). The 5,947 free-running registers drew
+8.98 mW of it, and most of them hold their value in most cycles, so release 2.2
+lets synthesis turn their enables into clock gates.
+
+We ran the sustained workload on a synthesized netlist with gates on every
+enable of four bits or more, and counted at each gate the clock edges at which
+it was open (``scripts/gate_activity.py``). The gates were open in 10.6% of
+the edges, weighted by bits, but 19 of the 395 were open in more than half of
+them: the configuration response word (nine gates, always open), the grant
+FIFO's port entries and the banks' lock groups. A gate costs 2.86 fJ a cycle
+when open and 1.50 fJ when closed (``ICGx2``, LVT, TT, its clock pin
+included), and each closed cycle saves 1.72 fJ a register (the clock pin and
+its share of the leaf buffer and wire), so a gate pays from two registers at
+10% open and from five at 70%. Those 19 gates and every port register stay
+free. The port registers are left free because their clock must stay within
+20 ps of each other (see Clock tree), and a gate adds a branch that the tree
+builder balances only coarsely. The reset synchronizer and the reset logic
+stay free as well.
+
+===================  =========  ==========  ==========  =======  ==========  ==========  ========
+Unit                 Registers  RTL gates   Free, 2.1   Gates    Gated bits  Free, 2.2   Open
+===================  =========  ==========  ==========  =======  ==========  ==========  ========
+Each bank            3,193      2,338       855         82       644         211         5.3%
+Each lane            4,634      4,330       304         5        64          240         2.4%
+Configuration        2,043      0           2,043       98       1,348       695         3.5%
+Each ingress         122        0           122         10       84          38          16.1%
+Crossbar             362        0           362         0        0           362         none
+Allocator            63         0           63          0        0           63          none
+Timebase             38         0           38          0        0           38          none
+Reset                24         0           24          0        0           24          none
+All                  21,621     15,674      5,947       374      3,576       2,371       5.0%
+===================  =========  ==========  ==========  =======  ==========  ==========  ========
+
+Open is the bit-weighted share of clock edges at which the unit's gates were
+open on the sustained workload. The crossbar, the allocator and the timebase
+load their registers in every cycle or have no enable that synthesis can use.
+On these figures the gates save about 6.9 mW of clock power and cost 0.7 mW
+of their own, about 6.2 mW at TT. The estimate leaves out the enable logic and
+the tree above the leaves, and assumes ``ICGx2`` gates.
+
+The gates are ``ICGx2`` cells, as in the RTL, and synthesis needs at least four
+bits behind one. Synthesis ties their test enable low, and the scan stage
+moves it to ``scan_en``, as the RTL's gates have it, so that shift clocks every
+register; the scan shift simulation runs through every chain on the final
+netlist. The registers have synchronous resets, and where a gated register
+takes the reset, the reset is part of its gate's enable, so reset clocks it.
+Equivalence holds the gates by the hints that synthesis writes: the checker
+proves the synthesized and the final netlists equal to the RTL with
+``scan_en`` at 0.
+
+A gate stands ahead of its own small tree, so its clock comes earlier than its
+registers' by that tree's delay, and its enable must meet the gate's setup of
+about 50 ps at SS (35 to 52 ps for slews of 10 to 40 ps) against that earlier
+edge; its hold is negative (-13 to -21 ps at FF and SS). The timer checks both
+as the gate's own setup and hold, and the repairs treat them as any other
+endpoint. The tree builder makes every gate an SLVT ``ICGx8DC`` (0.70 um2), so
+after the tree each gate becomes the smallest LVT gate that keeps the slew at
+its output at 45 ps or less at SS, as the leaves are sized.
+
 Clock tree
 ----------
 
@@ -909,13 +977,21 @@ regions' means agree within a few picoseconds; a region with port registers
 (the two lanes and the center) is balanced on its port registers' mean, and
 the banks on all their registers. The global router's estimate is not the
 extracted delay, though: in run 27 it ranked the read lane latest where
-extraction put it 20 ps early. So the hold stage, on the routed design,
-steps the taps of the two lanes and the center once more on extracted wires,
-with trim buffers and tap cells, until each region's port registers come
-within 3 ps of the latest of the three, routing the touched clock nets again
-at each step. In release 2.0 the taps were balanced on placement estimates
-and on all registers, and the port registers spread over 20.1 ps at SS at
-their rising edge (24.4 ps with the later of the two edges, run 26).
+extraction put it 20 ps early. So the hold stage, on the routed design, steps
+all six taps once more on extracted wires, with trim buffers and tap cells,
+until each region comes within 3 ps of the latest, routing the touched clock
+nets again at each step. In release 2.1 only the lanes and the center were
+trimmed there, and the banks stayed where the router's estimate put them: the
+sign-off's skew over the whole tree went from 31.6 ps in release 2.0 to 65.4
+ps at SS (run 31), and the mean over all registers, from which the port
+budgets count, came 12 ps before the port registers' mean (276.3 against
+288.5 ps). A trim on extracted wires comes after the hold repairs, so it does
+not remove hold buffers by itself; it brings the reference latency to the
+port registers, and the hold stage then mends on extracted wires any endpoint
+that the moved taps leave under 4 ps. In release 2.0 the taps were balanced on
+placement estimates and on all registers, and the port registers spread over
+20.1 ps at SS at their rising edge (24.4 ps with the later of the two edges,
+run 26).
 
 Insertion delay to every flop and macro clock pin must stay at or under 380 ps
 at every corner and mode. The port registers, which are the registers that
@@ -1339,6 +1415,31 @@ buffers between the stages rather than removing them. They mend clock skew
 between registers that a short path joins, which this release leaves as it
 is.
 
+Release 2.2 repairs hold with the kit's hold cells. They stay barred for
+logic and are freed only while hold is repaired, so the repair picks, for each
+endpoint, among ``BUFx2`` to ``BUFx4`` and ``HB1xp67`` to ``HB4xp67``. At FF,
+with 10 ps of input slew and 1.44 fF of load, they give:
+
+==============  ==========  ==========  ==========  ==========  ==========
+Cell            Area um2    FF ps       ps per um2  SS ps       A fF at SS
+==============  ==========  ==========  ==========  ==========  ==========
+``BUFx2``       0.073       12.4        170         21.5        0.52
+``HB1xp67``     0.058       15.3        262         28.1        0.31
+``HB2xp67``     0.073       22.0        302         41.2        0.47
+``HB3xp67``     0.087       29.5        337         56.0        0.59
+``HB4xp67``     0.102       37.8        370         72.3        0.71
+==============  ==========  ==========  ==========  ==========  ==========
+
+A hold cell takes 1.8 to 1.9 times its FF delay at SS, so each picosecond of
+hold mended at FF costs nearly two of setup at SS on the same path, and the
+repair keeps the setup margin as before. Their pins have the shapes of
+``BUFx2`` (four and three M1 rectangles), so pin access is no harder. The
+8,684 buffers of run 31 (5,657 ``BUFx2`` and 2,947 ``BUFx4``) would come to 318
+to 549 um2 in hold cells for the same delay, against 721.3 um2. We do not take
+buffers out again on extracted wires: the hold stage found no endpoint under 4
+ps in run 31, and a buffer removed from a routed net means routing it again,
+for a few square microns each.
+
 Power
 -----
 
@@ -1395,6 +1496,24 @@ of placed cells: the tree fell from 12.72 to 10.89 mW and from 459.5 to 361.8
 um2, the leaves from 7.88 to 5.82 mW, the SLVT share from 19.5% to 16.6%, and
 the hold buffers did not fall (see Hold repair margin). Both targets are
 missed and listed as pending; the per-part figures are in the run record.
+
+Release 2.2 keeps the targets of 2.1 and takes three more levers to them,
+with these expected gains against run 31, from the measurements above:
+
+==============================  ==========================  ==========================
+Lever                           Expected power              Expected area
+==============================  ==========================  ==========================
+Inferred gates on 3,576 bits    about -6.2 mW               -290 um2 of multiplexers,
+                                                            +104 um2 of gates
+Gates sized by load             a little                    up to -160 um2
+Hold cells in hold repair       about -0.1 mW               -170 to -400 um2
+Six taps on extracted wires     none expected               more or fewer hold buffers
+==============================  ==========================  ==========================
+
+The gates alone would take the power outside the macros to about 25 mW,
+under the 30.3 mW target. The area target needs about 450 um2, which the
+multiplexers and the hold cells give together, with the gates' own area and
+the hold buffers that the moved taps may need against it.
 
 Hierarchy
 ---------
