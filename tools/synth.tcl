@@ -31,6 +31,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Flops without a scan twin stay out, since scan swaps each flop for an SDFH after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx* SDF* ICGx*}
+unset_dont_use ICGx2_ASAP7_75t_L
 
 # SLVT cells count as larger, so they go only where timing needs them.
 set_layout_estimate -figures {leak_price 0.3}
@@ -44,6 +45,18 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Clock gates on the enables of free-running registers
+# Left free: the reset logic, the port registers, whose clock the tree holds within 20 ps, and the
+# registers whose enable is on in over half the cycles of the sustained workload.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -not_behind_gates -min_bits 4 -except {
+  u_reset.*
+  u_cfg.cfg_req_ready* u_cfg.cfg_rsp_* u_cfg.port_* u_cfg.beats_left* u_cfg.second_beat*
+  u_read_ingress.demand_ready* u_read_ingress.port_* u_write_ingress.demand_ready* u_write_ingress.port_*
+  g_lane*.u_lane.credit_return* g_lane*.u_lane.u_grant_fifo.port_entry* g_lane*.u_lane.u_grant_fifo.count*
+  g_lane*.u_lane.u_grant_fifo.head* g_lane*.u_lane.u_grant_fifo.tail* g_lane*.u_lane.u_grant_fifo.grant_valid*
+  g_bank*.u_bank.lock_group*
+}
 
 synthesize -effort medium -stages $out_dir/stages
 

@@ -25,3 +25,7 @@ scan_shift_simulate = $(SIMULATOR) sim --top scan_shift_tb --threads $(SIMULATIO
 # $(call reset_x_simulate,FILES)
 reset_x_simulate = $(SIMULATOR) sim --top reset_x_tb --threads $(SIMULATION_THREADS) \
   --build-threads $(SIMULATION_THREADS) --timescale 1ns/1ps --seed 1 $(1)
+
+# $(call workload_simulate,FILES): the sign-off bench's workload test at the release clock
+workload_simulate = $(SIMULATOR) sim --top dma_shaper_tb --threads $(SIMULATION_THREADS) \
+  --build-threads $(SIMULATION_THREADS) --timescale 1ns/1ps --seed 1 $(1) +test=workload +period_ns=0.851
