@@ -411,6 +411,50 @@ GATE_LIBERTY := $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$
 GATE_MACROS := $(sort $(wildcard tb/macros/*.v))
 GATE_MODELS = $(GATE_NETLIST) $(CHECK_DIR)/$(1)/cells.v tb/gate/clock_gate_cell.sv $(GATE_MACROS)
 
+# Open share of every clock gate on the sustained workload: a netlist (the synthesized one by default) run
+# with the bench's workload test, each gate's latch replaced by a model that counts its open edges
+ACTIVITY_NETLIST ?= build/synth/$(DESIGN).v
+ACTIVITY_DIR := $(MEASURE_DIR)/gate_activity
+.PHONY: gate_activity
+gate_activity: $(ACTIVITY_NETLIST)
+	@mkdir -p $(ACTIVITY_DIR)
+	python3 scripts/gate_models.py --netlist $< --liberty $(GATE_LIBERTY) --macro-models $(GATE_MACROS) \
+	  --out $(ACTIVITY_DIR)/cells.v
+	python3 scripts/gate_activity.py model --out $(ACTIVITY_DIR)/clock_gate_count.sv
+	timeout $(GATE_SIMULATION_S) $(call workload_simulate,$< $(ACTIVITY_DIR)/cells.v $(ACTIVITY_DIR)/clock_gate_count.sv \
+	  $(GATE_MACROS) tb/dma_shaper_tb.sv) > $(ACTIVITY_DIR)/simulation.log 2>&1 \
+	  || { tail -5 $(ACTIVITY_DIR)/simulation.log; echo "gate_activity: FAIL, the simulation did not end"; exit 1; }
+	python3 scripts/gate_activity.py table --netlist $< --log $(ACTIVITY_DIR)/simulation.log \
+	  --out $(ACTIVITY_DIR)/gate_open.tsv --bit-energy 1.719 --gate-open 2.862 --gate-closed 1.503
+
+# Registers by unit and clock gate, and the registers' power split into clock pin and data, from a
+# sign-off run's power table and activity (SIGNOFF_OUT) on a final layout (FINAL)
+TT_SEQ_LIBERTY := $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+.PHONY: register_power
+register_power:
+	@mkdir -p $(MEASURE_DIR)
+	python3 scripts/register_units.py --netlist $(FINAL)/$(DESIGN).v --registers $(MEASURE_DIR)/registers.tsv \
+	  --leaves $(MEASURE_DIR)/clock_pins.tsv > $(MEASURE_DIR)/register_units.txt
+	cat $(MEASURE_DIR)/register_units.txt
+	LAYOUT=$(SIGNOFF_OUT)/layout/final.def SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef SDC=$(SIGNOFF_OUT)/power/mode.sdc \
+	  REPORT=$(MEASURE_DIR)/leaf_slews.txt MACRO_LIBS="$(wildcard $(SIGNOFF_OUT)/power/macro*.lib)" \
+	  $(call layout,scripts/leaf_slews.tcl) > $(MEASURE_DIR)/leaf_slews.log 2>&1 \
+	  || { tail -5 $(MEASURE_DIR)/leaf_slews.log; exit 1; }
+	python3 scripts/register_power.py --power $(POWER_TABLE) --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+	  --registers $(MEASURE_DIR)/registers.tsv --clock-cells $(MEASURE_DIR)/clock_pins.tsv --liberty $(TT_SEQ_LIBERTY) \
+	  --slews $(MEASURE_DIR)/leaf_slews.txt --tsv $(MEASURE_DIR)/register_power.tsv
+
+# Clock gate and hold cell figures from the kit's Liberty and LEF, with the hold buffers of a final layout
+.PHONY: cell_figures
+cell_figures:
+	python3 scripts/clock_gate_cost.py --tt $(TT_SEQ_LIBERTY) \
+	  --ss $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	  --ff $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib --leaf-energy 0.467 --slew 20
+	python3 scripts/hold_cells.py \
+	  --ff $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz) \
+	  --ss $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --def $(FINAL)/$(DESIGN).def
+
 .PHONY: scan_shift reset_x
 scan_shift:
 	python3 scripts/scan_shift.py --netlist $(GATE_NETLIST) --chains $(SCAN_CHAINS) --liberty $(GATE_LIBERTY) \
