@@ -26,6 +26,6 @@ scan_shift_simulate = $(SIMULATOR) sim --top scan_shift_tb --threads $(SIMULATIO
 reset_x_simulate = $(SIMULATOR) sim --top reset_x_tb --threads $(SIMULATION_THREADS) \
   --build-threads $(SIMULATION_THREADS) --timescale 1ns/1ps --seed 1 $(1)
 
-# $(call workload_simulate,FILES): the sign-off bench's workload test at the release clock
-workload_simulate = $(SIMULATOR) sim --top dma_shaper_tb --threads $(SIMULATION_THREADS) \
-  --build-threads $(SIMULATION_THREADS) --timescale 1ns/1ps --seed 1 $(1) +test=workload +period_ns=0.851
+# $(call bench_simulate,FILES,TEST): one test of the sign-off bench at the release clock, in four states
+bench_simulate = $(SIMULATOR) sim --top dma_shaper_tb --threads $(SIMULATION_THREADS) \
+  --build-threads $(SIMULATION_THREADS) --timescale 1ns/1ps --seed 1 $(1) +test=$(2) +period_ns=0.851
