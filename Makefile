@@ -311,7 +311,7 @@ ci-equivalence: build/final/$(DESIGN).v
 # part that the pending list names is OPEN when its bench ran to its end and its figure is no worse than
 # the listed one (scripts/pending_steps.py). The target fails while any part fails or any pending row
 # stands.
-SIGNOFF_LAYOUT_PARTS := signoff_run scan_shift reset_x check_clock check_slvt check_crossbar check_floorplan overflow
+SIGNOFF_LAYOUT_PARTS := signoff_run scan_shift reset_x reset_bench reset_bench_mutant check_clock check_slvt check_crossbar check_floorplan overflow
 SIGNOFF_BENCH_PARTS := storm age lane_unit sustained_two_bank
 SIGNOFF_PARTS ?= build/signoff-parts
 .PHONY: signoff
@@ -421,8 +421,8 @@ gate_activity: $(ACTIVITY_NETLIST)
 	python3 scripts/gate_models.py --netlist $< --liberty $(GATE_LIBERTY) --macro-models $(GATE_MACROS) \
 	  --out $(ACTIVITY_DIR)/cells.v
 	python3 scripts/gate_activity.py model --out $(ACTIVITY_DIR)/clock_gate_count.sv
-	timeout $(GATE_SIMULATION_S) $(call workload_simulate,$< $(ACTIVITY_DIR)/cells.v $(ACTIVITY_DIR)/clock_gate_count.sv \
-	  $(GATE_MACROS) tb/dma_shaper_tb.sv) > $(ACTIVITY_DIR)/simulation.log 2>&1 \
+	timeout $(GATE_SIMULATION_S) $(call bench_simulate,$< $(ACTIVITY_DIR)/cells.v $(ACTIVITY_DIR)/clock_gate_count.sv \
+	  $(GATE_MACROS) tb/dma_shaper_tb.sv,workload) > $(ACTIVITY_DIR)/simulation.log 2>&1 \
 	  || { tail -5 $(ACTIVITY_DIR)/simulation.log; echo "gate_activity: FAIL, the simulation did not end"; exit 1; }
 	python3 scripts/gate_activity.py table --netlist $< --log $(ACTIVITY_DIR)/simulation.log \
 	  --out $(ACTIVITY_DIR)/gate_open.tsv --bit-energy 1.719 --gate-open 2.862 --gate-closed 1.503
@@ -455,11 +455,38 @@ cell_figures:
 	  --ss $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --def $(FINAL)/$(DESIGN).def
 
-.PHONY: scan_shift reset_x
+.PHONY: scan_shift reset_x reset_bench reset_bench_mutant
 scan_shift:
 	python3 scripts/scan_shift.py --netlist $(GATE_NETLIST) --chains $(SCAN_CHAINS) --liberty $(GATE_LIBERTY) \
 	  --macro-models $(GATE_MACROS) --out $(CHECK_DIR)/scan_shift --timeout $(GATE_SIMULATION_S) \
 	  --simulate '$(call scan_shift_simulate,$(call GATE_MODELS,scan_shift) tb/scan_shift_tb.sv,$(CHECK_DIR)/scan_shift/expected.txt)'
+
+# The bench's reset test on a gate-level netlist from an unknown start: the registers that the reset must
+# clear are read back through the configuration port. reset_x reads only the control outputs, and a clock
+# gate whose enable lacks the reset term passed it. reset_bench_mutant runs the test on the synthesized
+# netlist with that fault made in one gate, and passes only if the test fails there.
+reset_bench:
+	@mkdir -p $(CHECK_DIR)/reset_bench
+	python3 scripts/gate_models.py --netlist $(GATE_NETLIST) --liberty $(GATE_LIBERTY) --macro-models $(GATE_MACROS) \
+	  --out $(CHECK_DIR)/reset_bench/cells.v
+	timeout $(GATE_SIMULATION_S) $(call bench_simulate,$(call GATE_MODELS,reset_bench) tb/dma_shaper_tb.sv,reset) \
+	  > $(CHECK_DIR)/reset_bench/simulation.log 2>&1; status=$$?; \
+	grep -E "^BENCH" $(CHECK_DIR)/reset_bench/simulation.log; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(CHECK_DIR)/reset_bench/simulation.log \
+	  || { echo "reset_bench: FAIL (exit $$status)"; exit 1; }
+	@echo "reset_bench: PASS"
+
+reset_bench_mutant: build/synth/$(DESIGN).v
+	@mkdir -p $(CHECK_DIR)/reset_bench_mutant
+	python3 scripts/mutate_netlist.py --netlist $< --register 'g_bank[0].u_bank.latency_read[0]$$_DFFE_PP_' --pin B \
+	  --out $(CHECK_DIR)/reset_bench_mutant/dma_shaper.v
+	@if $(MAKE) --no-print-directory reset_bench GATE_NETLIST=$(CHECK_DIR)/reset_bench_mutant/dma_shaper.v \
+	    CHECK_DIR=$(CHECK_DIR)/reset_bench_mutant > $(CHECK_DIR)/reset_bench_mutant/run.log 2>&1; then \
+	  echo "reset_bench_mutant: FAIL, the reset test passed on a gate without its reset term"; exit 1; \
+	fi; \
+	grep -E "^BENCH FAIL" $(CHECK_DIR)/reset_bench_mutant/reset_bench/simulation.log \
+	  || { tail -5 $(CHECK_DIR)/reset_bench_mutant/run.log; echo "reset_bench_mutant: FAIL, the test did not run"; exit 1; }
+	@echo "reset_bench_mutant: PASS, the reset test fails on the mutant"
 
 reset_x:
 	python3 scripts/gate_models.py --netlist $(GATE_NETLIST) --liberty $(GATE_LIBERTY) --macro-models $(GATE_MACROS) \
