@@ -197,6 +197,13 @@ set gated_nets [lmap gate $gates { [$gate findITerm GCLK] getNet }]
 # A leaf takes up to 24 registers, against about 15 in release 2.0, at a slew of up to 48 ps at SS
 # (about 35 ps at TT).
 set_max_transition -clock_path 48 [get_clocks core_clk]
+# Gates
+# The tree builder sizes the clock gates by load while it balances the branches behind them. Left free
+# it makes every gate an SLVT ICGx8DC (0.70 um2), which the gates that synthesis infers, each driving a
+# few registers or one buffer, don't need. It gets the LVT gates from ICGx2 to ICGx5 (0.28 to 0.32 um2).
+# Gates sized down after the trees came about 30 ps after the free-running registers of their region
+# (run 33).
+set_dont_use {ICGx1_* ICGx*DC_* ICGx*_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $inner_cells -sink_clustering_buffer $leaf_cells -sink_clustering_size 24 \
   -clk_nets [lmap net $gated_nets { $net getName }]
 
@@ -234,6 +241,13 @@ foreach inst [$block getInsts] {
   dict incr leaf_sizes $cell
 }
 puts "cts: leaves by load: $leaf_sizes"
+set gate_masters {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict incr gate_masters [[$inst getMaster] getName]
+  }
+}
+puts "cts: gates by load: $gate_masters"
 
 # The tree's cells are held as built. The setup repair behind the tree had swapped 1,045 leaves to SLVT
 # BUFx12f (run 27).
@@ -511,7 +525,7 @@ read_sdc constraints/func.sdc
 # Repair behind the tree, setup at SS and hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 join_regions
 detailed_placement
 check_placement

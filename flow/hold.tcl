@@ -1,5 +1,5 @@
-# Taps and hold on the routed design: the taps of the port registers evened out, and delay buffers at the
-# endpoints that extraction leaves short of hold
+# Taps and hold on the routed design: the six taps evened out, and delay buffers at the endpoints that
+# extraction leaves short of hold
 
 set corners {slow fast typical}
 source [file join [file dirname [info script]] setup.tcl]
@@ -45,30 +45,36 @@ proc place_and_route {names report} {
   global_connect
 }
 
-# Taps of the port registers
-# The taps were balanced on estimated wires, and the port registers of the lanes and the center came up
-# to 25.7 ps apart at SS once extracted (run 27). Here each of the three taps steps along a ladder of tap
-# cells and delay buffers ahead of it, on extracted wires, until its port registers' mean comes within
-# 3 ps of the latest of the three, and keeps the step that came nearest.
+# Taps evened out on extracted wires
+# The taps were balanced on the global router's estimate, which put the read lane's port registers
+# latest in run 27 where extraction put them 20 ps early, and left the banks where the estimate put them:
+# the whole tree's skew in sign-off went from 31.6 ps in release 2.0 to 65.4 ps in 2.1 (run 31). Here
+# each of the six taps steps along a ladder of tap cells and delay buffers ahead of it, on extracted
+# wires, until its mean comes within 3 ps of the latest of the six, and keeps the step that came
+# nearest. A region with port registers is measured on them, so that they meet across the lanes and the
+# center, and a bank on all its registers.
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set port_registers [port_register_names]
-set trim_regions {read_lane center write_lane}
+set trim_regions {B0 B1 B2 read_lane center write_lane}
 
 proc port_mean {region} {
   global block port_registers
   set tap_output [[[$block findInst clkbuf_tap_$region] findITerm Y] getNet]
-  set values {}
+  set all {}
+  set ports {}
   foreach entry [registers_below $tap_output] {
     set iterm [lindex $entry 0]
+    set at [arrival $iterm]
+    lappend all $at
     if {[dict exists $port_registers [[$iterm getInst] getName]]} {
-      lappend values [arrival $iterm]
+      lappend ports $at
     }
   }
-  if {[llength $values] == 0} {
-    error "hold: no port register below the tap of $region"
+  if {[llength $all] == 0} {
+    error "hold: no register below the tap of $region"
   }
-  return [mean_of $values]
+  return [mean_of [expr {[llength $ports] > 0 ? $ports : $all}]]
 }
 
 # Trim buffers ahead of a tap, and its cell; returns the names of the cells that changed
@@ -115,7 +121,7 @@ foreach region $trim_regions {
 }
 
 # The latest region gives back one of the tree stage's delay buffers first, where it has one and the
-# three spread over more than 10 ps, so that the trim adds less delay to the others.
+# six spread over more than 10 ps, so that the trim adds less delay to the others.
 set latest [lindex $trim_regions 0]
 set earliest $latest
 foreach region $trim_regions {
@@ -144,10 +150,10 @@ if {$delays > 0 && $reached($latest) - $reached($earliest) > 10.0} {
   }
 }
 set target [tcl::mathfunc::max {*}[lmap region $trim_regions { set reached($region) }]]
-puts [format "hold: port registers at %s ps, target %.1f" \
+puts [format "hold: registers at %s ps, target %.1f" \
   [join [lmap region $trim_regions { format "%s %.1f" $region $reached($region) }] ", "] $target]
 set trim_ladder {}
-foreach delays {0 1 2} {
+foreach delays {0 1 2 3 4} {
   foreach cell {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
     lappend trim_ladder [list $delays $cell]
   }
@@ -193,7 +199,7 @@ foreach region $trim_regions {
 place_and_route $changed $build/hold/trim_drc.rpt
 extract_parasitics -for_timing
 foreach region $trim_regions {
-  puts [format "hold: tap %s with %d trim buffers and %s, port registers at %.1f ps against %.1f" $region \
+  puts [format "hold: tap %s with %d trim buffers and %s, registers at %.1f ps against %.1f" $region \
     {*}[lrange $best($region) 0 1] [port_mean $region] $target]
 }
 puts "hold: after the trim, functional setup on extracted wires:"
@@ -241,19 +247,21 @@ set report [open $build/hold/fixed.txt w]
 puts "hold: [dict size $short] endpoints under $fix_margin ps"
 
 # Delay buffers
-# One BUFx2 adds about 10 ps at FF to a short link, so each endpoint gets one buffer for every 8 ps
-# that it lacks.
+# One HB1xp67 adds about 15 ps at FF to a short link, so each endpoint gets one for every 8 ps that it
+# lacks.
 set added {}
 set index 0
+unset_dont_use $hold_cells
 dict for {pin slack} $short {
   set count [expr {int(ceil(($fix_margin - $slack) / $buffer_ps))}]
   for {set step 0} {$step < $count} {incr step} {
-    lappend added [insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_L \
+    lappend added [insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_L \
       -buffer_name hold_route_$index -net_name hold_route_net_$index]
     incr index
   }
   puts $report [format "%s %.1f ps, %d buffers" $pin $slack $count]
 }
+set_dont_use $hold_cells
 close $report
 
 # Placement and routing of the new buffers

@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $shift_hold_margin -skip_size_down
+repair_hold -hold_margin $shift_hold_margin -skip_size_down
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
@@ -51,7 +51,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -recover_power 100 -setup_margin 40
 
 # Hold repair keeps the setup margin that the two repairs above left.
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 
 join_regions
 detailed_placement

@@ -43,5 +43,22 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $scan_flops] flops swapped, kept plain: $kept"
 
+# Test enable of the clock gates
+# Synthesis ties the test enable of the gates that it infers low. Each goes to scan_en, as the RTL's
+# gates have it, so that shift clocks every register.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+  }
+}
+puts "scan: $opened clock gates had their test enable moved to scan_en"
+
 write_db $build/scan/$design.odb
 write_def $build/scan/$design.def

@@ -56,6 +56,23 @@ foreach corner $corners {
 # Barred cells, as in synthesis
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*}
 
+# Hold repair with the kit's hold cells
+# HB1xp67 to HB4xp67 give 1.5 to 2.2 times the delay of a BUFx2 for their area at FF. They stay barred
+# for logic and are freed only while hold is repaired. The repair pads nothing that meets the margin:
+# left to itself it padded 2,217 endpoints that met 8 ps on the router's estimate with 1,954 buffers
+# (run 36), which the margin already covers and the hold stage checks on extracted wires.
+# An HB1xp67 is a weak driver. Put ahead of a pair of register file inputs, 61 of them broke the slew
+# limit of 320 ps at SS, up to 451.6 ps (run 33), so the design repair follows with the hold cells barred,
+# and sizes such a cell up to a buffer.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {args} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_missed_only {*}$args
+  set_dont_use $hold_cells
+  repair_design
+}
+
 # Wire values
 source $platform/setRC.tcl
 

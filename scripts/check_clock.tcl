@@ -267,6 +267,38 @@ if {$corner eq "slow"} {
 } else {
   puts [format "port spread  %.1f ps, bounded at the slow corner only" $spread]
 }
+# Port registers behind an inferred gate
+# Synthesis leaves the port registers free by name (the specification, Clock gating). Each port register's
+# clock is traced up through buffers and inverters to the first gate, and one behind a gate that synthesis
+# put in fails the check.
+set gated_ports {}
+dict for {name _} $port_flops {
+  set net [get_nets -of_objects [get_pins $name/CLK]]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      if {[string match {clockgate$*} [get_full_name $cell]]} {
+        lappend gated_ports $name
+      }
+      break
+    }
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} {
+      break
+    }
+    set net [get_nets -of_objects $input]
+  }
+}
+puts "port flops behind an inferred gate: [llength $gated_ports]"
+if {[llength $gated_ports] > 0} {
+  puts "check_clock: FAIL, port registers behind an inferred clock gate, such as [lindex $gated_ports 0]"
+  exit 1
+}
 if {$slew_failures > 0} {
   puts "check_clock: FAIL, $slew_failures tree pins without a clock slew"
   exit 1
