@@ -279,7 +279,7 @@ clean:
 	  build/handoff build/equivalence
 
 # Landing checks
-.PHONY: ci ci-function ci-layout ci-early ci-floorplan-check ci-equivalence
+.PHONY: ci ci-function ci-layout ci-early ci-floorplan-check ci-equivalence ci-equivalence-synth
 ci:
 	python3 scripts/ci_steps.py
 
@@ -304,6 +304,11 @@ EQUIVALENCE_WALL_S ?= 1800
 ci-equivalence: build/final/$(DESIGN).v
 	EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
 	  $(call equivalence,build/equivalence,build/final/$(DESIGN).v,build/synth/stages,$(RTL))
+
+# The synthesized netlist, whose clock gates synthesis inferred
+ci-equivalence-synth: build/synth/$(DESIGN).v
+	EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
+	  $(call equivalence,build/equivalence-synth,build/synth/$(DESIGN).v,build/synth/stages,$(RTL))
 
 # Sign-off
 # The release is built to GDS, and every part runs to its end whatever the others gave, with one line

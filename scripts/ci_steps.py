@@ -23,11 +23,14 @@ LANES = [
     ],
     [
         ("synthesis", "synth"),
+        ("synthesis_equivalence", "ci-equivalence-synth"),
         ("early", "ci-early"),
         ("layout", "ci-layout"),
         ("overflow", "overflow"),
         ("floorplan_check", "ci-floorplan-check"),
         ("equivalence", "ci-equivalence"),
+        ("reset_bench", "reset_bench"),
+        ("reset_bench_mutant", "reset_bench_mutant"),
     ],
 ]
 
