@@ -878,6 +878,156 @@ runs/release21.rst.
      - ``make handoff`` on run 31: every view within +0.33 and -7.37 ps in
        both modes at SS, TT and FF; the hand-off row leaves signoff/pending
 
+Release 2.2 keeps the RTL, the outline, the pins and the macro positions of
+release 2.1. Its plan (specification, Clock gating, Clock tree, Hold repair
+margin and Power) answers five findings on 2.1's records and targets (R8-1 to
+R8-5). The plan was then reviewed apart from its writing, against the
+requirements and the interface document, with run 32's and run 33's layouts,
+an equivalence run and a reset run on a mutant netlist (R8-6 to R8-14). The
+layout runs found two more (R8-15 and R8-16). Runs 32 to 38 are in
+runs/release22.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Shown by
+   * - R8-1
+     - 5,947 of the 21,621 registers took every clock edge (the whole
+       configuration unit, the crossbar, the allocator, the ingress, the
+       timebase and part of each bank and lane), and synthesis barred every
+       clock gate cell.
+     - power
+     - Synthesis turns the enables of four bits or more into ``ICGx2`` gates,
+       except the reset logic, the port registers and the groups open in
+       most cycles (specification, Clock gating).
+     - ``make gate_activity``: 374 gates on 3,576 bits, open 5.0% of the
+       edges on the sustained workload
+   * - R8-2
+     - The pending row gave the registers' 16.0 mW as their clock pins, which
+       was their whole power, never split.
+     - record
+     - ``make register_power`` splits it at each pin's own slew.
+     - run 31: 15.08 mW clock pin and 0.47 mW data of 15.55 mW internal;
+       the free registers 8.98 mW
+   * - R8-3
+     - The kit's hold cells were barred with every ``*xp*`` cell, and hold was
+       repaired with ``BUFx2`` and ``BUFx4`` (170 against 262 to 370 ps per
+       um2 at FF).
+     - area
+     - The hold cells are freed during hold repair alone.
+     - run 38: 3,346 hold buffers in 249.3 um2, against 8,684 in 721.3 um2
+       (run 31)
+   * - R8-4
+     - Only the lanes' and the center's taps were trimmed on extracted wires,
+       and the banks stayed where the router's estimate put them; the
+       sign-off's skew doubled from 31.6 to 65.4 ps at SS.
+     - clock
+     - The hold stage trims all six taps, the banks on all their registers.
+     - run 38: the six regions' means within 299.7 to 305.6 ps at SS after
+       the trim, against 294.9 to 302.0 ps before it; the sign-off's skew
+       46.1 ps at SS (run 39), not 31.6 ps (specification, Open items)
+   * - R8-5
+     - Figures of release 2.1 had no report behind them, R7-19 gave a trim
+       figure that no log shows, and the specification listed two open items
+       twice.
+     - record
+     - The run record of 2.1 gains the excerpts, R7-19 the logged means, and
+       the duplicates go.
+     - runs/release21_records.rst
+   * - R8-6
+     - Hold cells ahead of register file pairs broke the 320 ps slew limit at
+       SS, 61 of them up to 451.6 ps, and six the 23.04 fF capacitance limit
+       (run 33); run 32's sign-off timing listed seven.
+     - electrical
+     - A design repair follows each hold repair, with the hold cells barred
+       again.
+     - run 38: no slew or capacitance violation in the flow's extraction at
+       SS; the sign-off's electrical check passes (13 of 13)
+   * - R8-7
+     - Setup at SS fell to +21.6 ps (run 33), on a path through three hold
+       cells, and the SLVT share rose to 20.7%.
+     - timing
+     - Gates sized by the tree builder (R8-8), and no padding of endpoints
+       that meet the hold margin (R8-15).
+     - run 38: +46.1 ps at SS in the flow's extraction, SLVT 19.9%
+   * - R8-8
+     - The gates were sized after the trees were balanced, the RTL's 148 with
+       them, and the gated registers came about 30 ps after the free ones of
+       their region (run 33).
+     - clock
+     - The tree builder sizes the gates, among the LVT ``ICGx2`` to ``ICGx5``.
+     - run 36: gated against free registers within 2 to 10 ps in each region
+       on global routes
+   * - R8-9
+     - The area table counted the gates' sizing twice (+104 and -160 um2).
+     - record
+     - The table counts the inferred gates' own area and the RTL gates'
+       sizing apart (specification, Power).
+     - specification, Power
+   * - R8-10
+     - The gates' power estimate of 6.2 mW is 1.6 to 1.9 mW high when its
+       method is held against run 32's sign-off power, because each gated
+       group gets leaves of its own.
+     - record
+     - The specification says so; the release's figure is the sign-off's.
+     - sign-off power of the release run
+   * - R8-11
+     - Equivalence does not show that a gate's enable carries the reset: with
+       that term cut in one gate the checker gave no answer in 1,688 s, and
+       the four-state reset run passed the netlist. No check showed that a
+       gate's test enable is on ``scan_en``.
+     - function
+     - ``make reset_bench`` runs the bench's reset test on the final netlist
+       from an unknown start, and ``make reset_bench_mutant`` must see it fail
+       on that fault; both run in ``make signoff`` and CI.
+     - run 36: BENCH FAIL on the mutant (register 16 reads ``0c``), PASS on
+       the final netlist; the scan shift simulation fails chain 0 with one
+       gate's test enable tied low (run 38's final netlist)
+   * - R8-12
+     - The reference latency moves with the gates and the trim, and the
+       integration notes gave 2.1's.
+     - interface
+     - The integration notes give 2.2's reference latency, to which the
+       chip's spine must be balanced.
+     - integration notes, Clock and reset
+   * - R8-13
+     - The trim never fails when it misses its target (run 32 ended 4.5 ps
+       off).
+     - clock
+     - ``make check_clock`` bounds the outcome that matters, the port
+       registers' spread at 20 ps at SS; the trim itself is not bounded.
+     - run 38: spread 17.6 ps at SS
+   * - R8-14
+     - Only name patterns keep the port registers free of inferred gates; run
+       32, without them, had 179 port registers behind gates.
+     - clock
+     - ``make check_clock`` fails on a port register behind an inferred gate.
+     - run 32's layout: FAIL, 179; run 38: PASS, 0
+   * - R8-15
+     - Hold repair padded endpoints that met the margin, for coupling and
+       variation: 1,954 buffers on 2,217 endpoints at the routing stage,
+       where none missed 8 ps (run 36).
+     - area
+     - The repair pads only the endpoints that miss the margin; the hold
+       stage mends any endpoint under 4 ps on extracted wires.
+     - run 38: 926 buffers at the routing stage against 5,318 (run 36), 11
+       in the hold stage
+   * - R8-16
+     - Release 2.1's worst static drop rose from 1.46% to 1.78%, with no
+       cause given.
+     - power grid
+     - The cause, read from both releases' sign-off IR outputs, is local: the
+       worst node lies on an M1 rail in B0's north channel that reaches the
+       grid through one via stack 5.6 um east, and 2.1's tree put a leaf
+       buffer 4.4 um along that rail, where 2.0 had one 0.57 um from it. The
+       grid above is unchanged and dropped slightly less (2.84 to 2.69 mV).
+     - 2.0 and 2.1 sign-off IR outputs: rail share 7.41 to 9.79 mV (VDD)
+
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,
 the port budgets counted from the mean clock arrival, the crossbar stages at

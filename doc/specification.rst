@@ -884,7 +884,7 @@ stay free as well.
 Unit                 Registers  RTL gates   Free, 2.1   Gates    Gated bits  Free, 2.2   Open
 ===================  =========  ==========  ==========  =======  ==========  ==========  ========
 Each bank            3,193      2,338       855         82       644         211         5.3%
-Each lane            4,634      4,330       304         5        64          240         2.4%
+Each lane            4,634      4,330       304         5        64          240         0.6%
 Configuration        2,043      0           2,043       98       1,348       695         3.5%
 Each ingress         122        0           122         10       84          38          16.1%
 Crossbar             362        0           362         0        0           362         none
@@ -895,11 +895,13 @@ All                  21,621     15,674      5,947       374      3,576       2,3
 ===================  =========  ==========  ==========  =======  ==========  ==========  ========
 
 Open is the bit-weighted share of clock edges at which the unit's gates were
-open on the sustained workload. The crossbar, the allocator and the timebase
-load their registers in every cycle or have no enable that synthesis can use.
-On these figures the gates save about 6.9 mW of clock power and cost 0.7 mW
-of their own, about 6.2 mW at TT. The estimate leaves out the enable logic and
-the tree above the leaves, and assumes ``ICGx2`` gates.
+open on the sustained workload, measured on the synthesized netlist with the
+chosen gates (``make gate_activity``). The crossbar, the allocator and the
+timebase load their registers in every cycle or have no enable of four bits
+that synthesis can use. On these figures the gates save about 6.9 mW of clock
+power and cost 0.7 mW of their own, about 6.2 mW at TT. The estimate leaves
+out the enable logic and the tree above the leaves, and assumes ``ICGx2``
+gates.
 
 The gates are ``ICGx2`` cells, as in the RTL, and synthesis needs at least four
 bits behind one. Synthesis ties their test enable low, and the scan stage
@@ -916,9 +918,23 @@ registers' by that tree's delay, and its enable must meet the gate's setup of
 about 50 ps at SS (35 to 52 ps for slews of 10 to 40 ps) against that earlier
 edge; its hold is negative (-13 to -21 ps at FF and SS). The timer checks both
 as the gate's own setup and hold, and the repairs treat them as any other
-endpoint. The tree builder makes every gate an SLVT ``ICGx8DC`` (0.70 um2), so
-after the tree each gate becomes the smallest LVT gate that keeps the slew at
-its output at 45 ps or less at SS, as the leaves are sized.
+endpoint. The tree builder sizes the gates by load while it balances the
+branches behind them, and it is given the LVT gates from ``ICGx2`` to
+``ICGx5`` alone (0.28 to 0.32 um2). Left free, it made every gate an SLVT
+``ICGx8DC`` (0.70 um2), the RTL's too; gates sized down after the trees came
+about 30 ps after the free-running registers of their region (run 33), since
+the tree builder had balanced the branches for the larger gates.
+
+The equivalence check proves what the gates do with ``scan_en`` at 0, but not
+that an enable carries the reset: with one gate's reset term cut, the checker
+gave no answer within its 1,800 s budget, which counts as a failure but points
+at nothing. The bench's reset test, run on the gate-level netlist from an
+unknown start, reads back the registers that the reset must clear, and it
+fails on that netlist (register 16 reads ``0c`` after the reset). ``make
+reset_bench`` runs it on the final netlist, and ``make reset_bench_mutant``
+makes the fault in the synthesized netlist and passes only where the test
+fails. The scan shift simulation fails where a gate's test enable is not on
+``scan_en``, because shift then misses the registers behind it.
 
 Clock tree
 ----------
@@ -1435,10 +1451,20 @@ hold mended at FF costs nearly two of setup at SS on the same path, and the
 repair keeps the setup margin as before. Their pins have the shapes of
 ``BUFx2`` (four and three M1 rectangles), so pin access is no harder. The
 8,684 buffers of run 31 (5,657 ``BUFx2`` and 2,947 ``BUFx4``) would come to 318
-to 549 um2 in hold cells for the same delay, against 721.3 um2. We do not take
-buffers out again on extracted wires: the hold stage found no endpoint under 4
-ps in run 31, and a buffer removed from a routed net means routing it again,
-for a few square microns each.
+to 549 um2 in hold cells for the same delay, against 721.3 um2.
+
+Two more changes came out of the layout runs. Left to itself, the repair also
+pads endpoints that already meet the margin, for coupling and variation: in
+run 36 the routing stage found no endpoint under 8 ps and still put 1,954
+buffers on 2,217 endpoints. The margin already covers what extraction takes,
+and the hold stage checks every endpoint on extracted wires, so the repair now
+pads only the endpoints that miss the margin. A hold cell is also a weak
+driver: ahead of a pair of register file inputs, 61 of them broke the 320 ps
+slew limit at SS, up to 451.6 ps (run 33). Each hold repair is therefore
+followed by the design repair with the hold cells barred again, which sizes
+such a cell up to a buffer. We do not take buffers out again on extracted
+wires, because the hold stage finds only a few endpoints under 4 ps (11 in run
+38), and a buffer removed from a routed net means routing that net again.
 
 Power
 -----
@@ -1497,6 +1523,7 @@ um2, the leaves from 7.88 to 5.82 mW, the SLVT share from 19.5% to 16.6%, and
 the hold buffers did not fall (see Hold repair margin). Both targets are
 missed and listed as pending; the per-part figures are in the run record.
 
+
 Release 2.2 keeps the targets of 2.1 and takes three more levers to them,
 with these expected gains against run 31, from the measurements above:
 
@@ -1505,7 +1532,7 @@ Lever                           Expected power              Expected area
 ==============================  ==========================  ==========================
 Inferred gates on 3,576 bits    about -6.2 mW               -290 um2 of multiplexers,
                                                             +104 um2 of gates
-Gates sized by load             a little                    up to -160 um2
+LVT gates in the tree           a little                    -60 um2 (the RTL's 148)
 Hold cells in hold repair       about -0.1 mW               -170 to -400 um2
 Six taps on extracted wires     none expected               more or fewer hold buffers
 ==============================  ==========================  ==========================
@@ -1513,7 +1540,17 @@ Six taps on extracted wires     none expected               more or fewer hold b
 The gates alone would take the power outside the macros to about 25 mW,
 under the 30.3 mW target. The area target needs about 450 um2, which the
 multiplexers and the hold cells give together, with the gates' own area and
-the hold buffers that the moved taps may need against it.
+the hold buffers that the moved taps may need against it. The gates' estimate
+leaves out the leaves that each gated group gets of its own: held against run
+32's sign-off power, the same method gave 1.6 to 1.9 mW more than was saved.
+
+Release 2.2 (run 39, the sign-off's power at TT on the sustained workload)
+draws 25.06 mW outside the macros against 31.08 mW in 2.1, and has 17,428.5
+um2 of placed cells against 18,147.9, so both targets are met. The registers
+fell from 16.04 to 11.15 mW, the clock network with its gates from 11.36 to
+10.49 mW, the hold buffers from 8,684 (721.3 um2) to 3,346 (249.3 um2), and
+the combinational logic from 8,942.4 to 8,589.5 um2; the gates take 155.9
+um2 against 103.6. The per-part figures are in the run record.
 
 Hierarchy
 ---------
@@ -1533,14 +1570,24 @@ Open items
   forced sweep starts in both busy banks, and stays listed as pending.
 * Spare flops. Releases 2.0 and 2.1 have combinational spares only (see
   Spare cells).
-* Power outside the macros. Release 2.1 draws 31.08 mW outside the macros'
-  estimate on the sustained workload (run 30), against the target of 30.3
-  mW. The registers' clock pins draw 16.0 mW of it, which only more clock
-  gating would cut. Listed as pending.
-* Placed cell area. Release 2.1 has 18,147.9 um2 of placed cells (run 30)
-  against the target of 17,700 um2. The hold buffers (721.3 um2) mend clock
-  skew between and within the regions and did not fall with the margin (see
-  Hold repair margin). Listed as pending.
+* Power outside the macros and placed cell area, closed by release 2.2.
+  Release 2.1 drew 31.08 mW and placed 18,147.9 um2 of cells against the
+  targets of 30.3 mW and 17,700 um2. Release 2.2 draws 25.06 mW and places
+  17,428.5 um2 (run 39, see Power).
+* Whole-tree skew. The sign-off measures 46.1 ps of clock skew at SS on
+  release 2.2 (run 39), against 31.6 ps in release 2.0 and 65.4 ps in 2.1.
+  The six taps agree within 6 ps after the trim on extracted wires; the rest
+  is the spread inside the regions, between the gated branches and the free
+  registers, which the tree builder balances only coarsely (``make
+  check_clock``: earliest pin 300.2 ps at a lane macro's write clock, latest
+  flop 353.6 ps in bank B2 behind an RTL gate). No sign-off check bounds it,
+  so it is not a pending row; it costs hold buffers, not timing.
+* Reference latency against the port registers. The mean arrival over all
+  registers, from which the port budgets count, is 287.1 ps at SS in release
+  2.2 (run 39), while the port registers' mean is 306.6 ps in the flow's
+  extraction, because the lanes and the center are balanced on their port
+  registers and most of their other registers hang later behind gates. The
+  sign-off's port skew is 25.0 ps against its 42.5 ps bound.
 * Hand-off views at the ready inputs, closed by run 31's hand-off read-back.
   In release 2.0 the Liberty views read the hold of ``cfg_rsp_ready`` up to
   10.60 ps and of ``wr_grant_ready`` 8.54 ps more pessimistic than the final
