@@ -137,15 +137,15 @@ share of power) is an estimate. On the release 2.0 layout (run 26) the
 honest derate cost the macro paths the following, with the sign-off's
 parasitics (``scripts/macro_paths.tcl``):
 
-=======================  =================  =================
+=======================  ==================  =================
 Worst macro path (func)  Release 2.0 derate  Corner ratio
-=======================  =================  =================
+=======================  ==================  =================
 From a macro, setup SS   +348.9 ps           +213.5 ps
 Into a macro, setup SS   +121.3 ps           +92.0 ps
 Into a macro, hold SS    +59.5 ps            +30.2 ps
 From a macro, hold FF    +156.1 ps           +102.0 ps
 Into a macro, hold FF    +13.1 ps            +8.1 ps
-=======================  =================  =================
+=======================  ==================  =================
 
 No macro path misses, so no RTL change is needed for the derate.
 
@@ -1278,17 +1278,17 @@ their die corner to 0.5 um past their VM configuration macro, and the center
 is the rest of the south part, 29.9 um wide. Its south edge has no macro, and
 its north edge meets B1's region, under which the crossbar sits.
 
-=============  =======================  ========  ===========  ========  ============  ===========
-Region         Box (um)                 Box um2   Macros and   Free um2  Cells, synth  Cells,
-                                                  halos um2              (placement)   placed
-=============  =======================  ========  ===========  ========  ============  ===========
-B0             1.08-73.72, 85.59-177.93    6,707        3,148     3,559  2,534 (71%)   2,751 (77%)
-B1             76.72-146.52, same          6,445        3,148     3,297  2,488 (75%)   2,604 (79%)
-B2             149.52-222.16, same         6,707        3,148     3,559  2,495 (70%)   2,595 (73%)
-Read lane      1.08-93.18, 1.08-82.62      7,510        2,674     4,836  3,533 (73%)   3,643 (75%)
-Center         96.18-126.03, same          2,434            0     2,434  1,652 (68%)   1,794 (74%)
-Write lane     129.03-222.16, same         7,594        2,674     4,920  3,505 (71%)   3,617 (74%)
-=============  =======================  ========  ===========  ========  ============  ===========
+=============  ========================  ========  ===========  ========  ============  ===========
+Region         Box (um)                  Box um2   Macros and   Free um2  Cells, synth  Cells,
+                                                   halos um2              (placement)   placed
+=============  ========================  ========  ===========  ========  ============  ===========
+B0             1.08-73.72, 85.59-177.93     6,707        3,148     3,559  2,534 (71%)   2,751 (77%)
+B1             76.72-146.52, same           6,445        3,148     3,297  2,488 (75%)   2,604 (79%)
+B2             149.52-222.16, same          6,707        3,148     3,559  2,495 (70%)   2,595 (73%)
+Read lane      1.08-93.18, 1.08-82.62       7,510        2,674     4,836  3,533 (73%)   3,643 (75%)
+Center         96.18-126.03, same           2,434            0     2,434  1,652 (68%)   1,794 (74%)
+Write lane     129.03-222.16, same          7,594        2,674     4,920  3,505 (71%)   3,617 (74%)
+=============  ========================  ========  ===========  ========  ============  ===========
 
 The figures come from the floorplan and placement of the first release 2.0
 layout (run 15). The synthesized cell area of a region is that of its cells at
@@ -1582,12 +1582,13 @@ Open items
   check_clock``: earliest pin 300.2 ps at a lane macro's write clock, latest
   flop 353.6 ps in bank B2 behind an RTL gate). No sign-off check bounds it,
   so it is not a pending row; it costs hold buffers, not timing.
-* Reference latency against the port registers. The mean arrival over all
-  registers, from which the port budgets count, is 287.1 ps at SS in release
-  2.2 (run 39), while the port registers' mean is 306.6 ps in the flow's
-  extraction, because the lanes and the center are balanced on their port
-  registers and most of their other registers hang later behind gates. The
-  sign-off's port skew is 25.0 ps against its 42.5 ps bound.
+* Reference latency against the port registers. The sign-off's mean arrival
+  over all registers, from which the port budgets count, is 287.1 ps at SS,
+  226.7 ps at TT and 194.1 ps at FF in release 2.2 (run 39), and its port
+  registers lie within 14.0 ps of it at SS in the functional mode (bound
+  42.55 ps). The lanes and the center are balanced on their port registers
+  and the banks on all their registers, so the two means need not agree; the
+  offset is given in the integration notes, Clock and reset.
 * Hand-off views at the ready inputs, closed by run 31's hand-off read-back.
   In release 2.0 the Liberty views read the hold of ``cfg_rsp_ready`` up to
   10.60 ps and of ``wr_grant_ready`` 8.54 ps more pessimistic than the final

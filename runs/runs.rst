@@ -25,14 +25,14 @@ Run   What changed                                Reached     Setup WNS   TNS   
 11    clock tree and hold margins, RTL in work    final, GDS  +44.1 ps    0        +14.6 ps    0             0           29,015 um2 (74%)
 12    final RTL, ``make signoff``                 final, GDS  +40.3 ps    0        +15.0 ps    0             0           29,241 um2 (75%)
 13    stage arrays from 10 down, release 1.0      final, GDS  +40.3 ps    0        +15.0 ps    0             0           29,241 um2 (75%)
-14    ECO 1 on run 13's database, release 1.1    ECO, GDS    +40.3 ps    0        +15.0 ps    0             0           29,244 um2 (75%)
+14    ECO 1 on run 13's database (1.1)            ECO, GDS    +40.3 ps    0        +15.0 ps    0             0           29,244 um2 (75%)
 15    2.0: unit regions, spares, chains by leaf   routing     +30.9 ps    0        +10.7 ps    0             429         not recorded
 16    lane VM config macros face their lane       routing     +30.2 ps    0        +13.4 ps    0             338         28,203 um2 (72%)
 17    spare clusters clear of macros              routing     +14.6 ps    0        +14.6 ps    0             133         not recorded
 18    added cells join their neighbours' region   routing     +28.6 ps    0        +10.6 ps    0             0           not recorded
 19    32 spares, macros vote for their unit       final, GDS  +19.5 ps    0        +3.7 ps     0             0           28,418 um2 (73%)
 20    planned clock tree                          final, GDS  -2.3 ps     -2.3 ps  +4.5 ps     0             0           28,581 um2 (73%)
-21    setup margin 30 ps, hold at TT, release 2.0 final, GDS  +25.9 ps    0        +4.6 ps     0             0           28,619 um2 (73%)
+21    setup margin 30 ps, hold at TT (2.0)        final, GDS  +25.9 ps    0        +4.6 ps     0             0           28,619 um2 (73%)
 22    1.1 pins, held port nets, hold stage        sign-off    +47.0 ps    0        +6.4 ps     0             0           28,293 um2 (72%)
 23    port buffers at their pins                  final, GDS  +34.0 ps    0        +5.8 ps     0             0           not recorded
 24    port buffers held from placement on         final, GDS  +28.1 ps    0        +6.5 ps     0             0           not recorded
@@ -43,6 +43,14 @@ Run   What changed                                Reached     Setup WNS   TNS   
 29    nets with violations routed again           final, GDS  +29.5 ps    0        +5.2 ps     0             0           28,430 um2 (73%)
 30    leaves LVT by load after both trees         final, GDS  +37.4 ps    0        +6.1 ps     0             0           28,213 um2 (72%)
 31    release 2.1, ``make signoff``               sign-off    +47.9 ps    0        +6.0 ps     0             0           28,213 um2 (72%)
+32    2.2: gates on 8 bits or more, hold cells    final, GDS  +39.9 ps    0        +4.9 ps     0             0           28,199 um2 (72%)
+33    port registers free, gates sized after      final, GDS  +21.6 ps    0        +5.0 ps     0             0           28,009 um2 (72%)
+34    gates sized between the tree calls          routing     not read    --       not read    not read      not read    not recorded
+35    LVT gates in the tree, sized after it       final, GDS  -6.3 ps     -9.9 ps  +0.6 ps     0             265         27,980 um2 (72%)
+36    gates sized by the tree builder             final, GDS  +30.8 ps    0        +4.1 ps     0             0           28,050 um2 (72%)
+37    stopped in placement for run 38             placement   not read    --       not read    not read      not read    not recorded
+38    no padding past the margin, design repair   final, GDS  +46.1 ps    0        +4.1 ps     0             0           27,715 um2 (71%)
+39    release 2.2, ``make signoff``               sign-off    +55.6 ps    0        +1.2 ps     0             0           27,715 um2 (71%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -75,6 +83,13 @@ at the end of the stage reached. Run 22 is release 2.0, ``make signoff`` from
 a clean checkout of ``a1a5917``, and its row gives the sign-off command's
 figures.
 
+Runs 32 to 39 lay out release 2.2 (``release22.rst``) with inferred clock gates,
+hold cells and all six taps trimmed on extracted wires. The slack of runs 32 to
+38 is the flow's own extraction; runs 34 and 37 were stopped, 34 once its tree
+showed the gates sized up again and 37 for run 38. Run 39 is release 2.2,
+``make signoff`` from a clean checkout of ``4c101c7``, and its row gives the
+sign-off command's figures.
+
 Records:
 
 - ``six_banks.rst``: the placement that showed the size problem
@@ -94,13 +109,15 @@ Records:
 - ``release2.rst``: the layout runs of release 2.0 (runs 15 to 26), its sign-off and the figures against 1.1
 - ``release21.rst``: the layout runs of release 2.1 (runs 27 to 31), its sign-off and the figures against 2.0
 - ``release21_records.rst``: the report lines behind the README's figures for release 2.1, with those that have none
+- ``release22.rst``: the layout runs of release 2.2 (runs 32 to 39), its sign-off and the figures against 2.1 and 2.0
+- ``release22_records.rst``: the report lines behind the README's figures for release 2.2
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
-``dma_shaper_units.png``, the final layout of run 31 (release 2.1) with the
+``dma_shaper_units.png``, the final layout of run 39 (release 2.2) with the
 cells coloured by unit.
 
 Runs 8 to 10 followed the four-state reset simulation and the whole sign-off
 of run 9, see ``signoff_third.rst``. The whole sign-off of run 10 gave SIGNOFF
 PASS (setup +35.2 ps at SS, hold +1.2 ps at FF, static IR drop 1.40%).
-``signoff.csv`` now holds the figures of run 31.
+``signoff.csv`` now holds the figures of run 39.
