@@ -32,6 +32,10 @@ synthesized netlist with gates on every enable of four bits or more:
 Equivalence of the synthesized netlist with the RTL passed in 46 s with the
 gates' hints.
 
+Run 32 was started while this plan was being written into the specification,
+on a first guess at the gating (eight bits a gate, no exception); the plan was
+committed before run 33, and reviewed against runs 32 and 33.
+
 Runs 32 and 33: the gates
 -------------------------
 
