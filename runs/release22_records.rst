@@ -13,6 +13,7 @@ Run  Command                                            Commit       Started (UT
 39   ``signoff run signoff/dma_shaper.toml --release``  ``4c101c7``  2026-12-26 00:17  48 min
 39   ``make handoff -j3 THREADS=4``                     ``4c101c7``  2026-12-25 23:57  31 min
 CI   ``.ci/run``, empty HOME                            ``063c018``  2026-12-25 23:57  39 min
+CI   ``.ci/run``, empty HOME, alone                     ``657c2c3``  2026-12-26 01:06  23 min
 ===  =================================================  ===========  ================  ======
 
 For its first 14 minutes, while the layout was rebuilt, run 39 shared the
@@ -388,3 +389,24 @@ CI, ``.ci/run``
     CI took 39.1 min
     13 passed, 0 failed
 
+CI again from a clean checkout of ``657c2c3``, with every record of the
+release, alone on the machine (started 2026-12-26 01:06 UTC):
+
+::
+
+    PASS synthesis (0.3 min)
+    PASS synthesis_equivalence (0.6 min)
+    PASS early (7.8 min)
+    PASS function (13.0 min)
+    PASS storm (0.4 min)
+    PASS lane_unit (0.2 min)
+    OPEN sustained_two_bank (0.4 min): listed 1,992, measured 1,992 grants per kcycle
+    PASS layout (9.5 min)
+    PASS overflow (0.1 min)
+    PASS floorplan_check (1.2 min)
+    PASS equivalence (0.7 min)
+    PASS reset_bench (1.9 min)
+    PASS reset_bench_mutant (0.6 min)
+    1 open items listed in signoff/pending
+    CI took 22.7 min
+    13 passed, 0 failed
