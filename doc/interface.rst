@@ -124,7 +124,11 @@ refill would take away, the balance at any time depends only on the grants and
 their decision times, never on when the hardware refreshed the word: the
 balance at tick ``u`` is ``min(burst, B0 + rate * (u - t0) - debits)`` applied
 grant by grant in decision order. A checking model can therefore track every
-bucket exactly from the grants alone.
+bucket exactly from the grants alone, as long as its rate and burst stay
+unchanged. A new rate or burst applies from the word's last refresh (a sweep,
+a decision or a state write), which lies up to 224 queue ticks back for a
+queue and longer for a VM or tenant. A newly configured bucket therefore
+holds anything from 0 to its burst until its state word is written.
 
 Timestamp range. Queue timestamps are 8 bits of 512-cycle ticks (131,072
 cycles). Each bank sweeps its 256 queues on a schedule of one queue every 256
@@ -251,6 +255,9 @@ VM and tenant state word, 64 bits: ``[22:0]`` balance (signed bytes),
 ``[42:23]`` time (node ticks), ``[53:43]`` hold queue, ``[54]`` hold valid,
 ``[60:55]`` hold length (minus one), ``[63:61]`` zero.
 
+The time field of a state write is taken as written. The next refill adds the
+rate times the ticks since that time, modulo the timestamp range.
+
 After reset every memory word is zero. A queue whose configuration is zero has
 no burst and is never granted.
 
@@ -307,16 +314,17 @@ Bits           Request beat 0
 ``[123:120]``  Target (table below)
 ``[119:112]``  Tag, returned in the response
 ``[111:97]``   Zero
-``[96]``       Lane, for VM and tenant targets: 0 read, 1 write
-``[95:64]``    Address: queue id, VM id, tenant id or register number
+``[96]``       Lane, for VM and tenant targets: 0 read, 1 write. Ignored for the other targets
+``[95:64]``    Address: queue id, VM id, tenant id or register number. Bits above an id's width (11, 8 and 6 bits) are ignored, so queue 0x907 is queue 0x107
 ``[63:0]``     Data: the word, or its low 64 bits for a wide write
 =============  ====================================================
 
 Beat 1 of a wide write carries ``[63:0]`` only: the high 64 bits of a queue
 configuration word, or, for a VM configuration write, the write lane's word
-(beat 0 then carries the read lane's word). A VM configuration is always
-written to both lanes at once, in one slot, with a wide write; a plain write
-to it is invalid.
+(beat 0 then carries the read lane's word). A wide write always has two
+beats, whatever its target. A VM configuration is always written to both
+lanes at once, in one slot, with a wide write; a plain write to it is
+invalid.
 
 ========  ======================  ======  ================  ===========
 Target    Memory                  Word    Write             Read beats
@@ -331,7 +339,7 @@ Target    Memory                  Word    Write             Read beats
 ========  ======================  ======  ================  ===========
 
 Every request gets exactly one response, of two beats only for a queue
-configuration read (``[63:0]`` of beat 1 holds bits ``[127:64]``).
+configuration read that is done (``[63:0]`` of beat 1 holds bits ``[127:64]``).
 
 =============  ====================================================
 Bits           Response beat 0
@@ -344,11 +352,14 @@ Bits           Response beat 0
 =============  ====================================================
 
 An invalid request (unknown opcode or target, a bank at or above
-``NUM_BANKS``, a plain write where a wide one is required, a register that does
-not exist) changes nothing and is counted.
+``NUM_BANKS``, a plain write where a wide one is required, a wide write to a
+target that takes a plain write, a read of a register that does not exist, a
+write to any register but 1) changes nothing and is counted.
 
 Responses leave in the order of the requests. ``cfg_req_ready`` stays low
-while a request is being served, so one request is handled at a time.
+from a request's last beat until its response is formed, so one request is
+handled at a time. A response may still wait at the port while the next
+request is taken.
 
 Ordering
 --------
@@ -359,7 +370,7 @@ Requests that meet                        Outcome
 Demand and write-back of the same queue   The demand waits at its FIFO head until the write-back lands
 Second demand for a pending queue         Dropped and counted (``second_demand``)
 Configuration access and grant in flight  The access waits until the queue's write-back has landed; a read returns the debited state
-Configuration write and later candidate   The candidate sees the new word (the access rides the same pipeline)
+Configuration write and later candidate   A candidate selected after the write's response sees the new word, and one selected while the write is being served may see either
 Two grants to one VM or tenant            Each decision sees the previous one's debit (one-cycle forwarding)
 Sweep and grant on one queue              The sweep skips a half that is in flight; the grant's write-back wins
 Sweep and configuration access            A read or a configuration-word write does not stop the sweep, which refills with the rate and burst in force at its own S1. A sweep between a state write's S1 and S12 skips the queue, which the write replaces
@@ -376,10 +387,10 @@ Registers are read and written with target 0; the number is the address.
 Number   Access  Content
 =======  ======  =================================================================
 0        RO      ``[7:0]`` ``NUM_BANKS``, ``[15:8]`` version 1
-1        RW      ``[2:0]`` ``slot_shift``, 0 to 4, reset value 1 (a write is refused above 4 or after the first configuration word)
+1        RW      ``[2:0]`` ``slot_shift``, 0 to 4, reset value 1 (a write takes ``[2:0]`` and ignores ``[63:3]``, and is refused above 4 or after the first configuration word)
 2        RO      ``[0]`` memory initialization under way
 3        RO      Dropped demands: ``[15:0]`` read second_demand, ``[31:16]`` write second_demand, ``[47:32]`` read bad_bank, ``[63:48]`` write bad_bank
-4        RO      ``[15:0]`` refused configuration writes, ``[31:16]`` invalid requests
+4        RO      ``[15:0]`` requests answered with status 1, ``[31:16]`` invalid requests
 5        RO      Grants: ``[31:0]`` read, ``[63:32]`` write
 6        RO      Deferrals: ``[31:0]`` read, ``[63:32]`` write
 7        RO      ``[31:0]`` forced sweep slots, all banks
