@@ -364,9 +364,10 @@ configured.
    lanes), then queue configuration words. A queue is switched on by its own
    configuration write, so it never runs against an unconfigured VM or
    tenant.
-4. Write the state words if the buckets should not start empty. A state word
-   whose balance equals the burst starts full whatever its time field holds,
-   because the refill stops at the burst. Write a queue's state only while it
+4. Write the state words, which set the starting balances. Without them a
+   bucket starts anywhere from 0 to its burst. A state word whose balance
+   equals the burst starts full whatever its time field holds, because the
+   refill stops at the burst. Write a queue's state only while it
    has no demand outstanding, because the state word also holds a deferred
    demand's length.
 

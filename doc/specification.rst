@@ -1063,7 +1063,7 @@ therefore repaired to its own hold margin of 8 ps, which covers the 6 ps that
 hold moved between global routing and sign-off in layout run 10. The scan-in
 pins are timed in the functional mode too, where ``scan_en`` holds their mux
 off, and the functional repair leaves them to the shift mode's, so that a link
-is not padded a second time to the functional margin of 20 ps. Release 1.0
+is not padded a second time to the functional margin of 8 ps. Release 1.0
 stitched the chains across the die before the tree and repaired them to
 15 ps in shift and 20 ps in the functional mode, and 16,781 of its 26,254 hold
 buffers drove a scan-in pin.
