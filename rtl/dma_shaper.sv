@@ -83,6 +83,7 @@ module dma_shaper
   logic [NUM_BANKS-1:0][STAMP_BITS-1:0] latency_write;
   logic [NUM_BANKS-1:0][1:0]            drop_second;
   logic [NUM_BANKS-1:0]                 forced_sweep;
+  logic [NUM_BANKS-1:0]                 config_written_s7;
 
   // The lanes count deferrals at their decision, so the banks' copies of
   // the same events are left unread.
@@ -212,6 +213,7 @@ module dma_shaper
       .config_request (config_request[b]),
       .acc_rsp_valid  (bank_rsp_valid[b]),
       .acc_rsp_data   (bank_rsp_data[b]),
+      .config_written_s7 (config_written_s7[b]),
       .latency_read   (latency_read[b]),
       .latency_write  (latency_write[b]),
       .drop_second    (drop_second[b]),
@@ -276,6 +278,7 @@ module dma_shaper
       .slot_start      (slot_start),
       .parent_vm_s2    (lane_parent_vm[d]),
       .parent_valid_s2 (lane_parent_valid[d]),
+      .queue_config_written_s7 (|config_written_s7),
       .cand_in         (lane_candidate[d]),
       .acc_in          (lane_access[d]),
       .acc_rsp_valid   (lane_rsp_valid[d]),

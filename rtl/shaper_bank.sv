@@ -42,6 +42,7 @@ module shaper_bank
   output logic                                   config_request,
   output logic                                   acc_rsp_valid,
   output logic [127:0]                           acc_rsp_data,
+  output logic                                   config_written_s7,
 
   // Status
   output logic [STAMP_BITS-1:0]                  latency_read,
@@ -128,7 +129,7 @@ module shaper_bank
   logic [LENGTH_BITS-1:0]       s4_length;
   logic [STAMP_BITS-1:0]        s4_stamp;
   logic [LIMIT_BITS-1:0]        s4_ceiling;
-  logic [INVERSE_BITS-1:0]      s4_inverse;
+  logic [QUEUE_RATE_BITS-1:0]   s4_rate;
   logic [QUEUE_TIME_BITS-1:0]   s4_tick;
   logic [1:0]                   s4_skip;
   logic                         s5_clk;
@@ -137,7 +138,7 @@ module shaper_bank
   logic [LENGTH_BITS-1:0]       s5_length;
   logic [STAMP_BITS-1:0]        s5_stamp;
   logic [LIMIT_BITS-1:0]        s5_ceiling;
-  logic [INVERSE_BITS-1:0]      s5_inverse;
+  logic [QUEUE_RATE_BITS-1:0]   s5_rate;
   logic [QUEUE_TIME_BITS-1:0]   s5_tick;
   logic [1:0]                   s5_skip;
   logic signed [1:0][QUEUE_BALANCE_BITS-1:0] s5_balance;
@@ -292,6 +293,21 @@ module shaper_bank
   assign s1_config_enable = s1_candidate || s1_sweep || (s1_access && access.config_word);
   assign s1_config_write = s1_access && access.write && access.config_word;
 
+  // Queue configuration write that moves the queue to another VM, in step
+  // with S7 of its slot. The lanes end their holds at S8, which every
+  // candidate that read the old word has passed.
+  logic [7:2] config_write_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_write_stage <= '0;
+    end else begin
+      config_write_stage <= {config_write_stage[6:2], s1_config_write && access.release_holds};
+    end
+  end
+
+  assign config_written_s7 = config_write_stage[7];
+
   // A sweep skips a half in flight, which its own write-back refreshes, and
   // both halves of a queue whose state write has passed S1 but not landed. That
   // write replaces the word at its S12, and a sweep that read the word before
@@ -421,7 +437,7 @@ module shaper_bank
     s4_length <= s3_from_fifo ? s3_length : s3_half[s3_direction].length;
     s4_stamp <= s3_stamp;
     s4_ceiling <= s3_limits[s3_direction].ceiling;
-    s4_inverse <= s3_limits[s3_direction].inverse;
+    s4_rate <= s3_limits[s3_direction].rate;
     s4_tick <= s3_tick;
     s4_skip <= s3_skip;
   end
@@ -439,7 +455,7 @@ module shaper_bank
     s5_length <= s4_length;
     s5_stamp <= s4_stamp;
     s5_ceiling <= s4_ceiling;
-    s5_inverse <= s4_inverse;
+    s5_rate <= s4_rate;
     s5_tick <= s4_tick;
     s5_skip <= s4_skip;
   end
@@ -460,7 +476,7 @@ module shaper_bank
     candidate.balance <= s5_balance[s5_direction];
     candidate.time_tick <= s5_tick;
     candidate.ceiling <= s5_ceiling;
-    candidate.inverse <= s5_inverse;
+    candidate.rate <= s5_rate;
     cand_dir <= s5_direction;
   end
 

@@ -132,6 +132,9 @@ module shaper_cfg
 
   // Lane slot pipeline
   logic [1:0]                lane_wanted;
+  logic                      reading_parent;
+  logic                      moves_parent;
+  logic [1:0]                lane_moves_parent;
   logic [1:0]                lane_slot_s1;
   logic [1:0]                lane_slot_s2;
   logic [1:0]                lane_answered;
@@ -292,6 +295,7 @@ module shaper_cfg
 
   // Decode
   assign is_read      = request_opcode == OPCODE_READ;
+  assign moves_parent = is_wide && (request_target == TARGET_QUEUE_CONFIG || request_target == TARGET_VM_CONFIG);
   assign is_write     = request_opcode == OPCODE_WRITE;
   assign is_wide      = request_opcode == OPCODE_WRITE_WIDE;
   assign opcode_known = is_read || is_write || is_wide;
@@ -502,6 +506,8 @@ module shaper_cfg
       lane_request       <= '0;
       lane_wanted        <= '0;
       lane_answered      <= '0;
+      reading_parent     <= 1'b0;
+      lane_moves_parent  <= '0;
       response_status    <= STATUS_OK;
       response_low       <= '0;
       response_high      <= '0;
@@ -563,13 +569,18 @@ module shaper_cfg
             if (checked_write(request_opcode, request_target)) begin
               slot_shift_locked <= 1'b1;
             end
+            // A write of a queue or VM configuration word reads the word it
+            // replaces first, so that the holds end only when a parent moves.
+            reading_parent    <= moves_parent;
+            lane_moves_parent <= '0;
             if (target_bank) begin
               for (int b = 0; b < NUM_BANKS; b++) begin
-                bank_access[b].valid       <= request_bank == BANK_BITS'(b);
-                bank_access[b].write       <= !is_read;
-                bank_access[b].config_word <= request_target == TARGET_QUEUE_CONFIG;
-                bank_access[b].index       <= request_address[INDEX_BITS-1:0];
-                bank_access[b].data        <= {request_high, request_low};
+                bank_access[b].valid         <= request_bank == BANK_BITS'(b);
+                bank_access[b].write         <= !is_read && !moves_parent;
+                bank_access[b].config_word   <= request_target == TARGET_QUEUE_CONFIG;
+                bank_access[b].release_holds <= 1'b0;
+                bank_access[b].index         <= request_address[INDEX_BITS-1:0];
+                bank_access[b].data          <= {request_high, request_low};
               end
               state <= STATE_BANK_OFFER;
             end else if (target_lane) begin
@@ -598,7 +609,15 @@ module shaper_cfg
         end
 
         STATE_BANK_WAIT: begin
-          if (bank_answer_valid) begin
+          if (bank_answer_valid && reading_parent) begin
+            reading_parent <= 1'b0;
+            for (int b = 0; b < NUM_BANKS; b++) begin
+              bank_access[b].valid         <= request_bank == BANK_BITS'(b);
+              bank_access[b].write         <= 1'b1;
+              bank_access[b].release_holds <= bank_answer[127:120] != request_high[63:56];
+            end
+            state <= STATE_BANK_OFFER;
+          end else if (bank_answer_valid) begin
             if (is_read) begin
               response_low       <= bank_answer[63:0];
               response_high      <= bank_answer[127:64];
@@ -617,7 +636,14 @@ module shaper_cfg
 
         STATE_LANE_WAIT: begin
           lane_answered <= lane_answered | lane_answer_valid;
-          if ((lane_answered | lane_answer_valid) == lane_wanted) begin
+          if ((lane_answered | lane_answer_valid) == lane_wanted && reading_parent) begin
+            reading_parent    <= 1'b0;
+            lane_moves_parent <= {lane_answer[1][63:58] != request_high[63:58],
+                                  lane_answer[0][63:58] != request_low[63:58]};
+            lane_request      <= lane_wanted;
+            lane_answered     <= '0;
+            state             <= STATE_LANE_SLOT;
+          end else if ((lane_answered | lane_answer_valid) == lane_wanted) begin
             if (is_read) begin
               response_low <= request_lane ? lane_answer[1] : lane_answer[0];
             end
@@ -645,8 +671,9 @@ module shaper_cfg
       lane_slot_s2 <= lane_slot_s1;
       for (int d = 0; d < 2; d++) begin
         lane_access[d].valid   <= lane_slot_s2[d];
-        lane_access[d].write   <= !is_read;
+        lane_access[d].write   <= !is_read && !reading_parent;
         lane_access[d].memory  <= lane_memory;
+        lane_access[d].release_holds <= lane_moves_parent[d];
         lane_access[d].address <= request_address[7:0];
         lane_access[d].data    <= (d == 1 && is_wide) ? request_high : request_low;
       end

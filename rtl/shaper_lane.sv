@@ -23,6 +23,7 @@ module shaper_lane
 
   input  logic [VM_BITS-1:0]         parent_vm_s2,
   input  logic                       parent_valid_s2,
+  input  logic                       queue_config_written_s7,
   input  candidate_t                 cand_in,
 
   input  lane_access_t               acc_in,
@@ -484,6 +485,28 @@ module shaper_lane
     end
   end
 
+  // Hold ends
+  // A queue configuration write that moves a queue to another VM, or a VM
+  // configuration write that moves a VM to another tenant, leaves the holder
+  // deciding at its new parents only. Such writes end the holds it may have
+  // left behind, in step with the write's S8, which every candidate that read
+  // the old word has passed.
+  logic [7:4] vm_config_write_stage;
+  logic       release_vm_s8;
+  logic       release_tenant_s8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vm_config_write_stage <= '0;
+      release_vm_s8         <= 1'b0;
+      release_tenant_s8     <= 1'b0;
+    end else begin
+      vm_config_write_stage <= {vm_config_write_stage[6:4], vm_config_write_s3 && acc_in.release_holds};
+      release_vm_s8         <= queue_config_written_s7;
+      release_tenant_s8     <= queue_config_written_s7 || vm_config_write_stage[7];
+    end
+  end
+
   // Queue level and grant rule
   logic [12:0]             length_bytes_s7;
   logic [QUEUE_BITS-1:0]   queue_s8;
@@ -501,7 +524,7 @@ module shaper_lane
   logic                    take_tenant_hold_s9;
   logic [LENGTH_BITS-1:0]  length_s9;
   logic [STAMP_BITS-1:0]   stamp_s9;
-  wait_limits_t            limits_s9;
+  logic signed [7:0]       node_ticks_gone_s7;
   logic [WAIT_STEPS-1:0]   vm_wait_steps_s10;
   logic [WAIT_STEPS-1:0]   tenant_wait_steps_s10;
   logic                    refused_s10;
@@ -534,7 +557,7 @@ module shaper_lane
     .take_tenant_hold_s9   (take_tenant_hold_s9),
     .length_s9             (length_s9),
     .stamp_s9              (stamp_s9),
-    .limits_s9             (limits_s9),
+    .node_ticks_gone_s7    (node_ticks_gone_s7),
     .vm_wait_steps_s10     (vm_wait_steps_s10),
     .tenant_wait_steps_s10 (tenant_wait_steps_s10),
     .refused_s10           (refused_s10),
@@ -554,7 +577,9 @@ module shaper_lane
     .scan_en          (scan_en),
     .now              (now[25:0]),
     .age_epoch        (age_epoch),
-    .limits_s9        (limits_s9),
+    .slot_shift       (slot_shift),
+    .ticks_gone_s7    (node_ticks_gone_s7),
+    .release_s8       (release_vm_s8),
     .active_first     (vm_active_s4),
     .writes_first     (candidate_s4 || is_access(access_s4, LANE_VM_STATE, 1'b1)),
     .overwrite_first  (is_access(access_s4, LANE_VM_STATE, 1'b1)),
@@ -593,7 +618,9 @@ module shaper_lane
     .scan_en          (scan_en),
     .now              (now[25:0]),
     .age_epoch        (age_epoch),
-    .limits_s9        (limits_s9),
+    .slot_shift       (slot_shift),
+    .ticks_gone_s7    (node_ticks_gone_s7),
+    .release_s8       (release_tenant_s8),
     .active_first     (tenant_active_s5),
     .writes_first     (candidate_s5 || is_access(access_s5, LANE_TENANT_STATE, 1'b1)),
     .overwrite_first  (is_access(access_s5, LANE_TENANT_STATE, 1'b1)),

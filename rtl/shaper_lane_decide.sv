@@ -4,8 +4,8 @@
 // candidate, since the bank has already refilled Q. In S9 they meet the VM and
 // tenant terms of the two node levels and give the grant and the new holds. A
 // refusal's wait is the largest over the refusing levels, after retry pacing
-// has lengthened the terms of nodes that hold for another queue. It is formed
-// in S10 and leaves with the write-back record in S11.
+// has lengthened the terms of nodes that refuse for a hold. It is formed in
+// S10 and leaves with the write-back record in S11.
 module shaper_lane_decide
   import shaper_pkg::*;
 (
@@ -36,7 +36,7 @@ module shaper_lane_decide
   output logic                       take_tenant_hold_s9,
   output logic [LENGTH_BITS-1:0]     length_s9,
   output logic [STAMP_BITS-1:0]      stamp_s9,
-  output wait_limits_t               limits_s9,
+  output logic signed [7:0]          node_ticks_gone_s7,
 
   input  logic [WAIT_STEPS-1:0]      vm_wait_steps_s10,
   input  logic [WAIT_STEPS-1:0]      tenant_wait_steps_s10,
@@ -47,21 +47,14 @@ module shaper_lane_decide
 );
 
   localparam int QUEUE_SUM_BITS = QUEUE_BALANCE_BITS + 2;
-  localparam int QUEUE_PRODUCT_BITS = QUEUE_BALANCE_BITS + INVERSE_BITS;
-  localparam int PACED_BITS = 5;
+  localparam int REACH_BITS     = 24;
+  localparam int PACED_BITS     = 5;
 
   typedef logic signed [QUEUE_SUM_BITS-1:0] queue_sum_t;
+  typedef logic signed [REACH_BITS-1:0]     reach_t;
 
   // Waits travel as step codes, in which bit k is set when the wait exceeds
   // k + 1 slots, so the largest over the levels is an OR.
-  function automatic logic [WAIT_STEPS-1:0] steps_of(input logic [QUEUE_PRODUCT_BITS-INVERSE_SHIFT-1:0] ticks,
-                                                     input wait_limits_t limits);
-    logic [WAIT_STEPS-1:0] steps;
-    for (int step = 0; step < WAIT_STEPS; step++) begin
-      steps[step] = ticks >= (QUEUE_PRODUCT_BITS-INVERSE_SHIFT)'(limits[step]);
-    end
-    return steps;
-  endfunction
 
   // The slots of a step code are one more than its set bits. The code is
   // filled from bit 0 up, so each bit of the count reads off a few edges. A
@@ -118,20 +111,27 @@ module shaper_lane_decide
     .gated_clk   (clk_s10)
   );
 
-  // Step limits in queue ticks. A wait of w ticks passes k + 1 slots when
-  // w + p reaches (k + 1) << slot_shift, with p the ticks of the slot already
-  // gone. The limits describe the S10 cycle, in which the wait is formed, so p
-  // comes from the next value of now.
-  logic [SLOT_SHIFT_MAX-1:0] tick_next;
-  logic [SLOT_SHIFT_MAX-1:0] ticks_gone;
+  // Ticks of the slot gone at the refill. A level short by D bytes at r bytes
+  // a tick can pay after ceil(D / r) ticks from the tick its refill reached,
+  // the queue tick of S3 or the node tick of S9. The queue is inserted in S12,
+  // so the ticks gone count from the start of S12's slot, and are -1 where
+  // that slot opened after the refill tick. The wait then passes k + 1 slots
+  // exactly when D + gone x r exceeds (k + 1) x r x the slot's ticks.
+  logic [SLOT_TIME_BITS-1:0] slot_mask;
+  logic [SLOT_TIME_BITS-1:0] s9_in_slot;
+  logic [SLOT_TIME_BITS-1:0] s3_in_slot;
+  logic [SLOT_TIME_BITS-1:0] s12_in_slot;
+  logic signed [5:0]         queue_ticks_gone_s7;
 
-  assign tick_next  = now_low[SLOT_TIME_BITS-1:QUEUE_TICK_SHIFT]
-                      + SLOT_SHIFT_MAX'(now_low[QUEUE_TICK_SHIFT-1:0] == '1);
-  assign ticks_gone = tick_next & ~({SLOT_SHIFT_MAX{1'b1}} << slot_shift);
+  assign slot_mask   = SLOT_TIME_BITS'((1 << (QUEUE_TICK_SHIFT + 32'(slot_shift))) - 1);
+  assign s9_in_slot  = (now_low + SLOT_TIME_BITS'(2)) & slot_mask;
+  assign s3_in_slot  = (now_low - SLOT_TIME_BITS'(4)) & slot_mask;
+  assign s12_in_slot = (now_low + SLOT_TIME_BITS'(5)) & slot_mask;
 
-  for (genvar step = 0; step < WAIT_STEPS; step++) begin : g_limits
-    assign limits_s9[step] = (WAIT_LIMIT_BITS'(step + 1) << slot_shift) - WAIT_LIMIT_BITS'(ticks_gone);
-  end
+  assign node_ticks_gone_s7  = (s12_in_slot < SLOT_TIME_BITS'(3)) ? -8'sd1
+                               : 8'(s9_in_slot >> NODE_TICK_SHIFT);
+  assign queue_ticks_gone_s7 = (s12_in_slot < SLOT_TIME_BITS'(9)) ? -6'sd1
+                               : 6'(s3_in_slot >> QUEUE_TICK_SHIFT);
 
   // S7: length in bytes, queue margin and deficit
   queue_sum_t length_s7;
@@ -152,7 +152,9 @@ module shaper_lane_decide
   queue_sum_t                           minus_length_s8;
   logic [QUEUE_BALANCE_BITS-1:0]        deficit_s8;
   queue_sum_t                           ceiling_bytes_s8;
-  logic [INVERSE_BITS-1:0]              inverse_s8;
+  reach_t                               queue_gone_refill_s8;
+  logic [REACH_BITS-2:0]                queue_slot_refill_s8;
+  logic                                 queue_saturated_s8;
 
   // A positive deficit is below 2^18, since Q is at least minus the largest
   // ceiling, and a negative one waits as a deficit of zero.
@@ -165,19 +167,18 @@ module shaper_lane_decide
     minus_length_s8  <= minus_length_s7;
     deficit_s8       <= deficit_s7[QUEUE_SUM_BITS-1] ? '0 : deficit_s7[QUEUE_BALANCE_BITS-1:0];
     ceiling_bytes_s8 <= queue_sum_t'({cand_in.ceiling, 2'd0});
-    inverse_s8       <= cand_in.inverse;
+    queue_gone_refill_s8 <= REACH_BITS'(queue_ticks_gone_s7 * $signed({1'b0, cand_in.rate}));
+    queue_slot_refill_s8 <= (REACH_BITS-1)'(cand_in.rate) << slot_shift;
+    queue_saturated_s8   <= cand_in.rate <= QUEUE_RATE_BITS'(16);
   end
 
   assign queue_s8 = queue_id_s8;
 
-  // S8: queue terms and the queue's wait product
-  queue_sum_t                     borrow_s8;
-  logic [QUEUE_PRODUCT_BITS-1:0]  queue_product_s8;
-  logic [INVERSE_SHIFT-1:0]       queue_fraction_unused;
+  // S8: queue terms and the queue's reach, its deficit plus the refill of the
+  // slot's ticks already gone
+  queue_sum_t borrow_s8;
 
-  assign borrow_s8        = minus_length_s8 + ceiling_bytes_s8;
-  assign queue_fraction_unused = queue_product_s8[INVERSE_SHIFT-1:0];
-  assign queue_product_s8 = deficit_s8 * inverse_s8;
+  assign borrow_s8 = minus_length_s8 + ceiling_bytes_s8;
 
   logic [QUEUE_BITS-1:0]                             queue_id_s9;
   logic [STAMP_BITS-1:0]                             stamp_s9_q;
@@ -187,7 +188,8 @@ module shaper_lane_decide
   logic signed [QUEUE_BALANCE_BITS-1:0]              debited_s9;
   logic                                              queue_enough_s9;
   logic                                              queue_borrow_s9;
-  logic [QUEUE_PRODUCT_BITS-INVERSE_SHIFT-1:0]       queue_ticks_s9;
+  reach_t                                            queue_reach_s9;
+  logic [REACH_BITS-2:0]                             queue_slot_refill_s9;
   logic                                              queue_saturated_s9;
 
   always_ff @(posedge clk_s9) begin
@@ -199,8 +201,9 @@ module shaper_lane_decide
     debited_s9         <= QUEUE_BALANCE_BITS'(minus_length_s8);
     queue_enough_s9    <= !minus_length_s8[QUEUE_SUM_BITS-1];
     queue_borrow_s9    <= !borrow_s8[QUEUE_SUM_BITS-1];
-    queue_ticks_s9     <= queue_product_s8[QUEUE_PRODUCT_BITS-1:INVERSE_SHIFT];
-    queue_saturated_s9 <= inverse_s8 == '0 || inverse_s8 == '1;
+    queue_reach_s9       <= REACH_BITS'(deficit_s8) + queue_gone_refill_s8;
+    queue_slot_refill_s9 <= queue_slot_refill_s8;
+    queue_saturated_s9   <= queue_saturated_s8;
   end
 
   assign queue_s9  = queue_id_s9;
@@ -208,35 +211,52 @@ module shaper_lane_decide
   assign stamp_s9  = stamp_s9_q;
 
   // S9: the rule of the three levels
+  // A node that holds for another queue refuses the candidate for the hold,
+  // unless the candidate's demand is longer than the held one and the node can
+  // pay it. Such a node is paid and keeps its holder, since refusing would let
+  // its bucket fill to the cap while its demands wait.
   logic queue_pass;
   logic queue_short;
   logic vm_short;
   logic tenant_short;
-  logic held_elsewhere;
+  logic vm_admits;
+  logic tenant_admits;
+  logic vm_hold_refuses;
+  logic tenant_hold_refuses;
 
-  assign queue_pass     = queue_enough_s9 || (queue_borrow_s9 && vm_enough_s9);
-  assign queue_short    = !queue_pass;
-  assign vm_short       = !vm_pass_s9;
-  assign tenant_short   = !tenant_pass_s9;
-  assign held_elsewhere = vm_hold_other_s9 || tenant_hold_other_s9;
+  assign queue_pass          = queue_enough_s9 || (queue_borrow_s9 && vm_enough_s9);
+  assign queue_short         = !queue_pass;
+  assign vm_short            = !vm_pass_s9;
+  assign tenant_short        = !tenant_pass_s9;
+  assign vm_admits           = !vm_hold_other_s9 || vm_longer_s9;
+  assign tenant_admits       = !tenant_hold_other_s9 || tenant_longer_s9;
+  assign vm_hold_refuses     = !vm_admits || (vm_hold_other_s9 && vm_short);
+  assign tenant_hold_refuses = !tenant_admits || (tenant_hold_other_s9 && tenant_short);
 
-  assign grant_s9 = candidate_s9 && queue_pass && vm_pass_s9 && tenant_pass_s9 && !held_elsewhere;
+  assign grant_s9 = candidate_s9 && queue_pass && vm_pass_s9 && tenant_pass_s9 && vm_admits && tenant_admits;
 
-  // A node takes the hold when the queue passes and the other node does not
-  // hold for another queue, and it either refuses for tokens while free or
-  // holds for a shorter demand. A take-over still refuses the candidate, since
-  // the node held for another queue. Both nodes refusing for tokens take both.
-  // Where both nodes hold for the same shorter demand, a longer one takes both
-  // over at once, or a joint hold of a short demand would starve it.
+  // A node takes the hold when the queue passes, the other node does not
+  // refuse for a hold, and the node cannot pay while free or holding for a
+  // shorter demand. A take-over still refuses the candidate. Both nodes
+  // refusing for tokens take both. Where both nodes hold for the same shorter
+  // demand, a longer one takes both over at once, or a joint hold of a short
+  // demand would starve it.
   logic take_both_over;
 
   assign take_both_over = vm_hold_other_s9 && tenant_hold_other_s9 && same_holder_s9
                           && vm_longer_s9 && tenant_longer_s9;
 
-  assign take_vm_hold_s9     = candidate_s9 && queue_pass && (!tenant_hold_other_s9 || take_both_over)
-                               && (vm_hold_other_s9 ? vm_longer_s9 : vm_short);
-  assign take_tenant_hold_s9 = candidate_s9 && queue_pass && (!vm_hold_other_s9 || take_both_over)
-                               && (tenant_hold_other_s9 ? tenant_longer_s9 : tenant_short);
+  assign take_vm_hold_s9     = candidate_s9 && queue_pass && (!tenant_hold_refuses || take_both_over)
+                               && vm_admits && vm_short;
+  assign take_tenant_hold_s9 = candidate_s9 && queue_pass && (!vm_hold_refuses || take_both_over)
+                               && tenant_admits && tenant_short;
+
+  // Queue wait steps
+  logic [WAIT_STEPS-1:0] queue_steps_s9;
+
+  for (genvar step = 0; step < WAIT_STEPS; step++) begin : g_queue_steps
+    assign queue_steps_s9[step] = queue_reach_s9 > reach_t'(queue_slot_refill_s9 * (step + 1));
+  end
 
   // S10 registers
   logic                                  granted_s10;
@@ -256,11 +276,11 @@ module shaper_lane_decide
   always_ff @(posedge clk_s10) begin
     granted_s10          <= grant_s9;
     queue_refuses_s10    <= queue_short;
-    vm_refuses_s10       <= vm_short || vm_hold_other_s9;
-    tenant_refuses_s10   <= tenant_short || tenant_hold_other_s9;
-    vm_paced_s10         <= vm_hold_other_s9 && !take_vm_hold_s9;
-    tenant_paced_s10     <= tenant_hold_other_s9 && !take_tenant_hold_s9;
-    queue_wait_steps_s10 <= queue_saturated_s9 ? '1 : steps_of(queue_ticks_s9, limits_s9);
+    vm_refuses_s10       <= vm_short || vm_hold_refuses;
+    tenant_refuses_s10   <= tenant_short || tenant_hold_refuses;
+    vm_paced_s10         <= vm_hold_refuses && !take_vm_hold_s9;
+    tenant_paced_s10     <= tenant_hold_refuses && !take_tenant_hold_s9;
+    queue_wait_steps_s10 <= queue_saturated_s9 ? '1 : queue_steps_s9;
     queue_id_s10         <= queue_id_s9;
     stamp_s10            <= stamp_s9_q;
     length_s10           <= length_s9_q;
@@ -281,8 +301,8 @@ module shaper_lane_decide
 
   assign refused_s10 = candidate_s10 && !granted_s10;
 
-  // S10: retry pacing. A node refusal is paced when the node holds for another
-  // queue after the decision, and then waits at least 1 + c / 4 slots (at most
+  // S10: retry pacing. A node refusal is paced when the node refuses for a hold
+  // that stays with another queue, and then waits at least 1 + c / 4 slots (at most
   // 7), where c counts the lane's paced decisions in the slot so far. The count
   // is kept at S10, so a decision belongs to the slot that the timebase's
   // slot_start opens in its S10 cycle.

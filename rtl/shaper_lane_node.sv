@@ -6,9 +6,9 @@
 // most a few cycles old, so its refill is zero or one rate. In S9 the previous
 // decision's word is taken instead when the ids match, and the loop only adds
 // constants prepared in S7 and S8 to it and picks a length compare of S8. The
-// node's wait for a refusal is formed in S10 by comparing products prepared in
-// S8 and S9 with step limits, as a step code that the decision combines with
-// the other levels.
+// node's wait for a refusal is formed in S10 by comparing the decided balance
+// with a reach and a slot's refill prepared in S8 and S9, as a step code that
+// the decision combines with the other levels.
 module shaper_lane_node
   import shaper_pkg::*;
 #(
@@ -21,7 +21,9 @@ module shaper_lane_node
   input  logic                       scan_en,
   input  logic [25:0]                now,
   input  logic                       age_epoch,
-  input  wait_limits_t               limits_s9,
+  input  logic [SLOT_SHIFT_BITS-1:0] slot_shift,
+  input  logic signed [7:0]          ticks_gone_s7,
+  input  logic                       release_s8,
 
   input  logic                       active_first,
   input  logic                       writes_first,
@@ -58,31 +60,17 @@ module shaper_lane_node
   localparam int BYTES_BITS   = LIMIT_BITS + 6;
   localparam int LOOP_BITS    = NODE_BALANCE_BITS + 1;
   localparam int DEFICIT_BITS = HAS_CEILING ? NODE_BALANCE_BITS : 16;
-  localparam int UNITS_BITS   = 8;
   localparam int NODE_COUNT   = 1 << ID_BITS;
 
-  // Products of the wait, in bytes times inverse
-  localparam int FORWARD_PRODUCT_BITS = DEFICIT_BITS + INVERSE_BITS;
-  localparam int CAPPED_PRODUCT_BITS  = UNITS_BITS + INVERSE_BITS;
-  localparam int HELD_PRODUCT_BITS    = LENGTH_BITS + 1 + INVERSE_BITS;
-  localparam int OPERAND_BITS         = HAS_CEILING ? SUM_BITS : LOOP_BITS;
-  localparam int BASE_BITS            = FORWARD_PRODUCT_BITS + 1;
-  localparam int PRODUCT_BITS         = OPERAND_BITS + INVERSE_BITS;
-  localparam int UNIT_PRODUCT_BITS    = PRODUCT_BITS - 6;
+  // Reach of a refusal in bytes: the balance that the node must exceed to
+  // pay, plus the refill of the slot's ticks already gone
+  localparam int REACH_BITS   = 26;
+  localparam int REFILL_BITS  = NODE_RATE_BITS + SLOT_SHIFT_MAX + 3;
 
   typedef logic signed [SUM_BITS-1:0]          sum_t;
   typedef logic signed [LOOP_BITS-1:0]         loop_sum_t;
   typedef logic signed [NODE_BALANCE_BITS-1:0] balance_t;
-  typedef logic signed [OPERAND_BITS-1:0]      operand_t;
-
-  // Step limits of a product in 64-byte units: whole queue ticks from bit 15
-  // up, and the fraction below. The held demand can take a limit below zero.
-  localparam int HELD_LIMIT_BITS = WAIT_LIMIT_BITS + 1;
-
-  typedef struct packed {
-    logic [WAIT_STEPS-1:0][HELD_LIMIT_BITS-1:0] ticks;
-    logic [14:0]                                fraction;
-  } held_limits_t;
+  typedef logic signed [REACH_BITS-1:0]        reach_t;
 
   // A write seen after the memory read, as its balance at its own tick
   typedef struct packed {
@@ -242,15 +230,10 @@ module shaper_lane_node
   assign tick_at_s9   = now[5:0] == 6'd62;
   assign increment_s7 = tick_at_s9 ? sum_t'(rate_s7) : '0;
 
-  // Length less ceiling and burst in 64-byte units, for the wait of a capped
-  // word. Below -128 units no held demand brings the deficit above zero, so the
-  // units are clamped there to keep the multiplier narrow.
-  logic signed [LIMIT_BITS+1:0]  capped_units_s7;
-  logic signed [UNITS_BITS-1:0]  capped_clamped_s7;
+  // Refill of the slot's ticks gone, for the wait
+  reach_t gone_refill_s7;
 
-  assign capped_units_s7   = (LIMIT_BITS+2)'(length_bytes_s7[12:6]) - (LIMIT_BITS+2)'(burst_s7)
-                             - (LIMIT_BITS+2)'(ceiling_units_s7);
-  assign capped_clamped_s7 = (capped_units_s7 < -128) ? UNITS_BITS'(-128) : UNITS_BITS'(capped_units_s7);
+  assign gone_refill_s7 = REACH_BITS'(ticks_gone_s7 * $signed({1'b0, rate_s7}));
 
   // Age of the node, read for the memory word
   logic [1:0] age [NODE_COUNT];
@@ -275,6 +258,32 @@ module shaper_lane_node
     end
   end
 
+  // Released holds
+  // A release marks every node, and the next slot that writes a node takes its
+  // mark in S8. That slot finds the node holding for nobody, so its write-back
+  // ends the hold. Slots behind it see the write-back, not the mark.
+  logic [NODE_COUNT-1:0] released;
+  logic                  released_clk;
+
+  clock_gate u_released_gate (
+    .clk         (clk),
+    .enable      (rst | release_s8 | writes[7]),
+    .test_enable (scan_en),
+    .gated_clk   (released_clk)
+  );
+
+  always_ff @(posedge released_clk) begin
+    for (int node = 0; node < NODE_COUNT; node++) begin
+      if (rst) begin
+        released[node] <= 1'b0;
+      end else if (release_s8) begin
+        released[node] <= 1'b1;
+      end else if (writes[7] && id[7] == ID_BITS'(node)) begin
+        released[node] <= 1'b0;
+      end
+    end
+  end
+
   // S8 registers. The forwarding terms are each as wide as their range: the
   // increment is at most one rate, and lengths, bursts and ceilings stay below
   // 2^21 bytes. The deficit term subtracts the ceiling too.
@@ -286,7 +295,10 @@ module shaper_lane_node
   logic [QUEUE_BITS-1:0]               base_hold_queue_s8;
   logic [LENGTH_BITS-1:0]              base_hold_length_s8;
   logic [NODE_RATE_BITS-1:0]           rate_s8;
-  logic [INVERSE_BITS-1:0]             inverse_s8;
+  logic                                saturated_s8;
+  logic                                released_s8;
+  reach_t                              need_s8;
+  reach_t                              gone_refill_s8;
   sum_t                                minus_length_s8;
   sum_t                                minus_burst_s8;
   logic [LIMIT_BITS-1:0]               burst_s8;
@@ -295,11 +307,10 @@ module shaper_lane_node
   logic [NODE_RATE_BITS-1:0]           forward_increment_s8;
   logic signed [DEFICIT_BITS-1:0]      forward_minus_length_s8;
   logic signed [BYTES_BITS:0]          forward_over_burst_s8;
-  logic signed [DEFICIT_BITS-1:0]      forward_deficit_s8;
-  logic signed [UNITS_BITS-1:0]        capped_units_s8;
 
   always_ff @(posedge stage_clk[8]) begin
     full_s8                 <= age[id[7]] == 2'd3 && rate_s7 != '0 && !overwrite[7];
+    released_s8             <= released[id[7]];
     refill_s8               <= refill_s7;
     base_balance_s8         <= base_balance_s7;
     base_time_s8            <= base_time_s7;
@@ -307,7 +318,9 @@ module shaper_lane_node
     base_hold_queue_s8      <= base_hold_queue_s7;
     base_hold_length_s8     <= base_hold_length_s7;
     rate_s8                 <= rate_s7;
-    inverse_s8              <= inverse_s7;
+    saturated_s8            <= inverse_s7 == '0 || inverse_s7 == '1;
+    need_s8                 <= reach_t'(length_s7) - reach_t'(ceiling_bytes_s7);
+    gone_refill_s8          <= gone_refill_s7;
     minus_length_s8         <= -length_s7;
     minus_burst_s8          <= -burst_bytes_s7;
     burst_s8                <= burst_s7;
@@ -316,8 +329,6 @@ module shaper_lane_node
     forward_increment_s8    <= tick_at_s9 ? rate_s7 : '0;
     forward_minus_length_s8 <= DEFICIT_BITS'(increment_s7 - length_s7);
     forward_over_burst_s8   <= (BYTES_BITS+1)'(increment_s7 - burst_bytes_s7);
-    forward_deficit_s8      <= DEFICIT_BITS'(length_s7 - ceiling_bytes_s7 - increment_s7);
-    capped_units_s8         <= capped_clamped_s7;
   end
 
   // S8: choose the newest word and refill it
@@ -366,7 +377,7 @@ module shaper_lane_node
   assign refilled_over_burst   = source_balance + source_add + minus_burst_s8;
   assign capped                = source_full || !refilled_over_burst[SUM_BITS-1];
 
-  assign source_hold_valid  = from_memory ? base_hold_valid_s8 : seen_hold_valid;
+  assign source_hold_valid  = (!released_s8 || overwrite[8]) && (from_memory ? base_hold_valid_s8 : seen_hold_valid);
   assign source_hold_queue  = from_memory ? base_hold_queue_s8 : seen_hold_queue;
   assign source_hold_length = from_memory ? base_hold_length_s8 : seen_hold_length;
   assign source_time        = from_memory ? base_time_s8
@@ -405,9 +416,10 @@ module shaper_lane_node
   logic [LIMIT_BITS-1:0]               burst_s9;
   logic signed [BYTES_BITS:0]          burst_minus_length_s9;
   logic                                burst_enough_s9;
-  logic [INVERSE_BITS-1:0]             inverse_s9;
-  logic signed [FORWARD_PRODUCT_BITS-1:0] forward_product_s9;
-  logic signed [CAPPED_PRODUCT_BITS-1:0]  capped_product_s9;
+  logic                                released_s9;
+  logic                                saturated_s9;
+  reach_t                              free_reach_s9;
+  logic [REFILL_BITS-1:0]              slot_refill_s9;
 
   assign source_minus_length = capped ? loop_sum_t'(burst_minus_length_s8) : loop_sum_t'(refilled_minus_length);
 
@@ -429,9 +441,10 @@ module shaper_lane_node
     burst_s9                <= burst_s8;
     burst_minus_length_s9   <= burst_minus_length_s8;
     burst_enough_s9         <= burst_enough_s8;
-    inverse_s9              <= inverse_s8;
-    forward_product_s9      <= forward_deficit_s8 * $signed({1'b0, inverse_s8});
-    capped_product_s9       <= capped_units_s8 * $signed({1'b0, inverse_s8});
+    released_s9             <= released_s8 && !overwrite[8];
+    saturated_s9            <= saturated_s8;
+    free_reach_s9           <= need_s8 + gone_refill_s8;
+    slot_refill_s9          <= REFILL_BITS'(rate_s8) << (slot_shift + SLOT_SHIFT_BITS'(3));
   end
 
   always_ff @(posedge clk) begin
@@ -466,15 +479,14 @@ module shaper_lane_node
 
   assign forward_capped     = !forward_over_burst[LOOP_BITS-1];
   assign forward_enough     = !forward_minus_length[LOOP_BITS-1] && burst_enough_s9;
-  assign forward_hold_other = loop_hold_valid && loop_hold_queue != queue_s9;
+  assign forward_hold_other = loop_hold_valid && !released_s9 && loop_hold_queue != queue_s9;
 
-  // Ceiling terms, for a level that borrows. Its deficit for a word from the
-  // pipe takes the balance before the cap, because where the cap applies the
-  // capped product gives the larger deficit. An aged word is full, so its own
-  // term is set far below zero and the capped product decides.
-  logic     pipe_pass_s9;
-  logic     forward_pass;
-  operand_t pipe_deficit_s9;
+  // Ceiling terms, for a level that borrows
+  logic pipe_pass_s9;
+  logic forward_pass;
+  logic source_top_unused;
+
+  assign source_top_unused = source_minus_length[LOOP_BITS-1];
 
   if (HAS_CEILING) begin : g_ceiling
     sum_t                         burst_margin_s7;
@@ -485,9 +497,7 @@ module shaper_lane_node
     logic signed [BYTES_BITS+1:0] forward_margin_s9;
     logic                         burst_pass_s9;
     logic                         pipe_pass_q9;
-    sum_t                         pipe_margin_s9;
     loop_sum_t                    forward_margin;
-    logic                         source_top_unused;
 
     assign burst_margin_s7 = burst_minus_length_s7 + ceiling_bytes_s7;
 
@@ -503,27 +513,14 @@ module shaper_lane_node
       forward_margin_s9 <= forward_margin_s8;
       burst_pass_s9     <= burst_pass_s8;
       pipe_pass_q9      <= (source_full || !refilled_margin[SUM_BITS-1]) && burst_pass_s8;
-      pipe_margin_s9    <= source_full ? {1'b0, {(SUM_BITS-1){1'b1}}} : refilled_margin;
     end
 
     assign forward_margin  = loop_sum_t'(loop_balance) + loop_sum_t'(forward_margin_s9);
     assign forward_pass    = !forward_margin[LOOP_BITS-1] && burst_pass_s9;
     assign pipe_pass_s9    = pipe_pass_q9;
-    assign pipe_deficit_s9 = pipe_margin_s9;
-
-    assign source_top_unused = source_minus_length[LOOP_BITS-1];
   end else begin : g_no_ceiling
-    logic pipe_minus_length_top_s9;
-
-    // The deficit reads the top bit of the balance less length, which the
-    // debited balance drops
-    always_ff @(posedge stage_clk[9]) begin
-      pipe_minus_length_top_s9 <= source_minus_length[LOOP_BITS-1];
-    end
-
     assign forward_pass    = 1'b0;
     assign pipe_pass_s9    = 1'b0;
-    assign pipe_deficit_s9 = {pipe_minus_length_top_s9, pipe_minus_length_s9};
   end
 
   assign enough_s9     = forward_s9 ? forward_enough : pipe_enough_s9;
@@ -540,51 +537,23 @@ module shaper_lane_node
   assign hold_queue_old          = forward_s9 ? loop_hold_queue : pipe_hold_queue_s9;
   assign hold_length_old         = forward_s9 ? loop_hold_length : pipe_hold_length_s9;
 
-  // Wait products. The deficit is the length less the ceiling and the
-  // balance, plus the held demand when the node holds for another queue and
-  // this candidate does not take the hold over. Whether it does is known late
-  // in S9, so the product is finished without the held demand, and the held
-  // demand's product lowers the step limits instead. That product comes from
-  // the hold fields that the loop registers already hold, outside the loop.
-  operand_t                       deficit_operand;
-  logic signed [BASE_BITS-1:0]    deficit_base_s9;
-  logic [HELD_PRODUCT_BITS-1:0]   held_product_s9;
-  logic [14:0]                    held_fraction;
-  logic [HELD_PRODUCT_BITS-16:0]  held_ticks;
-  logic                           held_s9;
-  held_limits_t                   held_limits_s9;
-  held_limits_t                   free_limits_s9;
+  // Reach of the wait. The node can pay once its balance passes the length
+  // less the ceiling, plus the held demand when it holds for another queue
+  // after this decision. Whether it does is known late in S9, so the held
+  // demand is added beside the free reach and picked at the register.
+  logic   held_s9;
+  reach_t held_reach_s9;
 
-  assign deficit_operand = forward_s9 ? operand_t'(loop_balance) : pipe_deficit_s9;
-  assign deficit_base_s9 = forward_s9 ? BASE_BITS'(forward_product_s9) : '0;
-  assign held_product_s9 = hold_length_old * inverse_s9 + HELD_PRODUCT_BITS'(inverse_s9);
-  assign held_fraction   = held_product_s9[14:0];
-  assign held_ticks      = held_product_s9[HELD_PRODUCT_BITS-1:15] + (HELD_PRODUCT_BITS-15)'(held_fraction != '0);
-  assign held_s9         = hold_other_s9 && !take_hold_s9;
-
-  // The deficit product is kept in 64-byte units, as the others are
-  logic signed [PRODUCT_BITS-1:0] deficit_product;
-  logic [5:0]                     deficit_fraction_unused;
-
-  assign deficit_product         = PRODUCT_BITS'(deficit_base_s9) - deficit_operand * $signed({1'b0, inverse_s9});
-  assign deficit_fraction_unused = deficit_product[5:0];
-
-  for (genvar step = 0; step < WAIT_STEPS; step++) begin : g_held_limits
-    assign free_limits_s9.ticks[step] = HELD_LIMIT_BITS'(limits_s9[step]);
-    assign held_limits_s9.ticks[step] = HELD_LIMIT_BITS'(limits_s9[step]) - HELD_LIMIT_BITS'(held_ticks);
-  end
-
-  assign free_limits_s9.fraction = '0;
-  assign held_limits_s9.fraction = -held_fraction;
+  assign held_s9       = hold_other_s9 && !take_hold_s9;
+  assign held_reach_s9 = free_reach_s9 + reach_t'({7'(hold_length_old) + 7'd1, 6'd0});
 
   // S10 registers: the loop, the write bus and the wait terms
   logic [NODE_TIME_BITS-1:0]              time_s10;
   logic                                   overwrite_s10;
   balance_t                               exact_balance_s10;
   logic [NODE_TIME_BITS-1:0]              exact_time_s10;
-  logic signed [UNIT_PRODUCT_BITS-1:0]    deficit_product_s10;
-  logic signed [CAPPED_PRODUCT_BITS-1:0]  capped_product_s10;
-  held_limits_t                           limits_s10;
+  reach_t                                 reach_s10;
+  logic [REFILL_BITS-1:0]                 slot_refill_s10;
   logic                                   saturated_s10;
 
   always_ff @(posedge stage_clk[10]) begin
@@ -596,10 +565,9 @@ module shaper_lane_node
     overwrite_s10         <= overwrite[9];
     exact_balance_s10     <= exact_balance_s9;
     exact_time_s10        <= exact_time_s9;
-    deficit_product_s10   <= deficit_product[PRODUCT_BITS-1:6];
-    limits_s10            <= held_s9 ? held_limits_s9 : free_limits_s9;
-    capped_product_s10    <= capped_product_s9;
-    saturated_s10         <= inverse_s9 == '0 || inverse_s9 == '1;
+    reach_s10             <= held_s9 ? held_reach_s9 : free_reach_s9;
+    slot_refill_s10       <= slot_refill_s9;
+    saturated_s10         <= saturated_s9;
   end
 
   always_ff @(posedge clk) begin
@@ -636,7 +604,8 @@ module shaper_lane_node
 
   always_comb begin
     if (forward_s9) begin
-      state_s9 = write_word_s10;
+      state_s9            = write_word_s10;
+      state_s9.hold_valid = loop_hold_valid && !released_s9;
     end else begin
       state_s9             = '0;
       state_s9.hold_length = pipe_hold_length_s9;
@@ -647,22 +616,19 @@ module shaper_lane_node
     end
   end
 
-  // S10: the node's wait as a step code, from compares alone. Bit k is set
-  // when the wait passes k + 1 slots, that is when the product reaches limit
-  // k. The balance is the smaller of the refilled word and the burst, so its
-  // deficit is the larger of the two deficits, and its wait the larger of the
-  // two waits. A rate of 0 or a saturated inverse waits seven slots.
-  logic [WAIT_STEPS-1:0] deficit_steps;
-  logic [WAIT_STEPS-1:0] capped_steps;
+  // S10: the node's wait as a step code. Bit k is set when the wait passes
+  // k + 1 slots, that is when the reach less the decided balance exceeds
+  // k + 1 slots of refill. The decided balance is already capped at the burst.
+  // A rate of 0 or a saturated inverse waits seven slots.
+  reach_t                short_by;
+  logic [WAIT_STEPS-1:0] steps;
+
+  assign short_by = reach_s10 - reach_t'(loop_balance);
 
   for (genvar step = 0; step < WAIT_STEPS; step++) begin : g_steps
-    logic signed [HELD_LIMIT_BITS+14:0] limit;
-
-    assign limit               = {limits_s10.ticks[step], limits_s10.fraction};
-    assign deficit_steps[step] = deficit_product_s10 >= UNIT_PRODUCT_BITS'(limit);
-    assign capped_steps[step]  = (HELD_LIMIT_BITS+15)'(capped_product_s10) >= limit;
+    assign steps[step] = short_by > reach_t'(slot_refill_s10 * (step + 1));
   end
 
-  assign wait_steps_s10 = saturated_s10 ? '1 : deficit_steps | capped_steps;
+  assign wait_steps_s10 = saturated_s10 ? '1 : steps;
 
 endmodule

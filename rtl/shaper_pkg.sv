@@ -43,11 +43,6 @@ package shaper_pkg;
   // Memory initialization after reset
   localparam int INIT_CYCLES        = 256;
 
-  // Wait steps in queue ticks, one limit per step of the step code
-  localparam int WAIT_LIMIT_BITS = 7;
-
-  typedef logic [WAIT_STEPS-1:0][WAIT_LIMIT_BITS-1:0] wait_limits_t;
-
   // Queue state half, 32 bits: {length minus one, time, balance}
   typedef struct packed {
     logic [LENGTH_BITS-1:0]               length;
@@ -114,7 +109,7 @@ package shaper_pkg;
     logic signed [QUEUE_BALANCE_BITS-1:0] balance;
     logic [QUEUE_TIME_BITS-1:0]           time_tick;
     logic [LIMIT_BITS-1:0]                ceiling;
-    logic [INVERSE_BITS-1:0]              inverse;
+    logic [QUEUE_RATE_BITS-1:0]           rate;
   } candidate_t;
 
   // Lane to bank, leaves the lane register in S11, lands in S12
@@ -159,6 +154,7 @@ package shaper_pkg;
     logic                  valid;
     logic                  write;
     logic                  config_word;
+    logic                  release_holds;
     logic [INDEX_BITS-1:0] index;
     logic [127:0]          data;
   } bank_access_t;
@@ -168,6 +164,7 @@ package shaper_pkg;
     logic          valid;
     logic          write;
     logic [1:0]    memory;
+    logic          release_holds;
     logic [7:0]    address;
     logic [63:0]   data;
   } lane_access_t;
