@@ -20,8 +20,6 @@ NODE_TIME_BITS = 20
 AGE_EPOCH_SHIFT = 24
 SLOT_SHIFT_MAX = 4
 SLOT_SHIFT_RESET = 1
-QUEUE_INVERSE_SHIFT = 18
-NODE_INVERSE_SHIFT = 21
 
 # Balance widths, two's complement
 QUEUE_BALANCE_BITS = 18
@@ -353,6 +351,7 @@ class Verdict:
     queue_pass: bool
     vm_pass: bool
     tenant_pass: bool
+    # The node refuses the candidate for a hold
     vm_hold: bool = False
     tenant_hold: bool = False
     vm_took_hold: bool = False
@@ -372,23 +371,34 @@ def token_rules(length_bytes, queue_balance, vm_balance, tenant_balance, queue_c
     return Verdict(queue_pass, vm_pass, tenant_pass)
 
 
-def ticks_gone(now, slot_shift):
-    """Queue ticks of the current slot already gone in cycle now."""
-    return (now >> QUEUE_TICK_SHIFT) & ((1 << slot_shift) - 1)
+def slot_positions(now_s0, slot_shift):
+    """Refill ticks of the queue level and of the nodes, less the first tick of the slot that holds S12.
+
+    Returns (queue position, node position, queue ticks per slot, node ticks per slot).
+    """
+    slot = (now_s0 + WRITEBACK_LATENCY) >> (QUEUE_TICK_SHIFT + slot_shift)
+    node_slot_shift = slot_shift + QUEUE_TICK_SHIFT - NODE_TICK_SHIFT
+    queue_position = queue_tick(now_s0 + QUEUE_REFILL_OFFSET) - (slot << slot_shift)
+    node_position = node_tick(now_s0 + DECISION_LATENCY) - (slot << node_slot_shift)
+    return queue_position, node_position, 1 << slot_shift, 1 << node_slot_shift
 
 
-def level_wait(deficit, inverse, shift, slot_shift, gone=0):
-    """Wait in slots that one refusing level gives, with gone ticks of the slot already passed."""
-    # Rate 0 and the saturated rates, too slow for the formula, come back after the longest wait
-    if inverse in (0, INVERSE_SATURATED):
+def level_wait(deficit, rate, position, slot_ticks):
+    """Slots until the first boundary at or after the tick in which one refusing level can pay.
+
+    The level refills rate bytes per tick of its own from its refill tick, which
+    stands position ticks after the first tick of the slot that holds S12.
+    """
+    # Rate 0 and the slowest rates come back after the longest wait
+    if rate <= SLOW_RATE_MAX:
         return WAIT_SLOTS_MAX
-    ticks = (max(0, deficit) * inverse) >> shift
-    return min(WAIT_SLOTS_MAX, 1 + ((ticks + gone) >> slot_shift))
+    ticks = -(-max(0, deficit) // rate)
+    return min(WAIT_SLOTS_MAX, max(1, -(-(ticks + position) // slot_ticks)))
 
 
-def wait_slots(refusals, slot_shift, gone=0):
-    """refusals: (deficit bytes, inverse, shift) of every refusing level."""
-    return max(level_wait(deficit, inverse, shift, slot_shift, gone) for deficit, inverse, shift in refusals)
+def wait_slots(refusals):
+    """refusals: (deficit bytes, rate, position, ticks per slot) of every refusing level."""
+    return max(level_wait(*refusal) for refusal in refusals)
 
 
 # Retry pacing
@@ -403,7 +413,6 @@ def pace_floor(count):
 @dataclass
 class Node:
     bucket: Bucket = field(default_factory=Bucket)
-    inverse: int = 0
     parent: int = 0
     hold_valid: bool = False
     hold_queue: int = 0
@@ -415,49 +424,43 @@ def node_deficit(length_bytes, balance, held_bytes=0, ceiling=0):
     return max(0, length_bytes + held_bytes - ceiling - balance)
 
 
-def decide(queue, length_bytes, queue_bucket, queue_inverse, vm, tenant, now_s0, slot_shift, pace_count=0):
+def decide(queue, length_bytes, queue_bucket, vm, tenant, now_s0, slot_shift, pace_count=0):
     """Decision of a candidate selected in cycle now_s0; updates the buckets and holds.
 
-    pace_count is the lane's count of paced decisions in the current slot before
-    this one. Returns (verdict, wait in slots or 0); verdict.paced tells the
-    caller to step the count.
+    Every level waits at its bucket's rate. pace_count is the lane's count of
+    paced decisions in the current slot before this one. Returns (verdict, wait
+    in slots or 0); verdict.paced tells the caller to step the count.
     """
     queue_bucket.refill(queue_tick(now_s0 + QUEUE_REFILL_OFFSET))
     vm.bucket.refill(node_tick(now_s0 + DECISION_LATENCY))
     tenant.bucket.refill(node_tick(now_s0 + DECISION_LATENCY))
     q_balance, v_balance, t_balance = queue_bucket.balance, vm.bucket.balance, tenant.bucket.balance
     verdict = token_rules(length_bytes, q_balance, v_balance, t_balance, queue_bucket.ceiling, vm.bucket.ceiling)
-    verdict.vm_hold = vm.hold_valid and vm.hold_queue != queue
-    verdict.tenant_hold = tenant.hold_valid and tenant.hold_queue != queue
-    held_bytes = {
-        "vm": 64 * vm.hold_units if verdict.vm_hold else 0,
-        "tenant": 64 * tenant.hold_units if verdict.tenant_hold else 0,
-    }
-
-    # Hold update: a node that held for this queue lets go, then may take it again. A node takes the
-    # hold when the queue level passes and the other node holds for no other queue; a free node must
-    # refuse for tokens, a held one must hold for a shorter demand. Both nodes short take both holds.
-    # Where both hold for the same shorter demand, a longer one takes both over in this decision, or a
-    # short joint holder would block the take-over at each node.
     units = length_bytes // 64
-    take_both_over = (verdict.vm_hold and verdict.tenant_hold and vm.hold_queue == tenant.hold_queue
-                      and vm.hold_units < units and tenant.hold_units < units)
-    may_take = {
-        "vm": verdict.queue_pass and (not verdict.tenant_hold or take_both_over),
-        "tenant": verdict.queue_pass and (not verdict.vm_hold or take_both_over),
-    }
-    short = {"vm": not verdict.vm_pass, "tenant": not verdict.tenant_pass}
-    took = {"vm": False, "tenant": False}
-    for name, node in (("vm", vm), ("tenant", tenant)):
+    nodes = {"vm": vm, "tenant": tenant}
+    token_pass = {"vm": verdict.vm_pass, "tenant": verdict.tenant_pass}
+
+    # Holds before the decision. A node that holds for another queue still lets a longer demand through
+    # when it can pay it, and keeps its holder.
+    held_other = {name: node.hold_valid and node.hold_queue != queue for name, node in nodes.items()}
+    longer = {name: units > node.hold_units for name, node in nodes.items()}
+    refuses_for_hold = {name: held_other[name] and not (longer[name] and token_pass[name]) for name in nodes}
+    verdict.vm_hold, verdict.tenant_hold = refuses_for_hold["vm"], refuses_for_hold["tenant"]
+    held_bytes = {name: 64 * node.hold_units for name, node in nodes.items()}
+
+    # Hold update: a node that held for this queue lets go, then may take it again. A node short of
+    # tokens is taken when the queue level passes and the other node does not refuse for a hold; a held
+    # node only by a longer demand. Both holds of one shorter demand are taken over together.
+    take_both_over = (held_other["vm"] and held_other["tenant"] and vm.hold_queue == tenant.hold_queue
+                      and longer["vm"] and longer["tenant"])
+    other = {"vm": "tenant", "tenant": "vm"}
+    took = {name: (verdict.queue_pass and (not refuses_for_hold[other[name]] or take_both_over)
+                   and not token_pass[name] and (not held_other[name] or longer[name])) for name in nodes}
+    for name, node in nodes.items():
         if node.hold_valid and node.hold_queue == queue:
             node.hold_valid = False
-        if not may_take[name]:
-            continue
-        if (node.hold_units < units) if node.hold_valid else short[name]:
-            node.hold_valid = True
-            node.hold_queue = queue
-            node.hold_units = units
-            took[name] = True
+        if took[name]:
+            node.hold_valid, node.hold_queue, node.hold_units = True, queue, units
     verdict.vm_took_hold, verdict.tenant_took_hold = took["vm"], took["tenant"]
 
     if verdict.granted:
@@ -465,23 +468,21 @@ def decide(queue, length_bytes, queue_bucket, queue_inverse, vm, tenant, now_s0,
             bucket.balance -= length_bytes
         return verdict, 0
 
-    # After a take-over the candidate is the holder, so no held demand counts against it
-    for name in ("vm", "tenant"):
-        if took[name]:
-            held_bytes[name] = 0
+    # A refusing node that holds for another queue after the decision must pay the holder first
+    queue_position, node_position, queue_slot_ticks, node_slot_ticks = slot_positions(now_s0, slot_shift)
     refusals = []
     if not verdict.queue_pass:
-        refusals.append((length_bytes - q_balance, queue_inverse, QUEUE_INVERSE_SHIFT))
-    if not verdict.vm_pass or verdict.vm_hold:
-        refusals.append((node_deficit(length_bytes, v_balance, held_bytes["vm"], vm.bucket.ceiling), vm.inverse,
-                         NODE_INVERSE_SHIFT))
-    if not verdict.tenant_pass or verdict.tenant_hold:
-        refusals.append((node_deficit(length_bytes, t_balance, held_bytes["tenant"]), tenant.inverse,
-                         NODE_INVERSE_SHIFT))
-    wait = wait_slots(refusals, slot_shift, ticks_gone(now_s0 + WAIT_LATENCY, slot_shift))
+        refusals.append((length_bytes - q_balance, queue_bucket.rate, queue_position, queue_slot_ticks))
+    for name, balance, ceiling in (("vm", v_balance, vm.bucket.ceiling), ("tenant", t_balance, 0)):
+        if token_pass[name] and not refuses_for_hold[name]:
+            continue
+        held = held_bytes[name] if held_other[name] and not took[name] else 0
+        refusals.append((node_deficit(length_bytes, balance, held, ceiling), nodes[name].bucket.rate,
+                         node_position, node_slot_ticks))
+    wait = wait_slots(refusals)
 
     # Only a refusal for a hold that stays with another queue is paced
-    verdict.paced = (verdict.vm_hold and not took["vm"]) or (verdict.tenant_hold and not took["tenant"])
+    verdict.paced = any(refuses_for_hold[name] and not took[name] for name in nodes)
     if verdict.paced:
         wait = max(wait, pace_floor(pace_count))
     return verdict, wait
@@ -624,7 +625,16 @@ class Shaper:
         self.pace_slot = [None, None]
 
     # Configuration, applied directly
+    def end_holds(self, directions, levels):
+        for direction in directions:
+            for level in levels:
+                for node in level[direction]:
+                    node.hold_valid = False
+
     def configure_queue(self, queue, config):
+        # A queue moved to another VM ends every VM and tenant hold of both lanes
+        if config.parent_vm != self.queue_config[queue].parent_vm:
+            self.end_holds(DIRECTIONS, (self.vm, self.tenant))
         self.queue_config[queue] = config
         for direction in DIRECTIONS:
             bucket = self.queue_bucket[direction][queue]
@@ -636,14 +646,16 @@ class Shaper:
         bucket.balance, bucket.time = balance, queue_tick(self.now)
 
     def configure_vm(self, vm, direction, config):
+        # A VM moved to another tenant ends every tenant hold of the lane
+        if config.parent != self.vm_config[direction][vm].parent:
+            self.end_holds((direction,), (self.tenant,))
         self.vm_config[direction][vm] = config
         node = self.vm[direction][vm]
-        node.inverse, node.parent = config.inverse, config.parent
+        node.parent = config.parent
         node.bucket.rate, node.bucket.burst, node.bucket.ceiling = config.rate, 64 * config.burst, 64 * config.ceiling
 
     def configure_tenant(self, tenant, direction, config):
         node = self.tenant[direction][tenant]
-        node.inverse = config.inverse
         node.bucket.rate, node.bucket.burst, node.bucket.ceiling = config.rate, 64 * config.burst, 0
 
     def set_node_state(self, node, balance, hold_queue=0, hold_valid=False, hold_units=1):
@@ -724,12 +736,11 @@ class Shaper:
         bucket = self.queue_bucket[direction][queue]
         vm = self.vm[direction][self.queue_config[queue].parent_vm]
         tenant = self.tenant[direction][vm.parent]
-        inverse = self.queue_config[queue].limits(direction).inverse
         # The count belongs to the slot of S10, where the wait is formed, one cycle after the decision
         slot = (self.now + WAIT_LATENCY - DECISION_LATENCY) >> (QUEUE_TICK_SHIFT + self.slot_shift)
         if slot != self.pace_slot[direction]:
             self.pace_slot[direction], self.pace_count[direction] = slot, 0
-        verdict, wait = decide(queue, 64 * candidate.units, bucket, inverse, vm, tenant, candidate.s0, self.slot_shift,
+        verdict, wait = decide(queue, 64 * candidate.units, bucket, vm, tenant, candidate.s0, self.slot_shift,
                                self.pace_count[direction])
         if verdict.paced:
             self.pace_count[direction] = min(PACE_COUNT_MAX, self.pace_count[direction] + 1)

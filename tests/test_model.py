@@ -137,130 +137,181 @@ def test_token_rules(q, v, t, granted):
     assert m.token_rules(1024, q, v, t, 4096, 4096).granted == granted
 
 
-def test_wait_slots():
-    # 1,000 bytes short at 100 bytes per tick: the truncated inverse gives 9 ticks, 4 slots of 2, plus one
-    assert m.wait_slots([(1000, m.inverse_of(100), m.QUEUE_INVERSE_SHIFT)], 1) == 5
-    assert m.wait_slots([(0, 5, 18)], 1) == 1
-    assert m.wait_slots([(100000, m.inverse_of(17), 18)], 0) == 7
+def test_level_wait_returns_at_the_first_boundary_after_the_refill():
+    # 2,001 bytes short at 1,000 bytes per tick need 3 ticks; the inverse 262 gave 1 tick and a refusal
+    assert m.level_wait(2001, 1000, 0, 1) == 3
+    assert m.level_wait(2000, 1000, 0, 1) == 2
+    # Ticks already gone in the slot count, and a refill tick just before the slot counts as -1
+    assert [m.level_wait(4000, 1000, position, 2) for position in (-1, 0, 1)] == [2, 2, 3]
+    assert m.level_wait(60, 17, 6, 8) == 2 and m.level_wait(60, 17, 3, 8) == 1
+    assert m.level_wait(0, 5000, 7, 8) == 1 and m.level_wait(-300, 5000, -1, 8) == 1
+    assert m.level_wait(100000, 17, 0, 1) == 7
+    assert m.wait_slots([(2001, 1000, 0, 1), (60, 17, 6, 8)]) == 3
 
 
-def test_wait_counts_the_ticks_of_the_slot_already_gone():
-    # 1,000 bytes per tick and 4,000 bytes short: 3 ticks by the truncated inverse 262
-    inverse = m.inverse_of(1000)
-    assert (4000 * inverse) >> m.QUEUE_INVERSE_SHIFT == 3
-    assert [m.level_wait(4000, inverse, m.QUEUE_INVERSE_SHIFT, 1, gone) for gone in (0, 1)] == [2, 3]
-    assert [m.level_wait(4000, inverse, m.QUEUE_INVERSE_SHIFT, 2, gone) for gone in range(4)] == [1, 2, 2, 2]
-    # The ticks gone come from S10, where the wait is formed
-    assert [m.ticks_gone(now, 2) for now in (0, 511, 512, 1535, 1536, 2047, 2048)] == [0, 0, 1, 2, 3, 3, 0]
-    queue_bucket, vm, tenant = fresh_levels(8192)
-    slot_tick = 1 << m.QUEUE_TICK_SHIFT
-    for gone, expected in ((0, 2), (1, 3)):
-        s0 = 4 * 2 * slot_tick + gone * slot_tick - m.WAIT_LATENCY
-        bucket = m.Bucket(4096 - 4000, m.queue_tick(s0 + m.QUEUE_REFILL_OFFSET), 0, 8192)
-        verdict, wait = m.decide(1, 4096, bucket, inverse, vm, tenant, s0, 1)
+def test_level_wait_is_exact():
+    generator = random.Random(5)
+    for _ in range(20000):
+        slot_shift = generator.randrange(5)
+        slot_ticks = generator.choice([1, 8]) << slot_shift
+        rate = generator.randrange(17, 70000)
+        position = generator.randrange(-1, slot_ticks)
+        deficit = generator.choice([generator.randrange(-5000, 5000), generator.randrange(1, 9 * rate * slot_ticks)])
+        wait = m.level_wait(deficit, rate, position, slot_ticks)
+        # The closed form of the wait, one step per slot boundary that the deficit outlasts
+        steps = sum(deficit + position * rate > (k + 1) * slot_ticks * rate for k in range(6))
+        assert wait == 1 + steps, (deficit, rate, position, slot_ticks)
+        # Paid at the boundary it returns at, and not at the one before, short of the cap
+        if wait < 7:
+            assert rate * (wait * slot_ticks - position) >= deficit
+        if wait > 1:
+            assert rate * ((wait - 1) * slot_ticks - position) < deficit
+
+
+def test_positions_come_from_the_refill_ticks_and_the_slot_of_s12():
+    slot = 1 << (m.QUEUE_TICK_SHIFT + 1)
+    # Early in a slot at slot_shift 1: both refill ticks are the slot's first
+    assert m.slot_positions(8 * slot, 1) == (0, 0, 2, 16)
+    # In the second queue tick of the slot
+    assert m.slot_positions(8 * slot + 700, 1) == (1, 11, 2, 16)
+    # S12 in the next slot while S3 and S9 are still in this one
+    assert m.slot_positions(9 * slot - 10, 1) == (-1, -1, 2, 16)
+    assert m.slot_positions(9 * slot - 13, 1) == (1, 15, 2, 16)
+    # A queue 4,000 bytes short at 1,000 bytes per tick: 4 ticks, so 2 slots at the slot's start, 3 a tick
+    # later, and 2 again when S12 falls in the next slot
+    for s0, expected in ((8 * slot, 2), (8 * slot + 600, 3), (9 * slot - 10, 2)):
+        queue_bucket, vm, tenant = fresh_levels(8192)
+        queue_bucket = m.Bucket(96, m.queue_tick(s0 + m.QUEUE_REFILL_OFFSET), 1000, 8192)
+        verdict, wait = m.decide(1, 4096, queue_bucket, vm, tenant, s0, 1)
         assert not verdict.queue_pass and wait == expected
-    # A decision in the last cycle of the slot's first tick forms its wait in the second tick
-    s0 = 4 * 2 * slot_tick + slot_tick - 1 - m.DECISION_LATENCY
-    assert m.ticks_gone(s0 + m.DECISION_LATENCY, 1) == 0 and m.ticks_gone(s0 + m.WAIT_LATENCY, 1) == 1
-    bucket = m.Bucket(4096 - 4000, m.queue_tick(s0 + m.QUEUE_REFILL_OFFSET), 0, 8192)
-    verdict, wait = m.decide(1, 4096, bucket, inverse, vm, tenant, s0, 1)
-    assert not verdict.queue_pass and wait == 3
-    # Without the ticks gone the later decision would return a slot early, before its refill
-    assert m.level_wait(4000, inverse, m.QUEUE_INVERSE_SHIFT, 1) == 2
+        # The queue can pay at the slot boundary that it returns at
+        returned = (m.slot_of(s0 + m.WRITEBACK_LATENCY, 1) + wait) % 8
+        boundary = ((s0 + m.WRITEBACK_LATENCY) // slot + wait) * slot
+        assert returned == m.slot_of(boundary, 1)
+        assert queue_bucket.level_at(m.queue_tick(boundary)) >= 4096
+        assert queue_bucket.level_at(m.queue_tick(boundary - slot)) < 4096
 
 
 def test_rate_zero_waits_seven_slots():
-    for shift in (m.QUEUE_INVERSE_SHIFT, m.NODE_INVERSE_SHIFT):
-        for slot_shift in range(5):
-            assert m.level_wait(0, 0, shift, slot_shift) == 7
-            assert m.level_wait(4096, 0, shift, slot_shift) == 7
+    for slot_ticks in (1, 2, 8, 16, 128):
+        assert m.level_wait(0, 0, 0, slot_ticks) == 7
+        assert m.level_wait(4096, 0, -1, slot_ticks) == 7
     # A queue whose configuration is zero, refused at its own level
     queue_bucket, vm, tenant = fresh_levels(8192)
-    verdict, wait = m.decide(2, 64, m.Bucket(0, 0, 0, 0, 0), 0, vm, tenant, 0, 1)
+    verdict, wait = m.decide(2, 64, m.Bucket(0, 0, 0, 0, 0), vm, tenant, 0, 1)
     assert not verdict.queue_pass and wait == 7
     # A paused tenant that refuses only for a hold
     queue_bucket, vm, tenant = held_levels(0, 8192, 3, 1)
-    tenant.inverse = 0
-    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1)
+    verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 1)
     assert verdict.tenant_pass and verdict.tenant_hold and wait == 7
 
 
 def test_hold_rule_reserves_a_tenant():
-    queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
-    vm = m.Node(m.Bucket(8192, 0, 0, 8192, 0))
-    tenant = m.Node(m.Bucket(1000, 0, 0, 8192, 0), inverse=m.inverse_of(256))
-    verdict, wait = m.decide(7, 4096, queue_bucket, 0, vm, tenant, 0, 0)
+    queue_bucket, vm, tenant = fresh_levels(1000)
+    verdict, wait = m.decide(7, 4096, queue_bucket, vm, tenant, 0, 0)
     assert not verdict.granted and wait >= 1 and tenant.hold_valid and tenant.hold_queue == 7
-    verdict, _ = m.decide(8, 64, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 10, 0)
+    verdict, _ = m.decide(8, 64, m.Bucket(8192, 0, 0, 8192), vm, tenant, 10, 0)
     assert verdict.tenant_pass and verdict.tenant_hold and not verdict.granted
     tenant.bucket.balance = 5000
-    verdict, _ = m.decide(7, 4096, queue_bucket, 0, vm, tenant, 20, 0)
+    verdict, _ = m.decide(7, 4096, queue_bucket, vm, tenant, 20, 0)
     assert verdict.granted and not tenant.hold_valid
 
 
 def fresh_levels(tenant_balance):
     queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
     vm = m.Node(m.Bucket(8192, 0, 0, 8192, 0))
-    tenant = m.Node(m.Bucket(tenant_balance, 0, 0, 8192, 0), inverse=m.inverse_of(256))
+    tenant = m.Node(m.Bucket(tenant_balance, 0, 256, 8192, 0))
     return queue_bucket, vm, tenant
 
 
-def test_longer_demand_takes_the_hold_over():
+def test_a_longer_demand_that_the_node_can_pay_is_granted():
+    # The tenant holds for queue 3's 64 bytes and has 8,000 bytes: queue 9's 4 KiB goes through and the
+    # hold stays with queue 3
     queue_bucket, vm, tenant = fresh_levels(0)
-    m.decide(3, 64, queue_bucket, 0, vm, tenant, 0, 0)
+    m.decide(3, 64, queue_bucket, vm, tenant, 0, 0)
     assert tenant.hold_valid and (tenant.hold_queue, tenant.hold_units) == (3, 1)
     tenant.bucket.balance = 8000
-    verdict, wait = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 10, 0)
-    # Refused for the hold although the tenant could pay, and the longer demand now holds
-    assert verdict.tenant_pass and verdict.tenant_hold and not verdict.granted and wait == 1
-    assert (tenant.hold_queue, tenant.hold_units) == (9, 64)
-    verdict, _ = m.decide(3, 64, queue_bucket, 0, vm, tenant, 20, 0)
+    verdict, wait = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), vm, tenant, 10, 0, pace_count=31)
+    assert verdict.granted and wait == 0 and not verdict.tenant_hold and not verdict.tenant_took_hold
+    assert tenant.bucket.balance == 8000 - 4096 and (tenant.hold_valid, tenant.hold_queue) == (True, 3)
+    verdict, _ = m.decide(3, 64, queue_bucket, vm, tenant, 20, 0)
+    assert verdict.granted and not tenant.hold_valid
+    # A VM passes a longer demand from its floor: 100 bytes with a 4,096-byte ceiling pay 4 KiB
+    queue_bucket, vm, tenant = fresh_levels(8192)
+    vm.bucket = m.Bucket(100, 0, 64, 8192, 4096)
+    vm.hold_valid, vm.hold_queue, vm.hold_units = True, 3, 2
+    verdict, _ = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0)
+    assert verdict.granted and vm.bucket.balance == 100 - 4096 and vm.hold_queue == 3
+
+
+def test_longer_demand_takes_the_hold_over_when_the_node_cannot_pay():
+    queue_bucket, vm, tenant = fresh_levels(0)
+    m.decide(3, 64, queue_bucket, vm, tenant, 0, 0)
+    tenant.bucket.balance = 2000
+    verdict, wait = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), vm, tenant, 10, 0, pace_count=31)
+    # Refused and now the holder, with its own 2,096 bytes at 256 bytes per tick: 9 ticks, 2 slots
+    assert not verdict.tenant_pass and verdict.tenant_hold and verdict.tenant_took_hold and not verdict.paced
+    assert wait == 2 and (tenant.hold_queue, tenant.hold_units) == (9, 64)
+    verdict, _ = m.decide(3, 64, queue_bucket, vm, tenant, 20, 0)
     assert verdict.tenant_hold and not verdict.granted and tenant.hold_queue == 9
-    verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 30, 0)
+    tenant.bucket.balance = 4200
+    verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), vm, tenant, 30, 0)
     assert verdict.granted and not tenant.hold_valid
 
 
 def test_equal_or_shorter_demand_leaves_the_hold():
     for units in (1, 8):
-        queue_bucket, vm, tenant = fresh_levels(0)
-        m.decide(3, 512, queue_bucket, 0, vm, tenant, 0, 0)
-        assert (tenant.hold_queue, tenant.hold_units) == (3, 8)
-        verdict, _ = m.decide(4, 64 * units, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 10, 0)
-        assert verdict.tenant_hold and not verdict.granted
-        assert (tenant.hold_queue, tenant.hold_units) == (3, 8)
+        for balance in (0, 8000):
+            queue_bucket, vm, tenant = fresh_levels(0)
+            m.decide(3, 512, queue_bucket, vm, tenant, 0, 0)
+            assert (tenant.hold_queue, tenant.hold_units) == (3, 8)
+            tenant.bucket.balance = balance
+            verdict, _ = m.decide(4, 64 * units, m.Bucket(8192, 0, 0, 8192), vm, tenant, 10, 0)
+            assert verdict.tenant_hold and not verdict.granted and verdict.paced
+            assert (tenant.hold_queue, tenant.hold_units) == (3, 8)
 
 
 def test_take_over_needs_the_queue_and_a_free_other_node():
     # The queue level refuses the longer demand, so the shorter holder keeps the tenant
     queue_bucket, vm, tenant = fresh_levels(0)
-    m.decide(3, 64, queue_bucket, 0, vm, tenant, 0, 0)
-    verdict, _ = m.decide(9, 4096, m.Bucket(100, 0, 0, 8192), 0, vm, tenant, 10, 0)
+    m.decide(3, 64, queue_bucket, vm, tenant, 0, 0)
+    verdict, _ = m.decide(9, 4096, m.Bucket(100, 0, 0, 8192), vm, tenant, 10, 0)
     assert not verdict.queue_pass and (tenant.hold_queue, tenant.hold_units) == (3, 1)
     # A VM that holds for a queue other than the tenant's holder blocks the tenant's take-over too
     vm.hold_valid, vm.hold_queue, vm.hold_units = True, 5, 64
-    verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 20, 0)
+    verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), vm, tenant, 20, 0)
     assert verdict.vm_hold and (tenant.hold_queue, tenant.hold_units) == (3, 1)
-    # The VM itself takes a longer demand over from its holder when every other level passes
+    # The VM itself, short of tokens, takes a longer demand over from its holder
     vm.hold_units = 2
+    vm.bucket.balance = 1000
     tenant.hold_valid = False
     tenant.bucket.balance = 8000
-    verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 30, 0)
-    assert verdict.vm_hold and not verdict.granted and (vm.hold_queue, vm.hold_units) == (9, 64)
-    assert not tenant.hold_valid
-    # A tenant short of tokens no longer blocks the VM's take-over, and takes no hold while the VM
+    verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), vm, tenant, 30, 0)
+    assert verdict.vm_hold and verdict.vm_took_hold and not verdict.granted
+    assert (vm.hold_queue, vm.hold_units) == (9, 64) and not tenant.hold_valid
+    # A tenant short of tokens does not block the VM's take-over, and takes no hold while the VM
     # refuses the candidate for a hold
     queue_bucket, vm, tenant = fresh_levels(0)
+    vm.bucket.balance = 1000
     vm.hold_valid, vm.hold_queue, vm.hold_units = True, 5, 2
-    verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 0, 0)
+    verdict, _ = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0)
     assert not verdict.tenant_pass and verdict.vm_took_hold and not verdict.tenant_took_hold
     assert (vm.hold_queue, vm.hold_units) == (9, 64) and not tenant.hold_valid
+    # A VM that can pay the longer demand does not refuse it, so the short tenant takes its free hold
+    # and the VM keeps its holder
+    queue_bucket, vm, tenant = fresh_levels(0)
+    vm.hold_valid, vm.hold_queue, vm.hold_units = True, 5, 2
+    verdict, wait = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0, pace_count=31)
+    assert not verdict.vm_hold and not verdict.vm_took_hold and verdict.tenant_took_hold and not verdict.paced
+    assert (vm.hold_queue, vm.hold_units, tenant.hold_queue) == (5, 2, 9)
+    # 4,096 bytes at 256 bytes per tick are 16 ticks, 2 slots; the VM adds nothing
+    assert wait == 2
 
 
 def equal_levels(balance, hold=None):
     """A VM and a tenant with the same rate, burst and balance, and no ceiling."""
-    rate = 256
     queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
-    nodes = [m.Node(m.Bucket(balance, 0, 0, 6400, 0), inverse=m.inverse_of(rate)) for _ in range(2)]
+    nodes = [m.Node(m.Bucket(balance, 0, 256, 6400, 0)) for _ in range(2)]
     if hold is not None:
         for node in nodes:
             node.hold_valid, node.hold_queue, node.hold_units = True, *hold
@@ -269,44 +320,50 @@ def equal_levels(balance, hold=None):
 
 def test_both_nodes_short_take_both_holds():
     queue_bucket, vm, tenant = equal_levels(1000)
-    verdict, wait = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 0, 0, pace_count=31)
+    verdict, wait = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0, pace_count=31)
     assert not verdict.vm_pass and not verdict.tenant_pass
     assert verdict.vm_took_hold and verdict.tenant_took_hold and not verdict.paced
     assert (vm.hold_queue, vm.hold_units, tenant.hold_queue, tenant.hold_units) == (9, 64, 9, 64)
-    # 3,096 bytes at inverse 1,024 are one queue tick: the holder keeps its exact two slots
+    # 3,096 bytes at 256 bytes per tick are 13 ticks: the holder keeps its exact two slots
     assert wait == 2
     # Every other queue is refused at both nodes, paced once and owing both demands
-    verdict, wait = m.decide(4, 64, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 10, 0, pace_count=8)
+    verdict, wait = m.decide(4, 64, m.Bucket(8192, 0, 0, 8192), vm, tenant, 10, 0, pace_count=8)
     assert verdict.vm_hold and verdict.tenant_hold and verdict.paced and not verdict.granted
     assert wait == 3 and (vm.hold_queue, tenant.hold_queue) == (9, 9)
     # The holder is granted once both can pay, and lets both go
     vm.bucket.balance = tenant.bucket.balance = 4096
-    verdict, _ = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 20, 0)
+    verdict, _ = m.decide(9, 4096, queue_bucket, vm, tenant, 20, 0)
     assert verdict.granted and not vm.hold_valid and not tenant.hold_valid
 
 
 def test_longer_demand_takes_a_joint_hold_over():
-    # Both nodes hold for queue 3's 64 bytes and could pay 4 KiB. Queue 9 takes both holds over in one
-    # decision and is still refused, with its own deficit of zero and no pacing.
-    queue_bucket, vm, tenant = equal_levels(6400, hold=(3, 1))
-    verdict, wait = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 0, 0, pace_count=31)
-    assert verdict.vm_pass and verdict.tenant_pass and verdict.vm_hold and verdict.tenant_hold
+    # Both nodes hold for queue 3's 64 bytes and have 1,000 bytes. Queue 9 takes both holds over in one
+    # decision and is still refused, with its own deficit and no pacing.
+    queue_bucket, vm, tenant = equal_levels(1000, hold=(3, 1))
+    verdict, wait = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0, pace_count=31)
+    assert not verdict.vm_pass and not verdict.tenant_pass and verdict.vm_hold and verdict.tenant_hold
     assert not verdict.granted and verdict.vm_took_hold and verdict.tenant_took_hold and not verdict.paced
     assert (vm.hold_queue, vm.hold_units, tenant.hold_queue, tenant.hold_units) == (9, 64, 9, 64)
-    assert wait == 1
+    assert wait == 2
     # The old holder is now refused at both nodes, and queue 9 is granted at its return
-    verdict, _ = m.decide(3, 64, m.Bucket(8192, 0, 0, 8192), 0, vm, tenant, 10, 0)
+    verdict, _ = m.decide(3, 64, m.Bucket(8192, 0, 0, 8192), vm, tenant, 10, 0)
     assert verdict.vm_hold and verdict.tenant_hold and verdict.paced and not verdict.granted
-    verdict, _ = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 20, 0)
+    vm.bucket.balance = tenant.bucket.balance = 4096
+    verdict, _ = m.decide(9, 4096, queue_bucket, vm, tenant, 20, 0)
     assert verdict.granted and not vm.hold_valid and not tenant.hold_valid
+    # Both nodes able to pay let the longer demand through and keep their holder
+    queue_bucket, vm, tenant = equal_levels(6400, hold=(3, 1))
+    verdict, wait = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0)
+    assert verdict.granted and not (verdict.vm_took_hold or verdict.tenant_took_hold)
+    assert (vm.hold_queue, tenant.hold_queue) == (3, 3)
 
 
 def test_joint_take_over_needs_one_holder_shorter_at_both_nodes():
     def attempt(vm_hold, tenant_hold, queue_balance=8192):
-        queue_bucket, vm, tenant = equal_levels(6400)
+        queue_bucket, vm, tenant = equal_levels(1000)
         vm.hold_valid, vm.hold_queue, vm.hold_units = True, *vm_hold
         tenant.hold_valid, tenant.hold_queue, tenant.hold_units = True, *tenant_hold
-        verdict, _ = m.decide(9, 4096, m.Bucket(queue_balance, 0, 0, 8192), m.inverse_of(8192), vm, tenant, 0, 0)
+        verdict, _ = m.decide(9, 4096, m.Bucket(queue_balance, 0, 8192, 8192), vm, tenant, 0, 0)
         assert not verdict.granted
         return verdict, (vm.hold_queue, vm.hold_units), (tenant.hold_queue, tenant.hold_units)
 
@@ -329,19 +386,19 @@ def test_a_candidate_refused_for_a_hold_takes_no_other_node():
     # The tenant holds for a longer demand; the VM, short and free, stays free
     queue_bucket, vm, tenant = equal_levels(0)
     tenant.hold_valid, tenant.hold_queue, tenant.hold_units = True, 5, 64
-    verdict, _ = m.decide(9, 64, queue_bucket, 0, vm, tenant, 0, 0)
+    verdict, _ = m.decide(9, 64, queue_bucket, vm, tenant, 0, 0)
     assert not verdict.vm_pass and verdict.tenant_hold and not vm.hold_valid
     # A queue refused at its own level takes neither
     queue_bucket, vm, tenant = equal_levels(0)
-    verdict, _ = m.decide(9, 4096, m.Bucket(0, 0, 0, 8192), m.inverse_of(4096), vm, tenant, 0, 0)
+    verdict, _ = m.decide(9, 4096, m.Bucket(0, 0, 4096, 8192), vm, tenant, 0, 0)
     assert not verdict.queue_pass and not vm.hold_valid and not tenant.hold_valid and not verdict.paced
 
 
 def test_holder_retakes_its_hold_when_refused_again():
     queue_bucket, vm, tenant = fresh_levels(0)
-    m.decide(9, 4096, queue_bucket, 0, vm, tenant, 0, 0)
+    m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0)
     tenant.bucket.balance = 2000
-    verdict, _ = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 10, 0)
+    verdict, _ = m.decide(9, 4096, queue_bucket, vm, tenant, 10, 0)
     assert not verdict.tenant_pass and (tenant.hold_valid, tenant.hold_queue, tenant.hold_units) == (True, 9, 64)
 
 
@@ -457,65 +514,68 @@ def test_inverse_check_at_every_level(rate):
 
 def held_levels(tenant_rate, tenant_balance, hold_queue, hold_units):
     queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
-    vm = m.Node(m.Bucket(8192, 0, 0, 8192, 0), inverse=m.inverse_of(8192))
-    tenant = m.Node(m.Bucket(tenant_balance, 0, 0, 8192, 0), inverse=m.inverse_of(tenant_rate),
-                    hold_valid=True, hold_queue=hold_queue, hold_units=hold_units)
+    vm = m.Node(m.Bucket(8192, 0, 8192, 8192, 0))
+    tenant = m.Node(m.Bucket(tenant_balance, 0, tenant_rate, 8192, 0), hold_valid=True, hold_queue=hold_queue,
+                    hold_units=hold_units)
     return queue_bucket, vm, tenant
 
 
 def test_deficit_counts_the_held_demand():
-    # 64 bytes against a tenant that holds 4,096 bytes for queue 3: 4,160 bytes at inverse 4,096 are
-    # 8 queue ticks, 4 slots of 2, plus one
+    # 64 bytes against a tenant that holds 4,096 bytes for queue 3: 4,160 bytes at 64 bytes per tick are
+    # 65 node ticks, 5 slots of 16
     queue_bucket, vm, tenant = held_levels(64, 0, 3, 64)
-    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1)
+    verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 1)
     assert verdict.tenant_hold and not verdict.tenant_took_hold and wait == 5
     assert (tenant.hold_queue, tenant.hold_units) == (3, 64)
     # The holder itself owes only its own demand
     queue_bucket, vm, tenant = held_levels(64, 0, 3, 64)
-    verdict, wait = m.decide(3, 64, queue_bucket, 0, vm, tenant, 0, 1)
+    verdict, wait = m.decide(3, 64, queue_bucket, vm, tenant, 0, 1)
     assert not verdict.tenant_pass and verdict.tenant_took_hold and wait == 1
     # A balance that covers both demands leaves no deficit
     queue_bucket, vm, tenant = held_levels(64, 4160, 3, 64)
-    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1)
+    verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 1)
     assert verdict.tenant_pass and verdict.tenant_hold and wait == 1
 
 
 def test_take_over_deficit_is_the_candidates_own():
-    # A 4,096-byte demand takes the hold over from a 2,048-byte one: 4,096 bytes short at inverse 4,096
-    # are 8 ticks (5 slots), not the 12 ticks (7 slots) of both demands
+    # A 4,096-byte demand takes the hold over from a 2,048-byte one: 4,096 bytes short at 64 bytes per
+    # tick are 64 ticks (4 slots), not the 96 ticks (6 slots) of both demands
     queue_bucket, vm, tenant = held_levels(64, 0, 3, 32)
-    verdict, wait = m.decide(9, 4096, queue_bucket, 0, vm, tenant, 0, 1, pace_count=31)
-    assert verdict.tenant_hold and verdict.tenant_took_hold and not verdict.paced and wait == 5
+    verdict, wait = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 1, pace_count=31)
+    assert verdict.tenant_hold and verdict.tenant_took_hold and not verdict.paced and wait == 4
     assert (tenant.hold_queue, tenant.hold_units) == (9, 64)
+    # A longer demand that the tenant cannot pay, refused as well by the queue level, takes no hold and
+    # still owes the holder's demand
+    queue_bucket, vm, tenant = held_levels(64, 0, 3, 32)
+    verdict, wait = m.decide(9, 4096, m.Bucket(0, 0, 8192, 8192), vm, tenant, 0, 1)
+    assert verdict.tenant_hold and not verdict.tenant_took_hold and verdict.paced and wait == 6
 
 
 def test_vm_deficit_counts_its_held_demand():
     queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
-    vm = m.Node(m.Bucket(1000, 0, 0, 8192, 0), inverse=m.inverse_of(64), hold_valid=True, hold_queue=5,
-                hold_units=64)
-    tenant = m.Node(m.Bucket(8192, 0, 0, 8192, 0), inverse=m.inverse_of(8192))
-    verdict, wait = m.decide(6, 640, queue_bucket, 0, vm, tenant, 0, 0)
-    # 640 + 4,096 - 1,000 = 3,736 bytes at inverse 4,096: 7 ticks, 8 slots, capped at 7
+    vm = m.Node(m.Bucket(1000, 0, 64, 8192, 0), hold_valid=True, hold_queue=5, hold_units=64)
+    tenant = m.Node(m.Bucket(8192, 0, 8192, 8192, 0))
+    verdict, wait = m.decide(6, 640, queue_bucket, vm, tenant, 0, 0)
+    # 640 + 4,096 - 1,000 = 3,736 bytes at 64 bytes per tick: 59 ticks, 8 slots, capped at 7
     assert verdict.vm_hold and wait == 7
     vm.hold_valid = False
-    verdict, wait = m.decide(6, 640, m.Bucket(8192, 0, 0, 8192, 0), 0, vm, tenant, 0, 0)
+    verdict, wait = m.decide(6, 640, m.Bucket(8192, 0, 0, 8192, 0), vm, tenant, 0, 0)
     assert verdict.granted
 
 
 @pytest.mark.parametrize("rate", [1, 10, 16])
-def test_saturated_inverse_gives_seven_slots(rate):
-    inverse = m.inverse_of(rate)
-    assert inverse == m.INVERSE_SATURATED
-    for slot_shift in range(5):
-        assert m.level_wait(0, inverse, m.NODE_INVERSE_SHIFT, slot_shift) == 7
-        assert m.level_wait(64, inverse, m.QUEUE_INVERSE_SHIFT, slot_shift) == 7
-    assert m.level_wait(64, m.inverse_of(17), m.QUEUE_INVERSE_SHIFT, 0) < 7
+def test_slowest_rates_give_seven_slots(rate):
+    assert m.inverse_of(rate) == m.INVERSE_SATURATED
+    for slot_ticks in (1, 2, 8, 16, 128):
+        assert m.level_wait(0, rate, 0, slot_ticks) == 7
+        assert m.level_wait(64, rate, -1, slot_ticks) == 7
+    assert m.level_wait(64, 17, 0, 1) == 4
     # At the queue level, short by 64 bytes only
-    verdict, wait = m.decide(1, 128, m.Bucket(64, 0, 0, 8192, 0), inverse, *fresh_levels(8192)[1:], 0, 0)
+    verdict, wait = m.decide(1, 128, m.Bucket(64, 0, rate, 8192, 0), *fresh_levels(8192)[1:], 0, 0)
     assert not verdict.queue_pass and not verdict.paced and wait == 7
     # At a tenant that refuses only for a hold
     queue_bucket, vm, tenant = held_levels(rate, 8192, 3, 1)
-    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 4)
+    verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 4)
     assert verdict.tenant_pass and verdict.tenant_hold and wait == 7
 
 
@@ -528,26 +588,29 @@ def test_pace_floor_steps():
 def test_pacing_spares_the_holder_and_the_queue_level():
     # A node refusal after 12 paced refusals waits at least 4 slots
     queue_bucket, vm, tenant = held_levels(8192, 8192, 3, 1)
-    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1, pace_count=12)
+    verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 1, pace_count=12)
     assert verdict.paced and wait == 4
     # The queue that takes the hold keeps its exact wait
     queue_bucket, vm, tenant = fresh_levels(0)
-    verdict, wait = m.decide(7, 64, queue_bucket, 0, vm, tenant, 0, 1, pace_count=31)
+    verdict, wait = m.decide(7, 64, queue_bucket, vm, tenant, 0, 1, pace_count=31)
     assert verdict.tenant_took_hold and not verdict.paced and wait == 1
     # A refusal at the queue level alone is not paced
     queue_bucket, vm, tenant = fresh_levels(8192)
-    verdict, wait = m.decide(7, 4096, m.Bucket(0, 0, 0, 8192, 0), m.inverse_of(8192), vm, tenant, 0, 1,
-                             pace_count=31)
+    verdict, wait = m.decide(7, 4096, m.Bucket(0, 0, 8192, 8192, 0), vm, tenant, 0, 1, pace_count=31)
     assert not verdict.queue_pass and not verdict.paced and wait == 1
-    # Nor is a refusal for tokens alone: the queue level also refuses, so the tenant takes no hold
+    # Nor is a refusal for tokens alone: the queue level also refuses, so the tenant takes no hold. The
+    # tenant pays 4,096 bytes at 256 bytes per tick in 16 ticks, exactly at the next slot boundary.
     queue_bucket, vm, tenant = fresh_levels(0)
-    verdict, wait = m.decide(7, 4096, m.Bucket(0, 0, 0, 8192, 0), m.inverse_of(8192), vm, tenant, 0, 1,
-                             pace_count=31)
-    assert not verdict.tenant_pass and not tenant.hold_valid and not verdict.paced and wait == 2
+    verdict, wait = m.decide(7, 4096, m.Bucket(0, 0, 8192, 8192, 0), vm, tenant, 0, 1, pace_count=31)
+    assert not verdict.tenant_pass and not tenant.hold_valid and not verdict.paced and wait == 1
     # A longer exact wait stands
     queue_bucket, vm, tenant = held_levels(64, 0, 3, 64)
-    verdict, wait = m.decide(8, 64, queue_bucket, 0, vm, tenant, 0, 1, pace_count=4)
+    verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 1, pace_count=4)
     assert verdict.paced and wait == 5
+    # A node that holds for a shorter demand and lets the candidate through adds neither pacing nor wait
+    queue_bucket, vm, tenant = held_levels(64, 8192, 3, 1)
+    verdict, wait = m.decide(8, 4096, m.Bucket(0, 0, 8192, 8192, 0), vm, tenant, 0, 1, pace_count=31)
+    assert not verdict.queue_pass and not verdict.tenant_hold and not verdict.paced and wait == 1
 
 
 def test_a_throttled_queue_beside_a_herd_keeps_its_exact_wait():
@@ -566,23 +629,23 @@ def test_a_throttled_queue_beside_a_herd_keeps_its_exact_wait():
     shaper.set_queue_state(50, m.READ, 4 * 8191)
     shaper.now = 100 + m.DECISION_LATENCY
     verdict, wait = shaper._decide(m.Candidate(m.READ, 50, 64, 100))
-    # 4,096 bytes at 1,024 bytes per node tick are 4 node ticks, half a queue tick
+    # 4,096 bytes at 1,024 bytes per node tick are 4 node ticks, from tick 1 of a slot of 16
     assert verdict.vm_took_hold and verdict.tenant_took_hold and not verdict.paced and wait == 1
     assert shaper.pace_count[m.READ] == m.PACE_COUNT_MAX
 
 
 def test_node_deficit_subtracts_the_ceiling():
     # A VM at -2,000 bytes with a 4,096-byte ceiling passes a 4,096-byte demand at 0 bytes, so it is
-    # 2,000 bytes short, not 6,096: at 64 bytes per node tick (inverse 4,096) that is 3 queue ticks
-    vm = m.Node(m.Bucket(-2000, 0, 0, 8192, 4096), inverse=m.inverse_of(64))
-    tenant = m.Node(m.Bucket(8192, 0, 0, 8192, 0), inverse=m.inverse_of(8192))
-    verdict, wait = m.decide(3, 4096, m.Bucket(8192, 0, 0, 8192, 0), 0, vm, tenant, 0, 0)
+    # 2,000 bytes short, not 6,096: at 64 bytes per node tick that is 32 ticks, 4 slots of 8
+    vm = m.Node(m.Bucket(-2000, 0, 64, 8192, 4096))
+    tenant = m.Node(m.Bucket(8192, 0, 8192, 8192, 0))
+    verdict, wait = m.decide(3, 4096, m.Bucket(8192, 0, 0, 8192, 0), vm, tenant, 0, 0)
     assert not verdict.vm_pass and verdict.vm_took_hold
-    assert m.node_deficit(4096, -2000, 0, 4096) == 2000 and wait == 1 + ((2000 * 4096) >> 21)
-    assert wait == 4
-    # A candidate refused for the hold owes the holder's demand too, less the ceiling
-    verdict, wait = m.decide(4, 64, m.Bucket(8192, 0, 0, 8192, 0), 0, vm, tenant, 0, 0)
-    assert verdict.vm_hold and wait == 1 + (((64 + 4096 - 4096 + 2000) * 4096) >> 21)
+    assert m.node_deficit(4096, -2000, 0, 4096) == 2000 and wait == 4
+    # A candidate refused for the hold owes the holder's demand too, less the ceiling: 2,064 bytes are
+    # 33 ticks
+    verdict, wait = m.decide(4, 64, m.Bucket(8192, 0, 0, 8192, 0), vm, tenant, 0, 0)
+    assert verdict.vm_hold and wait == 5
     # A tenant has no ceiling
     assert m.node_deficit(4096, -2000, 64) == 6160
 
@@ -591,7 +654,7 @@ def test_lane_counts_paced_refusals_per_slot():
     shaper = m.Shaper()
     vm_config = m.NodeConfig(8192, m.inverse_of(8192), 8000, 0, 1)
     tenant_config = m.NodeConfig(8192, m.inverse_of(8192), 8000)
-    # Deep in debt at a small inverse, so that every exact wait is one slot
+    # Deep in debt at a high rate, so that every exact wait is one slot
     for direction in m.DIRECTIONS:
         shaper.configure_vm(0, direction, vm_config)
         shaper.set_node_state(shaper.vm[direction][0], 64 * 8000)
@@ -612,6 +675,206 @@ def test_lane_counts_paced_refusals_per_slot():
     shaper.now = 1 << (m.QUEUE_TICK_SHIFT + shaper.slot_shift)
     _, wait = shaper._decide(m.Candidate(m.READ, 5, 1, shaper.now - m.DECISION_LATENCY))
     assert wait == 1 and shaper.pace_count[m.READ] == 1
+
+
+# Holds across configuration writes, and exact waits in the block
+
+def test_configuration_writes_end_holds():
+    shaper = m.Shaper()
+    held = {("vm", m.READ, 1): 0x10, ("vm", m.WRITE, 2): 0x11, ("tenant", m.READ, 3): 0x12,
+            ("tenant", m.WRITE, 4): 0x13}
+
+    def node(kind, direction, index):
+        return (shaper.vm if kind == "vm" else shaper.tenant)[direction][index]
+
+    def hold_all():
+        for (kind, direction, index), queue in held.items():
+            shaper.set_node_state(node(kind, direction, index), 0, queue, True, 4)
+
+    def holding():
+        return {key for key in held if node(*key).hold_valid}
+
+    # Tenant configuration writes and the state writes of other nodes and of queues keep every hold
+    hold_all()
+    for direction in m.DIRECTIONS:
+        shaper.configure_tenant(3, direction, ample_node())
+    shaper.set_node_state(shaper.vm[m.READ][9], 100)
+    shaper.set_queue_state(0x10, m.READ, 100)
+    assert holding() == set(held)
+    # A VM or queue configuration word that keeps its parent ends no hold (a rate change, say)
+    shaper.configure_vm(5, m.WRITE, ample_node(0))
+    shaper.configure_queue(0x200, full_queue_config(0, rate=2048))
+    assert holding() == set(held)
+    # A VM configuration word that moves the VM ends the tenant holds of its own lane only
+    shaper.configure_vm(5, m.WRITE, ample_node(7))
+    assert holding() == set(held) - {("tenant", m.WRITE, 4)}
+    shaper.configure_vm(5, m.READ, ample_node(7))
+    assert holding() == {("vm", m.READ, 1), ("vm", m.WRITE, 2)}
+    # A queue configuration word that moves the queue ends every VM and tenant hold of both lanes
+    hold_all()
+    shaper.configure_queue(0x200, full_queue_config(3))
+    assert holding() == set()
+    # A node state write still sets its own hold fields
+    shaper.set_node_state(shaper.tenant[m.READ][3], 0, 0x12, True, 4)
+    assert holding() == {("tenant", m.READ, 3)}
+
+
+def record_decisions(shaper, direction=m.READ):
+    """Log (queue, s0, granted, wait, verdict) of every decision of one direction."""
+    log = []
+    decide = shaper._decide
+
+    def logged(candidate):
+        verdict, wait = decide(candidate)
+        if candidate.direction == direction:
+            log.append((candidate.queue, candidate.s0, verdict.granted, wait, verdict))
+        return verdict, wait
+
+    shaper._decide = logged
+    return log
+
+
+def run_schedule(shaper, events, until):
+    """Steps the block to cycle until, calling each event at its cycle before the step."""
+    while shaper.now < until:
+        for event in events.get(shaper.now, []):
+            event()
+        shaper.step()
+
+
+def decisions_of(log, queue):
+    return [(s0, granted, wait, verdict) for logged_queue, s0, granted, wait, verdict in log if logged_queue == queue]
+
+
+def least_units(rate, slot_shift):
+    return -(-m.node_burst_floor(rate, slot_shift) // 64)
+
+
+def test_vm_write_ends_a_tenant_hold_left_by_a_parent_change():
+    # Tenant 1 at 64 bytes per node tick holds for queue 0x00a's 64 units. VM 1 then moves to tenant 2,
+    # so tenant 1 would hold for a queue that never decides there again, and queue 0x20b of VM 2 would
+    # be refused for that hold long after tenant 1 is full.
+    tenant = m.NodeConfig(64, m.inverse_of(64), least_units(64, 1) + 100)
+    assert tenant.inverse == 4096 and m.node_limits_pass(tenant, 1)
+    shaper = build({0x00a: full_queue_config(1), 0x20b: full_queue_config(2)},
+                   {1: ample_node(1), 2: ample_node(1)}, {1: tenant, 2: ample_node()})
+    shaper.set_node_state(shaper.tenant[m.READ][1], 0)
+    log = record_decisions(shaper)
+    held = []
+    events = {
+        0: [lambda: shaper.demand(m.READ, m.demand_word(0x00a, 64))],
+        199: [lambda: held.append((shaper.tenant[m.READ][1].hold_valid, shaper.tenant[m.READ][1].hold_queue))],
+        200: [lambda: [shaper.configure_vm(1, direction, ample_node(2)) for direction in m.DIRECTIONS]],
+        13000: [lambda: held.append(shaper.tenant[m.READ][1].bucket.level_at(m.node_tick(13000))),
+                lambda: shaper.demand(m.READ, m.demand_word(0x20b, 1))],
+    }
+    run_schedule(shaper, events, 13100)
+    assert held == [(True, 0x00a), 64 * tenant.burst]
+    first, second = decisions_of(log, 0x00a)
+    assert not first[1] and first[3].tenant_took_hold and second[1]
+    later = decisions_of(log, 0x20b)
+    assert len(later) == 1 and later[0][1], later
+
+
+def test_queue_write_ends_a_vm_hold_left_by_a_parent_change():
+    # VM 1 at 64 bytes per node tick, empty, holds for queue 0x00a, which a queue configuration write
+    # then moves to VM 3. Queue 0x00b of VM 1 is granted at its first decision once VM 1 can pay.
+    vm = m.NodeConfig(64, m.inverse_of(64), least_units(64, 1), 0, 0)
+    shaper = build({0x00a: full_queue_config(1), 0x00b: full_queue_config(1)}, {1: vm, 3: ample_node()},
+                   {0: ample_node()})
+    shaper.set_node_state(shaper.vm[m.READ][1], 0)
+    log = record_decisions(shaper)
+    events = {
+        0: [lambda: shaper.demand(m.READ, m.demand_word(0x00a, 64))],
+        100: [lambda: shaper.configure_queue(0x00a, full_queue_config(3))],
+        300: [lambda: shaper.demand(m.READ, m.demand_word(0x00b, 1))],
+    }
+    run_schedule(shaper, events, 6000)
+    first, second = decisions_of(log, 0x00a)
+    assert not first[1] and first[3].vm_took_hold and second[1]
+    assert shaper.vm[m.READ][1].bucket.level_at(m.node_tick(300)) >= 64
+    other = decisions_of(log, 0x00b)
+    assert len(other) == 1 and other[0][1], other
+
+
+def test_longer_demands_that_the_tenant_can_pay_are_granted_at_once():
+    # Read lane at slot_shift 0. Tenant 1 at 1,000 bytes per node tick, written to -3,000 bytes, holds for
+    # queue 0x00a's one unit. From then on, 11 cycles before each slot boundary, a fresh queue asks for
+    # one unit more than the last, 2 to 30 units. Each is granted at its first decision, the holder at
+    # its return, and no demand waits while the tenant sits at its burst.
+    tenant = m.NodeConfig(1000, m.inverse_of(1000), 205)
+    assert tenant.inverse == 262 and least_units(1000, 0) == 205 and m.node_limits_pass(tenant, 0)
+    fresh = {units: m.queue_id(1 + units % 2, 0x20 + units) for units in range(2, 31)}
+    queues = {0x00a: full_queue_config(1)}
+    queues.update({queue: full_queue_config(1) for queue in fresh.values()})
+    shaper = build(queues, {1: ample_node(1)}, {1: tenant})
+    shaper.slot_shift = 0
+    shaper.set_node_state(shaper.tenant[m.READ][1], -3000)
+    log = record_decisions(shaper)
+    slot = 1 << m.QUEUE_TICK_SHIFT
+    events = {0: [lambda: shaper.demand(m.READ, m.demand_word(0x00a, 1))]}
+    for units, queue in fresh.items():
+        events[(units - 1) * slot - 11] = [lambda queue=queue, units=units: shaper.demand(m.READ,
+                                                                                          m.demand_word(queue, units))]
+    bucket = shaper.tenant[m.READ][1].bucket
+    waiting_at_burst = []
+    decide = shaper._decide
+
+    def watched(candidate):
+        verdict, wait = decide(candidate)
+        waiting = set(shaper.pending[m.READ]) - {candidate.queue} or (not verdict.granted)
+        if waiting and bucket.balance + (64 * candidate.units if verdict.granted else 0) >= bucket.burst:
+            waiting_at_burst.append(shaper.now)
+        return verdict, wait
+
+    shaper._decide = watched
+    run_schedule(shaper, events, 30 * slot + 100)
+    first, second = decisions_of(log, 0x00a)
+    assert not first[1] and first[3].tenant_took_hold
+    assert second[1] and second[0] == slot
+    for units, queue in fresh.items():
+        decisions = decisions_of(log, queue)
+        assert len(decisions) == 1 and decisions[0][1], (units, decisions)
+    assert shaper.counters.deferrals[m.READ] == 1
+    assert waiting_at_burst == []
+
+
+@pytest.mark.parametrize("offset", [380, 390, 400])
+def test_a_vm_refusal_returns_when_the_vm_can_pay(offset):
+    # VM 1 at 17 bytes per node tick, written to 900 bytes late in a slot of 8 node ticks, refuses 960
+    # bytes: 60 bytes short, 4 ticks from tick 6, so it can pay in tick 10 of the slot after, and the
+    # queue returns at the boundary after that
+    vm = m.NodeConfig(17, m.inverse_of(17), least_units(17, 0), 0, 0)
+    assert vm.inverse == 15420 and m.node_limits_pass(vm, 0)
+    shaper = build({0x00a: full_queue_config(1)}, {1: vm}, {0: ample_node()})
+    shaper.slot_shift = 0
+    log = record_decisions(shaper)
+    slot = 1 << m.QUEUE_TICK_SHIFT
+    start = 2 * slot + offset
+    events = {start: [lambda: shaper.set_node_state(shaper.vm[m.READ][1], 900),
+                      lambda: shaper.demand(m.READ, m.demand_word(0x00a, 15))]}
+    run_schedule(shaper, events, 6 * slot)
+    first, second = decisions_of(log, 0x00a)
+    assert not first[1] and not first[3].vm_pass and first[2] == 2
+    assert second[0] == 4 * slot and second[1]
+
+
+def test_a_queue_refusal_returns_when_the_queue_can_pay():
+    # A queue at 1,000 bytes per queue tick written to 47 bytes early in a tick asks for 2,048 bytes:
+    # 2,001 bytes short need 3 ticks, so at slot_shift 0 it returns after 3 slots and is granted
+    limits = m.QueueLimits(1000, m.inverse_of(1000), -(-m.queue_burst_floor(1000, 0) // 4), 0)
+    assert m.queue_limits_pass(limits, 0)
+    shaper = build({0x00a: m.QueueConfig(limits, limits, 1)}, {1: ample_node()}, {0: ample_node()})
+    shaper.slot_shift = 0
+    log = record_decisions(shaper)
+    slot = 1 << m.QUEUE_TICK_SHIFT
+    start = 4 * slot + 20
+    events = {start: [lambda: shaper.set_queue_state(0x00a, m.READ, 47),
+                      lambda: shaper.demand(m.READ, m.demand_word(0x00a, 32))]}
+    run_schedule(shaper, events, 10 * slot)
+    first, second = decisions_of(log, 0x00a)
+    assert not first[1] and not first[3].queue_pass and first[2] == 3
+    assert second[0] == 7 * slot and second[1]
 
 
 # Sweep schedule
@@ -766,3 +1029,37 @@ def test_second_demand_and_bad_bank_are_counted():
         shaper.step()
     assert shaper.counters.second_demand == [1, 0]
     assert shaper.counters.bad_bank == [0, 1]
+
+
+def test_rewritten_queue_word_keeps_the_holds():
+    # The hold example under rate updates: a 64-unit demand among a hundred 1-unit ones of one tenant at
+    # 128 bytes per node tick, with an idle queue's word rewritten unchanged once per slot. Holds end
+    # only when a parent moves, so the updates must not take the large demand's turns.
+    def run(rewrite):
+        shaper = m.Shaper()
+        slot = 512 << shaper.slot_shift
+        big = m.queue_id(0, 0)
+        small = [m.queue_id(1 + index % 2, index // 2) for index in range(100)]
+        idle = m.queue_id(0, 200)
+        limits = m.QueueLimits(60000, m.inverse_of(60000), 32767, 0)
+        for queue in [big, idle] + small:
+            shaper.configure_queue(queue, m.QueueConfig(limits, limits, 0))
+        shaper.configure_vm(0, m.READ, m.NodeConfig(16000, m.inverse_of(16000), 32000, 0, 0))
+        shaper.configure_tenant(0, m.READ, m.NodeConfig(128, m.inverse_of(128), least_units(128, 1)))
+        shaper.demand(m.READ, m.demand_word(big, 64))
+        for queue in small:
+            shaper.demand(m.READ, m.demand_word(queue, 1))
+        big_grants, seen = 0, 0
+        for cycle in range(30 * slot):
+            if rewrite and cycle % slot == slot - 1:
+                shaper.configure_queue(idle, m.QueueConfig(limits, limits, 0))
+            shaper.step()
+            for direction, queue, units, _ in shaper.grants[seen:]:
+                big_grants += queue == big
+                shaper.demand(direction, m.demand_word(queue, units))
+            seen = len(shaper.grants)
+        return big_grants
+
+    quiet = run(False)
+    assert quiet >= 10
+    assert run(True) == quiet

@@ -508,19 +508,28 @@ def rule_vectors(generator):
     """Grant rules, holds, waits and pacing of single decisions, as 320-bit lines.
 
     [15:0] length bytes, then 32-bit fields Q, V, T, Cq, Cv from bit 16,
-    inverses of queue, VM and tenant as 16-bit fields from bit 176,
-    [227:224] slot_shift, [228] granted, [229] the candidate took a hold,
-    [230] paced, [234:232] wait slots, [236] the VM holds for another queue,
-    [242:237] its held length minus one, [243] and [249:244] the same for the
-    tenant, [254:250] the lane's count of paced decisions before this one,
-    [255] valid, [259:256] queue ticks of the slot gone in S10, where the
-    wait is formed, [260] the candidate took the VM's hold, [261] the
-    tenant's, [262] both nodes hold for the same queue. The buckets do not
-    refill, and a hold is for another queue.
+    rates of queue, VM and tenant as 16-bit fields from bit 176, [227:224]
+    slot_shift, [228] granted, [229] the candidate took a hold, [230] paced,
+    [234:232] wait slots, [236] the VM holds for another queue, [242:237] its
+    held length minus one, [243] and [249:244] the same for the tenant,
+    [254:250] the lane's count of paced decisions before this one, [255]
+    valid, [260] the candidate took the VM's hold, [261] the tenant's, [262]
+    both nodes hold for the same queue, [271:264] the queue position and
+    [279:272] the node position (signed: the refill tick less the first tick
+    of the slot that holds S12, in the level's ticks), [295:280] the S0 cycle.
+    The buckets do not refill, and a hold is for another queue.
     """
     vectors = []
-    seen = {"both holds": 0, "take-over": 0, "paced": 0, "token refusal not paced": 0, "inverse 0": 0,
-            "ticks gone": 0, "VM ceiling": 0, "joint take-over": 0, "two holders": 0}
+    seen = {"both holds": 0, "take-over": 0, "paced": 0, "token refusal not paced": 0, "rate 0": 0,
+            "slowest rate": 0, "queue position past 0": 0, "node position past 0": 0, "position -1": 0,
+            "VM ceiling": 0, "joint take-over": 0, "two holders": 0, "paid through a hold": 0,
+            "longer refused for a hold": 0}
+
+    def rate(largest):
+        if generator.random() < 0.2:
+            return generator.choice([0, 1, 16])
+        return generator.randrange(17, largest + 1)
+
     for _ in range(400):
         units = generator.choice([1, 2, 8, 64, generator.randrange(1, 65)])
         length = 64 * units
@@ -528,58 +537,78 @@ def rule_vectors(generator):
                   else length + generator.randrange(-130, 130) for _ in range(3)]
         ceilings = [generator.choice([0, 4 * generator.randrange(5000)]),
                     generator.choice([0, 64 * generator.randrange(300)])]
-        inverses = [generator.choice([0, m.INVERSE_SATURATED]) if generator.random() < 0.2
-                    else generator.randrange(1, m.INVERSE_SATURATED) for _ in range(3)]
+        rates = [rate((1 << 16) - 1), rate((1 << 14) - 1), rate((1 << 14) - 1)]
         slot_shift = generator.randrange(5)
-        gone = generator.randrange(1 << slot_shift)
-        holds = [(generator.random() < 0.3, generator.randrange(1, 65)) for _ in range(2)]
-        tenant_holder = RULE_HOLDER if generator.random() < 0.7 else RULE_OTHER_HOLDER
+        slot_cycles = 1 << (m.QUEUE_TICK_SHIFT + slot_shift)
+        # Often late in a slot, where S12 falls in the next one
+        if generator.random() < 0.2:
+            offset = slot_cycles - generator.randrange(1, 14)
+        else:
+            offset = generator.randrange(slot_cycles)
+        s0 = generator.randrange(8) * slot_cycles + offset
+        holds = [(generator.random() < 0.35, generator.randrange(1, 65)) for _ in range(2)]
+        tenant_holder = RULE_HOLDER if generator.random() < 0.6 else RULE_OTHER_HOLDER
         # Joint holds of one short demand, rare otherwise
         if generator.random() < 0.1:
             holds = [(True, generator.randrange(1, 9)) for _ in range(2)]
             tenant_holder = RULE_HOLDER
+            # Both nodes short, as a joint take-over needs
+            if generator.random() < 0.7:
+                values[1:] = [length - generator.randrange(1, 3000) for _ in range(2)]
+                ceilings[1] = 0
         pace_count = generator.choice([generator.randrange(8), generator.randrange(m.PACE_COUNT_MAX + 1)])
 
         unbounded = 1 << 24
-        queue_bucket = m.Bucket(values[0], 0, 0, unbounded, ceilings[0])
-        vm = m.Node(m.Bucket(values[1], 0, 0, unbounded, ceilings[1]), inverse=inverses[1],
+        queue_tick = m.queue_tick(s0 + m.QUEUE_REFILL_OFFSET)
+        node_tick = m.node_tick(s0 + m.DECISION_LATENCY)
+        queue_bucket = m.Bucket(values[0], queue_tick, rates[0], unbounded, ceilings[0])
+        vm = m.Node(m.Bucket(values[1], node_tick, rates[1], unbounded, ceilings[1]),
                     hold_valid=holds[0][0], hold_queue=RULE_HOLDER, hold_units=holds[0][1])
-        tenant = m.Node(m.Bucket(values[2], 0, 0, unbounded, 0), inverse=inverses[2],
+        tenant = m.Node(m.Bucket(values[2], node_tick, rates[2], unbounded, 0),
                         hold_valid=holds[1][0], hold_queue=tenant_holder, hold_units=holds[1][1])
-        formed = (gone << m.QUEUE_TICK_SHIFT) + generator.randrange(m.WAIT_LATENCY, 1 << m.QUEUE_TICK_SHIFT)
-        verdict, wait = m.decide(RULE_QUEUE, length, queue_bucket, inverses[0], vm, tenant,
-                                 formed - m.WAIT_LATENCY, slot_shift, pace_count)
-        assert m.ticks_gone(formed, slot_shift) == gone
+        verdict, wait = m.decide(RULE_QUEUE, length, queue_bucket, vm, tenant, s0, slot_shift, pace_count)
+        queue_position, node_position, _, _ = m.slot_positions(s0, slot_shift)
 
         line = length
         for position, value in enumerate(values + ceilings):
             line |= m.to_unsigned(value, 32) << (16 + 32 * position)
-        for position, inverse in enumerate(inverses):
-            line |= inverse << (176 + 16 * position)
+        for position, level_rate in enumerate(rates):
+            line |= level_rate << (176 + 16 * position)
         took = verdict.vm_took_hold or verdict.tenant_took_hold
         line |= (slot_shift << 224 | int(verdict.granted) << 228 | int(took) << 229 | int(verdict.paced) << 230
                  | wait << 232)
         for position, (valid, held_units) in enumerate(holds):
             line |= (int(valid) | (held_units - 1) << 1) << (236 + 7 * position)
-        line |= (pace_count << 250 | 1 << 255 | gone << 256 | int(verdict.vm_took_hold) << 260
-                 | int(verdict.tenant_took_hold) << 261 | int(tenant_holder == RULE_HOLDER) << 262)
+        line |= (pace_count << 250 | 1 << 255 | int(verdict.vm_took_hold) << 260
+                 | int(verdict.tenant_took_hold) << 261 | int(tenant_holder == RULE_HOLDER) << 262
+                 | m.to_unsigned(queue_position, 8) << 264 | m.to_unsigned(node_position, 8) << 272 | s0 << 280)
         vectors.append(line)
 
         refused = not verdict.granted
+        holding = {"vm": holds[0], "tenant": holds[1]}
+        refusing = {"vm": verdict.vm_hold, "tenant": verdict.tenant_hold}
         seen["both holds"] += verdict.vm_took_hold and verdict.tenant_took_hold
         seen["take-over"] += (verdict.vm_took_hold and verdict.vm_hold) or (verdict.tenant_took_hold and
                                                                           verdict.tenant_hold)
         seen["paced"] += verdict.paced
         seen["token refusal not paced"] += (refused and not verdict.paced and not took
                                             and not (verdict.vm_pass and verdict.tenant_pass))
-        seen["inverse 0"] += refused and 0 in inverses
-        seen["ticks gone"] += refused and gone > 0
+        seen["rate 0"] += refused and 0 in rates
+        seen["slowest rate"] += refused and any(1 <= level_rate <= m.SLOW_RATE_MAX for level_rate in rates)
+        seen["queue position past 0"] += refused and not verdict.queue_pass and queue_position > 0
+        seen["node position past 0"] += refused and not (verdict.vm_pass and verdict.tenant_pass) and node_position > 0
+        seen["position -1"] += refused and node_position == -1
         seen["VM ceiling"] += refused and not verdict.vm_pass and ceilings[1] > 0
         seen["joint take-over"] += verdict.vm_hold and verdict.tenant_hold and verdict.vm_took_hold
         seen["two holders"] += verdict.vm_hold and verdict.tenant_hold and tenant_holder != RULE_HOLDER
+        seen["paid through a hold"] += any(holding[name][0] and not refusing[name] for name in holding)
+        seen["longer refused for a hold"] += any(holding[name][0] and refusing[name] and units > holding[name][1]
+                                                 for name in holding)
     # Each rule is met often enough that a bench that drops it fails
     assert all(count >= 10 for count in seen.values()), seen
     return vectors
+
+
 def write_vectors(name, vectors, bits=256):
     digits = bits // 4
     assert all(vector < 1 << bits for vector in vectors)
