@@ -61,7 +61,10 @@
       "+test=hold",
       "+test=wrap",
       "+test=sweep_lock_read",
-      "+test=sweep_lock_write"
+      "+test=sweep_lock_write",
+      "+test=hold_parent",
+      "+test=hold_longer",
+      "+test=wait_exact"
     ]
   },
   "spec": "doc/specification.rst",

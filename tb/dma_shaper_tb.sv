@@ -41,7 +41,7 @@ module dma_shaper_tb;
   // tick boundaries at both ends, and one the read's own way through the pipeline.
   localparam int QUEUE_STALE_TICKS = 226;
   localparam int VERSION = 1;
-  localparam longint INVERSE_SATURATED = 16383;
+  localparam longint RATE_SLOWEST = 16;
 
   localparam int IDLE_QUEUE = 12'h2FA;
   localparam int RACE_QUEUE = 12'h2F0;
@@ -193,7 +193,6 @@ module dma_shaper_tb;
   longint node_rate [2][NODES];
   longint node_burst [2][NODES];
   longint node_ceiling [2][NODES];
-  longint node_inverse [2][NODES];
   int     node_parent [2][NODES];
   bit     node_known [2][NODES];
 
@@ -232,7 +231,6 @@ module dma_shaper_tb;
         node_rate[d][node] = 0;
         node_burst[d][node] = 0;
         node_ceiling[d][node] = 0;
-        node_inverse[d][node] = 0;
         node_parent[d][node] = 0;
         node_known[d][node] = 1'b1;
         history_reset(d, node, -1, 0, 0);
@@ -244,7 +242,6 @@ module dma_shaper_tb;
     for (int d = 0; d < 2; d++) begin
       logic [59:0] limits = d == 0 ? word[59:0] : word[119:60];
       node_rate[d][queue] = longint'(limits[15:0]);
-      node_inverse[d][queue] = longint'(limits[29:16]);
       node_burst[d][queue] = 4 * longint'(limits[44:30]);
       node_ceiling[d][queue] = 4 * longint'(limits[59:45]);
       node_parent[d][queue] = VM_BASE + int'(word[127:120]);
@@ -253,7 +250,6 @@ module dma_shaper_tb;
 
   function automatic void track_node_config(input int d, input int node, input logic [63:0] word, input bit vm);
     node_rate[d][node] = longint'(word[13:0]);
-    node_inverse[d][node] = longint'(word[27:14]);
     node_burst[d][node] = 64 * longint'(word[42:28]);
     node_ceiling[d][node] = vm ? 64 * longint'(word[57:43]) : 0;
     node_parent[d][node] = vm ? TENANT_BASE + int'(word[63:58]) : 0;
@@ -269,18 +265,26 @@ module dma_shaper_tb;
     return queue_pass && vm_pass && tenant_pass;
   endfunction
 
-  // Wait of one refusing level, with gone queue ticks of the slot passed in S10, where the wait is
-  // formed. Rate 0 and the saturated inverse of the slowest rates always give seven slots.
-  function automatic int level_wait(input longint deficit, input longint inverse, input int shift,
-                                    input int slot_shift, input int gone);
+  // Wait of one refusing level. The level can pay after ceil(deficit / rate) of its own ticks,
+  // counted from its refill tick, which lies offset ticks after the first tick of the slot that holds
+  // S12, and a slot is slot_ticks of them. Rates 0 to 16 always give seven slots.
+  function automatic int level_wait(input longint deficit, input longint rate, input longint offset,
+                                    input longint slot_ticks);
+    longint ticks;
     longint slots;
-    if (inverse == 0 || inverse == INVERSE_SATURATED) return 7;
-    slots = 1 + (((((deficit > 0 ? deficit : 0) * inverse) >>> shift) + gone) >>> slot_shift);
-    return slots > 7 ? 7 : int'(slots);
+    if (rate <= RATE_SLOWEST) return 7;
+    if (deficit <= 0) return 1;
+    ticks = (deficit + rate - 1) / rate;
+    slots = (ticks + offset + slot_ticks - 1) / slot_ticks;
+    return slots < 1 ? 1 : slots > 7 ? 7 : int'(slots);
   endfunction
 
-  function automatic int ticks_gone(input longint decision_now, input int slot_shift);
-    return int'((decision_now >>> 9) & ((longint'(1) << slot_shift) - 1));
+  // Refill tick of a level less the first tick of the slot that holds S12, for a candidate selected
+  // in cycle s0. The queue refills to the queue tick of S3, a VM or tenant to the node tick of S9.
+  function automatic longint slot_offset(input longint s0, input int slot_shift, input bit node);
+    longint slot = (s0 + 12) >>> (9 + slot_shift);
+    if (node) return ((s0 + 9) >>> 6) - (slot << (3 + slot_shift));
+    return ((s0 + 3) >>> 9) - (slot << slot_shift);
   endfunction
 
   function automatic int pace_floor(input int count);
@@ -288,56 +292,68 @@ module dma_shaper_tb;
   endfunction
 
   // One decision with the holds of both nodes. A held length of 0 means that the node holds for
-  // nobody else, and same_holder tells that both hold for one queue. Returns the wait in slots, 0 for
-  // a grant.
+  // nobody else, and same_holder tells that both hold for one queue. The offsets are those of
+  // slot_offset for the queue and the nodes. Returns the wait in slots, 0 for a grant.
   function automatic int decide_wait(input longint length, input longint q, input longint v, input longint t,
                                      input longint queue_ceiling, input longint vm_ceiling,
-                                     input longint queue_inverse, input longint vm_inverse,
-                                     input longint tenant_inverse, input longint vm_held, input longint tenant_held,
-                                     input bit same_holder, input int pace_count, input int slot_shift,
-                                     input int gone, output bit vm_take, output bit tenant_take,
+                                     input longint queue_rate, input longint vm_rate, input longint tenant_rate,
+                                     input longint vm_held, input longint tenant_held, input bit same_holder,
+                                     input int pace_count, input int slot_shift, input longint queue_offset,
+                                     input longint node_offset, output bit vm_take, output bit tenant_take,
                                      output bit paced);
     bit queue_pass;
     bit vm_pass;
     bit tenant_pass;
     bit vm_hold = vm_held != 0;
     bit tenant_hold = tenant_held != 0;
+    bit vm_longer = length > vm_held;
+    bit tenant_longer = length > tenant_held;
+    bit vm_blocks;
+    bit tenant_blocks;
     bit both_over;
+    longint node_ticks = longint'(8) << slot_shift;
     int slots = 0;
     void'(rules_pass(length, q, v, t, queue_ceiling, vm_ceiling, queue_pass, vm_pass, tenant_pass));
 
-    // A node is taken when the queue passes and the other node holds for no other queue: a free node
-    // that is short, or a take-over from a shorter demand. Both short nodes are taken together, and
-    // both holds of one shorter demand are taken over together.
-    both_over = vm_hold && tenant_hold && same_holder && vm_held < length && tenant_held < length;
-    vm_take = queue_pass && (!tenant_hold || both_over) && (vm_hold ? vm_held < length : !vm_pass);
-    tenant_take = queue_pass && (!vm_hold || both_over) && (tenant_hold ? tenant_held < length : !tenant_pass);
-    paced = 1'b0;
-    if (queue_pass && vm_pass && tenant_pass && !vm_hold && !tenant_hold) return 0;
+    // A node that holds for another queue lets a longer candidate pass when it can pay it, and keeps
+    // its holder
+    vm_blocks = vm_hold && !(vm_longer && vm_pass);
+    tenant_blocks = tenant_hold && !(tenant_longer && tenant_pass);
 
-    // A node that still holds for another queue is paid first, and counts from its floor
-    if (!queue_pass) slots = level_wait(length - q, queue_inverse, 18, slot_shift, gone);
-    if (!vm_pass || vm_hold) begin
-      int level = level_wait(length + (vm_take ? 0 : vm_held) - vm_ceiling - v, vm_inverse, 21, slot_shift, gone);
+    // A short node is taken when it holds for nobody else or for a shorter demand, and the other node
+    // does not refuse for a hold. Both holds of one shorter demand are taken over together.
+    both_over = vm_hold && tenant_hold && same_holder && vm_longer && tenant_longer;
+    vm_take = queue_pass && (!tenant_blocks || both_over) && !vm_pass && (!vm_hold || vm_longer);
+    tenant_take = queue_pass && (!vm_blocks || both_over) && !tenant_pass && (!tenant_hold || tenant_longer);
+    paced = 1'b0;
+    if (queue_pass && vm_pass && tenant_pass && !vm_blocks && !tenant_blocks) return 0;
+
+    // A node that still holds for another queue after the decision is paid first
+    if (!queue_pass) slots = level_wait(length - q, queue_rate, queue_offset, longint'(1) << slot_shift);
+    if (!vm_pass || vm_blocks) begin
+      int level = level_wait(length + (vm_hold && !vm_take ? vm_held : 0) - vm_ceiling - v, vm_rate, node_offset,
+                             node_ticks);
       if (level > slots) slots = level;
     end
-    if (!tenant_pass || tenant_hold) begin
-      int level = level_wait(length + (tenant_take ? 0 : tenant_held) - t, tenant_inverse, 21, slot_shift, gone);
+    if (!tenant_pass || tenant_blocks) begin
+      int level = level_wait(length + (tenant_hold && !tenant_take ? tenant_held : 0) - t, tenant_rate, node_offset,
+                             node_ticks);
       if (level > slots) slots = level;
     end
-    paced = (vm_hold && !vm_take) || (tenant_hold && !tenant_take);
+    paced = (vm_blocks && !vm_take) || (tenant_blocks && !tenant_take);
     if (paced && pace_floor(pace_count) > slots) slots = pace_floor(pace_count);
     return slots;
   endfunction
 
-  // Wait of a candidate refused at the queue level alone, decided in cycle decision_now
+  // Wait of a candidate refused at the queue level alone, selected in cycle s0
   function automatic int queue_wait(input longint length, input longint q, input int queue, input int d,
-                                    input int shift, input longint decision_now);
+                                    input int shift, input longint s0);
     bit vm_take;
     bit tenant_take;
     bit paced;
-    return decide_wait(length, q, 1 << 30, 1 << 30, node_ceiling[d][queue], 0, node_inverse[d][queue], 1, 1, 0, 0, 0,
-                       0, shift, ticks_gone(decision_now, shift), vm_take, tenant_take, paced);
+    return decide_wait(length, q, 1 << 30, 1 << 30, node_ceiling[d][queue], 0, node_rate[d][queue], 1 << 13, 1 << 13,
+                       0, 0, 0, 0, shift, slot_offset(s0, shift, 1'b0), slot_offset(s0, shift, 1'b1), vm_take,
+                       tenant_take, paced);
   endfunction
 
   // Engines and outstanding demands
@@ -353,6 +369,7 @@ module dma_shaper_tb;
 
   demand_t demand_list [2][$];
   demand_t redemand_list [2][$];
+  int      directed_count [2];
   bit      demand_holding [2];
   demand_t demand_held [2];
   longint  demand_moved_now [2];
@@ -683,10 +700,12 @@ module dma_shaper_tb;
       demand_ready = d == 0 ? rd_demand_ready : wr_demand_ready;
       if (demand_due_cycle[d] >= 0 && cycle_count >= demand_due_cycle[d]) begin
         demand_list[d].push_front(demand_due_item[d]);
+        directed_count[d]++;
         demand_due_cycle[d] = -1;
       end
       if (!demand_holding[d] && demand_list[d].size() > 0) begin
         demand_t next = demand_list[d].pop_front();
+        if (directed_count[d] > 0) directed_count[d]--;
         if (next.units == 0) next.units = fixed_units != 0 ? fixed_units : 1 + random_below(traffic_max_units[next.queue]);
         demand_held[d] = next;
         demand_holding[d] = 1'b1;
@@ -715,7 +734,9 @@ module dma_shaper_tb;
       end
     end
     for (int d = 0; d < 2; d++) begin
-      while (redemand_list[d].size() > 0) demand_list[d].push_front(redemand_list[d].pop_back());
+      // Directed demands stay ahead of the traffic. A lane that grants in nearly every cycle would
+      // otherwise keep them behind its own new demands.
+      while (redemand_list[d].size() > 0) demand_list[d].insert(directed_count[d], redemand_list[d].pop_back());
     end
 
     // Configuration requests
@@ -934,11 +955,15 @@ module dma_shaper_tb;
 
   task automatic stop_traffic();
     traffic_on = 1'b0;
-    for (int d = 0; d < 2; d++) demand_list[d].delete();
+    for (int d = 0; d < 2; d++) begin
+      demand_list[d].delete();
+      directed_count[d] = 0;
+    end
   endtask
 
   task automatic send_demand(input int d, input int queue, input int units, input int kind);
     demand_list[d].push_front('{queue: queue, units: units, kind: kind});
+    directed_count[d]++;
   endtask
 
   // Hands a demand to the engine a number of cycles from now, while a configuration access runs
@@ -1395,6 +1420,10 @@ module dma_shaper_tb;
       longint length = longint'(vector[15:0]);
       longint vm_held = vector[236] ? 64 * (longint'(vector[242:237]) + 1) : 0;
       longint tenant_held = vector[243] ? 64 * (longint'(vector[249:244]) + 1) : 0;
+      int shift = int'(vector[227:224]);
+      longint s0 = longint'(vector[295:280]);
+      longint queue_offset = longint'(signed'(vector[271:264]));
+      longint node_offset = longint'(signed'(vector[279:272]));
       bit vm_take;
       bit tenant_take;
       bit paced;
@@ -1402,8 +1431,11 @@ module dma_shaper_tb;
                               longint'(signed'(vector[111:80])), longint'(signed'(vector[143:112])),
                               longint'(signed'(vector[175:144])), longint'(vector[191:176]),
                               longint'(vector[207:192]), longint'(vector[223:208]), vm_held, tenant_held,
-                              vector[262], int'(vector[254:250]), int'(vector[227:224]), int'(vector[259:256]), vm_take,
-                              tenant_take, paced);
+                              vector[262], int'(vector[254:250]), shift, slot_offset(s0, shift, 1'b0),
+                              slot_offset(s0, shift, 1'b1), vm_take, tenant_take, paced);
+      if (slot_offset(s0, shift, 1'b0) != queue_offset || slot_offset(s0, shift, 1'b1) != node_offset)
+        fail($sformatf("rule vector %0d: bench places S0 %0d at queue tick %0d and node tick %0d of its slot, model %0d and %0d",
+                       i, s0, slot_offset(s0, shift, 1'b0), slot_offset(s0, shift, 1'b1), queue_offset, node_offset));
       if ((slots == 0) != vector[228] || slots != int'(vector[234:232]) || (vm_take || tenant_take) != vector[229] ||
           vm_take != vector[260] || tenant_take != vector[261] || paced != vector[230])
         fail($sformatf("rule vector %0d: bench gives grant %0d wait %0d holds %0d%0d paced %0d, model %0d %0d %0d%0d %0d",
@@ -1613,6 +1645,15 @@ module dma_shaper_tb;
       end
     end
     run_cycles(8 * slot_length);
+    for (int d = 0; d < 2; d++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int index = STILL_INDEX; index < STILL_INDEX + STILL_QUEUES; index++) begin
+          if (!outstanding[d][bank * 256 + index])
+            fail($sformatf("%s demand of still queue %h not outstanding 8 slots after it was sent", lane_name(d),
+                           bank * 256 + index));
+        end
+      end
+    end
 
     for (int trial = 0; trial < STILL_TRIALS; trial++) begin
       int d = trial % 2;
@@ -1894,8 +1935,8 @@ module dma_shaper_tb;
     return count;
   endfunction
 
-  // Saturated inverse. Queue 200 of bank 0 refills 16 bytes per queue tick, so its inverse is 16,383,
-  // and a refusal at its level waits seven slots however small the deficit.
+  // Slowest rates. Queue 200 of bank 0 refills 16 bytes per queue tick, so a refusal at its level waits
+  // seven slots however small the deficit.
   task automatic saturated_wait();
     localparam int QUEUE = REFILL_QUEUE;
     longint slot_length = longint'(1) << (9 + slot_shift);
@@ -1904,8 +1945,8 @@ module dma_shaper_tb;
     logic [63:0] value;
     read_register(6, value);
     void'(read_deferrals_since(value));
-    $display("queue %h, short by 64 bytes at inverse %0d, is expected to wait %0d slots", QUEUE,
-             node_inverse[0][QUEUE], expected_wait);
+    $display("queue %h, short by 64 bytes at %0d bytes per queue tick, is expected to wait %0d slots", QUEUE,
+             node_rate[0][QUEUE], expected_wait);
     align_to_slot(40, 120);
     write_queue_state(QUEUE, 0, node_burst[1][QUEUE], 1, 1);
     window_armed[0][QUEUE] = 1'b1;
@@ -1919,10 +1960,11 @@ module dma_shaper_tb;
     if (count != 1) fail($sformatf("queue %h deferred %0d times, expected once", QUEUE, count));
   endtask
 
-  // Paced refusals. Tenant 24 is deep in debt at inverse 32, so every exact wait is one slot. Twelve
-  // one-unit demands under it are refused in one slot: the first takes the hold and keeps its wait,
-  // and the other eleven are paced. A state write then clears the hold and gives the tenant tokens, so
-  // every queue is granted when it returns, and the slots of the grants show the waits.
+  // Paced refusals. Tenant 24 refills 8,192 bytes per node tick and is written 50,000 bytes in debt in
+  // the first two node ticks of a slot, so it can pay within that slot and every exact wait is one
+  // slot. Twelve one-unit demands under it are refused in one slot: the first takes the hold and keeps
+  // its wait, and the other eleven are paced. A state write then clears the hold and gives the tenant
+  // tokens, so every queue is granted when it returns, and the slots of the grants show the waits.
   localparam int PACED_TENANT = TENANT_BASE + 24;
   localparam int PACED_INDEX = 210;
   localparam int PACED_QUEUES = 4 * MIN_BANKS;
@@ -2110,14 +2152,13 @@ module dma_shaper_tb;
     end
   endtask
 
-  // Slot position at slot_shift 1. A queue at 1,000 bytes per tick (inverse 262) that is 4,000 bytes
-  // short waits w = 3 ticks, which is 2 slots when S10 falls in the first tick of its slot and 3 in
-  // the second. Each of the six steps of the wait has its own limit in the lane, so each lane has a
-  // queue for every step, short by w + 0.5 ticks of refill with w = 2k + 1 for step k, decided once in
-  // each tick of the slot. It waits k + 1 slots from the first tick and k + 2 from the second, and is
-  // granted at its first return. A queue of the second tick that came back a slot early is refused a
-  // second time, and one of the first tick that came back a slot late misses its window, so each lane
-  // must count exactly one deferral per queue and every grant must fall in its window.
+  // Slot position at slot_shift 1. A queue at 1,000 bytes per tick that is short by w + 0.5 ticks of
+  // refill can pay w + 1 ticks after its refill tick. Each lane has a queue for every step k of the
+  // wait, with w = 2k + 1, decided once in each tick of the slot. It waits k + 1 slots from the first
+  // tick and k + 2 from the second, and is granted at its first return. A queue of the second tick
+  // that came back a slot early is refused a second time, and one of the first tick that came back a
+  // slot late misses its window, so each lane must count exactly one deferral per queue and every
+  // grant must fall in its window.
   localparam int POSITION_RATE = 1000;
   localparam int POSITION_BURST = 1774;
   localparam int POSITION_INDEX = 120;
@@ -2397,6 +2438,432 @@ module dma_shaper_tb;
              granted, EQUAL_DEMANDS, latest, bound);
   endtask
 
+  // Nodes and queues of the directed hold and wait cases, set up through the configuration port. The
+  // largest queue burst allows a rate of at most 63,486 bytes per queue tick at slot_shift 0.
+  localparam int TOP_NODE_RATE = 16383;
+  localparam int TOP_NODE_BURST = 32767;
+  localparam int TOP_QUEUE_RATE = 63486;
+  localparam int TOP_QUEUE_BURST = 32767;
+  localparam int FIRST_SELECTION_BOUND = 10;
+
+  function automatic int node_burst_floor(input int rate, input int shift);
+    return (4096 + rate * (1 + 8 * (1 << shift)) + 63) / 64;
+  endfunction
+
+  function automatic int queue_burst_floor(input int rate, input int shift);
+    return (4096 + rate * (1 + (1 << shift)) + 3) / 4;
+  endfunction
+
+  function automatic logic [59:0] top_queue_limits();
+    return queue_limits_word(TOP_QUEUE_RATE, TOP_QUEUE_BURST, 0);
+  endfunction
+
+  task automatic configure_tenant(input int tenant, input logic [63:0] word);
+    for (int d = 0; d < 2; d++) begin
+      write_word(TARGET_TENANT_CONFIG, 1'(d), tenant - TENANT_BASE, word);
+      track_node_config(d, tenant, word, 1'b0);
+      write_node_state(d, tenant, node_burst[d][tenant]);
+    end
+  endtask
+
+  // One word for both lanes
+  task automatic configure_vm(input int vm, input logic [63:0] word);
+    write_wide(TARGET_VM_CONFIG, vm - VM_BASE, {word, word});
+    for (int d = 0; d < 2; d++) track_node_config(d, vm, word, 1'b1);
+  endtask
+
+  task automatic fill_node(input int node);
+    for (int d = 0; d < 2; d++) write_node_state(d, node, node_burst[d][node]);
+  endtask
+
+  task automatic fill_queue(input int queue);
+    write_queue_state(queue, node_burst[0][queue], node_burst[1][queue], 1, 1);
+  endtask
+
+  function automatic string lane_name(input int d);
+    string name = "read";
+    if (d == 1) name = "write";
+    return name;
+  endfunction
+
+  function automatic string node_name(input int node);
+    if (node >= TENANT_BASE) return $sformatf("tenant %0d", node - TENANT_BASE);
+    return $sformatf("VM %0d", node - VM_BASE);
+  endfunction
+
+  task automatic read_node_state(input int d, input int node, output logic [63:0] value);
+    read_word(node >= TENANT_BASE ? TARGET_TENANT_STATE : TARGET_VM_STATE, 1'(d),
+              node >= TENANT_BASE ? node - TENANT_BASE : node - VM_BASE, value);
+    node_readback(d, node, value, scratch_accept, scratch_done, 0);
+  endtask
+
+  function automatic longint lane_deferrals(input int d, input logic [63:0] value);
+    return d == 0 ? longint'(value[31:0]) : longint'(value[63:32]);
+  endfunction
+
+  // A demand of a queue whose levels can all pay it, granted at its first selection
+  task automatic demand_at_once(input int d, input int queue, input int units);
+    logic [63:0] earlier;
+    logic [63:0] later;
+    read_register(6, earlier);
+    send_demand(d, queue, units, DEMAND_NORMAL);
+    wait_granted(d, queue, 60);
+    read_register(6, later);
+    if (outstanding[d][queue])
+      fail($sformatf("%s %0d-unit demand of queue %03h, moved at %0d, not granted at its first selection", lane_name(d),
+                     units, queue, outstanding_since[d][queue]));
+    else if (last_grant_s0[d][queue] - outstanding_since[d][queue] > FIRST_SELECTION_BOUND)
+      fail($sformatf("%s demand of queue %03h selected %0d cycles after it moved, bound %0d", lane_name(d), queue,
+                     last_grant_s0[d][queue] - outstanding_since[d][queue], FIRST_SELECTION_BOUND));
+    if (lane_deferrals(d, later) != lane_deferrals(d, earlier))
+      fail($sformatf("%0d %s deferrals while the demand of queue %03h was decided", lane_deferrals(d, later) -
+                     lane_deferrals(d, earlier), lane_name(d), queue));
+  endtask
+
+  // Holds ended by configuration writes, in the write lane. Tenant 1 refills 64 bytes per node tick
+  // from empty, so a 64-unit demand of queue 00A under VM 1 takes its hold and waits seven slots. VM 1
+  // is then moved to tenant 2, where queue 00A is granted. That write ends the hold, so once tenant 1
+  // is full a 1-unit demand of queue 20B, under VM 2 and still tenant 1, is granted at its first
+  // selection. A hold left in place would refuse it, since it is shorter than the held demand. The
+  // second half does the same one level down: VM 1, now slow and empty, holds for queue 00A, a queue
+  // configuration write moves the queue to VM 3, and queue 10C, still under VM 1, follows.
+  localparam int HOLD_TENANT = TENANT_BASE + 1;
+  localparam int AMPLE_TENANT = TENANT_BASE + 2;
+  localparam int HOLD_VM = VM_BASE + 1;
+  localparam int SIBLING_VM = VM_BASE + 2;
+  localparam int AMPLE_VM = VM_BASE + 3;
+  localparam int MOVED_QUEUE = 12'h00A;
+  localparam int TENANT_SIBLING = 12'h20B;
+  localparam int VM_SIBLING = 12'h10C;
+  localparam int SLOW_NODE_RATE = 64;
+  localparam int MOVE_DELAY = 100;
+  localparam int HELD_UNITS = 64;
+
+  task automatic hold_then_move(input int d, input int node, input int sibling);
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    longint moved_at;
+    logic [63:0] value;
+    bit vm_level = node < TENANT_BASE;
+    string name = node_name(node);
+    string move = "VM configuration write that moved VM 1 to tenant 2";
+    if (vm_level) move = "queue configuration write that moved queue 00a to VM 3";
+
+    // The hold
+    align_to_slot(40, 100);
+    send_demand(d, MOVED_QUEUE, HELD_UNITS, DEMAND_NORMAL);
+    while (!outstanding[d][MOVED_QUEUE]) step();
+    moved_at = outstanding_since[d][MOVED_QUEUE];
+    run_cycles(30);
+    read_node_state(d, node, value);
+    if (!value[54] || value[53:43] != MOVED_QUEUE || value[60:55] != HELD_UNITS - 1)
+      fail($sformatf("%s %s reads %h after the %0d-unit demand of queue %03h, expected its hold", lane_name(d), name,
+                     value, HELD_UNITS, MOVED_QUEUE));
+
+    // The move
+    while (now_value() < moved_at + MOVE_DELAY) step();
+    if (vm_level) configure_queue(MOVED_QUEUE, top_queue_limits(), AMPLE_VM);
+    else configure_vm(HOLD_VM, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, AMPLE_TENANT - TENANT_BASE));
+    read_node_state(d, node, value);
+    if (value[54])
+      fail($sformatf("%s %s still holds for queue %03h (state %h) after the %s", lane_name(d), name, value[53:43],
+                     value, move));
+    wait_granted(d, MOVED_QUEUE, 9 * slot_length);
+    if (outstanding[d][MOVED_QUEUE])
+      fail($sformatf("%s demand of queue %03h not granted within 9 slots of its move", lane_name(d), MOVED_QUEUE));
+    // Read back against the tracker, which debited the new parent
+    read_node_state(d, node, value);
+
+    // The other queue under the node
+    while (level_at(d, node, 0, (now_value() + 9) >>> 6) < (vm_level ? 64 : node_burst[d][node])) step();
+    $display("%s %s holds %0d bytes, its demand of queue %03h goes out at %0d", lane_name(d), name,
+             level_at(d, node, 0, (now_value() + 9) >>> 6), sibling, now_value());
+    demand_at_once(d, sibling, 1);
+    if (outstanding[d][sibling]) begin
+      // A state write replaces the hold fields, so the run can go on
+      write_node_state(d, node, level_at(d, node, 0, now_value() >>> 6));
+      wait_granted(d, sibling, 9 * slot_length);
+    end
+  endtask
+
+  task automatic test_hold_parent();
+    localparam int LANE = 1;
+    watchdog_cycles = 60000;
+    startup(10);
+    set_slot_shift(0);
+    configure_tenant(HOLD_TENANT, vm_word(SLOW_NODE_RATE, node_burst_floor(SLOW_NODE_RATE, 0) + 100, 0, 0));
+    configure_tenant(AMPLE_TENANT, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, 0));
+    configure_vm(HOLD_VM, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, HOLD_TENANT - TENANT_BASE));
+    configure_vm(SIBLING_VM, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, HOLD_TENANT - TENANT_BASE));
+    configure_vm(AMPLE_VM, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, AMPLE_TENANT - TENANT_BASE));
+    for (int node = HOLD_VM; node <= AMPLE_VM; node++) fill_node(node);
+    configure_queue(MOVED_QUEUE, top_queue_limits(), HOLD_VM);
+    configure_queue(VM_SIBLING, top_queue_limits(), HOLD_VM);
+    configure_queue(TENANT_SIBLING, top_queue_limits(), SIBLING_VM);
+    fill_queue(MOVED_QUEUE);
+    fill_queue(VM_SIBLING);
+    fill_queue(TENANT_SIBLING);
+
+    // Tenant hold, ended by a VM configuration write
+    write_node_state(LANE, HOLD_TENANT, 0);
+    hold_then_move(LANE, HOLD_TENANT, TENANT_SIBLING);
+
+    // VM hold, ended by a queue configuration write
+    configure_vm(HOLD_VM, vm_word(SLOW_NODE_RATE, node_burst_floor(SLOW_NODE_RATE, 0) + 100, 0,
+                                  AMPLE_TENANT - TENANT_BASE));
+    fill_node(HOLD_VM);
+    write_node_state(LANE, HOLD_VM, 0);
+    hold_then_move(LANE, HOLD_VM, VM_SIBLING);
+    drain(4000);
+    final_checks(0, 2);
+  endtask
+
+  // Longer demands through a hold, in the read lane. Tenant 1 refills 1,000 bytes per node tick up to
+  // 13,120 bytes and is written 3,000 bytes in debt, so a 1-unit demand of queue 00A takes its hold.
+  // From then on, 11 cycles before each slot boundary, a fresh queue under the tenant demands one unit
+  // more than the one before, from 2 units up to 30. The tenant can pay every one of them, so each must
+  // be granted at its first selection, and the tenant, read back in the middle of each slot, must
+  // never be full while one of them waits.
+  localparam int LONGER_RATE = 1000;
+  localparam int LONGER_QUEUES = 40;
+  localparam int LONGER_LAST_UNITS = 30;
+  localparam int LONGER_LEAD = 11;
+  localparam longint LONGER_DEBT = -3000;
+  localparam int LONGER_REPORTED = 4;
+
+  function automatic int longer_queue(input int number);
+    return (number % 3) * 256 + 10 + number;
+  endfunction
+
+  task automatic test_hold_longer();
+    localparam int LANE = 0;
+    longint slot_length;
+    longint burst;
+    logic [63:0] value;
+    logic [63:0] earlier;
+    int at_once = 0;
+    int refused = 0;
+    int full = 0;
+    watchdog_cycles = 40000;
+    startup(10);
+    set_slot_shift(0);
+    slot_length = longint'(1) << (9 + slot_shift);
+    configure_tenant(HOLD_TENANT, vm_word(LONGER_RATE, node_burst_floor(LONGER_RATE, 0), 0, 0));
+    configure_vm(HOLD_VM, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, HOLD_TENANT - TENANT_BASE));
+    fill_node(HOLD_VM);
+    for (int number = 0; number < LONGER_QUEUES; number++) begin
+      configure_queue(longer_queue(number), top_queue_limits(), HOLD_VM);
+      fill_queue(longer_queue(number));
+    end
+    burst = node_burst[LANE][HOLD_TENANT];
+    read_register(6, earlier);
+
+    // The hold of the 1-unit demand
+    align_to_slot(40, 80);
+    write_node_state(LANE, HOLD_TENANT, LONGER_DEBT);
+    send_demand(LANE, longer_queue(0), 1, DEMAND_NORMAL);
+    while (!outstanding[LANE][longer_queue(0)]) step();
+    run_cycles(30);
+    read_node_state(LANE, HOLD_TENANT, value);
+    if (!value[54] || value[53:43] != longer_queue(0) || value[60:55] != 0)
+      fail($sformatf("read tenant 1 reads %h after the 1-unit demand of queue %03h, expected its hold", value,
+                     longer_queue(0)));
+
+    // Longer demands, each just before a slot boundary
+    for (int number = 1; number < LONGER_LAST_UNITS; number++) begin
+      int queue = longer_queue(number);
+      longint length = 64 * longint'(number + 1);
+      longint boundary = (now_value() / slot_length + 1) * slot_length;
+      longint level;
+      longint stored;
+      longint tick_now;
+      int waiting = -1;
+
+      // The tenant's balance, refilled to the tick of the read
+      while (now_value() < boundary - slot_length / 2) step();
+      read_node_state(LANE, HOLD_TENANT, value);
+      tick_now = scratch_done >>> 6;
+      stored = tick_now - ((tick_now - longint'(value[42:23])) & ((longint'(1) << 20) - 1));
+      level = longint'(signed'(value[22:0])) + LONGER_RATE * (tick_now - stored);
+      if (level > burst) level = burst;
+      for (int older = 0; older < number; older++) begin
+        if (outstanding[LANE][longer_queue(older)]) waiting = longer_queue(older);
+      end
+      if (waiting >= 0 && level >= burst) begin
+        full++;
+        if (full <= LONGER_REPORTED)
+          fail($sformatf("read tenant 1 holds its burst of %0d bytes at %0d while the demand of queue %03h waits",
+                         burst, scratch_done, waiting));
+      end
+      if (now_value() >= boundary - LONGER_LEAD)
+        fail($sformatf("read-back of tenant 1 ended at %0d, after the demand of queue %03h was due", now_value(),
+                       queue));
+
+      while (now_value() < boundary - LONGER_LEAD) step();
+      send_demand(LANE, queue, number + 1, DEMAND_NORMAL);
+      run_cycles(40);
+      if (!outstanding[LANE][queue] && last_grant_s0[LANE][queue] > boundary - LONGER_LEAD &&
+          last_grant_s0[LANE][queue] - outstanding_since[LANE][queue] <= FIRST_SELECTION_BOUND) begin
+        at_once++;
+      end else begin
+        longint s0 = outstanding_since[LANE][queue] + 1;
+        longint can_pay = level_at(LANE, HOLD_TENANT, 0, (s0 + 9) >>> 6);
+        if (can_pay < length) begin
+          $display("tenant 1 had %0d bytes for the %0d-unit demand of queue %03h", can_pay, number + 1, queue);
+        end else begin
+          refused++;
+          if (refused <= LONGER_REPORTED)
+            fail($sformatf("read %0d-unit demand of queue %03h, moved at %0d, not granted at its first selection, where tenant 1 had %0d bytes",
+                           number + 1, queue, outstanding_since[LANE][queue], can_pay));
+        end
+      end
+    end
+    $display("%0d of %0d longer demands granted at their first selection", at_once, LONGER_LAST_UNITS - 1);
+    // The holder returns at the first boundary, so only the 2-unit demand meets the hold
+    if (!outstanding[LANE][longer_queue(0)] && !outstanding[LANE][longer_queue(1)] &&
+        last_grant_s0[LANE][longer_queue(1)] > last_grant_s0[LANE][longer_queue(0)])
+      fail($sformatf("queue %03h was selected at %0d, after the holder's grant at %0d, so no longer demand met the hold",
+                     longer_queue(1), last_grant_s0[LANE][longer_queue(1)], last_grant_s0[LANE][longer_queue(0)]));
+    if (refused > 0)
+      fail($sformatf("%0d of %0d longer demands that tenant 1 could pay were not granted at their first selection",
+                     refused, LONGER_LAST_UNITS - 1));
+    if (full > 0)
+      fail($sformatf("read tenant 1 was full in %0d of %0d mid-slot read-backs while a longer demand waited", full,
+                     LONGER_LAST_UNITS - 1));
+    drain(8 * slot_length);
+    read_node_state(LANE, HOLD_TENANT, value);
+    final_checks(lane_deferrals(LANE, earlier) + 1, 0);
+  endtask
+
+  // Exact waits at slot_shift 0, where a slot is one queue tick and eight node ticks.
+  //
+  // VM level, read lane. VM 1 refills 17 bytes per node tick and is written 900 bytes in the sixth or
+  // seventh node tick of a slot. A 15-unit demand is then 43 to 60 bytes short and can pay three or
+  // four node ticks on, in the next slot, so it must wait two slots and be granted at that return.
+  //
+  // Queue level, write lane. Queue 10D refills 1,000 bytes per queue tick and is written 47 bytes early
+  // in a tick. A 32-unit demand is 2,001 bytes short, can pay three ticks on, and must wait three slots.
+  //
+  // Each is run at four cycles of the slot, and each run must count exactly one deferral and be granted
+  // soon after the boundary that the rules give.
+  localparam int EXACT_VM = VM_BASE + 1;
+  localparam int EXACT_TENANT = TENANT_BASE + 2;
+  localparam int EXACT_VM_QUEUE = 12'h00A;
+  localparam int EXACT_QUEUE = 12'h10D;
+  localparam int EXACT_VM_RATE = 17;
+  localparam longint EXACT_VM_BALANCE = 900;
+  localparam int EXACT_VM_UNITS = 15;
+  localparam int EXACT_VM_WAIT = 2;
+  localparam int EXACT_QUEUE_RATE = 1000;
+  localparam longint EXACT_QUEUE_BALANCE = 47;
+  localparam int EXACT_QUEUE_UNITS = 32;
+  localparam int EXACT_QUEUE_WAIT = 3;
+  localparam int EXACT_CASES = 4;
+  // Cycles of the slot where the state is written
+  localparam int EXACT_VM_FIRST = 380;
+  localparam int EXACT_QUEUE_FIRST = 16;
+  localparam int EXACT_STEP = 6;
+  // The selection can move a couple of cycles with the engines, so the rules must give one wait
+  // over this range
+  localparam int EXACT_SPREAD = 2;
+
+  // Cycles from a demand's move to its selection in an idle bank, from a grant at the first selection
+  task automatic measure_select_delay(input int d, input int queue, output longint delay);
+    demand_at_once(d, queue, 1);
+    delay = last_grant_s0[d][queue] - outstanding_since[d][queue];
+    $display("%s demand of queue %03h selected %0d cycles after it moved", lane_name(d), queue, delay);
+  endtask
+
+  // The deferral count is read before the state write, so that the demand follows the write closely
+  task automatic exact_case(input int d, input int queue, input int units, input longint select_delay,
+                            input int expected_wait, input logic [63:0] earlier, input string label);
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    int vm = node_parent[d][queue];
+    int tenant = node_parent[d][vm];
+    longint length = 64 * longint'(units);
+    longint s0;
+    int waits [2 * EXACT_SPREAD + 1];
+    bit spread = 1'b0;
+    string listed = "";
+    logic [63:0] later;
+    bit vm_take;
+    bit tenant_take;
+    bit paced;
+    send_demand(d, queue, units, DEMAND_NORMAL);
+    while (!outstanding[d][queue]) step();
+    s0 = outstanding_since[d][queue] + select_delay;
+    for (int shift = -EXACT_SPREAD; shift <= EXACT_SPREAD; shift++) begin
+      longint s = s0 + shift;
+      waits[shift + EXACT_SPREAD] = decide_wait(length, level_at(d, queue, 0, (s + 3) >>> 9),
+                                                level_at(d, vm, 0, (s + 9) >>> 6),
+                                                level_at(d, tenant, 0, (s + 9) >>> 6), node_ceiling[d][queue],
+                                                node_ceiling[d][vm], node_rate[d][queue], node_rate[d][vm],
+                                                node_rate[d][tenant], 0, 0, 1'b0, 0, slot_shift,
+                                                slot_offset(s, slot_shift, 1'b0), slot_offset(s, slot_shift, 1'b1),
+                                                vm_take, tenant_take, paced);
+      if (waits[shift + EXACT_SPREAD] != expected_wait) spread = 1'b1;
+      listed = {listed, $sformatf(" %0d", waits[shift + EXACT_SPREAD])};
+    end
+    if (spread)
+      fail($sformatf("%s: the rules give waits%s for selections %0d to %0d cycles around %0d, expected %0d throughout",
+                     label, listed, -EXACT_SPREAD, EXACT_SPREAD, s0, expected_wait));
+    window_armed[d][queue] = 1'b1;
+    window_low[d][queue] = (((s0 + 12) >>> (9 + slot_shift)) + waits[EXACT_SPREAD]) * slot_length;
+    window_high[d][queue] = window_low[d][queue] + WAKE_BOUND;
+    $display("%s: demand moved at %0d, due back at %0d", label, outstanding_since[d][queue], window_low[d][queue]);
+    wait_granted(d, queue, 9 * slot_length);
+    read_register(6, later);
+    if (outstanding[d][queue])
+      fail($sformatf("%s: demand of queue %03h not granted within 9 slots", label, queue));
+    if (lane_deferrals(d, later) - lane_deferrals(d, earlier) != 1)
+      fail($sformatf("%s: %0d %s deferrals of queue %03h, expected one", label, lane_deferrals(d, later) -
+                     lane_deferrals(d, earlier), lane_name(d), queue));
+  endtask
+
+  task automatic test_wait_exact();
+    longint slot_length;
+    longint select_delay;
+    logic [63:0] earlier;
+    logic [63:0] top = vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, EXACT_TENANT - TENANT_BASE);
+    watchdog_cycles = 60000;
+    startup(10);
+    set_slot_shift(0);
+    slot_length = longint'(1) << (9 + slot_shift);
+    configure_tenant(EXACT_TENANT, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, 0));
+    configure_vm(EXACT_VM, vm_word(EXACT_VM_RATE, node_burst_floor(EXACT_VM_RATE, 0), 0, EXACT_TENANT - TENANT_BASE));
+    configure_vm(AMPLE_VM, top);
+    fill_node(EXACT_VM);
+    fill_node(AMPLE_VM);
+    configure_queue(EXACT_VM_QUEUE, top_queue_limits(), EXACT_VM);
+    configure_queue(EXACT_QUEUE, queue_limits_word(EXACT_QUEUE_RATE, queue_burst_floor(EXACT_QUEUE_RATE, 0), 0),
+                    AMPLE_VM);
+    fill_queue(EXACT_VM_QUEUE);
+    fill_queue(EXACT_QUEUE);
+
+    // VM level
+    measure_select_delay(0, EXACT_VM_QUEUE, select_delay);
+    for (int number = 0; number < EXACT_CASES; number++) begin
+      int cycle = EXACT_VM_FIRST + EXACT_STEP * number;
+      read_register(6, earlier);
+      while (now_value() % slot_length != cycle) step();
+      write_node_state(0, EXACT_VM, EXACT_VM_BALANCE);
+      exact_case(0, EXACT_VM_QUEUE, EXACT_VM_UNITS, select_delay, EXACT_VM_WAIT, earlier,
+                 $sformatf("VM 1 written at cycle %0d of its slot", cycle));
+    end
+
+    // Queue level
+    measure_select_delay(1, EXACT_QUEUE, select_delay);
+    for (int number = 0; number < EXACT_CASES; number++) begin
+      int cycle = EXACT_QUEUE_FIRST + EXACT_STEP * number;
+      read_register(6, earlier);
+      while (now_value() % slot_length != cycle) step();
+      write_queue_state(EXACT_QUEUE, node_burst[0][EXACT_QUEUE], EXACT_QUEUE_BALANCE, 1, 1);
+      exact_case(1, EXACT_QUEUE, EXACT_QUEUE_UNITS, select_delay, EXACT_QUEUE_WAIT, earlier,
+                 $sformatf("queue 10d written at cycle %0d of its tick", cycle));
+    end
+    drain(4000);
+    final_checks(EXACT_CASES, EXACT_CASES);
+  endtask
+
   // Sweep of a bank that nothing selects. After the initialization the bank sweeps in every twelfth
   // cycle until it runs 64 queues ahead, and from then on in the first free cycle after each 256-cycle
   // interval ends. The intervals count from the end of the initialization, so index 67 of the first
@@ -2670,6 +3137,9 @@ module dma_shaper_tb;
       "wrap": test_wrap();
       "sweep_lock_read": test_sweep_lock(1'b0);
       "sweep_lock_write": test_sweep_lock(1'b1);
+      "hold_parent": test_hold_parent();
+      "hold_longer": test_hold_longer();
+      "wait_exact": test_wait_exact();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -8,6 +8,7 @@ module shaper_lane_tb;
   import shaper_pkg::*;
 
   localparam longint INVERSE_SATURATED = 16383;
+  localparam longint SLOW_RATE_MAX = 16;
   localparam int PACE_COUNT_MAX = 31;
   localparam longint STATE_MASK = (longint'(1) << 61) - 1;
   localparam longint TENANT_CONFIG_MASK = (longint'(1) << 43) - 1;
@@ -16,6 +17,18 @@ module shaper_lane_tb;
   localparam int SLOT_EMPTY = 0;
   localparam int SLOT_CANDIDATE = 1;
   localparam int SLOT_ACCESS = 2;
+  localparam int SLOT_RELEASE = 3;
+
+  localparam int EXPECT_ANY = 0;
+  localparam int EXPECT_GRANT = 1;
+  localparam int EXPECT_REFUSAL = 2;
+
+  // A queue configuration write ends the lane's holds with a pulse in this stage of its slot. The rules
+  // leave open which decisions near a queue or VM configuration write see its holds end, so no
+  // candidate is selected from QUIET_BEFORE cycles before such a write's slot to QUIET_AFTER after it.
+  localparam int RELEASE_STAGE = 7;
+  localparam int QUIET_BEFORE = 12;
+  localparam int QUIET_AFTER = 16;
 
   // Lane ports. slot_start goes to a lane that counts paced refusals; .* leaves it out of one that
   // does not.
@@ -30,6 +43,7 @@ module shaper_lane_tb;
   logic         slot_start;
   logic [7:0]   parent_vm_s2;
   logic         parent_valid_s2;
+  logic         queue_config_written_s7;
   candidate_t   cand_in;
   lane_access_t acc_in;
   logic         acc_rsp_valid;
@@ -64,7 +78,10 @@ module shaper_lane_tb;
     longint queue_balance;
     int     queue_time;
     int     queue_ceiling;
-    int     queue_inverse;
+    int     queue_rate;
+    int     wanted;
+    int     wanted_wait;
+    bit     retry;
     int     access_write;
     int     access_memory;
     int     access_address;
@@ -72,6 +89,7 @@ module shaper_lane_tb;
   } slot_t;
 
   slot_t slots [int];
+  slot_t directed [int];
 
   typedef struct {
     int queue;
@@ -83,13 +101,13 @@ module shaper_lane_tb;
   typedef struct {
     writeback_t writeback;
     int         other_wait;
-    int         decision_tick_wait;
     int         s0;
   } expected_writeback_t;
 
   expected_grant_t     grant_queue [$];
   expected_writeback_t writeback_due [int];
   longint              response_due [int];
+  longint              response_mask [int];
 
   // Results and settings
   int errors = 0;
@@ -100,13 +118,17 @@ module shaper_lane_tb;
   int paced_refusals = 0;
   int paced_longer = 0;
   int held_deficits = 0;
-  int saturated_waits = 0;
+  int slow_waits = 0;
   int joint_holds = 0;
   int unpaced_node_refusals = 0;
   int ceiling_deficits = 0;
   int paused_waits = 0;
-  int gone_waits = 0;
-  int gone_misses = 0;
+  int position_waits = 0;
+  int early_slot_waits = 0;
+  int paid_through_holds = 0;
+  int holds_released = 0;
+  int tenant_holds_released = 0;
+  int directed_checks = 0;
   int joint_take_overs = 0;
   int forwards = 0;
   int large_grants = 0;
@@ -119,15 +141,15 @@ module shaper_lane_tb;
 
   // Paced decisions counted since the slot began. The specification leaves open the cycle at which a
   // decision joins the count, so we keep one count with the slot of the decision cycle (S9) and one
-  // with the slot of the next (S10), and the lane must follow one of them throughout. The ticks of the
-  // slot gone are those of S10, where the wait is formed, in both.
+  // with the slot of the next (S10), and the lane must follow one of them throughout. The exact
+  // wait itself does not depend on the count's alignment.
   int pace_count [2] = '{0, 0};
   int pace_misses [2] = '{0, 0};
 
-  task automatic error(input string message);
+  function automatic void error(input string message);
     errors++;
     $display("LANE ERROR [cycle %0d] %s", cycle, message);
-  endtask
+  endfunction
 
   function automatic longint sign_extend(input longint value, input int bits);
     longint top = longint'(1) << (bits - 1);
@@ -149,11 +171,31 @@ module shaper_lane_tb;
     return sum < burst ? sum : burst;
   endfunction
 
-  function automatic int level_wait(input longint deficit, input longint inverse, input int shift, input int gone);
+  // Slots to the first boundary at or after the tick in which a level short by deficit bytes can pay.
+  // It refills rate bytes a tick from its refill tick, position ticks after the first tick of the slot
+  // that holds S12. Rate 0 and the slowest rates always give seven slots.
+  function automatic int level_wait(input longint deficit, input longint rate, input longint position,
+                                    input longint slot_ticks);
+    longint ticks;
     longint slots_needed;
-    if (inverse == 0 || inverse == INVERSE_SATURATED) return 7;
-    slots_needed = 1 + (((((deficit > 0 ? deficit : 0) * inverse) >>> shift) + gone) >>> slot_shift);
+    if (rate <= SLOW_RATE_MAX) return 7;
+    ticks = deficit > 0 ? (deficit + rate - 1) / rate : 0;
+    slots_needed = ticks + position <= 0 ? 1 : (ticks + position + slot_ticks - 1) / slot_ticks;
     return slots_needed > 7 ? 7 : int'(slots_needed);
+  endfunction
+
+  function automatic longint inverse_of(input longint rate);
+    if (rate == 0) return 0;
+    return 262144 / rate > INVERSE_SATURATED ? INVERSE_SATURATED : 262144 / rate;
+  endfunction
+
+  // The S0 cycle in which now reads value target
+  function automatic int cycle_at(input longint target);
+    return int'(target - (longint'(now) - longint'(cycle)));
+  endfunction
+
+  function automatic bit ends_holds(input slot_t s);
+    return s.kind == SLOT_RELEASE || (s.kind == SLOT_ACCESS && s.access_memory == 0 && s.access_write != 0);
   endfunction
 
   function automatic int pace_floor(input int count);
@@ -180,6 +222,8 @@ module shaper_lane_tb;
       longint v = refilled(vm_state[vm], vm_config[vm], vm_age[vm], tick);
       longint t = refilled(tenant_state[tenant], tenant_config[tenant], tenant_age[tenant], tick);
       longint vm_ceiling = ((vm_config[vm] >> 43) & 15'h7FFF) * 64;
+      longint vm_rate = vm_config[vm] & 14'h3FFF;
+      longint tenant_rate = tenant_config[tenant] & 14'h3FFF;
       longint queue_ceiling = s.queue_ceiling * 4;
       longint q = s.queue_balance;
       int vm_hold_valid = int'((vm_state[vm] >> 54) & 1);
@@ -193,17 +237,21 @@ module shaper_lane_tb;
       bit tenant_pass = t >= length;
       bit vm_other = vm_hold_valid != 0 && vm_hold_queue != s.queue;
       bit tenant_other = tenant_hold_valid != 0 && tenant_hold_queue != s.queue;
-      bit granted = queue_pass && vm_pass && tenant_pass && !vm_other && !tenant_other;
+      bit vm_longer = s.length > vm_hold_length;
+      bit tenant_longer = s.length > tenant_hold_length;
+      // A node that holds for another queue lets a longer demand through when it can pay it
+      bit vm_refuses = vm_other && !(vm_longer && vm_pass);
+      bit tenant_refuses = tenant_other && !(tenant_longer && tenant_pass);
+      bit granted = queue_pass && vm_pass && tenant_pass && !vm_refuses && !tenant_refuses;
       // Both holds of one shorter demand are taken over together
-      bit both_over = vm_other && tenant_other && vm_hold_queue == tenant_hold_queue &&
-                      vm_hold_length < s.length && tenant_hold_length < s.length;
-      bit take_vm = queue_pass && (!tenant_other || both_over) && (vm_other ? vm_hold_length < s.length : !vm_pass);
-      bit take_tenant = queue_pass && (!vm_other || both_over) &&
-                        (tenant_other ? tenant_hold_length < s.length : !tenant_pass);
-      int gone = int'(((now_s9 + 1) >> 9) & ((32'd1 << slot_shift) - 1));
-      int gone_early = int'((now_s9 >> 9) & ((32'd1 << slot_shift) - 1));
+      bit both_over = vm_other && tenant_other && vm_hold_queue == tenant_hold_queue && vm_longer && tenant_longer;
+      bit take_vm = queue_pass && (!tenant_refuses || both_over) && !vm_pass && (!vm_other || vm_longer);
+      bit take_tenant = queue_pass && (!vm_refuses || both_over) && !tenant_pass && (!tenant_other || tenant_longer);
+      // Refill ticks against the first tick of the slot that holds S12
+      longint slot_index = (longint'(now_s9) + 3) >> (9 + slot_shift);
+      longint queue_position = ((longint'(now_s9) - 6) >> 9) - (slot_index << slot_shift);
+      longint node_position = (longint'(now_s9) >> 6) - (slot_index << (slot_shift + 3));
       int wait_slots [2] = '{0, 0};
-      int wait_early = 0;
       writeback_t writeback;
       expected_writeback_t due;
 
@@ -216,6 +264,7 @@ module shaper_lane_tb;
         v -= length;
         t -= length;
         grants++;
+        if (vm_other || tenant_other) paid_through_holds++;
         if (s.length == 63) large_grants++;
         grant.queue = s.queue;
         grant.length = s.length;
@@ -224,44 +273,39 @@ module shaper_lane_tb;
         grant_queue.push_back(grant);
       end else begin
         // A node that holds for another queue is paid first, unless the candidate takes its hold over,
-        // and a VM counts from its floor. Only a node that keeps holding for another queue paces.
+        // and a VM counts from its floor. Only a node that refuses for a hold kept by another queue paces.
         longint vm_held = vm_other && !take_vm ? 64 * (vm_hold_length + 1) : 0;
         longint tenant_held = tenant_other && !take_tenant ? 64 * (tenant_hold_length + 1) : 0;
-        bit paced = (vm_other && !take_vm) || (tenant_other && !take_tenant);
+        bit paced = (vm_refuses && !take_vm) || (tenant_refuses && !take_tenant);
         int exact = 0;
-        int exact_early = 0;
+        bit early = 1'b0;
         refusals++;
         if (!queue_pass) begin
-          exact = level_wait(length - q, s.queue_inverse, 18, gone);
-          exact_early = level_wait(length - q, s.queue_inverse, 18, gone_early);
-          if (s.queue_inverse == 0) paused_waits++;
+          exact = level_wait(length - q, s.queue_rate, queue_position, longint'(1) << slot_shift);
+          if (s.queue_rate == 0) paused_waits++;
+          else if (s.queue_rate <= SLOW_RATE_MAX) slow_waits++;
+          early = queue_position < 0;
         end
-        if (!vm_pass || vm_other) begin
-          longint inverse = (vm_config[vm] >> 14) & 14'h3FFF;
+        if (!vm_pass || vm_refuses) begin
           longint deficit = length + vm_held - vm_ceiling - v;
-          int level = level_wait(deficit, inverse, 21, gone);
-          int level_early = level_wait(deficit, inverse, 21, gone_early);
-          if (inverse == INVERSE_SATURATED) saturated_waits++;
-          if (inverse == 0) paused_waits++;
+          int level = level_wait(deficit, vm_rate, node_position, longint'(8) << slot_shift);
+          if (vm_rate == 0) paused_waits++;
+          else if (vm_rate <= SLOW_RATE_MAX) slow_waits++;
           if (vm_ceiling != 0 && deficit > 0) ceiling_deficits++;
           if (level > exact) exact = level;
-          if (level_early > exact_early) exact_early = level_early;
+          early |= node_position < 0;
         end
-        if (!tenant_pass || tenant_other) begin
-          longint inverse = (tenant_config[tenant] >> 14) & 14'h3FFF;
-          int level = level_wait(length + tenant_held - t, inverse, 21, gone);
-          int level_early = level_wait(length + tenant_held - t, inverse, 21, gone_early);
-          if (inverse == INVERSE_SATURATED) saturated_waits++;
-          if (inverse == 0) paused_waits++;
+        if (!tenant_pass || tenant_refuses) begin
+          int level = level_wait(length + tenant_held - t, tenant_rate, node_position, longint'(8) << slot_shift);
+          if (tenant_rate == 0) paused_waits++;
+          else if (tenant_rate <= SLOW_RATE_MAX) slow_waits++;
           if (level > exact) exact = level;
-          if (level_early > exact_early) exact_early = level_early;
+          early |= node_position < 0;
         end
         if (vm_held != 0 || tenant_held != 0) held_deficits++;
         if ((!vm_pass || !tenant_pass) && !paced && !(take_vm || take_tenant)) unpaced_node_refusals++;
-        if (gone != 0 && exact > 1 && exact < 7) gone_waits++;
-        // The ticks gone of the decision cycle, S9, are kept only to name that mistake
-        wait_early = exact_early;
-        if (paced && pace_floor(pace_count[1]) > wait_early) wait_early = pace_floor(pace_count[1]);
+        if (exact > 1 && exact < 7 && (queue_position > 0 || node_position > 0)) position_waits++;
+        if (early) early_slot_waits++;
         for (int alignment = 0; alignment < 2; alignment++) begin
           wait_slots[alignment] = exact;
           if (paced) begin
@@ -275,7 +319,28 @@ module shaper_lane_tb;
         end
       end
 
-      // A node that held for this queue lets go, and keeps its hold fields
+      // Directed cases: the outcome that the case asks for, and the queue's return from the calendar
+      if (s.wanted != EXPECT_ANY) begin
+        directed_checks++;
+        if (granted != (s.wanted == EXPECT_GRANT))
+          error($sformatf("bench rules: queue %h of VM %0d is %s, the case expects %s", s.queue, vm,
+                          granted ? "granted" : "refused", granted ? "a refusal" : "a grant"));
+        if (s.wanted_wait != 0 && !granted && wait_slots[0] != s.wanted_wait)
+          error($sformatf("bench rules: queue %h waits %0d slots, the case expects %0d", s.queue, wait_slots[0],
+                          s.wanted_wait));
+      end
+      if (s.retry && !granted) begin
+        slot_t again = s;
+        longint back = (slot_index + wait_slots[0]) << (9 + slot_shift);
+        longint refill = s.queue_balance + longint'(s.queue_rate) * (((back + 3) >> 9) - ((longint'(now_s9) - 6) >> 9));
+        again.queue_balance = refill > 100000 ? 100000 : refill;
+        again.wanted = EXPECT_GRANT;
+        again.wanted_wait = 0;
+        again.retry = 1'b0;
+        directed[cycle_at(back)] = again;
+      end
+
+      // A node that held for this queue lets go
       if (!take_vm && !vm_other) vm_hold_valid = 0;
       if (!take_tenant && !tenant_other) tenant_hold_valid = 0;
       if (take_vm) begin
@@ -303,11 +368,11 @@ module shaper_lane_tb;
       writeback.stamp = 8'(s.stamp);
       due.writeback = writeback;
       due.other_wait = wait_slots[1];
-      due.decision_tick_wait = wait_early;
       due.s0 = s0;
       writeback_due[s0 + 11] = due;
     end else if (s.kind == SLOT_ACCESS) begin
       longint result = 0;
+      longint mask = -1;
       case (s.access_memory)
         0: if (s.access_write) vm_config[s.access_address] = s.access_data;
            else result = vm_config[s.access_address];
@@ -327,7 +392,29 @@ module shaper_lane_tb;
            end
         default: ;
       endcase
+      // The hold queue and length of a node that holds for nobody have no meaning
+      if (!s.access_write && (s.access_memory == 1 || s.access_memory == 3) && !result[54])
+        mask = ~((longint'(63) << 55) | (longint'(11'h7FF) << 43));
       response_due[s0 + 10] = result;
+      response_mask[s0 + 10] = mask;
+    end
+
+    // A queue configuration write ends every VM and tenant hold of the lane, a VM configuration write
+    // every tenant hold
+    if (s.kind == SLOT_RELEASE) begin
+      foreach (vm_state[i]) begin
+        if (vm_state[i][54]) holds_released++;
+        vm_state[i][54] = 1'b0;
+      end
+    end
+    if (ends_holds(s)) begin
+      foreach (tenant_state[i]) begin
+        if (tenant_state[i][54]) begin
+          if (s.kind == SLOT_RELEASE) holds_released++;
+          else tenant_holds_released++;
+        end
+        tenant_state[i][54] = 1'b0;
+      end
     end
   endtask
 
@@ -340,6 +427,7 @@ module shaper_lane_tb;
   int     large_queue = -1;
   longint fixed_queue_balance = -1;
   bit     slots_stopped = 1'b0;
+  int     quiet_until = -100;
   int     access_list [$];
   longint access_data_list [$];
   logic [31:0] now_jump = 0;
@@ -347,22 +435,18 @@ module shaper_lane_tb;
 
   function automatic longint legal_vm_config(input int tenant);
     longint rate = $urandom_range(7) == 0 ? 0 : $urandom_range(4000);
-    longint inverse = rate == 0 ? 0 : 262144 / rate;
     longint burst = 64 + $urandom_range(400);
     longint ceiling = $urandom_range(300);
-    if (inverse > INVERSE_SATURATED) inverse = INVERSE_SATURATED;
-    return rate | (inverse << 14) | (burst << 28) | (ceiling << 43) | (longint'(tenant) << 58);
+    return node_config(rate, burst, ceiling, tenant);
   endfunction
 
   function automatic longint legal_tenant_config();
     longint rate = $urandom_range(6000);
-    longint inverse = rate == 0 ? 0 : 262144 / rate;
     longint burst = 64 + $urandom_range(600);
-    if (inverse > INVERSE_SATURATED) inverse = INVERSE_SATURATED;
-    return rate | (inverse << 14) | (burst << 28);
+    return node_config(rate, burst, 0, 0) & TENANT_CONFIG_MASK;
   endfunction
 
-  function automatic slot_t new_slot(input int s0);
+  function automatic slot_t blank_slot(input int s0);
     slot_t s;
     s.kind = SLOT_EMPTY;
     s.vm = 0;
@@ -372,14 +456,46 @@ module shaper_lane_tb;
     s.queue_balance = 0;
     s.queue_time = 0;
     s.queue_ceiling = 0;
-    s.queue_inverse = 0;
+    s.queue_rate = 0;
+    s.wanted = EXPECT_ANY;
+    s.wanted_wait = 0;
+    s.retry = 1'b0;
     s.access_write = 0;
     s.access_memory = 0;
     s.access_address = 0;
     s.access_data = 0;
-    if (slots_stopped) return s;
+    return s;
+  endfunction
 
-    // Directed accesses first, then random ones, eight cycles apart
+  function automatic slot_t new_slot(input int s0);
+    slot_t s = blank_slot(s0);
+    if (slots_stopped) begin
+      // A write held back by a drain keeps its quiet window
+      if (directed.exists(s0) && directed[s0].kind != SLOT_CANDIDATE) begin
+        int later = s0 + 1;
+        while (directed.exists(later)) later++;
+        directed[later] = directed[s0];
+        directed.delete(s0);
+        if (later + QUIET_AFTER > quiet_until) quiet_until = later + QUIET_AFTER;
+      end
+      return s;
+    end
+
+    // Directed slots at their own cycle
+    if (directed.exists(s0)) begin
+      s = directed[s0];
+      directed.delete(s0);
+      s.stamp = s0 & 255;
+      if (s.kind == SLOT_CANDIDATE) begin
+        if (credits <= 0) error($sformatf("no credit for the directed candidate of queue %h", s.queue));
+        credits--;
+      end
+      if (s.kind != SLOT_CANDIDATE) last_access = s0;
+      return s;
+    end
+
+    // Directed accesses first, then random ones, eight cycles apart. A write that ends holds waits for
+    // its quiet window in the directed slots.
     if (access_list.size() != 0 && s0 - last_access >= 8) begin
       int code = access_list.pop_front();
       s.kind = SLOT_ACCESS;
@@ -388,9 +504,15 @@ module shaper_lane_tb;
       s.access_address = code & 255;
       s.access_data = access_data_list.pop_front();
       last_access = s0;
-      return s;
+      return quiet_for(s, s0);
     end
     if (access_percent != 0 && s0 - last_access >= 8 && $urandom_range(99) < access_percent) begin
+      last_access = s0;
+      // A queue configuration write elsewhere in the block
+      if ($urandom_range(5) == 0) begin
+        s.kind = SLOT_RELEASE;
+        return quiet_for(s, s0);
+      end
       s.kind = SLOT_ACCESS;
       s.access_memory = $urandom_range(3);
       s.access_write = $urandom_range(3) == 0;
@@ -405,11 +527,10 @@ module shaper_lane_tb;
       end else begin
         s.access_data = {$urandom(), $urandom()};
       end
-      last_access = s0;
-      return s;
+      return quiet_for(s, s0);
     end
 
-    if (credits > 0 && $urandom_range(99) < candidate_percent) begin
+    if (credits > 0 && s0 > quiet_until && $urandom_range(99) < candidate_percent) begin
       s.kind = SLOT_CANDIDATE;
       s.vm = vm_pool[$urandom_range(vm_pool.size() - 1)];
       s.queue = $urandom_range(queue_pool_size - 1);
@@ -420,19 +541,88 @@ module shaper_lane_tb;
                                                  : longint'($urandom_range(30000)) - s.queue_ceiling * 4;
       s.queue_time = $urandom_range(255);
       case ($urandom_range(9))
-        0: s.queue_inverse = INVERSE_SATURATED;
-        1: s.queue_inverse = 0;
-        default: s.queue_inverse = $urandom_range(INVERSE_SATURATED - 1);
+        0: s.queue_rate = $urandom_range(1, SLOW_RATE_MAX);
+        1: s.queue_rate = 0;
+        default: s.queue_rate = $urandom_range(SLOW_RATE_MAX + 1, 65535);
       endcase
       credits--;
     end
     return s;
   endfunction
 
+  // A write that ends holds moves QUIET_BEFORE cycles on, and no candidate is drawn until QUIET_AFTER
+  // cycles after it
+  function automatic slot_t quiet_for(input slot_t s, input int s0);
+    slot_t empty = blank_slot(s0);
+    if (!ends_holds(s)) return s;
+    while (directed.exists(s0 + QUIET_BEFORE)) s0++;
+    directed[s0 + QUIET_BEFORE] = s;
+    last_access = s0 + QUIET_BEFORE;
+    if (s0 + QUIET_BEFORE + QUIET_AFTER > quiet_until) quiet_until = s0 + QUIET_BEFORE + QUIET_AFTER;
+    return empty;
+  endfunction
+
   task automatic queue_access(input int write, input int memory, input int address, input longint data);
     access_list.push_back((write << 16) | (memory << 12) | address);
     access_data_list.push_back(data);
   endtask
+
+  // A candidate selected when now reads at_now. A retried one comes back from the calendar at the slot
+  // boundary its wait gives, refilled at its rate, and must then be granted.
+  task automatic directed_candidate(input longint at_now, input int vm, input int queue, input int units,
+                                    input longint queue_balance, input int queue_rate, input int wanted,
+                                    input int wanted_wait = 0, input bit retry = 1'b0);
+    slot_t s = blank_slot(0);
+    s.kind = SLOT_CANDIDATE;
+    s.vm = vm;
+    s.queue = queue;
+    s.length = units - 1;
+    s.queue_balance = queue_balance;
+    s.queue_time = int'((at_now + 3) >> 9) & 255;
+    s.queue_ceiling = 0;
+    s.queue_rate = queue_rate;
+    s.wanted = wanted;
+    s.wanted_wait = wanted_wait;
+    s.retry = retry;
+    if (directed.exists(cycle_at(at_now))) error("two directed slots in one cycle");
+    directed[cycle_at(at_now)] = s;
+  endtask
+
+  task automatic directed_slot(input longint at_now, input int kind, input int memory = 0, input int address = 0,
+                               input longint data = 0);
+    slot_t s = blank_slot(0);
+    s.kind = kind;
+    s.access_write = 1;
+    s.access_memory = memory;
+    s.access_address = address;
+    s.access_data = data;
+    if (directed.exists(cycle_at(at_now))) error("two directed slots in one cycle");
+    directed[cycle_at(at_now)] = s;
+  endtask
+
+  // First cycle of the slot after the next, in now
+  function automatic longint next_slot_now();
+    longint slot_cycles = longint'(1) << (9 + slot_shift);
+    return (longint'(now) / slot_cycles + 2) * slot_cycles;
+  endfunction
+
+  task automatic wait_until_now(input longint target);
+    while (longint'(now) < target) wait_cycles(1);
+  endtask
+
+  // A retried candidate joins the directed slots at its decision, so they must stay empty for a while
+  task automatic wait_directed();
+    int quiet = 0;
+    while (quiet < 16) begin
+      wait_cycles(1);
+      quiet = directed.size() == 0 && access_list.size() == 0 ? quiet + 1 : 0;
+    end
+  endtask
+
+  function automatic longint node_config(input longint rate, input longint burst, input longint ceiling,
+                                         input int tenant);
+    return rate | (inverse_of(rate) << 14) | (burst << 28) | (ceiling << 43) | (longint'(tenant) << 58);
+  endfunction
 
   // Checks of the cycle that ends at this edge, then the inputs of the next one
   always @(posedge clk) begin
@@ -445,19 +635,9 @@ module shaper_lane_tb;
           writeback_t expected;
           due = writeback_due[cycle];
           expected = due.writeback;
-          // A wait that only the ticks gone of the decision cycle explain is one error of its own, and
-          // leaves the count alignment alone
-          if (wb_out.wait_slots != expected.wait_slots && wb_out.wait_slots != 3'(due.other_wait) &&
-              wb_out.wait_slots == 3'(due.decision_tick_wait)) begin
-            gone_misses++;
-            expected.wait_slots = wb_out.wait_slots;
-            error($sformatf("write-back of slot %0d: wait %0d takes the ticks gone of the decision cycle, those of S10 give %0d or %0d (now %h)",
-                            due.s0, wb_out.wait_slots, due.writeback.wait_slots, due.other_wait, now));
-          end else begin
-            if (wb_out.wait_slots != expected.wait_slots) pace_misses[0]++;
-            if (wb_out.wait_slots != 3'(due.other_wait)) pace_misses[1]++;
-            if (wb_out.wait_slots == 3'(due.other_wait)) expected.wait_slots = wb_out.wait_slots;
-          end
+          if (wb_out.wait_slots != expected.wait_slots) pace_misses[0]++;
+          if (wb_out.wait_slots != 3'(due.other_wait)) pace_misses[1]++;
+          if (wb_out.wait_slots == 3'(due.other_wait)) expected.wait_slots = wb_out.wait_slots;
           if (wb_out !== expected || (pace_misses[0] != 0 && pace_misses[1] != 0)) begin
             string seen;
             string wanted;
@@ -465,8 +645,8 @@ module shaper_lane_tb;
                              $signed(wb_out.balance), wb_out.wait_slots);
             wanted = $sformatf("queue %0d granted %0d balance %0d wait %0d or %0d", expected.queue_id,
                                expected.granted, $signed(expected.balance), due.writeback.wait_slots, due.other_wait);
-            error($sformatf("write-back of slot %0d: %s, expected %s (now %h, waits missed %0d and %0d, %0d with the ticks gone of S9)",
-                            due.s0, seen, wanted, now, pace_misses[0], pace_misses[1], due.decision_tick_wait));
+            error($sformatf("write-back of slot %0d: %s, expected %s (now %h, waits missed %0d and %0d)",
+                            due.s0, seen, wanted, now, pace_misses[0], pace_misses[1]));
           end
           writeback_due.delete(cycle);
         end
@@ -479,13 +659,16 @@ module shaper_lane_tb;
         if (!response_due.exists(cycle)) begin
           error("response with no access due");
         end else begin
-          if (acc_rsp_data !== 64'(response_due[cycle]))
-            error($sformatf("response %h, expected %h", acc_rsp_data, 64'(response_due[cycle])));
+          if ((acc_rsp_data & 64'(response_mask[cycle])) !== 64'(response_due[cycle] & response_mask[cycle]))
+            error($sformatf("response %h, expected %h under mask %h", acc_rsp_data, 64'(response_due[cycle]),
+                            64'(response_mask[cycle])));
           response_due.delete(cycle);
+          response_mask.delete(cycle);
         end
       end else if (response_due.exists(cycle)) begin
         error("missing response");
         response_due.delete(cycle);
+        response_mask.delete(cycle);
       end
 
       if (grant_valid && grant_ready) begin
@@ -532,6 +715,10 @@ module shaper_lane_tb;
         parent_vm_s2 <= 8'($urandom);
       end
 
+      // Stage RELEASE_STAGE of a queue configuration write's slot
+      queue_config_written_s7 <= slots.exists(cycle + 1 - RELEASE_STAGE) &&
+                                 slots[cycle + 1 - RELEASE_STAGE].kind == SLOT_RELEASE;
+
       // S3 of the slot two cycles old
       acc_in <= '0;
       if (slots.exists(cycle - 2) && slots[cycle - 2].kind == SLOT_ACCESS) begin
@@ -541,6 +728,7 @@ module shaper_lane_tb;
         acc_in.memory <= 2'(past.access_memory);
         acc_in.address <= 8'(past.access_address);
         acc_in.data <= 64'(past.access_data);
+        acc_in.release_holds <= past.access_memory == 0 && past.access_write != 0;
       end else begin
         acc_in.data <= {$urandom, $urandom};
         acc_in.address <= 8'($urandom);
@@ -557,7 +745,7 @@ module shaper_lane_tb;
         cand_in.balance <= 18'(past.queue_balance);
         cand_in.time_tick <= 8'(past.queue_time);
         cand_in.ceiling <= 15'(past.queue_ceiling);
-        cand_in.inverse <= 14'(past.queue_inverse);
+        cand_in.rate <= 16'(past.queue_rate);
       end
     end
     case (ready_mode)
@@ -605,8 +793,8 @@ module shaper_lane_tb;
   task automatic report_phase(input string name);
     $display("phase %-18s cycle %6d grants %5d refusals %5d holds %4d take-overs %4d errors %0d", name, cycle,
              grants, refusals, holds_taken, take_overs, errors);
-    $display("  paced %0d (%0d longer than exact), held deficits %0d, saturated waits %0d, forwards %0d",
-             paced_refusals, paced_longer, held_deficits, saturated_waits, forwards);
+    $display("  paced %0d (%0d longer than exact), held deficits %0d, slowest-rate waits %0d, forwards %0d",
+             paced_refusals, paced_longer, held_deficits, slow_waits, forwards);
   endtask
 
   task automatic finish(input string reason);
@@ -630,9 +818,17 @@ module shaper_lane_tb;
     finish("watchdog");
   end
 
+  // +case=NAME runs one directed case after the configuration phase, and nothing else
+  string only_case = "";
+
+  function automatic bit runs(input string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("case=%s", only_case)) only_case = "";
     void'($urandom(seed));
     foreach (vm_config[i]) begin
       vm_config[i] = 0;
@@ -653,6 +849,7 @@ module shaper_lane_tb;
     slot_start = 1'b0;
     parent_vm_s2 = '0;
     parent_valid_s2 = 1'b0;
+    queue_config_written_s7 = 1'b0;
     cand_in = '0;
     acc_in = '0;
     grant_ready = 1'b1;
@@ -684,149 +881,302 @@ module shaper_lane_tb;
     drain();
     report_phase("configuration");
 
-    // Back-to-back 64-byte grants to VM 5 and tenant 3, which refill 64 bytes per cycle
-    latency_check = 1'b1;
-    candidate_percent = 100;
-    fixed_length = 0;
-    fixed_queue_balance = 100000;
-    wait_cycles(3000);
-    drain();
-    report_phase("back-to-back");
-
-    // Back-to-back with larger demands, refusals, holds and paced waits
-    fixed_length = -1;
-    fixed_queue_balance = -1;
-    wait_cycles(3000);
-    drain();
-    report_phase("refusals");
-
-    // Random VMs and tenants, configuration traffic and ready toggling at every slot length
-    for (int vm = 0; vm < 6; vm++) queue_access(1, 0, 10 + vm, legal_vm_config(vm % 3));
-    for (int tenant = 0; tenant < 4; tenant++) queue_access(1, 2, tenant, legal_tenant_config());
-    while (access_list.size() != 0) wait_cycles(1);
-    vm_pool = '{5, 10, 11, 12, 13, 14, 15};
-    access_percent = 5;
-    candidate_percent = 90;
-    latency_check = 1'b0;
-    for (int shift = 0; shift < 5; shift++) begin
-      drain();
-      slot_shift = 3'(shift);
-      ready_mode = 1;
+    if (only_case == "") begin
+      // Back-to-back 64-byte grants to VM 5 and tenant 3, which refill 64 bytes per cycle
+      latency_check = 1'b1;
+      candidate_percent = 100;
+      fixed_length = 0;
+      fixed_queue_balance = 100000;
       wait_cycles(3000);
-    end
-    drain();
-    slot_shift = 3'd1;
-    ready_mode = 2;
-    wait_cycles(3000);
-    drain();
-    report_phase("random traffic");
-    access_percent = 0;
+      drain();
+      report_phase("back-to-back");
 
-    // Saturated inverses: tenant 6 at 10 bytes per node tick under VM 16
-    queue_access(1, 2, 6, longint'(10) | (longint'(INVERSE_SATURATED) << 14) | (longint'(80) << 28));
-    queue_access(1, 3, 6, node_word(0, 0, 0, int'(now[25:6]), 0));
-    queue_access(1, 0, 16, longint'(16000) | (longint'(16) << 14) | (longint'(2000) << 28) | (longint'(6) << 58));
-    queue_access(1, 1, 16, node_word(0, 0, 0, int'(now[25:6]), 128000));
-    while (access_list.size() != 0) wait_cycles(1);
-    drain();
-    vm_pool = '{16};
-    candidate_percent = 40;
-    ready_mode = 0;
-    wait_cycles(2000);
-    drain();
-    report_phase("saturated inverse");
+      // Back-to-back with larger demands, refusals, holds and paced waits
+      fixed_length = -1;
+      fixed_queue_balance = -1;
+      wait_cycles(3000);
+      drain();
+      report_phase("refusals");
 
-    // Hold: one queue with 4 KiB demands against 64-byte ones on a slow tenant
-    queue_access(1, 2, 7, longint'(2048) | (longint'(128) << 14) | (longint'(80) << 28));
-    queue_access(1, 3, 7, node_word(0, 0, 0, 0, 0));
-    queue_access(1, 0, 40, longint'(16000) | (longint'(16) << 14) | (longint'(2000) << 28) | (longint'(7) << 58));
-    queue_access(1, 1, 40, node_word(0, 0, 0, 0, 0));
-    while (access_list.size() != 0) wait_cycles(1);
-    drain();
-    vm_pool = '{40};
-    large_queue = 3;
-    queue_pool_size = 8;
-    fixed_queue_balance = 100000;
-    fixed_length = 0;
-    candidate_percent = 100;
-    latency_check = 1'b1;
-    wait_cycles(6000);
-    drain();
-    $display("hold phase: %0d grants of 4 KiB to queue %0d", large_grants, large_queue);
-    if (large_grants == 0) error("the large demand was never granted");
-    large_queue = -1;
-    fixed_queue_balance = -1;
-    fixed_length = -1;
-    report_phase("hold");
+      // Random VMs and tenants, configuration traffic and ready toggling at every slot length
+      for (int vm = 0; vm < 6; vm++) queue_access(1, 0, 10 + vm, legal_vm_config(vm % 3));
+      for (int tenant = 0; tenant < 4; tenant++) queue_access(1, 2, tenant, legal_tenant_config());
+      while (access_list.size() != 0) wait_cycles(1);
+      vm_pool = '{5, 10, 11, 12, 13, 14, 15};
+      access_percent = 5;
+      candidate_percent = 90;
+      latency_check = 1'b0;
+      for (int shift = 0; shift < 5; shift++) begin
+        drain();
+        slot_shift = 3'(shift);
+        ready_mode = 1;
+        wait_cycles(3000);
+      end
+      drain();
+      slot_shift = 3'd1;
+      ready_mode = 2;
+      wait_cycles(3000);
+      drain();
+      report_phase("random traffic");
+      access_percent = 0;
 
-    // Joint hold: VM 41 and tenant 8 alike, so 64-byte queues hold both and the 4 KiB demand must take
-    // both over at once
-    queue_access(1, 2, 8, longint'(2048) | (longint'(128) << 14) | (longint'(80) << 28));
-    queue_access(1, 3, 8, node_word(0, 0, 0, 0, 0));
-    queue_access(1, 0, 41, longint'(2048) | (longint'(128) << 14) | (longint'(80) << 28) | (longint'(8) << 58));
-    queue_access(1, 1, 41, node_word(0, 0, 0, 0, 0));
-    while (access_list.size() != 0) wait_cycles(1);
-    drain();
-    vm_pool = '{41};
-    large_queue = 3;
-    fixed_queue_balance = 100000;
-    fixed_length = 0;
-    begin
-      int large_before;
-      int joint_before;
-      large_before = large_grants;
-      joint_before = joint_take_overs;
+      // Slowest rates: tenant 6 at 10 bytes per node tick under VM 16
+      queue_access(1, 2, 6, longint'(10) | (longint'(INVERSE_SATURATED) << 14) | (longint'(80) << 28));
+      queue_access(1, 3, 6, node_word(0, 0, 0, int'(now[25:6]), 0));
+      queue_access(1, 0, 16, longint'(16000) | (longint'(16) << 14) | (longint'(2000) << 28) | (longint'(6) << 58));
+      queue_access(1, 1, 16, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      while (access_list.size() != 0) wait_cycles(1);
+      drain();
+      vm_pool = '{16};
+      candidate_percent = 40;
+      ready_mode = 0;
+      wait_cycles(2000);
+      drain();
+      report_phase("slowest rates");
+
+      // Hold: one queue with 4 KiB demands against 64-byte ones on a slow tenant
+      queue_access(1, 2, 7, longint'(2048) | (longint'(128) << 14) | (longint'(80) << 28));
+      queue_access(1, 3, 7, node_word(0, 0, 0, 0, 0));
+      queue_access(1, 0, 40, longint'(16000) | (longint'(16) << 14) | (longint'(2000) << 28) | (longint'(7) << 58));
+      queue_access(1, 1, 40, node_word(0, 0, 0, 0, 0));
+      while (access_list.size() != 0) wait_cycles(1);
+      drain();
+      vm_pool = '{40};
+      large_queue = 3;
+      queue_pool_size = 8;
+      fixed_queue_balance = 100000;
+      fixed_length = 0;
+      candidate_percent = 100;
+      latency_check = 1'b1;
       wait_cycles(6000);
       drain();
-      $display("joint hold phase: %0d grants of 4 KiB to queue %0d, %0d joint take-overs", large_grants - large_before,
-               large_queue, joint_take_overs - joint_before);
-      if (large_grants == large_before) error("the large demand was never granted under a joint hold");
-    end
-    large_queue = -1;
-    fixed_queue_balance = -1;
-    fixed_length = -1;
-    report_phase("joint hold");
+      $display("hold phase: %0d grants of 4 KiB to queue %0d", large_grants, large_queue);
+      if (large_grants == 0) error("the large demand was never granted");
+      large_queue = -1;
+      fixed_queue_balance = -1;
+      fixed_length = -1;
+      report_phase("hold");
 
-    // Age: buckets left alone past the timestamp range are full after three epochs. The VMs are
-    // written below zero and the tenants far above, and now jumps by the whole range.
-    for (int vm = 10; vm < 13; vm++) queue_access(1, 1, vm, node_word(0, 0, 0, int'(now[25:6]), -20000));
-    for (int tenant = 0; tenant < 4; tenant++) queue_access(1, 3, tenant, node_word(0, 0, 0, int'(now[25:6]), 100000));
-    while (access_list.size() != 0) wait_cycles(1);
-    drain();
-    slots_stopped = 1'b1;
-    wait_cycles(20);
-    now_jump = 32'h0400_0000;
-    wait_cycles(2);
-    for (int epoch = 0; epoch < 3; epoch++) begin
-      epoch_request = 1'b1;
-      wait_cycles(3);
-    end
-    wait_cycles(4);
-    slots_stopped = 1'b0;
-    vm_pool = '{10, 11, 12};
-    candidate_percent = 30;
-    begin
-      int grants_before;
-      grants_before = grants;
-      wait_cycles(200);
+      // Joint hold: VM 41 and tenant 8 alike, so 64-byte queues hold both and the 4 KiB demand must take
+      // both over at once
+      queue_access(1, 2, 8, longint'(2048) | (longint'(128) << 14) | (longint'(80) << 28));
+      queue_access(1, 3, 8, node_word(0, 0, 0, 0, 0));
+      queue_access(1, 0, 41, longint'(2048) | (longint'(128) << 14) | (longint'(80) << 28) | (longint'(8) << 58));
+      queue_access(1, 1, 41, node_word(0, 0, 0, 0, 0));
+      while (access_list.size() != 0) wait_cycles(1);
       drain();
-      if (grants == grants_before) error("no grant after aging");
+      vm_pool = '{41};
+      large_queue = 3;
+      fixed_queue_balance = 100000;
+      fixed_length = 0;
+      begin
+        int large_before;
+        int joint_before;
+        large_before = large_grants;
+        joint_before = joint_take_overs;
+        wait_cycles(6000);
+        drain();
+        $display("joint hold phase: %0d grants of 4 KiB to queue %0d, %0d joint take-overs", large_grants - large_before,
+                 large_queue, joint_take_overs - joint_before);
+        if (large_grants == large_before) error("the large demand was never granted under a joint hold");
+      end
+      large_queue = -1;
+      fixed_queue_balance = -1;
+      fixed_length = -1;
+      report_phase("joint hold");
     end
-    report_phase("age");
 
-    if (latency_checks == 0) error("no grant latency checked");
-    if (credits != GRANT_FIFO_DEPTH) error($sformatf("%0d credits at the end", credits));
-    $display("paced waits missed with the count of the decision cycle's slot: %0d, of the next cycle's: %0d",
-             pace_misses[0], pace_misses[1]);
-    $display("waits that follow the ticks gone of the decision cycle instead of S10: %0d", gone_misses);
-    $display("joint holds %0d, joint take-overs %0d, node refusals not paced %0d, VM deficits from the floor %0d, rate 0 waits %0d, waits with ticks gone %0d",
-             joint_holds, joint_take_overs, unpaced_node_refusals, ceiling_deficits, paused_waits, gone_waits);
-    if (paced_longer == 0 || held_deficits == 0 || saturated_waits == 0 || take_overs == 0 || joint_holds == 0 ||
-        joint_take_overs == 0 || unpaced_node_refusals == 0 || ceiling_deficits == 0 || paused_waits == 0 ||
-        gone_waits == 0)
-      error($sformatf("rules not exercised: %0d paced longer, %0d held deficits, %0d saturated, %0d take-overs, %0d joint holds, %0d joint take-overs, %0d node refusals not paced, %0d VM deficits from the floor, %0d rate 0 waits, %0d waits with ticks gone",
-                      paced_longer, held_deficits, saturated_waits, take_overs, joint_holds, joint_take_overs,
-                      unpaced_node_refusals, ceiling_deficits, paused_waits, gone_waits));
+    // Hold ends. Tenant 41 at 64 bytes per node tick holds for queue 00a's 64 units under VM 61. A VM
+    // configuration write then moves VM 61 to tenant 42, queue 00a is granted there, and queue 20b of
+    // VM 62 is granted at its first decision once tenant 41 is full.
+    if (runs("hold_ends")) begin
+      drain();
+      slot_shift = 3'd1;
+      vm_pool = '{5};
+      candidate_percent = 0;
+      latency_check = 1'b0;
+      queue_access(1, 2, 41, node_config(64, 181, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 3, 41, node_word(0, 0, 0, int'(now[25:6]), 0));
+      queue_access(1, 2, 42, node_config(16000, 2000, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 3, 42, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      for (int vm = 61; vm <= 62; vm++) begin
+        queue_access(1, 0, vm, node_config(16000, 2000, 0, 41));
+        queue_access(1, 1, vm, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      end
+      wait_directed();
+      begin
+        longint start;
+        start = next_slot_now();
+        directed_candidate(start + 100, 61, 'h00a, 64, 100000, 30000, EXPECT_REFUSAL);
+        wait_until_now(start + 200);
+        if (!tenant_state[41][54] || tenant_state[41][53:43] != 11'h00a) error("bench: tenant 41 does not hold for queue 00a");
+        queue_access(1, 0, 61, node_config(16000, 2000, 0, 42));
+        queue_access(0, 3, 41, 0);
+        wait_directed();
+        directed_candidate(longint'(now) + 20, 61, 'h00a, 64, 100000, 30000, EXPECT_GRANT);
+        wait_cycles(12000);
+        if (refilled(tenant_state[41], tenant_config[41], tenant_age[41], int'(now[25:6])) != 181 * 64)
+          error("bench: tenant 41 is not full");
+        directed_candidate(longint'(now) + 20, 62, 'h20b, 1, 100000, 30000, EXPECT_GRANT);
+        wait_directed();
+      end
+
+      // VM 63 at 64 bytes per node tick, empty, holds for queue 00a. A queue configuration write moves
+      // queue 00a to VM 61, and queue 00b of VM 63 is granted at its first decision once VM 63 can pay.
+      // Both ended holds read back as not valid.
+      queue_access(1, 0, 63, node_config(64, 81, 0, 42));
+      queue_access(1, 1, 63, node_word(0, 0, 0, int'(now[25:6]), 0));
+      wait_directed();
+      directed_candidate(longint'(now) + 20, 63, 'h00a, 64, 100000, 30000, EXPECT_REFUSAL);
+      wait_directed();
+      if (!vm_state[63][54] || vm_state[63][53:43] != 11'h00a) error("bench: VM 63 does not hold for queue 00a");
+      directed_slot(longint'(now) + 20, SLOT_RELEASE);
+      queue_access(0, 1, 63, 0);
+      wait_directed();
+      directed_candidate(longint'(now) + 20, 61, 'h00a, 64, 100000, 30000, EXPECT_GRANT);
+      wait_cycles(200);
+      directed_candidate(longint'(now) + 20, 63, 'h00b, 1, 100000, 30000, EXPECT_GRANT);
+      wait_directed();
+      drain();
+      report_phase("hold ends");
+    end
+
+    // Longer demands at slot_shift 0. Tenant 41 at 1,000 bytes per node tick, written to -3,000 bytes,
+    // holds for queue 00a's one unit. Then, 11 cycles before each slot boundary, a fresh queue asks for
+    // one unit more than the last, 2 to 30 units. The tenant can pay each, so each is granted at once,
+    // and queue 00a at its return; the only refusal is queue 00a's first.
+    if (runs("longer")) begin
+      drain();
+      slot_shift = 3'd0;
+      queue_access(1, 2, 41, node_config(1000, 205, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 0, 61, node_config(16000, 2000, 0, 41));
+      queue_access(1, 1, 61, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      wait_directed();
+      begin
+        longint start;
+        int refusals_before;
+        start = next_slot_now();
+        refusals_before = refusals;
+        directed_slot(start + 10, SLOT_ACCESS, 3, 41, node_word(0, 0, 0, int'((start + 10) >> 6), -3000));
+        directed_candidate(start + 20, 61, 'h00a, 1, 100000, 30000, EXPECT_REFUSAL, 1, 1'b1);
+        for (int units = 2; units <= 30; units++)
+          directed_candidate(start + (units - 1) * 512 - 11, 61, 'h100 + units, units, 100000, 30000, EXPECT_GRANT);
+        wait_directed();
+        if (refusals - refusals_before != 1)
+          error($sformatf("%0d refusals among the longer demands, 1 expected", refusals - refusals_before));
+      end
+      drain();
+      report_phase("longer demands");
+    end
+
+    // Exact waits at slot_shift 0. VM 63 at 17 bytes per node tick is written to 900 bytes in cycle 384
+    // of a slot and refuses 960 bytes: 60 bytes short, it pays 4 ticks after tick 6, so the queue comes
+    // back 2 slots on and is granted. A queue at 1,000 bytes per queue tick with 47 bytes refuses 2,048:
+    // 3 ticks, so 3 slots, and granted at its return.
+    if (runs("exact")) begin
+      drain();
+      slot_shift = 3'd0;
+      queue_access(1, 2, 42, node_config(16000, 2000, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 3, 42, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      queue_access(1, 0, 62, node_config(16000, 2000, 0, 42));
+      queue_access(1, 1, 62, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      queue_access(1, 0, 63, node_config(17, 67, 0, 42));
+      wait_directed();
+      begin
+        longint start;
+        start = next_slot_now();
+        directed_slot(start + 384, SLOT_ACCESS, 1, 63, node_word(0, 0, 0, int'((start + 384) >> 6), 900));
+        directed_candidate(start + 392, 63, 'h00a, 15, 100000, 30000, EXPECT_REFUSAL, 2, 1'b1);
+        wait_directed();
+        start = next_slot_now();
+        directed_candidate(start + 20, 62, 'h00c, 32, 47, 1000, EXPECT_REFUSAL, 3, 1'b1);
+        wait_directed();
+      end
+      drain();
+      report_phase("exact waits");
+    end
+
+    // Hold against starvation at slot_shift 0: tenant 43 refills 32 units a slot with a burst of 100
+    // units, and queue 3's 4 KiB demands meet 64-byte ones
+    if (runs("starvation")) begin
+      drain();
+      slot_shift = 3'd0;
+      queue_access(1, 2, 43, node_config(256, 100, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 3, 43, node_word(0, 0, 0, int'(now[25:6]), 0));
+      queue_access(1, 0, 64, node_config(16000, 2000, 0, 43));
+      queue_access(1, 1, 64, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      wait_directed();
+      drain();
+      vm_pool = '{64};
+      large_queue = 3;
+      queue_pool_size = 8;
+      fixed_queue_balance = 100000;
+      fixed_length = 0;
+      candidate_percent = 100;
+      begin
+        int large_before;
+        large_before = large_grants;
+        wait_cycles(6000);
+        drain();
+        $display("starvation phase: %0d grants of 4 KiB to queue %0d", large_grants - large_before, large_queue);
+        if (large_grants == large_before) error("the large demand was never granted at 32 units a slot");
+      end
+      large_queue = -1;
+      fixed_queue_balance = -1;
+      fixed_length = -1;
+      slot_shift = 3'd1;
+      report_phase("starvation");
+    end
+
+    if (only_case == "") begin
+      // Age: buckets left alone past the timestamp range are full after three epochs. The VMs are
+      // written below zero and the tenants far above, and now jumps by the whole range.
+      for (int vm = 10; vm < 13; vm++) queue_access(1, 1, vm, node_word(0, 0, 0, int'(now[25:6]), -20000));
+      for (int tenant = 0; tenant < 4; tenant++) queue_access(1, 3, tenant, node_word(0, 0, 0, int'(now[25:6]), 100000));
+      while (access_list.size() != 0) wait_cycles(1);
+      drain();
+      slots_stopped = 1'b1;
+      wait_cycles(20);
+      now_jump = 32'h0400_0000;
+      wait_cycles(2);
+      for (int epoch = 0; epoch < 3; epoch++) begin
+        epoch_request = 1'b1;
+        wait_cycles(3);
+      end
+      wait_cycles(4);
+      slots_stopped = 1'b0;
+      vm_pool = '{10, 11, 12};
+      candidate_percent = 30;
+      begin
+        int grants_before;
+        grants_before = grants;
+        wait_cycles(200);
+        drain();
+        if (grants == grants_before) error("no grant after aging");
+      end
+      report_phase("age");
+    end
+
+    if (only_case == "") begin
+      if (latency_checks == 0) error("no grant latency checked");
+      if (credits != GRANT_FIFO_DEPTH) error($sformatf("%0d credits at the end", credits));
+      $display("paced waits missed with the count of the decision cycle's slot: %0d, of the next cycle's: %0d",
+               pace_misses[0], pace_misses[1]);
+      $display("joint holds %0d, joint take-overs %0d, node refusals not paced %0d, VM deficits from the floor %0d, rate 0 waits %0d",
+               joint_holds, joint_take_overs, unpaced_node_refusals, ceiling_deficits, paused_waits);
+      $display("waits past the slot's first tick %0d, waits from a tick before the slot %0d, grants through a hold %0d",
+               position_waits, early_slot_waits, paid_through_holds);
+      $display("holds ended by queue writes %0d, tenant holds ended by VM writes %0d, directed decisions %0d",
+               holds_released, tenant_holds_released, directed_checks);
+      if (paced_longer == 0 || held_deficits == 0 || slow_waits == 0 || take_overs == 0 || joint_holds == 0 ||
+          joint_take_overs == 0 || unpaced_node_refusals == 0 || ceiling_deficits == 0 || paused_waits == 0 ||
+          position_waits == 0 || early_slot_waits == 0 || paid_through_holds == 0 || holds_released == 0 ||
+          tenant_holds_released == 0 || directed_checks < 40)
+        error($sformatf("rules not exercised: %0d paced longer, %0d held deficits, %0d slowest rates, %0d take-overs, %0d joint holds, %0d joint take-overs, %0d node refusals not paced, %0d VM deficits from the floor, %0d rate 0 waits, %0d position waits, %0d early slot waits, %0d grants through a hold, %0d holds ended, %0d tenant holds ended, %0d directed",
+                        paced_longer, held_deficits, slow_waits, take_overs, joint_holds, joint_take_overs,
+                        unpaced_node_refusals, ceiling_deficits, paused_waits, position_waits, early_slot_waits,
+                        paid_through_holds, holds_released, tenant_holds_released, directed_checks));
+    end
     finish("");
   end
 
