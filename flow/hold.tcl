@@ -215,13 +215,29 @@ if {[llength [get_cells -quiet clkbuf_trim_*]] > 0} {
 set fix_margin 4.0
 set buffer_ps 8.0
 
+# read_sdc adds to the constraints in force, so the functional case analysis on scan_en is lifted
+# again after shift.sdc, as in the routing stage. Reading func.sdc sets it back.
 proc short_endpoints {mode} {
   global corners fix_margin
   read_sdc constraints/$mode.sdc
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   set_propagated_clock [all_clocks]
   extract_parasitics -for_timing
   set short {}
   foreach corner $corners {
+    # Shift hold from scan_en
+    # The pass stops where it times no hold path from scan_en, because the paths into the scan flops,
+    # clock gates and scan-out gates that this stage is for would then go unchecked.
+    if {$mode eq "shift"} {
+      set path [lindex [find_timing_paths -path_delay min -corner $corner -from [get_ports scan_en] -sort_by_slack] 0]
+      if {$path eq ""} {
+        error "hold: no hold path from scan_en at $corner in shift"
+      }
+      puts [format "hold: shift at %s, worst hold from scan_en to %s, %.1f ps" $corner \
+        [get_full_name [$path endpoint]] [expr {[$path slack] * 1e12}]]
+    }
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $fix_margin] {
       set pin [get_full_name [$path endpoint]]
@@ -234,39 +250,43 @@ proc short_endpoints {mode} {
   return $short
 }
 
-# Short endpoints over both modes
-set short {}
-foreach mode {shift func} {
-  dict for {pin slack} [short_endpoints $mode] {
-    if {![dict exists $short $pin] || $slack < [dict get $short $pin]} {
-      dict set short $pin $slack
+# Delay buffers, in rounds
+# One HB1xp67 adds about 15 ps at FF to a short link, so each endpoint gets one for every 8 ps that it
+# lacks. A buffer on one load of a net moves the others, so the endpoints are measured again after each
+# round: in run 40 a state macro's write data pin went from over 4 ps to -0.8 ps beside a buffered one.
+set report [open $build/hold/fixed.txt w]
+set index 0
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach mode {shift func} {
+    dict for {pin slack} [short_endpoints $mode] {
+      if {![dict exists $short $pin] || $slack < [dict get $short $pin]} {
+        dict set short $pin $slack
+      }
     }
   }
-}
-set report [open $build/hold/fixed.txt w]
-puts "hold: [dict size $short] endpoints under $fix_margin ps"
-
-# Delay buffers
-# One HB1xp67 adds about 15 ps at FF to a short link, so each endpoint gets one for every 8 ps that it
-# lacks.
-set added {}
-set index 0
-unset_dont_use $hold_cells
-dict for {pin slack} $short {
-  set count [expr {int(ceil(($fix_margin - $slack) / $buffer_ps))}]
-  for {set step 0} {$step < $count} {incr step} {
-    lappend added [insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_L \
-      -buffer_name hold_route_$index -net_name hold_route_net_$index]
-    incr index
+  puts "hold: round $round, [dict size $short] endpoints under $fix_margin ps"
+  if {[dict size $short] == 0} {
+    break
   }
-  puts $report [format "%s %.1f ps, %d buffers" $pin $slack $count]
-}
-set_dont_use $hold_cells
-close $report
 
-# Placement and routing of the new buffers
-set new_names [lmap inst $added { get_name $inst }]
-place_and_route $new_names $build/hold/drc.rpt
+  set added {}
+  unset_dont_use $hold_cells
+  dict for {pin slack} $short {
+    set count [expr {int(ceil(($fix_margin - $slack) / $buffer_ps))}]
+    for {set step 0} {$step < $count} {incr step} {
+      lappend added [insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_L \
+        -buffer_name hold_route_$index -net_name hold_route_net_$index]
+      incr index
+    }
+    puts $report [format "%s %.1f ps, %d buffers (round %d)" $pin $slack $count $round]
+  }
+  set_dont_use $hold_cells
+
+  set new_names [lmap inst $added { get_name $inst }]
+  place_and_route $new_names $build/hold/drc.rpt
+}
+close $report
 
 # Result
 foreach mode {shift func} {
