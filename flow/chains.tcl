@@ -8,7 +8,13 @@ read_sdc constraints/shift.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set scan_enable [[$block findBTerm scan_en] getNet]
+# The scan-out gates hang on scan_en behind its port buffer: on the port's own net, one that repair left
+# unbuffered failed the sign-off's port buffer check (run 42).
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "chains: scan_en drives [llength $port_loads] pins, not its port buffer alone"
+}
+set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 set chains_per_region 2
 
 proc center_of {inst} {
