@@ -483,7 +483,7 @@ reset_bench:
 
 reset_bench_mutant: build/synth/$(DESIGN).v
 	@mkdir -p $(CHECK_DIR)/reset_bench_mutant
-	python3 scripts/mutate_netlist.py --netlist $< --register 'g_bank[0].u_bank.latency_read[0]$$_DFFE_PP_' --pin B \
+	python3 scripts/mutate_netlist.py --netlist $< --register 'g_bank[0].u_bank.latency_read[0]$$_DFFE_PP_' --reset \
 	  --out $(CHECK_DIR)/reset_bench_mutant/dma_shaper.v
 	@if $(MAKE) --no-print-directory reset_bench GATE_NETLIST=$(CHECK_DIR)/reset_bench_mutant/dma_shaper.v \
 	    CHECK_DIR=$(CHECK_DIR)/reset_bench_mutant > $(CHECK_DIR)/reset_bench_mutant/run.log 2>&1; then \
