@@ -1028,6 +1028,141 @@ runs/release22.rst.
        grid above is unchanged and dropped slightly less (2.84 to 2.69 mV).
      - 2.0 and 2.1 sign-off IR outputs: rail share 7.41 to 9.79 mV (VDD)
 
+Release 2.3 changes the hold and wait rules of the lanes after four faults
+seen at the ports of release 2.2 (R9-1 to R9-4) and mends the hold stage of
+the layout (R9-5). The new rules (interface, Hold against starvation and
+Deferral; specification, Hold rule, Deferral and calendar and Retry pacing)
+were then reviewed apart from their writing, against the requirements, with
+the cases worked through the reference model (R9-6 to R9-8). The layout runs
+found two more (R9-9 and R9-10). Runs 40 to 43 are in runs/release23.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Shown by
+   * - R9-1
+     - Write lane, ``slot_shift`` 0. Tenant 1 at 64 B per node tick holds
+       for queue 0x00a (64 units). VM 1 is then written with parent tenant
+       2, and 0x00a is granted there. Tenant 1 refills to its burst, and a
+       1-unit demand of queue 0x20b under VM 2 is refused for the stale hold
+       at every return for 40 slots, until software rewrites tenant 1's
+       state word. A queue moved to another VM leaves its old VM holding in
+       the same way.
+     - function
+     - A queue or VM configuration write reads the word it replaces, and
+       one that moves the parent ends every VM and tenant hold (queue word)
+       or every tenant hold of that lane (VM word) at the write's S8.
+     - ``+test=hold_parent``: fails on the release 2.2 RTL, passes
+   * - R9-2
+     - Read lane, ``slot_shift`` 0. Tenant 1 at 1,000 B per node tick,
+       burst 13,120 B, starts at -3,000 B and holds for a 1-unit demand.
+       Each slot a fresh queue of the tenant demands one unit more than the
+       last, takes the hold over and is refused although the tenant can pay
+       it: no grant in 27 slots, the tenant at its burst, about 207,000 B of
+       refill cut by the cap.
+     - rate
+     - A node that holds for a shorter demand does not refuse a longer
+       candidate that it can pay. The candidate is granted and the hold stays
+       with its holder.
+     - ``+test=hold_longer``: fails on the release 2.2 RTL, passes
+   * - R9-3
+     - VM 1 at 17 B per node tick, written to 900 B late in a queue tick,
+       then a 15-unit demand: 60 B short, four node ticks of refill. The VM's
+       wait was counted in queue ticks from the start of S10's queue tick, so
+       the queue came back 80 cycles later with 17 or 34 B of refill and was
+       refused again.
+     - rate
+     - VM and tenant waits count node ticks from the node tick of S9.
+     - ``+test=wait_exact``: fails on the release 2.2 RTL, passes
+   * - R9-4
+     - Queue at 1,000 B per queue tick, written to 47 B, then a 32-unit
+       demand: 2,001 B short, three ticks of refill. The truncated inverse
+       gave a wait of one tick, two slots at ``slot_shift`` 0, and the queue
+       came back one byte short.
+     - rate
+     - Every level compares its deficit with whole slots of refill at its
+       rate, so a queue returns at the first slot boundary at or after the
+       tick in which every refusing level can pay it. The inverse field is
+       read only to find the rates of 16 bytes per tick or less.
+     - ``+test=wait_exact``: fails on the release 2.2 RTL, passes
+   * - R9-5
+     - The hold stage timed its shift pass and its closing check with the
+       functional constraints' ``set_case_analysis 0`` on ``scan_en`` still
+       in force, so it saw no path from ``scan_en``.
+     - timing
+     - The shift pass lifts the case analysis after reading the shift
+       constraints, and stops if it finds no hold path from ``scan_en`` at a
+       corner.
+     - run 40: ``hold: shift at fast, worst hold from scan_en to
+       ...sweep_write_mask[58]$_DFF_P_/SE, 7.0 ps``; a two-cell case shows
+       the stop without the fix
+   * - R9-6
+     - The first version of the fix for R9-1 ended every hold at every queue
+       configuration write. With ``slot_shift`` 1, a tenant at 128 B per node
+       tick with its least burst, one 64-unit queue and a hundred 1-unit
+       queues, and an unchanged queue word rewritten once per slot, the
+       64-unit queue was granted once in 60 slots (29 times with no writes).
+     - starvation
+     - Holds end only when the written word moves a parent (R9-1).
+     - reference model, rate updates leave the holds (tests/test_model.py)
+   * - R9-7
+     - A holder and a longer demand can take a node's hold from each other in
+       turn, each refusal unpaced: a VM at 256 B per node tick, a 63-unit
+       holder and a 64-unit queue limited by its own bucket, at
+       ``slot_shift`` 1, gave two unpaced refusals per slot for 80 slots. The
+       retry bound of Retry pacing counts unpaced refusals as coming back
+       only when their level can pay. The rule of release 2.2 behaves the
+       same.
+     - throughput
+     - None in this release. The bound holds for the storm populations
+       (``make storm``), and an estimate of 128 such VMs at ``slot_shift`` 1
+       is 0.25 selections per cycle, above the table's 0.119
+       (specification, Open items).
+     - reference model trace, not simulated at the ports
+   * - R9-8
+     - A holder that returns at its exact boundary but is selected late can
+       let its node cap: a tenant at 256 B per node tick with burst 8,448 B
+       at ``slot_shift`` 1 caps once its holder waits 119 cycles or more
+       after the boundary. The queue level has the same margin of one tick.
+       Release 2.2's waits were never shorter.
+     - rate
+     - None. The burst checks allow one tick and one slot of refill, so the
+       exact long-run rate assumes selection within a tick of the boundary
+       (specification, Open items).
+     - hand calculation
+   * - R9-9
+     - The hold stage measured its endpoints once. A buffer on one load of a
+       net moved the others, and a state macro's write data pin went from
+       over 4 ps to -0.8 ps (run 41), so the stage stopped.
+     - timing
+     - The stage repairs in up to three rounds, measuring again after each.
+     - run 42: 16, 4 and 0 endpoints under 4 ps; run 43: 7 and 0
+   * - R9-10
+     - The scan-out gates were hung on ``scan_en``'s port net, ahead of its
+       port buffer. One that repair left unbuffered failed the sign-off's
+       port buffer check (run 42).
+     - electrical
+     - The chain stage hangs them behind the port buffer and stops if the
+       port drives anything else.
+     - run 43: the sign-off's electrical check passes (13 of 13)
+
+Cases of the review that held: the wait of Rule C against a brute-force
+count over every cycle from 20 before to 20 after a slot boundary at
+``slot_shift`` 0 to 4, at the queue and node levels, with deficits that are
+exact multiples of the rate, deficits of zero or less and rates from 17 to
+16,383 (192,864 cases, no fault); no wait is longer than release 2.2's, so
+no bucket caps where it did not before; no two nodes can block each other
+under the new refusal rule, since every hold ends at its holder's own
+decision and a holder refused for a hold at the other node does not take it
+again; a longer demand that one node pays and the other cannot takes only the
+unpaid node's hold; and a VM that borrows passes at exactly the balance at
+which its deficit reaches zero.
+
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,
 the port budgets counted from the mean clock arrival, the crossbar stages at

@@ -162,49 +162,109 @@ queue, VM and tenant balances ``Q``, ``V``, ``T`` and ceilings ``Cq`` and
 and ``T`` to the node tick of cycle S9 (``now`` = S0 + 9). The queue half
 written back carries the queue tick of S3.
 
-Hold against starvation. A level refuses for tokens when its condition above
-fails, and refuses for a hold when it is a VM or tenant that holds for another
-queue. A node holds for one queue at a time (``hold_valid``, ``hold_queue``,
-``hold_length``). A candidate of queue ``q`` with length ``L`` takes the hold
-of a node in a decision in which its queue level passes and no other node
-refuses it for a hold, and either
+Hold against starvation. A VM or tenant holds for one queue at a time
+(``hold_valid``, ``hold_queue``, ``hold_length``). For a candidate of queue
+``q`` with length ``L``, and for each of its two nodes ``N``, let
 
-* the node refuses it for tokens and holds for nobody, or
-* the node holds for a queue whose demand is shorter than ``L`` (the longer
-  demand takes the hold over, and ``q`` is still refused in this decision).
+* ``other_N`` be true when ``N`` holds for a queue other than ``q``;
+* ``longer_N`` be true when ``L`` is longer than the demand that ``N`` holds
+  for, which is ``64 x (hold_length + 1)`` bytes;
+* ``pass_N`` be true when ``N`` passes its condition above, with no hold
+  considered.
 
-A candidate that the VM and the tenant both refuse for tokens, while neither
-holds for another queue, takes both holds. Where both nodes hold for the
-same queue and ``L`` is longer than that queue's demand, the candidate takes
-both holds over in one decision. The hold ends at the next decision
-of its queue at that node, granted or refused, and that queue may take it
-again in that decision by the same rule.
-While a node holds for ``q``, every other queue's candidate is refused there.
+A level refuses for tokens when its condition above fails. ``N`` refuses the
+candidate for a hold when ``other_N`` is true and not both ``longer_N`` and
+``pass_N`` are. A node that holds for a shorter demand therefore does not
+refuse a longer candidate that it can pay. If that candidate is granted, the
+node is debited as usual and keeps its hold for the same queue.
+
+``N`` takes its hold for ``q`` (``take_N``) when all of these are true:
+
+* the queue level passes;
+* ``pass_N`` is false;
+* ``other_N`` is false, or ``longer_N`` is true (the longer demand takes the
+  hold over);
+* the other node does not refuse the candidate for a hold, or ``both_over``
+  is true.
+
+``both_over`` is true when both nodes hold for the same queue other than
+``q`` and ``L`` is longer than both held demands. A candidate that takes a
+hold is refused in that decision, and taking sets ``hold_valid``,
+``hold_queue`` to ``q`` and ``hold_length`` to the candidate's length minus
+one. A node's hold ends at the next decision of its holder at that node,
+granted or refused, and the holder may take it again in that decision by the
+same rule. Every other decision leaves the hold as it was. A write of the
+node's state word sets the hold fields to the word written.
+
 Example: one 4 KiB demand competes with many 64-byte demands of the same
-tenant. A 64-byte queue may hold the tenant first, but the 4 KiB demand takes
-the hold over at its next decision, and from then on every other queue is
-refused until the tenant has accrued 4,096 bytes and the 4 KiB demand is
-granted. A shorter demand can wait behind a series of longer ones. A write of
-the node's state word replaces the hold fields too.
+tenant. A 64-byte queue may hold the tenant first. At its next decision the
+4 KiB demand is granted if the tenant can pay it, and otherwise takes the hold
+over. From then on every other queue's 64-byte demand is refused until the
+tenant has accrued 4,096 bytes and the 4 KiB demand is granted. A shorter
+demand can wait behind a series of longer ones.
 
-Deferral. A refused candidate is deferred. Each refusing level gives a
-deficit in bytes, ``L - balance`` at the queue level and ``L + H - C -
-balance`` at a VM or tenant, where ``C`` is the node's ceiling (0 for a
-tenant) and ``H`` the length of the demand that the node holds for when it
-holds for another queue and the candidate does not take the hold over (else
-0). The level's wait in queue ticks is ``w = (max(0, deficit) * inverse) >>
-18`` for the queue level and ``>> 21`` for the VM and tenant levels. With ``p =
-(now >> 9) mod 2^slot_shift`` ten cycles after the selection (S10), the level's wait in slots is
-``min(7, 1 + ((w + p) >> slot_shift))``, or 7 if its inverse is 0 or 16,383.
+Configuration writes that move a queue to another VM or a VM to another
+tenant end holds, because the old parent would otherwise keep holding for a
+queue that no longer decides there:
 
-A refusal at a VM or tenant that holds for another queue after the decision
-is paced. Each lane counts paced decisions since the current slot began
-(``c``, 0 to 31, cleared at the slot boundary), and a paced node's wait is at
-least ``min(7, 1 + (c >> 2))``, with ``c`` taken before it steps by one. The
-candidate's wait is the largest over its refusing levels. The queue is
-inserted into calendar slot ``(current slot + wait) mod 8`` of its bank and
-direction, ``current slot`` taken at the insert, and becomes selectable again
-when that slot is drained at the slot boundary.
+* a queue configuration write (target 1, status done) whose parent VM differs
+  from the word it replaces ends every VM hold and every tenant hold in both
+  lanes;
+* a VM configuration write (target 3, status done), which writes both lanes
+  at once, ends every tenant hold of each lane whose word gives the VM another
+  parent tenant than the word it replaces.
+
+A write that keeps the parent, such as a change of rate or burst, ends no
+hold. So that the parent can be compared, the configuration unit reads the old
+word before it writes a queue or VM configuration word. No other write ends a
+hold, and a write of a node's state word changes only that node's hold
+fields. An ended hold is gone for every candidate selected
+after the write's response, and may already be gone for a candidate selected
+while the write is being served. A read of the node's state word after the
+response returns ``hold_valid`` 0, and the ``hold_queue`` and ``hold_length``
+fields it returns then have no meaning. The node holds for nobody, so the next
+candidate that it refuses for tokens can take its hold by the rule above.
+
+Deferral. A refused candidate is deferred. Its refusing levels are the queue
+level if its condition fails, and each VM or tenant that fails its condition
+or refuses the candidate for a hold. A VM or tenant that does not refuse the
+candidate gives it no wait. Each refusing level gives a deficit ``D`` in
+bytes:
+
+* queue level: ``D = L - Q``;
+* VM or tenant: ``D = L + H - C - B``, where ``B`` is the node's ``V`` or
+  ``T`` in the decision, ``C`` its ceiling in bytes (0 for a tenant), and
+  ``H`` the length in bytes of the demand that the node holds for when
+  ``other_N`` is true and ``take_N`` false, else 0.
+
+A level whose rate is 0 to 16 bytes per tick waits 7 slots. Any other level,
+with rate ``r`` in bytes per tick of its own, can pay after
+``m = ceil(max(0, D) / r)`` of its ticks, counted from its refill tick ``R``:
+the queue tick of S3 (``(S0 + 3) >> 9``) for the queue level, the node tick of
+S9 (``(S0 + 9) >> 6``) for a VM or tenant. The queue is inserted in cycle S12
+(below). Let ``n`` be the slot's length in the level's ticks (``2^slot_shift``
+queue ticks or ``8 x 2^slot_shift`` node ticks), and
+``F = n x ((S0 + 12) >> (9 + slot_shift))`` the first tick of the slot that
+holds S12. Then ``p = R - F`` (modulo the range of ``now``) is -1 when that
+slot began after the refill cycle (S3 or S9), and 0 to ``n - 1`` otherwise.
+The level's wait in slots is
+
+``wait = min(7, max(1, ceil((m + p) / n)))``
+
+so the queue returns at the first slot boundary at or after the tick in which
+the level's refill, with no cap at the burst, reaches ``D``. In integers the
+same wait is 1 plus the number of ``k`` from 1 to 6 for which
+``D + p x r > k x n x r``.
+
+The candidate's wait is the largest over its refusing levels. A refusal is
+paced when a VM or tenant refuses the candidate for a hold and the candidate
+does not take that node's hold. Each lane counts paced decisions since the
+start of the slot that holds their S10 (``c``, 0 to 31, cleared at the slot
+boundary), and a paced candidate's wait is at least ``min(7, 1 + (c >> 2))``,
+with ``c`` taken before it steps by one. The queue is inserted into calendar
+slot ``(current slot + wait) mod 8`` of its bank and direction, ``current
+slot`` taken at the insert in S12, and becomes selectable again when that
+slot is drained at the slot boundary.
 
 Configuration words
 -------------------

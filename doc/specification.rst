@@ -57,10 +57,10 @@ has at least 4 KiB itself, and it then holds -3 KiB until the refill brings it
 back.
 
 A candidate that fails any level is deferred. It gets a wait from its deficit
-and the refusing level's inverse rate, is parked in its bank's calendar and
-returns when its slot comes up. A VM or tenant can hold for one queue whose
-demand it cannot yet afford, and then refuses every other queue until that
-one is decided again (see Hold rule below).
+and the refusing level's rate, is parked in its bank's calendar and returns
+when its slot comes up. A VM or tenant can hold for one queue whose demand it
+cannot yet afford, and then refuses every other queue until that one is
+decided again, except a longer demand that it can pay (see Hold rule below).
 
 Units
 -----
@@ -244,7 +244,7 @@ S5      bank, lane          Queue balance added and capped at the burst, tenant 
 S6      bank, crossbar      Candidate leaves the bank register and crosses to the lane, VM refill
                             product
 S7      lane                VM refill and cap, refill since the previous decision precomputed
-S8      lane                Tenant refill and cap, rule terms prepared
+S8      lane                Tenant refill and cap, rule and wait terms prepared
 S9      lane                Forwarding select, forwarded refill added and capped, hold and rules,
                             decision and debit
 S10     lane, port          Grant word into the port register (visible at S10 with the FIFO empty
@@ -290,9 +290,11 @@ S8 precompute the refill since that tick. Because the decisions inside the
 forwarding window are a few cycles apart and a node tick is 64 cycles, that
 refill is either zero or exactly one rate, so S9 only adds one of two
 precomputed values and caps at the burst. The hold fields are forwarded with
-the balance. This loop is the hardest path of the block, estimated at 640 to
-740 ps in LVT before the forwarded refill was added, and is the first place
-where SLVT is spent.
+the balance. A hold that a configuration write ends is dropped at the node's
+next decision, from the word chosen in S8 or from the forwarded word in S9.
+The wait compares the decided balance in S10, outside the loop. This loop is
+the hardest path of the block, estimated at 640 to 740 ps in LVT before the
+forwarded refill was added, and is the first place where SLVT is spent.
 
 Bucket fields and ranges
 ------------------------
@@ -565,23 +567,24 @@ queues take each slot's 32 new units as they arrive, so the tenant never holds
 64 and the large demand is refused forever.
 
 A VM or tenant therefore holds for one queue at a time. While it holds for
-queue q, every other queue's candidate is refused there. The hold ends at q's
-next decision at that node, granted or refused, and q may take it again in
-that decision. A candidate takes the hold only in a decision in which its own
-queue level passes and no node refuses it for a hold (a takeover aside), and
-then in two cases: the node refused it for tokens and held for nobody, or the
-node holds for a shorter demand than the candidate's. In the second case the
-longer demand takes the hold over, although the candidate itself is still
-refused in that decision. A candidate that both its VM and its tenant refuse
-for tokens takes both holds. Without that, a VM and a tenant with the same
-rate and burst refuse together every time, no hold ever forms, and small
-demands starve a large one as in the example below. Where both nodes hold for
-the same queue and the candidate's demand is longer, it takes both over in one
-decision, because a short demand holding both would otherwise block the
-takeover at each node and starve the long one again. Two nodes cannot hold for
-two queues that block each other, because a candidate refused for a hold at
-one node never takes the other. The interface document,
-section Hold against starvation, gives the exact rule.
+queue q, it refuses every other queue's candidate whose demand is no longer
+than q's, and every longer one that it cannot pay. The hold ends at q's next
+decision at that node, granted or refused, and q may take it again in that
+decision. A candidate takes the hold only in a decision in which its own
+queue level passes, the node cannot pay it and the other node does not refuse
+it for a hold (the joint takeover below aside), and then in two cases: the
+node holds for no other queue, or it holds for a shorter demand than the
+candidate's. In the second case the longer demand takes the hold over,
+although the candidate itself is still refused in that decision. A candidate
+that both its VM and its tenant refuse for tokens takes both holds. Without
+that, a VM and a tenant with the same rate and burst refuse together every
+time, no hold ever forms, and small demands starve a large one as in the
+example below. Where both nodes hold for the same queue and the candidate's
+demand is longer, it takes both over in one decision, because a short demand
+holding both would otherwise block the takeover at each node and starve the
+long one again. Two nodes cannot hold for two queues that block each other,
+because a candidate refused for a hold at one node never takes the other. The
+interface document, section Hold against starvation, gives the exact rule.
 
 The takeover is needed because small demands can also win the hold. In the
 example, a 1-unit queue that the tenant alone refuses takes the hold first. If
@@ -596,38 +599,91 @@ part of the node's state word and are forwarded with the balance. A state
 write replaces them. ``+test=hold`` runs the example with 4 KiB and 64-byte
 demands.
 
+A node that holds for a shorter demand pays a longer candidate that it can
+afford, and keeps its hold for the shorter one. Refusing it would leave the
+node's tokens unspent while both demands wait, and its bucket could reach the
+burst and lose refill. The holder then waits for the refill after that
+payment, as a shorter demand can wait behind any longer one.
+
+A configuration write can move a queue to another VM, or a VM to another
+tenant. The holder then decides at its new parents only, and a hold left at
+an old parent would refuse that node's other queues for good. The
+configuration unit therefore reads the word that a queue or VM configuration
+write replaces, and compares the parents. A queue configuration write that
+moves the queue to another VM ends every VM and tenant hold in both lanes, and
+a VM configuration write, which is written to both lanes in one slot, ends
+every tenant hold of each lane in which it moves the VM to another tenant. A
+write that keeps the parent, such as a rate update, ends no hold, since
+software may update rates often and every ended hold gives the small demands
+another turn ahead of a large one (design review, R9-6). The bank signals a
+moving queue configuration write in step with S7 of the write's slot, and each
+lane its own moving VM configuration write, so the holds end at the write's
+S8, which every candidate that read the old word has passed. The lane then marks every node, and the next slot that writes a
+node takes the mark in S8. A decision then finds the node holding for nobody
+and writes it back so, and a state write writes its own word. Slots behind it
+see that write-back. A state read of a marked node shows ``hold_valid`` 0.
+
 Deferral and calendar
 ---------------------
 
-A refused candidate's wait is the largest over its refusing levels. Each level
-gives ``(deficit x inverse) >> 18`` queue ticks for the queue level and
-``>> 21`` for the VM and tenant levels, whose ticks are an eighth as long. With
-``p`` the queue ticks of the current slot already gone in S10, where the wait
-is formed (``(now >> 9) mod 2^slot_shift``, ten cycles after the selection),
-the wait in slots is
-``min(7, 1 + ((w + p) >> slot_shift))``, so the queue never comes back before
-its refill. It is inserted into slot ``(current + wait) mod 8`` of its bank's
-calendar for that direction, with ``current`` the slot at the insert in S12.
-For example, a queue at 1,000 bytes per tick (inverse 262) that is 4,000 bytes
-short gives w = 3 ticks, and at ``slot_shift`` 1 it waits 2 slots, or 3 if
-S10 falls in the second tick of its slot.
+A refused candidate's wait is the largest over its refusing levels. A level
+that is short by a deficit of ``D`` bytes and refills ``r`` bytes per tick of
+its own can pay after ``m = ceil(D / r)`` ticks, counted from the tick to
+which the decision refilled it (the queue tick of S3 for the queue level, the
+node tick of S9 for the VM and tenant). The queue is inserted in S12 into slot
+``(current + wait) mod 8`` of its bank's calendar for that direction, with
+``current`` the slot at the insert, and the wait is the fewest slots whose
+boundary falls at or after that tick. With ``p`` the level's ticks from the
+start of the current slot to the refill tick (-1 when the slot began between
+the refill and S12) and ``n`` the slot's length in the level's ticks, the wait
+in slots is ``min(7, max(1, ceil((m + p) / n)))``. So the queue never comes
+back before the refill can pay it, and comes back in the first slot in which
+it can.
+
+For example, a queue at 1,000 bytes per tick that is 4,000 bytes short can pay
+after m = 4 queue ticks. At ``slot_shift`` 1 (n = 2) it waits 2 slots when its
+S3 falls in the first tick of the slot that holds S12 (p = 0) or in the tick
+before that slot (p = -1), and 3 slots when S3 falls in the slot's second tick
+(p = 1), since ceil(5 / 2) = 3. A tenant at 300 bytes per node tick whose
+balance is 1,000 bytes when it refuses a 4 KiB demand is 3,096 bytes short and
+can pay after m = 11 node ticks. At ``slot_shift`` 1 (n = 16) it waits 1 slot
+when S9 falls in the slot's first six node ticks or before the slot (p from -1
+to 5), and 2 slots otherwise.
+
+The lane forms the wait with compares alone. The wait exceeds ``k`` slots
+exactly when ``D + p x r`` exceeds ``k x n x r``, so no division is needed.
+The node prepares a reach in bytes, ``L + H - C + p x r``, and one slot's
+refill, ``n x r``, in S8 and S9, and in S10 compares the reach less the
+decided balance with one to six slots' refill. The queue level does the same
+with its deficit in S9. Each compare sets one bit of a step code, and the
+decision combines the levels' codes.
 
 The deficit at a VM or tenant counts the demand that the node holds for and
-the ceiling. When the node holds for another queue and the candidate does not
-take the hold over, the deficit is ``L + H - C - balance``, where ``H`` is the
-held demand's length and ``C`` the node's ceiling (0 for a tenant), because the
-node must first pay the holder and passes once its balance reaches
-``L - C``. Otherwise it is ``L - C - balance``. A queue refused only for a hold
-therefore comes back once the node can pay both demands, not after one slot.
-The queue level keeps ``L - balance``, which is longer than needed when the
-queue borrows, so a borrowing queue may wait a slot or two more than it must.
+the ceiling. When the node holds for another queue after the decision (it
+refuses the candidate for a hold, and the candidate does not take the hold
+over), the deficit is ``L + H - C - balance``, where ``H`` is the held
+demand's length, ``C`` the node's ceiling (0 for a tenant) and ``balance`` the
+decided balance, refilled and capped at the burst. The node must first pay the
+holder and passes once its balance reaches ``L - C``. Otherwise the deficit is
+``L - C - balance``. A queue refused only for a hold therefore comes back once
+the node can pay both demands, not after one slot. If the tenant of the
+example above holds for a 4 KiB demand of another queue, which keeps the hold,
+the deficit is 7,192 bytes and m = 24, so the refused queue waits 2 slots when
+S9 falls in the slot's first nine node ticks or before the slot, and 3
+otherwise (before pacing, below). The wait does not look at the burst, so
+where ``L + H - C`` is above it the queue comes back when the refill would
+have paid both demands, and is refused again while the hold stands. A node
+that does not refuse the candidate gives no wait. The queue level keeps
+``L - balance``, which is longer than needed when the queue borrows, so a
+borrowing queue may wait a slot or two more than it must.
 
-A level whose inverse is 0 (rate 0, which includes every word left as reset)
-or the saturated value 16,383 (rates of 1 to 16 bytes per tick, whose true
-waits are longer than the formula gives) always gives 7 slots. A wait longer
-than seven slots also ends at 7. Such a queue returns after seven slots, is
-refused again if its level still cannot pay, and costs one selection of its
-bank per seven slots. For the saturated rates the burst checks ask for room
+A level whose rate is 0 (which includes every word left as reset) or 1 to 16
+bytes per tick always gives 7 slots. The queue level tests its rate, and the
+VM and tenant levels their inverse (0 or the saturated 16,383), which the
+configuration checks keep in step with the rate. A wait longer than seven
+slots also ends at 7. Such a queue returns after seven slots, is refused again
+if its level still cannot pay, and costs one selection of its bank per seven
+slots. For the rates of 1 to 16 bytes per tick the burst checks ask for room
 for seven slots of refill, so that the bucket does not cap while the queue
 waits (see Configuration checks).
 
@@ -643,24 +699,24 @@ grants per thousand cycles, ``make storm`` at the RTL freeze).
 
 A herd shows itself by the hold: the first of them that the node refuses for
 tokens takes the hold, and the node refuses the rest for that hold. Such a
-refusal, at a VM or tenant that holds for another queue after the decision, is
-paced. The queue that holds the node keeps its exact wait, so the node's next
-payment is never delayed, and a refusal for tokens alone is not paced, so a
-throttled node without a herd behaves as before. Each lane counts paced
-refusals since the start of the slot in which their S10 falls (``c``,
-saturating at 31), and a
-paced refusal waits at least ``min(7, 1 + (c >> 2))`` slots, ``c`` taken
-before the count steps. A decision that is paced at both nodes steps the count
-once. The first
-four paced refusals of a slot keep their exact waits (if those are at least
-one slot), the next four wait at least 2 slots, and from the 25th on every
-paced refusal waits 7. A herd is spread over the next seven slots with most of
-it at 7. The count is shared by the lane, so while one node's herd keeps it
-high, the queues that another node refuses for its hold wait 7 slots as well.
-That node's holder keeps its exact wait and the node is still paid at its
-rate, but its other queues take turns more slowly.
-Refusals at the queue level are not paced, because a queue's wait comes from
-its own bucket and no other queue shares it.
+refusal, for a hold that stays with another queue after the decision, is
+paced. The queue that holds the node after the decision is not paced and keeps
+its exact wait, so pacing never delays the payment that the node holds for,
+and a longer demand that the node can pay is granted when it comes. A refusal
+for tokens alone is not paced, nor is a takeover, so a throttled node without
+a herd behaves as it would without pacing. Each lane counts paced refusals
+since the start of the slot in which their S10 falls (``c``, saturating at
+31), and a paced refusal waits at least ``min(7, 1 + (c >> 2))`` slots, ``c``
+taken before the count steps. A decision that is paced at both nodes steps the
+count once. The first four paced refusals of a slot keep their exact waits (if
+those are at least one slot), the next four wait at least 2 slots, and from
+the 25th on every paced refusal waits 7. A herd is spread over the next seven
+slots with most of it at 7. The count is shared by the lane, so while one
+node's herd keeps it high, the queues that another node refuses for its hold
+wait 7 slots as well. That node's holder keeps its exact wait and the node is
+still paid at its rate, but its other queues take turns more slowly. Refusals
+at the queue level are not paced, because a queue's wait comes from its own
+bucket and no other queue shares it.
 
 Worst-case retry load. Take ``N`` deferred queues of one direction that are
 all refused again whenever they return, and ``R`` of them returning per slot.
@@ -669,10 +725,11 @@ four at 6, and the rest wait 7, so ``N = 21 x 4 + 7 x (R - 24)``, that is
 ``R = (N + 84) / 7`` per slot, as an average over seven slots. The returns
 are not spread evenly: a herd that settles at 7 slots comes back mostly in one
 slot of the seven, and that slot loses up to three times the average. Exact
-waits that are longer only lower ``R``. Refusals that are not paced come back
-only when their level can pay (the holder, a queue refused by its own bucket,
-a node refusing for tokens alone), or after 7 slots (rate 0, saturated inverse,
-waits beyond seven slots), which is within the same bound.
+waits that are longer only lower ``R``. Refusals that are not paced (the
+holder, a takeover, a queue refused by its own bucket, a node refusing for
+tokens alone) come back only once the refill since their decision can pay
+them at every refusing level, or after 7 slots (rates of 0 to 16 bytes per
+tick, waits beyond seven slots), which is within the same bound.
 Each return costs one selection of that direction, so a direction loses
 ``R / (512 x 2^slot_shift)`` selections per cycle:
 
@@ -761,7 +818,10 @@ document, section Configuration words. In short, with ``S = 2^slot_shift``:
   2^19 node ticks: ``burst + ceiling <= rate x 2^19`` for a VM and
   ``burst <= rate x 2^19`` for a tenant, which never borrows.
 * The inverse must be ``min(16383, floor(2^18 / rate))``, and 0 for a rate of
-  0, at every level, because the waits and the retry bound rest on it.
+  0, at every level. The waits are formed from the rate, and only the VM and
+  tenant levels read the inverse, to find the rates of 0 to 16 bytes per tick
+  (inverse 0 or 16,383) that wait 7 slots. The check keeps that test in step
+  with the rate, on which the burst checks above rest.
 * ``slot_shift`` (register 1) can be written only until the first
   configuration word is written after reset, because every burst check above
   depends on it and a longer slot would otherwise let accepted buckets cap.
@@ -1070,7 +1130,13 @@ buffers drove a scan-in pin.
 
 The repairs of the flow work on estimated wires. A last stage on the routed
 database extracts the wires and gives delay buffers to every endpoint that is
-under 4 ps of hold in either mode at SS, FF or TT, and routes them alone.
+under 4 ps of hold in either mode at SS, FF or TT, and routes them alone. It
+times the shift mode with ``scan_en`` free, as the routing stage does, by
+lifting the functional mode's case analysis on ``scan_en`` after it reads the
+shift constraints. At each corner it first looks for a hold path from
+``scan_en`` in the shift mode and stops with an error if it finds none,
+because the paths into the scan flops, clock gates and scan-out gates would
+then go unchecked.
 
 A scan shift simulation through every chain on the final netlist checks the
 stitching (``make scan_shift``).
@@ -1568,8 +1634,20 @@ Open items
   Timestamps, sweep and age). ``make sustained_two_bank`` measures 1,992
   grants per thousand cycles against 2,000 over the 32,768 cycles after the
   forced sweep starts in both busy banks, and stays listed as pending.
-* Spare flops. Releases 2.0 and 2.1 have combinational spares only (see
+* Spare flops. Releases 2.0 to 2.3 have combinational spares only (see
   Spare cells).
+* Unpaced hold exchanges. A holder and a longer demand that its node cannot
+  pay can take the node's hold from each other in turn, and neither refusal
+  is paced (design review, R9-7). Such pairs add retries that the bound of
+  Retry pacing does not count: two per node and slot, or about 0.25
+  selections per cycle for 128 such VMs at ``slot_shift`` 1 by estimate,
+  against the table's 0.119 for all 768 queues of a direction deferred. The
+  storm runs, which defer whole tenants and VMs, stay above 1,800 grants per
+  thousand cycles.
+* Selection after the boundary. The burst checks leave room for one tick and
+  one slot of refill, so a node or queue can still cap if its holder is
+  selected more than about a tick after the boundary that it waits for
+  (design review, R9-8).
 * Power outside the macros and placed cell area, closed by release 2.2.
   Release 2.1 drew 31.08 mW and placed 18,147.9 um2 of cells against the
   targets of 30.3 mW and 17,700 um2. Release 2.2 draws 25.06 mW and places
