@@ -62,9 +62,7 @@
       "+test=wrap",
       "+test=sweep_lock_read",
       "+test=sweep_lock_write",
-      "+test=hold_parent",
-      "+test=hold_longer",
-      "+test=wait_exact"
+      "+test=hold_wait"
     ]
   },
   "spec": "doc/specification.rst",

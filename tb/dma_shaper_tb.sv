@@ -3115,6 +3115,16 @@ module dma_shaper_tb;
     final_checks(-1, -1);
   endtask
 
+  // The three tests of the hold and wait rules in one run, since the sign-off bench takes at most 12
+  // runs. Each starts from reset, and the watchdog counts each alone.
+  task automatic test_hold_wait();
+    test_hold_parent();
+    cycle_count = 0;
+    test_hold_longer();
+    cycle_count = 0;
+    test_wait_exact();
+  endtask
+
   // Sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3137,6 +3147,7 @@ module dma_shaper_tb;
       "wrap": test_wrap();
       "sweep_lock_read": test_sweep_lock(1'b0);
       "sweep_lock_write": test_sweep_lock(1'b1);
+      "hold_wait": test_hold_wait();
       "hold_parent": test_hold_parent();
       "hold_longer": test_hold_longer();
       "wait_exact": test_wait_exact();
