@@ -2585,9 +2585,7 @@ module dma_shaper_tb;
     end
   endtask
 
-  task automatic test_hold_parent();
-    localparam int LANE = 1;
-    watchdog_cycles = 60000;
+  task automatic hold_parent_in(input int lane);
     startup(10);
     set_slot_shift(0);
     configure_tenant(HOLD_TENANT, vm_word(SLOW_NODE_RATE, node_burst_floor(SLOW_NODE_RATE, 0) + 100, 0, 0));
@@ -2604,17 +2602,25 @@ module dma_shaper_tb;
     fill_queue(TENANT_SIBLING);
 
     // Tenant hold, ended by a VM configuration write
-    write_node_state(LANE, HOLD_TENANT, 0);
-    hold_then_move(LANE, HOLD_TENANT, TENANT_SIBLING);
+    write_node_state(lane, HOLD_TENANT, 0);
+    hold_then_move(lane, HOLD_TENANT, TENANT_SIBLING);
 
     // VM hold, ended by a queue configuration write
     configure_vm(HOLD_VM, vm_word(SLOW_NODE_RATE, node_burst_floor(SLOW_NODE_RATE, 0) + 100, 0,
                                   AMPLE_TENANT - TENANT_BASE));
     fill_node(HOLD_VM);
-    write_node_state(LANE, HOLD_VM, 0);
-    hold_then_move(LANE, HOLD_VM, VM_SIBLING);
+    write_node_state(lane, HOLD_VM, 0);
+    hold_then_move(lane, HOLD_VM, VM_SIBLING);
     drain(4000);
-    final_checks(0, 2);
+    final_checks(lane == 0 ? 2 : 0, lane == 1 ? 2 : 0);
+  endtask
+
+  // Both lanes, each from reset
+  task automatic test_hold_parent();
+    watchdog_cycles = 60000;
+    hold_parent_in(1);
+    cycle_count = 0;
+    hold_parent_in(0);
   endtask
 
   // Longer demands through a hold, in the read lane. Tenant 1 refills 1,000 bytes per node tick up to
@@ -2850,6 +2856,17 @@ module dma_shaper_tb;
                  $sformatf("VM 1 written at cycle %0d of its slot", cycle));
     end
 
+    // VM level in the write lane
+    measure_select_delay(1, EXACT_VM_QUEUE, select_delay);
+    for (int number = 0; number < EXACT_CASES; number++) begin
+      int cycle = EXACT_VM_FIRST + EXACT_STEP * number;
+      read_register(6, earlier);
+      while (now_value() % slot_length != cycle) step();
+      write_node_state(1, EXACT_VM, EXACT_VM_BALANCE);
+      exact_case(1, EXACT_VM_QUEUE, EXACT_VM_UNITS, select_delay, EXACT_VM_WAIT, earlier,
+                 $sformatf("write lane VM 1 written at cycle %0d of its slot", cycle));
+    end
+
     // Queue level
     measure_select_delay(1, EXACT_QUEUE, select_delay);
     for (int number = 0; number < EXACT_CASES; number++) begin
@@ -2861,7 +2878,7 @@ module dma_shaper_tb;
                  $sformatf("queue 10d written at cycle %0d of its tick", cycle));
     end
     drain(4000);
-    final_checks(EXACT_CASES, EXACT_CASES);
+    final_checks(EXACT_CASES, 2 * EXACT_CASES);
   endtask
 
   // Sweep of a bank that nothing selects. After the initialization the bank sweeps in every twelfth
