@@ -1034,7 +1034,8 @@ the layout (R9-5). The new rules (interface, Hold against starvation and
 Deferral; specification, Hold rule, Deferral and calendar and Retry pacing)
 were then reviewed apart from their writing, against the requirements, with
 the cases worked through the reference model (R9-6 to R9-8). The layout runs
-found two more (R9-9 and R9-10). Runs 40 to 43 are in runs/release23.rst.
+found two more (R9-9 and R9-10), and the sign-off's mutants one (R9-11).
+Runs 40 to 46 are in runs/release23.rst.
 
 .. list-table::
    :header-rows: 1
@@ -1150,6 +1151,17 @@ found two more (R9-9 and R9-10). Runs 40 to 43 are in runs/release23.rst.
      - The chain stage hangs them behind the port buffer and stops if the
        port drives anything else.
      - run 43: the sign-off's electrical check passes (13 of 13)
+   * - R9-11
+     - Two of the sign-off's mutants in the new logic survived the bench
+       (run 45): the read lane tenant's release mark stuck at 0, and one bit
+       of the write lane VM's refill of the ticks gone stuck at 1. The
+       parent-move cases ran in the write lane only, and the VM's exact wait
+       in the read lane only.
+     - verification
+     - ``+test=hold_wait`` runs the parent-move cases in both lanes and the
+       VM's exact wait in the write lane too.
+     - the sign-off's mutated RTL of run 44 with the new bench: both
+       mutants fail ``+test=hold_wait`` (4 checks each)
 
 Cases of the review that held: the wait of Rule C against a brute-force
 count over every cycle from 20 before to 20 after a slot boundary at

@@ -1130,7 +1130,9 @@ buffers drove a scan-in pin.
 
 The repairs of the flow work on estimated wires. A last stage on the routed
 database extracts the wires and gives delay buffers to every endpoint that is
-under 4 ps of hold in either mode at SS, FF or TT, and routes them alone. It
+under 4 ps of hold in either mode at SS, FF or TT, and routes them alone. A
+buffer on one load of a net moves the others, so it measures again after each
+round, for up to three rounds, and stops if any endpoint is still short. It
 times the shift mode with ``scan_en`` free, as the routing stage does, by
 lifting the functional mode's case analysis on ``scan_en`` after it reads the
 shift constraints. At each corner it first looks for a hold path from

@@ -51,6 +51,13 @@ Run   What changed                                Reached     Setup WNS   TNS   
 37    stopped in placement for run 38             placement   not read    --       not read    not read      not read    not recorded
 38    no padding past the margin, design repair   final, GDS  +46.1 ps    0        +4.1 ps     0             0           27,715 um2 (71%)
 39    release 2.2, ``make signoff``               sign-off    +55.6 ps    0        +1.2 ps     0             0           27,715 um2 (71%)
+40    2.3: hold and wait rules                    final, GDS  +38.2 ps    0        +4.1 ps     0             0           26,932 um2 (69%)
+41    configuration reads the old word            hold stage  not read    --       not read    not recorded  not read    not recorded
+42    hold stage in rounds                        final, GDS  +53.1 ps    0        +1.8 ps     not recorded  not read    not recorded
+43    scan-out gates behind scan_en's buffer      final, GDS  +40.9 ps    0        +1.0 ps     0             0           27,060 um2 (69%)
+44    ``make signoff``, 14 bench runs             sign-off    +46.0 ps    0        +2.3 ps     0             0           27,060 um2 (69%)
+45    release 2.3, ``make signoff``               sign-off    +46.0 ps    0        +2.3 ps     0             0           27,060 um2 (69%)
+46    two bench cases, ``make signoff``           sign-off    +46.0 ps    0        +2.3 ps     0             0           27,060 um2 (69%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -90,6 +97,15 @@ showed the gates sized up again and 37 for run 38. Run 39 is release 2.2,
 ``make signoff`` from a clean checkout of ``4c101c7``, and its row gives the
 sign-off command's figures.
 
+Runs 40 to 46 lay out release 2.3 (``release23.rst``) with the new hold and
+wait rules. The slack of runs 40 to 43 is the flow's own extraction after the
+final stage, which reads the port budgets before extraction and so gives hold
+at FF 1 to 2 ps lower than the sign-off; run 41 stopped in the hold stage.
+Runs 44 to 46 are ``make signoff`` from clean checkouts of ``dee14e3``,
+``08faa71`` and ``00b6e07``, which rebuilt run 43's final DEF byte for byte,
+and their rows give the sign-off command's figures. Run 41's overflow and
+router figures are those of its routing stage, which runs 42 and 43 redid.
+
 Records:
 
 - ``six_banks.rst``: the placement that showed the size problem
@@ -111,13 +127,14 @@ Records:
 - ``release21_records.rst``: the report lines behind the README's figures for release 2.1, with those that have none
 - ``release22.rst``: the layout runs of release 2.2 (runs 32 to 39), its sign-off and the figures against 2.1 and 2.0
 - ``release22_records.rst``: the report lines behind the README's figures for release 2.2
+- ``release23.rst``: the layout runs of release 2.3 (runs 40 to 46), its sign-off, the report lines behind the README's figures and the figures against 2.2
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
-``dma_shaper_units.png``, the final layout of run 39 (release 2.2) with the
+``dma_shaper_units.png``, the final layout of run 45 (release 2.3) with the
 cells coloured by unit.
 
 Runs 8 to 10 followed the four-state reset simulation and the whole sign-off
 of run 9, see ``signoff_third.rst``. The whole sign-off of run 10 gave SIGNOFF
 PASS (setup +35.2 ps at SS, hold +1.2 ps at FF, static IR drop 1.40%).
-``signoff.csv`` now holds the figures of run 39.
+``signoff.csv`` now holds the figures of run 45.
