@@ -75,25 +75,23 @@ the pin drove about 87 um of unbuffered M5 wire over a macro.
 
 The NIC's clock spine balances this block against the two DMA engines, and
 the port budgets below assume that the edge at the engines' interface
-registers arrives with the mean edge at this block's registers. Release 2.2's
-insertion delay differs from release 2.1's and the earlier ones, so the chip's
-spine must be balanced again to the reference latency of 2.2 given below, not
-to an earlier release's. Release 2.2 adds 374 clock gates that synthesis
-infers, and the tree builder sizes every gate as an LVT cell, so the gated
-branches and with them the mean move. The insertion delay from ``clk``,
-measured on the final layout of release 2.2 (run 39, ``make check_clock``,
-extracted parasitics), with release 2.1 (run 31) for comparison:
+registers arrives with the mean edge at this block's registers. Every release
+lays its tree out again, so the chip's spine must be balanced to the reference
+latency of release 2.3 given below, not to an earlier release's. The insertion
+delay from ``clk``, measured on the final layout of release 2.3 (run 45,
+``make check_clock``, extracted parasitics), with release 2.2 (run 39) for
+comparison:
 
 =====================================  ========================  ========================
 Insertion delay                        SS                        FF
 =====================================  ========================  ========================
-Port registers, earliest / mean /      295.3 / 306.6 / 312.9 ps  199.3 / 203.9 / 207.4 ps
-latest at the rising edge, 2.2
-Port registers, release 2.1            285.2 / 288.5 / 304.9 ps  191.2 / 194.4 / 206.4 ps
-All flop and macro clock pins,         300.2 / 325.1 / 353.6 ps  202.9 / 217.0 / 234.5 ps
+Port registers, earliest / mean /      277.8 / 281.3 / 286.3 ps  186.2 / 189.8 / 194.9 ps
+latest at the rising edge, 2.3
+Port registers, release 2.2            295.3 / 306.6 / 312.9 ps  199.3 / 203.9 / 207.4 ps
+All flop and macro clock pins,         284.0 / 305.7 / 332.8 ps  191.4 / 205.2 / 225.8 ps
 earliest / mean / latest, either
-edge, release 2.2
-All clock pins, release 2.1            277.0 / 314.2 / 350.4 ps  190.8 / 213.0 / 238.3 ps
+edge, release 2.3
+All clock pins, release 2.2            300.2 / 325.1 / 353.6 ps  202.9 / 217.0 / 234.5 ps
 =====================================  ========================  ========================
 
 The port registers are the 365 registers that the DMA and management ports
@@ -104,9 +102,10 @@ edge does.
 
 The limit is 380 ps to every pin at every corner. These figures come from the
 flow's own extraction. The sign-off command, with its own parasitics, measures
-the mean arrival over all registers of release 2.2 at 287.1 ps at SS, 226.7 ps
-at TT and 194.1 ps at FF, with a skew of 46.1 ps, and puts every port register
-within 14.0 ps of that mean at SS (run 39); for release 2.1 it gave 276.3,
+the mean arrival over all registers of release 2.3 at 269.6 ps at SS, 213.0 ps
+at TT and 182.8 ps at FF, with a skew of 42.7 ps, and puts every port register
+within 17.1 ps of that mean at SS (run 45); for release 2.2 it gave 287.1,
+226.7 and 194.1 ps (skew 46.1 ps, run 39), for release 2.1 276.3,
 219.8 and 189.9 ps (skew 65.4 ps, run 31), for release 2.0 289.9 and 181.1 ps
 at SS and FF (skew 31.6 ps, run 26), and for release 1.1 257.3 and 159.0 ps
 (skew 35.2 ps). The port budgets of the constraints count from the clock's
@@ -126,14 +125,17 @@ Release 2.1, early /   254.5 / 276.3 / 298.2 ps    203.0 / 219.8 / 236.7 ps    1
 mean / late
 Release 2.2, early /   264.8 / 287.1 / 309.4 ps    210.3 / 226.7 / 243.0 ps    179.7 / 194.1 / 208.4 ps
 mean / late
+Release 2.3, early /   248.3 / 269.6 / 290.8 ps    196.2 / 213.0 / 229.8 ps    169.3 / 182.8 / 196.4 ps
+mean / late
 =====================  ==========================  ==========================  ==========================
 
 The release 1.1 values are from its final layout rebuilt from commit
 ``184e9e7``, the release 2.0 values from run 25, whose final layout equals
-run 26's, the release 2.1 values from run 31 and the release 2.2 values from
-run 39, each with the hand-off parasitics, and are the same in both modes. The
-chip's spine must be balanced to the release 2.2 values: they lie 10.8 ps
-later than 2.1's at SS and 4.2 ps later at FF. The hand-off SDC carries them (section Hand-off views), so the block can be
+run 26's, the release 2.1 values from run 31, the release 2.2 values from run
+39 and the release 2.3 values from run 45, each with the hand-off parasitics,
+and are the same in both modes. The chip's spine must be balanced to the
+release 2.3 values: they lie 17.5 ps earlier than 2.2's at SS and 11.3 ps
+earlier at FF. The hand-off SDC carries them (section Hand-off views), so the block can be
 timed alone with it. They are also listed in ``dma_shaper_latency.txt`` of
 the hand-off views, for the chip's clock spine.
 
@@ -220,14 +222,14 @@ pins, so the chip's own share has to be kept apart from the block's 2%.
 For IR each macro is taken as 3 mW, 66 mW for the 22 macros, which is an
 estimate: the macros have typical-only views with no power data of their own.
 The power of the sustained workload (``+test=workload``), from the sign-off
-command's power check on release 2.2 (run 39), is 217.1 mW, of which 192.0 mW
-is the macros' share (an estimate, from the typical-only views) and 10.5 mW
-the clock network with its gates. Outside the macros the block draws 25.1 mW,
-of which the registers take 11.1 mW (10.0 mW at their clock pins) and the
-clock tree 10.0 mW (release 2.1: 223.1 mW in all, 31.1 mW outside the
-macros). Leakage is given in runs/release22.rst by corner and Vt class. The
-static drop is 1.35% on VDD (9.48 mV) and 1.36% on VSS, inside the block's 2%
-per rail (release 2.1: 1.78% and 1.79%), and rests on the 3 mW taken for each
+command's power check on release 2.3 (run 45), is 216.2 mW, of which 192.0 mW
+is the macros' share (an estimate, from the typical-only views). Outside the
+macros the block draws 24.1 mW, of which the sign-off's power check gives the
+sequential cells 11.1 mW and the clock network 10.1 mW (release 2.2: 217.1 mW
+in all, 25.1 mW outside the macros, run 39; the split by part of release 2.2
+is in runs/release22.rst and was not measured on 2.3). The static drop is
+1.34% on VDD (9.39 mV) and 1.37% on VSS, inside the block's 2% per rail
+(release 2.2: 1.35% and 1.36%), and rests on the 3 mW taken for each
 macro.
 
 Hand-off views
@@ -278,8 +280,9 @@ either way (``make handoff-sdc``). On the release 1.1 layout every difference
 was within 0.01 ps in every mode and corner, and within 0.5 ps of the port
 slacks of the sign-off command's own timing of that layout (its slack check
 alone), which picks a reference register of its own from its own parasitics.
-On release 2.0 (runs 25 and 26), on release 2.1 (run 31) and on release 2.2
-(run 39) every difference is within 0.01 ps in both modes at SS, TT and FF.
+On release 2.0 (runs 25 and 26), on release 2.1 (run 31), on release 2.2
+(run 39) and on release 2.3 (run 45) every difference is within 0.01 ps in
+both modes at SS, TT and FF.
 
 Each corner's Liberty view is written with only that corner loaded and from
 constraints without the port drivers, so the fast view holds the fast
@@ -321,8 +324,11 @@ views read back within +0.33 ps on the optimistic side (hold of
 SS, TT and FF, inside both bounds (run 31, ``make handoff``). On release 2.2
 they read back within +0.29 ps (hold of ``cfg_req_data[16]`` at TT) and
 -6.03 ps (hold of ``rd_grant_ready`` at TT; -5.14 ps at SS, -3.36 ps for
-``wr_grant_ready`` at FF) in both modes (run 39, ``make handoff``), so the chip
-gives away at most 6.1 ps of hold margin at the ready inputs.
+``wr_grant_ready`` at FF) in both modes (run 39, ``make handoff``). On release
+2.3 they read back within +0.28 ps (``scan_out[9]`` in shift at SS) and
+-5.12 ps (hold of ``wr_grant_ready`` at SS; ``rd_grant_ready`` -3.19 ps at FF)
+in both modes (run 45, ``make handoff``), so the chip gives away at most
+5.2 ps of hold margin at the ready inputs.
 
 The LEF abstract must keep the outline and pins of release 1.1. A table of
 the outline (``SIZE``, ``ORIGIN``) and of every pin's direction, use, layer
@@ -330,14 +336,14 @@ and rectangles, written from the release 1.1 abstract rebuilt from commit
 ``184e9e7``, is kept in tests/fixtures/dma_shaper_1.1_pins.txt, and the
 hand-off check compares the built LEF with it and fails on any difference
 (``make handoff-pins``). The release 1.1 abstract itself passes it, and so
-do the release 2.0, 2.1 and 2.2 abstracts: 593 pin shapes, the outline and
+do the release 2.0, 2.1, 2.2 and 2.3 abstracts: 593 pin shapes, the outline and
 every pin equal.
 
 The timing views are written with the sign-off derates in place, and their
 check arcs carry them (the hold arc of ``cfg_rsp_ready`` above), but no clock
 uncertainty: the chip applies its own. ``rst_n`` has no arc in the
 views, so the chip constrains it. The macros' timing rests on typical-only
-views, which releases 2.1 and 2.2 derate at each corner by the kit's ratio and by
+views, which releases 2.1 to 2.3 derate at each corner by the kit's ratio and by
 10% (specification, Memories), so every path that touches a macro, including
 the parent VM and parent tenant paths, is an estimate. The hand-off's own
 read-back times the macros by their typical view at every corner, which
