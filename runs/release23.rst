@@ -5,7 +5,8 @@ Release 2.3 changes the hold and wait rules of the lanes (design review, R9-1
 to R9-4) and mends the hold stage and the chain stage of the layout flow
 (R9-5, R9-9, R9-10). The outline, the pins, the macro positions, the clock
 plan and the flow's settings are those of release 2.2. Runs 40 to 43 were
-made in working builds, run 44 is ``make signoff`` from a clean checkout.
+made in working builds, runs 44 to 46 are ``make signoff`` from clean
+checkouts.
 Figures are from the flow's own extraction unless they name the sign-off
 command.
 
@@ -126,6 +127,23 @@ inverted) marks every VM once after reset, when every hold is already clear,
 so no test at the ports can catch it. The other survivors (5, 14, 20 and
 102) are those of release 2.2.
 
+Run 46 is ``make signoff`` (without ``--record``) from a clean checkout of
+``00b6e07``, which adds the two bench cases. It rebuilt the same layout; its
+mutants check caught 27 of 30 and 18 of 20 (mutants 28 and 92 now caught, 99
+and the four of 2.2 surviving), and every other check and own part passed as
+in run 45 but one: its record check compared the figures with
+runs/signoff.csv as that commit held it, still release 2.2's, and failed on
+the four figures that 2.3 changes by more than 2%::
+
+    fail cell_area_um2 16773, recorded as 17428 (within 349)
+    fail power_outside_macros_mw 24.133, recorded as 25.06 (within 0.501)
+    fail synth_cells 96745, recorded as 1.0221e+05 (within 2.04e+03)
+    fail wire_length_um 8.6256e+05, recorded as 9.1144e+05 (within 1.82e+04)
+    SIGNOFF FAIL dma_shaper (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit ``86c53b0`` carries run 45's record, which run 46's figures equal; a
+``make signoff`` of a commit after it was not run.
+
 Other report lines of run 45:
 
 ::
@@ -186,7 +204,16 @@ not traced. One candidate is the configuration unit's read of the old word,
 which delays the end of the benches' configuration phase: the two-bank run's
 first lost selection moved from cycle 49,141 to 49,156.
 
-Not run on release 2.3: the sign-off command's ``--release`` run, the
-hand-off views (``make handoff``) and the measures of ``make measure`` and
-``make macro_paths``, so the hold buffers by cell, the power by part and the
-macro path slacks of release 2.2's record have no 2.3 counterpart.
+``make handoff`` on run 45's build (17 minutes at three jobs of four
+threads) wrote every view and passed all 34 of its checks::
+
+    handoff_manifest: build/handoff/manifest.txt, 17 views, all 34 checks passed
+    handoff_pins: PASS (593 pin shapes, reference tests/fixtures/dma_shaper_1.1_pins.txt: 593)
+    sdc, every mode and corner: most optimistic +0.01 ps, most pessimistic -0.01 ps
+    view_shift_SS: most optimistic +0.28 ps at scan_out[9] early, most pessimistic -5.12 ps at wr_grant_ready hold (bound -8 ps)
+    latency: func SS mean 269.56, early 248.28, late 290.83 ps; FF 182.82 / 169.26 / 196.38 ps
+
+Not run on release 2.3: the sign-off command's ``--release`` run, and the
+measures of ``make measure`` and ``make macro_paths``, so the hold buffers by
+cell, the power by part and the macro path slacks of release 2.2's record
+have no 2.3 counterpart.
