@@ -1654,18 +1654,18 @@ Open items
   Release 2.1 drew 31.08 mW and placed 18,147.9 um2 of cells against the
   targets of 30.3 mW and 17,700 um2. Release 2.2 draws 25.06 mW and places
   17,428.5 um2 (run 39, see Power).
-* Whole-tree skew. The sign-off measures 46.1 ps of clock skew at SS on
-  release 2.2 (run 39), against 31.6 ps in release 2.0 and 65.4 ps in 2.1.
-  The six taps agree within 6 ps after the trim on extracted wires; the rest
-  is the spread inside the regions, between the gated branches and the free
-  registers, which the tree builder balances only coarsely (``make
-  check_clock``: earliest pin 300.2 ps at a lane macro's write clock, latest
-  flop 353.6 ps in bank B2 behind an RTL gate). No sign-off check bounds it,
-  so it is not a pending row; it costs hold buffers, not timing.
+* Whole-tree skew. The sign-off measures 42.7 ps of clock skew at SS on
+  release 2.3 (run 45), against 46.1 ps in release 2.2, 31.6 ps in release 2.0
+  and 65.4 ps in 2.1. The six taps agree within 7.7 ps after the trim on
+  extracted wires (277.5 to 285.2 ps at SS); the rest is the spread inside
+  the regions, between the gated branches and the free registers, which the
+  tree builder balances only coarsely (``make check_clock``: earliest pin 284.0 ps at a bank macro's
+  write clock, latest flop 332.8 ps in the read lane). No sign-off check
+  bounds it, so it is not a pending row; it costs hold buffers, not timing.
 * Reference latency against the port registers. The sign-off's mean arrival
-  over all registers, from which the port budgets count, is 287.1 ps at SS,
-  226.7 ps at TT and 194.1 ps at FF in release 2.2 (run 39), and its port
-  registers lie within 14.0 ps of it at SS in the functional mode (bound
+  over all registers, from which the port budgets count, is 269.6 ps at SS,
+  213.0 ps at TT and 182.8 ps at FF in release 2.3 (run 45), and its port
+  registers lie within 17.1 ps of it at SS in the functional mode (bound
   42.55 ps). The lanes and the center are balanced on their port registers
   and the banks on all their registers, so the two means need not agree; the
   offset is given in the integration notes, Clock and reset.
