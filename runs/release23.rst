@@ -213,6 +213,17 @@ threads) wrote every view and passed all 34 of its checks::
     view_shift_SS: most optimistic +0.28 ps at scan_out[9] early, most pessimistic -5.12 ps at wr_grant_ready hold (bound -8 ps)
     latency: func SS mean 269.56, early 248.28, late 290.83 ps; FF 182.82 / 169.26 / 196.38 ps
 
+CI from a clean checkout of ``4881d65`` with an empty HOME::
+
+    PASS function (15.2 min)
+        PASS  lock         3 of 3 items passed, 0 s
+        PASS  design       14 of 14 items passed, 7 s
+        PASS  bench        15 of 15 items passed, 436 s
+        PASS  coverage     3 of 3 items passed, 446 s
+        PASS  mutants      2 of 2 items passed, 906 s
+    OPEN sustained_two_bank (0.3 min): listed 1,992, measured 1,992 grants per kcycle
+    13 passed, 0 failed
+
 Not run on release 2.3: the sign-off command's ``--release`` run, and the
 measures of ``make measure`` and ``make macro_paths``, so the hold buffers by
 cell, the power by part and the macro path slacks of release 2.2's record
