@@ -516,9 +516,14 @@ module shaper_lane
   logic                    vm_pass_s9;
   logic                    vm_hold_other_s9;
   logic                    vm_longer_s9;
+  logic                    vm_pays_both_s9;
   logic                    tenant_pass_s9;
   logic                    tenant_hold_other_s9;
   logic                    tenant_longer_s9;
+  logic                    tenant_pays_both_s9;
+  logic                    vm_pays_tenant_held_s9;
+  logic [LENGTH_BITS-1:0]  tenant_hold_length_next_s8;
+  logic                    tenant_forward_next_s8;
   logic                    grant_s9;
   logic                    take_vm_hold_s9;
   logic                    take_tenant_hold_s9;
@@ -548,10 +553,12 @@ module shaper_lane
     .vm_pass_s9            (vm_pass_s9),
     .vm_hold_other_s9      (vm_hold_other_s9),
     .vm_longer_s9          (vm_longer_s9),
+    .vm_pays_both_s9       (vm_pays_both_s9),
     .tenant_pass_s9        (tenant_pass_s9),
     .tenant_hold_other_s9  (tenant_hold_other_s9),
     .tenant_longer_s9      (tenant_longer_s9),
-    .same_holder_s9        (vm_state_s9.hold_queue == tenant_state_s9.hold_queue),
+    .tenant_pays_both_s9   (tenant_pays_both_s9),
+    .vm_pays_tenant_held_s9 (vm_pays_tenant_held_s9),
     .grant_s9              (grant_s9),
     .take_vm_hold_s9       (take_vm_hold_s9),
     .take_tenant_hold_s9   (take_tenant_hold_s9),
@@ -570,7 +577,8 @@ module shaper_lane
   shaper_lane_node #(
     .FIRST_STAGE (4),
     .ID_BITS     (VM_BITS),
-    .HAS_CEILING (1'b1)
+    .HAS_CEILING (1'b1),
+    .PAYS_PARENT (1'b1)
   ) u_vm (
     .clk              (clk),
     .rst              (rst),
@@ -598,6 +606,15 @@ module shaper_lane
     .pass_s9          (vm_pass_s9),
     .hold_other_s9    (vm_hold_other_s9),
     .longer_s9        (vm_longer_s9),
+    .pays_both_s9     (vm_pays_both_s9),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .hold_length_next_s8   (),
+    .forward_next_s8       (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .parent_hold_length_s8 (tenant_hold_length_next_s8),
+    .parent_forward_next_s8 (tenant_forward_next_s8),
+    .parent_take_hold_s9   (take_tenant_hold_s9),
+    .pays_parent_held_s9   (vm_pays_tenant_held_s9),
     .grant_s9         (grant_s9),
     .take_hold_s9     (take_vm_hold_s9),
     .state_s9         (vm_state_s9),
@@ -611,7 +628,8 @@ module shaper_lane
   shaper_lane_node #(
     .FIRST_STAGE (5),
     .ID_BITS     (TENANT_BITS),
-    .HAS_CEILING (1'b0)
+    .HAS_CEILING (1'b0),
+    .PAYS_PARENT (1'b0)
   ) u_tenant (
     .clk              (clk),
     .rst              (rst),
@@ -642,6 +660,15 @@ module shaper_lane
     .pass_s9          (tenant_pass_s9),
     .hold_other_s9    (tenant_hold_other_s9),
     .longer_s9        (tenant_longer_s9),
+    .pays_both_s9     (tenant_pays_both_s9),
+    .hold_length_next_s8   (tenant_hold_length_next_s8),
+    .forward_next_s8       (tenant_forward_next_s8),
+    .parent_hold_length_s8 ('0),
+    .parent_forward_next_s8 (1'b0),
+    .parent_take_hold_s9   (1'b0),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .pays_parent_held_s9   (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .grant_s9         (grant_s9),
     .take_hold_s9     (take_tenant_hold_s9),
     .state_s9         (tenant_state_s9),

@@ -27,10 +27,12 @@ module shaper_lane_decide
   input  logic                       vm_pass_s9,
   input  logic                       vm_hold_other_s9,
   input  logic                       vm_longer_s9,
+  input  logic                       vm_pays_both_s9,
   input  logic                       tenant_pass_s9,
   input  logic                       tenant_hold_other_s9,
   input  logic                       tenant_longer_s9,
-  input  logic                       same_holder_s9,
+  input  logic                       tenant_pays_both_s9,
+  input  logic                       vm_pays_tenant_held_s9,
   output logic                       grant_s9,
   output logic                       take_vm_hold_s9,
   output logic                       take_tenant_hold_s9,
@@ -212,9 +214,12 @@ module shaper_lane_decide
 
   // S9: the rule of the three levels
   // A node that holds for another queue refuses the candidate for the hold,
-  // unless the candidate's demand is longer than the held one and the node can
-  // pay it. Such a node is paid and keeps its holder, since refusing would let
-  // its bucket fill to the cap while its demands wait.
+  // unless it can pay the candidate together with the held demand, or the
+  // candidate's demand is longer than the held one and the node can pay it.
+  // Such a node is paid and keeps its holder, since refusing would let its
+  // bucket fill to the cap while its demands wait. A tenant pays with its held
+  // demand only where the candidate's VM could too, since it cannot tell
+  // whether the candidate shares the holder's VM.
   logic queue_pass;
   logic queue_short;
   logic vm_short;
@@ -228,8 +233,9 @@ module shaper_lane_decide
   assign queue_short         = !queue_pass;
   assign vm_short            = !vm_pass_s9;
   assign tenant_short        = !tenant_pass_s9;
-  assign vm_admits           = !vm_hold_other_s9 || vm_longer_s9;
-  assign tenant_admits       = !tenant_hold_other_s9 || tenant_longer_s9;
+  assign vm_admits           = !vm_hold_other_s9 || vm_longer_s9 || vm_pays_both_s9;
+  assign tenant_admits       = !tenant_hold_other_s9 || tenant_longer_s9
+                               || (tenant_pays_both_s9 && vm_pays_tenant_held_s9);
   assign vm_hold_refuses     = !vm_admits || (vm_hold_other_s9 && vm_short);
   assign tenant_hold_refuses = !tenant_admits || (tenant_hold_other_s9 && tenant_short);
 
@@ -238,13 +244,12 @@ module shaper_lane_decide
   // A node takes the hold when the queue passes, the other node does not
   // refuse for a hold, and the node cannot pay while free or holding for a
   // shorter demand. A take-over still refuses the candidate. Both nodes
-  // refusing for tokens take both. Where both nodes hold for the same shorter
-  // demand, a longer one takes both over at once, or a joint hold of a short
-  // demand would starve it.
+  // refusing for tokens take both. Where both nodes hold for other shorter
+  // demands, a longer one takes both over at once, since each node refuses it
+  // for its own hold and neither could be taken alone.
   logic take_both_over;
 
-  assign take_both_over = vm_hold_other_s9 && tenant_hold_other_s9 && same_holder_s9
-                          && vm_longer_s9 && tenant_longer_s9;
+  assign take_both_over = vm_hold_other_s9 && tenant_hold_other_s9 && vm_longer_s9 && tenant_longer_s9;
 
   assign take_vm_hold_s9     = candidate_s9 && queue_pass && (!tenant_hold_refuses || take_both_over)
                                && vm_admits && vm_short;

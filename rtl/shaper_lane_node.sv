@@ -14,7 +14,8 @@ module shaper_lane_node
 #(
   parameter int FIRST_STAGE = 4,
   parameter int ID_BITS     = VM_BITS,
-  parameter bit HAS_CEILING = 1'b1
+  parameter bit HAS_CEILING = 1'b1,
+  parameter bit PAYS_PARENT = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -46,6 +47,13 @@ module shaper_lane_node
   output logic                       pass_s9,
   output logic                       hold_other_s9,
   output logic                       longer_s9,
+  output logic                       pays_both_s9,
+  output logic [LENGTH_BITS-1:0]     hold_length_next_s8,
+  output logic                       forward_next_s8,
+  input  logic [LENGTH_BITS-1:0]     parent_hold_length_s8,
+  input  logic                       parent_forward_next_s8,
+  input  logic                       parent_take_hold_s9,
+  output logic                       pays_parent_held_s9,
   input  logic                       grant_s9,
   input  logic                       take_hold_s9,
   output node_state_t                state_s9,
@@ -84,6 +92,10 @@ module shaper_lane_node
 
   function automatic sum_t widen(input balance_t value);
     return sum_t'(value);
+  endfunction
+
+  function automatic sum_t demand_bytes(input logic [LENGTH_BITS-1:0] units_less_one);
+    return sum_t'({7'(units_less_one) + 7'd1, 6'd0});
   endfunction
 
   function automatic logic sees(input logic valid, input logic [ID_BITS-1:0] entry_id,
@@ -331,6 +343,13 @@ module shaper_lane_node
     forward_over_burst_s8   <= (BYTES_BITS+1)'(increment_s7 - burst_bytes_s7);
   end
 
+  // Room for the candidate, without and with the refill increment of a
+  // forwarded word and against the burst: the length less the ceiling,
+  // negated. A tenant has no ceiling, so its terms are the length terms.
+  sum_t room_s8;
+  sum_t forward_room_s8;
+  sum_t burst_room_s8;
+
   // S8: choose the newest word and refill it
   logic [NODE_TIME_BITS-1:0] tick_s9_at_s8;
   logic                      from_bus;
@@ -397,6 +416,31 @@ module shaper_lane_node
   assign longer_than_decided = length_s8 > length_s9;
   assign longer_than_kept    = length_s8 > hold_length_old;
 
+  // Room for the candidate and the held demand together. A forwarded word
+  // holds for the decision now in S9 if it takes the hold, so both held
+  // lengths are prepared and that decision only picks one.
+  sum_t refilled_room;
+  sum_t source_held;
+  sum_t refilled_room_held;
+  sum_t burst_room_held;
+  sum_t decided_held;
+  sum_t kept_held;
+  sum_t forward_room_decided;
+  sum_t forward_room_kept;
+  sum_t burst_room_decided;
+  sum_t burst_room_kept;
+
+  assign refilled_room        = source_balance + source_add + room_s8;
+  assign source_held          = demand_bytes(source_hold_length);
+  assign refilled_room_held   = refilled_room - source_held;
+  assign burst_room_held      = burst_room_s8 - source_held;
+  assign decided_held         = demand_bytes(length_s9);
+  assign kept_held            = demand_bytes(hold_length_old);
+  assign forward_room_decided = forward_room_s8 - decided_held;
+  assign forward_room_kept    = forward_room_s8 - kept_held;
+  assign burst_room_decided   = burst_room_s8 - decided_held;
+  assign burst_room_kept      = burst_room_s8 - kept_held;
+
   // S9 registers
   logic                                forward_s9;
   balance_t                            pipe_balance_s9;
@@ -408,6 +452,9 @@ module shaper_lane_node
   logic [LENGTH_BITS-1:0]              pipe_hold_length_s9;
   logic                                pipe_hold_other_s9;
   logic                                longer_s9_q;
+  logic                                pipe_pays_both_s9;
+  logic signed [BYTES_BITS+1:0]        forward_room_held_s9;
+  logic                                forward_burst_held_s9;
   balance_t                            exact_balance_s9;
   logic [NODE_TIME_BITS-1:0]           exact_time_s9;
   logic [NODE_RATE_BITS-1:0]           forward_increment_s9;
@@ -433,6 +480,9 @@ module shaper_lane_node
     pipe_hold_other_s9      <= source_hold_valid && (overwrite[8] || source_hold_queue != queue_s8);
     longer_s9_q             <= forward_next ? (take_hold_s9 ? longer_than_decided : longer_than_kept)
                                             : longer_than_source;
+    pipe_pays_both_s9       <= (source_full || !refilled_room_held[SUM_BITS-1]) && !burst_room_held[SUM_BITS-1];
+    forward_room_held_s9    <= (BYTES_BITS+2)'(take_hold_s9 ? forward_room_decided : forward_room_kept);
+    forward_burst_held_s9   <= take_hold_s9 ? !burst_room_decided[SUM_BITS-1] : !burst_room_kept[SUM_BITS-1];
     exact_balance_s9        <= from_memory ? base_balance_s8 : seen_balance;
     exact_time_s9           <= source_time;
     forward_increment_s9    <= forward_increment_s8;
@@ -477,6 +527,12 @@ module shaper_lane_node
   assign forward_minus_length = loop_sum_t'(loop_balance) + loop_sum_t'(forward_minus_length_s9);
   assign forward_over_burst   = loop_sum_t'(loop_balance) + loop_sum_t'(forward_over_burst_s9);
 
+  loop_sum_t forward_room_sum;
+  logic      forward_pays_both;
+
+  assign forward_room_sum  = loop_sum_t'(loop_balance) + loop_sum_t'(forward_room_held_s9);
+  assign forward_pays_both = !forward_room_sum[LOOP_BITS-1] && forward_burst_held_s9;
+
   assign forward_capped     = !forward_over_burst[LOOP_BITS-1];
   assign forward_enough     = !forward_minus_length[LOOP_BITS-1] && burst_enough_s9;
   assign forward_hold_other = loop_hold_valid && !released_s9 && loop_hold_queue != queue_s9;
@@ -493,6 +549,7 @@ module shaper_lane_node
     sum_t                         margin_s8;
     logic signed [BYTES_BITS+1:0] forward_margin_s8;
     logic                         burst_pass_s8;
+    logic signed [BYTES_BITS+1:0] burst_margin_s8;
     sum_t                         refilled_margin;
     logic signed [BYTES_BITS+1:0] forward_margin_s9;
     logic                         burst_pass_s9;
@@ -505,9 +562,14 @@ module shaper_lane_node
       margin_s8         <= ceiling_bytes_s7 - length_s7;
       forward_margin_s8 <= (BYTES_BITS+2)'(increment_s7 - length_s7 + ceiling_bytes_s7);
       burst_pass_s8     <= !burst_margin_s7[SUM_BITS-1];
+      burst_margin_s8   <= (BYTES_BITS+2)'(burst_margin_s7);
     end
 
-    assign refilled_margin = source_balance + source_add + margin_s8;
+    assign room_s8         = margin_s8;
+    assign forward_room_s8 = sum_t'(forward_margin_s8);
+    assign burst_room_s8   = sum_t'(burst_margin_s8);
+
+    assign refilled_margin = refilled_room;
 
     always_ff @(posedge stage_clk[9]) begin
       forward_margin_s9 <= forward_margin_s8;
@@ -521,12 +583,63 @@ module shaper_lane_node
   end else begin : g_no_ceiling
     assign forward_pass    = 1'b0;
     assign pipe_pass_s9    = 1'b0;
+    assign room_s8         = minus_length_s8;
+    assign forward_room_s8 = sum_t'(forward_minus_length_s8);
+    assign burst_room_s8   = sum_t'(burst_minus_length_s8);
   end
 
   assign enough_s9     = forward_s9 ? forward_enough : pipe_enough_s9;
   assign pass_s9       = HAS_CEILING ? (forward_s9 ? forward_pass : pipe_pass_s9) : enough_s9;
   assign hold_other_s9 = forward_s9 ? forward_hold_other : pipe_hold_other_s9;
   assign longer_s9     = longer_s9_q;
+
+  // Held length that S9 will see unless the decision now in S9 takes the hold
+  assign hold_length_next_s8 = forward_next ? hold_length_old : source_hold_length;
+  assign forward_next_s8     = forward_next;
+
+  // Room for the candidate and the parent's held demand. A tenant that holds
+  // pays a shorter candidate only if the candidate's VM could pay it together
+  // with the tenant's held demand too, because the tenant cannot tell whether
+  // the candidate shares the holder's VM, and the holder's siblings would
+  // otherwise spend the VM's tokens while the tenant saves up. The parent's
+  // held length is prepared as for this level's own, with the parent's take.
+  if (PAYS_PARENT) begin : g_parent
+    sum_t                         parent_held;
+    logic                         parent_decided;
+    sum_t                         refilled_room_parent;
+    sum_t                         refilled_room_decided;
+    sum_t                         forward_room_parent;
+    sum_t                         burst_room_parent;
+    logic                         pipe_pays_parent_s9;
+    logic signed [BYTES_BITS+1:0] forward_room_parent_s9;
+    logic                         forward_burst_parent_s9;
+    loop_sum_t                    forward_parent_sum;
+
+    assign parent_held           = demand_bytes(parent_hold_length_s8);
+    assign parent_decided        = parent_forward_next_s8 && parent_take_hold_s9;
+    assign refilled_room_parent  = refilled_room - parent_held;
+    assign refilled_room_decided = refilled_room - decided_held;
+    assign forward_room_parent   = forward_room_s8 - parent_held;
+    assign burst_room_parent     = burst_room_s8 - parent_held;
+
+    always_ff @(posedge stage_clk[9]) begin
+      pipe_pays_parent_s9     <= parent_decided
+                                 ? (source_full || !refilled_room_decided[SUM_BITS-1]) && !burst_room_decided[SUM_BITS-1]
+                                 : (source_full || !refilled_room_parent[SUM_BITS-1]) && !burst_room_parent[SUM_BITS-1];
+      forward_room_parent_s9  <= (BYTES_BITS+2)'(parent_decided ? forward_room_decided : forward_room_parent);
+      forward_burst_parent_s9 <= parent_decided ? !burst_room_decided[SUM_BITS-1] : !burst_room_parent[SUM_BITS-1];
+    end
+
+    assign forward_parent_sum  = loop_sum_t'(loop_balance) + loop_sum_t'(forward_room_parent_s9);
+    assign pays_parent_held_s9 = forward_s9 ? !forward_parent_sum[LOOP_BITS-1] && forward_burst_parent_s9
+                                            : pipe_pays_parent_s9;
+  end else begin : g_no_parent
+    logic [LENGTH_BITS+1:0] parent_unused;
+
+    assign parent_unused       = {parent_hold_length_s8, parent_forward_next_s8, parent_take_hold_s9};
+    assign pays_parent_held_s9 = 1'b0;
+  end
+  assign pays_both_s9  = forward_s9 ? forward_pays_both : pipe_pays_both_s9;
 
   assign burst_bytes_s9          = balance_t'({burst_s9, 6'd0});
   assign balance_s9              = forward_s9 ? (forward_capped ? burst_bytes_s9 : forward_balance)
