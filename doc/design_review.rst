@@ -1175,6 +1175,118 @@ again; a longer demand that one node pays and the other cannot takes only the
 unpaid node's hold; and a VM that borrows passes at exactly the balance at
 which its deficit reaches zero.
 
+Release 2.4 mends one more loss of rate in the hold rule (R10-1). The new
+rule (interface, Hold against starvation and Deferral; specification, Hold
+rule, Deferral and calendar and Retry pacing) was reviewed twice apart from
+its writing, against the requirements, with the cases worked through the
+reference model. The first review found that the first version starved a
+holder behind its siblings (R10-2), which the amended rule mends; the second
+found two more cases (R10-3 and R10-4) and two minor ones (R10-5 and R10-6).
+The layout runs of 2.4 are in runs/release24.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Shown by
+   * - R10-1
+     - Read lane, three banks, ``slot_shift`` 1. Tenant 1 at 256 B per node
+       tick with burst 8,448 B holds 7,680 B at the boundary and holds for
+       queue 0x0fa's 64-unit demand, which 300 returning queues leave to be
+       selected 604 cycles after its boundary. 23 fresh 2-unit demands of
+       other queues of VM 1 (ample) are decided with the tenant at 7,680 to
+       8,448 B and all refused for the hold, although the tenant could pay
+       each together with the held demand. The tenant caps and loses 1,536 B
+       of refill before 0x0fa is decided (5,632 B with eight banks).
+     - rate
+     - A node that holds for another queue pays a candidate once its balance
+       reaches ``L + H - C`` (``H`` the held demand) and keeps its hold.
+     - ``+test=hold_wait`` (its shorter-demand part): fails on the release
+       2.3 RTL, passes; ``make lane_unit``; reference model,
+       test_the_fault_case_no_longer_caps_the_tenant (23 refused and
+       1,536 B cut under 2.3, none now)
+   * - R10-2
+     - The first version of the fix let a tenant that holds pay the holder's
+       siblings. Tenant at 256 B per node tick, burst 8,448 B; VM 1 at 24 B
+       per tick with its least burst (4,544 B) holding queue 0x0fa (64 units)
+       and 20 one-unit queues; VM 2 at 8,192 B per tick with 20 one-unit
+       queues; every queue asks again after each grant. 0x0fa takes the
+       tenant's hold, VM 1's siblings spend the VM's refill through the
+       tenant, 0x0fa then takes the VM's hold and gives up the tenant's, and
+       VM 2's queues spend the tenant's savings. 0x0fa was granted once in
+       400 slots (37 times under release 2.3).
+     - starvation
+     - The tenant pays through its hold only where the candidate's VM also
+       reaches ``L + H - Cv`` with the tenant's held demand.
+     - reference model, test_a_tenant_hold_still_protects_the_holders_vm
+       (36 grants under 2.3, 1 under the first version, 34 now);
+       ``make lane_unit``
+   * - R10-3
+     - The tenant asks that term of every candidate, because its hold names
+       the queue and not the VM. 384 queues of 4 KiB demands over 64 VMs at
+       24 B per node tick (least burst 4,544 B) under a tenant at 1,024 B per
+       node tick: the VMs are below ``L + H - Cv`` while the tenant holds, so
+       the tenant is paid 65% of its rate and caps, as under release 2.3.
+     - rate
+     - None in this release. A record of the holder's VM per tenant and lane
+       (1,152 registers) asks the term of the holder's VM alone; in layout
+       run 49 it took about 900 um2 of cells and 26 ps of setup at SS and
+       put the cell area over its goal (specification, Open items).
+     - reference model trace; layout runs 49 and 50
+   * - R10-4
+     - A longer demand that finds the VM and the tenant holding for two
+       different shorter queues is refused for a hold at both and can take
+       neither, because each take needs the other node not to refuse it.
+       VM 1 at 96 B per node tick, tenant at 128 B, 4 + 4 queues of 8 units,
+       one 64-unit queue: 74 of its 154 decisions blocked and 40 grants in
+       300 slots under the amended rule (100 under release 2.3, where 33 of
+       234 decisions were blocked).
+     - starvation
+     - The joint takeover applies to any two holders: a candidate longer
+       than both held demands takes both holds.
+     - reference model test of the case; ``make lane_unit``
+   * - R10-5
+     - A tenant refusal that only the VM term causes gives the tenant a
+       deficit of 0 or less, so the queue comes back after the pacing floor
+       rather than when its VM can pay: a VM at 64 B per node tick from 0 B
+       under a tenant holding 4 KiB was refused in four slots before it
+       could pay.
+     - throughput
+     - None. The refusals are paced, and the storm populations stayed
+       within the bound of Retry pacing in the model (61.6 to 75.2 herd
+       refusals per slot under release 2.3 and now).
+     - reference model trace
+   * - R10-6
+     - The VM terms keep ``H - Cv`` for the holder, but a holder whose queue
+       must borrow needs ``V >= L``. VM at 5,376 B with a 4,096 B ceiling:
+       42 two-unit siblings are paid down to 0 B, and the holder (queue at
+       2,000 B, ceiling 16 KiB) is refused at the queue level and waits 5
+       slots, where release 2.3 granted it at once.
+     - rate
+     - None. The holder still waits only for its own queue's refill.
+     - reference model trace
+
+Cases of the reviews that held, in the reference model with the amended
+rule before the fix of R10-4 unless stated: the starvation
+example of the Hold rule (the large demand granted 11 times in 24 slots, no
+gap over 2 slots, for ample, single and spread VMs); a VM with a ceiling
+paid to exactly ``L + H - Cv`` and then the holder, ending at exactly
+``-Cv``; joint holds at the bounds of 4,224 and 4,223 B; the three hold-end
+cases of release 2.3; a tenant with rate 0 paying 14 one-unit demands from
+5,000 B and still paying its holder; the storm populations of ``make
+storm`` at 934 grants per thousand cycles under release 2.3 and the amended
+rule alike; hold
+exchanges at the VM and tenant levels with at most 2 unpaced refusals per
+slot; holders selected up to 111 cycles after their boundary with no refill
+cut; and, with the fix of R10-4, a sweep of 576 configurations of the
+R10-2 case with no holder starved, none with a longest wait more than 2 slots
+above release 2.3's, and 10 with fewer than three quarters of 2.3's grants
+to the holder (at worst 0.64).
+
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,
 the port budgets counted from the mean clock arrival, the crossbar stages at

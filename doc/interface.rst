@@ -170,13 +170,27 @@ Hold against starvation. A VM or tenant holds for one queue at a time
 * ``longer_N`` be true when ``L`` is longer than the demand that ``N`` holds
   for, which is ``64 x (hold_length + 1)`` bytes;
 * ``pass_N`` be true when ``N`` passes its condition above, with no hold
-  considered.
+  considered;
+* ``pays_both_N`` be true when ``N`` can pay the candidate together with its
+  held demand ``H = 64 x (hold_length + 1)`` bytes: for the VM when
+  ``V >= L + H - Cv``, and for the tenant when ``T >= L + H`` and the
+  candidate's VM also has ``V >= L + H - Cv``, with ``H`` the tenant's held
+  demand.
 
 A level refuses for tokens when its condition above fails. ``N`` refuses the
-candidate for a hold when ``other_N`` is true and not both ``longer_N`` and
-``pass_N`` are. A node that holds for a shorter demand therefore does not
-refuse a longer candidate that it can pay. If that candidate is granted, the
-node is debited as usual and keeps its hold for the same queue.
+candidate for a hold when ``other_N`` is true and neither ``pays_both_N`` nor
+both ``longer_N`` and ``pass_N`` are true. A node that holds for another queue
+therefore does not refuse a candidate that it can pay together with the held
+demand, nor a longer candidate that it can pay. Note that ``pays_both_N``
+implies ``pass_N``. If such a candidate is granted, the node is debited as
+usual and keeps its hold for the same queue. For example, a tenant that holds
+for a 64-unit demand of another queue passes 2-unit demands (128 bytes) while
+``T`` is at least 4,224 bytes, and so keeps 4,096 bytes for its holder.
+
+The tenant asks the VM term of every candidate because it cannot tell
+whether the candidate shares the holder's VM. Without it the holder's
+siblings could spend their VM's refill while the tenant saves up, and a slow
+VM would then never reach the holder's demand.
 
 ``N`` takes its hold for ``q`` (``take_N``) when all of these are true:
 
@@ -187,8 +201,9 @@ node is debited as usual and keeps its hold for the same queue.
 * the other node does not refuse the candidate for a hold, or ``both_over``
   is true.
 
-``both_over`` is true when both nodes hold for the same queue other than
-``q`` and ``L`` is longer than both held demands. A candidate that takes a
+``both_over`` is true when both nodes hold for queues other than ``q``, the
+same queue or two different ones, and ``L`` is longer than both held
+demands. A candidate that takes a
 hold is refused in that decision, and taking sets ``hold_valid``,
 ``hold_queue`` to ``q`` and ``hold_length`` to the candidate's length minus
 one. A node's hold ends at the next decision of its holder at that node,
@@ -199,9 +214,10 @@ node's state word sets the hold fields to the word written.
 Example: one 4 KiB demand competes with many 64-byte demands of the same
 tenant. A 64-byte queue may hold the tenant first. At its next decision the
 4 KiB demand is granted if the tenant can pay it, and otherwise takes the hold
-over. From then on every other queue's 64-byte demand is refused until the
-tenant has accrued 4,096 bytes and the 4 KiB demand is granted. A shorter
-demand can wait behind a series of longer ones.
+over. From then on the tenant refuses every other queue's 64-byte demand
+while ``T`` is under 4,160 bytes, and pays one only from the bytes above
+4,096. The tenant thus still saves up 4,096 bytes, and the 4 KiB demand is
+granted. A shorter demand can wait behind a series of longer ones.
 
 Configuration writes that move a queue to another VM or a VM to another
 tenant end holds, because the old parent would otherwise keep holding for a
@@ -236,6 +252,13 @@ bytes:
   ``T`` in the decision, ``C`` its ceiling in bytes (0 for a tenant), and
   ``H`` the length in bytes of the demand that the node holds for when
   ``other_N`` is true and ``take_N`` false, else 0.
+
+A VM that refuses the candidate for a hold gives a positive ``D``, since
+either ``V`` is below ``L + H - Cv`` or the candidate takes the hold over and
+the VM cannot pay it. A tenant that refuses the candidate for a hold only
+because of its VM's term can give ``D`` of 0 or less. The candidate then
+waits the pacing floor of Retry pacing, at least one slot, and is decided
+again.
 
 A level whose rate is 0 to 16 bytes per tick waits 7 slots. Any other level,
 with rate ``r`` in bytes per tick of its own, can pay after

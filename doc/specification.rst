@@ -59,8 +59,9 @@ back.
 A candidate that fails any level is deferred. It gets a wait from its deficit
 and the refusing level's rate, is parked in its bank's calendar and returns
 when its slot comes up. A VM or tenant can hold for one queue whose demand it
-cannot yet afford, and then refuses every other queue until that one is
-decided again, except a longer demand that it can pay (see Hold rule below).
+cannot yet afford. Until that queue is decided again, the node pays another
+queue's demand only if it can pay the held demand as well, or if that demand
+is longer and the node can pay it (see Hold rule below).
 
 Units
 -----
@@ -289,10 +290,18 @@ refilled macro word. A forwarded balance carries its own node tick, and S7 and
 S8 precompute the refill since that tick. Because the decisions inside the
 forwarding window are a few cycles apart and a node tick is 64 cycles, that
 refill is either zero or exactly one rate, so S9 only adds one of two
-precomputed values and caps at the burst. The hold fields are forwarded with
-the balance. A hold that a configuration write ends is dropped at the node's
-next decision, from the word chosen in S8 or from the forwarded word in S9.
-The wait compares the decided balance in S10, outside the loop. This loop is
+precomputed values and caps at the burst. S8 also prepares, for a forwarded
+word, the balances that the node's rules compare with: the candidate's length
+less the ceiling, and for a node that holds for another queue, that plus the
+held demand's length (see Hold rule). S9 then compares the forwarded balance
+with each in one addition. For a word from the macros S8 makes the compares
+itself. A decision in S9 that takes the hold makes its own demand the held
+one for the candidate one cycle behind it, so S8 prepares both held lengths
+and the take picks one. The VM prepares its term for the tenant's held
+demand in the same way, with the tenant's take. The hold fields are forwarded with the balance. A
+hold that a configuration write ends is dropped at the node's next decision,
+from the word chosen in S8 or from the forwarded word in S9. The wait
+compares the decided balance in S10, outside the loop. This loop is
 the hardest path of the block, estimated at 640 to 740 ps in LVT before the
 forwarded refill was added, and is the first place where SLVT is spent.
 
@@ -372,9 +381,11 @@ reaches 50% at 1 byte per tick. For example, a queue
 wanted at 100 Gb/s gets 5,447 bytes per tick (0.01% off), but a queue wanted
 at 100 Mb/s is 5.45 bytes per tick and is set to 5 (91.8 Mb/s) or 6
 (110.2 Mb/s). The block then holds the programmed rate exactly in the long run.
-Note that the burst check keeps the cap from cutting a busy queue's rate, since
-a full bucket still has room for the refill that accrues while the queue waits
-for its slot.
+Note that the burst check keeps the cap from cutting a busy queue's rate if
+the queue is selected within about a tick of the boundary that it waits for,
+since the burst has room for the refill that accrues while the queue waits
+for its slot and for about one tick more (see Open items, Selection after the
+boundary).
 
 Timestamps, sweep and age
 -------------------------
@@ -567,8 +578,9 @@ queues take each slot's 32 new units as they arrive, so the tenant never holds
 64 and the large demand is refused forever.
 
 A VM or tenant therefore holds for one queue at a time. While it holds for
-queue q, it refuses every other queue's candidate whose demand is no longer
-than q's, and every longer one that it cannot pay. The hold ends at q's next
+queue q, it refuses another queue's candidate for the hold unless it can pay
+that candidate together with q's demand, or the candidate's demand is longer
+than q's and the node can pay it (both below). The hold ends at q's next
 decision at that node, granted or refused, and q may take it again in that
 decision. A candidate takes the hold only in a decision in which its own
 queue level passes, the node cannot pay it and the other node does not refuse
@@ -579,31 +591,61 @@ although the candidate itself is still refused in that decision. A candidate
 that both its VM and its tenant refuse for tokens takes both holds. Without
 that, a VM and a tenant with the same rate and burst refuse together every
 time, no hold ever forms, and small demands starve a large one as in the
-example below. Where both nodes hold for the same queue and the candidate's
-demand is longer, it takes both over in one decision, because a short demand
-holding both would otherwise block the takeover at each node and starve the
-long one again. Two nodes cannot hold for two queues that block each other,
-because a candidate refused for a hold at one node never takes the other. The
-interface document, section Hold against starvation, gives the exact rule.
+example below. Where both nodes hold for other queues, the same one or two
+different ones, and the candidate's demand is longer than both held demands,
+it takes both over in one decision. Each node would otherwise refuse it for
+its own hold, neither takeover could happen, and short demands holding the
+two nodes would starve the long one again (design review, R10-4). Two nodes
+cannot hold for two queues that block each other, because a candidate
+refused for a hold at one node takes the other only in that joint takeover,
+where it takes both. The interface document, section Hold against
+starvation, gives the exact rule.
 
 The takeover is needed because small demands can also win the hold. In the
 example, a 1-unit queue that the tenant alone refuses takes the hold first. If
 the hold then passed only between queues that found the node free, the small
 queues would keep handing it to each other, and the 64-unit demand would still
 never be granted. With the takeover, the 64-unit demand takes the hold at its
-next decision, every other queue is refused from then on, the tenant's balance
-reaches 64 units within two slots, and the demand is granted. A shorter demand
-can in turn wait behind a series of longer ones, which is the price of the
-rule. The hold fields (``hold_valid``, ``hold_queue``, ``hold_length``) are
-part of the node's state word and are forwarded with the balance. A state
-write replaces them. ``+test=hold`` runs the example with 4 KiB and 64-byte
-demands.
+next decision. From then on the tenant pays the other queues only from what it
+holds beyond 64 units, so its balance reaches 64 units within two slots and
+the demand is granted. A shorter demand can in turn wait behind a series of
+longer ones, which is the price of the rule. The hold fields
+(``hold_valid``, ``hold_queue``, ``hold_length``) are part of the node's state
+word and are forwarded with the balance. A state write replaces them.
+``+test=hold`` runs the example with 4 KiB and 64-byte demands.
 
-A node that holds for a shorter demand pays a longer candidate that it can
-afford, and keeps its hold for the shorter one. Refusing it would leave the
-node's tokens unspent while both demands wait, and its bucket could reach the
-burst and lose refill. The holder then waits for the refill after that
-payment, as a shorter demand can wait behind any longer one.
+A node that holds for another queue pays a candidate that it can pay together
+with the held demand, that is once its balance reaches ``L + H - C``, with
+``L`` the candidate's length in bytes, ``H`` the held demand's and ``C`` the
+VM's ceiling (0 for a tenant). The balance left after that payment still
+covers the holder's demand, so the node keeps saving up for it. For example,
+a tenant that holds for a 64-unit demand pays 2-unit demands of other queues
+while its balance is at least 4,224 bytes, and keeps 4,096 bytes for its
+holder.
+
+A tenant asks the same of the candidate's VM: the VM must also reach
+``L + H - C`` with the tenant's ``H`` and the VM's own ceiling. Without that
+term the holder's siblings would spend their VM's refill while the tenant
+saves up. A slow VM could then never reach the holder's demand, and the
+holder would take the VM's hold, give up the tenant's, and lose the tenant's
+savings to other VMs, slot after slot (design review, R10-2). The tenant
+cannot tell whether the candidate shares the holder's VM, since its hold
+names the queue and not the VM, so it asks the term of every candidate. A
+candidate of another VM whose VM is below ``L + H - C`` is therefore still
+refused for the hold, and a tenant can cap while such demands wait, as before
+this rule (Open items). A tenant refusal that only the VM term causes gives
+the tenant a deficit of 0 or less, so the queue waits the pacing floor and
+not the VM's exact wait. The VM terms keep ``H - C`` for the holder, so a
+holder whose queue must borrow, which needs ``V >= L``, is not protected by
+them.
+
+A node also pays a candidate whose demand is longer than its holder's if it
+can afford it. In both cases it keeps its hold for the same
+queue. Refusing such a candidate would leave the node's tokens unspent while
+demands that it can pay wait, and its bucket could reach the burst and lose
+refill, for instance while the holder waits to be selected after its
+boundary. After a longer payment the holder waits for the refill, as a
+shorter demand can wait behind any longer one.
 
 A configuration write can move a queue to another VM, or a VM to another
 tenant. The holder then decides at its new parents only, and a hold left at
@@ -663,8 +705,12 @@ the ceiling. When the node holds for another queue after the decision (it
 refuses the candidate for a hold, and the candidate does not take the hold
 over), the deficit is ``L + H - C - balance``, where ``H`` is the held
 demand's length, ``C`` the node's ceiling (0 for a tenant) and ``balance`` the
-decided balance, refilled and capped at the burst. The node must first pay the
-holder and passes once its balance reaches ``L - C``. Otherwise the deficit is
+decided balance, refilled and capped at the burst. At a balance of
+``L + H - C`` the node can pay both demands, and it passes the candidate there
+while the hold stands (see Hold rule). A tenant that refuses only because the
+candidate's VM is below its own ``L + H - C`` gives a deficit of 0 or less,
+so the queue comes back after the pacing floor (below) and is decided again.
+Otherwise the deficit is
 ``L - C - balance``. A queue refused only for a hold therefore comes back once
 the node can pay both demands, not after one slot. If the tenant of the
 example above holds for a 4 KiB demand of another queue, which keeps the hold,
@@ -672,10 +718,11 @@ the deficit is 7,192 bytes and m = 24, so the refused queue waits 2 slots when
 S9 falls in the slot's first nine node ticks or before the slot, and 3
 otherwise (before pacing, below). The wait does not look at the burst, so
 where ``L + H - C`` is above it the queue comes back when the refill would
-have paid both demands, and is refused again while the hold stands. A node
-that does not refuse the candidate gives no wait. The queue level keeps
-``L - balance``, which is longer than needed when the queue borrows, so a
-borrowing queue may wait a slot or two more than it must.
+have paid both demands, and is refused again while the hold stands unless
+its demand is longer than the held one. A node that does not refuse the
+candidate gives no wait. The queue level keeps ``L - balance``, which is
+longer than needed when the queue borrows, so a borrowing queue may wait a
+slot or two more than it must.
 
 A level whose rate is 0 (which includes every word left as reset) or 1 to 16
 bytes per tick always gives 7 slots. The queue level tests its rate, and the
@@ -685,7 +732,8 @@ slots also ends at 7. Such a queue returns after seven slots, is refused again
 if its level still cannot pay, and costs one selection of its bank per seven
 slots. For the rates of 1 to 16 bytes per tick the burst checks ask for room
 for seven slots of refill, so that the bucket does not cap while the queue
-waits (see Configuration checks).
+waits if it is selected within about a tick of its boundary (see
+Configuration checks, and Open items, Selection after the boundary).
 
 Retry pacing
 ~~~~~~~~~~~~
@@ -702,21 +750,24 @@ tokens takes the hold, and the node refuses the rest for that hold. Such a
 refusal, for a hold that stays with another queue after the decision, is
 paced. The queue that holds the node after the decision is not paced and keeps
 its exact wait, so pacing never delays the payment that the node holds for,
-and a longer demand that the node can pay is granted when it comes. A refusal
-for tokens alone is not paced, nor is a takeover, so a throttled node without
-a herd behaves as it would without pacing. Each lane counts paced refusals
-since the start of the slot in which their S10 falls (``c``, saturating at
-31), and a paced refusal waits at least ``min(7, 1 + (c >> 2))`` slots, ``c``
-taken before the count steps. A decision that is paced at both nodes steps the
+and a demand that the node can pay together with the held one, or a longer
+one that it can pay, is granted when it comes. A refusal for tokens alone is
+not paced, nor is a takeover, so a throttled node without a herd behaves as
+it would without pacing. Each lane counts paced refusals since the start of
+the slot in which their S10 falls (``c``, saturating at 31), and a paced
+refusal waits at least ``min(7, 1 + (c >> 2))`` slots, ``c`` taken before the
+count steps. A decision that is paced at both nodes steps the
 count once. The first four paced refusals of a slot keep their exact waits (if
 those are at least one slot), the next four wait at least 2 slots, and from
 the 25th on every paced refusal waits 7. A herd is spread over the next seven
 slots with most of it at 7. The count is shared by the lane, so while one
 node's herd keeps it high, the queues that another node refuses for its hold
-wait 7 slots as well. That node's holder keeps its exact wait and the node is
-still paid at its rate, but its other queues take turns more slowly. Refusals
-at the queue level are not paced, because a queue's wait comes from its own
-bucket and no other queue shares it.
+wait 7 slots as well. That node's holder keeps its exact wait, and the node
+is still paid at its rate if the holder is selected within about a tick of
+the boundary that it waits for (see Open items, Selection after the
+boundary). Its other queues take turns more slowly. Refusals at the queue
+level are not paced, because a queue's wait comes from its own bucket and no
+other queue shares it.
 
 Worst-case retry load. Take ``N`` deferred queues of one direction that are
 all refused again whenever they return, and ``R`` of them returning per slot.
@@ -1646,10 +1697,32 @@ Open items
   against the table's 0.119 for all 768 queues of a direction deferred. The
   storm runs, which defer whole tenants and VMs, stay above 1,800 grants per
   thousand cycles.
-* Selection after the boundary. The burst checks leave room for one tick and
-  one slot of refill, so a node or queue can still cap if its holder is
-  selected more than about a tick after the boundary that it waits for
-  (design review, R9-8).
+* Selection after the boundary. The burst checks leave room for one maximum
+  demand and the refill of one tick and one slot, so a queue or node that
+  waits for a demand's return stays below its burst until about one tick of
+  its level after the boundary (512 cycles for a queue, 64 for a VM or
+  tenant). A direction selects at most one candidate per cycle, and a bank's
+  round-robin can leave a returning queue behind every other ready queue of
+  its bank, so when many queues return at one boundary, some are selected
+  later than that. A queue selected that late can cap while its demand
+  waits. A node that holds pays every candidate that it can pay together with
+  the held demand, and so refuses none of them while it caps. It can still
+  cap when its holder is selected more than about a tick after its boundary
+  and too little else that it can pay is decided there in that time (design
+  review, R9-8).
+* Tenant holds and poor VMs. A tenant that holds pays a shorter candidate
+  only if the candidate's VM also reaches ``L + H - C`` with the tenant's
+  held demand (Hold rule), whichever VM the candidate belongs to. A
+  candidate under another VM below that level is refused for the hold while
+  the tenant could pay it, and the tenant can cap as it did before the rule.
+  For example, 384 queues of 4 KiB demands over 64 VMs at 24 B per node tick
+  with their least burst, under a tenant at 1,024 B per node tick, leave the
+  tenant paid 65% of its rate in the reference model (design review, R10-3).
+  Asking the term only of the holder's VM needs a record of that VM per
+  tenant and lane, 1,152 registers in all. In layout run 49 that record
+  added about 900 um2 of cells and took 26 ps of setup at SS in the flow's
+  timing against run 50, which lacks it, and the placed cells came to about
+  17,870 um2 by the flow's count, over the goal of 17,700 um2.
 * Power outside the macros and placed cell area, closed by release 2.2.
   Release 2.1 drew 31.08 mW and placed 18,147.9 um2 of cells against the
   targets of 30.3 mW and 17,700 um2. Release 2.2 draws 25.06 mW and places
