@@ -440,19 +440,25 @@ def decide(queue, length_bytes, queue_bucket, vm, tenant, now_s0, slot_shift, pa
     nodes = {"vm": vm, "tenant": tenant}
     token_pass = {"vm": verdict.vm_pass, "tenant": verdict.tenant_pass}
 
-    # Holds before the decision. A node that holds for another queue still lets a longer demand through
-    # when it can pay it, and keeps its holder.
+    # Holds before the decision. A node that holds for another queue still pays a longer candidate that it
+    # can pay, or any candidate that leaves it the held demand (L + H - C), and keeps its holder. A tenant
+    # cannot tell whether the candidate shares its holder's VM, so it also needs the candidate's VM to keep
+    # the tenant's held demand. Otherwise the holder's siblings would spend that VM while the tenant saves up.
     held_other = {name: node.hold_valid and node.hold_queue != queue for name, node in nodes.items()}
     longer = {name: units > node.hold_units for name, node in nodes.items()}
-    refuses_for_hold = {name: held_other[name] and not (longer[name] and token_pass[name]) for name in nodes}
-    verdict.vm_hold, verdict.tenant_hold = refuses_for_hold["vm"], refuses_for_hold["tenant"]
     held_bytes = {name: 64 * node.hold_units for name, node in nodes.items()}
+    pays_both = {"vm": v_balance >= length_bytes + held_bytes["vm"] - vm.bucket.ceiling,
+                 "tenant": (t_balance >= length_bytes + held_bytes["tenant"]
+                            and v_balance >= length_bytes + held_bytes["tenant"] - vm.bucket.ceiling)}
+    refuses_for_hold = {name: held_other[name] and not ((longer[name] and token_pass[name]) or pays_both[name])
+                        for name in nodes}
+    verdict.vm_hold, verdict.tenant_hold = refuses_for_hold["vm"], refuses_for_hold["tenant"]
 
     # Hold update: a node that held for this queue lets go, then may take it again. A node short of
     # tokens is taken when the queue level passes and the other node does not refuse for a hold; a held
-    # node only by a longer demand. Both holds of one shorter demand are taken over together.
-    take_both_over = (held_other["vm"] and held_other["tenant"] and vm.hold_queue == tenant.hold_queue
-                      and longer["vm"] and longer["tenant"])
+    # node only by a longer demand. Where both nodes hold for other queues, one queue or two, a demand
+    # longer than both held ones takes both over together, since each node would block the other's.
+    take_both_over = held_other["vm"] and held_other["tenant"] and longer["vm"] and longer["tenant"]
     other = {"vm": "tenant", "tenant": "vm"}
     took = {name: (verdict.queue_pass and (not refuses_for_hold[other[name]] or take_both_over)
                    and not token_pass[name] and (not held_other[name] or longer[name])) for name in nodes}

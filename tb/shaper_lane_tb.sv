@@ -126,10 +126,13 @@ module shaper_lane_tb;
   int position_waits = 0;
   int early_slot_waits = 0;
   int paid_through_holds = 0;
+  int paid_with_held = 0;
+  int vm_short_of_tenant_held = 0;
   int holds_released = 0;
   int tenant_holds_released = 0;
   int directed_checks = 0;
   int joint_take_overs = 0;
+  int split_take_overs = 0;
   int forwards = 0;
   int large_grants = 0;
   int latency_checks = 0;
@@ -208,6 +211,10 @@ module shaper_lane_tb;
            (longint'(tick & 20'hFFFFF) << 23) | (balance & 23'h7FFFFF);
   endfunction
 
+  function automatic bit holds_for(input longint word, input int queue, input int units);
+    return word[54] && word[53:43] == 11'(queue) && word[60:55] == 6'(units - 1);
+  endfunction
+
   // Decision of the slot selected in cycle s0, in its S9 cycle with now value now_s9. The slot starts
   // tell which counts restart before it.
   task automatic decide(input int s0, input logic [31:0] now_s9, input bit start_s9, input bit start_s10);
@@ -239,12 +246,17 @@ module shaper_lane_tb;
       bit tenant_other = tenant_hold_valid != 0 && tenant_hold_queue != s.queue;
       bit vm_longer = s.length > vm_hold_length;
       bit tenant_longer = s.length > tenant_hold_length;
-      // A node that holds for another queue lets a longer demand through when it can pay it
-      bit vm_refuses = vm_other && !(vm_longer && vm_pass);
-      bit tenant_refuses = tenant_other && !(tenant_longer && tenant_pass);
+      // A node that holds for another queue lets a candidate through when it can pay it and the held
+      // demand together, or a longer one that it can pay. A tenant also needs the candidate's VM to be
+      // able to pay the candidate beside the tenant's held demand.
+      bit vm_pays_both = v >= length + 64 * (vm_hold_length + 1) - vm_ceiling;
+      bit vm_keeps_tenant_held = v >= length + 64 * (tenant_hold_length + 1) - vm_ceiling;
+      bit tenant_pays_both = t >= length + 64 * (tenant_hold_length + 1) && vm_keeps_tenant_held;
+      bit vm_refuses = vm_other && !((vm_longer && vm_pass) || vm_pays_both);
+      bit tenant_refuses = tenant_other && !((tenant_longer && tenant_pass) || tenant_pays_both);
       bit granted = queue_pass && vm_pass && tenant_pass && !vm_refuses && !tenant_refuses;
-      // Both holds of one shorter demand are taken over together
-      bit both_over = vm_other && tenant_other && vm_hold_queue == tenant_hold_queue && vm_longer && tenant_longer;
+      // A demand longer than both held ones takes both holds together, of one queue or of two
+      bit both_over = vm_other && tenant_other && vm_longer && tenant_longer;
       bit take_vm = queue_pass && (!tenant_refuses || both_over) && !vm_pass && (!vm_other || vm_longer);
       bit take_tenant = queue_pass && (!vm_refuses || both_over) && !tenant_pass && (!tenant_other || tenant_longer);
       // Refill ticks against the first tick of the slot that holds S12
@@ -259,12 +271,16 @@ module shaper_lane_tb;
       if (take_vm && take_tenant) joint_holds++;
       if ((take_vm && vm_other) || (take_tenant && tenant_other)) take_overs++;
       if (take_vm && take_tenant && vm_other && tenant_other) joint_take_overs++;
+      if (take_vm && take_tenant && vm_other && tenant_other && vm_hold_queue != tenant_hold_queue) split_take_overs++;
+      if (tenant_refuses && t >= length + 64 * (tenant_hold_length + 1) && !vm_keeps_tenant_held)
+        vm_short_of_tenant_held++;
       if (granted) begin
         expected_grant_t grant;
         v -= length;
         t -= length;
         grants++;
         if (vm_other || tenant_other) paid_through_holds++;
+        if ((vm_other && !vm_longer) || (tenant_other && !tenant_longer)) paid_with_held++;
         if (s.length == 63) large_grants++;
         grant.queue = s.queue;
         grant.length = s.length;
@@ -596,6 +612,15 @@ module shaper_lane_tb;
     s.access_memory = memory;
     s.access_address = address;
     s.access_data = data;
+    if (directed.exists(cycle_at(at_now))) error("two directed slots in one cycle");
+    directed[cycle_at(at_now)] = s;
+  endtask
+
+  task automatic directed_read(input longint at_now, input int memory, input int address);
+    slot_t s = blank_slot(0);
+    s.kind = SLOT_ACCESS;
+    s.access_memory = memory;
+    s.access_address = address;
     if (directed.exists(cycle_at(at_now))) error("two directed slots in one cycle");
     directed[cycle_at(at_now)] = s;
   endtask
@@ -1069,6 +1094,390 @@ module shaper_lane_tb;
       report_phase("longer demands");
     end
 
+    // Shorter demands at slot_shift 1, paid by a node that keeps the held demand (L + H - C). Tenant 44
+    // at 256 bytes per node tick with a burst of 132 units holds for queue 0fa's 64 units with 7,680
+    // bytes, and 23 2-unit demands of VM 65, in pairs of back-to-back cycles, are each granted at once,
+    // then 0fa. The tenant never reaches its burst meanwhile. Written to 4,223 bytes, a byte short, it
+    // refuses two of them, and the first is granted at its return.
+    if (runs("shorter")) begin
+      longint start;
+      longint boundary;
+      int tenant_burst;
+      int grants_before;
+      int vm_short_before;
+      drain();
+      slot_shift = 3'd1;
+      tenant_burst = 132 * 64;
+      queue_access(1, 2, 44, node_config(256, 132, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 0, 65, node_config(16000, 2000, 0, 44));
+      queue_access(1, 1, 65, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      queue_access(1, 2, 45, node_config(16000, 2000, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 3, 45, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      queue_access(1, 0, 66, node_config(64, 81, 16, 45));
+      queue_access(1, 2, 46, node_config(256, 132, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 0, 67, node_config(256, 132, 16, 46));
+      wait_directed();
+
+      start = next_slot_now();
+      grants_before = grants;
+      directed_slot(start + 10, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((start + 10) >> 6), 7680));
+      for (int index = 0; index < 23; index++)
+        directed_candidate(start + 20 + 50 * (index / 2) + index % 2, 65, 'h110 + index, 2, 100000, 30000,
+                           EXPECT_GRANT);
+      directed_read(start + 300, 3, 44);
+      directed_read(start + 590, 3, 44);
+      directed_candidate(start + 600, 65, 'h0fa, 64, 100000, 30000, EXPECT_GRANT);
+      directed_slot(start + 704, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((start + 704) >> 6), 4223));
+      directed_candidate(start + 712, 65, 'h130, 2, 100000, 30000, EXPECT_REFUSAL, 1, 1'b1);
+      directed_candidate(start + 713, 65, 'h131, 2, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 800, 3, 44);
+      directed_candidate(start + 1100, 65, 'h0fa, 64, 100000, 30000, EXPECT_GRANT);
+      for (longint at = start + 100; at <= start + 600; at += 100) begin
+        wait_until_now(at);
+        if (refilled(tenant_state[44], tenant_config[44], tenant_age[44], int'(now[25:6])) >= tenant_burst)
+          error("bench: tenant 44 at its burst while it holds for queue 0fa");
+        if (at < start + 600 && (!tenant_state[44][54] || tenant_state[44][53:43] != 11'h0fa))
+          error("bench: tenant 44 does not hold for queue 0fa");
+      end
+      wait_directed();
+      $display("shorter demands at tenant 44: %0d grants, 26 expected (23 shorter, 0fa twice, 130 at its return)",
+               grants - grants_before);
+      if (grants - grants_before != 26) error("bench: tenant 44 case gave the wrong number of grants");
+
+      // VM 66 at 64 bytes per node tick with a ceiling of 16 units holds for queue 0fb's 64 units, so 128
+      // bytes pass from 128 + 4,096 - 1,024 = 3,200 bytes and 64 bytes from 3,136. Its first two
+      // candidates meet 3,200 and then 3,072 bytes in back-to-back cycles. Three more follow from the
+      // last cycle of that node tick, with 3,072, 3,136 and 3,072 bytes, and one more meets 3,199 bytes
+      // after a state write. That one returns and is granted with the hold still standing, and 0fb is
+      // paid last, from 3,967 bytes down to -129.
+      start = next_slot_now();
+      grants_before = grants;
+      directed_slot(start + 10, SLOT_ACCESS, 1, 66, node_word(1, 'h0fb, 63, int'((start + 10) >> 6), 3200));
+      directed_candidate(start + 20, 66, 'h301, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 21, 66, 'h302, 2, 100000, 30000, EXPECT_REFUSAL, 1);
+      directed_candidate(start + 54, 66, 'h306, 2, 100000, 30000, EXPECT_REFUSAL, 1);
+      directed_candidate(start + 55, 66, 'h303, 1, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 56, 66, 'h304, 1, 100000, 30000, EXPECT_REFUSAL, 1);
+      directed_slot(start + 192, SLOT_ACCESS, 1, 66, node_word(1, 'h0fb, 63, int'((start + 192) >> 6), 3199));
+      directed_candidate(start + 200, 66, 'h305, 2, 100000, 30000, EXPECT_REFUSAL, 1, 1'b1);
+      directed_read(start + 300, 1, 66);
+      directed_candidate(start + 1100, 66, 'h0fb, 64, 100000, 30000, EXPECT_GRANT);
+      wait_until_now(start + 1090);
+      if (!vm_state[66][54] || vm_state[66][53:43] != 11'h0fb) error("bench: VM 66 does not hold for queue 0fb");
+      wait_directed();
+      if (vm_state[66][54]) error("bench: VM 66 still holds after queue 0fb's grant");
+      $display("shorter demands at VM 66: %0d grants, 4 expected (301 and 303 at the bound, 305 at its return, 0fb)",
+               grants - grants_before);
+      if (grants - grants_before != 4) error("bench: VM 66 case gave the wrong number of grants");
+
+      // VM 67 (ceiling 16 units) and tenant 46 both hold for queue 0fc's 64 units, with 3,200 and 4,224
+      // bytes. A 2-unit demand is paid by both, the next cycle's is refused by both, and a tick later
+      // both have refilled to the bounds again. With the VM or the tenant a byte short, only that node
+      // refuses. 0fc is then paid by both.
+      start = next_slot_now();
+      grants_before = grants;
+      directed_slot(start + 10, SLOT_ACCESS, 3, 46, node_word(1, 'h0fc, 63, int'((start + 10) >> 6), 4224));
+      directed_slot(start + 20, SLOT_ACCESS, 1, 67, node_word(1, 'h0fc, 63, int'((start + 20) >> 6), 3200));
+      directed_candidate(start + 30, 67, 'h311, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 31, 67, 'h312, 2, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(start + 60, 67, 'h313, 2, 100000, 30000, EXPECT_GRANT);
+      directed_slot(start + 130, SLOT_ACCESS, 1, 67, node_word(1, 'h0fc, 63, int'((start + 130) >> 6), 3199));
+      directed_candidate(start + 140, 67, 'h314, 2, 100000, 30000, EXPECT_REFUSAL);
+      directed_slot(start + 192, SLOT_ACCESS, 3, 46, node_word(1, 'h0fc, 63, int'((start + 192) >> 6), 4223));
+      directed_slot(start + 194, SLOT_ACCESS, 1, 67, node_word(1, 'h0fc, 63, int'((start + 194) >> 6), 3200));
+      directed_candidate(start + 200, 67, 'h315, 2, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 300, 1, 67);
+      directed_read(start + 310, 3, 46);
+      directed_candidate(start + 400, 67, 'h0fc, 64, 100000, 30000, EXPECT_GRANT);
+      wait_directed();
+      if (vm_state[67][54] || tenant_state[46][54])
+        error("bench: VM 67 or tenant 46 still holds after queue 0fc's grant");
+      $display("shorter demands at VM 67 and tenant 46: %0d grants, 3 expected", grants - grants_before);
+      if (grants - grants_before != 3) error("bench: VM 67 and tenant 46 case gave the wrong number of grants");
+
+      // A hold taken in the cycle before: queue 0fe's 32 units find tenant 44 a byte short in the last
+      // cycle of a node tick and take its hold. In the next cycle the tenant has 2,303 bytes, a byte short
+      // of 4 units and 0fe's 2,048, then pays 1 unit, and 0fe is granted at its return.
+      start = next_slot_now();
+      boundary = start + 128;
+      grants_before = grants;
+      directed_slot(start + 70, SLOT_ACCESS, 3, 44, node_word(0, 0, 0, int'((start + 70) >> 6), 2047));
+      directed_candidate(boundary - 10, 65, 'h0fe, 32, 100000, 30000, EXPECT_REFUSAL, 0, 1'b1);
+      directed_candidate(boundary - 9, 65, 'h140, 4, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(boundary - 8, 65, 'h141, 1, 100000, 30000, EXPECT_GRANT);
+      wait_directed();
+      $display("shorter demands after a hold taken the cycle before: %0d grants, 2 expected", grants - grants_before);
+      if (grants - grants_before != 2) error("bench: tenant 44 case after a new hold gave the wrong number of grants");
+
+      // Tenant 47's burst of 65 units is below 2 units and 0ff's 64. Written to 4,100 bytes, it refills past
+      // 4,224 bytes but is capped at 4,160, so it refuses two 2-unit demands in the last cycle of a node
+      // tick and the first of the next, and pays 0ff.
+      queue_access(1, 2, 47, node_config(256, 65, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 0, 68, node_config(16000, 2000, 0, 47));
+      queue_access(1, 1, 68, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      wait_directed();
+      start = next_slot_now();
+      boundary = start + 128;
+      grants_before = grants;
+      directed_slot(start + 10, SLOT_ACCESS, 3, 47, node_word(1, 'h0ff, 63, int'((start + 10) >> 6), 4100));
+      directed_candidate(boundary - 10, 68, 'h150, 2, 100000, 30000, EXPECT_REFUSAL, 1);
+      directed_candidate(boundary - 9, 68, 'h151, 2, 100000, 30000, EXPECT_REFUSAL, 1);
+      directed_read(boundary + 20, 3, 47);
+      directed_candidate(boundary + 40, 68, 'h0ff, 64, 100000, 30000, EXPECT_GRANT);
+      wait_directed();
+      $display("shorter demands at a tenant whose burst is below both: %0d grants, 1 expected", grants - grants_before);
+      if (grants - grants_before != 1) error("bench: tenant 47 case gave the wrong number of grants");
+
+      // VM 69's burst of 65 units is below 2 units and 0f9's 64, but not once its ceiling of 16 units is
+      // counted, so at its burst it pays 2 units and then 0f9
+      queue_access(1, 0, 69, node_config(64, 65, 16, 45));
+      wait_directed();
+      start = next_slot_now();
+      grants_before = grants;
+      directed_slot(start + 10, SLOT_ACCESS, 1, 69, node_word(1, 'h0f9, 63, int'((start + 10) >> 6), 65 * 64));
+      directed_candidate(start + 20, 69, 'h160, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 40, 69, 'h0f9, 64, 100000, 30000, EXPECT_GRANT);
+      wait_directed();
+      $display("shorter demands at a VM whose burst covers both less its ceiling: %0d grants, 2 expected",
+               grants - grants_before);
+      if (grants - grants_before != 2) error("bench: VM 69 case gave the wrong number of grants");
+
+      // Tenant 44 holds for queue 0fa's 64 units and pays 2 units beside them from 4,224 bytes, but only
+      // where the candidate's VM could pay both too. VM 70 at 64 bytes per node tick with a ceiling of 16
+      // units must keep 128 + 4,096 - 1,024 = 3,200 bytes. First on words read from memory: 3,200 bytes
+      // pay and 3,199 are refused for the tenant's hold, and that queue is granted at its return. Then a
+      // first grant leaves 3,200 or 3,199 bytes to a candidate two cycles later (from the write bus) or
+      // four (from a holder).
+      queue_access(1, 0, 70, node_config(64, 81, 16, 44));
+      queue_access(1, 0, 71, node_config(128, 98, 0, 44));
+      wait_directed();
+      vm_short_before = vm_short_of_tenant_held;
+      start = next_slot_now();
+      grants_before = grants;
+      directed_slot(start + 10, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((start + 10) >> 6), 4224));
+      directed_slot(start + 12, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((start + 12) >> 6), 3200));
+      directed_candidate(start + 40, 70, 'h170, 2, 100000, 30000, EXPECT_GRANT);
+      directed_read(start + 60, 3, 44);
+      directed_slot(start + 130, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((start + 130) >> 6), 4224));
+      directed_slot(start + 132, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((start + 132) >> 6), 3199));
+      directed_candidate(start + 160, 70, 'h171, 2, 100000, 30000, EXPECT_REFUSAL, 1, 1'b1);
+      directed_read(start + 180, 3, 44);
+      directed_read(start + 190, 1, 70);
+      directed_slot(start + 400, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((start + 400) >> 6), 4352));
+      directed_slot(start + 402, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((start + 402) >> 6), 3328));
+      directed_candidate(start + 410, 70, 'h17a, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 412, 70, 'h17b, 2, 100000, 30000, EXPECT_GRANT);
+      directed_slot(start + 650, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((start + 650) >> 6), 4352));
+      directed_slot(start + 652, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((start + 652) >> 6), 3327));
+      directed_candidate(start + 660, 70, 'h17c, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 664, 70, 'h17d, 2, 100000, 30000, EXPECT_REFUSAL);
+      wait_directed();
+      $display("tenant 44 over VM 70 at the bound, from memory, bus and holder: %0d grants, 5 expected",
+               grants - grants_before);
+      if (grants - grants_before != 5) error("bench: VM 70 case from memory gave the wrong number of grants");
+
+      // The same on forwarded words of VM 70 and tenant 44, in back-to-back cycles of one node tick: the
+      // first candidate leaves VM 70 at 3,200 bytes or 3,199 and the tenant at 4,224. Then across a node
+      // tick, where the forwarded VM word gains 64 bytes.
+      start = next_slot_now();
+      grants_before = grants;
+      directed_slot(start + 10, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((start + 10) >> 6), 4352));
+      directed_slot(start + 12, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((start + 12) >> 6), 3328));
+      directed_candidate(start + 40, 70, 'h172, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 41, 70, 'h173, 2, 100000, 30000, EXPECT_GRANT);
+      directed_slot(start + 200, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((start + 200) >> 6), 4352));
+      directed_slot(start + 202, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((start + 202) >> 6), 3327));
+      directed_candidate(start + 230, 70, 'h174, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 231, 70, 'h175, 2, 100000, 30000, EXPECT_REFUSAL, 1, 1'b1);
+      wait_directed();
+      start = next_slot_now();
+      boundary = start + 256;
+      directed_slot(boundary - 50, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((boundary - 50) >> 6), 4224));
+      directed_slot(boundary - 48, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((boundary - 48) >> 6), 3264));
+      directed_candidate(boundary - 10, 70, 'h176, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(boundary - 9, 70, 'h177, 2, 100000, 30000, EXPECT_GRANT);
+      boundary = start + 512;
+      directed_slot(boundary - 50, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((boundary - 50) >> 6), 4224));
+      directed_slot(boundary - 48, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((boundary - 48) >> 6), 3263));
+      directed_candidate(boundary - 10, 70, 'h178, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(boundary - 9, 70, 'h179, 2, 100000, 30000, EXPECT_REFUSAL, 1, 1'b1);
+      directed_read(boundary + 20, 1, 70);
+      wait_directed();
+      $display("tenant 44 over VM 70 at the bound, forwarded: %0d grants, 8 expected", grants - grants_before);
+      if (grants - grants_before != 8) error("bench: VM 70 case on forwarded words gave the wrong number of grants");
+
+      // A tenant hold taken by the decision one cycle before. Tenant 44, free with 2,047 bytes, refuses
+      // 32 units in the last cycle of a node tick and takes its hold. In the next cycle it has 2,303
+      // bytes, enough for 2 units beside the 2,048 held, and VM 70 must keep 128 + 2,048 - 1,024 = 1,152
+      // bytes. VM 70 is written to 1,088 or 1,087 bytes a tick before, and the 32 units come from VM 65
+      // (VM 70's word read from memory) or from VM 70 itself (forwarded, and VM 70 passes 32 units).
+      start = next_slot_now();
+      grants_before = grants;
+      for (int part = 0; part < 4; part++) begin
+        int first_vm;
+        longint vm_balance;
+        first_vm = part < 2 ? 65 : 70;
+        vm_balance = part % 2 == 0 ? 1088 : 1087;
+        boundary = start + 128 * (part + 1);
+        directed_slot(boundary - 50, SLOT_ACCESS, 3, 44, node_word(0, 0, 0, int'((boundary - 50) >> 6), 2047));
+        directed_slot(boundary - 48, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((boundary - 48) >> 6), vm_balance));
+        directed_candidate(boundary - 10, first_vm, 'h1a0 + part, 32, 100000, 30000, EXPECT_REFUSAL);
+        directed_candidate(boundary - 9, 70, 'h1b0 + part, 2, 100000, 30000,
+                           part % 2 == 0 ? EXPECT_GRANT : EXPECT_REFUSAL);
+      end
+      directed_read(start + 600, 3, 44);
+      wait_directed();
+      $display("tenant 44 over VM 70 after a hold taken the cycle before: %0d grants, 2 expected",
+               grants - grants_before);
+      if (grants - grants_before != 2)
+        error("bench: VM 70 case after a new tenant hold gave the wrong number of grants");
+
+      // VM 71 at 128 bytes per node tick has its least burst of 98 units (6,272 bytes), below 36 units
+      // beside tenant 44's held 4 KiB (6,400 bytes). At its burst it refuses 36 units for the tenant's
+      // hold a tick later, although the word reaches 6,400 bytes before the cap. Then the same on a word
+      // forwarded into the next tick from a decision that the queue level refuses. One unit passes, and
+      // 0fa is then paid and ends the hold.
+      start = next_slot_now();
+      grants_before = grants;
+      directed_slot(start + 10, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((start + 10) >> 6), 8000));
+      directed_slot(start + 12, SLOT_ACCESS, 1, 71, node_word(0, 0, 0, int'((start + 12) >> 6), 6272));
+      directed_candidate(start + 118, 71, 'h1c0, 36, 100000, 30000, EXPECT_REFUSAL);
+      boundary = start + 256;
+      directed_slot(boundary - 50, SLOT_ACCESS, 3, 44, node_word(1, 'h0fa, 63, int'((boundary - 50) >> 6), 8000));
+      directed_slot(boundary - 48, SLOT_ACCESS, 1, 71, node_word(0, 0, 0, int'((boundary - 48) >> 6), 6272));
+      directed_candidate(boundary - 10, 71, 'h1c1, 36, 0, 30000, EXPECT_REFUSAL);
+      directed_candidate(boundary - 9, 71, 'h1c3, 36, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(start + 400, 71, 'h1c2, 1, 100000, 30000, EXPECT_GRANT);
+      directed_read(start + 420, 3, 44);
+      directed_candidate(start + 500, 65, 'h0fa, 64, 100000, 30000, EXPECT_GRANT);
+      wait_directed();
+      if (tenant_state[44][54]) error("bench: tenant 44 still holds after queue 0fa's grant");
+      $display("tenant 44 over VM 71 whose burst is below both: %0d grants, 2 expected", grants - grants_before);
+      if (grants - grants_before != 2) error("bench: VM 71 case gave the wrong number of grants");
+      $display("tenant hold refusals with the VM short of the tenant's held demand: %0d, 9 expected",
+               vm_short_of_tenant_held - vm_short_before);
+      if (vm_short_of_tenant_held - vm_short_before != 9)
+        error("bench: wrong number of tenant hold refusals with the VM short of the tenant's held demand");
+      drain();
+      report_phase("shorter demands");
+    end
+
+    // Two holders taken over together at slot_shift 1. VM 72 and its tenant 49 refill 256 bytes per node
+    // tick, and VM 73 under the same tenant is ample. VM 72 holds for queue 0f1's 2 units and the tenant
+    // for 0f2's 8 units, both with 1,000 bytes, so 0f0's 64 units take both holds in one decision, not
+    // paced, and are granted at their return, while 0f1 and 0f2 are refused for the holds meanwhile.
+    if (runs("joint")) begin
+      longint start;
+      int grants_before;
+      int split_before;
+      drain();
+      slot_shift = 3'd1;
+      queue_access(1, 2, 49, node_config(256, 132, 0, 0) & TENANT_CONFIG_MASK);
+      queue_access(1, 0, 72, node_config(256, 132, 0, 49));
+      queue_access(1, 0, 73, node_config(16000, 2000, 0, 49));
+      queue_access(1, 1, 73, node_word(0, 0, 0, int'(now[25:6]), 128000));
+      wait_directed();
+      grants_before = grants;
+      split_before = split_take_overs;
+
+      start = next_slot_now();
+      directed_slot(start + 10, SLOT_ACCESS, 1, 72, node_word(1, 'h0f1, 1, int'((start + 10) >> 6), 1000));
+      directed_slot(start + 12, SLOT_ACCESS, 3, 49, node_word(1, 'h0f2, 7, int'((start + 12) >> 6), 1000));
+      directed_candidate(start + 40, 72, 'h0f0, 64, 100000, 30000, EXPECT_REFUSAL, 1, 1'b1);
+      directed_read(start + 60, 1, 72);
+      directed_read(start + 70, 3, 49);
+      directed_candidate(start + 100, 72, 'h0f1, 2, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(start + 101, 73, 'h0f2, 8, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 120, 1, 72);
+      directed_read(start + 130, 3, 49);
+      wait_until_now(start + 90);
+      if (!holds_for(vm_state[72], 'h0f0, 64) || !holds_for(tenant_state[49], 'h0f0, 64))
+        error("bench: VM 72 and tenant 49 do not both hold for queue 0f0");
+      wait_directed();
+      if (vm_state[72][54] || tenant_state[49][54])
+        error("bench: VM 72 or tenant 49 still holds after queue 0f0's grant");
+
+      // A candidate longer than one held demand only, or refused at the queue level, takes neither hold
+      start = next_slot_now();
+      directed_slot(start + 10, SLOT_ACCESS, 1, 72, node_word(1, 'h0f1, 1, int'((start + 10) >> 6), 1000));
+      directed_slot(start + 12, SLOT_ACCESS, 3, 49, node_word(1, 'h0f2, 63, int'((start + 12) >> 6), 1000));
+      directed_candidate(start + 40, 72, 'h0f3, 32, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 60, 1, 72);
+      directed_read(start + 70, 3, 49);
+      directed_slot(start + 110, SLOT_ACCESS, 1, 72, node_word(1, 'h0f1, 63, int'((start + 110) >> 6), 1000));
+      directed_slot(start + 112, SLOT_ACCESS, 3, 49, node_word(1, 'h0f2, 1, int'((start + 112) >> 6), 1000));
+      directed_candidate(start + 140, 72, 'h0f3, 32, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 160, 1, 72);
+      directed_read(start + 170, 3, 49);
+      directed_slot(start + 210, SLOT_ACCESS, 1, 72, node_word(1, 'h0f1, 1, int'((start + 210) >> 6), 1000));
+      directed_slot(start + 212, SLOT_ACCESS, 3, 49, node_word(1, 'h0f2, 7, int'((start + 212) >> 6), 1000));
+      directed_candidate(start + 240, 72, 'h0f3, 64, 0, 30000, EXPECT_REFUSAL);
+      directed_read(start + 260, 1, 72);
+      directed_read(start + 270, 3, 49);
+      wait_until_now(start + 290);
+      if (!holds_for(vm_state[72], 'h0f1, 2) || !holds_for(tenant_state[49], 'h0f2, 8))
+        error("bench: VM 72 or tenant 49 lost its holder to a candidate that is not longer than both");
+
+      // One holder beside a free node that is short too: the holder's node is taken over, and the free
+      // one, which refuses only for tokens, stays free
+      directed_slot(start + 310, SLOT_ACCESS, 1, 72, node_word(0, 0, 0, int'((start + 310) >> 6), 1000));
+      directed_slot(start + 312, SLOT_ACCESS, 3, 49, node_word(1, 'h0f2, 7, int'((start + 312) >> 6), 1000));
+      directed_candidate(start + 340, 72, 'h0f3, 64, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 360, 1, 72);
+      directed_read(start + 370, 3, 49);
+      wait_until_now(start + 390);
+      if (vm_state[72][54] || !holds_for(tenant_state[49], 'h0f3, 64))
+        error("bench: 0f3 did not take tenant 49 alone from its holder");
+      directed_slot(start + 410, SLOT_ACCESS, 1, 72, node_word(1, 'h0f1, 1, int'((start + 410) >> 6), 1000));
+      directed_slot(start + 412, SLOT_ACCESS, 3, 49, node_word(0, 0, 0, int'((start + 412) >> 6), 1000));
+      directed_candidate(start + 440, 72, 'h0f3, 64, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 460, 1, 72);
+      directed_read(start + 470, 3, 49);
+      wait_directed();
+      if (!holds_for(vm_state[72], 'h0f3, 64) || tenant_state[49][54])
+        error("bench: 0f3 did not take VM 72 alone from its holder");
+
+      // The tenant's hold taken by the decision one cycle before. VM 72, free and empty, takes its hold for
+      // 0f4's 2 units, which tenant 49 pays from 200 bytes. 0f5's 4 units under VM 73 find the tenant
+      // short and take its hold, and in the next cycle 0f6's 64 units take both.
+      start = next_slot_now();
+      directed_slot(start + 10, SLOT_ACCESS, 1, 72, node_word(0, 0, 0, int'((start + 10) >> 6), 0));
+      directed_slot(start + 12, SLOT_ACCESS, 3, 49, node_word(0, 0, 0, int'((start + 12) >> 6), 200));
+      directed_candidate(start + 20, 72, 'h0f4, 2, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(start + 30, 73, 'h0f5, 4, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(start + 31, 72, 'h0f6, 64, 100000, 30000, EXPECT_REFUSAL, 1, 1'b1);
+      directed_read(start + 60, 1, 72);
+      directed_read(start + 70, 3, 49);
+      wait_until_now(start + 90);
+      if (!holds_for(vm_state[72], 'h0f6, 64) || !holds_for(tenant_state[49], 'h0f6, 64))
+        error("bench: VM 72 and tenant 49 do not both hold for queue 0f6 after a tenant hold of the cycle before");
+      wait_directed();
+
+      // The VM's hold taken by the decision one cycle before. Tenant 49 holds for 0f5's 4 units with 1,000
+      // bytes and pays 0f7's 8 units, which take the hold of VM 72, free and empty. In the next cycle 0f6's
+      // 64 units take both.
+      start = next_slot_now();
+      directed_slot(start + 10, SLOT_ACCESS, 1, 72, node_word(0, 0, 0, int'((start + 10) >> 6), 0));
+      directed_slot(start + 12, SLOT_ACCESS, 3, 49, node_word(1, 'h0f5, 3, int'((start + 12) >> 6), 1000));
+      directed_candidate(start + 30, 72, 'h0f7, 8, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(start + 31, 72, 'h0f6, 64, 100000, 30000, EXPECT_REFUSAL, 1, 1'b1);
+      directed_read(start + 60, 1, 72);
+      directed_read(start + 70, 3, 49);
+      wait_until_now(start + 90);
+      if (!holds_for(vm_state[72], 'h0f6, 64) || !holds_for(tenant_state[49], 'h0f6, 64))
+        error("bench: VM 72 and tenant 49 do not both hold for queue 0f6 after a VM hold of the cycle before");
+      wait_directed();
+      if (vm_state[72][54] || tenant_state[49][54])
+        error("bench: VM 72 or tenant 49 still holds after queue 0f6's grant");
+
+      $display("two holders at VM 72 and tenant 49: %0d taken over together, 3 expected; %0d grants, 3 expected",
+               split_take_overs - split_before, grants - grants_before);
+      if (split_take_overs - split_before != 3) error("bench: wrong number of take-overs of two holders");
+      if (grants - grants_before != 3) error("bench: two holders case gave the wrong number of grants");
+      drain();
+      report_phase("two holders");
+    end
+
     // Exact waits at slot_shift 0. VM 63 at 17 bytes per node tick is written to 900 bytes in cycle 384
     // of a slot and refuses 960 bytes: 60 bytes short, it pays 4 ticks after tick 6, so the queue comes
     // back 2 slots on and is granted. A queue at 1,000 bytes per queue tick with 47 bytes refuses 2,048:
@@ -1130,9 +1539,17 @@ module shaper_lane_tb;
 
     if (only_case == "") begin
       // Age: buckets left alone past the timestamp range are full after three epochs. The VMs are
-      // written below zero and the tenants far above, and now jumps by the whole range.
+      // written below zero and the tenants far above, and now jumps by the whole range. Tenant 48 holds
+      // for queue 7ff's 64 units over VMs 17 and 18 at their least burst of 81 units (5,184 bytes), so
+      // a candidate passes where the full VM keeps it beside 4 KiB less the ceiling: 2 units of VM 17
+      // (ceiling 16 units, 3,200 bytes) do, and 18 units of VM 18 (no ceiling, 5,248 bytes) do not.
+      queue_access(1, 0, 17, node_config(64, 81, 16, 48));
+      queue_access(1, 0, 18, node_config(64, 81, 0, 48));
+      queue_access(1, 2, 48, node_config(256, 132, 0, 0) & TENANT_CONFIG_MASK);
       for (int vm = 10; vm < 13; vm++) queue_access(1, 1, vm, node_word(0, 0, 0, int'(now[25:6]), -20000));
+      for (int vm = 17; vm < 19; vm++) queue_access(1, 1, vm, node_word(0, 0, 0, int'(now[25:6]), -20000));
       for (int tenant = 0; tenant < 4; tenant++) queue_access(1, 3, tenant, node_word(0, 0, 0, int'(now[25:6]), 100000));
+      queue_access(1, 3, 48, node_word(1, 'h7ff, 63, int'(now[25:6]), 100000));
       while (access_list.size() != 0) wait_cycles(1);
       drain();
       slots_stopped = 1'b1;
@@ -1153,6 +1570,13 @@ module shaper_lane_tb;
         wait_cycles(200);
         drain();
         if (grants == grants_before) error("no grant after aging");
+        candidate_percent = 0;
+        grants_before = grants;
+        directed_candidate(longint'(now) + 20, 17, 'h0a0, 2, 100000, 30000, EXPECT_GRANT);
+        directed_candidate(longint'(now) + 40, 18, 'h0a1, 18, 100000, 30000, EXPECT_REFUSAL);
+        wait_directed();
+        drain();
+        if (grants - grants_before != 1) error("bench: full VMs under tenant 48 gave the wrong number of grants");
       end
       report_phase("age");
     end
@@ -1162,20 +1586,23 @@ module shaper_lane_tb;
       if (credits != GRANT_FIFO_DEPTH) error($sformatf("%0d credits at the end", credits));
       $display("paced waits missed with the count of the decision cycle's slot: %0d, of the next cycle's: %0d",
                pace_misses[0], pace_misses[1]);
-      $display("joint holds %0d, joint take-overs %0d, node refusals not paced %0d, VM deficits from the floor %0d, rate 0 waits %0d",
-               joint_holds, joint_take_overs, unpaced_node_refusals, ceiling_deficits, paused_waits);
-      $display("waits past the slot's first tick %0d, waits from a tick before the slot %0d, grants through a hold %0d",
-               position_waits, early_slot_waits, paid_through_holds);
+      $display("joint holds %0d, joint take-overs %0d (%0d of two holders), node refusals not paced %0d, VM deficits from the floor %0d, rate 0 waits %0d",
+               joint_holds, joint_take_overs, split_take_overs, unpaced_node_refusals, ceiling_deficits, paused_waits);
+      $display("waits past the slot's first tick %0d, waits from a tick before the slot %0d, grants through a hold %0d (%0d not longer)",
+               position_waits, early_slot_waits, paid_through_holds, paid_with_held);
+      $display("tenant hold refusals with the VM short of the tenant's held demand %0d", vm_short_of_tenant_held);
       $display("holds ended by queue writes %0d, tenant holds ended by VM writes %0d, directed decisions %0d",
                holds_released, tenant_holds_released, directed_checks);
       if (paced_longer == 0 || held_deficits == 0 || slow_waits == 0 || take_overs == 0 || joint_holds == 0 ||
-          joint_take_overs == 0 || unpaced_node_refusals == 0 || ceiling_deficits == 0 || paused_waits == 0 ||
-          position_waits == 0 || early_slot_waits == 0 || paid_through_holds == 0 || holds_released == 0 ||
-          tenant_holds_released == 0 || directed_checks < 40)
-        error($sformatf("rules not exercised: %0d paced longer, %0d held deficits, %0d slowest rates, %0d take-overs, %0d joint holds, %0d joint take-overs, %0d node refusals not paced, %0d VM deficits from the floor, %0d rate 0 waits, %0d position waits, %0d early slot waits, %0d grants through a hold, %0d holds ended, %0d tenant holds ended, %0d directed",
+          joint_take_overs == 0 || split_take_overs == 0 || unpaced_node_refusals == 0 || ceiling_deficits == 0 ||
+          paused_waits == 0 || position_waits == 0 || early_slot_waits == 0 || paid_through_holds == 0 ||
+          paid_with_held == 0 || vm_short_of_tenant_held == 0 || holds_released == 0 || tenant_holds_released == 0 ||
+          directed_checks < 40)
+        error($sformatf("rules not exercised: %0d paced longer, %0d held deficits, %0d slowest rates, %0d take-overs, %0d joint holds, %0d joint take-overs, %0d of two holders, %0d node refusals not paced, %0d VM deficits from the floor, %0d rate 0 waits, %0d position waits, %0d early slot waits, %0d grants through a hold, %0d of them not longer, %0d VMs short of the tenant's held demand, %0d holds ended, %0d tenant holds ended, %0d directed",
                         paced_longer, held_deficits, slow_waits, take_overs, joint_holds, joint_take_overs,
-                        unpaced_node_refusals, ceiling_deficits, paused_waits, position_waits, early_slot_waits,
-                        paid_through_holds, holds_released, tenant_holds_released, directed_checks));
+                        split_take_overs, unpaced_node_refusals, ceiling_deficits, paused_waits, position_waits,
+                        early_slot_waits, paid_through_holds, paid_with_held, vm_short_of_tenant_held, holds_released,
+                        tenant_holds_released, directed_checks));
     end
     finish("");
   end

@@ -200,8 +200,8 @@ def test_rate_zero_waits_seven_slots():
     queue_bucket, vm, tenant = fresh_levels(8192)
     verdict, wait = m.decide(2, 64, m.Bucket(0, 0, 0, 0, 0), vm, tenant, 0, 1)
     assert not verdict.queue_pass and wait == 7
-    # A paused tenant that refuses only for a hold
-    queue_bucket, vm, tenant = held_levels(0, 8192, 3, 1)
+    # A paused tenant that refuses only for a hold, since 2,000 bytes pay 64 but not 64 + 4,096
+    queue_bucket, vm, tenant = held_levels(0, 2000, 3, 64)
     verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 1)
     assert verdict.tenant_pass and verdict.tenant_hold and wait == 7
 
@@ -260,8 +260,9 @@ def test_longer_demand_takes_the_hold_over_when_the_node_cannot_pay():
 
 
 def test_equal_or_shorter_demand_leaves_the_hold():
+    # Refused while the tenant cannot pay the candidate and the held 512 bytes together
     for units in (1, 8):
-        for balance in (0, 8000):
+        for balance in (0, 64 * units, 64 * units + 511):
             queue_bucket, vm, tenant = fresh_levels(0)
             m.decide(3, 512, queue_bucket, vm, tenant, 0, 0)
             assert (tenant.hold_queue, tenant.hold_units) == (3, 8)
@@ -277,8 +278,10 @@ def test_take_over_needs_the_queue_and_a_free_other_node():
     m.decide(3, 64, queue_bucket, vm, tenant, 0, 0)
     verdict, _ = m.decide(9, 4096, m.Bucket(100, 0, 0, 8192), vm, tenant, 10, 0)
     assert not verdict.queue_pass and (tenant.hold_queue, tenant.hold_units) == (3, 1)
-    # A VM that holds for a queue other than the tenant's holder blocks the tenant's take-over too
+    # A VM that holds for a queue other than the tenant's holder blocks the tenant's take-over too. One
+    # byte short of both 4 KiB demands, it refuses for the hold.
     vm.hold_valid, vm.hold_queue, vm.hold_units = True, 5, 64
+    vm.bucket.balance = 8191
     verdict, _ = m.decide(9, 4096, m.Bucket(8192, 0, 0, 8192), vm, tenant, 20, 0)
     assert verdict.vm_hold and (tenant.hold_queue, tenant.hold_units) == (3, 1)
     # The VM itself, short of tokens, takes a longer demand over from its holder
@@ -358,28 +361,67 @@ def test_longer_demand_takes_a_joint_hold_over():
     assert (vm.hold_queue, tenant.hold_queue) == (3, 3)
 
 
-def test_joint_take_over_needs_one_holder_shorter_at_both_nodes():
-    def attempt(vm_hold, tenant_hold, queue_balance=8192):
+def test_joint_take_over_needs_a_demand_longer_than_both_held_ones():
+    def attempt(units, vm_hold, tenant_hold, queue_balance=8192):
         queue_bucket, vm, tenant = equal_levels(1000)
         vm.hold_valid, vm.hold_queue, vm.hold_units = True, *vm_hold
         tenant.hold_valid, tenant.hold_queue, tenant.hold_units = True, *tenant_hold
-        verdict, _ = m.decide(9, 4096, m.Bucket(queue_balance, 0, 8192, 8192), vm, tenant, 0, 0)
+        verdict, _ = m.decide(9, 64 * units, m.Bucket(queue_balance, 0, 8192, 8192), vm, tenant, 0, 0)
         assert not verdict.granted
         return verdict, (vm.hold_queue, vm.hold_units), (tenant.hold_queue, tenant.hold_units)
 
-    # Two holders, one at each node: each blocks the take-over at the other
-    verdict, vm_hold, tenant_hold = attempt((3, 1), (4, 1))
-    assert not (verdict.vm_took_hold or verdict.tenant_took_hold) and verdict.paced
-    assert (vm_hold, tenant_hold) == ((3, 1), (4, 1))
-    # One holder, as long as the candidate at one node
-    for holds in (((3, 64), (3, 1)), ((3, 1), (3, 64))):
-        verdict, vm_hold, tenant_hold = attempt(*holds)
-        assert not (verdict.vm_took_hold or verdict.tenant_took_hold) and verdict.paced
+    # One holder or two, at least as long as the candidate at one node: that node refuses for its hold and
+    # blocks the other's take-over
+    for holds in (((3, 64), (3, 1)), ((3, 1), (3, 64)), ((3, 64), (4, 1)), ((3, 1), (4, 64)), ((3, 32), (4, 8))):
+        verdict, vm_hold, tenant_hold = attempt(32, *holds)
+        assert verdict.vm_hold and verdict.tenant_hold and verdict.paced
+        assert not (verdict.vm_took_hold or verdict.tenant_took_hold)
         assert (vm_hold, tenant_hold) == holds
-    # One shorter holder, but the queue level refuses
-    verdict, vm_hold, tenant_hold = attempt((3, 1), (3, 1), queue_balance=0)
-    assert not verdict.queue_pass and not (verdict.vm_took_hold or verdict.tenant_took_hold)
-    assert (vm_hold, tenant_hold) == ((3, 1), (3, 1))
+    # Shorter holders, one or two, but the queue level refuses
+    for holds in (((3, 1), (3, 1)), ((3, 1), (4, 2))):
+        verdict, vm_hold, tenant_hold = attempt(64, *holds, queue_balance=0)
+        assert not verdict.queue_pass and not (verdict.vm_took_hold or verdict.tenant_took_hold)
+        assert (vm_hold, tenant_hold) == holds
+
+
+def test_a_longer_demand_takes_two_holders_over_together():
+    # The VM holds for queue 3's 64 bytes and the tenant for queue 4's 128, each with 1,000 bytes. Each
+    # node refuses queue 9's 4 KiB for its own hold, so neither could be taken alone. Both are taken in
+    # one decision, not paced, and queue 9 waits for its own 3,096 bytes: 13 ticks at 256 bytes, 2 slots.
+    queue_bucket, vm, tenant = equal_levels(1000)
+    vm.hold_valid, vm.hold_queue, vm.hold_units = True, 3, 1
+    tenant.hold_valid, tenant.hold_queue, tenant.hold_units = True, 4, 2
+    verdict, wait = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0, pace_count=31)
+    assert not verdict.vm_pass and not verdict.tenant_pass and verdict.vm_hold and verdict.tenant_hold
+    assert verdict.vm_took_hold and verdict.tenant_took_hold and not verdict.paced and not verdict.granted
+    assert (vm.hold_queue, vm.hold_units, tenant.hold_queue, tenant.hold_units) == (9, 64, 9, 64)
+    assert wait == 2
+    # The old holders are now refused for the holds at both nodes, and queue 9 is paid at its return
+    for holder, length in ((3, 64), (4, 128)):
+        verdict, _ = m.decide(holder, length, m.Bucket(8192, 0, 0, 8192), vm, tenant, 10, 0)
+        assert verdict.vm_hold and verdict.tenant_hold and verdict.paced and not verdict.granted
+        assert (vm.hold_queue, tenant.hold_queue) == (9, 9)
+    vm.bucket.balance = tenant.bucket.balance = 4096
+    verdict, _ = m.decide(9, 4096, queue_bucket, vm, tenant, 20, 0)
+    assert verdict.granted and not vm.hold_valid and not tenant.hold_valid
+
+    # Two holders of the full 64 units are not taken by another 64-unit demand
+    queue_bucket, vm, tenant = equal_levels(1000)
+    vm.hold_valid, vm.hold_queue, vm.hold_units = True, 3, 64
+    tenant.hold_valid, tenant.hold_queue, tenant.hold_units = True, 4, 64
+    verdict, _ = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0)
+    assert verdict.paced and not (verdict.vm_took_hold or verdict.tenant_took_hold)
+    assert (vm.hold_queue, tenant.hold_queue) == (3, 4)
+
+    # A node that can pay the longer demand is not taken and keeps its holder; the other is taken alone
+    queue_bucket, vm, tenant = equal_levels(1000)
+    vm.bucket.balance = 6400
+    vm.hold_valid, vm.hold_queue, vm.hold_units = True, 3, 1
+    tenant.hold_valid, tenant.hold_queue, tenant.hold_units = True, 4, 2
+    verdict, wait = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0, pace_count=31)
+    assert verdict.vm_pass and not verdict.vm_hold and not verdict.vm_took_hold
+    assert verdict.tenant_took_hold and not verdict.paced and wait == 2
+    assert (vm.hold_queue, tenant.hold_queue) == (3, 9)
 
 
 def test_a_candidate_refused_for_a_hold_takes_no_other_node():
@@ -400,6 +442,360 @@ def test_holder_retakes_its_hold_when_refused_again():
     tenant.bucket.balance = 2000
     verdict, _ = m.decide(9, 4096, queue_bucket, vm, tenant, 10, 0)
     assert not verdict.tenant_pass and (tenant.hold_valid, tenant.hold_queue, tenant.hold_units) == (True, 9, 64)
+
+
+# Shorter demands paid through a hold
+
+def test_a_tenant_that_holds_pays_a_shorter_demand_that_leaves_the_held_one():
+    # The tenant holds for queue 3's 4 KiB. Queue 9's 128 bytes go through from 128 + 4,096 bytes, the hold
+    # stays with queue 3, and queue 3 is then paid from what is left.
+    for balance in (4224, 6000):
+        queue_bucket, vm, tenant = fresh_levels(0)
+        verdict, _ = m.decide(3, 4096, queue_bucket, vm, tenant, 0, 0)
+        assert verdict.tenant_took_hold and (tenant.hold_queue, tenant.hold_units) == (3, 64)
+        tenant.bucket.balance = balance
+        verdict, wait = m.decide(9, 128, m.Bucket(8192, 0, 0, 8192), vm, tenant, 10, 0, pace_count=31)
+        assert verdict.granted and wait == 0
+        assert not (verdict.tenant_hold or verdict.tenant_took_hold or verdict.paced)
+        assert tenant.bucket.balance == balance - 128
+        assert (tenant.hold_valid, tenant.hold_queue, tenant.hold_units) == (True, 3, 64)
+        verdict, _ = m.decide(3, 4096, queue_bucket, vm, tenant, 20, 0)
+        assert verdict.granted and not tenant.hold_valid and tenant.bucket.balance == balance - 128 - 4096
+
+
+def vm_holding_for(balance):
+    """Levels under a VM at 64 bytes per node tick with a 1,024-byte ceiling that holds for queue 5's 4 KiB."""
+    queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
+    vm = m.Node(m.Bucket(balance, 0, 64, 8192, 1024), hold_valid=True, hold_queue=5, hold_units=64)
+    tenant = m.Node(m.Bucket(8192, 0, 8192, 8192, 0))
+    return queue_bucket, vm, tenant
+
+
+def test_a_vm_that_holds_counts_its_ceiling_once_for_both_demands():
+    # A VM with a 1,024-byte ceiling holds for queue 5's 4 KiB. Queue 9's 128 bytes pass from 128 + 4,096 -
+    # 1,024 = 3,200 bytes and not from 3,199, and queue 5 is then paid down to the floor.
+    queue_bucket, vm, tenant = vm_holding_for(3200)
+    verdict, wait = m.decide(9, 128, queue_bucket, vm, tenant, 0, 0, pace_count=31)
+    assert verdict.granted and wait == 0 and not (verdict.vm_hold or verdict.vm_took_hold or verdict.paced)
+    assert vm.bucket.balance == 3072 and (vm.hold_valid, vm.hold_queue, vm.hold_units) == (True, 5, 64)
+    verdict, _ = m.decide(5, 4096, queue_bucket, vm, tenant, 10, 0)
+    assert verdict.granted and not vm.hold_valid and vm.bucket.balance == -1024
+
+    queue_bucket, vm, tenant = vm_holding_for(3199)
+    verdict, wait = m.decide(9, 128, queue_bucket, vm, tenant, 0, 0)
+    assert verdict.vm_pass and verdict.vm_hold and verdict.paced and not verdict.granted
+    assert not verdict.vm_took_hold and (vm.hold_valid, vm.hold_queue, vm.hold_units) == (True, 5, 64)
+    assert vm.bucket.balance == 3199 and wait == 1
+
+    # The balance is the one refilled to the decision's node tick: 3,100 bytes at 64 bytes per tick reach the
+    # bound in tick 2 and not in tick 1
+    for tick, granted in ((1, False), (2, True)):
+        queue_bucket, vm, tenant = vm_holding_for(3100)
+        verdict, _ = m.decide(9, 128, queue_bucket, vm, tenant, 64 * tick - m.DECISION_LATENCY, 0)
+        assert verdict.granted == granted and verdict.vm_hold != granted and vm.hold_queue == 5
+
+
+def test_joint_holders_pay_a_shorter_demand_only_when_both_can():
+    # VM and tenant hold for queue 3's 4 KiB, and queue 9 asks for 128 bytes
+    queue_bucket, vm, tenant = equal_levels(4224, hold=(3, 64))
+    verdict, wait = m.decide(9, 128, m.Bucket(8192, 0, 0, 8192), vm, tenant, 0, 0, pace_count=31)
+    assert verdict.granted and wait == 0 and not (verdict.vm_hold or verdict.tenant_hold or verdict.paced)
+    assert vm.hold_valid and tenant.hold_valid and (vm.hold_queue, tenant.hold_queue) == (3, 3)
+    assert vm.bucket.balance == tenant.bucket.balance == 4096
+    verdict, _ = m.decide(3, 4096, queue_bucket, vm, tenant, 10, 0)
+    assert verdict.granted and not vm.hold_valid and not tenant.hold_valid
+
+    # A tenant a byte short refuses for the hold alone. A VM a byte short refuses at both nodes, since the
+    # tenant asks the same VM to keep the tenant's held 4 KiB too. The joint hold stays with queue 3.
+    for short in ("vm", "tenant"):
+        queue_bucket, vm, tenant = equal_levels(4224, hold=(3, 64))
+        {"vm": vm, "tenant": tenant}[short].bucket.balance = 4223
+        verdict, wait = m.decide(9, 128, m.Bucket(8192, 0, 0, 8192), vm, tenant, 0, 0)
+        assert (verdict.vm_hold, verdict.tenant_hold) == (short == "vm", True)
+        assert not verdict.granted and verdict.paced and not (verdict.vm_took_hold or verdict.tenant_took_hold)
+        assert vm.hold_valid and tenant.hold_valid and (vm.hold_queue, tenant.hold_queue) == (3, 3)
+        assert wait == 1
+
+    # A VM with a ceiling beside the tenant: 3,200 and 4,224 bytes pay
+    queue_bucket, vm, tenant = equal_levels(4224, hold=(3, 64))
+    vm.bucket.balance, vm.bucket.ceiling = 3200, 1024
+    verdict, _ = m.decide(9, 128, m.Bucket(8192, 0, 0, 8192), vm, tenant, 0, 0)
+    assert verdict.granted and (vm.hold_queue, tenant.hold_queue) == (3, 3)
+    verdict, _ = m.decide(3, 4096, queue_bucket, vm, tenant, 10, 0)
+    assert verdict.granted and (vm.bucket.balance, tenant.bucket.balance) == (-1024, 0)
+
+
+def test_a_shorter_demand_below_the_bound_is_refused_with_the_held_deficit():
+    # VM at 64 bytes per node tick with a 1,024-byte ceiling holds for 4 KiB, so 128 bytes pass from 3,200.
+    # Below that the VM refuses for the hold, paced, owing 3,200 less its balance: from 1,000 bytes that is
+    # 2,200 bytes, 35 ticks and 5 slots of 8 (not the 7 slots of 3,224 bytes, nor the 1 of its own demand).
+    bound = 128 + 4096 - 1024
+    for balance in (1000, 2000, bound - 64, bound - 1, bound, bound + 1, 6000):
+        queue_bucket, vm, tenant = vm_holding_for(balance)
+        verdict, wait = m.decide(9, 128, queue_bucket, vm, tenant, 0, 0)
+        assert verdict.vm_pass and not verdict.vm_took_hold and vm.hold_queue == 5
+        if balance >= bound:
+            assert verdict.granted and not verdict.vm_hold and wait == 0, balance
+        else:
+            assert verdict.vm_hold and verdict.paced and not verdict.granted, balance
+            assert wait == m.level_wait(bound - balance, 64, 0, 8), balance
+    queue_bucket, vm, tenant = vm_holding_for(1000)
+    assert m.decide(9, 128, queue_bucket, vm, tenant, 0, 0)[1] == 5
+
+    # A tenant at 32 bytes per tick: 224 bytes short is one slot, 1,224 bytes five
+    for balance, expected in ((4000, 1), (3000, 5)):
+        queue_bucket, vm, tenant = held_levels(32, balance, 3, 64)
+        verdict, wait = m.decide(8, 128, queue_bucket, vm, tenant, 0, 0)
+        assert verdict.tenant_pass and verdict.tenant_hold and verdict.paced and wait == expected
+
+    # A tenant whose burst is below both demands never pays the candidate while the hold stands
+    queue_bucket, vm, tenant = held_levels(32, 8000, 3, 64)
+    tenant.bucket.burst = 4200
+    verdict, wait = m.decide(8, 128, queue_bucket, vm, tenant, 0, 0)
+    assert verdict.tenant_hold and not verdict.granted and tenant.bucket.balance == 4200 and wait == 1
+
+
+@pytest.mark.parametrize("rate, paid_at_least", [(256, 0), (1000, 10)])
+def test_the_hold_still_saves_up_for_a_large_demand_among_small_ones(rate, paid_at_least):
+    # The starvation case at slot_shift 0: one queue of 4 KiB demands and a hundred of 64 bytes under a
+    # tenant at its least burst, at 256 bytes per node tick (32 units a slot) and at 1,000. Small demands
+    # are paid through the hold only from 64 + 4,096 bytes, so the tenant keeps 4 KiB for the holder and
+    # the large demand is granted within 6 slots each time. At 1,000 bytes per tick the small ones do get
+    # paid through the hold.
+    tenant_config = m.NodeConfig(rate, m.inverse_of(rate), least_units(rate, 0))
+    large = m.queue_id(0, 0)
+    queues = {large: full_queue_config(1)}
+    queues.update({m.queue_id(1 + index % 2, 1 + index // 2): full_queue_config(2) for index in range(100)})
+    shaper = build(queues, {1: ample_node(5), 2: ample_node(5)}, {5: tenant_config})
+    shaper.slot_shift = 0
+    tenant = shaper.tenant[m.READ][5]
+    tenant.bucket.balance = 0
+    paid_through_hold = []
+    decide = shaper._decide
+
+    def watched(candidate):
+        held = tenant.hold_valid and tenant.hold_queue == large
+        verdict, wait = decide(candidate)
+        if held and verdict.granted and candidate.queue != large:
+            paid_through_hold.append(tenant.bucket.balance)
+        return verdict, wait
+
+    shaper._decide = watched
+    grants = run_engines(shaper, list(queues), lambda queue: 64 if queue == large else 1, 12000)
+    large_moves = [now for _, word, now in grants if get_queue(word) == large]
+    assert len(large_moves) >= 10
+    assert all(later - earlier <= 6 * 512 for earlier, later in zip([0] + large_moves, large_moves))
+    assert len(paid_through_hold) >= paid_at_least and min(paid_through_hold, default=4096) >= 4096
+
+
+def test_the_fault_case_no_longer_caps_the_tenant():
+    # Read lane at slot_shift 1. Tenant 1 at 256 bytes per node tick with a burst of 132 units (8,448 bytes)
+    # holds for queue 0x0fa's 64 units with 7,680 bytes. Twenty-three fresh 2-unit demands of VM 1 decide
+    # over the next nine node ticks, and 0x0fa in the tenth. Release 2.3 refused all 23 for the hold and
+    # the tenant lost six ticks of refill (1,536 bytes) at its burst. VM 1 is ample, so it keeps the
+    # tenant's held 4 KiB beside each candidate: each is now paid at once, the tenant never reaches its
+    # burst, and 0x0fa is still paid.
+    tenant_config = m.NodeConfig(256, m.inverse_of(256), 132)
+    assert m.node_limits_pass(tenant_config, 1)
+    start = 64 * 100 - m.DECISION_LATENCY
+    first_tick = m.node_tick(start + m.DECISION_LATENCY)
+    tenant = m.Node(m.Bucket(7680, first_tick, 256, 64 * 132, 0), hold_valid=True, hold_queue=0x0fa, hold_units=64)
+    vm = m.Node(m.Bucket(1 << 20, 0, 0, 1 << 20, 0), parent=1)
+    refused = []
+    refill_lost = 0
+
+    def decide_at(s0, queue, length_bytes):
+        nonlocal refill_lost
+        bucket = tenant.bucket
+        refill = bucket.balance + bucket.rate * (m.node_tick(s0 + m.DECISION_LATENCY) - bucket.time)
+        refill_lost += max(0, refill - bucket.burst)
+        return m.decide(queue, length_bytes, m.Bucket(8192, 0, 0, 8192), vm, tenant, s0, 1)
+
+    for index in range(23):
+        queue = m.queue_id(1 + index % 2, 0x10 + index)
+        verdict, _ = decide_at(start + 25 * index, queue, 128)
+        if not verdict.granted:
+            refused.append(queue)
+    verdict, _ = decide_at(start + 9 * 64, 0x0fa, 4096)
+    assert (len(refused), refill_lost) == (0, 0)
+    assert verdict.granted and not tenant.hold_valid
+    assert tenant.bucket.balance == 7680 + 9 * 256 - 23 * 128 - 4096
+    assert vm.bucket.balance == (1 << 20) - 23 * 128 - 4096
+
+
+# A tenant's hold and the candidate's VM
+
+def tenant_holding_for(tenant_balance, vm_balance, vm_ceiling=1024):
+    """Tenant at 256 bytes per node tick holding for queue 5's 4 KiB, over a free VM at 64 bytes per tick."""
+    queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
+    vm = m.Node(m.Bucket(vm_balance, 0, 64, 8192, vm_ceiling))
+    tenant = m.Node(m.Bucket(tenant_balance, 0, 256, 8448, 0), hold_valid=True, hold_queue=5, hold_units=64)
+    return queue_bucket, vm, tenant
+
+
+def test_a_tenant_pays_through_its_hold_only_where_the_vm_keeps_the_held_demand():
+    # 128 bytes against a tenant holding for 4 KiB with 4,224 bytes, under a VM with a 1,024-byte ceiling.
+    # The VM must keep 128 + 4,096 - 1,024 = 3,200 bytes: from 3,200 the candidate is paid and the tenant
+    # keeps its holder, and from 3,199 the tenant refuses it for the hold, paced, while both nodes pass on
+    # tokens. The VM takes no hold, and the tenant owes nothing of its own, so the wait is the pace floor.
+    queue_bucket, vm, tenant = tenant_holding_for(4224, 3200)
+    verdict, wait = m.decide(9, 128, queue_bucket, vm, tenant, 0, 0, pace_count=31)
+    assert verdict.granted and wait == 0 and not (verdict.tenant_hold or verdict.vm_hold or verdict.paced)
+    assert (vm.bucket.balance, tenant.bucket.balance) == (3072, 4096)
+    assert (tenant.hold_valid, tenant.hold_queue, tenant.hold_units) == (True, 5, 64) and not vm.hold_valid
+    verdict, _ = m.decide(5, 4096, queue_bucket, vm, tenant, 10, 0)
+    assert verdict.granted and not tenant.hold_valid and (vm.bucket.balance, tenant.bucket.balance) == (-1024, 0)
+
+    for pace_count, expected in ((0, 1), (12, 4)):
+        queue_bucket, vm, tenant = tenant_holding_for(4224, 3199)
+        verdict, wait = m.decide(9, 128, queue_bucket, vm, tenant, 0, 0, pace_count=pace_count)
+        assert verdict.vm_pass and verdict.tenant_pass and verdict.tenant_hold and not verdict.vm_hold
+        assert verdict.paced and not verdict.granted and wait == expected
+        assert not (verdict.vm_took_hold or verdict.tenant_took_hold or vm.hold_valid)
+        assert (vm.bucket.balance, tenant.bucket.balance, tenant.hold_queue) == (3199, 4224, 5)
+
+    # The tenant's own bound is unchanged: at 4,223 bytes it refuses whatever the VM has
+    queue_bucket, vm, tenant = tenant_holding_for(4223, 8192)
+    verdict, _ = m.decide(9, 128, queue_bucket, vm, tenant, 0, 0)
+    assert verdict.tenant_hold and not verdict.vm_hold and not verdict.granted
+
+    # The VM's balance is the one refilled to the decision's node tick: 3,100 bytes at 64 bytes per tick
+    # reach 3,200 in tick 2 and not in tick 1
+    for tick, granted in ((1, False), (2, True)):
+        queue_bucket, vm, tenant = tenant_holding_for(4224, 3100)
+        verdict, _ = m.decide(9, 128, queue_bucket, vm, tenant, 64 * tick - m.DECISION_LATENCY, 0)
+        assert verdict.granted == granted and verdict.tenant_hold != granted and tenant.hold_queue == 5
+
+
+def test_the_tenant_asks_the_vm_for_the_tenants_held_demand():
+    # The VM holds for queue 6's 2 units and the tenant for queue 5's 64. With 3,199 bytes the VM pays
+    # 128 bytes beside its own 128 held bytes, but not beside the tenant's 4 KiB, so the tenant refuses
+    queue_bucket, vm, tenant = tenant_holding_for(8448, 3199)
+    vm.hold_valid, vm.hold_queue, vm.hold_units = True, 6, 2
+    verdict, _ = m.decide(9, 128, queue_bucket, vm, tenant, 0, 0)
+    assert not verdict.vm_hold and verdict.tenant_hold and verdict.paced and not verdict.granted
+    assert (vm.hold_queue, vm.hold_units, tenant.hold_queue, tenant.hold_units) == (6, 2, 5, 64)
+    # With 3,200 both let it through
+    queue_bucket, vm, tenant = tenant_holding_for(8448, 3200)
+    vm.hold_valid, vm.hold_queue, vm.hold_units = True, 6, 2
+    verdict, _ = m.decide(9, 128, queue_bucket, vm, tenant, 0, 0)
+    assert verdict.granted and (vm.hold_queue, tenant.hold_queue) == (6, 5)
+    # A longer candidate that both nodes can pay needs no room for the held demand: 3,100 bytes pay 4 KiB
+    # from the VM's floor but not 4 KiB beside the tenant's 128 held bytes
+    queue_bucket, vm, tenant = tenant_holding_for(8448, 3100)
+    tenant.hold_units = 2
+    verdict, _ = m.decide(9, 4096, queue_bucket, vm, tenant, 0, 0)
+    assert verdict.granted and vm.bucket.balance == 3100 - 4096 and tenant.hold_queue == 5
+
+
+def test_a_full_tenant_refuses_a_queue_of_another_vm_that_cannot_keep_the_held_demand():
+    # Tenant 1 at its burst of 8,448 bytes holds for queue 0x0fa of VM 1. A 2-unit demand of queue 0x105
+    # under VM 2 would leave the tenant 4,096 bytes and more, but VM 2 has 1,000 bytes and no ceiling, so
+    # the tenant refuses it for the hold: it cannot tell VM 2 from the holder's VM. VM 2 takes no hold.
+    # With 4,224 bytes in VM 2 the demand is paid and the hold stays.
+    tenant_config = m.NodeConfig(256, m.inverse_of(256), least_units(256, 1))
+    vm_config = m.NodeConfig(64, m.inverse_of(64), least_units(64, 1), 0, 1)
+    queues = {0x0fa: full_queue_config(1), 0x105: full_queue_config(2)}
+    for vm_balance, granted in ((1000, False), (4223, False), (4224, True)):
+        shaper = build(queues, {1: vm_config, 2: vm_config}, {1: tenant_config})
+        shaper.now = 1000
+        tenant = shaper.tenant[m.READ][1]
+        shaper.set_node_state(tenant, 64 * tenant_config.burst, hold_queue=0x0fa, hold_valid=True, hold_units=64)
+        shaper.set_node_state(shaper.vm[m.READ][2], vm_balance)
+        vm = shaper.vm[m.READ][2]
+        verdict, wait = shaper._decide(m.Candidate(m.READ, 0x105, 2, shaper.now - m.DECISION_LATENCY))
+        assert verdict.queue_pass and verdict.vm_pass and verdict.tenant_pass
+        assert verdict.granted == granted and verdict.tenant_hold != granted and verdict.paced != granted
+        assert not (verdict.vm_hold or verdict.vm_took_hold or verdict.tenant_took_hold or vm.hold_valid)
+        assert (tenant.hold_valid, tenant.hold_queue, tenant.hold_units) == (True, 0x0fa, 64)
+        assert tenant.bucket.balance == 8448 - 128 * granted and wait == (0 if granted else 1)
+
+
+def slow_vm_beside_a_fast_one(siblings):
+    """Read lane at slot_shift 1: tenant 1 at 256 bytes per node tick and its least burst (8,448 bytes),
+    empty, over VM 1 at 24 bytes per tick and its least burst (4,544 bytes) and VM 2 at 8,192. Queue
+    0x0fa asks for 64 units under VM 1, and siblings queues of VM 1 and as many of VM 2 for one unit."""
+    tenant = m.NodeConfig(256, m.inverse_of(256), least_units(256, 1))
+    slow = m.NodeConfig(24, m.inverse_of(24), least_units(24, 1), 0, 1)
+    fast = m.NodeConfig(8192, m.inverse_of(8192), 20000, 0, 1)
+    assert (64 * tenant.burst, 64 * slow.burst) == (8448, 4544)
+    assert all(m.node_limits_pass(config, 1) for config in (tenant, slow, fast))
+    holder = m.queue_id(0, 0xfa)
+    queues = {holder: full_queue_config(1)}
+    queues.update({m.queue_id(1 + index % 2, index // 2): full_queue_config(1) for index in range(siblings)})
+    queues.update({m.queue_id(1 + index % 2, 100 + index // 2): full_queue_config(2) for index in range(siblings)})
+    shaper = build(queues, {1: slow, 2: fast}, {1: tenant})
+    shaper.set_node_state(shaper.tenant[m.READ][1], 0)
+    return shaper, holder, list(queues)
+
+
+def test_a_tenant_hold_still_protects_the_holders_vm():
+    # Every queue demands at once and again as soon as its grant leaves the port. VM 1 refills 384 bytes a
+    # slot, which pays at most 38 of the 4 KiB demands in 400 slots, and release 2.3's rule grants 36. A
+    # tenant that paid VM 1's one-unit queues through its hold (from L + 4,096 bytes) let them spend VM 1's
+    # refill, and 0x0fa, refused by the VM, then let the tenant go to VM 2's queues: it was granted once.
+    # The tenant must also see VM 1 keep L + 4,096 bytes, so the holder gets most of VM 1's refill, and the
+    # tenant's own refill is still spent.
+    shaper, holder, queues = slow_vm_beside_a_fast_one(20)
+    slots = 400
+    for queue in queues:
+        shaper.demand(m.READ, m.demand_word(queue, 64 if queue == holder else 1))
+    granted = {queue: 0 for queue in queues}
+    for _ in range(slots << (m.QUEUE_TICK_SHIFT + 1)):
+        for direction, word, _ in shaper.step():
+            queue, units = get_queue(word), m.get_field(word, 16, 6) + 1
+            granted[queue] += 1
+            shaper.demand(direction, m.demand_word(queue, units))
+    vm_refill = 64 * least_units(24, 1) + 24 * 16 * slots
+    tenant_refill = 256 * 16 * slots
+    assert vm_refill // 4096 == 38
+    assert granted[holder] >= 30, granted[holder]
+    paid = 4096 * granted[holder] + 64 * sum(count for queue, count in granted.items() if queue != holder)
+    assert paid >= 0.95 * tenant_refill, (paid, tenant_refill)
+
+
+def test_two_short_holders_no_longer_block_a_long_demand():
+    # Read lane at slot_shift 1: tenant 1 at 128 bytes per node tick, empty, over VM 1 at 96 and VM 2 at
+    # 8,192, each VM with four queues of 8 units and VM 1 with queue 0x0fa of 64 units, all asking again
+    # right after each grant. The short queues often leave VM 1 and the tenant holding for two different
+    # queues. Over 300 slots release 2.3 grants 0x0fa 100 times. A joint take-over of one queue only
+    # refused 74 of its 154 decisions for holds at both nodes and granted it 40 times. Now it takes both
+    # holds and is granted 100 times in 201 decisions.
+    tenant = m.NodeConfig(128, m.inverse_of(128), least_units(128, 1))
+    slow = m.NodeConfig(96, m.inverse_of(96), least_units(96, 1), 0, 1)
+    fast = m.NodeConfig(8192, m.inverse_of(8192), 20000, 0, 1)
+    holder = m.queue_id(0, 0xfa)
+    queues = {holder: full_queue_config(1)}
+    queues.update({m.queue_id(1 + index % 2, index // 2): full_queue_config(1) for index in range(4)})
+    queues.update({m.queue_id(1 + index % 2, 100 + index // 2): full_queue_config(2) for index in range(4)})
+    shaper = build(queues, {1: slow, 2: fast}, {1: tenant})
+    shaper.slot_shift = 1
+    shaper.set_node_state(shaper.tenant[m.READ][1], 0)
+    vm, tenant = shaper.vm[m.READ][1], shaper.tenant[m.READ][1]
+    blocked, taken = 0, 0
+    decide = shaper._decide
+
+    def watched(candidate):
+        nonlocal blocked, taken
+        two_holders = (candidate.queue == holder and vm.hold_valid and tenant.hold_valid
+                       and holder not in (vm.hold_queue, tenant.hold_queue) and vm.hold_queue != tenant.hold_queue)
+        verdict, wait = decide(candidate)
+        if two_holders and verdict.vm_hold and verdict.tenant_hold:
+            taken += verdict.vm_took_hold and verdict.tenant_took_hold
+            blocked += not (verdict.vm_took_hold or verdict.tenant_took_hold)
+        return verdict, wait
+
+    shaper._decide = watched
+    for queue in queues:
+        shaper.demand(m.READ, m.demand_word(queue, 64 if queue == holder else 8))
+    granted = {queue: 0 for queue in queues}
+    for _ in range(300 << (m.QUEUE_TICK_SHIFT + 1)):
+        for direction, word, _ in shaper.step():
+            queue, units = get_queue(word), m.get_field(word, 16, 6) + 1
+            granted[queue] += 1
+            shaper.demand(direction, m.demand_word(queue, units))
+    assert blocked == 0 and taken >= 50, (blocked, taken)
+    assert granted[holder] >= 90, granted[holder]
 
 
 # Configuration checks
@@ -531,10 +927,13 @@ def test_deficit_counts_the_held_demand():
     queue_bucket, vm, tenant = held_levels(64, 0, 3, 64)
     verdict, wait = m.decide(3, 64, queue_bucket, vm, tenant, 0, 1)
     assert not verdict.tenant_pass and verdict.tenant_took_hold and wait == 1
-    # A balance that covers both demands leaves no deficit
-    queue_bucket, vm, tenant = held_levels(64, 4160, 3, 64)
+    # One byte short of both demands is one tick, and a balance that covers both pays the candidate
+    queue_bucket, vm, tenant = held_levels(64, 4159, 3, 64)
     verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 1)
     assert verdict.tenant_pass and verdict.tenant_hold and wait == 1
+    queue_bucket, vm, tenant = held_levels(64, 4160, 3, 64)
+    verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 1)
+    assert verdict.granted and wait == 0 and (tenant.hold_queue, tenant.bucket.balance) == (3, 4096)
 
 
 def test_take_over_deficit_is_the_candidates_own():
@@ -574,7 +973,7 @@ def test_slowest_rates_give_seven_slots(rate):
     verdict, wait = m.decide(1, 128, m.Bucket(64, 0, rate, 8192, 0), *fresh_levels(8192)[1:], 0, 0)
     assert not verdict.queue_pass and not verdict.paced and wait == 7
     # At a tenant that refuses only for a hold
-    queue_bucket, vm, tenant = held_levels(rate, 8192, 3, 1)
+    queue_bucket, vm, tenant = held_levels(rate, 2000, 3, 64)
     verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 4)
     assert verdict.tenant_pass and verdict.tenant_hold and wait == 7
 
@@ -587,7 +986,7 @@ def test_pace_floor_steps():
 
 def test_pacing_spares_the_holder_and_the_queue_level():
     # A node refusal after 12 paced refusals waits at least 4 slots
-    queue_bucket, vm, tenant = held_levels(8192, 8192, 3, 1)
+    queue_bucket, vm, tenant = held_levels(8192, 100, 3, 1)
     verdict, wait = m.decide(8, 64, queue_bucket, vm, tenant, 0, 1, pace_count=12)
     assert verdict.paced and wait == 4
     # The queue that takes the hold keeps its exact wait
@@ -671,8 +1070,11 @@ def test_lane_counts_paced_refusals_per_slot():
     assert waits[0] == 1 and shaper.pace_count[m.READ] == m.PACE_COUNT_MAX
     assert waits[1:] == [min(7, 1 + count // 4) for count in range(39)]
     assert shaper.pace_count[m.WRITE] == 0
-    # A new slot starts the count again
+    # A new slot starts the count again. The tenant is put back in debt, or it would pay queue 5 and
+    # queue 0's demand together.
     shaper.now = 1 << (m.QUEUE_TICK_SHIFT + shaper.slot_shift)
+    tenant = shaper.tenant[m.READ][1].bucket
+    tenant.balance, tenant.time = -100000, m.node_tick(shaper.now)
     _, wait = shaper._decide(m.Candidate(m.READ, 5, 1, shaper.now - m.DECISION_LATENCY))
     assert wait == 1 and shaper.pace_count[m.READ] == 1
 

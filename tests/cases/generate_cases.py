@@ -517,27 +517,28 @@ def rule_vectors(generator):
     both nodes hold for the same queue, [271:264] the queue position and
     [279:272] the node position (signed: the refill tick less the first tick
     of the slot that holds S12, in the level's ticks), [295:280] the S0 cycle.
-    The buckets do not refill, and a hold is for another queue.
+    The buckets do not refill, and a hold is for another queue. Directed
+    vectors follow the random ones, with node balances at L + H - C and one
+    byte below it, with two nodes that hold for two queues, with a tenant
+    that can pay the candidate beside its held demand over a VM at the
+    tenant's bound L + H - C or one byte below it, and with two holders and
+    a candidate longer than one or both held demands.
     """
     vectors = []
     seen = {"both holds": 0, "take-over": 0, "paced": 0, "token refusal not paced": 0, "rate 0": 0,
             "slowest rate": 0, "queue position past 0": 0, "node position past 0": 0, "position -1": 0,
             "VM ceiling": 0, "joint take-over": 0, "two holders": 0, "paid through a hold": 0,
-            "longer refused for a hold": 0}
+            "longer refused for a hold": 0, "shorter paid with the held demand": 0,
+            "shorter a byte short of both demands": 0, "tenant pays both, VM keeps the tenant's demand": 0,
+            "tenant pays both, VM short of the tenant's demand": 0, "VM at the tenant's bound": 0,
+            "two holders taken over together": 0, "two holders, longer than one only": 0}
 
     def rate(largest):
         if generator.random() < 0.2:
             return generator.choice([0, 1, 16])
         return generator.randrange(17, largest + 1)
 
-    for _ in range(400):
-        units = generator.choice([1, 2, 8, 64, generator.randrange(1, 65)])
-        length = 64 * units
-        values = [generator.randrange(-20000, 20000) if generator.random() < 0.5
-                  else length + generator.randrange(-130, 130) for _ in range(3)]
-        ceilings = [generator.choice([0, 4 * generator.randrange(5000)]),
-                    generator.choice([0, 64 * generator.randrange(300)])]
-        rates = [rate((1 << 16) - 1), rate((1 << 14) - 1), rate((1 << 14) - 1)]
+    def timing():
         slot_shift = generator.randrange(5)
         slot_cycles = 1 << (m.QUEUE_TICK_SHIFT + slot_shift)
         # Often late in a slot, where S12 falls in the next one
@@ -545,19 +546,10 @@ def rule_vectors(generator):
             offset = slot_cycles - generator.randrange(1, 14)
         else:
             offset = generator.randrange(slot_cycles)
-        s0 = generator.randrange(8) * slot_cycles + offset
-        holds = [(generator.random() < 0.35, generator.randrange(1, 65)) for _ in range(2)]
-        tenant_holder = RULE_HOLDER if generator.random() < 0.6 else RULE_OTHER_HOLDER
-        # Joint holds of one short demand, rare otherwise
-        if generator.random() < 0.1:
-            holds = [(True, generator.randrange(1, 9)) for _ in range(2)]
-            tenant_holder = RULE_HOLDER
-            # Both nodes short, as a joint take-over needs
-            if generator.random() < 0.7:
-                values[1:] = [length - generator.randrange(1, 3000) for _ in range(2)]
-                ceilings[1] = 0
-        pace_count = generator.choice([generator.randrange(8), generator.randrange(m.PACE_COUNT_MAX + 1)])
+        return slot_shift, generator.randrange(8) * slot_cycles + offset
 
+    def add(units, values, ceilings, rates, slot_shift, s0, holds, tenant_holder, pace_count):
+        length = 64 * units
         unbounded = 1 << 24
         queue_tick = m.queue_tick(s0 + m.QUEUE_REFILL_OFFSET)
         node_tick = m.node_tick(s0 + m.DECISION_LATENCY)
@@ -587,6 +579,8 @@ def rule_vectors(generator):
         refused = not verdict.granted
         holding = {"vm": holds[0], "tenant": holds[1]}
         refusing = {"vm": verdict.vm_hold, "tenant": verdict.tenant_hold}
+        bound = {"vm": length + 64 * holds[0][1] - ceilings[1], "tenant": length + 64 * holds[1][1]}
+        balance = {"vm": values[1], "tenant": values[2]}
         seen["both holds"] += verdict.vm_took_hold and verdict.tenant_took_hold
         seen["take-over"] += (verdict.vm_took_hold and verdict.vm_hold) or (verdict.tenant_took_hold and
                                                                           verdict.tenant_hold)
@@ -604,6 +598,111 @@ def rule_vectors(generator):
         seen["paid through a hold"] += any(holding[name][0] and not refusing[name] for name in holding)
         seen["longer refused for a hold"] += any(holding[name][0] and refusing[name] and units > holding[name][1]
                                                  for name in holding)
+        seen["shorter paid with the held demand"] += any(holding[name][0] and not refusing[name]
+                                                         and units <= holding[name][1] for name in holding)
+        seen["shorter a byte short of both demands"] += any(holding[name][0] and refusing[name]
+                                                            and balance[name] == bound[name] - 1 for name in holding)
+        tenant_pays_both = holds[1][0] and units <= holds[1][1] and balance["tenant"] >= bound["tenant"]
+        vm_bound_of_tenant = length + 64 * holds[1][1] - ceilings[1]
+        seen["tenant pays both, VM keeps the tenant's demand"] += tenant_pays_both and not refusing["tenant"]
+        seen["tenant pays both, VM short of the tenant's demand"] += tenant_pays_both and refusing["tenant"] and (
+            balance["vm"] < vm_bound_of_tenant)
+        seen["VM at the tenant's bound"] += tenant_pays_both and balance["vm"] - vm_bound_of_tenant in (-1, 0)
+        two_holders = holds[0][0] and holds[1][0] and tenant_holder != RULE_HOLDER
+        seen["two holders taken over together"] += two_holders and verdict.vm_took_hold and verdict.tenant_took_hold
+        seen["two holders, longer than one only"] += (two_holders and refusing["vm"] and refusing["tenant"]
+                                                      and (units > holds[0][1]) != (units > holds[1][1]))
+
+    for _ in range(400):
+        units = generator.choice([1, 2, 8, 64, generator.randrange(1, 65)])
+        length = 64 * units
+        values = [generator.randrange(-20000, 20000) if generator.random() < 0.5
+                  else length + generator.randrange(-130, 130) for _ in range(3)]
+        ceilings = [generator.choice([0, 4 * generator.randrange(5000)]),
+                    generator.choice([0, 64 * generator.randrange(300)])]
+        rates = [rate((1 << 16) - 1), rate((1 << 14) - 1), rate((1 << 14) - 1)]
+        slot_shift, s0 = timing()
+        holds = [(generator.random() < 0.35, generator.randrange(1, 65)) for _ in range(2)]
+        tenant_holder = RULE_HOLDER if generator.random() < 0.6 else RULE_OTHER_HOLDER
+        # Joint holds of one short demand, rare otherwise
+        if generator.random() < 0.1:
+            holds = [(True, generator.randrange(1, 9)) for _ in range(2)]
+            tenant_holder = RULE_HOLDER
+            # Both nodes short, as a joint take-over needs
+            if generator.random() < 0.7:
+                values[1:] = [length - generator.randrange(1, 3000) for _ in range(2)]
+                ceilings[1] = 0
+        pace_count = generator.choice([generator.randrange(8), generator.randrange(m.PACE_COUNT_MAX + 1)])
+        add(units, values, ceilings, rates, slot_shift, s0, holds, tenant_holder, pace_count)
+
+    # Directed: a node that holds for a demand at least as long as the candidate's, with its balance at L +
+    # H - C or a byte below, at the VM, the tenant and both for one queue. At both, one node is short.
+    ample = 20000
+    for units, held_units in ((1, 64), (2, 64), (8, 8), (32, 40)):
+        length = 64 * units
+        for ceiling in (0, 1024):
+            for place in ("vm", "tenant", "both"):
+                for short in (0, 1):
+                    vm_bound = length + 64 * held_units - ceiling
+                    tenant_bound = length + 64 * held_units
+                    vm_short = short if place == "vm" else short and ceiling == 0
+                    tenant_short = short if place == "tenant" else short and ceiling != 0
+                    values = [ample, vm_bound - vm_short if place != "tenant" else ample,
+                              tenant_bound - tenant_short if place != "vm" else ample]
+                    holds = [(place != "tenant", held_units), (place != "vm", held_units)]
+                    rates = [rate((1 << 16) - 1), rate((1 << 14) - 1), rate((1 << 14) - 1)]
+                    slot_shift, s0 = timing()
+                    add(units, values, [0, ceiling], rates, slot_shift, s0, holds, RULE_HOLDER,
+                        generator.randrange(m.PACE_COUNT_MAX + 1))
+
+    # Directed: two holders, each node short of both demands but able to pay the candidate
+    for _ in range(12):
+        units = generator.randrange(1, 17)
+        length = 64 * units
+        holds = [(True, generator.randrange(units, 65)) for _ in range(2)]
+        ceiling = generator.choice([0, 64 * generator.randrange(1, 40)])
+        values = [ample, length - ceiling + generator.randrange(64 * holds[0][1]),
+                  length + generator.randrange(64 * holds[1][1])]
+        rates = [rate((1 << 16) - 1), rate((1 << 14) - 1), rate((1 << 14) - 1)]
+        slot_shift, s0 = timing()
+        add(units, values, [0, ceiling], rates, slot_shift, s0, holds, RULE_OTHER_HOLDER,
+            generator.randrange(m.PACE_COUNT_MAX + 1))
+
+    # Directed: a tenant that holds and can pay the candidate beside its held demand, exactly or amply,
+    # over a VM at the tenant's bound L + H - C or a byte below. The VM is free, or holds for a one-unit
+    # demand of another queue, which its own bound already covers.
+    for units, held_units in ((1, 64), (2, 64), (8, 8), (32, 40)):
+        length = 64 * units
+        for ceiling in (0, 1024):
+            for vm_holds in (False, True):
+                for tenant_balance in (length + 64 * held_units, ample):
+                    for short in (0, 1):
+                        values = [ample, length + 64 * held_units - ceiling - short, tenant_balance]
+                        holds = [(vm_holds, 1), (True, held_units)]
+                        rates = [rate((1 << 16) - 1), rate((1 << 14) - 1), rate((1 << 14) - 1)]
+                        slot_shift, s0 = timing()
+                        add(units, values, [0, ceiling], rates, slot_shift, s0, holds, RULE_OTHER_HOLDER,
+                            generator.randrange(m.PACE_COUNT_MAX + 1))
+
+    # Directed: two holders, one at each node. Both nodes short of a candidate longer than both held demands
+    # are taken over together. A candidate as long as one held demand, or refused at the queue level, takes
+    # neither. A VM that can pay the candidate keeps its holder, and the tenant is taken alone where the
+    # candidate is longer than the tenant's held demand.
+    for vm_units, tenant_units in ((1, 2), (2, 1), (8, 40), (63, 8)):
+        longest = max(vm_units, tenant_units)
+        for units in sorted({longest, longest + 1, 64}):
+            length = 64 * units
+            for variant in ("both short", "queue refuses", "VM pays"):
+                for ceiling in (0, 1024):
+                    values = [ample if variant != "queue refuses" else length - 1,
+                              length - ceiling - generator.randrange(1, 1000) if variant != "VM pays" else ample,
+                              length - generator.randrange(1, 1000)]
+                    holds = [(True, vm_units), (True, tenant_units)]
+                    rates = [rate((1 << 16) - 1), rate((1 << 14) - 1), rate((1 << 14) - 1)]
+                    slot_shift, s0 = timing()
+                    add(units, values, [0, ceiling], rates, slot_shift, s0, holds, RULE_OTHER_HOLDER,
+                        generator.randrange(m.PACE_COUNT_MAX + 1))
+
     # Each rule is met often enough that a bench that drops it fails
     assert all(count >= 10 for count in seen.values()), seen
     return vectors
