@@ -292,15 +292,14 @@ module dma_shaper_tb;
   endfunction
 
   // One decision with the holds of both nodes. A held length of 0 means that the node holds for
-  // nobody else, and same_holder tells that both hold for one queue. The offsets are those of
-  // slot_offset for the queue and the nodes. Returns the wait in slots, 0 for a grant.
+  // nobody else. The offsets are those of slot_offset for the queue and the nodes. Returns the wait in
+  // slots, 0 for a grant.
   function automatic int decide_wait(input longint length, input longint q, input longint v, input longint t,
                                      input longint queue_ceiling, input longint vm_ceiling,
                                      input longint queue_rate, input longint vm_rate, input longint tenant_rate,
-                                     input longint vm_held, input longint tenant_held, input bit same_holder,
-                                     input int pace_count, input int slot_shift, input longint queue_offset,
-                                     input longint node_offset, output bit vm_take, output bit tenant_take,
-                                     output bit paced);
+                                     input longint vm_held, input longint tenant_held, input int pace_count,
+                                     input int slot_shift, input longint queue_offset, input longint node_offset,
+                                     output bit vm_take, output bit tenant_take, output bit paced);
     bit queue_pass;
     bit vm_pass;
     bit tenant_pass;
@@ -315,14 +314,18 @@ module dma_shaper_tb;
     int slots = 0;
     void'(rules_pass(length, q, v, t, queue_ceiling, vm_ceiling, queue_pass, vm_pass, tenant_pass));
 
-    // A node that holds for another queue lets a longer candidate pass when it can pay it, and keeps
-    // its holder
-    vm_blocks = vm_hold && !(vm_longer && vm_pass);
-    tenant_blocks = tenant_hold && !(tenant_longer && tenant_pass);
+    // A node that holds for another queue lets a candidate pass when it can pay it together with the
+    // held demand, or when it is longer and payable, and keeps its holder. The tenant cannot tell
+    // whether the candidate shares the holder's VM, so it also needs the candidate's VM to keep the
+    // tenant's held demand.
+    vm_blocks = vm_hold && !((vm_longer && vm_pass) || v >= length + vm_held - vm_ceiling);
+    tenant_blocks = tenant_hold && !((tenant_longer && tenant_pass) ||
+                                     (t >= length + tenant_held && v >= length + tenant_held - vm_ceiling));
 
     // A short node is taken when it holds for nobody else or for a shorter demand, and the other node
-    // does not refuse for a hold. Both holds of one shorter demand are taken over together.
-    both_over = vm_hold && tenant_hold && same_holder && vm_longer && tenant_longer;
+    // does not refuse for a hold. Where both hold for other queues and the candidate is longer than
+    // both held demands, it takes both over together.
+    both_over = vm_hold && tenant_hold && vm_longer && tenant_longer;
     vm_take = queue_pass && (!tenant_blocks || both_over) && !vm_pass && (!vm_hold || vm_longer);
     tenant_take = queue_pass && (!vm_blocks || both_over) && !tenant_pass && (!tenant_hold || tenant_longer);
     paced = 1'b0;
@@ -352,7 +355,7 @@ module dma_shaper_tb;
     bit tenant_take;
     bit paced;
     return decide_wait(length, q, 1 << 30, 1 << 30, node_ceiling[d][queue], 0, node_rate[d][queue], 1 << 13, 1 << 13,
-                       0, 0, 0, 0, shift, slot_offset(s0, shift, 1'b0), slot_offset(s0, shift, 1'b1), vm_take,
+                       0, 0, 0, shift, slot_offset(s0, shift, 1'b0), slot_offset(s0, shift, 1'b1), vm_take,
                        tenant_take, paced);
   endfunction
 
@@ -1431,7 +1434,7 @@ module dma_shaper_tb;
                               longint'(signed'(vector[111:80])), longint'(signed'(vector[143:112])),
                               longint'(signed'(vector[175:144])), longint'(vector[191:176]),
                               longint'(vector[207:192]), longint'(vector[223:208]), vm_held, tenant_held,
-                              vector[262], int'(vector[254:250]), shift, slot_offset(s0, shift, 1'b0),
+                              int'(vector[254:250]), shift, slot_offset(s0, shift, 1'b0),
                               slot_offset(s0, shift, 1'b1), vm_take, tenant_take, paced);
       if (slot_offset(s0, shift, 1'b0) != queue_offset || slot_offset(s0, shift, 1'b1) != node_offset)
         fail($sformatf("rule vector %0d: bench places S0 %0d at queue tick %0d and node tick %0d of its slot, model %0d and %0d",
@@ -1615,17 +1618,19 @@ module dma_shaper_tb;
 
   // Node state words written among candidates of the same node. Tenant 51 and VM 201 neither refill
   // nor spend. The tenant is made to hold for queue 0FF, which never demands, with the longest length,
-  // so the 1-unit demands of its queues in banks 0 and 1 are refused for that hold, paced, and return
-  // in every slot while the workload runs on; their own buckets would pass. A write there must be
-  // refilled and capped with the written node's own limits, whatever node a candidate read last, so a
-  // balance above every other node's burst must read back as written. The writes step through the
-  // first cycles of the slot, where the returns are selected, and keep the hold.
+  // and holds less than a 1-unit demand and the held one together, so the 1-unit demands of its queues
+  // in banks 0 and 1 are refused for that hold, paced, and return in every slot while the workload runs
+  // on; their own buckets would pass. A write there must be refilled and capped with the written node's
+  // own limits, whatever node a candidate read last, so the VM's balance, above every other node's
+  // burst, must read back as written. The writes step through the first cycles of the slot, where the
+  // returns are selected, and keep the hold.
   localparam int STILL_TENANT = TENANT_BASE + 51;
   localparam int STILL_VM = VM_BASE + 201;
   localparam int STILL_INDEX = 200;
   localparam int STILL_QUEUES = 16;
   localparam int STILL_HOLDER = 12'h0FF;
   localparam longint STILL_BALANCE = 2000000;
+  localparam longint STILL_HELD_BALANCE = 3000;
   localparam int STILL_TRIALS = 32;
 
   task automatic write_still_tenant(input int d, input longint balance, input bit held);
@@ -1638,7 +1643,7 @@ module dma_shaper_tb;
   task automatic state_writes_in_traffic();
     logic [63:0] value;
     longint slot_length = longint'(1) << (9 + slot_shift);
-    for (int d = 0; d < 2; d++) write_still_tenant(d, STILL_BALANCE, 1'b1);
+    for (int d = 0; d < 2; d++) write_still_tenant(d, STILL_HELD_BALANCE, 1'b1);
     for (int bank = 0; bank < 2; bank++) begin
       for (int index = STILL_INDEX; index < STILL_INDEX + STILL_QUEUES; index++) begin
         for (int d = 0; d < 2; d++) send_demand(d, bank * 256 + index, 1, DEMAND_NORMAL);
@@ -1658,7 +1663,7 @@ module dma_shaper_tb;
     for (int trial = 0; trial < STILL_TRIALS; trial++) begin
       int d = trial % 2;
       while (now_value() % slot_length != 3 * (trial / 2)) step();
-      write_still_tenant(d, STILL_BALANCE - trial, 1'b1);
+      write_still_tenant(d, STILL_HELD_BALANCE - trial, 1'b1);
       write_node_state(d, STILL_VM, STILL_BALANCE - 64 * trial);
       run_cycles(60);
       read_word(TARGET_TENANT_STATE, 1'(d), STILL_TENANT - TENANT_BASE, value);
@@ -2026,7 +2031,8 @@ module dma_shaper_tb;
 
   // Held demand. Tenant 22 refills 128 bytes per node tick from zero. Its 64-unit queue is refused and
   // takes the hold, and a 1-unit queue refused for that hold owes both demands, so it returns with the
-  // holder about five slots later. Owing only its own 64 bytes, it would return in every slot.
+  // holder about five slots later. Owing only its own 64 bytes, it would return in every slot. If it is
+  // selected before the holder there, the tenant must pay both demands and keep 4,096 bytes.
   localparam int HELD_TENANT = TENANT_BASE + 22;
   localparam int HELD_INDEX = 220;
   localparam int HELD_MAX_DEFERRALS = 3;
@@ -2036,6 +2042,7 @@ module dma_shaper_tb;
     localparam int LARGE = HELD_INDEX;
     localparam int SMALL = 256 + HELD_INDEX;
     longint slot_length = longint'(1) << (9 + slot_shift);
+    longint small_kept = 0;
     logic [63:0] value;
     read_register(6, value);
     void'(read_deferrals_since(value));
@@ -2046,10 +2053,16 @@ module dma_shaper_tb;
     send_demand(0, SMALL, 1, DEMAND_NORMAL);
     run_cycles(10);
     wait_granted(0, SMALL, 12 * slot_length);
+    for (int age = 0; age < history_count[0][HELD_TENANT]; age++) begin
+      int index = (history_head[0][HELD_TENANT] - age + HISTORY) % HISTORY;
+      if (history_s0[0][HELD_TENANT][index] == last_grant_s0[0][SMALL])
+        small_kept = history_balance[0][HELD_TENANT][index];
+    end
     if (outstanding[0][LARGE] || outstanding[0][SMALL])
       fail("held-demand queues not granted within 12 slots");
-    else if (last_grant_s0[0][SMALL] < last_grant_s0[0][LARGE])
-      fail("the 1-unit queue was granted while the 64-unit queue held its tenant");
+    else if (last_grant_s0[0][SMALL] < last_grant_s0[0][LARGE] && small_kept < 64 * 64)
+      fail($sformatf("the 1-unit queue was granted while the 64-unit queue held its tenant, which kept %0d bytes",
+                     small_kept));
     read_register(6, value);
     held_deferrals = read_deferrals_since(value);
     $display("held demand: %0d read deferrals, large granted %0d and small %0d cycles after the small one moved",
@@ -2522,11 +2535,12 @@ module dma_shaper_tb;
 
   // Holds ended by configuration writes, in the write lane. Tenant 1 refills 64 bytes per node tick
   // from empty, so a 64-unit demand of queue 00A under VM 1 takes its hold and waits seven slots. VM 1
-  // is then moved to tenant 2, where queue 00A is granted. That write ends the hold, so once tenant 1
-  // is full a 1-unit demand of queue 20B, under VM 2 and still tenant 1, is granted at its first
-  // selection. A hold left in place would refuse it, since it is shorter than the held demand. The
-  // second half does the same one level down: VM 1, now slow and empty, holds for queue 00A, a queue
-  // configuration write moves the queue to VM 3, and queue 10C, still under VM 1, follows.
+  // is then moved to tenant 2, where queue 00A is granted. That write ends the hold, so a 1-unit demand
+  // of queue 20B, under VM 2 and still tenant 1, is granted at its first selection once tenant 1 holds
+  // 64 bytes. It goes out before queue 00A returns, while the tenant holds far less than the two
+  // demands together, because a hold left in place refuses it only then. The second half does the
+  // same one level down: VM 1, now slow and empty, holds for queue 00A, a queue configuration write
+  // moves the queue to VM 3, and queue 10C, still under VM 1, follows.
   localparam int HOLD_TENANT = TENANT_BASE + 1;
   localparam int AMPLE_TENANT = TENANT_BASE + 2;
   localparam int HOLD_VM = VM_BASE + 1;
@@ -2567,22 +2581,26 @@ module dma_shaper_tb;
     if (value[54])
       fail($sformatf("%s %s still holds for queue %03h (state %h) after the %s", lane_name(d), name, value[53:43],
                      value, move));
-    wait_granted(d, MOVED_QUEUE, 9 * slot_length);
-    if (outstanding[d][MOVED_QUEUE])
-      fail($sformatf("%s demand of queue %03h not granted within 9 slots of its move", lane_name(d), MOVED_QUEUE));
-    // Read back against the tracker, which debited the new parent
-    read_node_state(d, node, value);
 
     // The other queue under the node
-    while (level_at(d, node, 0, (now_value() + 9) >>> 6) < (vm_level ? 64 : node_burst[d][node])) step();
+    while (level_at(d, node, 0, (now_value() + 9) >>> 6) < 64) step();
     $display("%s %s holds %0d bytes, its demand of queue %03h goes out at %0d", lane_name(d), name,
              level_at(d, node, 0, (now_value() + 9) >>> 6), sibling, now_value());
+    if (level_at(d, node, 0, (now_value() + 9) >>> 6) >= 64 * (HELD_UNITS + 1))
+      fail($sformatf("%s %s can pay the held demand and queue %03h's together, so a hold left in place would pass it",
+                     lane_name(d), name, sibling));
     demand_at_once(d, sibling, 1);
     if (outstanding[d][sibling]) begin
       // A state write replaces the hold fields, so the run can go on
       write_node_state(d, node, level_at(d, node, 0, now_value() >>> 6));
       wait_granted(d, sibling, 9 * slot_length);
     end
+
+    wait_granted(d, MOVED_QUEUE, 9 * slot_length);
+    if (outstanding[d][MOVED_QUEUE])
+      fail($sformatf("%s demand of queue %03h not granted within 9 slots of its move", lane_name(d), MOVED_QUEUE));
+    // Read back against the tracker, which debited the new parent
+    read_node_state(d, node, value);
   endtask
 
   task automatic hold_parent_in(input int lane);
@@ -2740,6 +2758,377 @@ module dma_shaper_tb;
     final_checks(lane_deferrals(LANE, earlier) + 1, 0);
   endtask
 
+  // Shorter demands through a hold, at slot_shift 1. A node that holds for another queue pays a shorter
+  // demand once its balance covers that demand and the held one, less the VM's ceiling, and keeps its
+  // hold. In each part the holding nodes are written early in a slot, a 64-unit demand sent in the
+  // slot's second node tick is refused and takes the hold, and fresh queues under the node then demand
+  // 1 and 2 units in turn at set node ticks. The bench's rules tell each outcome from the tracked
+  // balances. A demand that the node can pay together with the held one must be granted at its first
+  // selection, and any other must be deferred and granted in the slot that the rules give. The hold
+  // must stay with its holder through all of them, and the holder must be granted when it returns.
+  //
+  // Tenant, read lane. Tenant 1 refills 256 bytes per node tick up to its burst of 8,448 bytes and VM 1
+  // 64 bytes, and both are written empty. Queue 0FA under VM 1 takes both holds and waits four slots for
+  // VM 1, while the tenant covers 4,224 bytes early in the second slot and reaches its burst early in the
+  // third. Queues under the ample VM 2 demand in node ticks 4, 9 and 14 of each slot, so the three of
+  // the first slot are deferred and the other nine granted. The tenant, read back after each demand,
+  // must not be at its burst while one of them waits.
+  //
+  // VM, write lane. VM 4 refills 128 bytes per node tick with a ceiling of 1,024 bytes, under the ample
+  // tenant 2, and is written with 896 bytes, so queue 1FA is 2,048 bytes short and waits two slots.
+  // VM 4 covers the held demand less its ceiling (3,072 bytes) in node tick 17, counted from the
+  // write's slot, and a shorter demand as well from tick 18. Of its queues' demands in ticks 5, 10, 15,
+  // 17, 20, 23, 26 and 29, the first four are deferred and the last four granted, three of them while
+  // the VM holds less than the two demands without the ceiling.
+  //
+  // Both levels, read lane. VM 5 is set up as VM 4 is, under tenant 3, which refills 128 bytes per node
+  // tick as well. Both are written in one node tick, the tenant with 1,024 bytes more than the VM, so
+  // queue 2FA is 2,048 bytes short at both and takes both holds, and both cover a shorter demand with
+  // the held one from the same node tick on. Its queues demand in the ticks of VM 4's.
+  localparam int SHORTER_TENANT_RATE = 256;
+  localparam int SHORTER_QUEUE_RATE = 1000;
+  localparam int SHORTER_RATE = 128;
+  localparam int SHORTER_CEILING = 16;
+  localparam longint SHORTER_VM_START = 896;
+  localparam int SHORTER_HELD_UNITS = 64;
+  localparam int SHORTER_HOLDER_INDEX = 12'h0FA;
+  localparam int SHORTER_PROBE = 12'h0F0;
+  localparam int SHORTER_PARTS = 3;
+  localparam int SHORTER_SEND = 16;
+  localparam int SHORTER_REPORTED = 2;
+  localparam int SHORTER_SPREAD = 2;
+  localparam int CEILING_VM = VM_BASE + 4;
+  localparam int JOINT_VM = VM_BASE + 5;
+  localparam int JOINT_TENANT = TENANT_BASE + 3;
+
+  int     shorter_payable;
+  int     shorter_at_once;
+  int     shorter_other;
+  int     shorter_deferred;
+  int     shorter_moved;
+  int     shorter_full;
+  int     shorter_reads;
+  longint shorter_low [QUEUES];
+  longint shorter_deferrals [2];
+
+  function automatic int shorter_holder(input int part);
+    return part * 256 + SHORTER_HOLDER_INDEX;
+  endfunction
+
+  function automatic int shorter_queue(input int part, input int number);
+    return (number % MIN_BANKS) * 256 + 12'h040 + 16 * part + number;
+  endfunction
+
+  function automatic int shorter_count(input int part);
+    return part == 0 ? 12 : 8;
+  endfunction
+
+  // Demands that the node must pay with the held one, as worked out above
+  function automatic int shorter_paid(input int part);
+    return part == 0 ? 9 : 4;
+  endfunction
+
+  // Node ticks, counted from the start of the holder's slot, in which a part's shorter demands go out
+  function automatic bit shorter_due(input int part, input int tick);
+    if (part == 0) return tick < 64 && (tick % 16 == 4 || tick % 16 == 9 || tick % 16 == 14);
+    return tick == 5 || tick == 10 || tick == 15 || tick == 17 || tick == 20 || tick == 23 || tick == 26 ||
+           tick == 29;
+  endfunction
+
+  function automatic bit shorter_waiting(input int part, input int d);
+    for (int number = 0; number < shorter_count(part); number++) begin
+      if (outstanding[d][shorter_queue(part, number)]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The rules for a demand selected in cycle s0, from the tracked balances, with the bytes that its VM
+  // and tenant hold for another queue. Each part has at most three refusals a slot, so the pace floor
+  // stays at one slot.
+  function automatic int rules_wait(input int d, input int queue, input int units, input longint s0,
+                                    input longint vm_held, input longint tenant_held, output bit vm_take,
+                                    output bit tenant_take);
+    int vm = node_parent[d][queue];
+    int tenant = node_parent[d][vm];
+    bit paced;
+    return decide_wait(64 * longint'(units), level_at(d, queue, 0, (s0 + 3) >>> 9), level_at(d, vm, 0, (s0 + 9) >>> 6),
+                       level_at(d, tenant, 0, (s0 + 9) >>> 6), node_ceiling[d][queue], node_ceiling[d][vm],
+                       node_rate[d][queue], node_rate[d][vm], node_rate[d][tenant], vm_held, tenant_held, 0,
+                       slot_shift, slot_offset(s0, slot_shift, 1'b0),
+                       slot_offset(s0, slot_shift, 1'b1), vm_take, tenant_take, paced);
+  endfunction
+
+  // The rules must give one outcome for selections a couple of cycles either side of s0
+  task automatic spread_wait(input int d, input int queue, input int units, input longint s0, input longint vm_held,
+                             input longint tenant_held, output int slots, output bit vm_take, output bit tenant_take);
+    string listed = "";
+    bit spread = 1'b0;
+    slots = rules_wait(d, queue, units, s0, vm_held, tenant_held, vm_take, tenant_take);
+    for (int shift = -SHORTER_SPREAD; shift <= SHORTER_SPREAD; shift++) begin
+      bit other_vm;
+      bit other_tenant;
+      int other = rules_wait(d, queue, units, s0 + shift, vm_held, tenant_held, other_vm, other_tenant);
+      if (other != slots || other_vm != vm_take || other_tenant != tenant_take) spread = 1'b1;
+      listed = {listed, $sformatf(" %0d", other)};
+    end
+    if (spread)
+      fail($sformatf("%s demand of queue %03h: the rules give waits%s for selections %0d to %0d cycles around %0d",
+                     lane_name(d), queue, listed, -SHORTER_SPREAD, SHORTER_SPREAD, s0));
+  endtask
+
+  // Waits for a cycle of the part's schedule
+  task automatic shorter_at(input longint cycle, input string label);
+    if (now_value() > cycle) fail($sformatf("%s was due at %0d and went out at %0d", label, cycle, now_value()));
+    while (now_value() < cycle) step();
+  endtask
+
+  function automatic longint read_level(input int d, input int node, input logic [63:0] value, input longint done);
+    longint tick_now = done >>> 6;
+    longint stored = tick_now - ((tick_now - longint'(value[42:23])) & ((longint'(1) << 20) - 1));
+    longint level = longint'(signed'(value[22:0])) + node_rate[d][node] * (tick_now - stored);
+    return level > node_burst[d][node] ? node_burst[d][node] : level;
+  endfunction
+
+  // A holding node, read back mid-slot
+  task automatic shorter_hold_read(input int part, input int d, input int node, input int holder);
+    logic [63:0] value;
+    read_node_state(d, node, value);
+    shorter_reads++;
+    if (!value[54] || value[53:43] != holder || value[60:55] != SHORTER_HELD_UNITS - 1) begin
+      shorter_moved++;
+      if (shorter_moved <= SHORTER_REPORTED)
+        fail($sformatf("%s %s reads %h at %0d, expected its hold for the %0d-unit demand of queue %03h",
+                       lane_name(d), node_name(node), value, scratch_done, SHORTER_HELD_UNITS, holder));
+    end
+    if (shorter_waiting(part, d) && read_level(d, node, value, scratch_done) >= node_burst[d][node]) begin
+      shorter_full++;
+      if (shorter_full <= SHORTER_REPORTED)
+        fail($sformatf("%s %s holds its burst of %0d bytes at %0d while a shorter demand under it waits",
+                       lane_name(d), node_name(node), node_burst[d][node], scratch_done));
+    end
+  endtask
+
+  task automatic shorter_demand(input int part, input int d, input int number, input longint vm_held,
+                                input longint tenant_held, input longint select_delay);
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    int holder = shorter_holder(part);
+    int queue = shorter_queue(part, number);
+    int units = 1 + number % 2;
+    int vm = node_parent[d][queue];
+    int tenant = node_parent[d][vm];
+    int slots;
+    bit vm_take;
+    bit tenant_take;
+    longint s0;
+    string balances;
+    send_demand(d, queue, units, DEMAND_NORMAL);
+    while (!outstanding[d][queue]) step();
+    s0 = outstanding_since[d][queue] + select_delay;
+    spread_wait(d, queue, units, s0, vm_held, tenant_held, slots, vm_take, tenant_take);
+    balances = $sformatf("%s had %0d and %s %0d bytes", node_name(vm), level_at(d, vm, 0, (s0 + 9) >>> 6),
+                         node_name(tenant), level_at(d, tenant, 0, (s0 + 9) >>> 6));
+    if (vm_take || tenant_take)
+      fail($sformatf("the rules give a hold to the %0d-unit demand of queue %03h, where %s", units, queue, balances));
+    shorter_low[queue] = -1;
+    if (slots > 0) shorter_low[queue] = (((s0 + 12) >>> (9 + slot_shift)) + slots) * slot_length;
+    run_cycles(40);
+
+    if (slots == 0) begin
+      shorter_payable++;
+      if (!outstanding[d][queue] && last_grant_s0[d][queue] - outstanding_since[d][queue] <= FIRST_SELECTION_BOUND)
+        shorter_at_once++;
+      else if (shorter_payable - shorter_at_once <= SHORTER_REPORTED)
+        fail($sformatf("%s %0d-unit demand of queue %03h, moved at %0d, not granted at its first selection, where %s",
+                       lane_name(d), units, queue, outstanding_since[d][queue], balances));
+    end else begin
+      shorter_other++;
+      shorter_deferrals[d]++;
+      if (outstanding[d][queue])
+        shorter_deferred++;
+      else
+        fail($sformatf("%s %0d-unit demand of queue %03h granted at its first selection, where %s, too few for it and the held demand",
+                       lane_name(d), units, queue, balances));
+    end
+
+    if (vm_held != 0) shorter_hold_read(part, d, vm, holder);
+    if (tenant_held != 0) shorter_hold_read(part, d, tenant, holder);
+  endtask
+
+  // One part. The caller writes the holding nodes in the first node tick of the slot that starts at
+  // start. takes gives the holds that the 64-unit demand must take, VM first.
+  task automatic shorter_part(input int part, input int d, input int vm, input longint start, input bit [1:0] takes,
+                              input longint select_delay);
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    int holder = shorter_holder(part);
+    int holder_vm = node_parent[d][holder];
+    int tenant = node_parent[d][vm];
+    int last_tick = part == 0 ? 63 : 31;
+    int number = 0;
+    int slots;
+    int late = 0;
+    bit vm_take;
+    bit tenant_take;
+    longint s0;
+    longint holder_low;
+    longint limit;
+    longint vm_held;
+    longint tenant_held;
+    logic [63:0] value;
+    string name = node_name(tenant);
+    if (takes[1] && vm == holder_vm) name = takes[0] ? $sformatf("%s and %s", node_name(vm), node_name(tenant)) : node_name(vm);
+    shorter_payable = 0;
+    shorter_at_once = 0;
+    shorter_other = 0;
+    shorter_deferred = 0;
+    shorter_moved = 0;
+    shorter_full = 0;
+    shorter_reads = 0;
+
+    // The hold
+    shorter_at(start + 64 + SHORTER_SEND, $sformatf("the demand of queue %03h", holder));
+    send_demand(d, holder, SHORTER_HELD_UNITS, DEMAND_NORMAL);
+    while (!outstanding[d][holder]) step();
+    s0 = outstanding_since[d][holder] + select_delay;
+    spread_wait(d, holder, SHORTER_HELD_UNITS, s0, 0, 0, slots, vm_take, tenant_take);
+    if (slots == 0 || {vm_take, tenant_take} != takes)
+      fail($sformatf("the rules give the %0d-unit demand of queue %03h a wait of %0d and holds %b, expected a refusal and holds %b",
+                     SHORTER_HELD_UNITS, holder, slots, {vm_take, tenant_take}, takes));
+    holder_low = (((s0 + 12) >>> (9 + slot_shift)) + slots) * slot_length;
+    shorter_deferrals[d]++;
+    run_cycles(30);
+    if (takes[1]) shorter_hold_read(part, d, holder_vm, holder);
+    if (takes[0]) shorter_hold_read(part, d, tenant, holder);
+    vm_held = takes[1] && vm == holder_vm ? 64 * SHORTER_HELD_UNITS : 0;
+    tenant_held = takes[0] ? 64 * SHORTER_HELD_UNITS : 0;
+
+    // Shorter demands of other queues
+    for (int tick = 2; tick <= last_tick; tick++) begin
+      if (!shorter_due(part, tick)) continue;
+      shorter_at(start + 64 * tick + SHORTER_SEND, $sformatf("the demand of queue %03h", shorter_queue(part, number)));
+      shorter_demand(part, d, number, vm_held, tenant_held, select_delay);
+      number++;
+    end
+
+    // The holder's return, and every deferred demand in its slot
+    wait_granted(d, holder, 8 * slot_length);
+    if (outstanding[d][holder])
+      fail($sformatf("%s demand of queue %03h, due back at %0d, not granted by %0d", lane_name(d), holder, holder_low,
+                     now_value()));
+    else if (last_grant_s0[d][holder] < holder_low || last_grant_s0[d][holder] >= holder_low + WAKE_BOUND)
+      fail($sformatf("%s demand of queue %03h selected at %0d, due back at %0d", lane_name(d), holder,
+                     last_grant_s0[d][holder], holder_low));
+    limit = now_value() + 9 * slot_length;
+    while (shorter_waiting(part, d) && now_value() < limit) step();
+    for (int count = 0; count < number; count++) begin
+      int queue = shorter_queue(part, count);
+      if (outstanding[d][queue]) begin
+        fail($sformatf("%s demand of queue %03h not granted by %0d", lane_name(d), queue, now_value()));
+      end else if (shorter_low[queue] >= 0 && (last_grant_s0[d][queue] < shorter_low[queue] ||
+                                               last_grant_s0[d][queue] >= shorter_low[queue] + WAKE_BOUND)) begin
+        late++;
+        if (late <= SHORTER_REPORTED)
+          fail($sformatf("%s deferred demand of queue %03h selected at %0d, due back at %0d", lane_name(d), queue,
+                         last_grant_s0[d][queue], shorter_low[queue]));
+      end
+    end
+
+    // The holder's decision ended its holds
+    if (takes[1]) begin
+      read_node_state(d, holder_vm, value);
+      if (value[54])
+        fail($sformatf("%s %s reads %h after queue %03h was granted", lane_name(d), node_name(holder_vm), value, holder));
+    end
+    if (takes[0]) begin
+      read_node_state(d, tenant, value);
+      if (value[54])
+        fail($sformatf("%s %s reads %h after queue %03h was granted", lane_name(d), node_name(tenant), value, holder));
+    end
+
+    $display("%s %s holding for queue %03h: %0d of %0d shorter demands that it could pay with the held one granted at their first selection, %0d of %0d others deferred",
+             lane_name(d), name, holder, shorter_at_once, shorter_payable, shorter_deferred, shorter_other);
+    $display("%s %s: hold kept in %0d of %0d read-backs, at its burst with a demand waiting in %0d",
+             lane_name(d), name, shorter_reads - shorter_moved, shorter_reads, shorter_full);
+    if (shorter_payable != shorter_paid(part) || shorter_other != number - shorter_paid(part))
+      fail($sformatf("%s %s: the rules pay %0d and refuse %0d of the shorter demands, expected %0d and %0d",
+                     lane_name(d), name, shorter_payable, shorter_other, shorter_paid(part),
+                     number - shorter_paid(part)));
+    if (shorter_payable > shorter_at_once)
+      fail($sformatf("%0d of %0d shorter demands that %s could pay with the held one were not granted at their first selection",
+                     shorter_payable - shorter_at_once, shorter_payable, name));
+    if (shorter_full > 0)
+      fail($sformatf("%s %s was at its burst in %0d of %0d read-backs while a shorter demand waited", lane_name(d),
+                     name, shorter_full, shorter_reads));
+    if (late > 0)
+      fail($sformatf("%0d of %0d deferred shorter demands under %s were not granted in the slot that the rules give",
+                     late, shorter_other, name));
+  endtask
+
+  task automatic test_hold_shorter();
+    longint slot_length;
+    longint select_delay [2];
+    longint start;
+    logic [63:0] earlier;
+    int node_burst_units;
+    logic [59:0] queue_limits;
+    watchdog_cycles = 40000;
+    startup(10);
+    set_slot_shift(1);
+    slot_length = longint'(1) << (9 + slot_shift);
+    node_burst_units = node_burst_floor(SHORTER_RATE, slot_shift);
+    queue_limits = queue_limits_word(SHORTER_QUEUE_RATE, queue_burst_floor(SHORTER_QUEUE_RATE, slot_shift), 0);
+    configure_tenant(HOLD_TENANT, vm_word(SHORTER_TENANT_RATE, node_burst_floor(SHORTER_TENANT_RATE, slot_shift), 0, 0));
+    configure_tenant(AMPLE_TENANT, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, 0));
+    configure_tenant(JOINT_TENANT, vm_word(SHORTER_RATE, node_burst_units, 0, 0));
+    configure_vm(HOLD_VM, vm_word(SLOW_NODE_RATE, node_burst_floor(SLOW_NODE_RATE, slot_shift), 0,
+                                  HOLD_TENANT - TENANT_BASE));
+    configure_vm(SIBLING_VM, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, HOLD_TENANT - TENANT_BASE));
+    configure_vm(AMPLE_VM, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, AMPLE_TENANT - TENANT_BASE));
+    configure_vm(CEILING_VM, vm_word(SHORTER_RATE, node_burst_units, SHORTER_CEILING, AMPLE_TENANT - TENANT_BASE));
+    configure_vm(JOINT_VM, vm_word(SHORTER_RATE, node_burst_units, SHORTER_CEILING, JOINT_TENANT - TENANT_BASE));
+    for (int node = HOLD_VM; node <= JOINT_VM; node++) fill_node(node);
+    configure_queue(SHORTER_PROBE, queue_limits, AMPLE_VM);
+    fill_queue(SHORTER_PROBE);
+    for (int part = 0; part < SHORTER_PARTS; part++) begin
+      int vm = part == 0 ? SIBLING_VM : part == 1 ? CEILING_VM : JOINT_VM;
+      configure_queue(shorter_holder(part), queue_limits, part == 0 ? HOLD_VM : vm);
+      fill_queue(shorter_holder(part));
+      for (int number = 0; number < shorter_count(part); number++) begin
+        configure_queue(shorter_queue(part, number), queue_limits, vm);
+        fill_queue(shorter_queue(part, number));
+      end
+    end
+    measure_select_delay(0, SHORTER_PROBE, select_delay[0]);
+    measure_select_delay(1, SHORTER_PROBE, select_delay[1]);
+    read_register(6, earlier);
+    shorter_deferrals[0] = 0;
+    shorter_deferrals[1] = 0;
+
+    // Tenant
+    align_to_slot(4, 12);
+    start = now_value() / slot_length * slot_length;
+    write_node_state(0, HOLD_TENANT, 0);
+    write_node_state(0, HOLD_VM, 0);
+    shorter_part(0, 0, SIBLING_VM, start, 2'b11, select_delay[0]);
+
+    // VM with a ceiling
+    align_to_slot(4, 12);
+    start = now_value() / slot_length * slot_length;
+    write_node_state(1, CEILING_VM, SHORTER_VM_START);
+    shorter_part(1, 1, CEILING_VM, start, 2'b10, select_delay[1]);
+
+    // Both levels, from one node tick
+    align_to_slot(4, 12);
+    start = now_value() / slot_length * slot_length;
+    write_node_state(0, JOINT_VM, SHORTER_VM_START);
+    write_node_state(0, JOINT_TENANT, SHORTER_VM_START + 64 * SHORTER_CEILING);
+    if (current_time(0, JOINT_VM) != current_time(0, JOINT_TENANT))
+      fail("VM 5 and tenant 3 written in different node ticks");
+    shorter_part(2, 0, JOINT_VM, start, 2'b11, select_delay[0]);
+
+    drain(4000);
+    final_checks(lane_deferrals(0, earlier) + shorter_deferrals[0], lane_deferrals(1, earlier) + shorter_deferrals[1]);
+  endtask
+
   // Exact waits at slot_shift 0, where a slot is one queue tick and eight node ticks.
   //
   // VM level, read lane. VM 1 refills 17 bytes per node tick and is written 900 bytes in the sixth or
@@ -2803,7 +3192,7 @@ module dma_shaper_tb;
                                                 level_at(d, vm, 0, (s + 9) >>> 6),
                                                 level_at(d, tenant, 0, (s + 9) >>> 6), node_ceiling[d][queue],
                                                 node_ceiling[d][vm], node_rate[d][queue], node_rate[d][vm],
-                                                node_rate[d][tenant], 0, 0, 1'b0, 0, slot_shift,
+                                                node_rate[d][tenant], 0, 0, 0, slot_shift,
                                                 slot_offset(s, slot_shift, 1'b0), slot_offset(s, slot_shift, 1'b1),
                                                 vm_take, tenant_take, paced);
       if (waits[shift + EXACT_SPREAD] != expected_wait) spread = 1'b1;
@@ -3132,7 +3521,7 @@ module dma_shaper_tb;
     final_checks(-1, -1);
   endtask
 
-  // The three tests of the hold and wait rules in one run, since the sign-off bench takes at most 12
+  // The four tests of the hold and wait rules in one run, since the sign-off bench takes at most 12
   // runs. Each starts from reset, and the watchdog counts each alone.
   task automatic test_hold_wait();
     test_hold_parent();
@@ -3140,6 +3529,8 @@ module dma_shaper_tb;
     test_hold_longer();
     cycle_count = 0;
     test_wait_exact();
+    cycle_count = 0;
+    test_hold_shorter();
   endtask
 
   // Sequence
@@ -3167,6 +3558,7 @@ module dma_shaper_tb;
       "hold_wait": test_hold_wait();
       "hold_parent": test_hold_parent();
       "hold_longer": test_hold_longer();
+      "hold_shorter": test_hold_shorter();
       "wait_exact": test_wait_exact();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
