@@ -114,6 +114,85 @@ proc set_trim {region delays size} {
 
 unset_dont_touch [get_cells clkbuf_tap_*]
 extract_parasitics -for_timing
+
+# Port registers far from their region's mean
+# The port budgets count from the port registers' mean arrival, and their spread is bounded at 20 ps at
+# SS, but the tree builder balances a region's leaves only coarsely. In run 53 the write ingress's
+# demand_ready register hung on a leaf 11.7 ps after the mean, and the port registers spread over
+# 21.6 ps. A port register on an ungated leaf more than 6 ps from its region's port mean moves to the
+# ungated leaf within 25 um whose registers lie nearest that mean, where that is 3 ps nearer. The moves
+# come ahead of the tap trim, since rerouting the leaves' feeds shifts the region's mean.
+set moved {}
+set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+foreach region $trim_regions {
+  set mean [port_mean $region]
+  set tap_output [[[$block findInst clkbuf_tap_$region] findITerm Y] getNet]
+  set entries [registers_below $tap_output]
+  set leaves [dict create]
+  foreach entry $entries {
+    lassign $entry iterm gate
+    if {$gate eq ""} {
+      dict lappend leaves [[$iterm getNet] getName] [arrival $iterm]
+    }
+  }
+  foreach entry $entries {
+    lassign $entry iterm gate
+    set inst [$iterm getInst]
+    if {$gate ne "" || ![dict exists $port_registers [$inst getName]]} {
+      continue
+    }
+    set at [arrival $iterm]
+    if {abs($at - $mean) <= 6.0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set old_net [$iterm getNet]
+    set best_net NULL
+    set best_at $at
+    dict for {name arrivals} $leaves {
+      set net [$block findNet $name]
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$net eq $old_net || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $reach} {
+        continue
+      }
+      set leaf_at [mean_of $arrivals]
+      if {abs($leaf_at - $mean) + 3.0 < abs($best_at - $mean)} {
+        set best_net $net
+        set best_at $leaf_at
+        set best_driver $driver
+      }
+    }
+    if {$best_net ne "NULL"} {
+      foreach pin [$old_net getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend moved [[$pin getInst] getName]
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best_net
+      lappend moved [$inst getName] [$best_driver getName]
+      puts [format "hold: port register %s moves from %.1f ps to a leaf at %.1f, mean %.1f" [$inst getName] $at \
+        $best_at $mean]
+    }
+  }
+}
+if {[llength $moved] > 0} {
+  place_and_route [lsort -unique $moved] $build/hold/trim_drc.rpt
+  extract_parasitics -for_timing
+  foreach region $trim_regions {
+    puts [format "hold: %s port registers at %.1f ps after the moves" $region [port_mean $region]]
+  }
+}
+
 foreach region $trim_regions {
   set reached($region) [port_mean $region]
   set size($region) [[[$block findInst clkbuf_tap_$region] getMaster] getName]
@@ -202,6 +281,7 @@ foreach region $trim_regions {
   puts [format "hold: tap %s with %d trim buffers and %s, registers at %.1f ps against %.1f" $region \
     {*}[lrange $best($region) 0 1] [port_mean $region] $target]
 }
+
 puts "hold: after the trim, functional setup on extracted wires:"
 report_worst_slack -max -digits 1
 set_dont_touch [get_cells clkbuf_tap_*]
