@@ -1182,7 +1182,8 @@ its writing, against the requirements, with the cases worked through the
 reference model. The first review found that the first version starved a
 holder behind its siblings (R10-2), which the amended rule mends; the second
 found two more cases (R10-3 and R10-4) and two minor ones (R10-5 and R10-6).
-The layout runs of 2.4 are in runs/release24.rst.
+The layout runs found two more (R10-7 and R10-8), and the sign-off's
+mutants one (R10-9). The runs are in runs/release24.rst.
 
 .. list-table::
    :header-rows: 1
@@ -1269,6 +1270,38 @@ The layout runs of 2.4 are in runs/release24.rst.
      - rate
      - None. The holder still waits only for its own queue's refill.
      - reference model trace
+   * - R10-7
+     - With the lanes' added cells, the detailed router left 150 to 170
+       shorts and spacing faults over the write lane's tenant configuration
+       macro that four more calls did not clear (run 50). The 64 tie cells of
+       the tenant state macro's write mask stood 27 um from their pins, and
+       their wires crossed that macro on M6, its one free horizontal layer.
+     - routing
+     - Each tie cell that drives pins of one macro alone is placed beside its
+       first pin before legalization.
+     - run 52: 0 router faults after routing and after the hold stage
+   * - R10-8
+     - The port registers spread over 21.6 ps at SS against the 20 ps bound
+       of ``make check_clock`` (run 53): the write ingress's
+       ``demand_ready`` register hung on a leaf 11.7 ps after its region's
+       port mean.
+     - timing
+     - The hold stage moves a port register more than 6 ps from its
+       region's port mean to the nearest-timed ungated leaf within 25 um,
+       ahead of the tap trim.
+     - run 55: 16.0 ps; run 56
+   * - R10-9
+     - Two of the sign-off's mutants in the new logic survived the bench
+       (run 56), both in the write lane VM's terms for a forwarded word: bit
+       6 of the kept held length stuck at 0 (a 64-unit held demand read as
+       none), and the term for the tenant's held demand inverted. The bench's
+       shorter-demand part decides the write lane's VM on words from the
+       macros only.
+     - verification
+     - Open in this release: a bench case with two candidates of one write
+       lane VM decided back to back, under a 64-unit VM hold and under a
+       tenant hold.
+     - mutants 27 and 92 of run 56
 
 Cases of the reviews that held, in the reference model with the amended
 rule before the fix of R10-4 unless stated: the starvation

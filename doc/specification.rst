@@ -1107,7 +1107,11 @@ extracted delay, though: in run 27 it ranked the read lane latest where
 extraction put it 20 ps early. So the hold stage, on the routed design, steps
 all six taps once more on extracted wires, with trim buffers and tap cells,
 until each region comes within 3 ps of the latest, routing the touched clock
-nets again at each step. In release 2.1 only the lanes and the center were
+nets again at each step. Before that trim, a port register whose leaf lands
+more than 6 ps from its region's port mean moves to the ungated leaf within
+25 um whose registers lie nearest that mean, since the tree builder balances
+a region's leaves only coarsely (in run 53 one such register lay 11.7 ps
+late and the port registers spread over 21.6 ps). In release 2.1 only the lanes and the center were
 trimmed there, and the banks stayed where the router's estimate put them: the
 sign-off's skew over the whole tree went from 31.6 ps in release 2.0 to 65.4
 ps at SS (run 31), and the mean over all registers, from which the port
@@ -1388,6 +1392,14 @@ channels of about 3 um between them, which take the cells of no region: the
 buffers that timing-driven placement tries out, and those of ports, the tree
 and repair until they join the region where they stand. Every cell that a
 later stage adds joins that region before it is legalized.
+
+Repair gives each constant macro pin, such as a bit of a register file's
+write mask, a tie cell of its own. Placement puts each tie cell that drives
+pins of one macro alone beside its first pin, outside the macro's halo,
+before it is legalized. Left where repair put them, the 64 ties of the write
+lane's tenant state macro stood 27 um away, behind the tenant configuration
+macro, whose one free horizontal layer (M6) their wires then crowded, and
+the router could not close there (run 50).
 
 The bank regions start 8.3 um below the foot of the configuration macros (84
 um tall), so they are 92.3 um tall. B1's region is its tile with the macros' halos,

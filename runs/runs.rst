@@ -58,6 +58,16 @@ Run   What changed                                Reached     Setup WNS   TNS   
 44    ``make signoff``, 14 bench runs             sign-off    +46.0 ps    0        +2.3 ps     0             0           27,060 um2 (69%)
 45    release 2.3, ``make signoff``               sign-off    +46.0 ps    0        +2.3 ps     0             0           27,060 um2 (69%)
 46    two bench cases, ``make signoff``           sign-off    +46.0 ps    0        +2.3 ps     0             0           27,060 um2 (69%)
+47    2.4: pays through the hold                  final, GDS  +38.6 ps    0        +2.8 ps     0             not read    not recorded
+48    tenant asks the candidate's VM              final, GDS  +46.0 ps    0        +4.5 ps     0             not read    not recorded
+49    record of each tenant holder's VM           final, GDS  +14.6 ps    0        +4.1 ps     0             not read    28,155 um2 (72%)
+50    record dropped, joint takeover of two       final, GDS  +40.3 ps    0        +4.0 ps     0             63          27,259 um2 (70%)
+51    M5 and M6 cut over lane tenant macros       routing     not read    --       not read    185           not read    not recorded
+52    tie cells beside their macro pins           final, GDS  +47.9 ps    0        +4.1 ps     0             0           27,317 um2 (70%)
+53    ``make signoff`` of 52's commit             sign-off    +51.8 ps    0        +3.3 ps     0             0           27,317 um2 (70%)
+54    port register moved after the tap trim      final, GDS  +47.9 ps    0        +4.1 ps     0             0           27,317 um2 (70%)
+55    port register moved ahead of the trim       final, GDS  +47.9 ps    0        +1.8 ps     0             0           27,317 um2 (70%)
+56    release 2.4, ``make signoff``               sign-off    +51.8 ps    0        +3.3 ps     0             0           27,317 um2 (70%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -128,13 +138,14 @@ Records:
 - ``release22.rst``: the layout runs of release 2.2 (runs 32 to 39), its sign-off and the figures against 2.1 and 2.0
 - ``release22_records.rst``: the report lines behind the README's figures for release 2.2
 - ``release23.rst``: the layout runs of release 2.3 (runs 40 to 46), its sign-off, the report lines behind the README's figures and the figures against 2.2
+- ``release24.rst``: the layout runs of release 2.4 (runs 47 to 56), its sign-off, the report lines behind the README's figures and the figures against 2.3
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
-``dma_shaper_units.png``, the final layout of run 45 (release 2.3) with the
+``dma_shaper_units.png``, the final layout of run 56 (release 2.4) with the
 cells coloured by unit.
 
 Runs 8 to 10 followed the four-state reset simulation and the whole sign-off
 of run 9, see ``signoff_third.rst``. The whole sign-off of run 10 gave SIGNOFF
 PASS (setup +35.2 ps at SS, hold +1.2 ps at FF, static IR drop 1.40%).
-``signoff.csv`` now holds the figures of run 45.
+``signoff.csv`` now holds the figures of run 56.
