@@ -77,21 +77,21 @@ The NIC's clock spine balances this block against the two DMA engines, and
 the port budgets below assume that the edge at the engines' interface
 registers arrives with the mean edge at this block's registers. Every release
 lays its tree out again, so the chip's spine must be balanced to the reference
-latency of release 2.3 given below, not to an earlier release's. The insertion
-delay from ``clk``, measured on the final layout of release 2.3 (run 45,
-``make check_clock``, extracted parasitics), with release 2.2 (run 39) for
+latency of release 2.4 given below, not to an earlier release's. The insertion
+delay from ``clk``, measured on the final layout of release 2.4 (run 56,
+``make check_clock``, extracted parasitics), with release 2.3 (run 45) for
 comparison:
 
 =====================================  ========================  ========================
 Insertion delay                        SS                        FF
 =====================================  ========================  ========================
-Port registers, earliest / mean /      277.8 / 281.3 / 286.3 ps  186.2 / 189.8 / 194.9 ps
-latest at the rising edge, 2.3
-Port registers, release 2.2            295.3 / 306.6 / 312.9 ps  199.3 / 203.9 / 207.4 ps
-All flop and macro clock pins,         284.0 / 305.7 / 332.8 ps  191.4 / 205.2 / 225.8 ps
+Port registers, earliest / mean /      289.9 / 295.3 / 305.9 ps  193.0 / 196.7 / 209.7 ps
+latest at the rising edge, 2.4
+Port registers, release 2.3            277.8 / 281.3 / 286.3 ps  186.2 / 189.8 / 194.9 ps
+All flop and macro clock pins,         287.6 / 322.8 / 350.4 ps  192.5 / 214.9 / 236.5 ps
 earliest / mean / latest, either
-edge, release 2.3
-All clock pins, release 2.2            300.2 / 325.1 / 353.6 ps  202.9 / 217.0 / 234.5 ps
+edge, release 2.4
+All clock pins, release 2.3            284.0 / 305.7 / 332.8 ps  191.4 / 205.2 / 225.8 ps
 =====================================  ========================  ========================
 
 The port registers are the 365 registers that the DMA and management ports
@@ -102,9 +102,10 @@ edge does.
 
 The limit is 380 ps to every pin at every corner. These figures come from the
 flow's own extraction. The sign-off command, with its own parasitics, measures
-the mean arrival over all registers of release 2.3 at 269.6 ps at SS, 213.0 ps
-at TT and 182.8 ps at FF, with a skew of 42.7 ps, and puts every port register
-within 17.1 ps of that mean at SS (run 45); for release 2.2 it gave 287.1,
+the mean arrival over all registers of release 2.4 at 284.7 ps at SS, 224.7 ps
+at TT and 192.5 ps at FF, with a skew of 51.2 ps, and puts every port register
+within 13.7 ps of that mean at SS (run 56); for release 2.3 it gave 269.6,
+213.0 and 182.8 ps (skew 42.7 ps, run 45), for release 2.2 287.1,
 226.7 and 194.1 ps (skew 46.1 ps, run 39), for release 2.1 276.3,
 219.8 and 189.9 ps (skew 65.4 ps, run 31), for release 2.0 289.9 and 181.1 ps
 at SS and FF (skew 31.6 ps, run 26), and for release 1.1 257.3 and 159.0 ps
@@ -127,15 +128,17 @@ Release 2.2, early /   264.8 / 287.1 / 309.4 ps    210.3 / 226.7 / 243.0 ps    1
 mean / late
 Release 2.3, early /   248.3 / 269.6 / 290.8 ps    196.2 / 213.0 / 229.8 ps    169.3 / 182.8 / 196.4 ps
 mean / late
+Release 2.4, early /   262.8 / 284.7 / 306.5 ps    207.8 / 224.7 / 241.7 ps    178.5 / 192.5 / 206.5 ps
+mean / late
 =====================  ==========================  ==========================  ==========================
 
 The release 1.1 values are from its final layout rebuilt from commit
 ``184e9e7``, the release 2.0 values from run 25, whose final layout equals
 run 26's, the release 2.1 values from run 31, the release 2.2 values from run
-39 and the release 2.3 values from run 45, each with the hand-off parasitics,
-and are the same in both modes. The chip's spine must be balanced to the
-release 2.3 values: they lie 17.5 ps earlier than 2.2's at SS and 11.3 ps
-earlier at FF. The hand-off SDC carries them (section Hand-off views), so the block can be
+39, the release 2.3 values from run 45 and the release 2.4 values from run
+56, each with the hand-off parasitics, and are the same in both modes. The
+chip's spine must be balanced to the release 2.4 values: their mean lies
+15.1 ps later than 2.3's at SS and 9.7 ps later at FF. The hand-off SDC carries them (section Hand-off views), so the block can be
 timed alone with it. They are also listed in ``dma_shaper_latency.txt`` of
 the hand-off views, for the chip's clock spine.
 
@@ -222,14 +225,14 @@ pins, so the chip's own share has to be kept apart from the block's 2%.
 For IR each macro is taken as 3 mW, 66 mW for the 22 macros, which is an
 estimate: the macros have typical-only views with no power data of their own.
 The power of the sustained workload (``+test=workload``), from the sign-off
-command's power check on release 2.3 (run 45), is 216.2 mW, of which 192.0 mW
+command's power check on release 2.4 (run 56), is 216.8 mW, of which 192.0 mW
 is the macros' share (an estimate, from the typical-only views). Outside the
-macros the block draws 24.1 mW, of which the sign-off's power check gives the
-sequential cells 11.1 mW and the clock network 10.1 mW (release 2.2: 217.1 mW
-in all, 25.1 mW outside the macros, run 39; the split by part of release 2.2
-is in runs/release22.rst and was not measured on 2.3). The static drop is
-1.34% on VDD (9.39 mV) and 1.37% on VSS, inside the block's 2% per rail
-(release 2.2: 1.35% and 1.36%), and rests on the 3 mW taken for each
+macros the block draws 24.7 mW, of which the sign-off's power check gives the
+sequential cells 11.2 mW and the clock network 10.4 mW (release 2.3: 216.2 mW
+in all, 24.1 mW outside the macros, run 45; the split by part of release 2.2
+is in runs/release22.rst and was not measured on 2.3 or 2.4). The static drop
+is 1.59% on VDD (11.1 mV) and 1.49% on VSS, inside the block's 2% per rail
+(release 2.3: 1.34% and 1.37%), and rests on the 3 mW taken for each
 macro.
 
 Hand-off views
@@ -281,8 +284,8 @@ was within 0.01 ps in every mode and corner, and within 0.5 ps of the port
 slacks of the sign-off command's own timing of that layout (its slack check
 alone), which picks a reference register of its own from its own parasitics.
 On release 2.0 (runs 25 and 26), on release 2.1 (run 31), on release 2.2
-(run 39) and on release 2.3 (run 45) every difference is within 0.01 ps in
-both modes at SS, TT and FF.
+(run 39), on release 2.3 (run 45) and on release 2.4 (run 56) every
+difference is within 0.01 ps in both modes at SS, TT and FF.
 
 Each corner's Liberty view is written with only that corner loaded and from
 constraints without the port drivers, so the fast view holds the fast
@@ -327,8 +330,11 @@ they read back within +0.29 ps (hold of ``cfg_req_data[16]`` at TT) and
 ``wr_grant_ready`` at FF) in both modes (run 39, ``make handoff``). On release
 2.3 they read back within +0.28 ps (``scan_out[9]`` in shift at SS) and
 -5.12 ps (hold of ``wr_grant_ready`` at SS; ``rd_grant_ready`` -3.19 ps at FF)
-in both modes (run 45, ``make handoff``), so the chip gives away at most
-5.2 ps of hold margin at the ready inputs.
+in both modes (run 45, ``make handoff``). On release 2.4 they read back
+within +0.28 ps (hold of ``cfg_req_data[61]`` at TT) and -1.38 ps (hold of
+``cfg_rsp_ready`` at SS; ``scan_en`` setup -0.81 ps in shift at TT) in both
+modes (run 56, ``make handoff``), so the chip gives away at most 1.4 ps of
+hold margin at the ports.
 
 The LEF abstract must keep the outline and pins of release 1.1. A table of
 the outline (``SIZE``, ``ORIGIN``) and of every pin's direction, use, layer
@@ -336,14 +342,14 @@ and rectangles, written from the release 1.1 abstract rebuilt from commit
 ``184e9e7``, is kept in tests/fixtures/dma_shaper_1.1_pins.txt, and the
 hand-off check compares the built LEF with it and fails on any difference
 (``make handoff-pins``). The release 1.1 abstract itself passes it, and so
-do the release 2.0, 2.1, 2.2 and 2.3 abstracts: 593 pin shapes, the outline and
-every pin equal.
+do the release 2.0, 2.1, 2.2, 2.3 and 2.4 abstracts: 593 pin shapes, the
+outline and every pin equal.
 
 The timing views are written with the sign-off derates in place, and their
 check arcs carry them (the hold arc of ``cfg_rsp_ready`` above), but no clock
 uncertainty: the chip applies its own. ``rst_n`` has no arc in the
 views, so the chip constrains it. The macros' timing rests on typical-only
-views, which releases 2.1 to 2.3 derate at each corner by the kit's ratio and by
+views, which releases 2.1 to 2.4 derate at each corner by the kit's ratio and by
 10% (specification, Memories), so every path that touches a macro, including
 the parent VM and parent tenant paths, is an estimate. The hand-off's own
 read-back times the macros by their typical view at every corner, which

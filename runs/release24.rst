@@ -88,7 +88,7 @@ Run 53: sign-off, and the port registers' spread
 ------------------------------------------------
 
 Run 53 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-``af7b132``, the RTL, bench and flow of runs 52. It rebuilt run 52's final DEF
+``af7b132``, the RTL, bench and flow of run 52. It rebuilt run 52's final DEF
 byte for byte, and the sign-off command passed every check::
 
     SIGNOFF PASS dma_shaper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
