@@ -3063,6 +3063,153 @@ module dma_shaper_tb;
                      late, shorter_other, name));
   endtask
 
+  // Shorter demands decided back to back. Three 1-unit demands of queues under one VM, one queue in
+  // each bank, move in consecutive cycles, so they are decided in consecutive cycles and the second
+  // and the third take the VM and tenant words from the decision just ahead of them. The node that
+  // holds is written early in a slot with a hold for queue 07F, which never demands, and the VM with
+  // a balance that covers a 1-unit demand and the held one less its ceiling, with 96 bytes to spare
+  // in the slot's third node tick. The demands are decided in that tick, so the first two must be
+  // granted at their first selection and the third, 32 bytes short, deferred. One slot of refill
+  // then covers it, and it must be granted at its return while the hold stays in place.
+  //
+  // VM hold. VM 6 refills 32 bytes per node tick with a ceiling of 1,024 bytes under the ample
+  // tenant 2, and holds for a 63-unit demand. The held length is odd because the unit count's low
+  // bit is the one that the 64-unit demands of the other parts leave at zero.
+  //
+  // Tenant hold. Tenant 4 has the ample rate and burst and holds for a 64-unit demand, so it can pay
+  // every candidate together with it, and VM 7 under it is set up as VM 6 without a hold. The tenant
+  // then pays a candidate only while VM 7 covers it and the tenant's held demand less its ceiling.
+  localparam int FORWARD_RATE = 32;
+  localparam int FORWARD_VM_UNITS = 63;
+  localparam int FORWARD_TICK = 2;
+  localparam int FORWARD_SEND = 8;
+  localparam longint FORWARD_SPARE = 96;
+  localparam int FORWARD_HOLDER = 12'h07F;
+  localparam int FORWARD_INDEX = 12'h070;
+  localparam int FORWARD_VM = VM_BASE + 6;
+  localparam int FORWARD_CHILD = VM_BASE + 7;
+  localparam int FORWARD_TENANT = TENANT_BASE + 4;
+
+  function automatic int forward_queue(input int node, input int bank);
+    return bank * 256 + FORWARD_INDEX + (node == FORWARD_TENANT ? 1 : 0);
+  endfunction
+
+  // A node state word that holds for another queue's demand
+  task automatic write_held_state(input int d, input int node, input longint balance, input int holder,
+                                  input int units);
+    longint tick = now_value() >>> 6;
+    write_word(node >= TENANT_BASE ? TARGET_TENANT_STATE : TARGET_VM_STATE, 1'(d),
+               node >= TENANT_BASE ? node - TENANT_BASE : node - VM_BASE,
+               {3'd0, 6'(units - 1), 1'b1, 11'(holder), 20'(tick), 23'(balance)});
+    history_reset(d, node, scratch_accept, balance, tick);
+  endtask
+
+  // node is the node that holds, VM 6 or tenant 4
+  task automatic forward_case(input int d, input int node, input longint select_delay);
+    longint slot_length = longint'(1) << (9 + slot_shift);
+    bit vm_level = node < TENANT_BASE;
+    int vm = vm_level ? FORWARD_VM : FORWARD_CHILD;
+    int tenant = node_parent[d][vm];
+    int units = vm_level ? FORWARD_VM_UNITS : SHORTER_HELD_UNITS;
+    longint held = 64 * longint'(units);
+    longint start;
+    longint tick;
+    longint v;
+    longint t;
+    longint s0 [MIN_BANKS];
+    int slots [MIN_BANKS];
+    string balances [MIN_BANKS];
+    string outcome = "";
+    bit vm_take;
+    bit tenant_take;
+    bit paced;
+    logic [63:0] value;
+
+    // The hold and the VM's balance
+    align_to_slot(4, 12);
+    start = now_value() / slot_length * slot_length;
+    tick = (start >>> 6) + FORWARD_TICK;
+    if (!vm_level) write_held_state(d, tenant, node_burst[d][tenant], FORWARD_HOLDER, units);
+    v = 64 + held - node_ceiling[d][vm] + FORWARD_SPARE - FORWARD_RATE * (tick - (now_value() >>> 6));
+    if (vm_level) write_held_state(d, vm, v, FORWARD_HOLDER, units);
+    else write_node_state(d, vm, v);
+
+    // Three demands in consecutive cycles, banks 0 to 2
+    shorter_at(start + 64 * FORWARD_TICK + FORWARD_SEND, $sformatf("the demand of queue %03h", forward_queue(node, 0)));
+    for (int bank = MIN_BANKS - 1; bank >= 0; bank--) send_demand(d, forward_queue(node, bank), 1, DEMAND_NORMAL);
+    while (!outstanding[d][forward_queue(node, MIN_BANKS - 1)]) step();
+
+    // The rules for each decision, after the grants ahead of it
+    v = level_at(d, vm, 0, tick);
+    t = level_at(d, tenant, 0, tick);
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      int queue = forward_queue(node, bank);
+      s0[bank] = outstanding_since[d][queue] + select_delay;
+      if (outstanding_since[d][queue] != outstanding_since[d][forward_queue(node, 0)] + bank)
+        fail($sformatf("%s demand of queue %03h moved at %0d, not %0d cycles after queue %03h's at %0d", lane_name(d),
+                       queue, outstanding_since[d][queue], bank, forward_queue(node, 0),
+                       outstanding_since[d][forward_queue(node, 0)]));
+      if (((s0[bank] + 9 - SHORTER_SPREAD) >>> 6) != tick || ((s0[bank] + 9 + SHORTER_SPREAD) >>> 6) != tick)
+        fail($sformatf("%s demand of queue %03h selected at %0d, so not decided well inside node tick %0d", lane_name(d),
+                       queue, s0[bank], tick));
+      balances[bank] = $sformatf("%s had %0d and %s %0d bytes", node_name(vm), v, node_name(tenant), t);
+      slots[bank] = decide_wait(64, level_at(d, queue, 0, (s0[bank] + 3) >>> 9), v, t, node_ceiling[d][queue],
+                                node_ceiling[d][vm], node_rate[d][queue], node_rate[d][vm], node_rate[d][tenant],
+                                vm_level ? held : 0, vm_level ? 0 : held, 0, slot_shift,
+                                slot_offset(s0[bank], slot_shift, 1'b0), slot_offset(s0[bank], slot_shift, 1'b1),
+                                vm_take, tenant_take, paced);
+      if ((slots[bank] == 0) != (bank < MIN_BANKS - 1) || vm_take || tenant_take)
+        fail($sformatf("the rules give the demand of queue %03h a wait of %0d and holds %b, where %s, expected %s",
+                       queue, slots[bank], {vm_take, tenant_take}, balances[bank],
+                       bank < MIN_BANKS - 1 ? "a grant" : "a refusal for the hold"));
+      if (slots[bank] == 0) begin
+        v -= 64;
+        t -= 64;
+      end
+    end
+    run_cycles(40);
+
+    // Outcomes
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      int queue = forward_queue(node, bank);
+      outcome = {outcome, outstanding[d][queue] ? " deferred" : " granted"};
+      if (slots[bank] == 0) begin
+        if (outstanding[d][queue] || last_grant_s0[d][queue] - outstanding_since[d][queue] > FIRST_SELECTION_BOUND)
+          fail($sformatf("%s 1-unit demand of queue %03h, number %0d of %0d under %s decided back to back, not granted at its first selection, where %s",
+                         lane_name(d), queue, bank + 1, MIN_BANKS, node_name(vm), balances[bank]));
+      end else begin
+        shorter_deferrals[d]++;
+        if (!outstanding[d][queue]) begin
+          fail($sformatf("%s 1-unit demand of queue %03h, number %0d of %0d under %s decided back to back, granted at its first selection, where %s, too few for it and the held demand",
+                         lane_name(d), queue, bank + 1, MIN_BANKS, node_name(vm), balances[bank]));
+        end else begin
+          window_armed[d][queue] = 1'b1;
+          window_low[d][queue] = (((s0[bank] + 12) >>> (9 + slot_shift)) + slots[bank]) * slot_length;
+          window_high[d][queue] = window_low[d][queue] + WAKE_BOUND;
+        end
+      end
+    end
+    if (!outstanding[d][forward_queue(node, 0)] && !outstanding[d][forward_queue(node, 1)] &&
+        last_grant_s0[d][forward_queue(node, 1)] != last_grant_s0[d][forward_queue(node, 0)] + 1)
+      fail($sformatf("%s demands of queues %03h and %03h selected at %0d and %0d, not in consecutive cycles", lane_name(d),
+                     forward_queue(node, 0), forward_queue(node, 1), last_grant_s0[d][forward_queue(node, 0)],
+                     last_grant_s0[d][forward_queue(node, 1)]));
+    read_node_state(d, node, value);
+    if (!value[54] || value[53:43] != FORWARD_HOLDER || value[60:55] != units - 1)
+      fail($sformatf("%s %s reads %h after the demands decided back to back, expected its hold for queue %03h",
+                     lane_name(d), node_name(node), value, FORWARD_HOLDER));
+    $display("%s %s holding for a %0d-unit demand, 1-unit demands decided back to back in node tick %0d:%s",
+             lane_name(d), node_name(node), units, tick, outcome);
+
+    // The return of the deferred demand
+    if (outstanding[d][forward_queue(node, MIN_BANKS - 1)]) begin
+      wait_granted(d, forward_queue(node, MIN_BANKS - 1), 3 * slot_length);
+      if (outstanding[d][forward_queue(node, MIN_BANKS - 1)])
+        fail($sformatf("%s deferred demand of queue %03h not granted by %0d", lane_name(d),
+                       forward_queue(node, MIN_BANKS - 1), now_value()));
+    end
+  endtask
+
   task automatic test_hold_shorter();
     longint slot_length;
     longint select_delay [2];
@@ -3085,7 +3232,12 @@ module dma_shaper_tb;
     configure_vm(AMPLE_VM, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, AMPLE_TENANT - TENANT_BASE));
     configure_vm(CEILING_VM, vm_word(SHORTER_RATE, node_burst_units, SHORTER_CEILING, AMPLE_TENANT - TENANT_BASE));
     configure_vm(JOINT_VM, vm_word(SHORTER_RATE, node_burst_units, SHORTER_CEILING, JOINT_TENANT - TENANT_BASE));
-    for (int node = HOLD_VM; node <= JOINT_VM; node++) fill_node(node);
+    configure_tenant(FORWARD_TENANT, vm_word(TOP_NODE_RATE, TOP_NODE_BURST, 0, 0));
+    configure_vm(FORWARD_VM, vm_word(FORWARD_RATE, node_burst_floor(FORWARD_RATE, slot_shift), SHORTER_CEILING,
+                                     AMPLE_TENANT - TENANT_BASE));
+    configure_vm(FORWARD_CHILD, vm_word(FORWARD_RATE, node_burst_floor(FORWARD_RATE, slot_shift), SHORTER_CEILING,
+                                        FORWARD_TENANT - TENANT_BASE));
+    for (int node = HOLD_VM; node <= FORWARD_CHILD; node++) fill_node(node);
     configure_queue(SHORTER_PROBE, queue_limits, AMPLE_VM);
     fill_queue(SHORTER_PROBE);
     for (int part = 0; part < SHORTER_PARTS; part++) begin
@@ -3096,6 +3248,12 @@ module dma_shaper_tb;
         configure_queue(shorter_queue(part, number), queue_limits, vm);
         fill_queue(shorter_queue(part, number));
       end
+    end
+    for (int bank = 0; bank < MIN_BANKS; bank++) begin
+      configure_queue(forward_queue(FORWARD_VM, bank), queue_limits, FORWARD_VM);
+      configure_queue(forward_queue(FORWARD_TENANT, bank), queue_limits, FORWARD_CHILD);
+      fill_queue(forward_queue(FORWARD_VM, bank));
+      fill_queue(forward_queue(FORWARD_TENANT, bank));
     end
     measure_select_delay(0, SHORTER_PROBE, select_delay[0]);
     measure_select_delay(1, SHORTER_PROBE, select_delay[1]);
@@ -3124,6 +3282,12 @@ module dma_shaper_tb;
     if (current_time(0, JOINT_VM) != current_time(0, JOINT_TENANT))
       fail("VM 5 and tenant 3 written in different node ticks");
     shorter_part(2, 0, JOINT_VM, start, 2'b11, select_delay[0]);
+
+    // Back to back, write lane first
+    for (int d = 1; d >= 0; d--) begin
+      forward_case(d, FORWARD_VM, select_delay[d]);
+      forward_case(d, FORWARD_TENANT, select_delay[d]);
+    end
 
     drain(4000);
     final_checks(lane_deferrals(0, earlier) + shorter_deferrals[0], lane_deferrals(1, earlier) + shorter_deferrals[1]);
