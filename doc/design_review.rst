@@ -1292,16 +1292,16 @@ mutants one (R10-9). The runs are in runs/release24.rst.
      - run 55: 16.0 ps; run 56
    * - R10-9
      - Two of the sign-off's mutants in the new logic survived the bench
-       (run 56), both in the write lane VM's terms for a forwarded word: bit
-       6 of the kept held length stuck at 0 (a 64-unit held demand read as
-       none), and the term for the tenant's held demand inverted. The bench's
-       shorter-demand part decides the write lane's VM on words from the
-       macros only.
+       (run 56), both in the write lane VM's terms for a forwarded word: the
+       low bit of the kept held demand's unit count stuck at 0 (an odd held
+       length read one unit short), and the term for the tenant's held demand
+       inverted. The bench's shorter-demand part decided the write lane's VM
+       on words from the macros only, and with even held lengths.
      - verification
-     - Open in this release: a bench case with two candidates of one write
-       lane VM decided back to back, under a 64-unit VM hold and under a
-       tenant hold.
-     - mutants 27 and 92 of run 56
+     - ``+test=hold_wait`` decides three shorter demands of one write lane VM
+       back to back, under a VM hold of 63 units and under a tenant hold.
+     - the sign-off's mutated design with the new bench (commit ``5cdeba5``):
+       both mutants fail ``+test=hold_wait`` (2 checks each)
 
 Cases of the reviews that held, in the reference model with the amended
 rule before the fix of R10-4 unless stated: the starvation

@@ -175,12 +175,23 @@ Other report lines of run 56:
 Its mutants check caught 26 of 30 and 17 of 20 in control, at the bars of 26
 and 14, as in 2.3. Two survivors lie in the new logic, both in the write lane
 VM's terms for a forwarded word (a candidate decided one cycle after another
-of the same VM): mutant 27 (bit 6 of the kept held length, set only for a
-64-unit held demand, stuck at 0) and mutant 92 (the VM's term for the
-tenant's held demand inverted). The bench's shorter-demand part holds the
-read lane's tenant and the write lane's VM on words from the macros, and the
-lane testbench runs both forwarded cases but is not part of the sign-off
-bench. Mutant 100 (the reset value of a lane's VM release pulse) marks every
+of the same VM): mutant 27 (the low bit of the kept held demand's unit count
+stuck at 0, so an odd held length reads one unit short) and mutant 92 (the
+VM's term for the tenant's held demand inverted). The bench's shorter-demand
+part held the write lane's VM on words from the macros and with even held
+lengths. Commit ``5cdeba5`` adds three shorter demands of one write lane VM
+decided back to back, under a VM hold of 63 units and under a tenant hold.
+With the sign-off's mutated design and that bench, ``+test=hold_wait`` fails
+on both mutants and passes with none, and the sign-off command's bench check
+passes 15 of 15; no ``make signoff`` of that commit was run::
+
+    mutant 27: BENCH FAIL: [15539] write 1-unit demand of queue 270, number 3 of 3 under VM 6 decided back to back,
+      granted at its first selection, where VM 6 had 3040 and tenant 2 2096960 bytes, too few for it and the held demand
+    mutant 92: BENCH FAIL: [17587] write 1-unit demand of queue 171, number 2 of 3 under VM 7 decided back to back,
+      not granted at its first selection, where VM 7 had 3168 and tenant 4 2097024 bytes
+    no mutant: BENCH PASS
+
+Mutant 100 (the reset value of a lane's VM release pulse) marks every
 VM once after reset, when no hold exists, and mutant 104 (the VM age step)
 is run only by the age testbench; 5, 14 and 20 are those of release 2.2.
 
