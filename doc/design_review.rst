@@ -1300,7 +1300,8 @@ mutants one (R10-9). The runs are in runs/release24.rst.
      - verification
      - ``+test=hold_wait`` decides three shorter demands of one write lane VM
        back to back, under a VM hold of 63 units and under a tenant hold.
-     - the sign-off's mutated design with the new bench (commit ``5cdeba5``):
+     - the sign-off's mutated design of run 53 with the new bench (commit
+       ``5cdeba5``):
        both mutants fail ``+test=hold_wait`` (2 checks each)
 
 Cases of the reviews that held, in the reference model with the amended

@@ -181,7 +181,8 @@ VM's term for the tenant's held demand inverted). The bench's shorter-demand
 part held the write lane's VM on words from the macros and with even held
 lengths. Commit ``5cdeba5`` adds three shorter demands of one write lane VM
 decided back to back, under a VM hold of 63 units and under a tenant hold.
-With the sign-off's mutated design and that bench, ``+test=hold_wait`` fails
+With the sign-off's mutated design of run 53 (the RTL of run 56) and that
+bench, ``+test=hold_wait`` fails
 on both mutants and passes with none, and the sign-off command's bench check
 passes 15 of 15; no ``make signoff`` of that commit was run::
 
