@@ -184,7 +184,11 @@ decided back to back, under a VM hold of 63 units and under a tenant hold.
 With the sign-off's mutated design of run 53 (the RTL of run 56) and that
 bench, ``+test=hold_wait`` fails
 on both mutants and passes with none, and the sign-off command's bench check
-passes 15 of 15; no ``make signoff`` of that commit was run::
+passes 15 of 15. CI (``.ci/run`` with an empty HOME) of ``fba2a7d``, which
+holds that bench, passed 13 steps in 26 minutes, and its mutants check, with
+the same draw, caught 27 of 30 and 18 of 20 in control: 27 and 92 are caught
+and 5, 14, 20, 100 and 104 survive. No ``make signoff`` of that commit was
+run::
 
     mutant 27: BENCH FAIL: [15539] write 1-unit demand of queue 270, number 3 of 3 under VM 6 decided back to back,
       granted at its first selection, where VM 6 had 3040 and tenant 2 2096960 bytes, too few for it and the held demand
