@@ -173,9 +173,9 @@ Hold against starvation. A VM or tenant holds for one queue at a time
   considered;
 * ``pays_both_N`` be true when ``N`` can pay the candidate together with its
   held demand ``H = 64 x (hold_length + 1)`` bytes: for the VM when
-  ``V >= L + H - Cv``, and for the tenant when ``T >= L + H`` and the
-  candidate's VM also has ``V >= L + H - Cv``, with ``H`` the tenant's held
-  demand.
+  ``V >= L + H - Cv``, and for the tenant when ``T >= L + H`` and, where
+  ``holder_vm`` (below) is true, the candidate's VM also has
+  ``V >= L + H - Cv``, with ``H`` the tenant's held demand.
 
 A level refuses for tokens when its condition above fails. ``N`` refuses the
 candidate for a hold when ``other_N`` is true and neither ``pays_both_N`` nor
@@ -187,10 +187,42 @@ usual and keeps its hold for the same queue. For example, a tenant that holds
 for a 64-unit demand of another queue passes 2-unit demands (128 bytes) while
 ``T`` is at least 4,224 bytes, and so keeps 4,096 bytes for its holder.
 
-The tenant asks the VM term of every candidate because it cannot tell
-whether the candidate shares the holder's VM. Without it the holder's
-siblings could spend their VM's refill while the tenant saves up, and a slow
-VM would then never reach the holder's demand.
+The tenant asks the VM term where the candidate may share the VM of the
+tenant's holder. Without it the holder's siblings could spend their VM's
+refill while the tenant saves up, and a slow VM would then never reach the
+holder's demand. A candidate of another VM spends nothing that the holder
+needs beyond the tenant's bytes above ``H``, so the tenant pays it with
+``T >= L + H`` alone.
+
+Hold epochs. The tenant's hold names the holder's queue, not its VM, so each
+state word carries a hold epoch in ``[63:61]`` that links the two:
+
+* a tenant's epoch ``E`` counts its holds: each take of the tenant's hold
+  steps it by one, from 7 (or 0) to 1, so it runs 1 to 7; 0 means that the
+  holder's VM is not known;
+* a VM's epoch ``M`` is that of the tenant hold that one of its queues took,
+  or 0.
+
+``holder_vm`` is true when ``E`` is 0 or ``M`` equals ``E``, with ``E`` the
+tenant's and ``M`` the candidate's VM's epoch in the decision. In each
+decision of a candidate (granted or refused):
+
+* if the tenant takes its hold, the tenant's epoch steps, and the
+  candidate's VM's epoch becomes the new ``E``;
+* otherwise the tenant keeps its epoch, and the VM keeps its own only if
+  ``M`` equals ``E`` and the tenant still holds for another queue after the
+  decision (``other_N`` and not ``take_N``); the VM's epoch is 0 otherwise.
+
+While a tenant holds under an epoch other than 0, the holder's VM carries
+that epoch: it was written in the decision that took the hold, and only a
+decision of the same VM can change it, keeping it while the hold stands. The
+rule can only err towards asking the VM term: a VM whose queue held an
+earlier hold of the tenant keeps that epoch until its next decision, and is
+asked the term if the tenant's epoch comes round to it again after seven
+more takes before then. A write of a tenant's state word replaces its hold
+and sets its epoch to 0, so the tenant asks every candidate's VM until its
+next take. A write of a VM's state word keeps the VM's epoch, since it does
+not touch the tenant's hold. Both ignore ``[63:61]`` of the word written.
 
 ``N`` takes its hold for ``q`` (``take_N``) when all of these are true:
 
@@ -234,7 +266,7 @@ A write that keeps the parent, such as a change of rate or burst, ends no
 hold. So that the parent can be compared, the configuration unit reads the old
 word before it writes a queue or VM configuration word. No other write ends a
 hold, and a write of a node's state word changes only that node's hold
-fields. An ended hold is gone for every candidate selected
+fields (and a tenant's hold epoch). An ended hold is gone for every candidate selected
 after the write's response, and may already be gone for a candidate selected
 while the write is being served. A read of the node's state word after the
 response returns ``hold_valid`` 0, and the ``hold_queue`` and ``hold_length``
@@ -256,7 +288,7 @@ bytes:
 A VM that refuses the candidate for a hold gives a positive ``D``, since
 either ``V`` is below ``L + H - Cv`` or the candidate takes the hold over and
 the VM cannot pay it. A tenant that refuses the candidate for a hold only
-because of its VM's term can give ``D`` of 0 or less. The candidate then
+because of its VM's term (``holder_vm`` true) can give ``D`` of 0 or less. The candidate then
 waits the pacing floor of Retry pacing, at least one slot, and is decided
 again.
 
@@ -336,7 +368,8 @@ Tenant configuration word, 64 bits: ``[13:0]`` rate, ``[27:14]`` inverse,
 
 VM and tenant state word, 64 bits: ``[22:0]`` balance (signed bytes),
 ``[42:23]`` time (node ticks), ``[53:43]`` hold queue, ``[54]`` hold valid,
-``[60:55]`` hold length (minus one), ``[63:61]`` zero.
+``[60:55]`` hold length (minus one), ``[63:61]`` hold epoch (see Hold
+against starvation; a write keeps a VM's and sets a tenant's to 0).
 
 The time field of a state write is taken as written. The next refill adds the
 rate times the ticks since that time, modulo the timestamp range.

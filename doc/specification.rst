@@ -298,7 +298,10 @@ with each in one addition. For a word from the macros S8 makes the compares
 itself. A decision in S9 that takes the hold makes its own demand the held
 one for the candidate one cycle behind it, so S8 prepares both held lengths
 and the take picks one. The VM prepares its term for the tenant's held
-demand in the same way, with the tenant's take. The hold fields are forwarded with the balance. A
+demand in the same way, with the tenant's take. The hold fields and hold
+epochs are forwarded with the balance; S9 compares the candidate's VM's
+epoch with the tenant's, three bits each, beside the balance compares, and
+forms the epochs that the decision writes back from the tenant's take. A
 hold that a configuration write ends is dropped at the node's next decision,
 from the word chosen in S8 or from the forwarded word in S9. The wait
 compares the decided balance in S10, outside the loop. This loop is
@@ -623,21 +626,43 @@ a tenant that holds for a 64-unit demand pays 2-unit demands of other queues
 while its balance is at least 4,224 bytes, and keeps 4,096 bytes for its
 holder.
 
-A tenant asks the same of the candidate's VM: the VM must also reach
-``L + H - C`` with the tenant's ``H`` and the VM's own ceiling. Without that
-term the holder's siblings would spend their VM's refill while the tenant
-saves up. A slow VM could then never reach the holder's demand, and the
-holder would take the VM's hold, give up the tenant's, and lose the tenant's
-savings to other VMs, slot after slot (design review, R10-2). The tenant
-cannot tell whether the candidate shares the holder's VM, since its hold
-names the queue and not the VM, so it asks the term of every candidate. A
-candidate of another VM whose VM is below ``L + H - C`` is therefore still
-refused for the hold, and a tenant can cap while such demands wait, as before
-this rule (Open items). A tenant refusal that only the VM term causes gives
-the tenant a deficit of 0 or less, so the queue waits the pacing floor and
-not the VM's exact wait. The VM terms keep ``H - C`` for the holder, so a
-holder whose queue must borrow, which needs ``V >= L``, is not protected by
-them.
+Where the candidate may share the holder's VM, a tenant asks the same of
+that VM: the VM must also reach ``L + H - C`` with the tenant's ``H`` and the
+VM's own ceiling. Without that term the holder's siblings would spend their
+VM's refill while the tenant saves up. A slow VM could then never reach the
+holder's demand, and the holder would take the VM's hold, give up the
+tenant's, and lose the tenant's savings to other VMs, slot after slot (design
+review, R10-2). A candidate of another VM spends nothing that the holder
+needs beyond the tenant's bytes above ``H``, so the tenant pays it once
+``T >= L + H``, however poor its VM. Asking every candidate's VM would leave
+the tenant refusing the demands of VMs below ``L + H - C`` while it saves up,
+and the tenant could reach its burst and lose refill while they wait (design
+review, R11-1).
+
+The tenant's hold names the holder's queue, not its VM, and a record of the
+holder's VM per tenant would take a register file of its own in each lane
+(design review, R10-3). The node state words carry the link instead, in their
+three top bits. A tenant's hold epoch counts its holds, 1 to 7, and steps at
+each take; the VM whose queue takes the tenant's hold is written with the new
+epoch in the same decision. While the tenant holds, the holder's siblings
+keep that epoch in their VM's word at each decision, and any other VM's
+decision clears its epoch, so the tenant asks the VM term where the VM's
+epoch equals its own. The rule errs only towards asking: a VM whose queue
+held an earlier hold of the tenant is asked until its next decision if the
+tenant's epoch comes round to the VM's stale one after seven more takes. A
+tenant's state write replaces its hold and sets its epoch to 0, and the
+tenant then asks every VM until its next take; at bring-up, when no hold
+stands, this costs nothing. A VM's state write keeps the VM's epoch, which
+describes the tenant's hold and not the VM's own, so the VM state macro is
+read for a state write as for a candidate, and the written word takes its
+epoch from the newest write on the way, as a decision does (design review,
+R11-2). The interface document, section Hold against starvation, gives the
+exact rule.
+
+A tenant refusal that only the VM term causes gives the tenant a deficit of
+0 or less, so the queue waits the pacing floor and not the VM's exact wait.
+The VM terms keep ``H - C`` for the holder, so a holder whose queue must
+borrow, which needs ``V >= L``, is not protected by them.
 
 A node also pays a candidate whose demand is longer than its holder's if it
 can afford it. In both cases it keeps its hold for the same
@@ -708,7 +733,8 @@ demand's length, ``C`` the node's ceiling (0 for a tenant) and ``balance`` the
 decided balance, refilled and capped at the burst. At a balance of
 ``L + H - C`` the node can pay both demands, and it passes the candidate there
 while the hold stands (see Hold rule). A tenant that refuses only because the
-candidate's VM is below its own ``L + H - C`` gives a deficit of 0 or less,
+candidate's VM, where it may be the holder's, is below its own ``L + H - C``
+gives a deficit of 0 or less,
 so the queue comes back after the pacing floor (below) and is decided again.
 Otherwise the deficit is
 ``L - C - balance``. A queue refused only for a hold therefore comes back once
@@ -751,7 +777,11 @@ refusal, for a hold that stays with another queue after the decision, is
 paced. The queue that holds the node after the decision is not paced and keeps
 its exact wait, so pacing never delays the payment that the node holds for,
 and a demand that the node can pay together with the held one, or a longer
-one that it can pay, is granted when it comes. A refusal for tokens alone is
+one that it can pay, is granted when it comes. At a tenant, a candidate whose
+VM is not the holder's is refused for the hold only while the tenant is below
+``L + H``, so the tenant paces no demand that it could pay along with its
+holder's; a candidate of the holder's VM is refused for the hold as well
+while that VM is below ``L + H - C`` (Hold rule). A refusal for tokens alone is
 not paced, nor is a takeover, so a throttled node without a herd behaves as
 it would without pacing. Each lane counts paced refusals since the start of
 the slot in which their S10 falls (``c``, saturating at 31), and a paced
@@ -1722,19 +1752,6 @@ Open items
   cap when its holder is selected more than about a tick after its boundary
   and too little else that it can pay is decided there in that time (design
   review, R9-8).
-* Tenant holds and poor VMs. A tenant that holds pays a shorter candidate
-  only if the candidate's VM also reaches ``L + H - C`` with the tenant's
-  held demand (Hold rule), whichever VM the candidate belongs to. A
-  candidate under another VM below that level is refused for the hold while
-  the tenant could pay it, and the tenant can cap as it did before the rule.
-  For example, 384 queues of 4 KiB demands over 64 VMs at 24 B per node tick
-  with their least burst, under a tenant at 1,024 B per node tick, leave the
-  tenant paid 65% of its rate in the reference model (design review, R10-3).
-  Asking the term only of the holder's VM needs a record of that VM per
-  tenant and lane, 1,152 registers in all. In layout run 49 that record
-  added about 900 um2 of cells and took 26 ps of setup at SS in the flow's
-  timing against run 50, which lacks it, and the placed cells came to about
-  17,870 um2 by the flow's count, over the goal of 17,700 um2.
 * Power outside the macros and placed cell area, closed by release 2.2.
   Release 2.1 drew 31.08 mW and placed 18,147.9 um2 of cells against the
   targets of 30.3 mW and 17,700 um2. Release 2.2 draws 25.06 mW and places

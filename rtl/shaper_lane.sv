@@ -65,13 +65,15 @@ module shaper_lane
     logic [NODE_RATE_BITS-1:0] rate;
   } tenant_limits_t;
 
-  // A node state word less its reserved top bits, as the lane's registers hold it
+  // A node state word as a state write gives it, less the hold epoch, which the
+  // write does not take
   localparam int NODE_WORD_BITS = NODE_BALANCE_BITS + NODE_TIME_BITS + QUEUE_BITS + 1 + LENGTH_BITS;
 
   typedef logic [NODE_WORD_BITS-1:0] node_word_t;
 
-  function automatic node_state_t node_state(input node_word_t word);
-    return node_state_t'(64'(word));
+  // A state write's word with the hold epoch it keeps
+  function automatic node_state_t written_state(input node_word_t word, input logic [HOLD_EPOCH_BITS-1:0] hold_epoch);
+    return node_state_t'({hold_epoch, word});
   endfunction
 
   function automatic logic is_access(input access_kind_t kind, input logic [1:0] memory, input logic write);
@@ -110,7 +112,8 @@ module shaper_lane
   assign access_s3           = '{valid: acc_in.valid, write: acc_in.write, memory: acc_in.memory};
   assign vm_access_s3        = touches(acc_in.valid, acc_in.memory, LANE_VM_CONFIG) || touches(acc_in.valid, acc_in.memory, LANE_VM_STATE);
   assign vm_address_s3       = vm_access_s3 ? acc_in.address : vm_id_s3;
-  assign vm_state_read_s3    = candidate_s3 || is_access(access_s3, LANE_VM_STATE, 1'b0);
+  // A VM state write reads the old word too, for the hold epoch that it keeps
+  assign vm_state_read_s3    = candidate_s3 || touches(acc_in.valid, acc_in.memory, LANE_VM_STATE);
   assign vm_config_write_s3  = is_access(access_s3, LANE_VM_CONFIG, 1'b1);
   assign vm_config_enable_s3 = candidate_s3 || vm_access_s3;
 
@@ -245,7 +248,7 @@ module shaper_lane
   logic                   candidate_s5;
   access_kind_t           access_s5;
   node_word_t             access_data_s5;
-  node_word_t             vm_state_s5 [2];
+  node_state_t            vm_state_s5 [2];
   logic                   vm_half_s5;
   vm_config_t             vm_config_s5;
   logic [TENANT_BITS-1:0] tenant_id_s5;
@@ -283,9 +286,8 @@ module shaper_lane
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_vm_state_out
-    logic       half_clk;
-    node_word_t half_word;
-    logic [2:0] reserved_unused;
+    logic        half_clk;
+    node_state_t half_word;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -295,10 +297,8 @@ module shaper_lane
     );
 
     always_ff @(posedge half_clk) begin
-      half_word <= vm_state_raw[half][NODE_WORD_BITS-1:0];
+      half_word <= node_state_t'(vm_state_raw[half]);
     end
-
-    assign reserved_unused = vm_state_raw[half][63:NODE_WORD_BITS];
 
     assign vm_state_s5[half] = half_word;
   end
@@ -318,7 +318,6 @@ module shaper_lane
   logic        vm_active_s4;
   logic        vm_active_s5;
   logic        vm_overwrite_s5;
-  node_word_t  vm_word_s6;
   node_state_t vm_base_s6;
   limits_t     vm_limits_s6;
   logic        clk_vm_s6;
@@ -335,19 +334,17 @@ module shaper_lane
   );
 
   always_ff @(posedge clk_vm_s6) begin
-    vm_word_s6   <= vm_overwrite_s5 ? access_data_s5 : vm_state_s5[vm_half_s5];
+    vm_base_s6   <= vm_overwrite_s5 ? written_state(access_data_s5, vm_state_s5[vm_half_s5].hold_epoch)
+                                    : vm_state_s5[vm_half_s5];
     vm_limits_s6 <= '{ceiling: vm_config_s5.ceiling, burst: vm_config_s5.burst,
                       inverse: vm_config_s5.inverse, rate: vm_config_s5.rate};
   end
-
-  assign vm_base_s6 = node_state(vm_word_s6);
 
   // S6 registers, tenant memory outputs next to the macros
   logic         candidate_s6;
   access_kind_t access_s6;
   node_word_t   access_data_s6;
-  node_word_t   tenant_state_s6;
-  logic [2:0]   tenant_state_reserved_unused;
+  node_state_t  tenant_state_s6;
   tenant_limits_t tenant_config_s6;
   logic [20:0]    tenant_reserved_unused;
   logic         clk_access_s6;
@@ -383,10 +380,8 @@ module shaper_lane
   );
 
   always_ff @(posedge clk_tenant_state_s6) begin
-    tenant_state_s6 <= tenant_state_raw[NODE_WORD_BITS-1:0];
+    tenant_state_s6 <= node_state_t'(tenant_state_raw);
   end
-
-  assign tenant_state_reserved_unused = tenant_state_raw[63:NODE_WORD_BITS];
 
   clock_gate u_gate_tenant_config_s6 (
     .clk         (clk),
@@ -416,7 +411,7 @@ module shaper_lane
   assign tenant_active_s5    = candidate_s5 || touches(access_s5.valid, access_s5.memory, LANE_TENANT_STATE);
   assign tenant_active_s6    = candidate_s6 || touches(access_s6.valid, access_s6.memory, LANE_TENANT_STATE);
   assign tenant_overwrite_s6 = is_access(access_s6, LANE_TENANT_STATE, 1'b1);
-  assign tenant_base_s6      = node_state(tenant_overwrite_s6 ? access_data_s6 : tenant_state_s6);
+  assign tenant_base_s6      = tenant_overwrite_s6 ? written_state(access_data_s6, '0) : tenant_state_s6;
 
   clock_gate u_gate_vm_s7 (
     .clk         (clk),
@@ -522,6 +517,10 @@ module shaper_lane
   logic                    tenant_longer_s9;
   logic                    tenant_pays_both_s9;
   logic                    vm_pays_tenant_held_s9;
+  logic [HOLD_EPOCH_BITS-1:0] vm_hold_epoch_s9;
+  logic [HOLD_EPOCH_BITS-1:0] tenant_hold_epoch_s9;
+  logic [HOLD_EPOCH_BITS-1:0] vm_hold_epoch_next_s9;
+  logic [HOLD_EPOCH_BITS-1:0] tenant_hold_epoch_next_s9;
   logic [LENGTH_BITS-1:0]  tenant_hold_length_next_s8;
   logic                    tenant_forward_next_s8;
   logic                    grant_s9;
@@ -559,6 +558,10 @@ module shaper_lane
     .tenant_longer_s9      (tenant_longer_s9),
     .tenant_pays_both_s9   (tenant_pays_both_s9),
     .vm_pays_tenant_held_s9 (vm_pays_tenant_held_s9),
+    .vm_hold_epoch_s9      (vm_hold_epoch_s9),
+    .tenant_hold_epoch_s9  (tenant_hold_epoch_s9),
+    .vm_hold_epoch_next_s9 (vm_hold_epoch_next_s9),
+    .tenant_hold_epoch_next_s9 (tenant_hold_epoch_next_s9),
     .grant_s9              (grant_s9),
     .take_vm_hold_s9       (take_vm_hold_s9),
     .take_tenant_hold_s9   (take_tenant_hold_s9),
@@ -578,7 +581,8 @@ module shaper_lane
     .FIRST_STAGE (4),
     .ID_BITS     (VM_BITS),
     .HAS_CEILING (1'b1),
-    .PAYS_PARENT (1'b1)
+    .PAYS_PARENT (1'b1),
+    .WRITE_KEEPS_EPOCH (1'b1)
   ) u_vm (
     .clk              (clk),
     .rst              (rst),
@@ -617,6 +621,8 @@ module shaper_lane
     .pays_parent_held_s9   (vm_pays_tenant_held_s9),
     .grant_s9         (grant_s9),
     .take_hold_s9     (take_vm_hold_s9),
+    .hold_epoch_s9    (vm_hold_epoch_s9),
+    .hold_epoch_next_s9 (vm_hold_epoch_next_s9),
     .state_s9         (vm_state_s9),
     .write_enable_s10 (vm_write_enable_s10),
     .write_id_s10     (vm_write_id_s10),
@@ -629,7 +635,8 @@ module shaper_lane
     .FIRST_STAGE (5),
     .ID_BITS     (TENANT_BITS),
     .HAS_CEILING (1'b0),
-    .PAYS_PARENT (1'b0)
+    .PAYS_PARENT (1'b0),
+    .WRITE_KEEPS_EPOCH (1'b0)
   ) u_tenant (
     .clk              (clk),
     .rst              (rst),
@@ -671,6 +678,8 @@ module shaper_lane
     /* verilator lint_on PINCONNECTEMPTY */
     .grant_s9         (grant_s9),
     .take_hold_s9     (take_tenant_hold_s9),
+    .hold_epoch_s9    (tenant_hold_epoch_s9),
+    .hold_epoch_next_s9 (tenant_hold_epoch_next_s9),
     .state_s9         (tenant_state_s9),
     .write_enable_s10 (tenant_write_enable_s10),
     .write_id_s10     (tenant_write_id_s10),

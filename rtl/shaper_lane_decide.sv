@@ -33,6 +33,10 @@ module shaper_lane_decide
   input  logic                       tenant_longer_s9,
   input  logic                       tenant_pays_both_s9,
   input  logic                       vm_pays_tenant_held_s9,
+  input  logic [HOLD_EPOCH_BITS-1:0] vm_hold_epoch_s9,
+  input  logic [HOLD_EPOCH_BITS-1:0] tenant_hold_epoch_s9,
+  output logic [HOLD_EPOCH_BITS-1:0] vm_hold_epoch_next_s9,
+  output logic [HOLD_EPOCH_BITS-1:0] tenant_hold_epoch_next_s9,
   output logic                       grant_s9,
   output logic                       take_vm_hold_s9,
   output logic                       take_tenant_hold_s9,
@@ -217,9 +221,13 @@ module shaper_lane_decide
   // unless it can pay the candidate together with the held demand, or the
   // candidate's demand is longer than the held one and the node can pay it.
   // Such a node is paid and keeps its holder, since refusing would let its
-  // bucket fill to the cap while its demands wait. A tenant pays with its held
-  // demand only where the candidate's VM could too, since it cannot tell
-  // whether the candidate shares the holder's VM.
+  // bucket fill to the cap while its demands wait. Where the candidate may
+  // share the VM of the tenant's holder, the tenant pays with its held demand
+  // only if that VM could too, or the holder's siblings would spend the VM's
+  // tokens while the tenant saves up. The hold epochs tell: the candidate's VM
+  // may be the holder's when its epoch is the tenant's, or when the tenant's
+  // is not known (0).
+  logic holder_vm;
   logic queue_pass;
   logic queue_short;
   logic vm_short;
@@ -234,8 +242,9 @@ module shaper_lane_decide
   assign vm_short            = !vm_pass_s9;
   assign tenant_short        = !tenant_pass_s9;
   assign vm_admits           = !vm_hold_other_s9 || vm_longer_s9 || vm_pays_both_s9;
+  assign holder_vm           = tenant_hold_epoch_s9 == '0 || vm_hold_epoch_s9 == tenant_hold_epoch_s9;
   assign tenant_admits       = !tenant_hold_other_s9 || tenant_longer_s9
-                               || (tenant_pays_both_s9 && vm_pays_tenant_held_s9);
+                               || (tenant_pays_both_s9 && (vm_pays_tenant_held_s9 || !holder_vm));
   assign vm_hold_refuses     = !vm_admits || (vm_hold_other_s9 && vm_short);
   assign tenant_hold_refuses = !tenant_admits || (tenant_hold_other_s9 && tenant_short);
 
@@ -255,6 +264,28 @@ module shaper_lane_decide
                                && vm_admits && vm_short;
   assign take_tenant_hold_s9 = candidate_s9 && queue_pass && (!vm_hold_refuses || take_both_over)
                                && tenant_admits && tenant_short;
+
+  // Hold epochs written back. A tenant's take counts its epoch on, 1 to 7,
+  // and marks the candidate's VM with the new epoch. A VM keeps its epoch
+  // while its tenant still holds for another queue under that epoch, and is
+  // cleared otherwise. A slot that is no candidate keeps both.
+  logic [HOLD_EPOCH_BITS-1:0] tenant_epoch_taken;
+
+  assign tenant_epoch_taken = (tenant_hold_epoch_s9 == '1) ? HOLD_EPOCH_BITS'(1)
+                                                           : tenant_hold_epoch_s9 + HOLD_EPOCH_BITS'(1);
+
+  always_comb begin
+    tenant_hold_epoch_next_s9 = tenant_hold_epoch_s9;
+    vm_hold_epoch_next_s9     = vm_hold_epoch_s9;
+    if (candidate_s9) begin
+      if (take_tenant_hold_s9) begin
+        tenant_hold_epoch_next_s9 = tenant_epoch_taken;
+        vm_hold_epoch_next_s9     = tenant_epoch_taken;
+      end else if (!(tenant_hold_other_s9 && vm_hold_epoch_s9 == tenant_hold_epoch_s9)) begin
+        vm_hold_epoch_next_s9     = '0;
+      end
+    end
+  end
 
   // Queue wait steps
   logic [WAIT_STEPS-1:0] queue_steps_s9;

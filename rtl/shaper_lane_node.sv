@@ -15,7 +15,8 @@ module shaper_lane_node
   parameter int FIRST_STAGE = 4,
   parameter int ID_BITS     = VM_BITS,
   parameter bit HAS_CEILING = 1'b1,
-  parameter bit PAYS_PARENT = 1'b0
+  parameter bit PAYS_PARENT = 1'b0,
+  parameter bit WRITE_KEEPS_EPOCH = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -56,6 +57,8 @@ module shaper_lane_node
   output logic                       pays_parent_held_s9,
   input  logic                       grant_s9,
   input  logic                       take_hold_s9,
+  output logic [HOLD_EPOCH_BITS-1:0]  hold_epoch_s9,
+  input  logic [HOLD_EPOCH_BITS-1:0]  hold_epoch_next_s9,
   output node_state_t                state_s9,
 
   output logic                       write_enable_s10,
@@ -87,6 +90,7 @@ module shaper_lane_node
     logic                   hold_valid;
     logic [QUEUE_BITS-1:0]  hold_queue;
     logic [LENGTH_BITS-1:0] hold_length;
+    logic [HOLD_EPOCH_BITS-1:0] hold_epoch;
     logic                   tick_lsb;
   } snoop_t;
 
@@ -193,11 +197,9 @@ module shaper_lane_node
   // Elapsed node ticks up to S9
   logic [NODE_TIME_BITS-1:0] tick_s9_at_s6;
   logic [NODE_TIME_BITS-1:0] elapsed_s6;
-  logic [2:0]                base_reserved_unused;
 
-  assign tick_s9_at_s6        = NODE_TIME_BITS'((now + 26'd3) >> 6);
-  assign elapsed_s6           = tick_s9_at_s6 - base_s6.time_tick;
-  assign base_reserved_unused = base_s6.reserved;
+  assign tick_s9_at_s6 = NODE_TIME_BITS'((now + 26'd3) >> 6);
+  assign elapsed_s6    = tick_s9_at_s6 - base_s6.time_tick;
 
   logic [NODE_TIME_BITS-1:0]           elapsed_s7;
   balance_t                            base_balance_s7;
@@ -205,6 +207,7 @@ module shaper_lane_node
   logic                                base_hold_valid_s7;
   logic [QUEUE_BITS-1:0]               base_hold_queue_s7;
   logic [LENGTH_BITS-1:0]              base_hold_length_s7;
+  logic [HOLD_EPOCH_BITS-1:0]          base_hold_epoch_s7;
 
   always_ff @(posedge stage_clk[7]) begin
     elapsed_s7          <= elapsed_s6;
@@ -213,6 +216,7 @@ module shaper_lane_node
     base_hold_valid_s7  <= base_s6.hold_valid;
     base_hold_queue_s7  <= base_s6.hold_queue;
     base_hold_length_s7 <= base_s6.hold_length;
+    base_hold_epoch_s7  <= base_s6.hold_epoch;
   end
 
   // Refill product, saturated where it exceeds any burst
@@ -306,6 +310,7 @@ module shaper_lane_node
   logic                                base_hold_valid_s8;
   logic [QUEUE_BITS-1:0]               base_hold_queue_s8;
   logic [LENGTH_BITS-1:0]              base_hold_length_s8;
+  logic [HOLD_EPOCH_BITS-1:0]          base_hold_epoch_s8;
   logic [NODE_RATE_BITS-1:0]           rate_s8;
   logic                                saturated_s8;
   logic                                released_s8;
@@ -329,6 +334,7 @@ module shaper_lane_node
     base_hold_valid_s8      <= base_hold_valid_s7;
     base_hold_queue_s8      <= base_hold_queue_s7;
     base_hold_length_s8     <= base_hold_length_s7;
+    base_hold_epoch_s8      <= base_hold_epoch_s7;
     rate_s8                 <= rate_s7;
     saturated_s8            <= inverse_s7 == '0 || inverse_s7 == '1;
     need_s8                 <= reach_t'(length_s7) - reach_t'(ceiling_bytes_s7);
@@ -370,6 +376,7 @@ module shaper_lane_node
   logic                      source_hold_valid;
   logic [QUEUE_BITS-1:0]     source_hold_queue;
   logic [LENGTH_BITS-1:0]    source_hold_length;
+  logic [HOLD_EPOCH_BITS-1:0] source_hold_epoch;
   logic [NODE_TIME_BITS-1:0] source_time;
 
   assign tick_s9_at_s8 = NODE_TIME_BITS'((now + 26'd1) >> 6);
@@ -401,6 +408,26 @@ module shaper_lane_node
   assign source_hold_length = from_memory ? base_hold_length_s8 : seen_hold_length;
   assign source_time        = from_memory ? base_time_s8
                                           : tick_s9_at_s8 - NODE_TIME_BITS'(seen_increment);
+
+  // Hold epoch. A state write that keeps the epoch takes it like a decision
+  // does, from the newest write and in S9 from the decision ahead, since the
+  // written word's other fields replace the node's but the epoch goes on.
+  logic epoch_from_bus;
+  logic epoch_from_holder;
+  logic epoch_forward_next;
+
+  if (WRITE_KEEPS_EPOCH) begin : g_epoch_kept
+    assign epoch_from_bus     = sees(bus.valid, bus_id, id[8]);
+    assign epoch_from_holder  = !epoch_from_bus && holder[8].valid;
+    assign epoch_forward_next = active[8] && writes[9] && id[9] == id[8];
+  end else begin : g_epoch_written
+    assign epoch_from_bus     = from_bus;
+    assign epoch_from_holder  = from_holder;
+    assign epoch_forward_next = forward_next;
+  end
+
+  assign source_hold_epoch = epoch_from_bus ? bus.hold_epoch
+                             : (epoch_from_holder ? holder[8].hold_epoch : base_hold_epoch_s8);
 
   // Length compares for a take-over, one per word that S9 may see. The
   // forwarded word's holder is the decision now in S9 if it takes the hold, so
@@ -450,6 +477,7 @@ module shaper_lane_node
   logic                                pipe_hold_valid_s9;
   logic [QUEUE_BITS-1:0]               pipe_hold_queue_s9;
   logic [LENGTH_BITS-1:0]              pipe_hold_length_s9;
+  logic [HOLD_EPOCH_BITS-1:0]          pipe_hold_epoch_s9;
   logic                                pipe_hold_other_s9;
   logic                                longer_s9_q;
   logic                                pipe_pays_both_s9;
@@ -477,6 +505,7 @@ module shaper_lane_node
     pipe_hold_valid_s9      <= source_hold_valid;
     pipe_hold_queue_s9      <= source_hold_queue;
     pipe_hold_length_s9     <= source_hold_length;
+    pipe_hold_epoch_s9      <= source_hold_epoch;
     pipe_hold_other_s9      <= source_hold_valid && (overwrite[8] || source_hold_queue != queue_s8);
     longer_s9_q             <= forward_next ? (take_hold_s9 ? longer_than_decided : longer_than_kept)
                                             : longer_than_source;
@@ -497,11 +526,15 @@ module shaper_lane_node
     slot_refill_s9          <= REFILL_BITS'(rate_s8) << (slot_shift + SLOT_SHIFT_BITS'(3));
   end
 
+  logic epoch_forward_s9;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      forward_s9 <= 1'b0;
+      forward_s9       <= 1'b0;
+      epoch_forward_s9 <= 1'b0;
     end else begin
-      forward_s9 <= forward_next;
+      forward_s9       <= forward_next;
+      epoch_forward_s9 <= epoch_forward_next;
     end
   end
 
@@ -512,6 +545,7 @@ module shaper_lane_node
   logic                   loop_hold_valid;
   logic [QUEUE_BITS-1:0]  loop_hold_queue;
   logic [LENGTH_BITS-1:0] loop_hold_length;
+  logic [HOLD_EPOCH_BITS-1:0] loop_hold_epoch;
   balance_t               forward_balance;
   loop_sum_t              forward_minus_length;
   loop_sum_t              forward_over_burst;
@@ -592,6 +626,7 @@ module shaper_lane_node
   assign pass_s9       = HAS_CEILING ? (forward_s9 ? forward_pass : pipe_pass_s9) : enough_s9;
   assign hold_other_s9 = forward_s9 ? forward_hold_other : pipe_hold_other_s9;
   assign longer_s9     = longer_s9_q;
+  assign hold_epoch_s9 = epoch_forward_s9 ? loop_hold_epoch : pipe_hold_epoch_s9;
 
   // Held length that S9 will see unless the decision now in S9 takes the hold
   assign hold_length_next_s8 = forward_next ? hold_length_old : source_hold_length;
@@ -674,6 +709,7 @@ module shaper_lane_node
     loop_hold_valid       <= hold_other_s9 || take_hold_s9;
     loop_hold_queue       <= take_hold_s9 ? queue_s9 : hold_queue_old;
     loop_hold_length      <= take_hold_s9 ? length_s9 : hold_length_old;
+    loop_hold_epoch       <= overwrite[9] ? hold_epoch_s9 : hold_epoch_next_s9;
     time_s10              <= now[25:6];
     overwrite_s10         <= overwrite[9];
     exact_balance_s10     <= exact_balance_s9;
@@ -697,6 +733,7 @@ module shaper_lane_node
     bus.hold_valid  = loop_hold_valid;
     bus.hold_queue  = loop_hold_queue;
     bus.hold_length = loop_hold_length;
+    bus.hold_epoch  = loop_hold_epoch;
     bus.tick_lsb    = time_s10[0];
   end
 
@@ -708,6 +745,7 @@ module shaper_lane_node
 
   always_comb begin
     write_word_s10             = '0;
+    write_word_s10.hold_epoch  = loop_hold_epoch;
     write_word_s10.hold_length = loop_hold_length;
     write_word_s10.hold_valid  = loop_hold_valid;
     write_word_s10.hold_queue  = loop_hold_queue;
@@ -721,6 +759,7 @@ module shaper_lane_node
       state_s9.hold_valid = loop_hold_valid && !released_s9;
     end else begin
       state_s9             = '0;
+      state_s9.hold_epoch  = pipe_hold_epoch_s9;
       state_s9.hold_length = pipe_hold_length_s9;
       state_s9.hold_valid  = pipe_hold_valid_s9;
       state_s9.hold_queue  = pipe_hold_queue_s9;

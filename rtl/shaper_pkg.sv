@@ -82,9 +82,16 @@ package shaper_pkg;
     logic [NODE_RATE_BITS-1:0] rate;
   } tenant_config_t;
 
+  // Hold epochs of the VM and tenant state words. A tenant's epoch is that of
+  // its hold, 1 to 7, counted on at each take, or 0 where its holder's VM is
+  // not known. A VM's epoch is that of the tenant hold that one of its queues
+  // took, or 0 for none. A state write keeps a VM's epoch and clears a
+  // tenant's, since it replaces the tenant's hold and not the VM's link to it.
+  localparam int HOLD_EPOCH_BITS = 3;
+
   // VM and tenant state word, 64 bits
   typedef struct packed {
-    logic [2:0]                          reserved;
+    logic [HOLD_EPOCH_BITS-1:0]          hold_epoch;
     logic [LENGTH_BITS-1:0]              hold_length;
     logic                                hold_valid;
     logic [QUEUE_BITS-1:0]               hold_queue;
