@@ -186,14 +186,14 @@ def decode_queue_half(word):
     return (to_signed(get_field(word, 0, 18), 18), get_field(word, 18, 8), get_field(word, 26, 6) + 1)
 
 
-def node_state_word(balance, time_tick, hold_queue=0, hold_valid=False, hold_units=1):
+def node_state_word(balance, time_tick, hold_queue=0, hold_valid=False, hold_units=1, hold_epoch=0):
     return (to_unsigned(balance, NODE_BALANCE_BITS) | put_field(time_tick % (1 << 20), 23, 20)
             | put_field(hold_queue, 43, 11) | put_field(int(hold_valid), 54, 1)
-            | put_field(hold_units - 1, 55, 6))
+            | put_field(hold_units - 1, 55, 6) | put_field(hold_epoch, 61, 3))
 
 
 def decode_node_state(word):
-    """Returns (balance, time, hold queue, hold valid, hold units, reserved bits [63:61])."""
+    """Returns (balance, time, hold queue, hold valid, hold units, hold epoch)."""
     return (to_signed(get_field(word, 0, 23), 23), get_field(word, 23, 20),
             get_field(word, 43, 11), bool(get_field(word, 54, 1)), get_field(word, 55, 6) + 1,
             get_field(word, 61, 3))
@@ -410,6 +410,26 @@ def pace_floor(count):
     return min(WAIT_SLOTS_MAX, 1 + (count >> 2))
 
 
+# Hold epochs
+HOLD_EPOCH_NONE = 0
+HOLD_EPOCH_LAST = 7
+
+# Which VMs a tenant that holds asks for its held demand: every candidate's (release 2.4), or only where
+# the hold epochs say that the candidate may share the holder's VM
+VM_TERM_EVERY_CANDIDATE = "every candidate"
+VM_TERM_HOLDER_VM = "holder's VM"
+
+
+def next_tenant_epoch(epoch):
+    assert HOLD_EPOCH_NONE <= epoch <= HOLD_EPOCH_LAST, epoch
+    return 1 if epoch == HOLD_EPOCH_LAST else epoch + 1
+
+
+def holder_vm(tenant_epoch, vm_epoch):
+    """The candidate's VM may be the one whose queue holds the tenant."""
+    return tenant_epoch == HOLD_EPOCH_NONE or vm_epoch == tenant_epoch
+
+
 @dataclass
 class Node:
     bucket: Bucket = field(default_factory=Bucket)
@@ -417,6 +437,7 @@ class Node:
     hold_valid: bool = False
     hold_queue: int = 0
     hold_units: int = 1
+    hold_epoch: int = HOLD_EPOCH_NONE
 
 
 def node_deficit(length_bytes, balance, held_bytes=0, ceiling=0):
@@ -424,12 +445,15 @@ def node_deficit(length_bytes, balance, held_bytes=0, ceiling=0):
     return max(0, length_bytes + held_bytes - ceiling - balance)
 
 
-def decide(queue, length_bytes, queue_bucket, vm, tenant, now_s0, slot_shift, pace_count=0):
-    """Decision of a candidate selected in cycle now_s0; updates the buckets and holds.
+def decide(queue, length_bytes, queue_bucket, vm, tenant, now_s0, slot_shift, pace_count=0,
+           vm_term=VM_TERM_HOLDER_VM):
+    """Decision of a candidate selected in cycle now_s0; updates the buckets, holds and hold epochs.
 
     Every level waits at its bucket's rate. pace_count is the lane's count of
-    paced decisions in the current slot before this one. Returns (verdict, wait
-    in slots or 0); verdict.paced tells the caller to step the count.
+    paced decisions in the current slot before this one. vm_term
+    VM_TERM_EVERY_CANDIDATE gives the rule of release 2.4, which keeps no
+    epochs. Returns (verdict, wait in slots or 0); verdict.paced tells the
+    caller to step the count.
     """
     queue_bucket.refill(queue_tick(now_s0 + QUEUE_REFILL_OFFSET))
     vm.bucket.refill(node_tick(now_s0 + DECISION_LATENCY))
@@ -441,15 +465,17 @@ def decide(queue, length_bytes, queue_bucket, vm, tenant, now_s0, slot_shift, pa
     token_pass = {"vm": verdict.vm_pass, "tenant": verdict.tenant_pass}
 
     # Holds before the decision. A node that holds for another queue still pays a longer candidate that it
-    # can pay, or any candidate that leaves it the held demand (L + H - C), and keeps its holder. A tenant
-    # cannot tell whether the candidate shares its holder's VM, so it also needs the candidate's VM to keep
-    # the tenant's held demand. Otherwise the holder's siblings would spend that VM while the tenant saves up.
+    # can pay, or any candidate that leaves it the held demand (L + H - C), and keeps its holder. Where the
+    # candidate may share the holder's VM, the tenant also needs that VM to keep the tenant's held demand.
+    # Otherwise the holder's siblings would spend the VM while the tenant saves up.
     held_other = {name: node.hold_valid and node.hold_queue != queue for name, node in nodes.items()}
     longer = {name: units > node.hold_units for name, node in nodes.items()}
     held_bytes = {name: 64 * node.hold_units for name, node in nodes.items()}
+    asks_vm = vm_term == VM_TERM_EVERY_CANDIDATE or holder_vm(tenant.hold_epoch, vm.hold_epoch)
+    vm_keeps_tenant_held = v_balance >= length_bytes + held_bytes["tenant"] - vm.bucket.ceiling
     pays_both = {"vm": v_balance >= length_bytes + held_bytes["vm"] - vm.bucket.ceiling,
                  "tenant": (t_balance >= length_bytes + held_bytes["tenant"]
-                            and v_balance >= length_bytes + held_bytes["tenant"] - vm.bucket.ceiling)}
+                            and (vm_keeps_tenant_held or not asks_vm))}
     refuses_for_hold = {name: held_other[name] and not ((longer[name] and token_pass[name]) or pays_both[name])
                         for name in nodes}
     verdict.vm_hold, verdict.tenant_hold = refuses_for_hold["vm"], refuses_for_hold["tenant"]
@@ -468,6 +494,14 @@ def decide(queue, length_bytes, queue_bucket, vm, tenant, now_s0, slot_shift, pa
         if took[name]:
             node.hold_valid, node.hold_queue, node.hold_units = True, queue, units
     verdict.vm_took_hold, verdict.tenant_took_hold = took["vm"], took["tenant"]
+
+    # Hold epochs. A take counts the tenant's epoch on and marks the candidate's VM with it. The VM keeps
+    # its epoch while the tenant still holds for another queue under that epoch.
+    if vm_term == VM_TERM_HOLDER_VM:
+        if took["tenant"]:
+            tenant.hold_epoch = vm.hold_epoch = next_tenant_epoch(tenant.hold_epoch)
+        elif not (held_other["tenant"] and vm.hold_epoch == tenant.hold_epoch):
+            vm.hold_epoch = HOLD_EPOCH_NONE
 
     if verdict.granted:
         for bucket in (queue_bucket, vm.bucket, tenant.bucket):
@@ -601,9 +635,10 @@ class Shaper:
     INGRESS_DELAY = 2
     CONFIG_DELAY = 16
 
-    def __init__(self, num_banks=NUM_BANKS):
+    def __init__(self, num_banks=NUM_BANKS, vm_term=VM_TERM_HOLDER_VM):
         assert MIN_BANKS <= num_banks <= MAX_BANKS, num_banks
         self.num_banks = num_banks
+        self.vm_term = vm_term
         self.now = 0
         self.slot_shift = SLOT_SHIFT_RESET
         self.counters = Counters()
@@ -664,9 +699,30 @@ class Shaper:
         node = self.tenant[direction][tenant]
         node.bucket.rate, node.bucket.burst, node.bucket.ceiling = config.rate, 64 * config.burst, 0
 
+    def is_tenant(self, node):
+        return any(node is tenant for lane in self.tenant for tenant in lane)
+
     def set_node_state(self, node, balance, hold_queue=0, hold_valid=False, hold_units=1):
         node.bucket.balance, node.bucket.time = balance, node_tick(self.now)
         node.hold_valid, node.hold_queue, node.hold_units = hold_valid, hold_queue, hold_units
+        # A tenant's write replaces its hold, so the holder's VM is unknown until the next take. A VM keeps
+        # its epoch, which belongs to the tenant's hold, so a VM rewritten while its queue holds the tenant
+        # is still asked for the tenant's held demand.
+        if self.is_tenant(node):
+            node.hold_epoch = HOLD_EPOCH_NONE
+
+    def write_node_state(self, node, word):
+        """State write of a VM or tenant word, whose hold epoch bits [63:61] are not taken."""
+        balance, time_tick, hold_queue, hold_valid, hold_units, _ = decode_node_state(word)
+        self.set_node_state(node, balance, hold_queue, hold_valid, hold_units)
+        # The written time counts modulo the timestamp range, back from the current tick
+        now_tick = node_tick(self.now)
+        node.bucket.time = now_tick - (now_tick - time_tick) % (1 << NODE_TIME_BITS)
+
+    def read_node_state(self, node):
+        bucket = node.bucket
+        return node_state_word(bucket.balance, bucket.time, node.hold_queue, node.hold_valid, node.hold_units,
+                               node.hold_epoch)
 
     # Ports
     def demand(self, direction, word):
@@ -747,7 +803,7 @@ class Shaper:
         if slot != self.pace_slot[direction]:
             self.pace_slot[direction], self.pace_count[direction] = slot, 0
         verdict, wait = decide(queue, 64 * candidate.units, bucket, vm, tenant, candidate.s0, self.slot_shift,
-                               self.pace_count[direction])
+                               self.pace_count[direction], self.vm_term)
         if verdict.paced:
             self.pace_count[direction] = min(PACE_COUNT_MAX, self.pace_count[direction] + 1)
         if verdict.granted:

@@ -73,6 +73,8 @@ def test_word_round_trips():
     assert m.decode_node_state(m.node_state_word(-70000, 5, 0x123, True)) == (-70000, 5, 0x123, True, 1, 0)
     assert m.decode_node_state(m.node_state_word(12, 7, 0x2FF, True, 64)) == (12, 7, 0x2FF, True, 64, 0)
     assert m.node_state_word(0, 0, 0, False, 64) == 63 << 55
+    assert m.decode_node_state(m.node_state_word(-1, 9, 0x0fa, True, 64, 6)) == (-1, 9, 0x0fa, True, 64, 6)
+    assert m.node_state_word(0, 0, hold_epoch=m.HOLD_EPOCH_LAST) == 7 << 61
     beat = m.request_beat(m.OPCODE_WRITE, m.TARGET_VM_STATE, 0x42, 17, 0xDEAD, lane=1)
     assert m.decode_request(beat) == {"opcode": 2, "target": 4, "tag": 0x42, "lane": 1,
                                       "address": 17, "data": 0xDEAD}
@@ -689,10 +691,11 @@ def test_the_tenant_asks_the_vm_for_the_tenants_held_demand():
 
 
 def test_a_full_tenant_refuses_a_queue_of_another_vm_that_cannot_keep_the_held_demand():
-    # Tenant 1 at its burst of 8,448 bytes holds for queue 0x0fa of VM 1. A 2-unit demand of queue 0x105
-    # under VM 2 would leave the tenant 4,096 bytes and more, but VM 2 has 1,000 bytes and no ceiling, so
-    # the tenant refuses it for the hold: it cannot tell VM 2 from the holder's VM. VM 2 takes no hold.
-    # With 4,224 bytes in VM 2 the demand is paid and the hold stays.
+    # Tenant 1 at its burst of 8,448 bytes holds for queue 0x0fa of VM 1 by a state write. A 2-unit demand
+    # of queue 0x105 under VM 2 would leave the tenant 4,096 bytes and more, but VM 2 has 1,000 bytes and
+    # no ceiling, so the tenant refuses it for the hold: the write left the tenant's hold epoch at 0, so it
+    # cannot tell VM 2 from the holder's VM. VM 2 takes no hold. With 4,224 bytes in VM 2 the demand is paid
+    # and the hold stays.
     tenant_config = m.NodeConfig(256, m.inverse_of(256), least_units(256, 1))
     vm_config = m.NodeConfig(64, m.inverse_of(64), least_units(64, 1), 0, 1)
     queues = {0x0fa: full_queue_config(1), 0x105: full_queue_config(2)}
@@ -703,12 +706,15 @@ def test_a_full_tenant_refuses_a_queue_of_another_vm_that_cannot_keep_the_held_d
         shaper.set_node_state(tenant, 64 * tenant_config.burst, hold_queue=0x0fa, hold_valid=True, hold_units=64)
         shaper.set_node_state(shaper.vm[m.READ][2], vm_balance)
         vm = shaper.vm[m.READ][2]
+        assert (tenant.hold_epoch, vm.hold_epoch) == (m.HOLD_EPOCH_NONE, m.HOLD_EPOCH_NONE)
         verdict, wait = shaper._decide(m.Candidate(m.READ, 0x105, 2, shaper.now - m.DECISION_LATENCY))
         assert verdict.queue_pass and verdict.vm_pass and verdict.tenant_pass
         assert verdict.granted == granted and verdict.tenant_hold != granted and verdict.paced != granted
         assert not (verdict.vm_hold or verdict.vm_took_hold or verdict.tenant_took_hold or vm.hold_valid)
         assert (tenant.hold_valid, tenant.hold_queue, tenant.hold_units) == (True, 0x0fa, 64)
         assert tenant.bucket.balance == 8448 - 128 * granted and wait == (0 if granted else 1)
+        # An unknown tenant epoch keeps no VM's
+        assert (tenant.hold_epoch, vm.hold_epoch) == (m.HOLD_EPOCH_NONE, m.HOLD_EPOCH_NONE)
 
 
 def slow_vm_beside_a_fast_one(siblings):
@@ -735,8 +741,27 @@ def test_a_tenant_hold_still_protects_the_holders_vm():
     # tenant that paid VM 1's one-unit queues through its hold (from L + 4,096 bytes) let them spend VM 1's
     # refill, and 0x0fa, refused by the VM, then let the tenant go to VM 2's queues: it was granted once.
     # The tenant must also see VM 1 keep L + 4,096 bytes, so the holder gets most of VM 1's refill, and the
-    # tenant's own refill is still spent.
+    # tenant's own refill is still spent. Every epoch starts at 0, and 0x0fa's takes then mark VM 1 with
+    # the tenant's epoch. So the siblings that the tenant refuses for VM 1's term alone, with its own
+    # balance at L + 4,096 bytes or more, are all refused under matching epochs (52 in 400 slots).
     shaper, holder, queues = slow_vm_beside_a_fast_one(20)
+    vm, tenant = shaper.vm[m.READ][1], shaper.tenant[m.READ][1]
+    refused_for_the_vm, refused_by_epoch = 0, 0
+    decide = shaper._decide
+
+    def watched(candidate):
+        nonlocal refused_for_the_vm, refused_by_epoch
+        epochs = (tenant.hold_epoch, vm.hold_epoch)
+        tenant_pays_both = tenant.bucket.level_at(m.node_tick(shaper.now)) >= 64 * (candidate.units
+                                                                                     + tenant.hold_units)
+        verdict, wait = decide(candidate)
+        sibling = shaper.queue_config[candidate.queue].parent_vm == 1 and candidate.queue != holder
+        refused = sibling and tenant_pays_both and verdict.tenant_hold and not verdict.vm_hold
+        refused_for_the_vm += refused
+        refused_by_epoch += refused and epochs[0] != m.HOLD_EPOCH_NONE and epochs[0] == epochs[1]
+        return verdict, wait
+
+    shaper._decide = watched
     slots = 400
     for queue in queues:
         shaper.demand(m.READ, m.demand_word(queue, 64 if queue == holder else 1))
@@ -752,6 +777,7 @@ def test_a_tenant_hold_still_protects_the_holders_vm():
     assert granted[holder] >= 30, granted[holder]
     paid = 4096 * granted[holder] + 64 * sum(count for queue, count in granted.items() if queue != holder)
     assert paid >= 0.95 * tenant_refill, (paid, tenant_refill)
+    assert refused_by_epoch == refused_for_the_vm >= 40, (refused_by_epoch, refused_for_the_vm)
 
 
 def test_two_short_holders_no_longer_block_a_long_demand():
@@ -796,6 +822,341 @@ def test_two_short_holders_no_longer_block_a_long_demand():
             shaper.demand(direction, m.demand_word(queue, units))
     assert blocked == 0 and taken >= 50, (blocked, taken)
     assert granted[holder] >= 90, granted[holder]
+
+
+# Hold epochs
+
+def epoch_levels():
+    """A tenant at rate 0 and three VMs without a ceiling, none of which refills."""
+    queue_bucket = m.Bucket(8192, 0, 0, 8192, 0)
+    tenant = m.Node(m.Bucket(0, 0, 0, 8448, 0))
+    vms = [m.Node(m.Bucket(balance, 0, 0, 8192, 0)) for balance in (600, 600, 8192)]
+    return queue_bucket, tenant, vms
+
+
+def test_a_tenant_take_counts_the_hold_epoch_on():
+    # Queue 5 is refused by the empty tenant and takes its hold again at each decision. The epoch runs
+    # from 0 to 1, up to 7 and from 7 back to 1, and the VM carries it.
+    queue_bucket, tenant, (_, _, vm) = epoch_levels()
+    epochs = []
+    for _ in range(16):
+        verdict, _ = m.decide(5, 4096, queue_bucket, vm, tenant, 0, 0)
+        assert verdict.tenant_took_hold and not verdict.granted
+        epochs.append((tenant.hold_epoch, vm.hold_epoch))
+    assert epochs == [(epoch, epoch) for epoch in [1, 2, 3, 4, 5, 6, 7] * 2 + [1, 2]]
+    assert [m.next_tenant_epoch(epoch) for epoch in range(8)] == [1, 2, 3, 4, 5, 6, 7, 1]
+    # The rule of release 2.4 keeps no epochs
+    queue_bucket, tenant, (_, _, vm) = epoch_levels()
+    verdict, _ = m.decide(5, 4096, queue_bucket, vm, tenant, 0, 0, vm_term=m.VM_TERM_EVERY_CANDIDATE)
+    assert verdict.tenant_took_hold and (tenant.hold_epoch, vm.hold_epoch) == (0, 0)
+
+
+def test_a_vm_keeps_the_epoch_while_the_tenant_holds_for_its_queue():
+    # Queue 5 of VM X (600 bytes) takes the tenant's hold for 8 units. With the tenant at its burst,
+    # X's queue 6 asks for 2 units, which X could pay but not beside the held 512 bytes, so the tenant
+    # refuses it for the hold and X keeps the epoch. Queue 9 of VM Y (600 bytes too, epoch 0) is paid
+    # through the hold from the tenant's own bytes above 512. Release 2.4 refused it too.
+    for vm_term in (m.VM_TERM_HOLDER_VM, m.VM_TERM_EVERY_CANDIDATE):
+        queue_bucket, tenant, (vm_x, vm_y, vm_z) = epoch_levels()
+        verdict, _ = m.decide(5, 512, queue_bucket, vm_x, tenant, 0, 0, vm_term=vm_term)
+        assert verdict.tenant_took_hold and verdict.vm_pass and not vm_x.hold_valid
+        tenant.bucket.balance = 8448
+        verdict, _ = m.decide(6, 128, queue_bucket, vm_x, tenant, 0, 0, vm_term=vm_term)
+        assert verdict.vm_pass and verdict.tenant_pass and verdict.tenant_hold and verdict.paced
+        verdict, _ = m.decide(9, 128, queue_bucket, vm_y, tenant, 0, 0, vm_term=vm_term)
+        assert verdict.granted == (vm_term == m.VM_TERM_HOLDER_VM)
+        assert verdict.tenant_hold != verdict.granted and tenant.hold_queue == 5
+    assert (tenant.bucket.balance, vm_y.bucket.balance) == (8448, 600)
+
+    queue_bucket, tenant, (vm_x, vm_y, vm_z) = epoch_levels()
+    m.decide(5, 512, queue_bucket, vm_x, tenant, 0, 0)
+    tenant.bucket.balance = 8448
+    m.decide(6, 128, queue_bucket, vm_x, tenant, 0, 0)
+    assert (tenant.hold_epoch, vm_x.hold_epoch) == (1, 1)
+    verdict, _ = m.decide(9, 128, queue_bucket, vm_y, tenant, 0, 0)
+    assert verdict.granted and (tenant.bucket.balance, vm_y.bucket.balance) == (8320, 472)
+    assert (tenant.hold_epoch, vm_y.hold_epoch) == (1, 0)
+    # A sibling that X can pay beside the held demand is paid, and X keeps the epoch
+    vm_x.bucket.balance = 700
+    verdict, _ = m.decide(6, 128, queue_bucket, vm_x, tenant, 0, 0)
+    assert verdict.granted and (tenant.hold_queue, tenant.hold_epoch, vm_x.hold_epoch) == (5, 1, 1)
+
+    # Queue 10 of VM Z takes the hold over with 64 units. X's epoch is stale from then on: its queue 6 is
+    # paid from the tenant alone at X's next decision, which clears the epoch.
+    tenant.bucket.balance = 0
+    verdict, _ = m.decide(10, 4096, queue_bucket, vm_z, tenant, 0, 0)
+    assert verdict.tenant_took_hold and (tenant.hold_queue, tenant.hold_epoch, vm_z.hold_epoch) == (10, 2, 2)
+    assert vm_x.hold_epoch == 1
+    tenant.bucket.balance = 8448
+    verdict, _ = m.decide(6, 128, queue_bucket, vm_x, tenant, 0, 0)
+    assert verdict.granted and vm_x.bucket.balance == 444 and vm_x.hold_epoch == 0
+    # A VM whose hold epoch names an ended hold loses it at its next decision
+    tenant.hold_valid = False
+    assert vm_z.hold_epoch == 2
+    verdict, _ = m.decide(11, 128, queue_bucket, vm_z, tenant, 0, 0)
+    assert verdict.granted and (tenant.hold_epoch, vm_z.hold_epoch) == (2, 0)
+
+
+def test_a_holder_granted_clears_its_vms_epoch():
+    queue_bucket, tenant, (_, _, vm) = epoch_levels()
+    m.decide(5, 4096, queue_bucket, vm, tenant, 0, 0)
+    tenant.bucket.balance = 8448
+    verdict, _ = m.decide(5, 4096, queue_bucket, vm, tenant, 0, 0)
+    assert verdict.granted and not tenant.hold_valid and (tenant.hold_epoch, vm.hold_epoch) == (1, 0)
+
+
+def test_a_stale_vm_epoch_that_matches_again_is_asked_the_term():
+    # Queue 9 of VM Y takes the tenant's hold for 8 units at epoch 1, and queue 5 of VM Z takes it over
+    # with 64. Seven takes later the tenant's epoch is 1 again, and Y, not decided since, is asked the VM
+    # term as if it held: its 600 bytes cannot keep 128 + 4,096 bytes, so the tenant refuses queue 12.
+    # Y keeps the matching epoch until the next take, after which queue 12 is paid and Y's epoch cleared.
+    queue_bucket, tenant, (_, vm_y, vm_z) = epoch_levels()
+    m.decide(9, 512, queue_bucket, vm_y, tenant, 0, 0)
+    assert (tenant.hold_queue, tenant.hold_epoch, vm_y.hold_epoch) == (9, 1, 1)
+    for epoch in (2, 3, 4, 5, 6, 7, 1):
+        verdict, _ = m.decide(5, 4096, queue_bucket, vm_z, tenant, 0, 0)
+        assert verdict.tenant_took_hold and (tenant.hold_queue, tenant.hold_epoch) == (5, epoch)
+    assert vm_y.hold_epoch == 1
+    tenant.bucket.balance = 8448
+    verdict, _ = m.decide(12, 128, queue_bucket, vm_y, tenant, 0, 0)
+    assert verdict.vm_pass and verdict.tenant_pass and verdict.tenant_hold and not verdict.granted
+    assert vm_y.hold_epoch == 1
+    tenant.bucket.balance = 0
+    m.decide(5, 4096, queue_bucket, vm_z, tenant, 0, 0)
+    tenant.bucket.balance = 8448
+    verdict, _ = m.decide(12, 128, queue_bucket, vm_y, tenant, 0, 0)
+    assert verdict.granted and (tenant.hold_epoch, vm_y.hold_epoch) == (2, 0)
+
+
+def epoch_block():
+    """Read lane at slot_shift 1: tenant 1 at 256 bytes per node tick and its least burst (8,448 bytes)
+    over VMs 1 and 2 at 24 bytes per tick and their least burst (4,544 bytes), all written full. Queues
+    0x0fa and 0x107 are under VM 1, queues 0x105 and 0x106 under VM 2."""
+    tenant = m.NodeConfig(256, m.inverse_of(256), least_units(256, 1))
+    vm = m.NodeConfig(24, m.inverse_of(24), least_units(24, 1), 0, 1)
+    queues = {0x0fa: full_queue_config(1), 0x107: full_queue_config(1), 0x105: full_queue_config(2),
+              0x106: full_queue_config(2)}
+    shaper = build(queues, {1: vm, 2: vm}, {1: tenant})
+    return shaper, shaper.tenant[m.READ][1], shaper.vm[m.READ][1], shaper.vm[m.READ][2]
+
+
+def decide_in_block(shaper, cycle, queue, units):
+    shaper.now = cycle
+    return shaper._decide(m.Candidate(m.READ, queue, units, cycle - m.DECISION_LATENCY))[0]
+
+
+def test_a_tenant_state_write_asks_every_vm_until_the_next_take():
+    shaper, tenant, vm_1, vm_2 = epoch_block()
+    assert (tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (0, 0, 0)
+    # 0x106 of VM 2 takes the hold of a tenant written empty
+    shaper.now = 1000
+    shaper.set_node_state(tenant, 0)
+    assert decide_in_block(shaper, 1000, 0x106, 64).tenant_took_hold
+    assert (tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (1, 0, 1)
+    # A state write holds the tenant for 0x0fa of VM 1 with epoch 0, and VM 2's full 4,544 bytes cannot
+    # keep 8 units beside the held 4 KiB: every VM is asked, so 0x105 is refused for the hold
+    shaper.now = 1100
+    shaper.set_node_state(tenant, 8448, hold_queue=0x0fa, hold_valid=True, hold_units=64)
+    verdict = decide_in_block(shaper, 1100, 0x105, 8)
+    assert verdict.vm_pass and verdict.tenant_hold and verdict.paced and not verdict.granted
+    assert (tenant.hold_epoch, vm_2.hold_epoch) == (0, 0)
+    # 0x0fa, refused by a tenant written empty, takes the hold with epoch 1
+    shaper.set_node_state(tenant, 0, hold_queue=0x0fa, hold_valid=True, hold_units=64)
+    verdict = decide_in_block(shaper, 1200, 0x0fa, 64)
+    assert verdict.tenant_took_hold and (tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (1, 1, 0)
+    # Full again 33 node ticks later, the tenant pays VM 2's queue through the hold
+    verdict = decide_in_block(shaper, 1200 + 64 * 40, 0x105, 8)
+    assert verdict.granted and tenant.hold_queue == 0x0fa
+    assert (tenant.bucket.balance, vm_2.bucket.balance) == (8448 - 512, 4544 - 512)
+
+
+def test_a_vm_state_write_keeps_a_stale_epoch():
+    # 0x106 of VM 2 takes the hold of a tenant written empty under epoch 1, and 0x0fa of VM 1 takes it
+    # over with 64 units under epoch 2, which leaves VM 2 a stale epoch 1. A write of VM 2's state word
+    # keeps that. The tenant, full from cycle 3,072 on, then pays VM 2's 2-unit queue 0x105 through its
+    # hold from its own bytes above 4 KiB, although VM 2 cannot keep 4 KiB beside it, and the decision
+    # clears VM 2's epoch. After a tenant state write, which leaves the tenant's epoch unknown, VM 2 is
+    # asked and 0x105 is refused for the hold.
+    shaper, tenant, vm_1, vm_2 = epoch_block()
+    shaper.now = 1000
+    shaper.set_node_state(tenant, 0)
+    assert decide_in_block(shaper, 1000, 0x106, 8).tenant_took_hold
+    assert decide_in_block(shaper, 1050, 0x0fa, 64).tenant_took_hold
+    assert (tenant.hold_queue, tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (0x0fa, 2, 2, 1)
+    shaper.now = 1100
+    shaper.set_node_state(vm_2, 1000)
+    assert vm_2.hold_epoch == 1
+    verdict = decide_in_block(shaper, 3700, 0x105, 2)
+    assert verdict.granted and tenant.hold_queue == 0x0fa
+    assert (tenant.bucket.balance, vm_2.bucket.balance) == (8448 - 128, 1000 + 24 * 40 - 128)
+    assert (tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (2, 2, 0)
+
+    shaper.now = 3800
+    shaper.set_node_state(tenant, 8448, hold_queue=0x0fa, hold_valid=True, hold_units=64)
+    verdict = decide_in_block(shaper, 3800, 0x105, 2)
+    assert verdict.vm_pass and verdict.tenant_pass and verdict.tenant_hold and verdict.paced
+    assert not verdict.granted and (tenant.hold_epoch, vm_2.hold_epoch) == (0, 0)
+
+
+def test_a_vm_state_write_under_a_tenant_hold_keeps_the_link_to_the_holder():
+    # 0x0fa of VM 1 takes the hold of a tenant written empty under epoch 1. Both VMs' state words are then
+    # written with 1,000 bytes and [63:61] 0. VM 1 keeps epoch 1, so the tenant, full again by cycle 3,700,
+    # still asks VM 1 for the held 4 KiB beside the 2 units of 0x107. VM 1's 1,960 bytes cannot keep
+    # both, so 0x107 is refused for the tenant's hold and paced, and VM 1 saves its bytes for the holder.
+    # Had the write cleared VM 1's epoch, 0x107 would have been paid from them. VM 2, with the same bytes
+    # and epoch 0, is paid through the hold from the tenant's own bytes.
+    shaper, tenant, vm_1, vm_2 = epoch_block()
+    shaper.now = 1000
+    shaper.set_node_state(tenant, 0)
+    assert decide_in_block(shaper, 1000, 0x0fa, 64).tenant_took_hold
+    assert (tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (1, 1, 0)
+    shaper.now = 1100
+    for vm in (vm_1, vm_2):
+        shaper.write_node_state(vm, m.node_state_word(1000, m.node_tick(1100)))
+    assert (vm_1.bucket.balance, vm_1.hold_valid, vm_1.hold_epoch, vm_2.hold_epoch) == (1000, False, 1, 0)
+
+    shaper.now = 3700
+    verdict, wait = shaper._decide(m.Candidate(m.READ, 0x107, 2, 3700 - m.DECISION_LATENCY))
+    assert verdict.queue_pass and verdict.vm_pass and verdict.tenant_pass and verdict.tenant_hold
+    assert verdict.paced and wait == 1
+    assert not (verdict.granted or verdict.vm_hold or verdict.vm_took_hold or verdict.tenant_took_hold)
+    assert (tenant.hold_valid, tenant.hold_queue, tenant.hold_epoch, vm_1.hold_epoch) == (True, 0x0fa, 1, 1)
+    assert (tenant.bucket.balance, vm_1.bucket.balance) == (8448, 1000 + 24 * 40)
+
+    verdict = decide_in_block(shaper, 3700, 0x105, 2)
+    assert verdict.granted and (tenant.hold_queue, tenant.hold_epoch, vm_2.hold_epoch) == (0x0fa, 1, 0)
+    assert (tenant.bucket.balance, vm_2.bucket.balance) == (8448 - 128, 1000 + 24 * 40 - 128)
+
+
+def test_node_state_reads_return_the_hold_epoch_and_writes_ignore_it():
+    # A tenant word written with epoch bits 5 leaves the tenant's epoch 0, and 0x0fa's take then gives
+    # the tenant and VM 1 epoch 1, which reads return. VM 1 keeps it through writes with [63:61] 0 and 7,
+    # whose other fields it takes, the time modulo the timestamp range: a time 5 ticks below the range
+    # stands 20 ticks before tick 15. A tenant write with epoch bits 1 gives 0.
+    shaper, tenant, vm_1, vm_2 = epoch_block()
+    shaper.now = 1000
+    now_tick = m.node_tick(1000)
+    assert now_tick == 15
+    shaper.write_node_state(tenant, m.node_state_word(0, now_tick, hold_epoch=5))
+    assert tenant.hold_epoch == 0
+    assert decide_in_block(shaper, 1000, 0x0fa, 64).tenant_took_hold
+    assert m.decode_node_state(shaper.read_node_state(tenant)) == (0, now_tick, 0x0fa, True, 64, 1)
+    assert [m.decode_node_state(shaper.read_node_state(vm))[5] for vm in (vm_1, vm_2)] == [1, 0]
+
+    wrapped = (1 << m.NODE_TIME_BITS) - 5
+    for epoch_bits in (0, 7):
+        shaper.write_node_state(vm_1, m.node_state_word(-300, wrapped, 0x107, True, 8, epoch_bits))
+        assert shaper.read_node_state(vm_1) == m.node_state_word(-300, wrapped, 0x107, True, 8, 1)
+    assert vm_1.bucket.level_at(now_tick) == -300 + 24 * 20
+
+    shaper.write_node_state(tenant, m.node_state_word(500, 3, 0x105, True, 2, 1))
+    assert shaper.read_node_state(tenant) == m.node_state_word(500, 3, 0x105, True, 2, 0)
+    assert (tenant.hold_epoch, vm_1.hold_epoch) == (0, 1)
+
+
+@pytest.mark.parametrize("period", [1, 2])
+def test_frequent_vm_state_writes_keep_the_holders_protection(period):
+    # The case of design review, R10-2, with VM 1's state word written again every slot or every second
+    # slot, with the VM's current balance and hold fields and [63:61] 0, as software that rewrites a
+    # balance would. The writes keep VM 1's epoch, so the tenant still asks VM 1 for its held demand, and
+    # 0x0fa is granted 34 times in 400 slots, as without the writes. A write that cleared the epoch left
+    # the siblings free to spend VM 1's refill between the holder's decisions: 0x0fa was granted once.
+    shaper, holder, queues = slow_vm_beside_a_fast_one(20)
+    vm = shaper.vm[m.READ][1]
+    slot = 1 << (m.QUEUE_TICK_SHIFT + shaper.slot_shift)
+    for queue in queues:
+        shaper.demand(m.READ, m.demand_word(queue, 64 if queue == holder else 1))
+    granted = {queue: 0 for queue in queues}
+    for cycle in range(400 * slot):
+        if cycle and cycle % (period * slot) == 0:
+            vm.bucket.refill(m.node_tick(shaper.now))
+            shaper.write_node_state(vm, m.node_state_word(vm.bucket.balance, vm.bucket.time, vm.hold_queue,
+                                                          vm.hold_valid, vm.hold_units))
+        for direction, word, _ in shaper.step():
+            queue, units = get_queue(word), m.get_field(word, 16, 6) + 1
+            granted[queue] += 1
+            shaper.demand(direction, m.demand_word(queue, units))
+    assert granted[holder] >= 30, granted[holder]
+
+
+def many_slow_vms(num_banks, vm_term):
+    """Read lane at slot_shift 1: tenant 1 at 1,024 bytes per node tick with a burst of 336 units (21,504
+    bytes), written empty, over VMs 1 to 64 at 24 bytes per tick and their least burst (4,544 bytes),
+    written full. Six queues of each VM, spread over the banks, ask for 64 units, again as soon as each
+    grant leaves the port, one demand a cycle."""
+    shaper = m.Shaper(num_banks, vm_term)
+    tenant_config = m.NodeConfig(1024, m.inverse_of(1024), 336)
+    vm_config = m.NodeConfig(24, m.inverse_of(24), least_units(24, 1), 0, 1)
+    limits = m.QueueLimits(42324, m.inverse_of(42324), 32767, 0)
+    assert (tenant_config.inverse, vm_config.inverse, limits.inverse) == (256, 10922, 6)
+    assert m.node_limits_pass(tenant_config, 1) and m.node_limits_pass(vm_config, 1)
+    assert m.queue_limits_pass(limits, 1)
+    shaper.configure_tenant(1, m.READ, tenant_config)
+    shaper.set_node_state(shaper.tenant[m.READ][1], 0)
+    for vm in range(1, 65):
+        shaper.configure_vm(vm, m.READ, vm_config)
+        shaper.set_node_state(shaper.vm[m.READ][vm], 64 * vm_config.burst)
+    queues = []
+    for index in range(384):
+        queue = m.queue_id(index % num_banks, 10 + index // num_banks)
+        shaper.configure_queue(queue, m.QueueConfig(limits, limits, 1 + index % 64))
+        shaper.set_queue_state(queue, m.READ, 4 * limits.burst)
+        queues.append(queue)
+    return shaper, queues
+
+
+def tenant_share_of_many_slow_vms(num_banks, vm_term, first_slot=8, slots=40):
+    """The tenant's paid bytes and refill cut at its burst over the slots from first_slot on, and the
+    number of candidates from the first demands on that the tenant paid through its hold although their
+    VM could not keep the held demand too."""
+    shaper, queues = many_slow_vms(num_banks, vm_term)
+    tenant = shaper.tenant[m.READ][1]
+    slot = 1 << (m.QUEUE_TICK_SHIFT + shaper.slot_shift)
+    start, end = first_slot * slot, (first_slot + slots) * slot
+    paid_beside_a_poor_vm = 0
+    decide = shaper._decide
+
+    def watched(candidate):
+        nonlocal paid_beside_a_poor_vm
+        held = tenant.hold_valid and tenant.hold_queue != candidate.queue
+        vm = shaper.vm[m.READ][shaper.queue_config[candidate.queue].parent_vm]
+        poor = vm.bucket.level_at(m.node_tick(shaper.now)) < 64 * (candidate.units + tenant.hold_units)
+        verdict, wait = decide(candidate)
+        paid_beside_a_poor_vm += held and poor and verdict.granted
+        return verdict, wait
+
+    shaper._decide = watched
+    waiting = deque_of(queues)
+    while shaper.now < end:
+        if shaper.now == start:
+            balance_at_start = tenant.bucket.level_at(m.node_tick(start))
+        for _, word, _ in shaper.step():
+            waiting.append(get_queue(word))
+        if waiting:
+            shaper.demand(m.READ, m.demand_word(waiting.popleft(), 64))
+    paid = sum(64 * units for _, _, units, s0 in shaper.grants if start <= s0 + m.DECISION_LATENCY < end)
+    refill = tenant.bucket.rate * (m.node_tick(end) - m.node_tick(start))
+    cut = refill + balance_at_start - tenant.bucket.level_at(m.node_tick(end)) - paid
+    return paid, refill, cut, paid_beside_a_poor_vm
+
+
+@pytest.mark.parametrize("num_banks", [3, 8])
+def test_a_tenant_over_many_slow_vms_is_paid_its_rate(num_banks):
+    # The case of design review, R10-3. The VMs refill 1,536 bytes a node tick together, half again the
+    # tenant's rate, but none can keep a candidate's 4 KiB beside the tenant's held 4 KiB. Asked of every
+    # candidate's VM, that term refuses every queue while the holder waits for its own VM, and the tenant
+    # caps: more than eight of the 40 slots' refill is cut (10.4 with three banks, 12.4 with eight).
+    # Asked only where the hold epochs name the holder's VM, the term spares almost every other VM's
+    # queue, and the tenant pays those from its own bound of 8 KiB on (114 to 123 of them beside a VM
+    # that could not keep the held demand too). The tenant then never reaches its burst of 21,504 bytes,
+    # so no refill is cut, and it is paid within three demands of its rate (99.4% and 100%).
+    slot_refill = 1024 * 16
+    paid, refill, cut, through_hold = tenant_share_of_many_slow_vms(num_banks, m.VM_TERM_EVERY_CANDIDATE)
+    assert refill == 40 * slot_refill and through_hold == 0
+    assert cut > 8 * slot_refill and paid < 0.8 * refill, (paid, cut)
+    paid, refill, cut, through_hold = tenant_share_of_many_slow_vms(num_banks, m.VM_TERM_HOLDER_VM)
+    assert cut == 0 and paid >= refill - 3 * 4096, (paid, cut)
+    assert through_hold >= 100, through_hold
 
 
 # Configuration checks

@@ -517,12 +517,15 @@ def rule_vectors(generator):
     both nodes hold for the same queue, [271:264] the queue position and
     [279:272] the node position (signed: the refill tick less the first tick
     of the slot that holds S12, in the level's ticks), [295:280] the S0 cycle.
-    The buckets do not refill, and a hold is for another queue. Directed
-    vectors follow the random ones, with node balances at L + H - C and one
-    byte below it, with two nodes that hold for two queues, with a tenant
-    that can pay the candidate beside its held demand over a VM at the
-    tenant's bound L + H - C or one byte below it, and with two holders and
-    a candidate longer than one or both held demands.
+    The buckets do not refill, and a hold is for another queue. The tenant
+    decides as after a write of its state word, with hold epoch 0, so it
+    asks the candidate's VM for its held demand in every vector. The VM's
+    epoch is 0 too.
+    Directed vectors follow the random ones, with node balances at L + H - C
+    and one byte below it, with two nodes that hold for two queues, with a
+    tenant that can pay the candidate beside its held demand over a VM at
+    the tenant's bound L + H - C or one byte below it, and with two holders
+    and a candidate longer than one or both held demands.
     """
     vectors = []
     seen = {"both holds": 0, "take-over": 0, "paced": 0, "token refusal not paced": 0, "rate 0": 0,
@@ -555,9 +558,11 @@ def rule_vectors(generator):
         node_tick = m.node_tick(s0 + m.DECISION_LATENCY)
         queue_bucket = m.Bucket(values[0], queue_tick, rates[0], unbounded, ceilings[0])
         vm = m.Node(m.Bucket(values[1], node_tick, rates[1], unbounded, ceilings[1]),
-                    hold_valid=holds[0][0], hold_queue=RULE_HOLDER, hold_units=holds[0][1])
+                    hold_valid=holds[0][0], hold_queue=RULE_HOLDER, hold_units=holds[0][1],
+                    hold_epoch=m.HOLD_EPOCH_NONE)
         tenant = m.Node(m.Bucket(values[2], node_tick, rates[2], unbounded, 0),
-                        hold_valid=holds[1][0], hold_queue=tenant_holder, hold_units=holds[1][1])
+                        hold_valid=holds[1][0], hold_queue=tenant_holder, hold_units=holds[1][1],
+                        hold_epoch=m.HOLD_EPOCH_NONE)
         verdict, wait = m.decide(RULE_QUEUE, length, queue_bucket, vm, tenant, s0, slot_shift, pace_count)
         queue_position, node_position, _, _ = m.slot_positions(s0, slot_shift)
 
