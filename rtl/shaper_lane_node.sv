@@ -709,7 +709,7 @@ module shaper_lane_node
     loop_hold_valid       <= hold_other_s9 || take_hold_s9;
     loop_hold_queue       <= take_hold_s9 ? queue_s9 : hold_queue_old;
     loop_hold_length      <= take_hold_s9 ? length_s9 : hold_length_old;
-    loop_hold_epoch       <= overwrite[9] ? hold_epoch_s9 : hold_epoch_next_s9;
+    loop_hold_epoch       <= hold_epoch_next_s9;
     time_s10              <= now[25:6];
     overwrite_s10         <= overwrite[9];
     exact_balance_s10     <= exact_balance_s9;
