@@ -11,6 +11,7 @@ module shaper_lane_tb;
   localparam longint SLOW_RATE_MAX = 16;
   localparam int PACE_COUNT_MAX = 31;
   localparam longint STATE_MASK = (longint'(1) << 61) - 1;
+  localparam int EPOCH_LAST = 7;
   localparam longint TENANT_CONFIG_MASK = (longint'(1) << 43) - 1;
   localparam int MAX_ERRORS = 30;
 
@@ -128,6 +129,9 @@ module shaper_lane_tb;
   int paid_through_holds = 0;
   int paid_with_held = 0;
   int vm_short_of_tenant_held = 0;
+  int paid_beside_other_vm = 0;
+  int epoch_wraps = 0;
+  int vm_epochs_cleared = 0;
   int holds_released = 0;
   int tenant_holds_released = 0;
   int directed_checks = 0;
@@ -215,6 +219,19 @@ module shaper_lane_tb;
     return word[54] && word[53:43] == 11'(queue) && word[60:55] == 6'(units - 1);
   endfunction
 
+  function automatic int epoch_of(input longint word);
+    return int'((word >> 61) & 7);
+  endfunction
+
+  function automatic longint with_epoch(input longint word, input int epoch);
+    return (word & STATE_MASK) | (longint'(epoch & 7) << 61);
+  endfunction
+
+  function automatic void expect_epoch(input string node, input longint word, input int epoch);
+    if (epoch_of(word) != epoch)
+      error($sformatf("bench: %s has hold epoch %0d, the case expects %0d", node, epoch_of(word), epoch));
+  endfunction
+
   // Decision of the slot selected in cycle s0, in its S9 cycle with now value now_s9. The slot starts
   // tell which counts restart before it.
   task automatic decide(input int s0, input logic [31:0] now_s9, input bit start_s9, input bit start_s10);
@@ -239,6 +256,8 @@ module shaper_lane_tb;
       int tenant_hold_valid = int'((tenant_state[tenant] >> 54) & 1);
       int tenant_hold_queue = int'((tenant_state[tenant] >> 43) & 11'h7FF);
       int tenant_hold_length = int'((tenant_state[tenant] >> 55) & 63);
+      int vm_epoch = epoch_of(vm_state[vm]);
+      int tenant_epoch = epoch_of(tenant_state[tenant]);
       bit queue_pass = q >= length || (q - length >= -queue_ceiling && v >= length);
       bit vm_pass = v >= length || v - length >= -vm_ceiling;
       bit tenant_pass = t >= length;
@@ -247,11 +266,13 @@ module shaper_lane_tb;
       bit vm_longer = s.length > vm_hold_length;
       bit tenant_longer = s.length > tenant_hold_length;
       // A node that holds for another queue lets a candidate through when it can pay it and the held
-      // demand together, or a longer one that it can pay. A tenant also needs the candidate's VM to be
-      // able to pay the candidate beside the tenant's held demand.
+      // demand together, or a longer one that it can pay. Where the candidate's VM may be the holder's,
+      // by the hold epochs, the tenant also needs that VM to be able to pay the candidate beside the
+      // tenant's held demand.
+      bit holder_vm = tenant_epoch == 0 || vm_epoch == tenant_epoch;
       bit vm_pays_both = v >= length + 64 * (vm_hold_length + 1) - vm_ceiling;
       bit vm_keeps_tenant_held = v >= length + 64 * (tenant_hold_length + 1) - vm_ceiling;
-      bit tenant_pays_both = t >= length + 64 * (tenant_hold_length + 1) && vm_keeps_tenant_held;
+      bit tenant_pays_both = t >= length + 64 * (tenant_hold_length + 1) && (vm_keeps_tenant_held || !holder_vm);
       bit vm_refuses = vm_other && !((vm_longer && vm_pass) || vm_pays_both);
       bit tenant_refuses = tenant_other && !((tenant_longer && tenant_pass) || tenant_pays_both);
       bit granted = queue_pass && vm_pass && tenant_pass && !vm_refuses && !tenant_refuses;
@@ -274,6 +295,7 @@ module shaper_lane_tb;
       if (take_vm && take_tenant && vm_other && tenant_other && vm_hold_queue != tenant_hold_queue) split_take_overs++;
       if (tenant_refuses && t >= length + 64 * (tenant_hold_length + 1) && !vm_keeps_tenant_held)
         vm_short_of_tenant_held++;
+      if (granted && tenant_other && !tenant_longer && !vm_keeps_tenant_held) paid_beside_other_vm++;
       if (granted) begin
         expected_grant_t grant;
         v -= length;
@@ -369,8 +391,19 @@ module shaper_lane_tb;
         tenant_hold_queue = s.queue;
         tenant_hold_length = s.length;
       end
-      vm_state[vm] = node_word(vm_hold_valid, vm_hold_queue, vm_hold_length, tick, v);
-      tenant_state[tenant] = node_word(tenant_hold_valid, tenant_hold_queue, tenant_hold_length, tick, t);
+      // Hold epochs. A take of the tenant's hold counts the tenant's epoch on and gives it to the VM. A VM
+      // keeps its epoch only while the tenant still holds for another queue under that epoch.
+      if (take_tenant) begin
+        tenant_epoch = tenant_epoch == 0 || tenant_epoch >= EPOCH_LAST ? 1 : tenant_epoch + 1;
+        vm_epoch = tenant_epoch;
+        if (tenant_epoch == 1 && epoch_of(tenant_state[tenant]) == EPOCH_LAST) epoch_wraps++;
+      end else if (!(tenant_other && vm_epoch == tenant_epoch)) begin
+        if (vm_epoch != 0) vm_epochs_cleared++;
+        vm_epoch = 0;
+      end
+      vm_state[vm] = with_epoch(node_word(vm_hold_valid, vm_hold_queue, vm_hold_length, tick, v), vm_epoch);
+      tenant_state[tenant] = with_epoch(node_word(tenant_hold_valid, tenant_hold_queue, tenant_hold_length, tick, t),
+                                        tenant_epoch);
       vm_age[vm] = 0;
       tenant_age[tenant] = 0;
 
@@ -393,7 +426,7 @@ module shaper_lane_tb;
         0: if (s.access_write) vm_config[s.access_address] = s.access_data;
            else result = vm_config[s.access_address];
         1: if (s.access_write) begin
-             vm_state[s.access_address] = s.access_data & STATE_MASK;
+             vm_state[s.access_address] = with_epoch(s.access_data, epoch_of(vm_state[s.access_address]));
              vm_age[s.access_address] = 0;
            end else begin
              result = vm_state[s.access_address];
@@ -401,14 +434,15 @@ module shaper_lane_tb;
         2: if (s.access_write) tenant_config[s.access_address] = s.access_data & TENANT_CONFIG_MASK;
            else result = tenant_config[s.access_address] & TENANT_CONFIG_MASK;
         3: if (s.access_write) begin
-             tenant_state[s.access_address] = s.access_data & STATE_MASK;
+             tenant_state[s.access_address] = with_epoch(s.access_data, 0);
              tenant_age[s.access_address] = 0;
            end else begin
              result = tenant_state[s.access_address];
            end
         default: ;
       endcase
-      // The hold queue and length of a node that holds for nobody have no meaning
+      // The hold queue and length of a node that holds for nobody have no meaning. Its hold epoch is
+      // still read back.
       if (!s.access_write && (s.access_memory == 1 || s.access_memory == 3) && !result[54])
         mask = ~((longint'(63) << 55) | (longint'(11'h7FF) << 43));
       response_due[s0 + 10] = result;
@@ -642,6 +676,22 @@ module shaper_lane_tb;
       wait_cycles(1);
       quiet = directed.size() == 0 && access_list.size() == 0 ? quiet + 1 : 0;
     end
+  endtask
+
+  // Nodes of the hold epoch cases, tenant 50 and VMs 80 to 84
+  task automatic epoch_nodes();
+    drain();
+    slot_shift = 3'd1;
+    candidate_percent = 0;
+    queue_access(1, 2, 50, node_config(1024, 336, 0, 0) & TENANT_CONFIG_MASK);
+    queue_access(1, 0, 80, node_config(24, 71, 16, 50));
+    queue_access(1, 0, 81, node_config(24, 71, 0, 50));
+    queue_access(1, 0, 82, node_config(16000, 2000, 0, 50));
+    queue_access(1, 0, 83, node_config(16000, 2000, 0, 50));
+    queue_access(1, 0, 84, node_config(24, 71, 16, 50));
+    queue_access(1, 1, 82, node_word(0, 0, 0, int'(now[25:6]), 128000));
+    queue_access(1, 1, 83, node_word(0, 0, 0, int'(now[25:6]), 128000));
+    wait_directed();
   endtask
 
   function automatic longint node_config(input longint rate, input longint burst, input longint ceiling,
@@ -1243,7 +1293,8 @@ module shaper_lane_tb;
       if (grants - grants_before != 2) error("bench: VM 69 case gave the wrong number of grants");
 
       // Tenant 44 holds for queue 0fa's 64 units and pays 2 units beside them from 4,224 bytes, but only
-      // where the candidate's VM could pay both too. VM 70 at 64 bytes per node tick with a ceiling of 16
+      // where the candidate's VM could pay both too, since a write sets the tenant's hold epoch to 0 and
+      // the tenant then asks every VM. VM 70 at 64 bytes per node tick with a ceiling of 16
       // units must keep 128 + 4,096 - 1,024 = 3,200 bytes. First on words read from memory: 3,200 bytes
       // pay and 3,199 are refused for the tenant's hold, and that queue is granted at its return. Then a
       // first grant leaves 3,200 or 3,199 bytes to a candidate two cycles later (from the write bus) or
@@ -1311,6 +1362,9 @@ module shaper_lane_tb;
       // bytes, enough for 2 units beside the 2,048 held, and VM 70 must keep 128 + 2,048 - 1,024 = 1,152
       // bytes. VM 70 is written to 1,088 or 1,087 bytes a tick before, and the 32 units come from VM 65
       // (VM 70's word read from memory) or from VM 70 itself (forwarded, and VM 70 passes 32 units).
+      // VM 70 must be asked as the holder's VM when VM 65 takes the hold, so it first takes the hold
+      // with 1 unit, and the tenant is then written again. VM 70 keeps epoch 1, which the tenant's next
+      // take gives it too (interface, Hold against starvation).
       start = next_slot_now();
       grants_before = grants;
       for (int part = 0; part < 4; part++) begin
@@ -1319,8 +1373,10 @@ module shaper_lane_tb;
         first_vm = part < 2 ? 65 : 70;
         vm_balance = part % 2 == 0 ? 1088 : 1087;
         boundary = start + 128 * (part + 1);
-        directed_slot(boundary - 50, SLOT_ACCESS, 3, 44, node_word(0, 0, 0, int'((boundary - 50) >> 6), 2047));
-        directed_slot(boundary - 48, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((boundary - 48) >> 6), vm_balance));
+        directed_slot(boundary - 56, SLOT_ACCESS, 3, 44, node_word(0, 0, 0, int'((boundary - 56) >> 6), 0));
+        directed_slot(boundary - 54, SLOT_ACCESS, 1, 70, node_word(0, 0, 0, int'((boundary - 54) >> 6), vm_balance));
+        directed_candidate(boundary - 44, 70, 'h1c8 + part, 1, 100000, 30000, EXPECT_REFUSAL);
+        directed_slot(boundary - 30, SLOT_ACCESS, 3, 44, node_word(0, 0, 0, int'((boundary - 30) >> 6), 2047));
         directed_candidate(boundary - 10, first_vm, 'h1a0 + part, 32, 100000, 30000, EXPECT_REFUSAL);
         directed_candidate(boundary - 9, 70, 'h1b0 + part, 2, 100000, 30000,
                            part % 2 == 0 ? EXPECT_GRANT : EXPECT_REFUSAL);
@@ -1478,6 +1534,207 @@ module shaper_lane_tb;
       report_phase("two holders");
     end
 
+    // Hold epochs at slot_shift 1. Tenant 50 refills 1,024 bytes per node tick (burst 336 units). VMs 80
+    // and 84 refill 24 bytes with a burst of 71 units and a ceiling of 16, so they pass 64 units from
+    // 3,072 bytes and pay 2 units beside a held 4 KiB from 3,200. VM 81 is the same without a ceiling and
+    // can never pay 8 units beside a held 4 KiB (4,608 bytes). VMs 82 and 83 are ample. A VM's state
+    // write keeps its epoch, so a VM that must start from epoch 0 first pays 1 unit while the tenant
+    // holds for nobody.
+
+    // Words from the macros. Queue 2b0 of VM 80 takes the tenant's hold with 1,872 bytes (epoch 1).
+    // Three ticks on, the tenant has 4,944 bytes, and 8 units of VM 81 are paid beside the held 4 KiB
+    // with VM 81 at its burst of 4,544 bytes, since VM 81 is not the holder's. The holder's VM at 3,199
+    // bytes is a byte short for 2 units and is refused for the tenant's hold, and pays 1 unit. Queue 2b0
+    // is then paid, which ends the hold and clears VM 80's epoch, while the tenant keeps its own.
+    if (runs("epochs_macros")) begin
+      longint start;
+      epoch_nodes();
+      start = next_slot_now();
+      directed_slot(start + 10, SLOT_ACCESS, 3, 50, node_word(0, 0, 0, int'((start + 10) >> 6), 2000));
+      directed_slot(start + 12, SLOT_ACCESS, 1, 80, node_word(0, 0, 0, int'((start + 12) >> 6), 3191));
+      directed_slot(start + 14, SLOT_ACCESS, 1, 81, node_word(0, 0, 0, int'((start + 14) >> 6), 4544));
+      directed_candidate(start + 20, 81, 'h2a0, 1, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 22, 80, 'h2a8, 1, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 30, 80, 'h2b0, 64, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(start + 200, 81, 'h2a1, 8, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 210, 80, 'h2b1, 2, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(start + 220, 80, 'h2b2, 1, 100000, 30000, EXPECT_GRANT);
+      directed_read(start + 300, 3, 50);
+      directed_read(start + 310, 1, 80);
+      directed_read(start + 320, 1, 81);
+      directed_candidate(start + 400, 80, 'h2b0, 64, 100000, 30000, EXPECT_GRANT);
+      directed_read(start + 440, 3, 50);
+      directed_read(start + 450, 1, 80);
+      wait_until_now(start + 350);
+      if (!holds_for(tenant_state[50], 'h2b0, 64)) error("bench: tenant 50 does not hold for queue 2b0");
+      expect_epoch("tenant 50", tenant_state[50], 1);
+      expect_epoch("VM 80", vm_state[80], 1);
+      expect_epoch("VM 81", vm_state[81], 0);
+      wait_directed();
+      if (tenant_state[50][54]) error("bench: tenant 50 still holds after queue 2b0's grant");
+      expect_epoch("tenant 50", tenant_state[50], 1);
+      expect_epoch("VM 80", vm_state[80], 0);
+      drain();
+      report_phase("epochs from macros");
+    end
+
+    // Forwarded and snooped words. A decision of VM 82 in the last cycle of a node tick takes the
+    // tenant's hold with 3,836 bytes (epoch 0 to 1), and 8 units of VM 81 follow 1, 2, 4 or 16 cycles
+    // later in the next tick with 4,860 bytes and are paid. Later in the slot VM 80's 64 units take the
+    // hold over from queue 2d8's 48 units of VM 83 (epoch 1 to 2), and 2 units of VM 80 follow in the
+    // same way. VM 80 then has 3,199 bytes and is asked as the holder's VM, so they are refused. Reads
+    // between the two decisions return the forwarded word and the word on the write bus. Where the gap
+    // is wider, 1 unit of VM 83 is paid between them and clears its epoch, so that the VM write bus
+    // holds another VM's epoch while VM 80's word comes from a holder.
+    if (runs("epochs_forwarded")) begin
+      longint start;
+      longint boundary;
+      int gaps [4];
+      gaps = '{1, 2, 4, 16};
+      epoch_nodes();
+      foreach (gaps[part]) begin
+        int gap;
+        gap = gaps[part];
+        start = next_slot_now();
+        boundary = start + 256;
+        directed_slot(boundary - 60, SLOT_ACCESS, 3, 50, node_word(0, 0, 0, int'((boundary - 60) >> 6), 3900));
+        directed_slot(boundary - 58, SLOT_ACCESS, 1, 81, node_word(0, 0, 0, int'((boundary - 58) >> 6), 4544));
+        directed_candidate(boundary - 50, 81, 'h2c0 + part, 1, 100000, 30000, EXPECT_GRANT);
+        directed_candidate(boundary - 10, 82, 'h2d0 + part, 64, 100000, 30000, EXPECT_REFUSAL);
+        if (gap > 1) directed_read(boundary - 9, 3, 50);
+        if (gap > 2) directed_read(boundary - 8, 1, 82);
+        directed_candidate(boundary - 10 + gap, 81, 'h2e0 + part, 8, 100000, 30000, EXPECT_GRANT);
+        directed_read(boundary + 40, 3, 50);
+
+        boundary = start + 768;
+        directed_slot(boundary - 120, SLOT_ACCESS, 3, 50, node_word(0, 0, 0, int'((boundary - 120) >> 6), 2700));
+        directed_slot(boundary - 118, SLOT_ACCESS, 1, 80, node_word(0, 0, 0, int'((boundary - 118) >> 6), 3215));
+        directed_candidate(boundary - 110, 80, 'h2c8 + part, 1, 100000, 30000, EXPECT_GRANT);
+        directed_candidate(boundary - 100, 83, 'h2d8 + part, 48, 100000, 30000, EXPECT_REFUSAL);
+        directed_candidate(boundary - 10, 80, 'h2e8 + part, 64, 100000, 30000, EXPECT_REFUSAL);
+        if (gap > 1) directed_read(boundary - 9, 1, 80);
+        if (gap > 2) directed_candidate(boundary - 8, 83, 'h2cc + part, 1, 100000, 30000, EXPECT_GRANT);
+        directed_candidate(boundary - 10 + gap, 80, 'h2f8 + part, 2, 100000, 30000, EXPECT_REFUSAL);
+        directed_candidate(boundary + 20, 80, 'h2f0 + part, 1, 100000, 30000, EXPECT_GRANT);
+        directed_read(boundary + 40, 3, 50);
+        directed_read(boundary + 42, 1, 80);
+        directed_read(boundary + 44, 1, 83);
+        wait_until_now(start + 600);
+        if (!holds_for(tenant_state[50], 'h2d0 + part, 64))
+          error($sformatf("bench: tenant 50 does not hold for queue %h", 'h2d0 + part));
+        expect_epoch("tenant 50", tenant_state[50], 1);
+        expect_epoch("VM 81", vm_state[81], 0);
+        expect_epoch("VM 82", vm_state[82], 1);
+        wait_directed();
+        if (!holds_for(tenant_state[50], 'h2e8 + part, 64))
+          error($sformatf("bench: tenant 50 does not hold for queue %h", 'h2e8 + part));
+        expect_epoch("tenant 50", tenant_state[50], 2);
+        expect_epoch("VM 80", vm_state[80], 2);
+        expect_epoch("VM 83", vm_state[83], gap > 2 ? 0 : 1);
+      end
+      drain();
+      report_phase("epochs forwarded");
+    end
+
+    // State writes. Queue 305 of VM 81 takes the hold of tenant 50 with 300 bytes (epoch 1). The
+    // tenant is then written as holding for 2b0's 64 units with 5,000 bytes, so its epoch is 0 and it
+    // asks every VM: VM 81 is refused 8 units with 4,544 bytes although its epoch is still 1, which
+    // that decision clears, then pays 1 unit and is refused 8 units again.
+    // Then queue 302 of VM 80 takes the tenant's hold (epoch 1), and VM 80 is written 1, 2, 4 or 16
+    // cycles later with 6 in [63:61], which the write ignores. VM 80 keeps epoch 1 and is still the
+    // holder's VM, so three ticks on its 2 units are refused with 3,199 bytes. 302 is then paid.
+    if (runs("epochs_writes")) begin
+      longint start;
+      int gaps [4];
+      gaps = '{1, 2, 4, 16};
+      epoch_nodes();
+      start = next_slot_now();
+      directed_slot(start + 10, SLOT_ACCESS, 1, 81, node_word(0, 0, 0, int'((start + 10) >> 6), 4544));
+      directed_slot(start + 12, SLOT_ACCESS, 3, 50, node_word(0, 0, 0, int'((start + 12) >> 6), 300));
+      directed_candidate(start + 20, 81, 'h305, 8, 100000, 30000, EXPECT_REFUSAL);
+      directed_slot(start + 30, SLOT_ACCESS, 3, 50, node_word(1, 'h2b0, 63, int'((start + 30) >> 6), 5000));
+      directed_candidate(start + 40, 81, 'h301, 8, 100000, 30000, EXPECT_REFUSAL);
+      directed_candidate(start + 48, 81, 'h300, 1, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 54, 81, 'h306, 8, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 70, 3, 50);
+      directed_read(start + 72, 1, 81);
+      wait_until_now(start + 36);
+      if (!holds_for(tenant_state[50], 'h305, 8)) error("bench: tenant 50 does not hold for queue 305");
+      expect_epoch("tenant 50", tenant_state[50], 1);
+      expect_epoch("VM 81", vm_state[81], 1);
+      wait_directed();
+      expect_epoch("tenant 50", tenant_state[50], 0);
+      expect_epoch("VM 81", vm_state[81], 0);
+
+      foreach (gaps[part]) begin
+        int gap;
+        gap = gaps[part];
+        start = next_slot_now();
+        directed_slot(start + 10, SLOT_ACCESS, 3, 50, node_word(0, 0, 0, int'((start + 10) >> 6), 2000));
+        directed_slot(start + 12, SLOT_ACCESS, 1, 80, node_word(0, 0, 0, int'((start + 12) >> 6), 3200));
+        directed_candidate(start + 20, 80, 'h302 + 8 * part, 64, 100000, 30000, EXPECT_REFUSAL);
+        directed_slot(start + 20 + gap, SLOT_ACCESS, 1, 80,
+                      node_word(0, 0, 0, int'((start + 20 + gap) >> 6), 3127) | (longint'(6) << 61));
+        directed_read(start + 60, 1, 80);
+        directed_candidate(start + 200, 80, 'h303 + 8 * part, 2, 100000, 30000, EXPECT_REFUSAL);
+        directed_read(start + 220, 1, 80);
+        directed_candidate(start + 300, 80, 'h302 + 8 * part, 64, 100000, 30000, EXPECT_GRANT);
+        directed_read(start + 340, 3, 50);
+        directed_read(start + 342, 1, 80);
+        wait_until_now(start + 250);
+        if (!holds_for(tenant_state[50], 'h302 + 8 * part, 64))
+          error($sformatf("bench: tenant 50 does not hold for queue %h", 'h302 + 8 * part));
+        expect_epoch("tenant 50", tenant_state[50], 1);
+        expect_epoch("VM 80", vm_state[80], 1);
+        wait_directed();
+        if (tenant_state[50][54]) error("bench: tenant 50 still holds after its holder's grant");
+        expect_epoch("tenant 50", tenant_state[50], 1);
+        expect_epoch("VM 80", vm_state[80], 0);
+      end
+      drain();
+      report_phase("epochs of writes");
+    end
+
+    // Eight takes in back-to-back cycles, 56 to 63 units, by VMs 80, 82, 82, 83, 83, 84, 83 and 82,
+    // count the tenant's epoch from 1 to 7 and back to 1, with 500 bytes. Four ticks on, with 4,596
+    // bytes, VM 84's epoch of 6 names an earlier hold, so its 2 units are paid with 3,132 bytes, 4 short
+    // of 2 units beside the held 63, and its epoch is cleared. VM 80's epoch of 1 matches the hold after
+    // seven more takes, so its 2 units are refused with 3,096 bytes, as if VM 80 held.
+    if (runs("epochs_wrap")) begin
+      longint start;
+      int take_vms [8];
+      take_vms = '{80, 82, 82, 83, 83, 84, 83, 82};
+      epoch_nodes();
+      start = next_slot_now();
+      directed_slot(start + 10, SLOT_ACCESS, 3, 50, node_word(0, 0, 0, int'((start + 10) >> 6), 500));
+      directed_slot(start + 12, SLOT_ACCESS, 1, 80, node_word(0, 0, 0, int'((start + 12) >> 6), 3000));
+      directed_slot(start + 14, SLOT_ACCESS, 1, 84, node_word(0, 0, 0, int'((start + 14) >> 6), 3036));
+      foreach (take_vms[take])
+        directed_candidate(start + 30 + take, take_vms[take], 'h320 + take, 56 + take, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 38, 3, 50);
+      directed_candidate(start + 260, 84, 'h32a, 2, 100000, 30000, EXPECT_GRANT);
+      directed_candidate(start + 270, 80, 'h32b, 2, 100000, 30000, EXPECT_REFUSAL);
+      directed_read(start + 300, 3, 50);
+      directed_read(start + 302, 1, 80);
+      directed_read(start + 304, 1, 84);
+      directed_read(start + 306, 1, 82);
+      directed_read(start + 308, 1, 83);
+      wait_until_now(start + 100);
+      if (!holds_for(tenant_state[50], 'h327, 63)) error("bench: tenant 50 does not hold for queue 327");
+      expect_epoch("tenant 50", tenant_state[50], 1);
+      expect_epoch("VM 80", vm_state[80], 1);
+      expect_epoch("VM 83", vm_state[83], 7);
+      expect_epoch("VM 84", vm_state[84], 6);
+      wait_directed();
+      expect_epoch("tenant 50", tenant_state[50], 1);
+      expect_epoch("VM 80", vm_state[80], 1);
+      expect_epoch("VM 82", vm_state[82], 1);
+      expect_epoch("VM 83", vm_state[83], 7);
+      expect_epoch("VM 84", vm_state[84], 0);
+      drain();
+      report_phase("epochs wrapped");
+    end
+
     // Exact waits at slot_shift 0. VM 63 at 17 bytes per node tick is written to 900 bytes in cycle 384
     // of a slot and refuses 960 bytes: 60 bytes short, it pays 4 ticks after tick 6, so the queue comes
     // back 2 slots on and is granted. A queue at 1,000 bytes per queue tick with 47 bytes refuses 2,048:
@@ -1590,19 +1847,22 @@ module shaper_lane_tb;
                joint_holds, joint_take_overs, split_take_overs, unpaced_node_refusals, ceiling_deficits, paused_waits);
       $display("waits past the slot's first tick %0d, waits from a tick before the slot %0d, grants through a hold %0d (%0d not longer)",
                position_waits, early_slot_waits, paid_through_holds, paid_with_held);
-      $display("tenant hold refusals with the VM short of the tenant's held demand %0d", vm_short_of_tenant_held);
+      $display("tenant hold refusals with the VM short of the tenant's held demand %0d, grants through it to another VM %0d",
+               vm_short_of_tenant_held, paid_beside_other_vm);
+      $display("tenant epochs wrapped %0d, VM epochs cleared %0d", epoch_wraps, vm_epochs_cleared);
       $display("holds ended by queue writes %0d, tenant holds ended by VM writes %0d, directed decisions %0d",
                holds_released, tenant_holds_released, directed_checks);
       if (paced_longer == 0 || held_deficits == 0 || slow_waits == 0 || take_overs == 0 || joint_holds == 0 ||
           joint_take_overs == 0 || split_take_overs == 0 || unpaced_node_refusals == 0 || ceiling_deficits == 0 ||
           paused_waits == 0 || position_waits == 0 || early_slot_waits == 0 || paid_through_holds == 0 ||
-          paid_with_held == 0 || vm_short_of_tenant_held == 0 || holds_released == 0 || tenant_holds_released == 0 ||
-          directed_checks < 40)
-        error($sformatf("rules not exercised: %0d paced longer, %0d held deficits, %0d slowest rates, %0d take-overs, %0d joint holds, %0d joint take-overs, %0d of two holders, %0d node refusals not paced, %0d VM deficits from the floor, %0d rate 0 waits, %0d position waits, %0d early slot waits, %0d grants through a hold, %0d of them not longer, %0d VMs short of the tenant's held demand, %0d holds ended, %0d tenant holds ended, %0d directed",
+          paid_with_held == 0 || vm_short_of_tenant_held == 0 || paid_beside_other_vm == 0 || epoch_wraps == 0 ||
+          vm_epochs_cleared == 0 || holds_released == 0 || tenant_holds_released == 0 || directed_checks < 40)
+        error($sformatf("rules not exercised: %0d paced longer, %0d held deficits, %0d slowest rates, %0d take-overs, %0d joint holds, %0d joint take-overs, %0d of two holders, %0d node refusals not paced, %0d VM deficits from the floor, %0d rate 0 waits, %0d position waits, %0d early slot waits, %0d grants through a hold, %0d of them not longer, %0d VMs short of the tenant's held demand, %0d paid beside it for another VM, %0d epoch wraps, %0d VM epochs cleared, %0d holds ended, %0d tenant holds ended, %0d directed",
                         paced_longer, held_deficits, slow_waits, take_overs, joint_holds, joint_take_overs,
                         split_take_overs, unpaced_node_refusals, ceiling_deficits, paused_waits, position_waits,
-                        early_slot_waits, paid_through_holds, paid_with_held, vm_short_of_tenant_held, holds_released,
-                        tenant_holds_released, directed_checks));
+                        early_slot_waits, paid_through_holds, paid_with_held, vm_short_of_tenant_held,
+                        paid_beside_other_vm, epoch_wraps, vm_epochs_cleared, holds_released, tenant_holds_released,
+                        directed_checks));
     end
     finish("");
   end
