@@ -703,12 +703,15 @@ class Shaper:
         return any(node is tenant for lane in self.tenant for tenant in lane)
 
     def set_node_state(self, node, balance, hold_queue=0, hold_valid=False, hold_units=1):
+        # A tenant's write keeps its epoch only where it names the holder that the tenant still has, as a
+        # read-modify-write of the balance does (a hold that a configuration write ended counts as none).
+        # Any other write leaves the holder's VM unknown until the next take. A VM keeps its epoch, which
+        # belongs to the tenant's hold, so a VM rewritten while its queue holds the tenant is still asked for
+        # the tenant's held demand.
+        same_holder = node.hold_valid and hold_valid and node.hold_queue == hold_queue
         node.bucket.balance, node.bucket.time = balance, node_tick(self.now)
         node.hold_valid, node.hold_queue, node.hold_units = hold_valid, hold_queue, hold_units
-        # A tenant's write replaces its hold, so the holder's VM is unknown until the next take. A VM keeps
-        # its epoch, which belongs to the tenant's hold, so a VM rewritten while its queue holds the tenant
-        # is still asked for the tenant's held demand.
-        if self.is_tenant(node):
+        if self.is_tenant(node) and not same_holder:
             node.hold_epoch = HOLD_EPOCH_NONE
 
     def write_node_state(self, node, word):

@@ -693,9 +693,9 @@ def test_the_tenant_asks_the_vm_for_the_tenants_held_demand():
 def test_a_full_tenant_refuses_a_queue_of_another_vm_that_cannot_keep_the_held_demand():
     # Tenant 1 at its burst of 8,448 bytes holds for queue 0x0fa of VM 1 by a state write. A 2-unit demand
     # of queue 0x105 under VM 2 would leave the tenant 4,096 bytes and more, but VM 2 has 1,000 bytes and
-    # no ceiling, so the tenant refuses it for the hold: the write left the tenant's hold epoch at 0, so it
-    # cannot tell VM 2 from the holder's VM. VM 2 takes no hold. With 4,224 bytes in VM 2 the demand is paid
-    # and the hold stays.
+    # no ceiling, so the tenant refuses it for the hold: the write, onto a tenant that held for nobody,
+    # left its hold epoch at 0, so it cannot tell VM 2 from the holder's VM. VM 2 takes no hold. With 4,224
+    # bytes in VM 2 the demand is paid and the hold stays.
     tenant_config = m.NodeConfig(256, m.inverse_of(256), least_units(256, 1))
     vm_config = m.NodeConfig(64, m.inverse_of(64), least_units(64, 1), 0, 1)
     queues = {0x0fa: full_queue_config(1), 0x105: full_queue_config(2)}
@@ -945,7 +945,7 @@ def decide_in_block(shaper, cycle, queue, units):
     return shaper._decide(m.Candidate(m.READ, queue, units, cycle - m.DECISION_LATENCY))[0]
 
 
-def test_a_tenant_state_write_asks_every_vm_until_the_next_take():
+def test_a_tenant_state_write_of_another_holder_asks_every_vm_until_the_next_take():
     shaper, tenant, vm_1, vm_2 = epoch_block()
     assert (tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (0, 0, 0)
     # 0x106 of VM 2 takes the hold of a tenant written empty
@@ -953,14 +953,16 @@ def test_a_tenant_state_write_asks_every_vm_until_the_next_take():
     shaper.set_node_state(tenant, 0)
     assert decide_in_block(shaper, 1000, 0x106, 64).tenant_took_hold
     assert (tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (1, 0, 1)
-    # A state write holds the tenant for 0x0fa of VM 1 with epoch 0, and VM 2's full 4,544 bytes cannot
-    # keep 8 units beside the held 4 KiB: every VM is asked, so 0x105 is refused for the hold
+    # A state write holds the tenant for 0x0fa of VM 1 in place of 0x106, which gives epoch 0, and VM 2's
+    # full 4,544 bytes cannot keep 8 units beside the held 4 KiB: every VM is asked, so 0x105 is refused
+    # for the hold
     shaper.now = 1100
     shaper.set_node_state(tenant, 8448, hold_queue=0x0fa, hold_valid=True, hold_units=64)
     verdict = decide_in_block(shaper, 1100, 0x105, 8)
     assert verdict.vm_pass and verdict.tenant_hold and verdict.paced and not verdict.granted
     assert (tenant.hold_epoch, vm_2.hold_epoch) == (0, 0)
-    # 0x0fa, refused by a tenant written empty, takes the hold with epoch 1
+    # 0x0fa, refused by a tenant written empty with the same holder (epoch still 0), takes the hold with
+    # epoch 1
     shaper.set_node_state(tenant, 0, hold_queue=0x0fa, hold_valid=True, hold_units=64)
     verdict = decide_in_block(shaper, 1200, 0x0fa, 64)
     assert verdict.tenant_took_hold and (tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (1, 1, 0)
@@ -975,8 +977,9 @@ def test_a_vm_state_write_keeps_a_stale_epoch():
     # over with 64 units under epoch 2, which leaves VM 2 a stale epoch 1. A write of VM 2's state word
     # keeps that. The tenant, full from cycle 3,072 on, then pays VM 2's 2-unit queue 0x105 through its
     # hold from its own bytes above 4 KiB, although VM 2 cannot keep 4 KiB beside it, and the decision
-    # clears VM 2's epoch. After a tenant state write, which leaves the tenant's epoch unknown, VM 2 is
-    # asked and 0x105 is refused for the hold.
+    # clears VM 2's epoch. A tenant state write that names the same holder keeps epoch 2, and 0x105 is
+    # paid again. One that names 0x107 instead leaves the tenant's epoch unknown, so VM 2 is asked and
+    # 0x105 is refused for the hold.
     shaper, tenant, vm_1, vm_2 = epoch_block()
     shaper.now = 1000
     shaper.set_node_state(tenant, 0)
@@ -993,7 +996,14 @@ def test_a_vm_state_write_keeps_a_stale_epoch():
 
     shaper.now = 3800
     shaper.set_node_state(tenant, 8448, hold_queue=0x0fa, hold_valid=True, hold_units=64)
+    assert tenant.hold_epoch == 2
     verdict = decide_in_block(shaper, 3800, 0x105, 2)
+    assert verdict.granted and (tenant.hold_epoch, vm_2.hold_epoch) == (2, 0)
+    assert (tenant.bucket.balance, vm_2.bucket.balance) == (8448 - 128, 1000 + 24 * 42 - 256)
+
+    shaper.now = 3900
+    shaper.set_node_state(tenant, 8448, hold_queue=0x107, hold_valid=True, hold_units=64)
+    verdict = decide_in_block(shaper, 3900, 0x105, 2)
     assert verdict.vm_pass and verdict.tenant_pass and verdict.tenant_hold and verdict.paced
     assert not verdict.granted and (tenant.hold_epoch, vm_2.hold_epoch) == (0, 0)
 
@@ -1028,11 +1038,81 @@ def test_a_vm_state_write_under_a_tenant_hold_keeps_the_link_to_the_holder():
     assert (tenant.bucket.balance, vm_2.bucket.balance) == (8448 - 128, 1000 + 24 * 40 - 128)
 
 
+def test_a_tenant_read_modify_write_during_a_hold_keeps_the_link_to_the_holder():
+    # 0x0fa of VM 1 takes the hold of a tenant written empty under epoch 1. The tenant's word is then read
+    # and written back with its balance raised to the burst (8,448 bytes), then written with a held length
+    # of 32 units and [63:61] 5, and again with 64 units and [63:61] 0. Every write names 0x0fa, which the
+    # tenant holds for, so the tenant keeps epoch 1. VM 1, full at 4,544 bytes, cannot keep 8 units beside
+    # the held 4 KiB, so its queue 0x107 is still refused for the tenant's hold and paced. VM 2, with the
+    # same bytes and epoch 0, is not asked, and its 0x105 is paid from the tenant's bytes above 4 KiB. Had
+    # the writes cleared the tenant's epoch, 0x105 would have been refused too.
+    shaper, tenant, vm_1, vm_2 = epoch_block()
+    shaper.now = 1000
+    shaper.set_node_state(tenant, 0)
+    assert decide_in_block(shaper, 1000, 0x0fa, 64).tenant_took_hold
+    assert (tenant.hold_epoch, vm_1.hold_epoch, vm_2.hold_epoch) == (1, 1, 0)
+
+    shaper.now = 1100
+    _, time_tick, hold_queue, hold_valid, hold_units, epoch_bits = m.decode_node_state(
+        shaper.read_node_state(tenant))
+    assert (hold_queue, hold_valid, hold_units, epoch_bits) == (0x0fa, True, 64, 1)
+    shaper.write_node_state(tenant, m.node_state_word(8448, time_tick, hold_queue, hold_valid, hold_units,
+                                                      epoch_bits))
+    assert (tenant.bucket.balance, tenant.hold_epoch) == (8448, 1)
+    now_tick = m.node_tick(1100)
+    shaper.write_node_state(tenant, m.node_state_word(8448, now_tick, 0x0fa, True, 32, 5))
+    assert (tenant.hold_units, tenant.hold_epoch) == (32, 1)
+    shaper.write_node_state(tenant, m.node_state_word(8448, now_tick, 0x0fa, True, 64, 0))
+    assert shaper.read_node_state(tenant) == m.node_state_word(8448, now_tick, 0x0fa, True, 64, 1)
+
+    verdict = decide_in_block(shaper, 1100, 0x107, 8)
+    assert verdict.queue_pass and verdict.vm_pass and verdict.tenant_pass and verdict.tenant_hold
+    assert verdict.paced and not (verdict.granted or verdict.vm_hold or verdict.tenant_took_hold)
+    assert (tenant.hold_queue, tenant.hold_epoch, vm_1.hold_epoch) == (0x0fa, 1, 1)
+    verdict = decide_in_block(shaper, 1100, 0x105, 8)
+    assert verdict.granted and (tenant.hold_queue, tenant.hold_epoch, vm_2.hold_epoch) == (0x0fa, 1, 0)
+    assert (tenant.bucket.balance, vm_1.bucket.balance, vm_2.bucket.balance) == (8448 - 512, 4544, 4544 - 512)
+
+
+@pytest.mark.parametrize("write", ["another queue", "hold_valid 0", "released hold"])
+def test_a_tenant_state_write_that_keeps_no_current_holder_clears_the_epoch(write):
+    # 0x0fa of VM 1 takes the hold of a tenant written empty under epoch 1. The tenant's word is then
+    # written full with a hold for 0x107 of VM 1; or with hold_valid 0, and then again with a hold for
+    # 0x0fa; or with a hold for 0x0fa after the move of queue 0x106 to VM 1 ended the tenant's hold. None
+    # of these writes names a hold that the tenant still has, so the epoch is 0 and every VM is asked:
+    # 0x105 of VM 2, full at 4,544 bytes, cannot keep 8 units beside the held 4 KiB and is refused for the
+    # tenant's hold.
+    shaper, tenant, vm_1, vm_2 = epoch_block()
+    shaper.now = 1000
+    shaper.set_node_state(tenant, 0)
+    assert decide_in_block(shaper, 1000, 0x0fa, 64).tenant_took_hold
+    assert (tenant.hold_epoch, vm_1.hold_epoch) == (1, 1)
+
+    shaper.now = 1100
+    if write == "another queue":
+        shaper.set_node_state(tenant, 8448, hold_queue=0x107, hold_valid=True, hold_units=64)
+    elif write == "hold_valid 0":
+        shaper.set_node_state(tenant, 8448, hold_queue=0x0fa, hold_valid=False, hold_units=64)
+        assert tenant.hold_epoch == 0
+        shaper.set_node_state(tenant, 8448, hold_queue=0x0fa, hold_valid=True, hold_units=64)
+    else:
+        shaper.configure_queue(0x106, full_queue_config(1))
+        assert not tenant.hold_valid and tenant.hold_epoch == 1
+        shaper.set_node_state(tenant, 8448, hold_queue=0x0fa, hold_valid=True, hold_units=64)
+    assert (tenant.hold_valid, tenant.hold_epoch, vm_1.hold_epoch) == (True, 0, 1)
+
+    verdict = decide_in_block(shaper, 1100, 0x105, 8)
+    assert verdict.queue_pass and verdict.vm_pass and verdict.tenant_pass and verdict.tenant_hold
+    assert verdict.paced and not (verdict.granted or verdict.vm_hold or verdict.tenant_took_hold)
+    assert (tenant.hold_epoch, vm_2.hold_epoch, vm_2.bucket.balance) == (0, 0, 4544)
+
+
 def test_node_state_reads_return_the_hold_epoch_and_writes_ignore_it():
     # A tenant word written with epoch bits 5 leaves the tenant's epoch 0, and 0x0fa's take then gives
     # the tenant and VM 1 epoch 1, which reads return. VM 1 keeps it through writes with [63:61] 0 and 7,
     # whose other fields it takes, the time modulo the timestamp range: a time 5 ticks below the range
-    # stands 20 ticks before tick 15. A tenant write with epoch bits 1 gives 0.
+    # stands 20 ticks before tick 15. A tenant write that names 0x105 in place of 0x0fa, with epoch bits
+    # 1, gives 0.
     shaper, tenant, vm_1, vm_2 = epoch_block()
     shaper.now = 1000
     now_tick = m.node_tick(1000)
@@ -1105,10 +1185,20 @@ def many_slow_vms(num_banks, vm_term):
     return shaper, queues
 
 
-def tenant_share_of_many_slow_vms(num_banks, vm_term, first_slot=8, slots=40):
+def rewrite_node_balance(shaper, node):
+    """Read-modify-write of a node's state word: the balance refilled to the current tick, the hold fields
+    and [63:61] as read."""
+    _, _, hold_queue, hold_valid, hold_units, epoch_bits = m.decode_node_state(shaper.read_node_state(node))
+    now_tick = m.node_tick(shaper.now)
+    shaper.write_node_state(node, m.node_state_word(node.bucket.level_at(now_tick), now_tick, hold_queue,
+                                                    hold_valid, hold_units, epoch_bits))
+
+
+def tenant_share_of_many_slow_vms(num_banks, vm_term, first_slot=8, slots=40, rewrite_slots=0):
     """The tenant's paid bytes and refill cut at its burst over the slots from first_slot on, and the
     number of candidates from the first demands on that the tenant paid through its hold although their
-    VM could not keep the held demand too."""
+    VM could not keep the held demand too. rewrite_slots other than 0 rewrites the tenant's state word
+    that often, 300 cycles into the slot."""
     shaper, queues = many_slow_vms(num_banks, vm_term)
     tenant = shaper.tenant[m.READ][1]
     slot = 1 << (m.QUEUE_TICK_SHIFT + shaper.slot_shift)
@@ -1128,6 +1218,8 @@ def tenant_share_of_many_slow_vms(num_banks, vm_term, first_slot=8, slots=40):
     shaper._decide = watched
     waiting = deque_of(queues)
     while shaper.now < end:
+        if rewrite_slots and shaper.now % (rewrite_slots * slot) == 300:
+            rewrite_node_balance(shaper, tenant)
         if shaper.now == start:
             balance_at_start = tenant.bucket.level_at(m.node_tick(start))
         for _, word, _ in shaper.step():
@@ -1155,6 +1247,18 @@ def test_a_tenant_over_many_slow_vms_is_paid_its_rate(num_banks):
     assert refill == 40 * slot_refill and through_hold == 0
     assert cut > 8 * slot_refill and paid < 0.8 * refill, (paid, cut)
     paid, refill, cut, through_hold = tenant_share_of_many_slow_vms(num_banks, m.VM_TERM_HOLDER_VM)
+    assert cut == 0 and paid >= refill - 3 * 4096, (paid, cut)
+    assert through_hold >= 100, through_hold
+
+
+def test_tenant_rewrites_during_holds_keep_the_rate_over_many_slow_vms():
+    # The case above with three banks and tenant 1's state word rewritten every second slot, its balance
+    # refilled to the current tick and its hold fields as read, as software that adjusts a balance would.
+    # Each write names the tenant's current holder, so the tenant keeps its epoch, and the figures are
+    # those without writes (99.4% of the rate, no refill cut). Writes that cleared the epoch put every VM
+    # back under the term until the next take, and the tenant was paid 65.6% and lost more than 13 slots
+    # of refill, less than under the rule of release 2.4 (73.1%).
+    paid, refill, cut, through_hold = tenant_share_of_many_slow_vms(3, m.VM_TERM_HOLDER_VM, rewrite_slots=2)
     assert cut == 0 and paid >= refill - 3 * 4096, (paid, cut)
     assert through_hold >= 100, through_hold
 

@@ -518,9 +518,9 @@ def rule_vectors(generator):
     [279:272] the node position (signed: the refill tick less the first tick
     of the slot that holds S12, in the level's ticks), [295:280] the S0 cycle.
     The buckets do not refill, and a hold is for another queue. The tenant
-    decides as after a write of its state word, with hold epoch 0, so it
-    asks the candidate's VM for its held demand in every vector. The VM's
-    epoch is 0 too.
+    decides with hold epoch 0, as after a write of its state word that
+    names another holder or none, so it asks the candidate's VM for its
+    held demand in every vector. The VM's epoch is 0 too.
     Directed vectors follow the random ones, with node balances at L + H - C
     and one byte below it, with two nodes that hold for two queues, with a
     tenant that can pay the candidate beside its held demand over a VM at
