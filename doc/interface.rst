@@ -219,10 +219,14 @@ decision of the same VM can change it, keeping it while the hold stands. The
 rule can only err towards asking the VM term: a VM whose queue held an
 earlier hold of the tenant keeps that epoch until its next decision, and is
 asked the term if the tenant's epoch comes round to it again after seven
-more takes before then. A write of a tenant's state word replaces its hold
-and sets its epoch to 0, so the tenant asks every candidate's VM until its
-next take. A write of a VM's state word keeps the VM's epoch, since it does
-not touch the tenant's hold. Both ignore ``[63:61]`` of the word written.
+more takes before then, or if it moved from another tenant whose epoch it
+still carries. A write of a VM's state word keeps the VM's epoch, since it
+does not touch the tenant's hold. A write of a tenant's state word keeps the
+tenant's epoch where the word written holds for the queue that the tenant
+holds for (``hold_valid`` set in both, the same ``hold_queue``), so that a
+read, change and write of the balance keeps the link; any other write sets
+the epoch to 0, and the tenant then asks every candidate's VM until its next
+take. Both ignore ``[63:61]`` of the word written.
 
 ``N`` takes its hold for ``q`` (``take_N``) when all of these are true:
 
@@ -266,7 +270,7 @@ A write that keeps the parent, such as a change of rate or burst, ends no
 hold. So that the parent can be compared, the configuration unit reads the old
 word before it writes a queue or VM configuration word. No other write ends a
 hold, and a write of a node's state word changes only that node's hold
-fields (and a tenant's hold epoch). An ended hold is gone for every candidate selected
+fields (and may clear a tenant's hold epoch). An ended hold is gone for every candidate selected
 after the write's response, and may already be gone for a candidate selected
 while the write is being served. A read of the node's state word after the
 response returns ``hold_valid`` 0, and the ``hold_queue`` and ``hold_length``
@@ -369,7 +373,8 @@ Tenant configuration word, 64 bits: ``[13:0]`` rate, ``[27:14]`` inverse,
 VM and tenant state word, 64 bits: ``[22:0]`` balance (signed bytes),
 ``[42:23]`` time (node ticks), ``[53:43]`` hold queue, ``[54]`` hold valid,
 ``[60:55]`` hold length (minus one), ``[63:61]`` hold epoch (see Hold
-against starvation; a write keeps a VM's and sets a tenant's to 0).
+against starvation; a write keeps a VM's, and a tenant's where it holds for
+the same queue, and sets it to 0 otherwise).
 
 The time field of a state write is taken as written. The next refill adds the
 rate times the ticks since that time, modulo the timestamp range.

@@ -216,7 +216,8 @@ module shaper_lane
   // output, unregistered, to read the tenant memories one cycle after the VM's.
   assign tenant_address_s4      = tenant_access_s4 ? access_address_s4
                                                    : vm_config_out.parent_tenant;
-  assign tenant_state_read_s4   = candidate_s4 || is_access(access_s4, LANE_TENANT_STATE, 1'b0);
+  // A tenant state write reads the old word too, for its hold and epoch
+  assign tenant_state_read_s4   = candidate_s4 || touches(access_s4.valid, access_s4.memory, LANE_TENANT_STATE);
   assign tenant_config_read_s4  = candidate_s4 || touches(access_s4.valid, access_s4.memory, LANE_TENANT_STATE)
                                   || is_access(access_s4, LANE_TENANT_CONFIG, 1'b0);
   assign tenant_config_write_s4 = is_access(access_s4, LANE_TENANT_CONFIG, 1'b1);
@@ -411,7 +412,15 @@ module shaper_lane
   assign tenant_active_s5    = candidate_s5 || touches(access_s5.valid, access_s5.memory, LANE_TENANT_STATE);
   assign tenant_active_s6    = candidate_s6 || touches(access_s6.valid, access_s6.memory, LANE_TENANT_STATE);
   assign tenant_overwrite_s6 = is_access(access_s6, LANE_TENANT_STATE, 1'b1);
-  assign tenant_base_s6      = tenant_overwrite_s6 ? written_state(access_data_s6, '0) : tenant_state_s6;
+  assign tenant_base_s6      = tenant_overwrite_s6 ? written_state(access_data_s6, tenant_state_s6.hold_epoch)
+                                                   : tenant_state_s6;
+
+  // A tenant state write keeps the epoch if it holds for the queue that the
+  // old word holds for. The node checks newer words on the way.
+  logic tenant_same_hold_s6;
+
+  assign tenant_same_hold_s6 = tenant_state_s6.hold_valid && tenant_base_s6.hold_valid
+                               && tenant_state_s6.hold_queue == tenant_base_s6.hold_queue;
 
   clock_gate u_gate_vm_s7 (
     .clk         (clk),
@@ -582,7 +591,7 @@ module shaper_lane
     .ID_BITS     (VM_BITS),
     .HAS_CEILING (1'b1),
     .PAYS_PARENT (1'b1),
-    .WRITE_KEEPS_EPOCH (1'b1)
+    .WRITE_KEEPS_HOLD_EPOCH (1'b1)
   ) u_vm (
     .clk              (clk),
     .rst              (rst),
@@ -597,6 +606,7 @@ module shaper_lane
     .overwrite_first  (is_access(access_s4, LANE_VM_STATE, 1'b1)),
     .id_first         (vm_id_s4),
     .base_s6          (vm_base_s6),
+    .same_hold_s6     (1'b1),
     .rate_s7          (vm_limits_s7.rate),
     .inverse_s7       (vm_limits_s7.inverse),
     .burst_s7         (vm_limits_s7.burst),
@@ -636,7 +646,7 @@ module shaper_lane
     .ID_BITS     (TENANT_BITS),
     .HAS_CEILING (1'b0),
     .PAYS_PARENT (1'b0),
-    .WRITE_KEEPS_EPOCH (1'b0)
+    .WRITE_KEEPS_HOLD_EPOCH (1'b0)
   ) u_tenant (
     .clk              (clk),
     .rst              (rst),
@@ -651,6 +661,7 @@ module shaper_lane
     .overwrite_first  (is_access(access_s5, LANE_TENANT_STATE, 1'b1)),
     .id_first         (tenant_id_s5),
     .base_s6          (tenant_base_s6),
+    .same_hold_s6     (tenant_same_hold_s6),
     .rate_s7          (tenant_limits_s7.rate),
     .inverse_s7       (tenant_limits_s7.inverse),
     .burst_s7         (tenant_limits_s7.burst),

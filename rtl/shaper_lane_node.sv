@@ -16,7 +16,7 @@ module shaper_lane_node
   parameter int ID_BITS     = VM_BITS,
   parameter bit HAS_CEILING = 1'b1,
   parameter bit PAYS_PARENT = 1'b0,
-  parameter bit WRITE_KEEPS_EPOCH = 1'b0
+  parameter bit WRITE_KEEPS_HOLD_EPOCH = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -33,6 +33,7 @@ module shaper_lane_node
   input  logic [ID_BITS-1:0]         id_first,
 
   input  node_state_t                base_s6,
+  input  logic                       same_hold_s6,
 
   input  logic [NODE_RATE_BITS-1:0]  rate_s7,
   input  logic [INVERSE_BITS-1:0]    inverse_s7,
@@ -208,6 +209,7 @@ module shaper_lane_node
   logic [QUEUE_BITS-1:0]               base_hold_queue_s7;
   logic [LENGTH_BITS-1:0]              base_hold_length_s7;
   logic [HOLD_EPOCH_BITS-1:0]          base_hold_epoch_s7;
+  logic                                same_hold_s7;
 
   always_ff @(posedge stage_clk[7]) begin
     elapsed_s7          <= elapsed_s6;
@@ -217,6 +219,7 @@ module shaper_lane_node
     base_hold_queue_s7  <= base_s6.hold_queue;
     base_hold_length_s7 <= base_s6.hold_length;
     base_hold_epoch_s7  <= base_s6.hold_epoch;
+    same_hold_s7        <= same_hold_s6;
   end
 
   // Refill product, saturated where it exceeds any burst
@@ -311,6 +314,7 @@ module shaper_lane_node
   logic [QUEUE_BITS-1:0]               base_hold_queue_s8;
   logic [LENGTH_BITS-1:0]              base_hold_length_s8;
   logic [HOLD_EPOCH_BITS-1:0]          base_hold_epoch_s8;
+  logic                                same_hold_s8;
   logic [NODE_RATE_BITS-1:0]           rate_s8;
   logic                                saturated_s8;
   logic                                released_s8;
@@ -335,6 +339,7 @@ module shaper_lane_node
     base_hold_queue_s8      <= base_hold_queue_s7;
     base_hold_length_s8     <= base_hold_length_s7;
     base_hold_epoch_s8      <= base_hold_epoch_s7;
+    same_hold_s8            <= same_hold_s7;
     rate_s8                 <= rate_s7;
     saturated_s8            <= inverse_s7 == '0 || inverse_s7 == '1;
     need_s8                 <= reach_t'(length_s7) - reach_t'(ceiling_bytes_s7);
@@ -409,22 +414,16 @@ module shaper_lane_node
   assign source_time        = from_memory ? base_time_s8
                                           : tick_s9_at_s8 - NODE_TIME_BITS'(seen_increment);
 
-  // Hold epoch. A state write that keeps the epoch takes it like a decision
-  // does, from the newest write and in S9 from the decision ahead, since the
-  // written word's other fields replace the node's but the epoch goes on.
+  // Hold epoch. A state write's word replaces the node's other fields, but
+  // its epoch is the node's newest, taken as a decision takes it: from the
+  // write bus, a holder or the macro in S8, or from the decision ahead in S9.
   logic epoch_from_bus;
   logic epoch_from_holder;
   logic epoch_forward_next;
 
-  if (WRITE_KEEPS_EPOCH) begin : g_epoch_kept
-    assign epoch_from_bus     = sees(bus.valid, bus_id, id[8]);
-    assign epoch_from_holder  = !epoch_from_bus && holder[8].valid;
-    assign epoch_forward_next = active[8] && writes[9] && id[9] == id[8];
-  end else begin : g_epoch_written
-    assign epoch_from_bus     = from_bus;
-    assign epoch_from_holder  = from_holder;
-    assign epoch_forward_next = forward_next;
-  end
+  assign epoch_from_bus     = sees(bus.valid, bus_id, id[8]);
+  assign epoch_from_holder  = !epoch_from_bus && holder[8].valid;
+  assign epoch_forward_next = active[8] && writes[9] && id[9] == id[8];
 
   assign source_hold_epoch = epoch_from_bus ? bus.hold_epoch
                              : (epoch_from_holder ? holder[8].hold_epoch : base_hold_epoch_s8);
@@ -628,6 +627,37 @@ module shaper_lane_node
   assign longer_s9     = longer_s9_q;
   assign hold_epoch_s9 = epoch_forward_s9 ? loop_hold_epoch : pipe_hold_epoch_s9;
 
+  // A state write keeps the epoch always at a VM, whose epoch describes the
+  // tenant's hold, and at a tenant only where it holds for the queue that the
+  // newest word holds for, the one from the macro compared in S6
+  logic write_keeps_epoch_s9;
+
+  if (WRITE_KEEPS_HOLD_EPOCH) begin : g_write_keeps
+    logic same_hold_unused;
+
+    assign same_hold_unused     = same_hold_s8;
+    assign write_keeps_epoch_s9 = 1'b1;
+  end else begin : g_write_same_hold
+    logic seen_same_hold;
+    logic pipe_same_hold_s9;
+    logic released_any_s9;
+    logic forward_same_hold;
+
+    assign seen_same_hold = epoch_from_bus
+                            ? bus.hold_valid && bus.hold_queue == base_hold_queue_s8
+                            : holder[8].hold_valid && holder[8].hold_queue == base_hold_queue_s8;
+
+    always_ff @(posedge stage_clk[9]) begin
+      pipe_same_hold_s9 <= !released_s8 && base_hold_valid_s8
+                           && (epoch_from_bus || epoch_from_holder ? seen_same_hold : same_hold_s8);
+      released_any_s9   <= released_s8;
+    end
+
+    assign forward_same_hold    = loop_hold_valid && !released_any_s9 && pipe_hold_valid_s9
+                                  && loop_hold_queue == pipe_hold_queue_s9;
+    assign write_keeps_epoch_s9 = epoch_forward_s9 ? forward_same_hold : pipe_same_hold_s9;
+  end
+
   // Held length that S9 will see unless the decision now in S9 takes the hold
   assign hold_length_next_s8 = forward_next ? hold_length_old : source_hold_length;
   assign forward_next_s8     = forward_next;
@@ -709,7 +739,7 @@ module shaper_lane_node
     loop_hold_valid       <= hold_other_s9 || take_hold_s9;
     loop_hold_queue       <= take_hold_s9 ? queue_s9 : hold_queue_old;
     loop_hold_length      <= take_hold_s9 ? length_s9 : hold_length_old;
-    loop_hold_epoch       <= hold_epoch_next_s9;
+    loop_hold_epoch       <= (overwrite[9] && !write_keeps_epoch_s9) ? '0 : hold_epoch_next_s9;
     time_s10              <= now[25:6];
     overwrite_s10         <= overwrite[9];
     exact_balance_s10     <= exact_balance_s9;

@@ -85,8 +85,9 @@ package shaper_pkg;
   // Hold epochs of the VM and tenant state words. A tenant's epoch is that of
   // its hold, 1 to 7, counted on at each take, or 0 where its holder's VM is
   // not known. A VM's epoch is that of the tenant hold that one of its queues
-  // took, or 0 for none. A state write keeps a VM's epoch and clears a
-  // tenant's, since it replaces the tenant's hold and not the VM's link to it.
+  // took, or 0 for none. A state write keeps a VM's epoch, which describes
+  // the tenant's hold. It keeps a tenant's only where it names the same holder
+  // as the hold it replaces, and clears it otherwise.
   localparam int HOLD_EPOCH_BITS = 3;
 
   // VM and tenant state word, 64 bits
