@@ -42,6 +42,11 @@ module dma_shaper_tb;
   localparam int QUEUE_STALE_TICKS = 226;
   localparam int VERSION = 1;
   localparam longint RATE_SLOWEST = 16;
+  localparam longint MAX_DEMAND = 4096;
+
+  // Hold epochs of the VM and tenant state words
+  localparam int EPOCH_NONE = 0;
+  localparam logic [7:0] EPOCHS_TAKEN = 8'b1111_1110;
 
   localparam int IDLE_QUEUE = 12'h2FA;
   localparam int RACE_QUEUE = 12'h2F0;
@@ -195,24 +200,40 @@ module dma_shaper_tb;
   longint node_ceiling [2][NODES];
   int     node_parent [2][NODES];
   bit     node_known [2][NODES];
+  // Hold epochs that a VM or tenant state word may carry after each event, one bit for each epoch
+  bit [7:0] history_epoch [2][NODES][HISTORY];
+  bit [7:0] epoch_before_write [2][NODES];
+  int       epoch_waiting [2][NODES];
+  // Tracker updates leave the epochs' follow-up to the next port cycle, which keeps it out of the many
+  // places where the simulator copies the tracker's functions
+  int       epoch_reopen_due [$];
+  bit       epoch_recount_due = 1'b0;
 
   function automatic void history_reset(input int d, input int node, input longint s0, input longint balance,
                                         input longint time_tick);
+    epoch_before_write[d][node] = history_epoch[d][node][history_head[d][node]];
     history_head[d][node] = 0;
     history_count[d][node] = 1;
     history_s0[d][node][0] = s0;
     history_balance[d][node][0] = balance;
     history_time[d][node][0] = time_tick;
+    // A reset clears every epoch, and a state write keeps a VM's. A tenant's is cleared unless the word
+    // holds for the queue that the tenant holds for, which the writer tells.
+    history_epoch[d][node][0] = s0 >= 0 && node >= VM_BASE && node < TENANT_BASE ? epoch_before_write[d][node]
+                                                                                  : 8'h01;
+    if (s0 >= 0) epoch_reopen_due.push_back(d * NODES + node);
   endfunction
 
   function automatic void history_push(input int d, input int node, input longint s0, input longint balance,
                                        input longint time_tick);
     int head = (history_head[d][node] + 1) % HISTORY;
+    history_epoch[d][node][head] = history_epoch[d][node][history_head[d][node]];
     history_head[d][node] = head;
     if (history_count[d][node] < HISTORY) history_count[d][node]++;
     history_s0[d][node][head] = s0;
     history_balance[d][node][head] = balance;
     history_time[d][node][head] = time_tick;
+    if (node >= TENANT_BASE && balance < MAX_DEMAND) epoch_reopen_due.push_back(d * NODES + node);
   endfunction
 
   function automatic longint level_at(input int d, input int node, input int age, input longint tick);
@@ -233,12 +254,16 @@ module dma_shaper_tb;
         node_ceiling[d][node] = 0;
         node_parent[d][node] = 0;
         node_known[d][node] = 1'b1;
+        epoch_waiting[d][node] = 0;
         history_reset(d, node, -1, 0, 0);
       end
     end
+    epoch_reopen_due.delete();
+    epoch_recount_due = 1'b0;
   endtask
 
   function automatic void track_queue_config(input int queue, input logic [127:0] word);
+    bit moved = node_parent[0][queue] != VM_BASE + int'(word[127:120]);
     for (int d = 0; d < 2; d++) begin
       logic [59:0] limits = d == 0 ? word[59:0] : word[119:60];
       node_rate[d][queue] = longint'(limits[15:0]);
@@ -246,13 +271,17 @@ module dma_shaper_tb;
       node_ceiling[d][queue] = 4 * longint'(limits[59:45]);
       node_parent[d][queue] = VM_BASE + int'(word[127:120]);
     end
+    if (moved) epoch_recount_due = 1'b1;
   endfunction
 
   function automatic void track_node_config(input int d, input int node, input logic [63:0] word, input bit vm);
+    int parent = vm ? TENANT_BASE + int'(word[63:58]) : 0;
+    bit moved = node_parent[d][node] != parent;
     node_rate[d][node] = longint'(word[13:0]);
     node_burst[d][node] = 64 * longint'(word[42:28]);
     node_ceiling[d][node] = vm ? 64 * longint'(word[57:43]) : 0;
-    node_parent[d][node] = vm ? TENANT_BASE + int'(word[63:58]) : 0;
+    node_parent[d][node] = parent;
+    if (moved) epoch_recount_due = 1'b1;
   endfunction
 
   // Grant rules of the specification, shared with the rule vectors
@@ -292,12 +321,14 @@ module dma_shaper_tb;
   endfunction
 
   // One decision with the holds of both nodes. A held length of 0 means that the node holds for
-  // nobody else. The offsets are those of slot_offset for the queue and the nodes. Returns the wait in
-  // slots, 0 for a grant.
+  // nobody else. holder_vm tells that the hold epochs let the candidate's VM be the tenant's holder's.
+  // The offsets are those of slot_offset for the queue and the nodes. Returns the wait in slots, 0 for
+  // a grant.
   function automatic int decide_wait(input longint length, input longint q, input longint v, input longint t,
                                      input longint queue_ceiling, input longint vm_ceiling,
                                      input longint queue_rate, input longint vm_rate, input longint tenant_rate,
-                                     input longint vm_held, input longint tenant_held, input int pace_count,
+                                     input longint vm_held, input longint tenant_held, input bit holder_vm,
+                                     input int pace_count,
                                      input int slot_shift, input longint queue_offset, input longint node_offset,
                                      output bit vm_take, output bit tenant_take, output bit paced);
     bit queue_pass;
@@ -315,12 +346,12 @@ module dma_shaper_tb;
     void'(rules_pass(length, q, v, t, queue_ceiling, vm_ceiling, queue_pass, vm_pass, tenant_pass));
 
     // A node that holds for another queue lets a candidate pass when it can pay it together with the
-    // held demand, or when it is longer and payable, and keeps its holder. The tenant cannot tell
-    // whether the candidate shares the holder's VM, so it also needs the candidate's VM to keep the
-    // tenant's held demand.
+    // held demand, or when it is longer and payable, and keeps its holder. Where the candidate's VM may
+    // be the holder's, the tenant also needs that VM to keep the tenant's held demand.
     vm_blocks = vm_hold && !((vm_longer && vm_pass) || v >= length + vm_held - vm_ceiling);
     tenant_blocks = tenant_hold && !((tenant_longer && tenant_pass) ||
-                                     (t >= length + tenant_held && v >= length + tenant_held - vm_ceiling));
+                                     (t >= length + tenant_held &&
+                                      (!holder_vm || v >= length + tenant_held - vm_ceiling)));
 
     // A short node is taken when it holds for nobody else or for a shorter demand, and the other node
     // does not refuse for a hold. Where both hold for other queues and the candidate is longer than
@@ -355,7 +386,7 @@ module dma_shaper_tb;
     bit tenant_take;
     bit paced;
     return decide_wait(length, q, 1 << 30, 1 << 30, node_ceiling[d][queue], 0, node_rate[d][queue], 1 << 13, 1 << 13,
-                       0, 0, 0, shift, slot_offset(s0, shift, 1'b0), slot_offset(s0, shift, 1'b1), vm_take,
+                       0, 0, 1'b1, 0, shift, slot_offset(s0, shift, 1'b0), slot_offset(s0, shift, 1'b1), vm_take,
                        tenant_take, paced);
   endfunction
 
@@ -387,6 +418,75 @@ module dma_shaper_tb;
   int      fixed_units = 0;
   demand_t demand_due_item [2];
   longint  demand_due_cycle [2] = '{-1, -1};
+
+  // Hold epochs that the state words may carry. The bench sees a decision only where it grants, so a
+  // waiting demand may be decided at any time. Each decision clears its VM's epoch or keeps it, and
+  // where the tenant may be short of a demand, the decision may take the tenant's hold and count both
+  // epochs on. A grant takes no hold and keeps the VM's epoch only where it may equal the tenant's.
+  function automatic void epoch_possible(input int d, input int vm);
+    int tenant = node_parent[d][vm];
+    if (vm < VM_BASE || vm >= TENANT_BASE || tenant < TENANT_BASE) return;
+    history_epoch[d][vm][history_head[d][vm]][EPOCH_NONE] = 1'b1;
+    // The tenant holds its least since its last update at that update
+    if (level_at(d, tenant, 0, current_time(d, tenant)) < MAX_DEMAND) begin
+      history_epoch[d][tenant][history_head[d][tenant]] |= EPOCHS_TAKEN;
+      history_epoch[d][vm][history_head[d][vm]] |= EPOCHS_TAKEN;
+    end
+  endfunction
+
+  // The waiting demands under a node that was written, or under a tenant left short of a demand
+  function automatic void epoch_reopen(input int d, input int node);
+    if (epoch_waiting[d][node] == 0) return;
+    if (node < TENANT_BASE) begin
+      epoch_possible(d, node);
+      return;
+    end
+    for (int vm = VM_BASE; vm < TENANT_BASE; vm++) begin
+      if (node_parent[d][vm] == node && epoch_waiting[d][vm] > 0) epoch_possible(d, vm);
+    end
+  endfunction
+
+  function automatic void epoch_demand(input int d, input int queue);
+    int vm = node_parent[d][queue];
+    epoch_waiting[d][vm]++;
+    epoch_waiting[d][node_parent[d][vm]]++;
+    epoch_possible(d, vm);
+  endfunction
+
+  function automatic void epoch_granted(input int d, input int queue, input longint s0);
+    int vm = node_parent[d][queue];
+    int tenant = node_parent[d][vm];
+    int head = history_head[d][vm];
+    bit [7:0] tenant_epochs = history_epoch[d][tenant][history_head[d][tenant]];
+    if (epoch_waiting[d][vm] > 0) epoch_waiting[d][vm]--;
+    if (epoch_waiting[d][tenant] > 0) epoch_waiting[d][tenant]--;
+    if (vm < VM_BASE || vm >= TENANT_BASE || tenant < TENANT_BASE) return;
+    // A grant that the tracker did not take, as one decided before a state write, narrows nothing
+    if (history_s0[d][vm][head] != s0) begin
+      epoch_possible(d, vm);
+      return;
+    end
+    history_epoch[d][vm][head] = history_epoch[d][vm][head] & tenant_epochs | 8'h01;
+    if (epoch_waiting[d][vm] > 0) epoch_possible(d, vm);
+  endfunction
+
+  // Follow-up of the tracker's updates. After a configuration write that moved a queue or a VM, the
+  // waiting demands are counted under their new parents.
+  function automatic void epoch_update();
+    if (epoch_recount_due && outstanding_total[0] + outstanding_total[1] > 0) begin
+      for (int d = 0; d < 2; d++) begin
+        for (int node = 0; node < NODES; node++) epoch_waiting[d][node] = 0;
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          if (outstanding[d][queue]) epoch_demand(d, queue);
+        end
+      end
+    end
+    epoch_recount_due = 1'b0;
+    while (epoch_reopen_due.size() > 0) begin
+      int due = epoch_reopen_due.pop_front();
+      epoch_reopen(due / NODES, due % NODES);
+    end
+  endfunction
 
   // Grant port
   bit      grant_shown [2];
@@ -438,6 +538,7 @@ module dma_shaper_tb;
     longint  accept_now;
     longint  response_now;
     longint  due;
+    int      epoch;
     string   label;
   } readback_t;
 
@@ -519,6 +620,7 @@ module dma_shaper_tb;
     end
 
     check_tokens(d, queue, units, s0);
+    epoch_granted(d, queue, s0);
   endtask
 
   task automatic check_tokens(input int d, input int queue, input int units, input longint s0);
@@ -583,6 +685,21 @@ module dma_shaper_tb;
     if (!matched)
       fail($sformatf("%s: read balance %0d at tick %0d, the tracker allows%s (request moved at %0d)",
                      item.label, item.balance, stored, found, item.accept_now));
+
+    // Hold epoch, against every state that the word may have held while the read was served
+    if (item.epoch >= 0) begin
+      bit [7:0] allowed = '0;
+      for (int age = 0; age < history_count[d][node]; age++) begin
+        int index = (history_head[d][node] - age + HISTORY) % HISTORY;
+        int newer = (index + 1) % HISTORY;
+        if (age > 0 && history_s0[d][node][newer] <= item.accept_now) break;
+        if (history_s0[d][node][index] > item.response_now) continue;
+        allowed |= history_epoch[d][node][index];
+      end
+      if (!allowed[item.epoch])
+        fail($sformatf("%s: read hold epoch %0d, the bench allows epochs %b (bit 7 to bit 0, request moved at %0d)",
+                       item.label, item.epoch, allowed, item.accept_now));
+    end
   endtask
 
   task automatic queue_readback(input int queue, input logic [63:0] word, input longint accept_now,
@@ -598,6 +715,7 @@ module dma_shaper_tb;
       item.accept_now = accept_now;
       item.response_now = response_now;
       item.due = response_now + (delay == 0 ? 0 : 400);
+      item.epoch = -1;
       item.label = $sformatf("queue %h %s half", queue, d == 0 ? "read" : "write");
       readbacks.push_back(item);
     end
@@ -606,7 +724,6 @@ module dma_shaper_tb;
   task automatic node_readback(input int d, input int node, input logic [63:0] word, input longint accept_now,
                                input longint response_now, input int delay);
     readback_t item;
-    if (word[63:61] != 0) fail($sformatf("node state word %h has nonzero reserved bits", word));
     item.d = d;
     item.node = node;
     item.balance = longint'(signed'(word[22:0]));
@@ -615,6 +732,7 @@ module dma_shaper_tb;
     item.accept_now = accept_now;
     item.response_now = response_now;
     item.due = response_now + (delay == 0 ? 0 : 400);
+    item.epoch = int'(word[63:61]);
     item.label = $sformatf("%s %0d lane %0d", node >= TENANT_BASE ? "tenant" : "VM",
                            node >= TENANT_BASE ? node - TENANT_BASE : node - VM_BASE, d);
     readbacks.push_back(item);
@@ -630,6 +748,7 @@ module dma_shaper_tb;
     bit ready_now;
 
     cycle_count++;
+    epoch_update();
     if (cycle_count > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_count));
       finish_run();
@@ -733,6 +852,7 @@ module dma_shaper_tb;
           outstanding_units[d][moved.queue] = moved.units;
           outstanding_since[d][moved.queue] = now;
           outstanding_total[d]++;
+          epoch_demand(d, moved.queue);
         end
       end
     end
@@ -775,6 +895,7 @@ module dma_shaper_tb;
     cfg_rsp_ready = ready_now;
 
     // Read-backs that are due
+    epoch_update();
     // Grants leave in decision order, so once a grant selected after the response has shown, every
     // debit the read could include is known
     while (readbacks.size() > 0 && (readbacks[0].due <= now || (last_s0[readbacks[0].d] >= readbacks[0].response_now &&
@@ -1430,10 +1551,12 @@ module dma_shaper_tb;
       bit vm_take;
       bit tenant_take;
       bit paced;
+      // The model decides each vector with hold epoch 0 at both nodes, as after their state writes, so the
+      // tenant asks the candidate's VM
       int slots = decide_wait(length, longint'(signed'(vector[47:16])), longint'(signed'(vector[79:48])),
                               longint'(signed'(vector[111:80])), longint'(signed'(vector[143:112])),
                               longint'(signed'(vector[175:144])), longint'(vector[191:176]),
-                              longint'(vector[207:192]), longint'(vector[223:208]), vm_held, tenant_held,
+                              longint'(vector[207:192]), longint'(vector[223:208]), vm_held, tenant_held, 1'b1,
                               int'(vector[254:250]), shift, slot_offset(s0, shift, 1'b0),
                               slot_offset(s0, shift, 1'b1), vm_take, tenant_take, paced);
       if (slot_offset(s0, shift, 1'b0) != queue_offset || slot_offset(s0, shift, 1'b1) != node_offset)
@@ -1553,15 +1676,20 @@ module dma_shaper_tb;
                     scratch_done);
       queue_readback(IDLE_QUEUE, value, scratch_accept, scratch_done, 0);
     end
+    // A state write takes no hold epoch. VM 250 keeps its own, which is 0 since no queue of it has
+    // demanded, and a tenant's is cleared.
     for (int d = 0; d < 2; d++) begin
-      logic [63:0] word = {3'd0, 6'(random32()), 1'b1, 11'(random32()), 20'(random32()), 23'(random32())};
+      logic [63:0] word = {3'(1 + random_below(7)), 6'(random32()), 1'b1, 11'(random32()), 20'(random32()),
+                           23'(random32())};
       write_word(TARGET_VM_STATE, 1'(d), 250, word);
       read_word(TARGET_VM_STATE, 1'(d), 250, value);
-      if (value != word) fail($sformatf("VM 250 state lane %0d reads %h, wrote %h", d, value, word));
-      word = {3'd0, 6'(random32()), 1'b1, 11'(random32()), 20'(random32()), 23'(random32())};
+      if (value != {3'(EPOCH_NONE), word[60:0]})
+        fail($sformatf("VM 250 state lane %0d reads %h, wrote %h", d, value, word));
+      word = {3'(1 + random_below(7)), 6'(random32()), 1'b1, 11'(random32()), 20'(random32()), 23'(random32())};
       write_word(TARGET_TENANT_STATE, 1'(d), 60, word);
       read_word(TARGET_TENANT_STATE, 1'(d), 60, value);
-      if (value != word) fail($sformatf("tenant 60 state lane %0d reads %h, wrote %h", d, value, word));
+      if (value != {3'(EPOCH_NONE), word[60:0]})
+        fail($sformatf("tenant 60 state lane %0d reads %h, wrote %h", d, value, word));
     end
 
     // Invalid requests
@@ -1638,6 +1766,7 @@ module dma_shaper_tb;
     write_word(TARGET_TENANT_STATE, 1'(d), STILL_TENANT - TENANT_BASE,
                {3'd0, 6'(held ? 63 : 0), held, 11'(held ? STILL_HOLDER : 0), 20'(tick), 23'(balance)});
     history_reset(d, STILL_TENANT, scratch_accept, balance, tick);
+    if (held) history_epoch[d][STILL_TENANT][0] |= epoch_before_write[d][STILL_TENANT];
   endtask
 
   task automatic state_writes_in_traffic();
@@ -2510,6 +2639,13 @@ module dma_shaper_tb;
     node_readback(d, node, value, scratch_accept, scratch_done, 0);
   endtask
 
+  // Hold epoch of a state word where the case tells it
+  task automatic expect_epoch(input int d, input int node, input logic [63:0] value, input int epoch,
+                              input string when);
+    if (int'(value[63:61]) != epoch)
+      fail($sformatf("%s %s reads %h %s, expected hold epoch %0d", lane_name(d), node_name(node), value, when, epoch));
+  endtask
+
   function automatic longint lane_deferrals(input int d, input logic [63:0] value);
     return d == 0 ? longint'(value[31:0]) : longint'(value[63:32]);
   endfunction
@@ -2572,6 +2708,9 @@ module dma_shaper_tb;
     if (!value[54] || value[53:43] != MOVED_QUEUE || value[60:55] != HELD_UNITS - 1)
       fail($sformatf("%s %s reads %h after the %0d-unit demand of queue %03h, expected its hold", lane_name(d), name,
                      value, HELD_UNITS, MOVED_QUEUE));
+    // Tenant 1 takes its first hold since its state write. VM 1's epoch is cleared, since tenant 2 above it
+    // has never taken a hold.
+    expect_epoch(d, node, value, vm_level ? EPOCH_NONE : 1, "after the take");
 
     // The move
     while (now_value() < moved_at + MOVE_DELAY) step();
@@ -2691,6 +2830,10 @@ module dma_shaper_tb;
     if (!value[54] || value[53:43] != longer_queue(0) || value[60:55] != 0)
       fail($sformatf("read tenant 1 reads %h after the 1-unit demand of queue %03h, expected its hold", value,
                      longer_queue(0)));
+    // The take counts the tenant's epoch from 0 to 1 and marks the holder's VM with it
+    expect_epoch(LANE, HOLD_TENANT, value, 1, "after the take");
+    read_node_state(LANE, HOLD_VM, value);
+    expect_epoch(LANE, HOLD_VM, value, 1, "after the take of its tenant's hold");
 
     // Longer demands, each just before a slot boundary
     for (int number = 1; number < LONGER_LAST_UNITS; number++) begin
@@ -2808,6 +2951,7 @@ module dma_shaper_tb;
   int     shorter_moved;
   int     shorter_full;
   int     shorter_reads;
+  int     shorter_epoch_off;
   longint shorter_low [QUEUES];
   longint shorter_deferrals [2];
 
@@ -2846,28 +2990,29 @@ module dma_shaper_tb;
   // and tenant hold for another queue. Each part has at most three refusals a slot, so the pace floor
   // stays at one slot.
   function automatic int rules_wait(input int d, input int queue, input int units, input longint s0,
-                                    input longint vm_held, input longint tenant_held, output bit vm_take,
-                                    output bit tenant_take);
+                                    input longint vm_held, input longint tenant_held, input bit holder_vm,
+                                    output bit vm_take, output bit tenant_take);
     int vm = node_parent[d][queue];
     int tenant = node_parent[d][vm];
     bit paced;
     return decide_wait(64 * longint'(units), level_at(d, queue, 0, (s0 + 3) >>> 9), level_at(d, vm, 0, (s0 + 9) >>> 6),
                        level_at(d, tenant, 0, (s0 + 9) >>> 6), node_ceiling[d][queue], node_ceiling[d][vm],
-                       node_rate[d][queue], node_rate[d][vm], node_rate[d][tenant], vm_held, tenant_held, 0,
-                       slot_shift, slot_offset(s0, slot_shift, 1'b0),
+                       node_rate[d][queue], node_rate[d][vm], node_rate[d][tenant], vm_held, tenant_held, holder_vm,
+                       0, slot_shift, slot_offset(s0, slot_shift, 1'b0),
                        slot_offset(s0, slot_shift, 1'b1), vm_take, tenant_take, paced);
   endfunction
 
   // The rules must give one outcome for selections a couple of cycles either side of s0
   task automatic spread_wait(input int d, input int queue, input int units, input longint s0, input longint vm_held,
-                             input longint tenant_held, output int slots, output bit vm_take, output bit tenant_take);
+                             input longint tenant_held, input bit holder_vm, output int slots, output bit vm_take,
+                             output bit tenant_take);
     string listed = "";
     bit spread = 1'b0;
-    slots = rules_wait(d, queue, units, s0, vm_held, tenant_held, vm_take, tenant_take);
+    slots = rules_wait(d, queue, units, s0, vm_held, tenant_held, holder_vm, vm_take, tenant_take);
     for (int shift = -SHORTER_SPREAD; shift <= SHORTER_SPREAD; shift++) begin
       bit other_vm;
       bit other_tenant;
-      int other = rules_wait(d, queue, units, s0 + shift, vm_held, tenant_held, other_vm, other_tenant);
+      int other = rules_wait(d, queue, units, s0 + shift, vm_held, tenant_held, holder_vm, other_vm, other_tenant);
       if (other != slots || other_vm != vm_take || other_tenant != tenant_take) spread = 1'b1;
       listed = {listed, $sformatf(" %0d", other)};
     end
@@ -2889,11 +3034,19 @@ module dma_shaper_tb;
     return level > node_burst[d][node] ? node_burst[d][node] : level;
   endfunction
 
-  // A holding node, read back mid-slot
-  task automatic shorter_hold_read(input int part, input int d, input int node, input int holder);
+  // A holding node, read back mid-slot. The holder took the tenant's hold once since the tenant's state
+  // write, which gives the tenant and the holder's VM epoch 1, and a VM hold alone under a tenant that
+  // never takes one leaves the VM at 0.
+  task automatic shorter_hold_read(input int part, input int d, input int node, input int holder, input int epoch);
     logic [63:0] value;
     read_node_state(d, node, value);
     shorter_reads++;
+    if (int'(value[63:61]) != epoch) begin
+      shorter_epoch_off++;
+      if (shorter_epoch_off <= SHORTER_REPORTED)
+        fail($sformatf("%s %s reads %h at %0d, expected hold epoch %0d", lane_name(d), node_name(node), value,
+                       scratch_done, epoch));
+    end
     if (!value[54] || value[53:43] != holder || value[60:55] != SHORTER_HELD_UNITS - 1) begin
       shorter_moved++;
       if (shorter_moved <= SHORTER_REPORTED)
@@ -2924,7 +3077,9 @@ module dma_shaper_tb;
     send_demand(d, queue, units, DEMAND_NORMAL);
     while (!outstanding[d][queue]) step();
     s0 = outstanding_since[d][queue] + select_delay;
-    spread_wait(d, queue, units, s0, vm_held, tenant_held, slots, vm_take, tenant_take);
+    // The shorter demands are the holder's siblings, or under a VM whose state word was written, so a
+    // tenant that holds asks their VM for its held demand
+    spread_wait(d, queue, units, s0, vm_held, tenant_held, 1'b1, slots, vm_take, tenant_take);
     balances = $sformatf("%s had %0d and %s %0d bytes", node_name(vm), level_at(d, vm, 0, (s0 + 9) >>> 6),
                          node_name(tenant), level_at(d, tenant, 0, (s0 + 9) >>> 6));
     if (vm_take || tenant_take)
@@ -2950,8 +3105,8 @@ module dma_shaper_tb;
                        lane_name(d), units, queue, balances));
     end
 
-    if (vm_held != 0) shorter_hold_read(part, d, vm, holder);
-    if (tenant_held != 0) shorter_hold_read(part, d, tenant, holder);
+    if (vm_held != 0) shorter_hold_read(part, d, vm, holder, tenant_held != 0 ? 1 : EPOCH_NONE);
+    if (tenant_held != 0) shorter_hold_read(part, d, tenant, holder, 1);
   endtask
 
   // One part. The caller writes the holding nodes in the first node tick of the slot that starts at
@@ -2983,21 +3138,22 @@ module dma_shaper_tb;
     shorter_moved = 0;
     shorter_full = 0;
     shorter_reads = 0;
+    shorter_epoch_off = 0;
 
     // The hold
     shorter_at(start + 64 + SHORTER_SEND, $sformatf("the demand of queue %03h", holder));
     send_demand(d, holder, SHORTER_HELD_UNITS, DEMAND_NORMAL);
     while (!outstanding[d][holder]) step();
     s0 = outstanding_since[d][holder] + select_delay;
-    spread_wait(d, holder, SHORTER_HELD_UNITS, s0, 0, 0, slots, vm_take, tenant_take);
+    spread_wait(d, holder, SHORTER_HELD_UNITS, s0, 0, 0, 1'b1, slots, vm_take, tenant_take);
     if (slots == 0 || {vm_take, tenant_take} != takes)
       fail($sformatf("the rules give the %0d-unit demand of queue %03h a wait of %0d and holds %b, expected a refusal and holds %b",
                      SHORTER_HELD_UNITS, holder, slots, {vm_take, tenant_take}, takes));
     holder_low = (((s0 + 12) >>> (9 + slot_shift)) + slots) * slot_length;
     shorter_deferrals[d]++;
     run_cycles(30);
-    if (takes[1]) shorter_hold_read(part, d, holder_vm, holder);
-    if (takes[0]) shorter_hold_read(part, d, tenant, holder);
+    if (takes[1]) shorter_hold_read(part, d, holder_vm, holder, takes[0] ? 1 : EPOCH_NONE);
+    if (takes[0]) shorter_hold_read(part, d, tenant, holder, 1);
     vm_held = takes[1] && vm == holder_vm ? 64 * SHORTER_HELD_UNITS : 0;
     tenant_held = takes[0] ? 64 * SHORTER_HELD_UNITS : 0;
 
@@ -3032,17 +3188,24 @@ module dma_shaper_tb;
       end
     end
 
-    // The holder's decision ended its holds
+    // The holder's decision ended its holds and cleared its VM's epoch. The tenant keeps a nonzero one.
     if (takes[1]) begin
       read_node_state(d, holder_vm, value);
       if (value[54])
         fail($sformatf("%s %s reads %h after queue %03h was granted", lane_name(d), node_name(holder_vm), value, holder));
+      expect_epoch(d, holder_vm, value, EPOCH_NONE, $sformatf("after queue %03h was granted", holder));
     end
     if (takes[0]) begin
       read_node_state(d, tenant, value);
       if (value[54])
         fail($sformatf("%s %s reads %h after queue %03h was granted", lane_name(d), node_name(tenant), value, holder));
+      if (value[63:61] == 3'(EPOCH_NONE))
+        fail($sformatf("%s %s reads %h after queue %03h was granted, expected a hold epoch of 1 to 7", lane_name(d),
+                       node_name(tenant), value, holder));
     end
+    if (shorter_epoch_off > 0)
+      fail($sformatf("%s %s: hold epoch off in %0d of %0d read-backs", lane_name(d), name, shorter_epoch_off,
+                     shorter_reads));
 
     $display("%s %s holding for queue %03h: %0d of %0d shorter demands that it could pay with the held one granted at their first selection, %0d of %0d others deferred",
              lane_name(d), name, holder, shorter_at_once, shorter_payable, shorter_deferred, shorter_other);
@@ -3077,8 +3240,9 @@ module dma_shaper_tb;
   // bit is the one that the 64-unit demands of the other parts leave at zero.
   //
   // Tenant hold. Tenant 4 has the ample rate and burst and holds for a 64-unit demand, so it can pay
-  // every candidate together with it, and VM 7 under it is set up as VM 6 without a hold. The tenant
-  // then pays a candidate only while VM 7 covers it and the tenant's held demand less its ceiling.
+  // every candidate together with it, and VM 7 under it is set up as VM 6 without a hold. The hold is
+  // written, so the tenant's hold epoch is 0 and it asks every candidate's VM. It then pays a candidate
+  // only while VM 7 covers it and the tenant's held demand less its ceiling.
   localparam int FORWARD_RATE = 32;
   localparam int FORWARD_VM_UNITS = 63;
   localparam int FORWARD_TICK = 2;
@@ -3102,6 +3266,8 @@ module dma_shaper_tb;
                node >= TENANT_BASE ? node - TENANT_BASE : node - VM_BASE,
                {3'd0, 6'(units - 1), 1'b1, 11'(holder), 20'(tick), 23'(balance)});
     history_reset(d, node, scratch_accept, balance, tick);
+    // A tenant that already held for that queue keeps its epoch
+    history_epoch[d][node][0] |= epoch_before_write[d][node];
   endtask
 
   // node is the node that holds, VM 6 or tenant 4
@@ -3155,7 +3321,7 @@ module dma_shaper_tb;
       balances[bank] = $sformatf("%s had %0d and %s %0d bytes", node_name(vm), v, node_name(tenant), t);
       slots[bank] = decide_wait(64, level_at(d, queue, 0, (s0[bank] + 3) >>> 9), v, t, node_ceiling[d][queue],
                                 node_ceiling[d][vm], node_rate[d][queue], node_rate[d][vm], node_rate[d][tenant],
-                                vm_level ? held : 0, vm_level ? 0 : held, 0, slot_shift,
+                                vm_level ? held : 0, vm_level ? 0 : held, 1'b1, 0, slot_shift,
                                 slot_offset(s0[bank], slot_shift, 1'b0), slot_offset(s0[bank], slot_shift, 1'b1),
                                 vm_take, tenant_take, paced);
       if ((slots[bank] == 0) != (bank < MIN_BANKS - 1) || vm_take || tenant_take)
@@ -3198,6 +3364,8 @@ module dma_shaper_tb;
     if (!value[54] || value[53:43] != FORWARD_HOLDER || value[60:55] != units - 1)
       fail($sformatf("%s %s reads %h after the demands decided back to back, expected its hold for queue %03h",
                      lane_name(d), node_name(node), value, FORWARD_HOLDER));
+    // Nothing takes the tenant's hold, and tenant 2 above VM 6 never takes one, so both read epoch 0
+    expect_epoch(d, node, value, EPOCH_NONE, "after the demands decided back to back");
     $display("%s %s holding for a %0d-unit demand, 1-unit demands decided back to back in node tick %0d:%s",
              lane_name(d), node_name(node), units, tick, outcome);
 
@@ -3356,7 +3524,7 @@ module dma_shaper_tb;
                                                 level_at(d, vm, 0, (s + 9) >>> 6),
                                                 level_at(d, tenant, 0, (s + 9) >>> 6), node_ceiling[d][queue],
                                                 node_ceiling[d][vm], node_rate[d][queue], node_rate[d][vm],
-                                                node_rate[d][tenant], 0, 0, 0, slot_shift,
+                                                node_rate[d][tenant], 0, 0, 1'b1, 0, slot_shift,
                                                 slot_offset(s, slot_shift, 1'b0), slot_offset(s, slot_shift, 1'b1),
                                                 vm_take, tenant_take, paced);
       if (waits[shift + EXACT_SPREAD] != expected_wait) spread = 1'b1;
@@ -3685,9 +3853,291 @@ module dma_shaper_tb;
     final_checks(-1, -1);
   endtask
 
-  // The four tests of the hold and wait rules in one run, since the sign-off bench takes at most 12
+  // Other VMs paid through a tenant hold, in the read lane at slot_shift 1. Tenant 5 refills 512 bytes
+  // per node tick up to 21,504 bytes, and its VMs refill 24 bytes per node tick up to their least burst
+  // of 4,544 bytes. None of them can reach L + H - Cv = 8,192 bytes for a 4 KiB demand beside the
+  // tenant's held 4 KiB, and release 2.4 asked every candidate's VM for that.
+  //
+  // First part. Tenant 5 and VM 8 are written early in a slot with 0 and 1,600 bytes, and queue 0C0 of
+  // VM 8 demands 4 KiB in the slot's second node tick. It takes both holds, which gives the tenant and
+  // VM 8 epoch 1, and waits seven slots for VM 8, which can pay it at its return. State writes of VM 8
+  // and of the tenant that keep their balances and their holds for queue 0C0 must keep their epochs
+  // too, or the tenant would ask every VM for its held demand. One queue of each of 16 other VMs demands
+  // 4 KiB as the hold starts. The tenant pays them whenever it holds L + H, and they return at every
+  // slot boundary, so over the six slots that end at the holder's return it keeps at most L + H and
+  // one slot of refill out of the 49,152 bytes that it accrues. It must pay at least 32,768 bytes of
+  // them, and read back mid-slot it must hold for queue 0C0 with epoch 1 and stay under its burst.
+  // Release 2.4 refused every other VM's demand for the hold and capped the tenant.
+  //
+  // Second part. Tenant 5 and VM 9 are written early in a slot with 0 and 4,100 bytes, and queue 1C1 of
+  // VM 9 demands 4 KiB in the second node tick. VM 9 pays it, so the queue takes only the tenant's hold
+  // and waits one slot for the tenant. In node tick 10, with the tenant above 4,608 bytes, 8-unit
+  // demands of queue 0C3 of VM 10 and of queue 2C2, the holder's sibling under VM 9, are decided. Both
+  // VMs hold less than 512 + 4,096 bytes and can pay 512. The tenant must pay VM 10's demand at once and
+  // refuse the sibling for its hold (design review, R10-2).
+  localparam int THROUGH_TENANT = TENANT_BASE + 5;
+  localparam int THROUGH_HOLDER_VM = VM_BASE + 8;
+  localparam int THROUGH_SIBLING_VM = VM_BASE + 9;
+  localparam int THROUGH_CONTRAST_VM = VM_BASE + 10;
+  localparam int THROUGH_FIRST_VM = VM_BASE + 16;
+  localparam int THROUGH_VMS = 16;
+  localparam int THROUGH_HOLDER = 12'h0C0;
+  localparam int THROUGH_SECOND_HOLDER = 12'h1C1;
+  localparam int THROUGH_SIBLING = 12'h2C2;
+  localparam int THROUGH_CONTRAST = 12'h0C3;
+  localparam int THROUGH_TENANT_RATE = 512;
+  localparam int THROUGH_TENANT_BURST = 336;
+  localparam int THROUGH_VM_RATE = 24;
+  localparam int THROUGH_VM_BURST = 71;
+  localparam int THROUGH_QUEUE_RATE = 42324;
+  localparam int THROUGH_QUEUE_BURST = 32767;
+  localparam longint THROUGH_HOLDER_START = 1600;
+  localparam longint THROUGH_SIBLING_START = 4100;
+  localparam int THROUGH_HELD_UNITS = 64;
+  localparam int THROUGH_SHORT_UNITS = 8;
+  localparam int THROUGH_HOLDER_WAIT = 7;
+  localparam int THROUGH_WINDOW_SLOTS = 6;
+  localparam int THROUGH_SHORT_TICK = 10;
+  localparam int THROUGH_REPORTED = 2;
+
+  function automatic int through_queue(input int number);
+    return (number % MIN_BANKS) * 256 + 12'h080 + number;
+  endfunction
+
+  function automatic int through_vm(input int number);
+    return THROUGH_FIRST_VM + number;
+  endfunction
+
+  // A read of tenant 5 while it holds for a queue. Returns 1 when the word is off.
+  task automatic through_tenant_read(input int holder, input string when, output bit off);
+    logic [63:0] value;
+    longint level;
+    read_node_state(0, THROUGH_TENANT, value);
+    level = read_level(0, THROUGH_TENANT, value, scratch_done);
+    off = !value[54] || value[53:43] != holder || value[60:55] != THROUGH_HELD_UNITS - 1 || value[63:61] != 3'd1 ||
+          level >= node_burst[0][THROUGH_TENANT];
+    if (off)
+      $display("read tenant 5 reads %h %s: hold %0d for queue %03h with %0d units, epoch %0d, %0d of %0d bytes",
+               value, when, value[54], value[53:43], value[60:55] + 1, value[63:61], level,
+               node_burst[0][THROUGH_TENANT]);
+  endtask
+
+  task automatic test_hold_other_vms();
+    localparam int LANE = 0;
+    longint slot_length;
+    longint select_delay;
+    longint start;
+    longint s0;
+    longint holder_low;
+    longint window_low;
+    longint window_high;
+    longint paid = 0;
+    longint refill;
+    longint bound;
+    longint limit;
+    int slots;
+    int during_hold = 0;
+    int in_window = 0;
+    int reads_off = 0;
+    int reads = 0;
+    bit off;
+    bit vm_take;
+    bit tenant_take;
+    logic [63:0] value;
+    watchdog_cycles = 40000;
+    startup(10);
+    set_slot_shift(1);
+    slot_length = longint'(1) << (9 + slot_shift);
+    configure_tenant(THROUGH_TENANT, vm_word(THROUGH_TENANT_RATE, THROUGH_TENANT_BURST, 0, 0));
+    for (int vm = THROUGH_HOLDER_VM; vm <= THROUGH_CONTRAST_VM; vm++) begin
+      configure_vm(vm, vm_word(THROUGH_VM_RATE, THROUGH_VM_BURST, 0, THROUGH_TENANT - TENANT_BASE));
+      fill_node(vm);
+    end
+    for (int number = 0; number < THROUGH_VMS; number++) begin
+      configure_vm(through_vm(number), vm_word(THROUGH_VM_RATE, THROUGH_VM_BURST, 0, THROUGH_TENANT - TENANT_BASE));
+      fill_node(through_vm(number));
+      configure_queue(through_queue(number), queue_limits_word(THROUGH_QUEUE_RATE, THROUGH_QUEUE_BURST, 0),
+                      through_vm(number));
+      fill_queue(through_queue(number));
+    end
+    configure_queue(THROUGH_HOLDER, queue_limits_word(THROUGH_QUEUE_RATE, THROUGH_QUEUE_BURST, 0), THROUGH_HOLDER_VM);
+    configure_queue(THROUGH_SECOND_HOLDER, queue_limits_word(THROUGH_QUEUE_RATE, THROUGH_QUEUE_BURST, 0),
+                    THROUGH_SIBLING_VM);
+    configure_queue(THROUGH_SIBLING, queue_limits_word(THROUGH_QUEUE_RATE, THROUGH_QUEUE_BURST, 0), THROUGH_SIBLING_VM);
+    configure_queue(THROUGH_CONTRAST, queue_limits_word(THROUGH_QUEUE_RATE, THROUGH_QUEUE_BURST, 0),
+                    THROUGH_CONTRAST_VM);
+    fill_queue(THROUGH_HOLDER);
+    fill_queue(THROUGH_SECOND_HOLDER);
+    fill_queue(THROUGH_SIBLING);
+    fill_queue(THROUGH_CONTRAST);
+
+    measure_select_delay(LANE, through_queue(0), select_delay);
+
+    // First part: the hold
+    align_to_slot(4, 12);
+    start = now_value() / slot_length * slot_length;
+    write_node_state(LANE, THROUGH_TENANT, 0);
+    write_node_state(LANE, THROUGH_HOLDER_VM, THROUGH_HOLDER_START);
+    shorter_at(start + 64 + SHORTER_SEND, "the demand of queue 0c0");
+    send_demand(LANE, THROUGH_HOLDER, THROUGH_HELD_UNITS, DEMAND_NORMAL);
+    while (!outstanding[LANE][THROUGH_HOLDER]) step();
+    s0 = outstanding_since[LANE][THROUGH_HOLDER] + select_delay;
+    spread_wait(LANE, THROUGH_HOLDER, THROUGH_HELD_UNITS, s0, 0, 0, 1'b1, slots, vm_take, tenant_take);
+    if (slots != THROUGH_HOLDER_WAIT || !vm_take || !tenant_take)
+      fail($sformatf("the rules give the 64-unit demand of queue 0c0 a wait of %0d and holds %b, expected %0d slots and both holds",
+                     slots, {vm_take, tenant_take}, THROUGH_HOLDER_WAIT));
+    holder_low = (((s0 + 12) >>> (9 + slot_shift)) + slots) * slot_length;
+    window_high = holder_low;
+    window_low = window_high - THROUGH_WINDOW_SLOTS * slot_length;
+    run_cycles(20);
+    for (int number = 0; number < THROUGH_VMS; number++)
+      send_demand(LANE, through_queue(number), THROUGH_HELD_UNITS, DEMAND_NORMAL);
+    run_cycles(40);
+    read_node_state(LANE, THROUGH_HOLDER_VM, value);
+    if (!value[54] || value[53:43] != THROUGH_HOLDER)
+      fail($sformatf("read VM 8 reads %h after the demand of queue 0c0, expected its hold", value));
+    expect_epoch(LANE, THROUGH_HOLDER_VM, value, 1, "after the take of its tenant's hold");
+    write_held_state(LANE, THROUGH_HOLDER_VM, level_at(LANE, THROUGH_HOLDER_VM, 0, now_value() >>> 6), THROUGH_HOLDER,
+                     THROUGH_HELD_UNITS);
+    read_node_state(LANE, THROUGH_HOLDER_VM, value);
+    expect_epoch(LANE, THROUGH_HOLDER_VM, value, 1, "after a state write during its queue's hold");
+    write_held_state(LANE, THROUGH_TENANT, level_at(LANE, THROUGH_TENANT, 0, now_value() >>> 6), THROUGH_HOLDER,
+                     THROUGH_HELD_UNITS);
+    read_node_state(LANE, THROUGH_TENANT, value);
+    expect_epoch(LANE, THROUGH_TENANT, value, 1, "after a state write of its balance and its hold");
+
+    // The window, with the tenant read back in the middle of each slot
+    for (int slot = 1; slot <= THROUGH_WINDOW_SLOTS; slot++) begin
+      while (now_value() < start + slot * slot_length + slot_length / 2) step();
+      through_tenant_read(THROUGH_HOLDER, $sformatf("in slot %0d of the hold", slot), off);
+      reads++;
+      if (off) begin
+        reads_off++;
+        if (reads_off <= THROUGH_REPORTED)
+          fail($sformatf("read tenant 5 at %0d, in slot %0d of its hold for queue 0c0, is not holding with epoch 1 under its burst",
+                         scratch_done, slot));
+      end
+    end
+
+    // The holder's return
+    wait_granted(LANE, THROUGH_HOLDER, 2 * slot_length);
+    if (outstanding[LANE][THROUGH_HOLDER])
+      fail($sformatf("read demand of queue 0c0, due back at %0d, not granted by %0d", holder_low, now_value()));
+    else if (last_grant_s0[LANE][THROUGH_HOLDER] < holder_low ||
+             last_grant_s0[LANE][THROUGH_HOLDER] >= holder_low + WAKE_BOUND)
+      fail($sformatf("read demand of queue 0c0 selected at %0d, due back at %0d", last_grant_s0[LANE][THROUGH_HOLDER],
+                     holder_low));
+    for (int number = 0; number < THROUGH_VMS; number++) begin
+      int queue = through_queue(number);
+      if (outstanding[LANE][queue]) continue;
+      if (last_grant_s0[LANE][queue] > s0 && last_grant_s0[LANE][queue] < last_grant_s0[LANE][THROUGH_HOLDER])
+        during_hold++;
+      if (last_grant_s0[LANE][queue] >= window_low && last_grant_s0[LANE][queue] < window_high) begin
+        in_window++;
+        paid += 64 * THROUGH_HELD_UNITS;
+      end
+    end
+    refill = longint'(THROUGH_TENANT_RATE) * THROUGH_WINDOW_SLOTS * (slot_length >>> 6);
+    bound = refill - (2 * 64 * THROUGH_HELD_UNITS + longint'(THROUGH_TENANT_RATE) * (slot_length >>> 6));
+    $display("read tenant 5 holding for queue 0c0: %0d of %0d other VMs' 4 KiB demands granted while it held, %0d in the %0d slots before its return",
+             during_hold, THROUGH_VMS, in_window, THROUGH_WINDOW_SLOTS);
+    $display("read tenant 5 paid %0d bytes in those slots, %0d%% of the %0d bytes of its refill, bound %0d; %0d of %0d mid-slot read-backs off",
+             paid, paid * 100 / refill, refill, bound, reads_off, reads);
+    if (during_hold * 64 * THROUGH_HELD_UNITS < bound)
+      fail($sformatf("read tenant 5 granted %0d demands of other VMs while it held for queue 0c0, expected at least %0d",
+                     during_hold, bound / (64 * THROUGH_HELD_UNITS)));
+    if (paid < bound)
+      fail($sformatf("read tenant 5 paid %0d bytes in the %0d slots before its holder's return, under %0d of its %0d bytes of refill",
+                     paid, THROUGH_WINDOW_SLOTS, bound, refill));
+    if (reads_off > 0)
+      fail($sformatf("read tenant 5 was off in %0d of %0d mid-slot read-backs while it held", reads_off, reads));
+
+    // The holder's decision ended VM 8's hold and cleared its epoch. The other VMs' demands that are
+    // left may take the tenant's hold again, so the tenant is read once they are all granted, when it
+    // can hold for none of them and keeps a counted epoch.
+    read_node_state(LANE, THROUGH_HOLDER_VM, value);
+    if (value[54]) fail($sformatf("read VM 8 reads %h after queue 0c0 was granted", value));
+    expect_epoch(LANE, THROUGH_HOLDER_VM, value, EPOCH_NONE, "after queue 0c0 was granted");
+    limit = now_value() + 12 * slot_length;
+    while (outstanding_total[LANE] > 0 && now_value() < limit) step();
+    for (int number = 0; number < THROUGH_VMS; number++) begin
+      if (outstanding[LANE][through_queue(number)])
+        fail($sformatf("read demand of queue %03h not granted by %0d", through_queue(number), now_value()));
+    end
+    read_node_state(LANE, THROUGH_TENANT, value);
+    if (value[54] || value[63:61] == 3'(EPOCH_NONE))
+      fail($sformatf("read tenant 5 reads %h once its demands were granted, expected no hold and an epoch of 1 to 7",
+                     value));
+
+    // Second part: the holder's sibling
+    align_to_slot(4, 12);
+    start = now_value() / slot_length * slot_length;
+    write_node_state(LANE, THROUGH_TENANT, 0);
+    write_node_state(LANE, THROUGH_SIBLING_VM, THROUGH_SIBLING_START);
+    shorter_at(start + 64 + SHORTER_SEND, "the demand of queue 1c1");
+    send_demand(LANE, THROUGH_SECOND_HOLDER, THROUGH_HELD_UNITS, DEMAND_NORMAL);
+    while (!outstanding[LANE][THROUGH_SECOND_HOLDER]) step();
+    s0 = outstanding_since[LANE][THROUGH_SECOND_HOLDER] + select_delay;
+    spread_wait(LANE, THROUGH_SECOND_HOLDER, THROUGH_HELD_UNITS, s0, 0, 0, 1'b1, slots, vm_take, tenant_take);
+    if (slots != 1 || vm_take || !tenant_take)
+      fail($sformatf("the rules give the 64-unit demand of queue 1c1 a wait of %0d and holds %b, expected one slot and the tenant's hold",
+                     slots, {vm_take, tenant_take}));
+
+    shorter_at(start + 64 * THROUGH_SHORT_TICK + SHORTER_SEND, "the demands of queues 0c3 and 2c2");
+    send_demand(LANE, THROUGH_SIBLING, THROUGH_SHORT_UNITS, DEMAND_NORMAL);
+    send_demand(LANE, THROUGH_CONTRAST, THROUGH_SHORT_UNITS, DEMAND_NORMAL);
+    while (!outstanding[LANE][THROUGH_SIBLING] || !outstanding[LANE][THROUGH_CONTRAST]) step();
+    for (int i = 0; i < 2; i++) begin
+      int queue = i == 0 ? THROUGH_CONTRAST : THROUGH_SIBLING;
+      bit sibling = i == 1;
+      bit other_take;
+      bit other_tenant_take;
+      int other;
+      // The epochs decide: the sibling shares the holder's VM, VM 10 does not. The other choice must
+      // give the other outcome, so the VM term alone decides.
+      s0 = outstanding_since[LANE][queue] + select_delay;
+      spread_wait(LANE, queue, THROUGH_SHORT_UNITS, s0, 0, 64 * THROUGH_HELD_UNITS, sibling, slots, vm_take,
+                  tenant_take);
+      other = rules_wait(LANE, queue, THROUGH_SHORT_UNITS, s0, 0, 64 * THROUGH_HELD_UNITS, !sibling, other_take,
+                         other_tenant_take);
+      if ((slots == 0) == sibling || (other == 0) != sibling || vm_take || tenant_take)
+        fail($sformatf("the rules give the 8-unit demand of queue %03h a wait of %0d, and %0d with the VM term %s, where VM %0d had %0d and tenant 5 %0d bytes",
+                       queue, slots, other, sibling ? "dropped" : "asked", node_parent[LANE][queue] - VM_BASE,
+                       level_at(LANE, node_parent[LANE][queue], 0, (s0 + 9) >>> 6),
+                       level_at(LANE, THROUGH_TENANT, 0, (s0 + 9) >>> 6)));
+    end
+    run_cycles(40);
+    if (outstanding[LANE][THROUGH_CONTRAST] ||
+        last_grant_s0[LANE][THROUGH_CONTRAST] - outstanding_since[LANE][THROUGH_CONTRAST] > FIRST_SELECTION_BOUND)
+      fail($sformatf("read 8-unit demand of queue 0c3 under VM 10, moved at %0d, not granted at its first selection while tenant 5 held for queue 1c1 of VM 9",
+                     outstanding_since[LANE][THROUGH_CONTRAST]));
+    if (!outstanding[LANE][THROUGH_SIBLING])
+      fail($sformatf("read 8-unit demand of queue 2c2, moved at %0d, granted while tenant 5 held for its sibling 1c1 and VM 9 could not keep the held demand",
+                     outstanding_since[LANE][THROUGH_SIBLING]));
+    read_node_state(LANE, THROUGH_TENANT, value);
+    if (!value[54] || value[53:43] != THROUGH_SECOND_HOLDER || value[60:55] != THROUGH_HELD_UNITS - 1)
+      fail($sformatf("read tenant 5 reads %h after the demand of queue 1c1, expected its hold", value));
+    expect_epoch(LANE, THROUGH_TENANT, value, 1, "after the take since its state write");
+    read_node_state(LANE, THROUGH_SIBLING_VM, value);
+    if (value[54]) fail($sformatf("read VM 9 reads %h, which paid queue 1c1 and holds for nobody", value));
+    expect_epoch(LANE, THROUGH_SIBLING_VM, value, 1, "after the take of its tenant's hold");
+    read_node_state(LANE, THROUGH_CONTRAST_VM, value);
+    expect_epoch(LANE, THROUGH_CONTRAST_VM, value, EPOCH_NONE, "with another VM's queue holding its tenant");
+
+    wait_granted(LANE, THROUGH_SECOND_HOLDER, 3 * slot_length);
+    wait_granted(LANE, THROUGH_SIBLING, 4 * slot_length);
+    if (outstanding[LANE][THROUGH_SECOND_HOLDER] || outstanding[LANE][THROUGH_SIBLING])
+      fail($sformatf("read demands of queues 1c1 and 2c2 outstanding %b by %0d", {outstanding[LANE][THROUGH_SECOND_HOLDER],
+                     outstanding[LANE][THROUGH_SIBLING]}, now_value()));
+    drain(4000);
+    final_checks(-1, 0);
+  endtask
+
+  // The five tests of the hold and wait rules in one run, since the sign-off bench takes at most 12
   // runs. Each starts from reset, and the watchdog counts each alone.
   task automatic test_hold_wait();
+    test_hold_other_vms();
+    cycle_count = 0;
     test_hold_parent();
     cycle_count = 0;
     test_hold_longer();
@@ -3724,6 +4174,7 @@ module dma_shaper_tb;
       "hold_longer": test_hold_longer();
       "hold_shorter": test_hold_shorter();
       "wait_exact": test_wait_exact();
+      "hold_other_vms": test_hold_other_vms();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
