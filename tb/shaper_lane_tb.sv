@@ -12,6 +12,7 @@ module shaper_lane_tb;
   localparam int PACE_COUNT_MAX = 31;
   localparam longint STATE_MASK = (longint'(1) << 61) - 1;
   localparam int EPOCH_LAST = 7;
+  localparam longint HOLD_FIELDS = ((longint'(1) << 18) - 1) << 43;
   localparam longint TENANT_CONFIG_MASK = (longint'(1) << 43) - 1;
   localparam int MAX_ERRORS = 30;
 
@@ -132,6 +133,8 @@ module shaper_lane_tb;
   int paid_beside_other_vm = 0;
   int epoch_wraps = 0;
   int vm_epochs_cleared = 0;
+  int tenant_epochs_kept = 0;
+  int tenant_epochs_cleared = 0;
   int holds_released = 0;
   int tenant_holds_released = 0;
   int directed_checks = 0;
@@ -433,8 +436,14 @@ module shaper_lane_tb;
            end
         2: if (s.access_write) tenant_config[s.access_address] = s.access_data & TENANT_CONFIG_MASK;
            else result = tenant_config[s.access_address] & TENANT_CONFIG_MASK;
+        // A tenant write keeps the epoch only where the word written and the tenant's newest word both
+        // hold for the same queue. A hold that a release ended is no longer valid here.
         3: if (s.access_write) begin
-             tenant_state[s.access_address] = with_epoch(s.access_data, 0);
+             longint newest = tenant_state[s.access_address];
+             bit same_hold = s.access_data[54] && newest[54] && s.access_data[53:43] == newest[53:43];
+             if (same_hold && epoch_of(newest) != 0) tenant_epochs_kept++;
+             if (!same_hold && epoch_of(newest) != 0) tenant_epochs_cleared++;
+             tenant_state[s.access_address] = with_epoch(s.access_data, same_hold ? epoch_of(newest) : 0);
              tenant_age[s.access_address] = 0;
            end else begin
              result = tenant_state[s.access_address];
@@ -574,6 +583,10 @@ module shaper_lane_tb;
       end else if (s.access_write) begin
         s.access_data = node_word($urandom_range(1), $urandom_range(15), $urandom_range(63), $urandom(),
                                   $urandom_range(200000) - 50000) | (longint'($urandom_range(7)) << 61);
+        // Half the tenant writes keep the hold fields of the model's word, as a read, change and write
+        // of the balance would, although decisions in flight may still change the hold
+        if (s.access_memory == 3 && $urandom_range(1) == 0)
+          s.access_data = (s.access_data & ~HOLD_FIELDS) | (tenant_state[s.access_address] & HOLD_FIELDS);
       end else begin
         s.access_data = {$urandom(), $urandom()};
       end
@@ -692,6 +705,15 @@ module shaper_lane_tb;
     queue_access(1, 1, 82, node_word(0, 0, 0, int'(now[25:6]), 128000));
     queue_access(1, 1, 83, node_word(0, 0, 0, int'(now[25:6]), 128000));
     wait_directed();
+  endtask
+
+  // Start of a tenant write part: tenant 50 written to tenant_word, VM 80 to 3,127 bytes and VM 81 to
+  // 4,544, then 64 units of VM 80 on queue take_queue take the tenant's hold with 2,000 bytes
+  task automatic epoch_take(input longint start, input int take_queue, input longint tenant_word);
+    directed_slot(start + 10, SLOT_ACCESS, 3, 50, tenant_word);
+    directed_slot(start + 12, SLOT_ACCESS, 1, 80, node_word(0, 0, 0, int'((start + 12) >> 6), 3127));
+    directed_slot(start + 14, SLOT_ACCESS, 1, 81, node_word(0, 0, 0, int'((start + 14) >> 6), 4544));
+    directed_candidate(start + 20, 80, take_queue, 64, 100000, 30000, EXPECT_REFUSAL);
   endtask
 
   function automatic longint node_config(input longint rate, input longint burst, input longint ceiling,
@@ -1293,12 +1315,12 @@ module shaper_lane_tb;
       if (grants - grants_before != 2) error("bench: VM 69 case gave the wrong number of grants");
 
       // Tenant 44 holds for queue 0fa's 64 units and pays 2 units beside them from 4,224 bytes, but only
-      // where the candidate's VM could pay both too, since a write sets the tenant's hold epoch to 0 and
-      // the tenant then asks every VM. VM 70 at 64 bytes per node tick with a ceiling of 16
-      // units must keep 128 + 4,096 - 1,024 = 3,200 bytes. First on words read from memory: 3,200 bytes
-      // pay and 3,199 are refused for the tenant's hold, and that queue is granted at its return. Then a
-      // first grant leaves 3,200 or 3,199 bytes to a candidate two cycles later (from the write bus) or
-      // four (from a holder).
+      // where the candidate's VM could pay both too. The tenant's epoch is 0 here, since its first write
+      // replaces no hold and the later ones keep that 0, so it asks every VM. VM 70 at 64 bytes per node tick
+      // with a ceiling of 16 units must keep 128 + 4,096 - 1,024 = 3,200 bytes. First on words read from
+      // memory: 3,200 bytes pay and 3,199 are refused for the tenant's hold, and that queue is granted at its
+      // return. Then a first grant leaves 3,200 or 3,199 bytes to a candidate two cycles later (from the
+      // write bus) or four (from a holder).
       queue_access(1, 0, 70, node_config(64, 81, 16, 44));
       queue_access(1, 0, 71, node_config(128, 98, 0, 44));
       wait_directed();
@@ -1637,9 +1659,10 @@ module shaper_lane_tb;
     end
 
     // State writes. Queue 305 of VM 81 takes the hold of tenant 50 with 300 bytes (epoch 1). The
-    // tenant is then written as holding for 2b0's 64 units with 5,000 bytes, so its epoch is 0 and it
-    // asks every VM: VM 81 is refused 8 units with 4,544 bytes although its epoch is still 1, which
-    // that decision clears, then pays 1 unit and is refused 8 units again.
+    // tenant is then written as holding for 2b0's 64 units with 5,000 bytes, another queue than its
+    // holder, so its epoch is 0 and it asks every VM: VM 81 is refused 8 units with 4,544 bytes
+    // although its epoch is still 1, which that decision clears, then pays 1 unit and is refused 8
+    // units again.
     // Then queue 302 of VM 80 takes the tenant's hold (epoch 1), and VM 80 is written 1, 2, 4 or 16
     // cycles later with 6 in [63:61], which the write ignores. VM 80 keeps epoch 1 and is still the
     // holder's VM, so three ticks on its 2 units are refused with 3,199 bytes. 302 is then paid.
@@ -1690,6 +1713,114 @@ module shaper_lane_tb;
         if (tenant_state[50][54]) error("bench: tenant 50 still holds after its holder's grant");
         expect_epoch("tenant 50", tenant_state[50], 1);
         expect_epoch("VM 80", vm_state[80], 0);
+      end
+
+      // Tenant writes during a hold. In each part the tenant starts free with 2,000 bytes (epoch 0),
+      // and 64 units of VM 80 take its hold (epoch 1). The tenant is then written 1, 2, 4 or 16 cycles
+      // after the take, so its newest word comes from the decision ahead, the write bus, a holder or
+      // the macro, with 2,000 bytes and 5 in [63:61], which the write ignores. Three ticks on the
+      // tenant has 5,072 bytes.
+      // Written as holding for the same queue, it keeps epoch 1: 8 units of VM 81 at 4,544 bytes are
+      // paid beside the held 4 KiB, and 2 units of VM 80 at 3,199 bytes are refused, a byte short of
+      // the VM term. The holder is then paid.
+      // Written as holding for queue 343 while the take holds for 344, it gets epoch 0 and asks every
+      // VM, so the 8 units of VM 81 are refused. The part's first write makes the tenant hold for 343's
+      // 63 units, which the 64 take over, so the macro may still name 343 where the newest word names
+      // 344.
+      // Written with hold_valid 0, it gets epoch 0 too, and a second write naming the holder again
+      // finds no hold to keep, so the 8 units of VM 81 are refused.
+      foreach (gaps[part]) begin
+        int gap;
+        int holder;
+        gap = gaps[part];
+        holder = 'h340 + 8 * part;
+        start = next_slot_now();
+        epoch_take(start, holder, node_word(0, 0, 0, int'((start + 10) >> 6), 2000));
+        directed_slot(start + 20 + gap, SLOT_ACCESS, 3, 50,
+                      node_word(1, holder, 63, int'((start + 20 + gap) >> 6), 2000) | (longint'(5) << 61));
+        directed_read(start + 60, 3, 50);
+        directed_candidate(start + 200, 81, holder + 2, 8, 100000, 30000, EXPECT_GRANT);
+        directed_candidate(start + 210, 80, holder + 1, 2, 100000, 30000, EXPECT_REFUSAL);
+        directed_read(start + 240, 3, 50);
+        directed_read(start + 242, 1, 80);
+        directed_candidate(start + 300, 80, holder, 64, 100000, 30000, EXPECT_GRANT);
+        wait_until_now(start + 150);
+        if (!holds_for(tenant_state[50], holder, 64))
+          error($sformatf("bench: tenant 50 does not hold for queue %h after its write", holder));
+        expect_epoch("tenant 50", tenant_state[50], 1);
+        expect_epoch("VM 80", vm_state[80], 1);
+        wait_directed();
+        if (tenant_state[50][54]) error("bench: tenant 50 still holds after its holder's grant");
+        expect_epoch("tenant 50", tenant_state[50], 1);
+
+        holder = 'h344 + 8 * part;
+        start = next_slot_now();
+        epoch_take(start, holder, node_word(1, holder - 1, 62, int'((start + 10) >> 6), 2000));
+        directed_slot(start + 20 + gap, SLOT_ACCESS, 3, 50,
+                      node_word(1, holder - 1, 63, int'((start + 20 + gap) >> 6), 2000) | (longint'(5) << 61));
+        directed_read(start + 60, 3, 50);
+        directed_candidate(start + 200, 81, holder + 1, 8, 100000, 30000, EXPECT_REFUSAL);
+        directed_read(start + 240, 3, 50);
+        directed_candidate(start + 300, 80, holder - 1, 64, 100000, 30000, EXPECT_GRANT);
+        wait_until_now(start + 150);
+        if (!holds_for(tenant_state[50], holder - 1, 64))
+          error($sformatf("bench: tenant 50 does not hold for queue %h after its write", holder - 1));
+        expect_epoch("tenant 50", tenant_state[50], 0);
+        wait_directed();
+
+        holder = 'h346 + 8 * part;
+        start = next_slot_now();
+        epoch_take(start, holder, node_word(0, 0, 0, int'((start + 10) >> 6), 2000));
+        directed_slot(start + 20 + gap, SLOT_ACCESS, 3, 50,
+                      node_word(0, holder, 63, int'((start + 20 + gap) >> 6), 2000) | (longint'(5) << 61));
+        directed_read(start + 44, 3, 50);
+        directed_slot(start + 50, SLOT_ACCESS, 3, 50, node_word(1, holder, 63, int'((start + 50) >> 6), 2000));
+        directed_read(start + 60, 3, 50);
+        directed_candidate(start + 200, 81, holder + 1, 8, 100000, 30000, EXPECT_REFUSAL);
+        directed_candidate(start + 300, 80, holder, 64, 100000, 30000, EXPECT_GRANT);
+        wait_until_now(start + 150);
+        if (!holds_for(tenant_state[50], holder, 64))
+          error($sformatf("bench: tenant 50 does not hold for queue %h after its writes", holder));
+        expect_epoch("tenant 50", tenant_state[50], 0);
+        wait_directed();
+      end
+
+      // A write onto a hold that a release ended. Here the tenant starts with 3,000 bytes, the release comes
+      // two ticks after the take, and the tenant is then written as holding for the same queue with 3,000
+      // bytes: 20 cycles after the release, where it finds the release mark, or 1, 2, 4 or 16 cycles after 1
+      // unit of VM 81, decided 20 cycles after the release, which took the mark. The last variant puts that
+      // unit in the cycle after the release and the write in the next. The rules leave open whether that
+      // decision sees the release, but with 5,048 bytes the tenant pays it beside the held 4 KiB either way,
+      // and the write must find the hold ended. In each variant the hold that the write replaces is not
+      // valid, so the epoch is 0, and 8 units of VM 81 are refused two ticks on with 5,048 bytes.
+      begin
+        int unit_after [6];
+        int write_gaps [6];
+        unit_after = '{0, 20, 20, 20, 20, 1};
+        write_gaps = '{20, 1, 2, 4, 16, 1};
+        foreach (write_gaps[part]) begin
+          int holder;
+          longint write_at;
+          holder = 'h360 + 4 * part;
+          start = next_slot_now();
+          write_at = start + 130 + unit_after[part] + write_gaps[part];
+          epoch_take(start, holder, node_word(0, 0, 0, int'((start + 10) >> 6), 3000));
+          directed_slot(start + 130, SLOT_RELEASE);
+          if (unit_after[part] != 0)
+            directed_candidate(start + 130 + unit_after[part], 81, holder + 1, 1, 100000, 30000, EXPECT_GRANT);
+          directed_slot(write_at, SLOT_ACCESS, 3, 50,
+                        node_word(1, holder, 63, int'(write_at >> 6), 3000) | (longint'(5) << 61));
+          directed_read(start + 200, 3, 50);
+          directed_candidate(start + 260, 81, holder + 2, 8, 100000, 30000, EXPECT_REFUSAL);
+          directed_candidate(start + 300, 80, holder, 64, 100000, 30000, EXPECT_GRANT);
+          wait_until_now(start + 120);
+          expect_epoch("tenant 50", tenant_state[50], 1);
+          wait_until_now(start + 230);
+          if (!holds_for(tenant_state[50], holder, 64))
+            error($sformatf("bench: tenant 50 does not hold for queue %h after its write", holder));
+          expect_epoch("tenant 50", tenant_state[50], 0);
+          wait_directed();
+        end
       end
       drain();
       report_phase("epochs of writes");
@@ -1849,20 +1980,22 @@ module shaper_lane_tb;
                position_waits, early_slot_waits, paid_through_holds, paid_with_held);
       $display("tenant hold refusals with the VM short of the tenant's held demand %0d, grants through it to another VM %0d",
                vm_short_of_tenant_held, paid_beside_other_vm);
-      $display("tenant epochs wrapped %0d, VM epochs cleared %0d", epoch_wraps, vm_epochs_cleared);
+      $display("tenant epochs wrapped %0d, VM epochs cleared %0d, tenant epochs kept by writes %0d, cleared by writes %0d",
+               epoch_wraps, vm_epochs_cleared, tenant_epochs_kept, tenant_epochs_cleared);
       $display("holds ended by queue writes %0d, tenant holds ended by VM writes %0d, directed decisions %0d",
                holds_released, tenant_holds_released, directed_checks);
       if (paced_longer == 0 || held_deficits == 0 || slow_waits == 0 || take_overs == 0 || joint_holds == 0 ||
           joint_take_overs == 0 || split_take_overs == 0 || unpaced_node_refusals == 0 || ceiling_deficits == 0 ||
           paused_waits == 0 || position_waits == 0 || early_slot_waits == 0 || paid_through_holds == 0 ||
           paid_with_held == 0 || vm_short_of_tenant_held == 0 || paid_beside_other_vm == 0 || epoch_wraps == 0 ||
-          vm_epochs_cleared == 0 || holds_released == 0 || tenant_holds_released == 0 || directed_checks < 40)
-        error($sformatf("rules not exercised: %0d paced longer, %0d held deficits, %0d slowest rates, %0d take-overs, %0d joint holds, %0d joint take-overs, %0d of two holders, %0d node refusals not paced, %0d VM deficits from the floor, %0d rate 0 waits, %0d position waits, %0d early slot waits, %0d grants through a hold, %0d of them not longer, %0d VMs short of the tenant's held demand, %0d paid beside it for another VM, %0d epoch wraps, %0d VM epochs cleared, %0d holds ended, %0d tenant holds ended, %0d directed",
+          vm_epochs_cleared == 0 || tenant_epochs_kept == 0 || tenant_epochs_cleared == 0 || holds_released == 0 ||
+          tenant_holds_released == 0 || directed_checks < 40)
+        error($sformatf("rules not exercised: %0d paced longer, %0d held deficits, %0d slowest rates, %0d take-overs, %0d joint holds, %0d joint take-overs, %0d of two holders, %0d node refusals not paced, %0d VM deficits from the floor, %0d rate 0 waits, %0d position waits, %0d early slot waits, %0d grants through a hold, %0d of them not longer, %0d VMs short of the tenant's held demand, %0d paid beside it for another VM, %0d epoch wraps, %0d VM epochs cleared, %0d tenant epochs kept by writes, %0d cleared by writes, %0d holds ended, %0d tenant holds ended, %0d directed",
                         paced_longer, held_deficits, slow_waits, take_overs, joint_holds, joint_take_overs,
                         split_take_overs, unpaced_node_refusals, ceiling_deficits, paused_waits, position_waits,
                         early_slot_waits, paid_through_holds, paid_with_held, vm_short_of_tenant_held,
-                        paid_beside_other_vm, epoch_wraps, vm_epochs_cleared, holds_released, tenant_holds_released,
-                        directed_checks));
+                        paid_beside_other_vm, epoch_wraps, vm_epochs_cleared, tenant_epochs_kept,
+                        tenant_epochs_cleared, holds_released, tenant_holds_released, directed_checks));
     end
     finish("");
   end
