@@ -1233,10 +1233,11 @@ mutants one (R10-9). The runs are in runs/release24.rst.
        node tick: the VMs are below ``L + H - Cv`` while the tenant holds, so
        the tenant is paid 65% of its rate and caps, as under release 2.3.
      - rate
-     - None in this release. A record of the holder's VM per tenant and lane
+     - None in release 2.4. A record of the holder's VM per tenant and lane
        (1,152 registers) asks the term of the holder's VM alone; in layout
        run 49 it took about 900 um2 of cells and 26 ps of setup at SS and
-       put the cell area over its goal (specification, Open items).
+       put the cell area over its goal. Release 2.5 links the tenant's hold
+       to the holder's VM by hold epochs in the state words instead (R11-1).
      - reference model trace; layout runs 49 and 50
    * - R10-4
      - A longer demand that finds the VM and the tenant holding for two
@@ -1320,6 +1321,131 @@ cut; and, with the fix of R10-4, a sweep of 576 configurations of the
 R10-2 case with no holder starved, none with a longest wait more than 2 slots
 above release 2.3's, and 10 with fewer than three quarters of 2.3's grants
 to the holder (at worst 0.64).
+
+Release 2.5 mends the last loss of rate that the hold rule left at the
+tenant (R11-1). The rule (interface, Hold against starvation and Deferral;
+specification, Hold rule, Pipeline, Deferral and calendar and Retry pacing)
+was worked through the reference model while it was written, which changed
+how state writes treat the new hold epochs twice (R11-2) and found a case in
+which the shared paced count costs the tenant rate (R11-5). It was then
+reviewed apart from its writing against the requirements, with the cases
+worked through the reference model and the RTL read cycle by cycle; that
+review found R11-3, R11-4 and R11-6. The layout runs are in
+runs/release25.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Shown by
+   * - R11-1
+     - A tenant that holds asked every candidate's VM to cover its held
+       demand (R10-3). Read lane, three banks, ``slot_shift`` 1: tenant 1 at
+       1,024 B per node tick with burst 21,504 B; 64 VMs at 24 B per node tick
+       with their least burst (4,544 B), full; 384 queues, six per VM, each
+       asking for 4 KiB again as soon as its grant leaves. A holder takes the
+       tenant's hold and waits seven slots for its own VM, and the tenant
+       refuses every other VM's demand for its hold, since none of those VMs
+       can reach ``L + H - Cv`` = 8,192 B, and caps. Over 40 slots the tenant
+       is paid 73.1% of its rate in the reference model, 171,008 B of refill
+       cut (three banks; 68.1% and 203,776 B with eight).
+     - rate
+     - Hold epochs in the state words link the tenant's hold to the holder's
+       VM, and the tenant asks the VM term only where the candidate's VM
+       carries its epoch (or its own epoch is 0).
+     - reference model,
+       test_a_tenant_over_many_slow_vms_is_paid_its_rate (99.4% and 100.0%,
+       no refill cut); ``+test=hold_wait`` (16 slow VMs under a tenant that
+       holds: fails 12 checks on the release 2.4 RTL, 0 of 16 granted;
+       13 of 16 now); ``make lane_unit``, cases epochs_macros,
+       epochs_forwarded and epochs_wrap (11, 31 and 9 errors on 2.4)
+   * - R11-2
+     - A state write must leave the link true. With a VM's epoch set to 7
+       (asked as if it held) by a VM state write, the VMs written at bring-up
+       stayed asked while the tenant always held: the case of R11-1 paid
+       96.9% and 92.5%. With the epoch set to 0, a VM written while its queue
+       held the tenant lost the protection of R10-2 until the holder's next
+       decision: R10-2's VM rewritten every one or two slots left the holder
+       1 grant in 400 slots (34 under release 2.4).
+     - starvation
+     - A VM state write keeps the VM's epoch, taken from the newest write on
+       the way; the VM state macro is read for a state write as for a
+       candidate.
+     - reference model, test_frequent_vm_state_writes_keep_the_holders_protection
+       (34 grants with rewrites every 1 and 2 slots); ``make lane_unit``,
+       case epochs_writes
+   * - R11-3
+     - A tenant state write set the tenant's epoch to 0, so every VM was
+       asked again until the holder's next decision. A read, change and
+       write of the tenant's word every 2 slots in the case of R11-1 paid the
+       tenant 65.6% (three banks) and 51.2% (eight), worse than release 2.4;
+       every 8 slots, 68.1% and 95.0%.
+     - rate
+     - A tenant state write keeps the epoch where the word written holds for
+       the queue that the tenant's newest word holds for; the lane reads the
+       tenant state macro for a state write and compares in S6, S8 and S9.
+     - reference model,
+       test_tenant_rewrites_during_holds_keep_the_rate_over_many_slow_vms
+       (99.4%) and the read, change and write test; ``+test=hold_wait``
+       (mid-hold rewrites keep epoch 1); ``make lane_unit``, case
+       epochs_writes
+   * - R11-4
+     - A VM that a configuration write moves to another tenant keeps the
+       epoch of its old tenant, and is asked the new tenant's VM term while
+       that epoch matches: a 2-unit demand refused for the hold with
+       ``T`` = 12,800 B until the new tenant's next take.
+     - documentation
+     - None to the rule: the error is towards asking and lasts at most one
+       hold. The interface names the case.
+     - reference model trace
+   * - R11-5
+     - The amended rule sends more demands of a slow VM to that VM's own
+       hold. Tenant at 1,024 B per node tick; the holder's VM at 24 B with 40
+       siblings of 32 units; another VM at 8,192 B. The tenant no longer
+       refuses the siblings for its hold, the slow VM holds for them in 97%
+       of their decisions (29% under release 2.4) and refuses them with a
+       wait of 7 slots, and their returns keep the lane's paced count at its
+       top, so the other VM's queues that the tenant refuses for its hold
+       wait 7 slots too. The tenant is paid 87.9% of its rate over 400 slots
+       against 98.1% under release 2.4 (the holder's grants are equal).
+     - rate
+     - None in this release. The paced count is shared by the lane
+       (specification, Retry pacing; Open items).
+     - reference model trace
+   * - R11-6
+     - With the tenant paying other VMs' demands first come from its bytes
+       above ``H``, the split among equal demands follows the selection
+       order more than before: in the reference model with its sorted
+       calendar drain, one VM of the case of R11-1 got 0 grants in 200 slots
+       (2 under release 2.4); with a shuffled drain the split is as even as
+       under 2.4 or better.
+     - verification
+     - None to the rule. The RTL's round-robin picker decides the order; the
+       per-VM split of this case was not measured on the RTL.
+     - reference model trace
+
+The customer's report of R11-1 gave 38.1% of the rate with three banks and
+77.5% with eight under release 2.4; the reference model gives 73.1% and
+68.1% for the same input, since it selects in an order of its own, and the
+figures above are the model's.
+
+Cases of the review that held, in the reference model unless stated: the
+case of R11-1 with no missed or extra asks of the VM term; R10-2 and 108
+variations of it (tenant rate, VM rates, sibling count and length) with no
+holder starved and at worst 64 grants against 65 under release 2.4; R10-2
+with the VM, the tenant or both rewritten every slot (34 grants); R10-4 (100
+grants in 300 slots); R10-1; the starvation example of the Hold rule (11 and
+29 large grants, longest gap 2.02 and 3.97 slots); the storm populations
+(64.1 and 113.5 paced refusals per slot, as under 2.4); a random check of 40
+runs of 60 slots with 1,182 VM rewrites, 549 tenant rewrites, 234 VM moves
+and 228 queue moves, in which the holder's VM was never left unasked (a VM
+write that clears the epoch gives 273 missed asks in 35 runs); and, in the
+RTL read cycle by cycle, the epoch on every path of a word (macro, history,
+holders, write bus, forwarded word, state writes and reads).
 
 Budgets that the first review recomputed for six banks and found to hold: the
 macro area against a core of about 236 x 189 um, the pin counts on every edge,

@@ -1756,6 +1756,15 @@ Open items
   cap when its holder is selected more than about a tick after its boundary
   and too little else that it can pay is decided there in that time (design
   review, R9-8).
+* A slow VM's herd and the shared paced count. A tenant that holds pays the
+  demands of VMs other than its holder's from its bytes above the held
+  demand, so a slow VM's queues now meet that VM's own hold more often, and
+  their paced refusals, which wait 7 slots, keep the lane's count high. The
+  queues of other VMs that the tenant refuses for its hold then wait 7 slots
+  as well (Retry pacing). Tenant at 1,024 B per node tick, the holder's VM at
+  24 B with 40 queues of 32 units, a second VM at 8,192 B: the tenant is
+  paid 87.9% of its rate over 400 slots in the reference model, against
+  98.1% under release 2.4 (design review, R11-5).
 * Power outside the macros and placed cell area, closed by release 2.2.
   Release 2.1 drew 31.08 mW and placed 18,147.9 um2 of cells against the
   targets of 30.3 mW and 17,700 um2. Release 2.2 draws 25.06 mW and places
