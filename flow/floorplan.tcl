@@ -148,6 +148,7 @@ lassign [macro_size fakeram_256x64] vm_config_width vm_config_height
 set lane_gap 10.0
 set pair_width [expr {2 * $state_width + $channel}]
 set lane_height 0.0
+set pin_channels {}
 foreach {lane pattern} {read {^[^0-9]*lane[^0-9]*0[^0-9]} write {^[^0-9]*lane[^0-9]*1[^0-9]}} {
   set states [macros_of fakeregfile_128x64 $pattern]
   set tenants [macros_of fakeregfile_64x64 $pattern]
@@ -167,6 +168,7 @@ foreach {lane pattern} {read {^[^0-9]*lane[^0-9]*0[^0-9]} write {^[^0-9]*lane[^0
   foreach pair $pairs {
     put_macro [lindex $pair 0] $x $bottom R180
     put_macro [lindex $pair 1] [expr {$x + $state_width + $channel}] $bottom MX
+    lappend pin_channels $pair
     set x [expr {$x + $pair_width + $lane_gap}]
   }
   if {$lane eq "read"} {
@@ -216,6 +218,20 @@ foreach a $boxes {
   }
 }
 puts "floorplan: $blockages soft blockages in narrow channels"
+
+# Lane pin channels
+# The two macros of a lane pair face each other with their pins across an 11 um channel, where their
+# hold buffers and the ties of their write masks must stand. Global placement filled it with lane
+# logic, so the ties were legalized 20 to 27 um away, across the neighbouring macro (run 61). The
+# channel gets a soft blockage like the narrow ones.
+foreach pair $pin_channels {
+  set west [[lindex $pair 0] getBBox]
+  set east [[lindex $pair 1] getBBox]
+  set blockage [odb::dbBlockage_create $block [$west xMax] [expr {max([$west yMin], [$east yMin])}] \
+    [$east xMin] [expr {min([$west yMax], [$east yMax])}]]
+  $blockage setSoft
+}
+puts "floorplan: [llength $pin_channels] soft blockages in the lanes' pin channels"
 
 # Unit regions
 # Each bank tile and each lane is an exclusive region for its unit's cells, and the center region between

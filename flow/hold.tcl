@@ -333,10 +333,12 @@ proc short_endpoints {mode} {
 # Delay buffers, in rounds
 # One HB1xp67 adds about 15 ps at FF to a short link, so each endpoint gets one for every 8 ps that it
 # lacks. A buffer on one load of a net moves the others, so the endpoints are measured again after each
-# round: in run 40 a state macro's write data pin went from over 4 ps to -0.8 ps beside a buffered one.
+# round: in run 40 a state macro's write data pin went from over 4 ps to -0.8 ps beside a buffered one,
+# and in run 62 one was still 0.6 ps short after the third round (19, 5 and 2 endpoints), so there are
+# five rounds.
 set report [open $build/hold/fixed.txt w]
 set index 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set short {}
   foreach mode {shift func} {
     dict for {pin slack} [short_endpoints $mode] {

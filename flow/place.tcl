@@ -103,63 +103,7 @@ set_dont_touch [get_nets -of_objects $held_ports]
 set_dont_touch [get_cells $pin_buffers]
 repair_design
 
-# Tie cells at their macro pins
-# repair_design gives each constant macro pin, such as the bits of a register file's write mask, a tie
-# cell of its own, and placement had put the 64 ties of the write lane's tenant state macro 27 um
-# away, behind the lane's tenant configuration macro. Their wires crossed that macro on M6, the one
-# free horizontal layer over it, and left 150 to 170 router violations there that four more calls did
-# not clear (run 50). A tie cell that drives pins of one macro alone goes beside the first of them,
-# outside the macro's halo, before the cells are legalized.
-set moved_ties 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
-    continue
-  }
-  set macro NULL
-  set pin NULL
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      set other [$load getInst]
-      if {$other eq $inst} {
-        continue
-      }
-      if {![[$other getMaster] isBlock] || ($macro ne "NULL" && $other ne $macro)} {
-        set macro NULL
-        break
-      }
-      set macro $other
-      if {$pin eq "NULL"} {
-        set pin $load
-      }
-    }
-  }
-  if {$macro eq "NULL"} {
-    continue
-  }
-  set box [$macro getBBox]
-  set pin_box [$pin getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set gap [expr {3 * [$block getDbUnitsPerMicron]}]
-  set master [$inst getMaster]
-  set edges [list [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right \
-    [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top]
-  set side [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
-  switch $side {
-    left   { set x [expr {[$box xMin] - $gap - [$master getWidth]}] }
-    right  { set x [expr {[$box xMax] + $gap}] }
-    bottom { set y [expr {[$box yMin] - $gap - [$master getHeight]}] }
-    top    { set y [expr {[$box yMax] + $gap}] }
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr moved_ties
-}
-puts "place: $moved_ties tie cells beside their macro pins"
+# Tie cells at their macro pins: join_regions puts them there (see setup)
 
 join_regions
 detailed_placement

@@ -123,8 +123,79 @@ proc region_boxes {} {
   return $regions
 }
 
+# Tie cells at their macro pins
+# repair_design gives each constant macro pin, such as the bits of a register file's write mask, a tie
+# cell of its own, and placement had put the 64 ties of the write lane's tenant state macro 27 um
+# away, behind the lane's tenant configuration macro. Their wires crossed that macro on M6, the one
+# free horizontal layer over it, and left 150 to 170 router violations there that four more calls did
+# not clear (run 50). A tie cell that drives pins of one macro alone goes beside the first of them,
+# outside the macro's halo, before the cells are legalized. Every later repair_design makes its ties
+# anew where the old ones stood, so each legalization does this again: with the move at placement
+# alone, 500 of 512 ties ended 20 to 27 um from their pins in run 61, and the router left 225
+# violations over the lanes' tenant macros that the sign-off found.
+proc ties_beside_pins {} {
+  set block [ord::get_db_block]
+  set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+  set near [expr {5 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}
+        || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+      continue
+    }
+    set macro NULL
+    set pin NULL
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {$other eq $inst} {
+          continue
+        }
+        if {![[$other getMaster] isBlock] || ($macro ne "NULL" && $other ne $macro)} {
+          set macro NULL
+          break
+        }
+        set macro $other
+        if {$pin eq "NULL"} {
+          set pin $load
+        }
+      }
+    }
+    if {$macro eq "NULL"} {
+      continue
+    }
+    set box [$macro getBBox]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set master [$inst getMaster]
+    set edges [list [expr {$x - [$box xMin]}] left [expr {[$box xMax] - $x}] right \
+      [expr {$y - [$box yMin]}] bottom [expr {[$box yMax] - $y}] top]
+    set side [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    switch $side {
+      left   { set x [expr {[$box xMin] - $gap - [$master getWidth]}] }
+      right  { set x [expr {[$box xMax] + $gap}] }
+      bottom { set y [expr {[$box yMin] - $gap - [$master getHeight]}] }
+      top    { set y [expr {[$box yMax] + $gap}] }
+    }
+    lassign [$inst getLocation] x0 y0
+    if {abs($x - $x0) + abs($y - $y0) <= $near} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "ties: $moved tie cells moved beside their macro pins"
+}
+
 proc join_regions {} {
   set block [ord::get_db_block]
+  ties_beside_pins
   set regions [region_boxes]
   if {[llength $regions] == 0} {
     error "join_regions: the design has no regions"
@@ -285,7 +356,8 @@ proc port_register_names {} {
 # The nets that the router's report names are routed once more on their own, up to four times. A few
 # pins at the macro edges can be left with an inward patch that meets the macro's own supply bars, and
 # wires crowded over the lanes' tenant macros left 192 violations that one more call did not clear and
-# three did (run 28).
+# three did (run 28). Where four calls still leave violations, the stage stops: run 61's hold stage went
+# on with 224 left, which the sign-off's routing check found.
 proc route_again {report} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 4} {incr round} {
@@ -311,5 +383,11 @@ proc route_again {report} {
     global_route -end_incremental
     detailed_route -output_drc $report
     check_wiring
+  }
+  set file [open $report]
+  set left [lsearch -all -inline -not -regexp [regexp -all -inline {net:\S+} [read $file]] {^net:(VDD|VSS)$}]
+  close $file
+  if {[llength $left] > 0} {
+    error "route: the router still reports [llength $left] violations on signal nets after 4 more calls"
   }
 }
