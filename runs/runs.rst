@@ -68,6 +68,14 @@ Run   What changed                                Reached     Setup WNS   TNS   
 54    port register moved after the tap trim      final, GDS  +47.9 ps    0        +4.1 ps     0             0           27,317 um2 (70%)
 55    port register moved ahead of the trim       final, GDS  +47.9 ps    0        +1.8 ps     0             0           27,317 um2 (70%)
 56    release 2.4, ``make signoff``               sign-off    +51.8 ps    0        +3.3 ps     0             0           27,317 um2 (70%)
+57    2.5: hold epochs, VM write sets 7           final, GDS  +43.8 ps    0        +4.3 ps     0             0           27,330 um2 (70%)
+58    VM state write clears the epoch             final, GDS  +44.5 ps    0        +4.1 ps     0             not read    not recorded
+59    VM state write keeps the epoch              final, GDS  +42.8 ps    0        +4.2 ps     0             0           27,412 um2 (70%)
+60    equivalent write-back mux dropped           routing     not read    --       not read    not read      not read    not recorded
+61    tenant write keeps a same-holder epoch      final, GDS  +50.0 ps    0        +2.9 ps     0             225         27,289 um2 (70%)
+62    ties at every legalization, pin channels    hold stage  not read    --       not read    0             0           not recorded
+63    five hold rounds                            final, GDS  +46.7 ps    0        +4.1 ps     0             0           27,348 um2 (70%)
+64    release 2.5, ``make signoff``               sign-off    +56.0 ps    0        +2.9 ps     0             0           27,348 um2 (70%)
 ====  ==========================================  ==========  ==========  =======  ==========  ============  ==========  ==================
 
 Run 4 went through sign-off (setup +25.7 ps, hold +5.2 ps, routing, DRC and
@@ -115,6 +123,9 @@ Runs 44 to 46 are ``make signoff`` from clean checkouts of ``dee14e3``,
 ``08faa71`` and ``00b6e07``, which rebuilt run 43's final DEF byte for byte,
 and their rows give the sign-off command's figures. Run 41's overflow and
 router figures are those of its routing stage, which runs 42 and 43 redid.
+Run 61's router figure is the sign-off's routing check, after the flow had
+read 0; run 60 was stopped at routing and run 62 stopped itself in the hold
+stage. Run 64's row gives the sign-off command's figures.
 
 Records:
 
@@ -139,13 +150,14 @@ Records:
 - ``release22_records.rst``: the report lines behind the README's figures for release 2.2
 - ``release23.rst``: the layout runs of release 2.3 (runs 40 to 46), its sign-off, the report lines behind the README's figures and the figures against 2.2
 - ``release24.rst``: the layout runs of release 2.4 (runs 47 to 56), its sign-off, the report lines behind the README's figures and the figures against 2.3
+- ``release25.rst``: the layout runs of release 2.5 (runs 57 to 64), its sign-off, the report lines behind the README's figures and the figures against 2.4
 
 Pictures: ``dma_shaper_place.png`` (placement) and ``dma_shaper_route.png``
 (final layout), both of run 10, with the supply straps drawn, and
-``dma_shaper_units.png``, the final layout of run 56 (release 2.4) with the
+``dma_shaper_units.png``, the final layout of run 64 (release 2.5) with the
 cells coloured by unit.
 
 Runs 8 to 10 followed the four-state reset simulation and the whole sign-off
 of run 9, see ``signoff_third.rst``. The whole sign-off of run 10 gave SIGNOFF
 PASS (setup +35.2 ps at SS, hold +1.2 ps at FF, static IR drop 1.40%).
-``signoff.csv`` now holds the figures of run 56.
+``signoff.csv`` now holds the figures of run 64.
