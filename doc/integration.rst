@@ -77,21 +77,21 @@ The NIC's clock spine balances this block against the two DMA engines, and
 the port budgets below assume that the edge at the engines' interface
 registers arrives with the mean edge at this block's registers. Every release
 lays its tree out again, so the chip's spine must be balanced to the reference
-latency of release 2.4 given below, not to an earlier release's. The insertion
-delay from ``clk``, measured on the final layout of release 2.4 (run 56,
-``make check_clock``, extracted parasitics), with release 2.3 (run 45) for
+latency of release 2.5 given below, not to an earlier release's. The insertion
+delay from ``clk``, measured on the final layout of release 2.5 (run 64,
+``make check_clock``, extracted parasitics), with release 2.4 (run 56) for
 comparison:
 
 =====================================  ========================  ========================
 Insertion delay                        SS                        FF
 =====================================  ========================  ========================
-Port registers, earliest / mean /      289.9 / 295.3 / 305.9 ps  193.0 / 196.7 / 209.7 ps
-latest at the rising edge, 2.4
-Port registers, release 2.3            277.8 / 281.3 / 286.3 ps  186.2 / 189.8 / 194.9 ps
-All flop and macro clock pins,         287.6 / 322.8 / 350.4 ps  192.5 / 214.9 / 236.5 ps
+Port registers, earliest / mean /      302.4 / 309.4 / 314.2 ps  200.8 / 206.0 / 213.4 ps
+latest at the rising edge, 2.5
+Port registers, release 2.4            289.9 / 295.3 / 305.9 ps  193.0 / 196.7 / 209.7 ps
+All flop and macro clock pins,         308.5 / 331.6 / 362.3 ps  204.9 / 221.2 / 242.8 ps
 earliest / mean / latest, either
-edge, release 2.4
-All clock pins, release 2.3            284.0 / 305.7 / 332.8 ps  191.4 / 205.2 / 225.8 ps
+edge, release 2.5
+All clock pins, release 2.4            287.6 / 322.8 / 350.4 ps  192.5 / 214.9 / 236.5 ps
 =====================================  ========================  ========================
 
 The port registers are the 365 registers that the DMA and management ports
@@ -102,9 +102,10 @@ edge does.
 
 The limit is 380 ps to every pin at every corner. These figures come from the
 flow's own extraction. The sign-off command, with its own parasitics, measures
-the mean arrival over all registers of release 2.4 at 284.7 ps at SS, 224.7 ps
-at TT and 192.5 ps at FF, with a skew of 51.2 ps, and puts every port register
-within 13.7 ps of that mean at SS (run 56); for release 2.3 it gave 269.6,
+the mean arrival over all registers of release 2.5 at 291.3 ps at SS, 230.2 ps
+at TT and 197.4 ps at FF, with a skew of 47.3 ps, and puts every port register
+within 18.6 ps of that mean at SS (run 64); for release 2.4 it gave 284.7,
+224.7 and 192.5 ps (skew 51.2 ps, run 56), for release 2.3 269.6,
 213.0 and 182.8 ps (skew 42.7 ps, run 45), for release 2.2 287.1,
 226.7 and 194.1 ps (skew 46.1 ps, run 39), for release 2.1 276.3,
 219.8 and 189.9 ps (skew 65.4 ps, run 31), for release 2.0 289.9 and 181.1 ps
@@ -130,15 +131,18 @@ Release 2.3, early /   248.3 / 269.6 / 290.8 ps    196.2 / 213.0 / 229.8 ps    1
 mean / late
 Release 2.4, early /   262.8 / 284.7 / 306.5 ps    207.8 / 224.7 / 241.7 ps    178.5 / 192.5 / 206.5 ps
 mean / late
+Release 2.5, early /   268.0 / 291.3 / 314.6 ps    212.9 / 230.2 / 247.5 ps    181.9 / 197.4 / 213.0 ps
+mean / late
 =====================  ==========================  ==========================  ==========================
 
 The release 1.1 values are from its final layout rebuilt from commit
 ``184e9e7``, the release 2.0 values from run 25, whose final layout equals
 run 26's, the release 2.1 values from run 31, the release 2.2 values from run
-39, the release 2.3 values from run 45 and the release 2.4 values from run
-56, each with the hand-off parasitics, and are the same in both modes. The
-chip's spine must be balanced to the release 2.4 values: their mean lies
-15.1 ps later than 2.3's at SS and 9.7 ps later at FF. The hand-off SDC carries them (section Hand-off views), so the block can be
+39, the release 2.3 values from run 45, the release 2.4 values from run 56
+and the release 2.5 values from run 64, each with the hand-off parasitics,
+and are the same in both modes. The chip's spine must be balanced to the
+release 2.5 values: their mean lies 6.6 ps later than 2.4's at SS and 4.9 ps
+later at FF. The hand-off SDC carries them (section Hand-off views), so the block can be
 timed alone with it. They are also listed in ``dma_shaper_latency.txt`` of
 the hand-off views, for the chip's clock spine.
 
@@ -225,14 +229,14 @@ pins, so the chip's own share has to be kept apart from the block's 2%.
 For IR each macro is taken as 3 mW, 66 mW for the 22 macros, which is an
 estimate: the macros have typical-only views with no power data of their own.
 The power of the sustained workload (``+test=workload``), from the sign-off
-command's power check on release 2.4 (run 56), is 216.8 mW, of which 192.0 mW
+command's power check on release 2.5 (run 64), is 217.1 mW, of which 192.0 mW
 is the macros' share (an estimate, from the typical-only views). Outside the
-macros the block draws 24.7 mW, of which the sign-off's power check gives the
-sequential cells 11.2 mW and the clock network 10.4 mW (release 2.3: 216.2 mW
-in all, 24.1 mW outside the macros, run 45; the split by part of release 2.2
-is in runs/release22.rst and was not measured on 2.3 or 2.4). The static drop
-is 1.59% on VDD (11.1 mV) and 1.49% on VSS, inside the block's 2% per rail
-(release 2.3: 1.34% and 1.37%), and rests on the 3 mW taken for each
+macros the block draws 25.0 mW, of which the sign-off's power check gives the
+sequential cells 11.2 mW and the clock network 10.6 mW (release 2.4: 216.8 mW
+in all, 24.7 mW outside the macros, run 56; the split by part of release 2.2
+is in runs/release22.rst and was not measured on 2.3 to 2.5). The static drop
+is 1.42% on VDD (9.9 mV) and 1.49% on VSS, inside the block's 2% per rail
+(release 2.4: 1.59% and 1.49%), and rests on the 3 mW taken for each
 macro.
 
 Hand-off views
@@ -284,8 +288,9 @@ was within 0.01 ps in every mode and corner, and within 0.5 ps of the port
 slacks of the sign-off command's own timing of that layout (its slack check
 alone), which picks a reference register of its own from its own parasitics.
 On release 2.0 (runs 25 and 26), on release 2.1 (run 31), on release 2.2
-(run 39), on release 2.3 (run 45) and on release 2.4 (run 56) every
-difference is within 0.01 ps in both modes at SS, TT and FF.
+(run 39), on release 2.3 (run 45), on release 2.4 (run 56) and on release
+2.5 (run 64) every difference is within 0.01 ps in both modes at SS, TT and
+FF.
 
 Each corner's Liberty view is written with only that corner loaded and from
 constraints without the port drivers, so the fast view holds the fast
@@ -333,8 +338,11 @@ they read back within +0.29 ps (hold of ``cfg_req_data[16]`` at TT) and
 in both modes (run 45, ``make handoff``). On release 2.4 they read back
 within +0.28 ps (hold of ``cfg_req_data[61]`` at TT) and -1.38 ps (hold of
 ``cfg_rsp_ready`` at SS; ``scan_en`` setup -0.81 ps in shift at TT) in both
-modes (run 56, ``make handoff``), so the chip gives away at most 1.4 ps of
-hold margin at the ports.
+modes (run 56, ``make handoff``). On release 2.5 they read back within
++0.29 ps (hold of ``cfg_req_data[6]`` at SS) and -5.21 ps (hold of
+``rd_grant_ready`` at SS; -1.96 ps at TT, -0.78 ps at FF) in both modes (run
+64, ``make handoff``), so the chip gives away at most 5.3 ps of hold margin
+at the ports.
 
 The LEF abstract must keep the outline and pins of release 1.1. A table of
 the outline (``SIZE``, ``ORIGIN``) and of every pin's direction, use, layer
@@ -342,14 +350,14 @@ and rectangles, written from the release 1.1 abstract rebuilt from commit
 ``184e9e7``, is kept in tests/fixtures/dma_shaper_1.1_pins.txt, and the
 hand-off check compares the built LEF with it and fails on any difference
 (``make handoff-pins``). The release 1.1 abstract itself passes it, and so
-do the release 2.0, 2.1, 2.2, 2.3 and 2.4 abstracts: 593 pin shapes, the
+do the release 2.0, 2.1, 2.2, 2.3, 2.4 and 2.5 abstracts: 593 pin shapes, the
 outline and every pin equal.
 
 The timing views are written with the sign-off derates in place, and their
 check arcs carry them (the hold arc of ``cfg_rsp_ready`` above), but no clock
 uncertainty: the chip applies its own. ``rst_n`` has no arc in the
 views, so the chip constrains it. The macros' timing rests on typical-only
-views, which releases 2.1 to 2.4 derate at each corner by the kit's ratio and by
+views, which releases 2.1 to 2.5 derate at each corner by the kit's ratio and by
 10% (specification, Memories), so every path that touches a macro, including
 the parent VM and parent tenant paths, is an estimate. The hand-off's own
 read-back times the macros by their typical view at every corner, which

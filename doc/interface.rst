@@ -223,8 +223,9 @@ more takes before then, or if it moved from another tenant whose epoch it
 still carries. A write of a VM's state word keeps the VM's epoch, since it
 does not touch the tenant's hold. A write of a tenant's state word keeps the
 tenant's epoch where the word written holds for the queue that the tenant
-holds for (``hold_valid`` set in both, the same ``hold_queue``), so that a
-read, change and write of the balance keeps the link; any other write sets
+holds for (``hold_valid`` set in both, the same ``hold_queue``; a hold that a
+configuration write ended counts as none), so that a read, change and write
+of the balance keeps the link; any other write sets
 the epoch to 0, and the tenant then asks every candidate's VM until its next
 take. Both ignore ``[63:61]`` of the word written.
 
