@@ -1428,10 +1428,9 @@ runs/release25.rst.
        per-VM split of this case was not measured on the RTL.
      - reference model trace
 
-The customer's report of R11-1 gave 38.1% of the rate with three banks and
-77.5% with eight under release 2.4; the reference model gives 73.1% and
-68.1% for the same input, since it selects in an order of its own, and the
-figures above are the model's.
+The figures of R11-1 to R11-6 are the reference model's, which selects in
+an order of its own; the RTL was not run on the input of R11-1 in full (its
+bench case has 16 VMs of one demand each).
 
 Cases of the review that held, in the reference model unless stated: the
 case of R11-1 with no missed or extra asks of the VM term; R10-2 and 108
