@@ -497,7 +497,8 @@ Two grants to one VM or tenant            Each decision sees the previous one's 
 Sweep and grant on one queue              The sweep skips a half that is in flight; the grant's write-back wins
 Sweep and configuration access            A read or a configuration-word write does not stop the sweep, which refills with the rate and burst in force at its own S1. A sweep between a state write's S1 and S12 skips the queue, which the write replaces
 Calendar insert and drain of one word     A drained word reads as empty until the next insert rewrites it
-Read and write candidates in one cycle    Always from different banks; their order is free
+Candidates of one direction, many banks   The banks that have a candidate are taken in turn, from the bank after the one last selected for that direction
+Read and write candidates in one cycle    Always from different banks. Where the turns of both directions fall on one bank, the favored direction (read after a reset) keeps it and the other takes its next bank in turn. If the other has no such bank, the favored direction moves on instead, and if neither has one, the other waits. The favor passes at every such meeting, so a bank that alone holds candidates of both directions serves read and write in turn
 ========================================  =============================================================
 
 Registers

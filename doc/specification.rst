@@ -90,7 +90,13 @@ that direction's demand FIFO or the round-robin pick of the ready bitmap, and
 the bank alternates between the two when both have one. The allocator sees the
 banks' candidate counts one cycle late, so it keeps its own count of what it
 took and never selects a candidate twice. It also stops a direction whose
-grant FIFO has no credit. The grant FIFO holds 16 grants per lane, which
+grant FIFO has no credit. Each direction takes the banks that have a candidate
+in turn. When both directions would take the same bank, one keeps it and the
+other moves to its next bank, and the favor between them passes at every such
+meeting, so a bank that alone has candidates of both directions serves read
+and write in turn (interface, Ordering). The testbench run ``+test=two_bank``
+builds a backlog in every bank, and one in both directions of a single bank,
+and checks both orders. The grant FIFO holds 16 grants per lane, which
 covers the credit loop from selection to the credit's return (about 12 cycles,
 planned estimate) with ready held high.
 
