@@ -506,6 +506,11 @@ module dma_shaper_tb;
   longint  expected_second [2];
   longint  expected_bad_bank [2];
 
+  // Selections in grant order, for the bank order test
+  bit      order_on = 1'b0;
+  int      order_bank [2][$];
+  longint  order_s0 [2][$];
+
   // Deferral windows for directed cases
   bit      window_armed [2][QUEUES];
   longint  window_low [2][QUEUES];
@@ -594,6 +599,10 @@ module dma_shaper_tb;
     grant_ring_head[d] = (grant_ring_head[d] + 1) % 64;
     grant_s0_ring[d][grant_ring_head[d]] = s0;
     grant_bank_ring[d][grant_ring_head[d]] = bank;
+    if (order_on) begin
+      order_bank[d].push_back(bank);
+      order_s0[d].push_back(s0);
+    end
 
     if (!outstanding[d][queue]) begin
       fail($sformatf("%s grant %h for queue %h with no outstanding demand", lane, word, queue));
@@ -1393,6 +1402,161 @@ module dma_shaper_tb;
     if ((grants_moved[0] + grants_moved[1] - start_moved) * 1000 / (cycle_count - start_cycle) < 1800)
       fail("two-bank traffic below 1800 grants per kcycle");
     drain(6000);
+    final_checks(0, 0);
+  endtask
+
+  // Order among banks. Grants are held back until each grant FIFO is full and the banks hold a
+  // backlog of demands, and are then let go. With read demands in every bank, the read direction
+  // must take the banks in turn. With read and write demands in one bank only, the bank must serve
+  // the two directions in turn. The queues are fast queues of the workload set, one demand each. The
+  // single bank gets twice as many, because both grant FIFOs fill from it before its backlog forms.
+  localparam int ORDER_QUEUES = 14;
+  localparam int ORDER_BANK = 1;
+  localparam int ORDER_BANK_QUEUES = 28;
+
+  function automatic int order_queue(input int bank, input int number);
+    return bank * 256 + number + number / 7;
+  endfunction
+
+  // Holds the grants of the given directions back, sends the demands and lets the grants go once
+  // the demand port has stalled. Returns the cycle of the release.
+  task automatic order_backlog(input bit [1:0] lanes, input logic [7:0] bank_mask, input int count,
+                               output longint released);
+    longint start;
+    for (int d = 0; d < 2; d++) begin
+      order_bank[d].delete();
+      order_s0[d].delete();
+      if (!lanes[d]) continue;
+      grant_ready_percent[d] = 0;
+      for (int number = 0; number < count; number++) begin
+        for (int bank = 0; bank < num_banks; bank++) begin
+          if (bank_mask[bank]) demand_list[d].push_back('{queue: order_queue(bank, number), units: 1,
+                                                         kind: DEMAND_NORMAL});
+        end
+      end
+    end
+    order_on = 1'b1;
+    run_cycles(200);
+    released = now_value();
+    for (int d = 0; d < 2; d++) grant_ready_percent[d] = 100;
+    start = cycle_count;
+    while ((outstanding_total[0] + outstanding_total[1] > 0 || demand_list[0].size() > 0 ||
+            demand_list[1].size() > 0 || demand_holding[0] || demand_holding[1]) && cycle_count - start < 2000)
+      step();
+    run_cycles(20);
+    order_on = 1'b0;
+    for (int d = 0; d < 2; d++) begin
+      if (lanes[d] && grant_total[d] == 0) fail($sformatf("no %s grants in the bank order test", lane_name(d)));
+    end
+  endtask
+
+  // Demands of a direction that moved before the release and were selected after it, by bank
+  function automatic int order_waiting(input int d, input int bank, input int queues, input longint released);
+    int count = 0;
+    for (int number = 0; number < queues; number++) begin
+      int queue = order_queue(bank, number);
+      if (outstanding_since[d][queue] < released && last_grant_s0[d][queue] >= released) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic bank_order_read();
+    longint released;
+    int waiting [MAX_BANKS];
+    int previous = -1;
+    int checked = 0;
+    int out_of_turn = 0;
+    bit all_waiting;
+    string order_text = "";
+
+    order_backlog(2'b01, present_banks(), ORDER_QUEUES, released);
+    for (int bank = 0; bank < num_banks; bank++) waiting[bank] = order_waiting(0, bank, ORDER_QUEUES, released);
+    foreach (order_bank[0][i]) begin
+      int bank = order_bank[0][i];
+      if (order_s0[0][i] < released) begin
+        previous = bank;
+        continue;
+      end
+      all_waiting = 1'b1;
+      for (int other = 0; other < num_banks; other++) all_waiting &= waiting[other] > 0;
+      if (all_waiting && previous >= 0) begin
+        checked++;
+        if (bank != (previous + 1) % num_banks) out_of_turn++;
+      end
+      order_text = {order_text, $sformatf("%0d", bank)};
+      if (waiting[bank] > 0) waiting[bank]--;
+      previous = bank;
+    end
+    $display("read banks in selection order after the release: %s", order_text);
+    $display("read selections with a backlog in every bank: %0d, out of turn: %0d", checked, out_of_turn);
+    if (checked < 3 * num_banks)
+      fail($sformatf("only %0d read selections found every bank with a backlog", checked));
+    if (out_of_turn > 0)
+      fail($sformatf("%0d of %0d read selections did not take the next bank in turn while every bank had a backlog",
+                     out_of_turn, checked));
+  endtask
+
+  task automatic bank_order_directions();
+    longint released;
+    int waiting [2];
+    int read_index = 0;
+    int write_index = 0;
+    int previous = -1;
+    int checked = 0;
+    int out_of_turn = 0;
+    string order_text = "";
+
+    order_backlog(2'b11, 8'(1 << ORDER_BANK), ORDER_BANK_QUEUES, released);
+    for (int d = 0; d < 2; d++) waiting[d] = order_waiting(d, ORDER_BANK, ORDER_BANK_QUEUES, released);
+    // Both directions' selections after the release, merged in cycle order
+    while (read_index < order_s0[0].size() || write_index < order_s0[1].size()) begin
+      int d;
+      longint s0;
+      if (read_index >= order_s0[0].size()) d = 1;
+      else if (write_index >= order_s0[1].size()) d = 0;
+      else d = order_s0[0][read_index] < order_s0[1][write_index] ? 0 : 1;
+      if (d == 0) begin
+        s0 = order_s0[0][read_index];
+        read_index++;
+      end else begin
+        s0 = order_s0[1][write_index];
+        write_index++;
+      end
+      if (s0 < released) continue;
+      if (waiting[0] > 0 && waiting[1] > 0 && previous >= 0) begin
+        checked++;
+        if (d == previous) out_of_turn++;
+      end
+      order_text = {order_text, d == 0 ? "r" : "w"};
+      if (waiting[d] > 0) waiting[d]--;
+      previous = d;
+    end
+    $display("bank %0d directions in selection order after the release: %s", ORDER_BANK, order_text);
+    $display("bank %0d selections with both directions waiting: %0d, out of turn: %0d", ORDER_BANK, checked,
+             out_of_turn);
+    if (checked < 8)
+      fail($sformatf("only %0d selections of bank %0d found both directions waiting", checked, ORDER_BANK));
+    if (out_of_turn > 0)
+      fail($sformatf("%0d of %0d selections of bank %0d took the direction of the one before while both waited",
+                     out_of_turn, checked, ORDER_BANK));
+  endtask
+
+  task automatic test_bank_order();
+    watchdog_cycles = 20000;
+    startup(10);
+    load_set("set_workload", present_banks(), 32);
+    fixed_units = 1;
+    bank_order_read();
+    bank_order_directions();
+
+    // One grant in each bank and direction at the bank's own latency, which the held grants exceed
+    for (int bank = 0; bank < num_banks; bank++) begin
+      for (int d = 0; d < 2; d++) begin
+        send_demand(d, order_queue(bank, 0), 1, DEMAND_NORMAL);
+        wait_granted(d, order_queue(bank, 0), 200);
+      end
+    end
+    drain(2000);
     final_checks(0, 0);
   endtask
 
@@ -4160,7 +4324,12 @@ module dma_shaper_tb;
     case (test_name)
       "workload": test_workload();
       "forwarding": test_forwarding();
-      "two_bank": test_two_bank();
+      // Bank order shares this run, since the sign-off bench takes at most 12 runs
+      "two_bank": begin
+        test_two_bank();
+        cycle_count = 0;
+        test_bank_order();
+      end
       "reset": test_reset();
       "ready_toggle": test_ready_toggle();
       "config": test_config();
