@@ -1406,10 +1406,11 @@ module dma_shaper_tb;
   endtask
 
   // Order among banks. Grants are held back until each grant FIFO is full and the banks hold a
-  // backlog of demands, and are then let go. With read demands in every bank, the read direction
-  // must take the banks in turn. With read and write demands in one bank only, the bank must serve
-  // the two directions in turn. The queues are fast queues of the workload set, one demand each. The
-  // single bank gets twice as many, because both grant FIFOs fill from it before its backlog forms.
+  // backlog of demands, and are then let go. With demands of one direction in every bank, that
+  // direction must take the banks in turn. With read and write demands in one bank only, the bank
+  // must serve the two directions in turn. The queues are fast queues of the workload set, one
+  // demand each. The single bank gets twice as many, because both grant FIFOs fill from it before
+  // its backlog forms.
   localparam int ORDER_QUEUES = 14;
   localparam int ORDER_BANK = 1;
   localparam int ORDER_BANK_QUEUES = 28;
@@ -1460,7 +1461,7 @@ module dma_shaper_tb;
     return count;
   endfunction
 
-  task automatic bank_order_read();
+  task automatic bank_order_lane(input int d);
     longint released;
     int waiting [MAX_BANKS];
     int previous = -1;
@@ -1469,11 +1470,11 @@ module dma_shaper_tb;
     bit all_waiting;
     string order_text = "";
 
-    order_backlog(2'b01, present_banks(), ORDER_QUEUES, released);
-    for (int bank = 0; bank < num_banks; bank++) waiting[bank] = order_waiting(0, bank, ORDER_QUEUES, released);
-    foreach (order_bank[0][i]) begin
-      int bank = order_bank[0][i];
-      if (order_s0[0][i] < released) begin
+    order_backlog(2'(1 << d), present_banks(), ORDER_QUEUES, released);
+    for (int bank = 0; bank < num_banks; bank++) waiting[bank] = order_waiting(d, bank, ORDER_QUEUES, released);
+    foreach (order_bank[d][i]) begin
+      int bank = order_bank[d][i];
+      if (order_s0[d][i] < released) begin
         previous = bank;
         continue;
       end
@@ -1487,13 +1488,14 @@ module dma_shaper_tb;
       if (waiting[bank] > 0) waiting[bank]--;
       previous = bank;
     end
-    $display("read banks in selection order after the release: %s", order_text);
-    $display("read selections with a backlog in every bank: %0d, out of turn: %0d", checked, out_of_turn);
+    $display("%s banks in selection order after the release: %s", lane_name(d), order_text);
+    $display("%s selections with a backlog in every bank: %0d, out of turn: %0d", lane_name(d), checked,
+             out_of_turn);
     if (checked < 3 * num_banks)
-      fail($sformatf("only %0d read selections found every bank with a backlog", checked));
+      fail($sformatf("only %0d %s selections found every bank with a backlog", checked, lane_name(d)));
     if (out_of_turn > 0)
-      fail($sformatf("%0d of %0d read selections did not take the next bank in turn while every bank had a backlog",
-                     out_of_turn, checked));
+      fail($sformatf("%0d of %0d %s selections did not take the next bank in turn while every bank had a backlog",
+                     out_of_turn, checked, lane_name(d)));
   endtask
 
   task automatic bank_order_directions();
@@ -1546,7 +1548,8 @@ module dma_shaper_tb;
     startup(10);
     load_set("set_workload", present_banks(), 32);
     fixed_units = 1;
-    bank_order_read();
+    bank_order_lane(0);
+    bank_order_lane(1);
     bank_order_directions();
 
     // One grant in each bank and direction at the bank's own latency, which the held grants exceed
