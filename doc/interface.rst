@@ -217,17 +217,18 @@ While a tenant holds under an epoch other than 0, the holder's VM carries
 that epoch: it was written in the decision that took the hold, and only a
 decision of the same VM can change it, keeping it while the hold stands. The
 rule can only err towards asking the VM term: a VM whose queue held an
-earlier hold of the tenant keeps that epoch until its next decision, and is
-asked the term if the tenant's epoch comes round to it again after seven
-more takes before then, or if it moved from another tenant whose epoch it
-still carries. A write of a VM's state word keeps the VM's epoch, since it
-does not touch the tenant's hold. A write of a tenant's state word keeps the
-tenant's epoch where the word written holds for the queue that the tenant
-holds for (``hold_valid`` set in both, the same ``hold_queue``; a hold that a
-configuration write ended counts as none), so that a read, change and write
-of the balance keeps the link; any other write sets
-the epoch to 0, and the tenant then asks every candidate's VM until its next
-take. Both ignore ``[63:61]`` of the word written.
+earlier hold of the tenant keeps that epoch until its next decision; if the
+tenant's epoch comes round to it after seven more takes before then, or if
+it moved from another tenant and its epoch equals the new tenant's, it is
+asked the term, and keeps the epoch, at each decision until the tenant's
+next take or the end of the tenant's hold. A write of a VM's state word keeps
+the VM's epoch, since it does not touch the tenant's hold. A write of a
+tenant's state word keeps the tenant's epoch where the word written holds for
+the queue that the tenant holds for (``hold_valid`` set in both, the same
+``hold_queue``; a hold that a configuration write ended counts as none), so
+that a read, change and write of the balance keeps the link; any other write
+sets the epoch to 0, and the tenant then asks every candidate's VM until its
+next take. Both ignore ``[63:61]`` of the word written.
 
 ``N`` takes its hold for ``q`` (``take_N``) when all of these are true:
 

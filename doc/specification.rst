@@ -651,22 +651,22 @@ holder's VM per tenant would take a register file of its own in each lane
 three top bits. A tenant's hold epoch counts its holds, 1 to 7, and steps at
 each take; the VM whose queue takes the tenant's hold is written with the new
 epoch in the same decision. While the tenant holds, the holder's siblings
-keep that epoch in their VM's word at each decision, and any other VM's
-decision clears its epoch, so the tenant asks the VM term where the VM's
-epoch equals its own. The rule errs only towards asking: a VM whose queue
-held an earlier hold of the tenant is asked until its next decision if the
-tenant's epoch comes round to the VM's stale one after seven more takes, and
-a VM that moved from another tenant is asked until its next decision if its
-old epoch matches the new tenant's. State writes keep the link wherever they
-leave it true. A VM's state write keeps the VM's epoch, which describes the
-tenant's hold and not the VM's own. A tenant's state write keeps the
-tenant's epoch where the word written holds for the same queue as the
-tenant, as a read, change and write of the balance does, and otherwise sets
-it to 0, for which the tenant asks every VM until its next take; at bring-up,
-when no hold stands, this costs nothing. Both macros are therefore read for
-a state write as for a candidate, and the written word takes its epoch, and
-the tenant its hold to compare, from the newest write on the way, as a
-decision does (design review, R11-2 and R11-3). The interface document,
+keep that epoch in their VM's word at each decision, as does any other VM
+whose epoch equals the tenant's; any other VM's decision clears its epoch,
+so the tenant asks the VM term where the VM's epoch equals its own. The rule
+errs only towards asking: a VM whose stale epoch the tenant's comes round to
+after seven more takes before the VM's next decision, or whose epoch from
+another tenant equals its new tenant's, is asked at each decision until the
+tenant's next take or the end of the tenant's hold. State writes keep the
+link wherever they leave it true. A VM's state write keeps the VM's epoch,
+which describes the tenant's hold and not the VM's own. A tenant's state write
+keeps the tenant's epoch where the word written holds for the same queue as
+the tenant, as a read, change and write of the balance does, and otherwise
+sets it to 0, for which the tenant asks every VM until its next take; at
+bring-up, when no hold stands, this costs nothing. Both macros are therefore
+read for a state write as for a candidate, and the written word takes its
+epoch, and the tenant its hold to compare, from the newest write on the way,
+as a decision does (design review, R11-2 and R11-3). The interface document,
 section Hold against starvation, gives the exact rule.
 
 A tenant refusal that only the VM term causes gives the tenant a deficit of
